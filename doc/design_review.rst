@@ -1,0 +1,158 @@
+Jerez-CHN design review
+=======================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second reading of the plan followed.
+Each row gives the failing case that was shown, its severity, the fix
+now in the specification, and the bench run or flow step that covers it.
+Bench runs are named by their ``+test=`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Frames ran free from reset, so cell boundaries moved against the
+       trigger by up to 19 cycles from one sweep to the next, and the
+       bands disagreed on the cell of one target.
+     - high
+     - Each band restarts its frames at its own trigger. A cycle with
+       ``adc_valid`` low enters a zero sample.
+     - bench ``phases`` (triggers at all 20 frame phases, spacings not a
+       multiple of 20, an ``adc_valid`` gap)
+   * - R2
+     - The read waited for every band and for ``det_ready``, so one
+       disabled band stopped all output and a stall delayed every later
+       cell.
+     - high
+     - The read runs on a fixed schedule from the burst start. A cell not
+       yet written reads as zero and is counted, a full FIFO drops and
+       counts.
+     - bench ``stalls`` (stalls of 3, 30 and 600 frames, long band
+       disabled, lane maps 1/2/3 and 2/2/2); RTL assertion on same-cell
+       read and write
+   * - R3
+     - Addresses at range mod 512 let the next sweep overwrite the last
+       cells of the previous one.
+     - medium
+     - The write pointer runs on across sweeps and each sweep keeps its
+       base.
+     - bench ``interval`` (pulse interval 62,500 cycles, targets in the
+       last 100 cells)
+   * - R4
+     - A reset of one domain alone made the core run the reset command
+       word, or let the ring report a write that never happened.
+     - high
+     - Each reset is synchronized into the other domain and holds both
+       halves of the handshake. The node refuses while the core is in
+       reset. Minimum reset length 150 ns.
+     - bench ``resets`` and ``handshake``
+   * - R5
+     - A trigger between two ring writes ran a sweep with half a change.
+     - medium
+     - A working copy loads at a burst start only after a commit.
+     - bench ``torn``
+   * - R6
+     - Band enables reached the datapath only at a trigger, which standby
+       never sends, so the clocks never stopped.
+     - medium
+     - A disable takes effect at the band's next frame close, and the
+       root gate follows programmed AND working enable.
+     - bench ``idle``; idle power script (coming with the first full
+       pass)
+   * - R7
+     - A replica write to a running lane waited forever and held the ring.
+     - medium
+     - Refused at once while the lane's band runs.
+     - bench ``workload``
+   * - R8
+     - Replica macros faced the die edge, and the alignment macros did
+       not fit the east region.
+     - high
+     - North row R0, south row MX, east column at least 705 um wide.
+     - floorplan check of the placed design (pin edge from each LEF)
+   * - R9
+     - The two-port read leaves 0.5 ns in one cycle, below the placement
+       margin.
+     - high
+     - Port B read at most once in two cycles, setup multicycle 2 and
+       hold 1 with RTL assertions.
+     - RTL assertions in every bench run; slow-corner path report at
+       each stage
+   * - R10
+     - The unit table summed to 124,000 cells, not 107,000.
+     - medium
+     - ``LANES`` is set from the per-module counts of the first
+       synthesis.
+     - synthesis record in runs/
+   * - R11
+     - The west region was too small once scan and tree growth were
+       counted.
+     - high
+     - Regions are sized from synthesized area, and the 62% counts scan
+       flops.
+     - region density report after global placement
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The capture flop was enabled one cycle after ``B_REN`` while the
+       SDC allowed two, so a slow read could sign off and capture wrong
+       data.
+     - high
+     - The capture flop is enabled two cycles after ``B_REN``, matching
+       the multicycle of 2; the assertion checks exactly two.
+     - RTL assertion in every bench run
+   * - S2
+     - A frame stretched at a trigger broke the CIC's cancellation, so
+       the first cells after the trigger held garbage.
+     - high
+     - At a band's trigger its mixer phase, CIC and filter state clear,
+       and the partial frame is discarded.
+     - bench ``phases`` (triggers in mid-frame)
+   * - S3
+     - After a missed trigger every later burst started at the wrong
+       subpulse.
+     - high
+     - ``FIRST_SUB`` names the subpulse that starts a burst, read
+       directly. Other triggers are ignored until it arrives.
+     - bench ``torn`` (triggers after a core reset, long-medium-short
+       order)
+   * - S4
+     - A new trigger moved the base while the previous sweep's tail was
+       still being read.
+     - medium
+     - The read side switches all bases and its settings together when
+       the new read sweep starts.
+     - bench ``interval``
+   * - S5
+     - After a stall the detection block could not tell which cell a
+       sample belonged to.
+     - medium
+     - Each FIFO entry carries its cell number and a first-cell flag, on
+       ``det_cell`` and ``det_first``.
+     - bench ``stalls``
+   * - S6
+     - Writes made after a commit were loaded with it, so a burst ran on
+       half of the next group.
+     - medium
+     - A write to any datapath setting cancels a pending commit.
+     - bench ``torn``

@@ -1,0 +1,314 @@
+Jerez-CHN specification
+=======================
+
+Jerez-CHN is the subpulse channelizer and range-zone blender of a
+solid-state marine radar processor. It takes one complex ADC sample per
+cycle at 125 MS/s, splits the stream into the short, medium and long
+subpulse bands, compresses each band against its replica, normalizes it
+by range and blends the three range zones into one output stream for the
+detection block. It is closed as one flat level, ``jerez_chn``, in IHP
+SG13G2 at 125 MHz (8.0 ns at the slow corner, 1.08 V, 125 C).
+
+The behaviour at the ports and registers is given bit for bit in the
+document *Jerez-CHN interface*, and the reference model follows it. This
+document explains how the block does it and derives the sizes, rates and
+margins.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - function
+     - rate
+   * - ``nco_mixer``
+     - ``u_mix0..2``
+     - 32-bit phase accumulator, quarter-wave sine table in logic,
+       complex multiply to a 16-bit baseband sample
+     - 125 MS/s
+   * - ``decimator``
+     - ``u_dec0..2``
+     - five-stage CIC decimating by 20, then a 5-tap compensation filter
+       on one time-shared multiplier
+     - in 125, out 6.25 MS/s
+   * - ``corr_lane``
+     - ``u_lane[0..LANES-1]``
+     - 20-sample slice of the delay line in flops, 20:1 sample select,
+       replica macro, 16x16 complex multiply in two stages, 40-bit I and
+       Q accumulators
+     - one MAC a cycle
+   * - ``corr_array``
+     - ``u_corr``
+     - lane input select, band sums by lane map, scaling to 16 bits
+     - per frame
+   * - ``equalizer``
+     - ``u_eq0..2``
+     - gain, noise floor and normalization by range segment
+     - per frame
+   * - ``eq_table``
+     - ``u_table``
+     - the table macro and its arbiter
+     - three reads a frame
+   * - ``align_buffer``
+     - ``u_align0..2``
+     - writes each band sample at its cell, reads cell *r* of the sweep
+     - per frame
+   * - ``blender``
+     - ``u_blend``
+     - crossfade across the two eclipse boundaries, output FIFO
+     - per frame
+   * - ``sweep_ctrl``
+     - ``u_sweep``
+     - bursts, working copy, band restarts, write and read schedules
+     - per cycle
+   * - ``cfg_ring``, ``cfg_regs``
+     - ``u_ring``, ``u_regs``
+     - ring node on ``ring_clk``, handshake into the core, registers,
+       memory access
+     - ring 20 MHz
+
+A band sample closes every 20 cycles, which we call the band's frame. The
+decimated rate is 125 / 20 = 6.25 MS/s, so one range cell is
+c / (2 x 6.25 MHz) = 24 m. Every 20 cycles the read side delivers one
+cell of all three bands and the blend, so the sustained output rate is
+one transfer every 20 cycles at most.
+
+Frame and lane schedule
+-----------------------
+
+Each band runs from its own trigger, and its frame phase counts 0 to 19
+from the trigger's edge. A lane does one complex multiply-accumulate a
+cycle. When the band's decimator delivers sample *s(k)*, every lane of
+the band shifts its slice by one and then spends the next 20 cycles on
+the 20 products of its slice, one per cycle, addressing its replica macro
+at ``20 W + t`` for cycle *t*. The macro is read in every one of those
+cycles, so its port is fully used while the band runs, and ring access
+to a running lane's replica is refused.
+
+With six lanes the planned lane map gives the short band lane 0, the
+medium band lanes 1 and 2, and the long band lanes 3 to 5. The delay
+lines are therefore 20, 40 and 60 samples long and 120 replica taps are
+applied per output sample. The twelve waveform sets of 20 taps use 240 of
+the 256 words of each replica macro.
+
+A target whose echo starts in cell *c* peaks in frame ``c + 20 n - 1``
+of a band with *n* lanes. The band writes frame *k* as cell
+``k - (20 n - 1)``, so every band gives the target the same cell, and the
+first ``20 n - 1`` frames after a trigger, which mix in samples from
+before the trigger, are never written.
+
+Latency budget of a band
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write of cell *c* is due ``t_b + 20 (c + L_b + 4)``, 81 edges after
+frame ``c + L_b - 1`` closes. The units share that budget as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edges, at most
+   * - mixer, CIC, comb and compensation filter to the decimator output
+     - 24
+   * - broadcast registers and slice shift
+     - 2
+   * - 20 products, two multiply stages and the accumulator
+     - 24
+   * - band sum, shift and saturation
+     - 4
+   * - equalizer, table arbitration included
+     - 20
+   * - total, against 81 available
+     - 74
+
+The alignment buffer holds each result with its cell number and writes
+it at its due edge, so the exact pipeline depth never shows at the
+ports. An assertion checks that every result has arrived by its due
+edge.
+
+Arithmetic
+~~~~~~~~~~
+
+The mixer output fits 16 bits without saturation, because
+``|x| x 32767 / 2^14`` stays below 23,171 for a 14-bit complex input.
+The CIC gain is ``20^5 = 3,200,000``, so 38 bits hold the integrators
+exactly and the shift by 22 leaves a gain of 0.763. A lane sums 20
+products of at most 2^31 each, which needs 37 bits, and the band sum of
+up to eight lanes needs 40 bits, so the 40-bit accumulators never wrap.
+
+Bursts and the working copy
+---------------------------
+
+The radar sends its three subpulses in a fixed order every sweep, and
+``FIRST_SUB`` names the one that comes first. Only that subpulse's
+trigger starts a burst. This keeps the burst boundaries locked to the
+sweep even after a missed trigger or a core reset between subpulses.
+
+Settings reach the datapath in two steps. The ring writes the
+programmed values, and a burst start copies them into the working copy
+if the commit register was written since the last load. A write to any
+datapath setting cancels a pending commit, so software writes a whole
+group and then commits it, and the group enters one burst together. The
+three bands take their own settings from the working copy at their own
+triggers, and the read side takes its settings when its read sweep
+starts, so the tail of one sweep is never processed with the next
+sweep's settings.
+
+A band disable is the exception. Standby sends no trigger, so a cleared
+enable takes effect at the band's next frame close on its own, and the
+band's root clock gate (programmed enable AND working enable) closes
+with it.
+
+Alignment and read schedule
+---------------------------
+
+Each band writes its cells into its own 512-word two-port macro at a
+running write pointer, which goes on across sweeps. The base of a sweep
+is the pointer at its trigger, and cell *c* lies at ``base + c``. The
+read side never waits for a band or for ``det_ready``. It reads cell *r*
+of all three bands at ``T0 + 20 (LAG + r)``, so every delivered cell
+keeps a fixed delay from the burst's first trigger, which is what the
+detection block relies on.
+
+The read lag must cover the latest band's trigger and its compression
+delay. With the long band on three lanes and a trigger spacing of *D*
+cells, the last write that cell *r* needs is due at
+``T0 + 20 (D + r + 60 + 4)``, so ``LAG >= D + 65`` keeps every cell valid,
+and ``LAG <= 500`` keeps every cell ahead of its overwrite by the next 512
+writes with margin. A cell that is not valid is output as zero and
+counted, so a wrong lag is seen in ``LATE_COUNT`` and never as data at
+the wrong range.
+
+The two-port macro's read data leaves 6.63 ns after ``B_CLK`` at the slow
+corner, 6.96 ns with the 5% derate. With 0.25 ns of uncertainty and a
+0.29 ns scan flop setup that leaves 0.5 ns in one cycle, which the
+placement margin of 0.8 ns cannot carry. Port B is therefore read at
+most once in two cycles, the capture flop is enabled two cycles after
+``B_REN`` and captures at the second edge after the macro's, and the SDC
+gives that path a setup multicycle of 2 and a hold multicycle of 1.
+Assertions in the RTL check that ``B_REN`` is never high two cycles
+running and that the capture enable follows it by exactly two cycles.
+The macro model holds ``B_DOUT`` until its next read, which the second
+cycle relies on.
+
+Output and delay
+~~~~~~~~~~~~~~~~
+
+The read address leaves the align buffer at the read edge. The capture,
+the crossfade and the FIFO push take nine edges, so cell *r* is
+transferred at ``T0 + 20 (LAG + r) + 10`` with ``det_ready`` high, within
+the 12 cycles that the detection block allows. The FIFO has four
+entries, which covers a stall of up to four frames without a drop. Each
+entry carries its cell number (``det_cell``) and a first-cell flag
+(``det_first``), so after a longer stall the detection block still
+knows the range of every sample it receives.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 8.0 ns, core
+     - 50 ns, every flop
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 50 ns, asynchronous to ``clk``
+     - not used; the ring domain runs on ``clk`` through a clock mux
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper, with the test enable on ``scan_en``. Root gates sit near the
+clock entry, one per band (mixer, decimator and equalizer), one per lane
+and one for the read side. Synthesis adds fine gates for every register
+with an enable, such as the delay-line slices, which shift once a frame.
+
+The only data crossing is the ring node's command and response
+handshake: a request toggle and an acknowledge toggle, each through
+``sync_2ff``, with the command and response words held stable while the
+handshake is open. Both resets assert at once and release through two
+flops in their own domain. Each reset is also synchronized into the
+other domain, and both halves of the handshake are held in reset while
+either reset is asserted. A ring reset alone therefore cannot make the
+core run a stale command word, and a core reset alone cannot close a
+handshake falsely. The minimum reset length is three ``ring_clk``
+periods, 150 ns, so that the slower domain sees every reset through its
+synchronizer.
+
+The SDC bounds the crossings with
+``set_max_delay -ignore_clock_latency`` of one core period and
+``set_false_path -hold``, and never with clock groups.
+
+Floorplan
+---------
+
+The core is a rectangle 1.4 times as wide as it is tall, sized for a
+starting utilization of 62% (standard cells after scan insertion plus
+macros, over the core). Data flows from west to east. The exact outline
+is derived from the synthesized area by the floorplan script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west
+     - ADC and trigger capture at the pins, the three mixers and
+       decimators
+   * - middle
+     - replica macros of the even lanes along the north edge (R0, pins
+       facing south) and of the odd lanes along the south edge (MX, pins
+       facing north), each lane's logic between its macro and the centre
+       line, band sums and scaling on the centre line
+   * - east
+     - the three alignment macros unrotated against the east edge in a
+       column at least 705 um wide, the table macro in the north-east
+       corner (R0), equalizers, blender and the output registers next to
+       the ``det_`` pins
+
+The kit's SRAMs have every signal pin on the south edge in R0, so a
+macro against the north edge is placed R0 and one against the south edge
+MX, and every pin edge faces the core. Macros keep a halo of at least
+20 um and a channel of at least 80 um on each pin edge.
+
+Power grid
+----------
+
+Metal1 rails, Metal5 stripes over the macros (whose supply pins run on
+Metal4), TopMetal1 vertical and TopMetal2 horizontal straps, with the
+block's supply pins on TopMetal2. Signal routing stays on Metal1 to
+Metal5. TopMetal2 lines wider than 5 um keep 5 um apart where they run
+side by side for over 50 um (the kit's TM2.bR). Static IR drop must stay
+at or below 2.5% on each rail.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at slow, 5% OCV, 250 ps uncertainty
+   * - two-port read to its capture flop
+     - 8.0 - 0.25 - 6.96 - 0.29 = 0.5 ns in one cycle, so a multicycle of 2
+   * - single-port read to its capture flop
+     - 8.0 - 0.25 - 5.57 - 0.29, about 1.9 ns
+   * - 16x16 multiply
+     - two pipeline stages
+   * - 40-bit accumulate-with-clear
+     - one cycle, fed by a registered product
+   * - lane broadcast
+     - one register stage at the decimator and one per lane group
+   * - alignment read address to ``det_valid``
+     - at most 12 cycles with ``det_ready`` high, asserted in the RTL
+
+Setup is closed with 0.8 ns of margin at placement, 0.5 ns after the
+clock tree and 0.25 ns after global route.
