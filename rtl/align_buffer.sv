@@ -26,7 +26,11 @@ module align_buffer (
   output logic        busy
 );
 
-  localparam int HOLD_DEPTH = 4;
+  // A result leaves the equalizer about 54 cycles after its frame close and
+  // is written 81 cycles after it, so two entries are enough while that
+  // latency stays above 41 cycles.
+  localparam int HOLD_DEPTH = 2;
+  localparam int HOLD_BITS = $clog2(HOLD_DEPTH);
 
   // Source qualification
   // The equalizer runs on the band clock, which can stop with its valid
@@ -55,9 +59,9 @@ module align_buffer (
   logic [HOLD_DEPTH-1:0][15:0] hold_i;
   logic [HOLD_DEPTH-1:0][15:0] hold_q;
   logic [HOLD_DEPTH-1:0][15:0] hold_cell;
-  logic [1:0]                  hold_head;
-  logic [1:0]                  hold_tail;
-  logic [2:0]                  hold_count;
+  logic [HOLD_BITS-1:0]        hold_head;
+  logic [HOLD_BITS-1:0]        hold_tail;
+  logic [HOLD_BITS:0]          hold_count;
   logic                        flush;
 
   assign flush = sweep_start | sweep_end;
@@ -79,12 +83,12 @@ module align_buffer (
         hold_i[hold_tail] <= in_i;
         hold_q[hold_tail] <= in_q;
         hold_cell[hold_tail] <= in_cell;
-        hold_tail <= hold_tail + 2'd1;
+        hold_tail <= hold_tail + 1'b1;
       end
       if (write_due) begin
-        hold_head <= hold_head + 2'd1;
+        hold_head <= hold_head + 1'b1;
       end
-      hold_count <= hold_count + {2'd0, push} - {2'd0, write_due};
+      hold_count <= hold_count + (HOLD_BITS+1)'(push) - (HOLD_BITS+1)'(write_due);
     end
   end
 
@@ -302,10 +306,11 @@ module align_buffer (
 
   // Macro and queue checks
   assert property (@(posedge clk) disable iff (!rst_n) read_enable_q |=> !read_enable_q);
-  assert property (@(posedge clk) disable iff (!rst_n) capture_enable == $past(read_enable_q, 2));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(read_enable_q, 2) |-> capture_enable);
+  assert property (@(posedge clk) disable iff (!rst_n) capture_enable |-> $past(read_enable_q, 2));
   assert property (@(posedge clk) disable iff (!rst_n) !(read_enable_q && write_q && read_addr_q == write_addr_q));
   assert property (@(posedge clk) disable iff (!rst_n) !(read_strobe && defer_q));
-  assert property (@(posedge clk) disable iff (!rst_n) write_due |-> hold_count != 3'd0 && hold_cell[hold_head] == write_count);
-  assert property (@(posedge clk) disable iff (!rst_n) push && !write_due |-> hold_count != 3'(HOLD_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) write_due |-> hold_count != '0 && hold_cell[hold_head] == write_count);
+  assert property (@(posedge clk) disable iff (!rst_n) push && !write_due |-> hold_count != (HOLD_BITS+1)'(HOLD_DEPTH));
 
 endmodule

@@ -164,6 +164,8 @@ module sweep_ctrl #(
   end
 
   // Band frames and sweeps
+  // Frames count only within a sweep, so a band whose sweep a load has ended
+  // keeps its working enable until its next trigger or load.
   logic [2:0]      accept;
   logic [2:0][4:0] frame_phase;
   logic [2:0][7:0] frame_count;
@@ -186,6 +188,9 @@ module sweep_ctrl #(
       if (accept[b]) begin
         phase_now[b] = '0;
         count_now[b] = '0;
+      end else if (!in_sweep[b]) begin
+        phase_now[b] = frame_phase[b];
+        count_now[b] = frame_count[b];
       end else if (frame_phase[b] == FRAME_LAST) begin
         phase_now[b] = '0;
         count_now[b] = frame_count[b] + {7'd0, frame_count[b] != 8'hFF};
@@ -193,7 +198,7 @@ module sweep_ctrl #(
         phase_now[b] = frame_phase[b] + 5'd1;
         count_now[b] = frame_count[b];
       end
-      frame_close[b] = (phase_now[b] == FRAME_LAST);
+      frame_close[b] = in_sweep[b] & (phase_now[b] == FRAME_LAST);
       disable_now[b] = frame_close[b] & loaded_en[b] & ~band_en[b];
       sweep_stop[b] = in_sweep[b] & (load | disable_now[b]);
       write_now[b] = in_sweep[b] & ~accept[b] & ~load & (phase_now[b] == 5'd0) & (count_now[b] >= write_frame[b]);
