@@ -52,6 +52,7 @@ module cfg_regs #(
   input  logic [47:0]            tab_rdata
 );
 
+  localparam logic [1:0] OP_NOP = 2'd0;
   localparam logic [1:0] OP_READ = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;
   localparam logic [1:0] OP_RESERVED = 2'd3;
@@ -214,10 +215,10 @@ module cfg_regs #(
   end
 
   // Memory select
-  // Memory 7 is the table even when LANES is 8.
+  // With LANES at 8, memory 7 is lane 7 and the table cannot be reached.
   assign memory_select = mem_addr[10:8];
-  assign table_selected = (memory_select == MEMORY_TABLE);
-  assign replica_selected = ({1'b0, memory_select} < 4'(LANES)) & ~table_selected;
+  assign replica_selected = ({1'b0, memory_select} < 4'(LANES));
+  assign table_selected = (memory_select == MEMORY_TABLE) & ~replica_selected;
   assign mem_cmd_write = is_write & (cmd_addr == ADDR_MEM_CMD);
   assign access_start = mem_cmd_write & (table_selected | replica_selected) & ((cmd_wdata[1:0] == MEM_WRITE) | (cmd_wdata[1:0] == MEM_READ));
 
@@ -226,7 +227,7 @@ module cfg_regs #(
     command_status = STATUS_DONE;
     if (cmd_op == OP_RESERVED) begin
       command_status = STATUS_ERROR;
-    end else if (~address_known) begin
+    end else if ((cmd_op != OP_NOP) & ~address_known) begin
       command_status = STATUS_ERROR;
     end else if ((cmd_op == OP_WRITE) & ~address_writable) begin
       command_status = STATUS_ERROR;
@@ -359,7 +360,7 @@ module cfg_regs #(
       if (is_write & (cmd_addr == ADDR_MEM_ADDR)) begin
         mem_addr <= cmd_wdata[10:0];
       end
-      if (mem_cmd_write & (command_status == STATUS_DONE)) begin
+      if (mem_cmd_write) begin
         mem_cmd <= cmd_wdata[1:0];
       end
 
@@ -370,8 +371,8 @@ module cfg_regs #(
       end
       if (is_write & (cmd_addr == ADDR_MEM_DATA_HI)) begin
         mem_data_hi <= cmd_wdata[15:0];
-      end else if (access_done & access_reads & ~access_refused) begin
-        mem_data_hi <= table_selected ? tab_rdata[47:32] : 16'd0;
+      end else if (access_done & access_reads & table_selected) begin
+        mem_data_hi <= tab_rdata[47:32];
       end
     end
   end

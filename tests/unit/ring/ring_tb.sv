@@ -641,6 +641,7 @@ module ring_tb;
     transact(OP_RESERVED, ADDR_BAND_EN, 32'h7, STATUS_ERROR, value);
     check_reg(ADDR_BAND_EN, 32'd5);
     transact(OP_NOP, ADDR_BAND_EN, 32'h1234_5678, STATUS_DONE, value);
+    transact(OP_NOP, 8'h0B, 32'h0000_5678, STATUS_DONE, value);
     check_reg(ADDR_BAND_EN, 32'd5);
   endtask
 
@@ -857,7 +858,7 @@ module ring_tb;
       write_reg(ADDR_MEM_DATA_HI, 32'hFFFF);
       memory_command(2'd2, STATUS_DONE);
       check_reg(ADDR_MEM_DATA_LO, 32'hA000_0000 + lane);
-      check_reg(ADDR_MEM_DATA_HI, 32'h0);
+      check_reg(ADDR_MEM_DATA_HI, 32'h0000_FFFF);
       check_reg(ADDR_MEM_CMD, 32'd2);
     end
 
@@ -906,7 +907,7 @@ module ring_tb;
     table_before = table_accesses;
     write_reg(ADDR_MEM_ADDR, {21'd0, 3'd6, 8'd0});
     memory_command(2'd1, STATUS_ERROR);
-    check_reg(ADDR_MEM_CMD, 32'd2);
+    check_reg(ADDR_MEM_CMD, 32'd1);
     write_reg(ADDR_MEM_ADDR, {21'd0, 3'd1, 8'd0});
     memory_command(2'd0, STATUS_DONE);
     memory_command(2'd3, STATUS_DONE);
