@@ -507,9 +507,9 @@ any write. Unlisted bits read 0.
      - fade width W = 2 ** FADE_LOG, values 7 read as 6 (datapath setting)
    * - 0x20
      - ``MEM_ADDR``
-     - 10:0
+     - 11:0
      - 0
-     - memory in bits 10:8 (0 to LANES - 1 replica, 7 table), word in 7:0
+     - memory in bits 11:8 (0 to LANES - 1 replica, 8 table), word in 7:0
    * - 0x21
      - ``MEM_DATA_LO``
      - 31:0
@@ -531,7 +531,7 @@ access is done. A replica access is refused (status 2, counted in
 ``REFUSE_COUNT``) while the lane's band, by the working lane map, has its
 working enable set. A table access waits for a free cycle of the table
 memory, at most four core cycles. ``MEM_CMD`` with a memory number that
-is neither a replica nor 7 gives status 3. A replica write stores bits
+is neither a replica nor 8 gives status 3. A replica write stores bits
 31:0, a table write bits 47:0.
 
 Resets
