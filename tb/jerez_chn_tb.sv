@@ -1,0 +1,583 @@
+// Self-checking top-level testbench of jerez_chn, driven by the vector files of one test case
+`timescale 1ns / 1ps
+
+module jerez_chn_tb;
+
+  localparam int STIMULUS_DEPTH = 1 << 21;
+  localparam int EXPECTED_DEPTH = 1 << 16;
+  localparam int FRAME_DEPTH = 1 << 12;
+  localparam int FRAME_BITS = 48;
+  localparam int DRAIN_RING_CYCLES = 400;
+  localparam int SUMMARY_LIMIT = 5;
+  localparam realtime SETTLE = 0.1;
+  localparam realtime RING_PERIOD = 50.0;
+  localparam realtime RING_RISE = 21.0;
+
+  // Ports
+  logic        clk = 1'b0;
+  logic        rst_n;
+  logic [13:0] adc_i = '0;
+  logic [13:0] adc_q = '0;
+  logic        adc_valid = 1'b0;
+  logic        trig_valid = 1'b0;
+  logic [1:0]  trig_sub = '0;
+  logic        det_valid;
+  logic        det_ready = 1'b0;
+  logic [15:0] det_blend_i;
+  logic [15:0] det_blend_q;
+  logic [15:0] det_band0_i;
+  logic [15:0] det_band0_q;
+  logic [15:0] det_band1_i;
+  logic [15:0] det_band1_q;
+  logic [15:0] det_band2_i;
+  logic [15:0] det_band2_q;
+  logic [15:0] det_cell;
+  logic        det_first;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n;
+  logic        ring_in = 1'b0;
+  logic        ring_frame_in = 1'b0;
+  logic        ring_out;
+  logic        ring_frame_out;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  jerez_chn dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .adc_i          (adc_i),
+    .adc_q          (adc_q),
+    .adc_valid      (adc_valid),
+    .trig_valid     (trig_valid),
+    .trig_sub       (trig_sub),
+    .det_valid      (det_valid),
+    .det_ready      (det_ready),
+    .det_blend_i    (det_blend_i),
+    .det_blend_q    (det_blend_q),
+    .det_band0_i    (det_band0_i),
+    .det_band0_q    (det_band0_q),
+    .det_band1_i    (det_band1_i),
+    .det_band1_q    (det_band1_q),
+    .det_band2_i    (det_band2_i),
+    .det_band2_q    (det_band2_q),
+    .det_cell       (det_cell),
+    .det_first      (det_first),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in        (ring_in),
+    .ring_frame_in  (ring_frame_in),
+    .ring_out       (ring_out),
+    .ring_frame_out (ring_frame_out),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Vector files
+  // Every store is one bit wider than its file format. The top bit is set
+  // before loading and must be clear afterwards, so a short or long file is caught.
+  logic [35:0]  info [0:7];
+  logic [35:0]  stimulus [0:STIMULUS_DEPTH - 1];
+  logic [83:0]  transmit [0:FRAME_DEPTH - 1];
+  logic [55:0]  response [0:FRAME_DEPTH - 1];
+  logic [183:0] expected [0:EXPECTED_DEPTH - 1];
+
+  string   cases_folder;
+  int      print_limit;
+  string   test_name;
+  realtime period_ns;
+  int      cycles;
+  int      transmit_count;
+  int      response_count;
+  int      expected_count;
+  bit      workload;
+  bit      streaming;
+
+  // Run state
+  int      errors;
+  string   first_errors [$];
+  bit      finished;
+  int      cycle;
+  int      ring_edge;
+  event    ring_sampled;
+
+  // Core side
+  int          core_run;
+  bit          core_reset_acted;
+  bit          ring_reset_acted;
+  bit          hold_pending;
+  logic [16:0] held_control;
+  logic [127:0] held_data;
+  int          expected_index;
+  int          transfer_count;
+  int          first_transfer_edge;
+  int          last_transfer_edge;
+  bit          sweep_open;
+  longint      sweep_delay;
+  int          sweep_count;
+
+  // Ring side
+  int          transmit_index;
+  bit          receiving;
+  logic [47:0] received_bits;
+  int          received_length;
+  int          received_count;
+  bit          alive [0:FRAME_DEPTH];
+  bit          next_alive [0:FRAME_DEPTH];
+  int          required_from [0:FRAME_DEPTH];
+
+  function automatic void fail(string message);
+    if (finished)
+      return;
+    errors++;
+    if (errors <= print_limit)
+      $display("%0.1f ns: %s", $realtime, message);
+    if (first_errors.size() < SUMMARY_LIMIT)
+      first_errors.push_back(message);
+  endfunction
+
+  // Loading
+  function automatic bit load_file(string name, int count, int width);
+    string path;
+    path = {cases_folder, "/", test_name, "/", name};
+    case (name)
+      "info.hex":    begin for (int k = 0; k < 8; k++) info[k] = '1; $readmemh(path, info); end
+      "stim.hex":    begin for (int k = 0; k <= count; k++) stimulus[k] = '1; $readmemh(path, stimulus); end
+      "ring_tx.hex": begin for (int k = 0; k <= count; k++) transmit[k] = '1; $readmemh(path, transmit); end
+      "ring_rx.hex": begin for (int k = 0; k <= count; k++) response[k] = '1; $readmemh(path, response); end
+      default:       begin for (int k = 0; k <= count; k++) expected[k] = '1; $readmemh(path, expected); end
+    endcase
+    for (int k = 0; k <= count; k++) begin
+      logic top;
+      logic unknown;
+      case (name)
+        "info.hex":    begin top = info[k][35]; unknown = $isunknown(info[k]); end
+        "stim.hex":    begin top = stimulus[k][35]; unknown = $isunknown(stimulus[k]); end
+        "ring_tx.hex": begin top = transmit[k][83]; unknown = $isunknown(transmit[k]); end
+        "ring_rx.hex": begin top = response[k][55]; unknown = $isunknown(response[k]); end
+        default:       begin top = expected[k][183]; unknown = $isunknown(expected[k]); end
+      endcase
+      if (k < count && (top !== 1'b0 || unknown)) begin
+        fail($sformatf("%s: line %0d missing or unreadable (%0d %0d-bit entries expected)", path, k, count, width));
+        return 1'b0;
+      end
+      if (k == count && top !== 1'b1) begin
+        fail($sformatf("%s: more than %0d entries", path, count));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case();
+    if (!load_file("info.hex", 5, 32))
+      return 1'b0;
+    cycles = int'(info[0]);
+    transmit_count = int'(info[1]);
+    response_count = int'(info[2]);
+    expected_count = int'(info[3]);
+    workload = info[4][0];
+    if (cycles < 1 || cycles >= STIMULUS_DEPTH || transmit_count >= FRAME_DEPTH
+        || response_count >= FRAME_DEPTH || expected_count >= EXPECTED_DEPTH) begin
+      fail($sformatf("info.hex: sizes %0d %0d %0d %0d outside the testbench's stores",
+                     cycles, transmit_count, response_count, expected_count));
+      return 1'b0;
+    end
+    if (!load_file("stim.hex", cycles, 35) || !load_file("ring_tx.hex", transmit_count, 80)
+        || !load_file("ring_rx.hex", response_count, 52) || !load_file("expect.hex", expected_count, 180))
+      return 1'b0;
+
+    for (int k = 1; k < transmit_count; k++)
+      if (transmit[k][79:48] < transmit[k - 1][79:48] + FRAME_BITS + 1) begin
+        fail($sformatf("ring_tx.hex: frame %0d starts at ring edge %0d, before frame %0d has ended and a gap edge passed",
+                       k, transmit[k][79:48], k - 1));
+        return 1'b0;
+      end
+    for (int k = 1; k < expected_count; k++)
+      if (expected[k][179:148] <= expected[k - 1][179:148]) begin
+        fail($sformatf("expect.hex: entry %0d at edge %0d is not after entry %0d", k, expected[k][179:148], k - 1));
+        return 1'b0;
+      end
+
+    // Delay check only where det_ready never holds the output back
+    streaming = 1'b1;
+    for (int k = 0; k < cycles; k++)
+      if (stimulus[k][34] && !stimulus[k][32])
+        streaming = 1'b0;
+
+    required_from[response_count] = response_count;
+    for (int k = response_count - 1; k >= 0; k--)
+      required_from[k] = response[k][48] ? required_from[k + 1] : k;
+    for (int k = 0; k <= response_count; k++)
+      alive[k] = (k == 0);
+    return 1'b1;
+  endfunction
+
+  // Core inputs
+  task automatic drive_core();
+    logic [35:0] line;
+    line = stimulus[cycle < cycles ? cycle : cycles - 1];
+    rst_n = line[34];
+    ring_rst_n = line[33];
+    det_ready = line[32];
+    adc_valid = line[31];
+    trig_valid = line[30];
+    trig_sub = line[29:28];
+    adc_i = line[27:14];
+    adc_q = line[13:0];
+    core_run = rst_n ? core_run + 1 : 0;
+  endtask
+
+  function automatic string describe(logic [16:0] control, logic [127:0] data);
+    return $sformatf("first %0d cell %0d blend %h %h band0 %h %h band1 %h %h band2 %h %h",
+                     control[16], control[15:0], data[127:112], data[111:96], data[95:80], data[79:64],
+                     data[63:48], data[47:32], data[31:16], data[15:0]);
+  endfunction
+
+  // Ring output checks, at every core and ring sample
+  function automatic void check_ring_outputs(string where);
+    if (ring_reset_acted && $isunknown({ring_out, ring_frame_out}))
+      fail($sformatf("%s: ring_out %b ring_frame_out %b unknown after ring reset", where, ring_out, ring_frame_out));
+    if (ring_reset_acted && ring_rst_n === 1'b0 && (ring_out !== 1'b0 || ring_frame_out !== 1'b0))
+      fail($sformatf("%s: ring_out %b ring_frame_out %b while ring_rst_n is low", where, ring_out, ring_frame_out));
+  endfunction
+
+  // Core outputs just before edge 'cycle'
+  task automatic sample_core();
+    logic [16:0]  control;
+    logic [127:0] data;
+    bit           transfer;
+    string        where;
+    where = $sformatf("edge %0d", cycle);
+    control = {det_first, det_cell};
+    data = {det_blend_i, det_blend_q, det_band0_i, det_band0_q, det_band1_i, det_band1_q, det_band2_i, det_band2_q};
+
+    check_ring_outputs(where);
+
+    // Nothing is judged before an edge has seen rst_n low
+    if (!core_reset_acted) begin
+      core_reset_acted = (rst_n === 1'b0);
+      return;
+    end
+
+    // Protocol
+    if ($isunknown(det_valid))
+      fail($sformatf("%s: det_valid unknown after core reset", where));
+    if (core_run < 4 && det_valid === 1'b1)
+      fail($sformatf("%s: det_valid high while the core is in reset", where));
+    if (hold_pending && rst_n === 1'b1) begin
+      if (det_valid !== 1'b1)
+        fail($sformatf("%s: det_valid fell while det_ready was low", where));
+      else if (control !== held_control || data !== held_data)
+        fail($sformatf("%s: det_ outputs changed while det_ready was low, held %s now %s",
+                       where, describe(held_control, held_data), describe(control, data)));
+    end
+    hold_pending = (det_valid === 1'b1 && det_ready === 1'b0);
+    held_control = control;
+    held_data = data;
+    if (rst_n === 1'b0)
+      sweep_open = 1'b0;
+
+    // Missed transfers
+    while (expected_index < expected_count && int'(expected[expected_index][179:148]) < cycle) begin
+      fail($sformatf("edge %0d: expected transfer %0d (%s) did not happen", expected[expected_index][179:148],
+                     expected_index, describe(expected[expected_index][144:128], expected[expected_index][127:0])));
+      expected_index++;
+    end
+
+    // Scoreboard
+    transfer = (det_valid === 1'b1 && det_ready === 1'b1);
+    if (!transfer)
+      return;
+    if (transfer_count == 0)
+      first_transfer_edge = cycle;
+    last_transfer_edge = cycle;
+    transfer_count++;
+    if (cycle >= cycles)
+      fail($sformatf("%s: transfer after the last stimulus edge %0d (%s)", where, cycles - 1, describe(control, data)));
+    if (expected_index < expected_count && int'(expected[expected_index][179:148]) == cycle) begin
+      if (control !== expected[expected_index][144:128] || data !== expected[expected_index][127:0])
+        fail($sformatf("%s: transfer %0d got %s expected %s", where, expected_index, describe(control, data),
+                       describe(expected[expected_index][144:128], expected[expected_index][127:0])));
+      expected_index++;
+    end else if (expected_index < expected_count) begin
+      fail($sformatf("%s: unexpected transfer (%s), next expected at edge %0d", where, describe(control, data),
+                     expected[expected_index][179:148]));
+    end else begin
+      fail($sformatf("%s: unexpected transfer (%s) after all %0d expected", where, describe(control, data), expected_count));
+    end
+
+    // Trigger-to-cell delay
+    if (streaming) begin
+      longint delay;
+      delay = longint'(cycle) - 20 * longint'(control[15:0]);
+      if (control[16] === 1'b1) begin
+        sweep_open = 1'b1;
+        sweep_delay = delay;
+        sweep_count++;
+        if (control[15:0] !== 16'd0)
+          fail($sformatf("%s: det_first with cell %0d", where, control[15:0]));
+      end else if (!sweep_open) begin
+        fail($sformatf("%s: cell %0d transferred before any det_first of its sweep", where, control[15:0]));
+      end else if (delay != sweep_delay) begin
+        fail($sformatf("%s: cell %0d at delay %0d, its sweep started at delay %0d", where, control[15:0], delay, sweep_delay));
+      end
+    end
+  endtask
+
+  // Ring master
+  task automatic drive_ring();
+    int offset;
+    ring_frame_in = 1'b0;
+    ring_in = 1'b0;
+    while (transmit_index < transmit_count && ring_edge - int'(transmit[transmit_index][79:48]) >= FRAME_BITS)
+      transmit_index++;
+    if (transmit_index == transmit_count)
+      return;
+    offset = ring_edge - int'(transmit[transmit_index][79:48]);
+    if (offset >= 0) begin
+      ring_frame_in = 1'b1;
+      ring_in = transmit[transmit_index][FRAME_BITS - 1 - offset];
+    end
+  endtask
+
+  // Response matching
+  // The expected list may hold optional entries, so the receiver keeps every
+  // position in the list that the frames so far can have reached.
+  function automatic bit frame_matches(int index, logic [47:0] bits, int length);
+    logic [47:0] mask;
+    logic [47:0] wanted;
+    mask = response[index][49] ? 48'hFFFF_0000_0000 : '1;
+    wanted = response[index][47:0];
+    if (length < FRAME_BITS) begin
+      if (!response[index][48])
+        return 1'b0;
+      mask = mask >> (FRAME_BITS - length);
+      wanted = wanted >> (FRAME_BITS - length);
+    end
+    return ((bits ^ wanted) & mask) == '0;
+  endfunction
+
+  function automatic int first_alive();
+    for (int k = 0; k <= response_count; k++)
+      if (alive[k])
+        return k;
+    return -1;
+  endfunction
+
+  function automatic bit responses_complete();
+    for (int k = 0; k <= response_count; k++)
+      if (alive[k] && required_from[k] == response_count)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void receive_frame(logic [47:0] bits, int length);
+    bit any;
+    int position;
+    int due;
+    any = 1'b0;
+    for (int k = 0; k <= response_count; k++)
+      next_alive[k] = 1'b0;
+    for (int p = 0; p < response_count; p++) begin
+      if (!alive[p])
+        continue;
+      for (int j = p; j < response_count; j++) begin
+        if (frame_matches(j, bits, length)) begin
+          next_alive[j + 1] = 1'b1;
+          any = 1'b1;
+        end
+        if (!response[j][48])
+          break;
+      end
+    end
+    received_count++;
+    if (any) begin
+      for (int k = 0; k <= response_count; k++)
+        alive[k] = next_alive[k];
+      return;
+    end
+
+    position = first_alive();
+    due = required_from[position];
+    if (length < FRAME_BITS) begin
+      fail($sformatf("ring edge %0d: frame %0d cut after %0d bits (%h) where no optional response can be cut",
+                     ring_edge, received_count - 1, length, bits));
+    end else if (due == response_count) begin
+      fail($sformatf("ring edge %0d: frame %0d %h arrived after all expected responses", ring_edge, received_count - 1, bits));
+    end else begin
+      fail($sformatf("ring edge %0d: frame %0d %h does not match response %0d %h (flags %h)",
+                     ring_edge, received_count - 1, bits, due, response[due][47:0], response[due][51:48]));
+      for (int k = 0; k <= response_count; k++)
+        alive[k] = (k == due + 1);
+    end
+  endfunction
+
+  // Ring outputs just before ring edge 'ring_edge'
+  task automatic sample_ring();
+    check_ring_outputs($sformatf("ring edge %0d", ring_edge));
+    if (!ring_reset_acted) begin
+      ring_reset_acted = (ring_rst_n === 1'b0);
+      return;
+    end
+    if (ring_frame_out === 1'b1) begin
+      if (!receiving) begin
+        receiving = 1'b1;
+        received_bits = '0;
+        received_length = 0;
+      end
+      if (received_length < FRAME_BITS)
+        received_bits = {received_bits[46:0], ring_out};
+      received_length++;
+      if (received_length == FRAME_BITS + 1)
+        fail($sformatf("ring edge %0d: ring_frame_out high for more than %0d edges", ring_edge, FRAME_BITS));
+    end else if (receiving) begin
+      receiving = 1'b0;
+      receive_frame(received_bits, received_length > FRAME_BITS ? FRAME_BITS : received_length);
+    end
+  endtask
+
+  // Clocks
+  task automatic run_core_clock();
+    realtime half;
+    half = period_ns / 2.0;
+    forever begin
+      drive_core();
+      #(half - SETTLE);
+      sample_core();
+      #(SETTLE);
+      clk = 1'b1;
+      #(half);
+      clk = 1'b0;
+      cycle++;
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    drive_ring();
+    #(RING_RISE - SETTLE);
+    forever begin
+      sample_ring();
+      -> ring_sampled;
+      #(SETTLE);
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      ring_edge++;
+      drive_ring();
+      #(RING_PERIOD / 2.0 - SETTLE);
+    end
+  endtask
+
+  // Run, then drain
+  task automatic run_case();
+    realtime limit;
+    fork
+      run_core_clock();
+      run_ring_clock();
+    join_none
+
+    // Watchdog
+    limit = cycles * period_ns + (DRAIN_RING_CYCLES + 2 * FRAME_BITS) * RING_PERIOD;
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: run not finished at %0.1f ns", $realtime));
+        finish_run();
+      end
+    join_none
+
+    wait (cycle == cycles);
+    for (int k = 0; k < DRAIN_RING_CYCLES; k++) begin
+      if (transmit_index == transmit_count && !receiving && responses_complete())
+        break;
+      @(ring_sampled);
+    end
+
+    while (expected_index < expected_count) begin
+      fail($sformatf("edge %0d: expected transfer %0d (%s) did not happen by the end", expected[expected_index][179:148],
+                     expected_index, describe(expected[expected_index][144:128], expected[expected_index][127:0])));
+      expected_index++;
+    end
+    if (transmit_index < transmit_count)
+      fail($sformatf("ring frames %0d to %0d were not sent before the end", transmit_index, transmit_count - 1));
+    if (receiving)
+      fail("ring frame still arriving at the end");
+    if (!responses_complete())
+      fail($sformatf("ring response %0d %h never arrived", required_from[first_alive()],
+                     response[required_from[first_alive()]][47:0]));
+  endtask
+
+  // Verdict
+  task automatic finish_run();
+    string noun;
+    if (finished)
+      return;
+    if (workload) begin
+      if (transfer_count < 2)
+        fail($sformatf("workload gave %0d transfers, too few for cycles_per_sample", transfer_count));
+      else
+        $display("FIGURE cycles_per_sample %0.3f",
+                 real'(last_transfer_edge - first_transfer_edge) / real'(transfer_count - 1));
+    end
+    finished = 1'b1;
+    $display("test %s: %0d cycles, %0d transfers for %0d expected, %0d ring frames sent, %0d received",
+             test_name, cycles, transfer_count, expected_count, transmit_index, received_count);
+    if (streaming)
+      $display("trigger-to-cell delay checked in %0d read sweeps", sweep_count);
+    else
+      $display("trigger-to-cell delay not checked, det_ready is low in some cycles");
+    noun = errors == 1 ? "error" : "errors";
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first mismatches:");
+      foreach (first_errors[k])
+        $display("  %s", first_errors[k]);
+      $display("BENCH FAIL with %0d %s", errors, noun);
+    end
+    $finish;
+  endtask
+
+  initial begin : control
+    errors = 0;
+    finished = 1'b0;
+    cycle = 0;
+    ring_edge = 0;
+    core_run = 0;
+    core_reset_acted = 1'b0;
+    ring_reset_acted = 1'b0;
+    hold_pending = 1'b0;
+    expected_index = 0;
+    transfer_count = 0;
+    first_transfer_edge = 0;
+    last_transfer_edge = 0;
+    sweep_open = 1'b0;
+    sweep_delay = 0;
+    sweep_count = 0;
+    transmit_index = 0;
+    receiving = 1'b0;
+    received_count = 0;
+    workload = 1'b0;
+    streaming = 1'b0;
+
+    period_ns = 8.0;
+    if ($value$plusargs("period_ns=%f", period_ns) && period_ns < 1.0)
+      fail($sformatf("+period_ns=%0f is too short", period_ns));
+    print_limit = 20;
+    if ($value$plusargs("print_limit=%d", print_limit) && print_limit < 0)
+      print_limit = 0;
+    cases_folder = "tests/cases";
+    if (!$value$plusargs("cases=%s", cases_folder))
+      cases_folder = "tests/cases";
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    if (errors == 0 && load_case())
+      run_case();
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+#!/bin/sh
+# Build the testbench with Verilator and run test cases from tests/cases
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BENCH_BUILD:-$root/build/bench}
+cases=${BENCH_CASES:-tests/cases}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$build"
+
+# File list
+{
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  for model in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+               RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+               RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
+    echo "$kit/sg13g2_sram/verilog/$model.v"
+  done
+  echo "-f rtl/files.f"
+  echo "tb/jerez_chn_tb.sv"
+} > "$build/bench.f"
+
+# Build
+cd "$root"
+if ! verilator --binary --timing -Wno-fatal -j 4 --top-module jerez_chn_tb \
+     -Mdir "$build/verilator" -f "$build/bench.f" > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# Run
+if [ $# -eq 0 ]; then
+  set -- $(cd "$cases" && ls -d */ | tr -d /)
+fi
+failed=0
+for test in "$@"; do
+  log="$build/$test.log"
+  start=$(date +%s%N)
+  "$build/verilator/Vjerez_chn_tb" +cases="$cases" +test="$test" +period_ns=8 > "$log" 2>&1 || true
+  milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+  last=$(grep -v '^- ' "$log" | tail -1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    printf '%-24s PASS %6d ms\n' "$test" "$milliseconds"
+  else
+    printf '%-24s FAIL %6d ms  %s\n' "$test" "$milliseconds" "$last"
+    failed=1
+  fi
+done
+exit $failed
