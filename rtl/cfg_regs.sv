@@ -88,7 +88,7 @@ module cfg_regs #(
 
   localparam logic [1:0] MEM_WRITE = 2'd1;
   localparam logic [1:0] MEM_READ = 2'd2;
-  localparam logic [2:0] MEMORY_TABLE = 3'd7;
+  localparam logic [3:0] MEMORY_TABLE = 4'd8;
   localparam logic [31:0] ID_VALUE = 32'h4A43_0100 + 32'(LANES);
 
   logic handshake_rst_n;
@@ -103,7 +103,7 @@ module cfg_regs #(
   logic setting_write;
   logic commit_write;
   logic [1:0] command_status;
-  logic [2:0] memory_select;
+  logic [3:0] memory_select;
   logic table_selected;
   logic replica_selected;
   logic mem_cmd_write;
@@ -112,7 +112,7 @@ module cfg_regs #(
   logic access_done;
   logic access_refused;
   logic access_reads;
-  logic [10:0] mem_addr;
+  logic [11:0] mem_addr;
   logic [31:0] mem_data_lo;
   logic [15:0] mem_data_hi;
   logic [1:0] mem_cmd;
@@ -183,7 +183,7 @@ module cfg_regs #(
       ADDR_ZONE1: read_value[15:0] = zone1;
       ADDR_ZONE2: read_value[15:0] = zone2;
       ADDR_FADE_LOG: read_value[2:0] = fade_log;
-      ADDR_MEM_ADDR: read_value[10:0] = mem_addr;
+      ADDR_MEM_ADDR: read_value[11:0] = mem_addr;
       ADDR_MEM_DATA_LO: read_value = mem_data_lo;
       ADDR_MEM_DATA_HI: read_value[15:0] = mem_data_hi;
       ADDR_MEM_CMD: read_value[1:0] = mem_cmd;
@@ -216,9 +216,9 @@ module cfg_regs #(
 
   // Memory select
   // With LANES at 8, memory 7 is lane 7 and the table cannot be reached.
-  assign memory_select = mem_addr[10:8];
-  assign replica_selected = ({1'b0, memory_select} < 4'(LANES));
-  assign table_selected = (memory_select == MEMORY_TABLE) & ~replica_selected;
+  assign memory_select = mem_addr[11:8];
+  assign replica_selected = (memory_select < 4'(LANES));
+  assign table_selected = (memory_select == MEMORY_TABLE);
   assign mem_cmd_write = is_write & (cmd_addr == ADDR_MEM_CMD);
   assign access_start = mem_cmd_write & (table_selected | replica_selected) & ((cmd_wdata[1:0] == MEM_WRITE) | (cmd_wdata[1:0] == MEM_READ));
 
@@ -344,7 +344,7 @@ module cfg_regs #(
       access_busy <= 1'b0;
       rep_req <= 1'b0;
       tab_req <= 1'b0;
-      mem_addr <= 11'd0;
+      mem_addr <= 12'd0;
       mem_data_lo <= 32'd0;
       mem_data_hi <= 16'd0;
       mem_cmd <= 2'd0;
@@ -358,7 +358,7 @@ module cfg_regs #(
       end
 
       if (is_write & (cmd_addr == ADDR_MEM_ADDR)) begin
-        mem_addr <= cmd_wdata[10:0];
+        mem_addr <= cmd_wdata[11:0];
       end
       if (mem_cmd_write) begin
         mem_cmd <= cmd_wdata[1:0];
@@ -378,7 +378,7 @@ module cfg_regs #(
   end
 
   assign rep_write = (mem_cmd == MEM_WRITE);
-  assign rep_lane = memory_select;
+  assign rep_lane = memory_select[2:0];
   assign rep_addr = mem_addr[7:0];
   assign rep_wdata = mem_data_lo;
   assign tab_write = (mem_cmd == MEM_WRITE);

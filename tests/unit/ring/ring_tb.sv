@@ -620,7 +620,7 @@ module ring_tb;
     write_reg(ADDR_FADE_LOG, 32'd7);
     check_reg(ADDR_FADE_LOG, 32'd6);
     write_reg(ADDR_MEM_ADDR, 32'hFFFF_FFFF);
-    check_reg(ADDR_MEM_ADDR, 32'h0000_07FF);
+    check_reg(ADDR_MEM_ADDR, 32'h0000_0FFF);
     write_reg(ADDR_MEM_DATA_LO, 32'hCAFE_F00D);
     write_reg(ADDR_MEM_DATA_HI, 32'h0012_3456);
     check_reg(ADDR_MEM_DATA_LO, 32'hCAFE_F00D);
@@ -845,7 +845,7 @@ module ring_tb;
 
     for (int lane = 0; lane < LANES; lane++) begin
       replica_delay = 1 + lane % 4;
-      write_reg(ADDR_MEM_ADDR, {21'd0, 3'(lane), 8'(17 * lane + 3)});
+      write_reg(ADDR_MEM_ADDR, {20'd0, 4'(lane), 8'(17 * lane + 3)});
       write_reg(ADDR_MEM_DATA_LO, 32'hA000_0000 + lane);
       memory_command(2'd1, STATUS_DONE);
       if (replica[lane][17 * lane + 3] != 32'hA000_0000 + lane) begin
@@ -853,7 +853,7 @@ module ring_tb;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      write_reg(ADDR_MEM_ADDR, {21'd0, 3'(lane), 8'(17 * lane + 3)});
+      write_reg(ADDR_MEM_ADDR, {20'd0, 4'(lane), 8'(17 * lane + 3)});
       write_reg(ADDR_MEM_DATA_LO, 32'h0);
       write_reg(ADDR_MEM_DATA_HI, 32'hFFFF);
       memory_command(2'd2, STATUS_DONE);
@@ -888,7 +888,7 @@ module ring_tb;
     // Table access
     for (int word = 0; word < 4; word++) begin
       table_delay = 1 + word;
-      write_reg(ADDR_MEM_ADDR, {21'd0, 3'd7, 8'(64 * word + 5)});
+      write_reg(ADDR_MEM_ADDR, {20'd0, 4'd8, 8'(64 * word + 5)});
       write_reg(ADDR_MEM_DATA_LO, 32'h5555_0000 + word);
       write_reg(ADDR_MEM_DATA_HI, 32'h0000_7700 + word);
       memory_command(2'd1, STATUS_DONE);
@@ -897,7 +897,7 @@ module ring_tb;
       end
     end
     table_memory[200] = 48'hBEEF_0123_4567;
-    write_reg(ADDR_MEM_ADDR, {21'd0, 3'd7, 8'd200});
+    write_reg(ADDR_MEM_ADDR, {20'd0, 4'd8, 8'd200});
     memory_command(2'd2, STATUS_DONE);
     check_reg(ADDR_MEM_DATA_LO, 32'h0123_4567);
     check_reg(ADDR_MEM_DATA_HI, 32'h0000_BEEF);
