@@ -84,7 +84,7 @@ class Run:
         self.ring = 0
         self.memory_regs = {}
         self.cycles = None
-        self.notes = []
+        self.cases = []
         self.reset_both(0, 24)
         self.ring = self.ring_ready(24)
 
@@ -402,8 +402,487 @@ def workload():
     return run
 
 
+
+CODES = ("--++-++++--++-+-+-++", "-++---+-----++-+--+-", "+-++-++++++-+---++--")
+BINARY_TAP = 8192
+FLAT_TABLE = (4096, 40, 16384)
+FILTER_DELAY = 4
+
+
+def binary(code):
+    return np.array([1.0 if chip == "+" else -1.0 for chip in code])
+
+
+def setup_bands(run, owners, codes, enable, lag, count, shift, first_sub=0, freqs=(0, 0, 0),
+                zones=(20, 40, 2), commit=True, lanes=None, memories=True):
+    """Replica, flat table and settings for bands that each own adjacent lanes holding a binary code."""
+    if memories:
+        if lanes is None:
+            lanes = [lane for lane, band in enumerate(owners) if band < 3 and enable >> band & 1]
+        taps = {lane: replica(codes[lane]) * BINARY_TAP for lane in lanes}
+        run.load_replica(taps, {lane: 0 for lane in taps})
+        run.load_table({64 * band: FLAT_TABLE for band in range(3) if enable >> band & 1})
+    run.write(jm.LANE_MAP, lane_map(*owners))
+    if first_sub:
+        run.write(jm.FIRST_SUB, first_sub)
+    for band in range(3):
+        if freqs[band]:
+            run.write(jm.NCO_FREQ + band, freqs[band])
+    run.write(jm.SHIFT, shift[0] | shift[1] << 5 | shift[2] << 10)
+    run.write(jm.SEG_SHIFT, 15)
+    run.write(jm.READ_LAG, lag)
+    run.write(jm.READ_COUNT, count)
+    if zones != (0, 0, 0):
+        run.write(jm.ZONE1, zones[0])
+        run.write(jm.ZONE2, zones[1])
+        run.write(jm.FADE_LOG, zones[2])
+    run.write(jm.BAND_EN, enable)
+    if commit:
+        run.write(jm.COMMIT, 1)
+
+
+def burst(run, start, spacing, targets, codes, order=(0, 1, 2), freqs=(0, 0, 0), lanes=(1, 1, 1)):
+    """Triggers of one burst and the echoes of its point targets."""
+    edges = {}
+    for band in order:
+        edge = start + spacing[band]
+        run.trigger(edge, band)
+        edges[band] = edge
+        samples = code_samples(np.tile(codes[band], lanes[band]))
+        for cell, amplitude, phase in targets:
+            run.echo(edge, cell, amplitude, samples, freqs[band], phase + band)
+    return edges
+
+
+def peaks_at(result, bands, cells, expected, first_start=0):
+    problems = []
+    for band in bands:
+        for start, cell, magnitude in peak_cells(result, band, cells):
+            if start >= first_start and cell != expected:
+                problems.append("band %d sweep at %d peaks in cell %s, expected %d" % (band, start, cell, expected))
+    return problems
+
+
+def idle():
+    """Streaming on all bands, then every band disabled with no trigger after it and the ADC idle."""
+    run = Run("idle", seed=21)
+    codes = [binary(code) for code in CODES]
+    lag = 45
+    count = 150
+    setup_bands(run, (0, 1, 2, 3, 3, 3), codes, 7, lag, count, (14, 14, 14))
+
+    interval = jm.FRAME * count
+    spacing = (0, 133, 267)
+    first = run.clk_now() + 100
+    starts = [first + index * interval for index in range(2)]
+    for start in starts:
+        burst(run, start, spacing, ((30, 800, 0.5), (90, 500, 2.0)), codes)
+
+    # disable away from every band's frame close, then idle the ADC
+    run.wait_clk(starts[1] + jm.FRAME * 70)
+    disable = run.exec_now()
+    while any((disable - starts[1] - spacing[band]) % jm.FRAME == jm.FRAME - 1 for band in range(3)):
+        run.ring += 1
+        disable = run.exec_now()
+    run.write(jm.BAND_EN, 0)
+    idle_start = disable + 60
+    idle_stop = idle_start + 12000
+    run.gap(idle_start, idle_stop)
+    run.wait_clk(idle_stop + 20)
+
+    run.read(jm.BAND_EN, value=0)
+    run.read(jm.GAP_COUNT, value=idle_stop - idle_start)
+    run.read(jm.LATE_COUNT)
+    run.memory_write(0, 0, tap_word(BINARY_TAP * codes[0][-1]))
+    run.read(jm.REFUSE_COUNT, value=0)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        problems = peaks_at(result, range(3), range(count), 30 + FILTER_DELAY)
+        disabled = [edge for edge, text in result.log.events if "disabled" in text]
+        if len(disabled) != 3 or max(disabled) - disable > jm.FRAME:
+            problems.append("bands disabled at %s after the write at %d" % (disabled, disable))
+        last = result.transfers[-1][0]
+        if last != starts[1] + jm.FRAME * (lag + count - 1) + jm.PUSH_DELAY + 1:
+            problems.append("last output at %d" % last)
+        return problems
+
+    run.extra_check = check
+    return run
+
+
+def phases():
+    """Triggers at all 20 frame phases, odd spacings, an ADC gap and a restart in mid-frame."""
+    run = Run("phases", seed=31)
+    codes = [binary(code) for code in CODES]
+    freqs = (freq_word(-25.0), freq_word(0.0), freq_word(25.0))
+    lag = 70
+    count = 32
+    setup_bands(run, (0, 1, 2, 3, 3, 3), codes, 7, lag, count, (14, 14, 14), freqs=freqs)
+
+    spacing = (0, 413, 827)
+    first = run.clk_now() + 100
+    start = first
+    gap_burst = 5
+    restart_burst = 10
+    gap_length = 37
+    for index in range(21):
+        if index == restart_burst:
+            # medium band restarted 267 cycles after its first trigger, under a strong tone
+            early = start + spacing[1] - 267
+            run.trigger(early, 1)
+            run.echo(early, 0, 3000, np.ones(267), freqs[1])
+        burst(run, start, spacing, ((12, 800, 0.7),), codes, freqs=freqs)
+        if index == gap_burst:
+            # the block must ignore what the ADC drives while invalid
+            gap_start = start + 300
+            run.gap(gap_start, gap_start + gap_length)
+            run.signal(gap_start, 5000 * np.ones(gap_length))
+        start += 1500 + index
+
+    run.wait_clk(start + 40)
+    run.read(jm.GAP_COUNT, value=gap_length)
+    run.read(jm.LATE_COUNT, value=0)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        return peaks_at(result, range(3), range(count), 12 + FILTER_DELAY)
+
+    run.extra_check = check
+    return run
+
+
+def stalls():
+    """det_ready low for 3, 30 and 600 frames, the long band disabled, lane maps 1/2/3 and 2/2/2."""
+    run = Run("stalls", seed=41)
+    code = binary(CODES[0])
+    codes = [code] * 4
+    lag = 80
+    counts = (130, 700)
+    freqs = (freq_word(-25.0), 0, 0)
+    setup_bands(run, (0, 1, 1, 2, 2, 2), codes, 3, lag, counts[0], (14, 15, 15), lanes=range(4), freqs=freqs)
+
+    spacing = (0, 517, 0)
+    targets = ((30, 800, 0.4), (95, 500, 1.3))
+    first = run.clk_now() + 100
+    burst(run, first, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=(1, 2, 3))
+
+    # short stalls in the first burst
+    read_start = first + jm.FRAME * lag
+    run.stall(read_start + jm.FRAME * 10 + 3, read_start + jm.FRAME * 13 + 3)
+    run.stall(read_start + jm.FRAME * 50 + 11, read_start + jm.FRAME * 80 + 11)
+
+    # second burst with the 2/2/2 map and a long stall
+    run.wait_clk(read_start + jm.FRAME * 84)
+    run.read(jm.DROP_COUNT, value=26)
+    run.write(jm.LANE_MAP, lane_map(0, 0, 1, 1, 2, 2))
+    run.write(jm.READ_COUNT, counts[1])
+    run.write(jm.COMMIT, 1)
+    second = max(run.clk_now() + 100, first + jm.FRAME * (lag + counts[0]) + 100)
+    burst(run, second, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=(2, 2, 2))
+    read_start = second + jm.FRAME * lag
+    run.stall(read_start + jm.FRAME * 20 + 7, read_start + jm.FRAME * 620 + 7)
+    run.wait_clk(read_start + jm.FRAME * counts[1] + 40)
+    run.read(jm.DROP_COUNT, value=26 + 596)
+    run.read(jm.LATE_COUNT, value=0)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        problems = peaks_at(result, (0, 1), range(70), 30 + FILTER_DELAY)
+        if len(result.log.drops) != 26 + 596:
+            problems.append("%d drops" % len(result.log.drops))
+        return problems
+
+    run.extra_check = check
+    return run
+
+
+def interval():
+    """Pulse interval of 62,500 cycles with targets in the last cells of both sweeps."""
+    run = Run("interval", seed=51)
+    codes = [binary(code) for code in CODES]
+    lag = 60
+    counts = (3096, 120)
+    setup_bands(run, (0, 1, 2, 3, 3, 3), codes, 7, lag, counts[0], (14, 14, 14), zones=(0, 0, 0))
+
+    spacing = (0, 47, 91)
+    pulse = 62500
+    first = run.clk_now() + 100
+    burst(run, first, spacing, ((20, 800, 0.2), (3010, 800, 1.1), (3075, 600, 2.3)), codes)
+    second = first + pulse
+    burst(run, second, spacing, ((30, 800, 0.9), (70, 700, 2.9)), codes)
+
+    # the second burst loads a shorter read sweep, the first keeps its own
+    run.wait_clk(first + pulse // 2)
+    run.write(jm.READ_COUNT, counts[1])
+    run.write(jm.COMMIT, 1)
+    run.wait_clk(second + jm.FRAME * (lag + counts[1]) + 20)
+    run.read(jm.LATE_COUNT, value=0)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        problems = []
+        for band in range(3):
+            late = peak_cells(result, band, range(3040, counts[0]))
+            if not late or late[0][1] != 3075 + FILTER_DELAY:
+                problems.append("band %d first sweep peaks at %s" % (band, late[:1]))
+        overlap = [transfer[5] for transfer in result.transfers if transfer[0] >= second and transfer[5] >= 3065]
+        if len(overlap) < 30:
+            problems.append("%d cells of the first sweep read after the second burst started" % len(overlap))
+        return problems
+
+    run.extra_check = check
+    return run
+
+
+def torn():
+    """A change split across bursts, a commit at a trigger's own edge, a cancelled commit and FIRST_SUB = 2."""
+    run = Run("torn", seed=61)
+    codes = [binary(code) for code in CODES]
+    lag = 40
+    count = 48
+    old_map = (0, 1, 2, 3, 3, 3)
+    new_map = (0, 2, 1, 3, 3, 3)
+    zones = (20, 40, 2)
+    setup_bands(run, old_map, codes, 7, lag, count, (14, 14, 14), zones=zones)
+    spacing = (0, 133, 271)
+    targets = ((10, 800, 0.3), (25, 600, 1.7))
+
+    def next_burst(order=(0, 1, 2), spacing=spacing, at=None):
+        start = at if at is not None else run.clk_now() + 100
+        burst(run, start, spacing, targets, codes, order=order)
+        run.wait_clk(start + jm.FRAME * (lag + count) + 40)
+        return start
+
+    starts = {}
+    starts["old"] = next_burst()
+
+    # half a change: the lane map alone, no commit
+    run.write(jm.LANE_MAP, lane_map(*new_map))
+    starts["half"] = next_burst()
+
+    # the other half, then a commit in the trigger's own edge
+    run.write(jm.SHIFT, 15 | 14 << 5 | 14 << 10)
+    commit = run.write(jm.COMMIT, 1)
+    starts["commit edge"] = next_burst(at=commit)
+    run.read(jm.COMMIT, value=1)
+    starts["new"] = next_burst()
+    run.read(jm.COMMIT, value=0)
+
+    # a write after the commit cancels it
+    run.write(jm.COMMIT, 1)
+    run.write(jm.ZONE1, 30)
+    run.read(jm.COMMIT, value=0)
+    starts["cancelled"] = next_burst()
+
+    # long, medium, short with FIRST_SUB = 2
+    run.write(jm.FIRST_SUB, 2)
+    run.write(jm.COMMIT, 1)
+    reverse = (289, 150, 0)
+    starts["reverse"] = next_burst(order=(2, 1, 0), spacing=reverse)
+
+    # after a core reset, triggers before the first long subpulse are ignored
+    reset = run.clk_now() + 10
+    run.reset_core(reset)
+    run.ring = jm.first_ring_after((reset + RESET_LINES) * jm.CLK_PERIOD) + 3
+    setup_bands(run, old_map, codes, 7, lag, count, (14, 14, 14), first_sub=2, zones=zones, memories=False)
+    early = run.clk_now() + 50
+    run.trigger(early, 1)
+    run.trigger(early + 61, 0)
+    starts["after reset"] = next_burst(order=(2, 1, 0), spacing=reverse, at=early + 400)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        problems = []
+        loads = [edge for edge, text in result.log.events if text == "load"]
+        expected = [starts[name] + (spacing[0] if name not in ("reverse", "after reset") else 0)
+                    for name in ("old", "new", "reverse", "after reset")]
+        if loads != expected:
+            problems.append("loads at %s, expected %s" % (loads, expected))
+        ignored = [edge for edge, text in result.log.events if "ignored" in text]
+        if ignored != [early, early + 61]:
+            problems.append("ignored triggers at %s" % ignored)
+        return problems
+
+    run.extra_check = check
+    return run
+
+
+def resets():
+    """Each reset alone in mid-traffic at 150 ns, accesses and triggers right after, both together."""
+    run = Run("resets", seed=71)
+    codes = [binary(code) for code in CODES]
+    lag = 40
+    count = 70
+    owners = (0, 3, 3, 3, 3, 3)
+    setup_bands(run, owners, codes, 1, lag, count, (14, 0, 0), zones=(0, 0, 0))
+    interval = 2000
+    targets = ((15, 800, 0.6), (60, 500, 2.2))
+
+    def stream(first, bursts):
+        for index in range(bursts):
+            burst(run, first + index * interval, (0, 0, 0), targets, codes, order=(0,))
+        return first + bursts * interval
+
+    # ring reset alone during a response, with the core streaming
+    first = run.clk_now() + 100
+    end = stream(first, 3)
+    run.wait_clk(first + jm.FRAME * lag + 300)
+    run.write(jm.ZONE1, 77)
+    cut = jm.first_clk_after(jm.ring_time(run.frames[-1][0] + 48 + 20))
+    run.reset_ring(cut)
+    release = cut + RESET_LINES
+    run.ring = Run.ring_ready(release)
+    run.read(jm.ZONE1, value=77)
+    run.trigger(release, 3)
+
+    # core reset alone while a frame arrives: refused, then accepted on the first ring edge after it
+    run.wait_clk(first + 2 * interval + 700)
+    frame_start = run.ring
+    request = jm.ring_time(frame_start + 48)
+    reset = request // jm.CLK_PERIOD - 8
+    run.reset_core(reset)
+    run.read(jm.ZONE1, expect=jm.REFUSED, kind="refused")
+    rise = (reset + RESET_LINES) * jm.CLK_PERIOD
+    accepted = jm.first_ring_after(rise) + 2
+    run.ring = max(run.ring, accepted - 48)
+    run.read(jm.ZONE1, value=0)
+    core_first = reset + RESET_LINES + 2
+    run.trigger(core_first, 0)
+    run.gap(core_first - 1, core_first + 1)
+    run.wait_clk(core_first + 30)
+    setup_bands_registers(run, owners, lag, count, 1, (14, 0, 0))
+    restart = max(run.clk_now() + 100, end)
+    end = stream(restart, 2)
+    run.wait_clk(restart + 200)
+    run.read(jm.GAP_COUNT, value=1)
+
+    # both resets together in mid-traffic with a command in flight
+    run.wait_clk(restart + interval + 900)
+    run.write(jm.READ_LAG, lag, kind="lost")
+    both = jm.first_clk_after(jm.ring_time(run.frames[-1][0] + 30))
+    run.reset_both(both)
+    release = both + RESET_LINES
+    run.ring = Run.ring_ready(release)
+    run.read(jm.READ_LAG, value=0)
+    run.trigger(release + 2, 0)
+    run.wait_clk(release + 30)
+    setup_bands_registers(run, owners, lag, count, 1, (14, 0, 0))
+    restart = max(run.clk_now() + 100, end)
+    stream(restart, 2)
+    run.wait_clk(restart + 2 * interval + jm.FRAME * lag + 40)
+    run.read(jm.LATE_COUNT, value=0)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        return peaks_at(result, (0,), range(count), 15 + FILTER_DELAY)
+
+    run.extra_check = check
+    return run
+
+
+def setup_bands_registers(run, owners, lag, count, enable, shift):
+    run.write(jm.LANE_MAP, lane_map(*owners))
+    run.write(jm.SHIFT, shift[0] | shift[1] << 5 | shift[2] << 10)
+    run.write(jm.SEG_SHIFT, 15)
+    run.write(jm.READ_LAG, lag)
+    run.write(jm.READ_COUNT, count)
+    run.write(jm.BAND_EN, enable)
+    run.write(jm.COMMIT, 1)
+
+
+def handshake():
+    """A reset of either domain in each ring cycle of an open transfer, after odd and even command counts."""
+    run = Run("handshake", seed=81)
+
+    # ring node answers that do not enter the core
+    run.read(jm.ID, value=0x4A430100 + jm.LANES)
+    run.command(jm.OP_WRITE, jm.ZONE1, 5, hop=1, kind="forwarded")
+    run.command(jm.OP_READ, jm.ZONE2, 0x1234, status=jm.DONE, kind="forwarded")
+    run.command(3, jm.ZONE1, 9, expect=jm.ERROR)
+    run.write(0x0B, 9, expect=jm.ERROR)
+    run.write(jm.ID, 9, expect=jm.ERROR)
+    run.read(jm.ZONE1, value=0)
+
+    # replica word 0 of lane 0 holds the core cases' patterns; lane 0 is unused, so never refused
+    pattern = 0x0BADF00D
+    run.memory_write(0, 0, pattern)
+    zone1 = 0
+    zone2 = 0
+    case = 0
+    count = 8
+    for kind in ("ring", "core"):
+        for parity in ("even", "odd"):
+            for position in ("before exec", "after exec", "cycle 1", "cycle 2", "cycle 3"):
+                case += 1
+                value = 0x100 * case + 0x5A
+
+                # one more write where the count since the last reset has the wrong parity
+                if kind == "core":
+                    run.write(jm.MEM_DATA_LO, value)
+                    run.memory_regs[jm.MEM_DATA_LO] = value
+                    count += 1
+                if count % 2 != (parity == "odd"):
+                    run.write(jm.ZONE2, case)
+                    zone2 = case
+                    count += 1
+                if kind == "ring":
+                    victim = run.write(jm.ZONE1, value, kind=None)
+                else:
+                    victim = run.write(jm.MEM_CMD, 1, kind=None)
+
+                # reset fall relative to the request toggle
+                start = run.frames[-1][0]
+                request = jm.ring_time(start + 48)
+                if position == "before exec":
+                    fall = request // jm.CLK_PERIOD + 1
+                elif position == "after exec":
+                    fall = victim + (1 if kind == "ring" else 3)
+                else:
+                    cycle = int(position[-1])
+                    fall = (jm.ring_time(start + 48 + cycle) + 10) // jm.CLK_PERIOD + 1
+                executed = fall * jm.CLK_PERIOD > jm.clk_time(victim)
+                index = len(run.frames) - 1
+                run.checks[index] = (index, "executed" if executed else "cut", jm.DONE, None)
+                release = fall + RESET_LINES
+                run.cases.append((case, kind, parity, count, position, executed))
+
+                if kind == "ring":
+                    run.reset_ring(fall)
+                    run.ring = Run.ring_ready(release)
+                    if executed:
+                        zone1 = value
+                    count = 0
+                else:
+                    run.reset_core(fall)
+                    if not executed:
+                        run.ring = 0
+                    run.ring = max(run.ring, jm.first_ring_after(release * jm.CLK_PERIOD) + 3)
+                    if executed:
+                        pattern = value
+                    zone1 = 0
+                    zone2 = 0
+                    run.write(jm.MEM_ADDR, 0)
+                    run.write(jm.MEM_CMD, 2)
+                    run.read(jm.MEM_DATA_LO, value=pattern)
+                    run.memory_regs = {jm.MEM_ADDR: 0, jm.MEM_DATA_LO: pattern}
+                    count = 3
+                run.read(jm.ZONE1, value=zone1)
+                run.read(jm.ZONE2, value=zone2)
+                count += 2
+    run.finish(run.clk_now() + 10)
+    return run
+
+
 RUNS = {
     "workload": workload,
+    "idle": idle,
+    "phases": phases,
+    "stalls": stalls,
+    "interval": interval,
+    "torn": torn,
+    "resets": resets,
+    "handshake": handshake,
 }
 
 
