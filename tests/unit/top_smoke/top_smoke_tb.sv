@@ -144,10 +144,10 @@ module top_smoke_tb;
     data = response[31:0];
   endtask
 
-  task automatic write_memory(input logic [10:0] address, input logic [47:0] word);
+  task automatic write_memory(input logic [11:0] address, input logic [47:0] word);
     write_register(8'h21, word[31:0]);
     write_register(8'h22, {16'd0, word[47:32]});
-    write_register(8'h20, {21'd0, address});
+    write_register(8'h20, {20'd0, address});
     write_register(8'h23, 32'd1);
   endtask
 
@@ -215,11 +215,11 @@ module top_smoke_tb;
 
     // Replica of lane 0: a single tap at the end of the slice
     for (int tap = 0; tap < 20; tap++) begin
-      write_memory(11'(tap), (tap == 19) ? {16'd0, 16'd16384, 16'd0} : 48'd0);
+      write_memory(12'(tap), (tap == 19) ? {16'd0, 16'd16384, 16'd0} : 48'd0);
     end
 
     // Table word of band 0, segment 0: unit gain, no floor, unit norm
-    write_memory({3'd7, 8'd0}, {16'd4096, 16'd0, 16'd16384});
+    write_memory({4'd8, 8'd0}, {16'd4096, 16'd0, 16'd16384});
 
     // Band 0 on lane 0, read sweep after 40 cells
     write_register(8'h0C, 32'hFFC);
