@@ -186,7 +186,7 @@ module corr_unit_tb;
     eq_count[2] = int'(info[6]);
     rep_count = int'(info[7]);
     tab_count = int'(info[8]);
-    if (cycles <= 0 || cycles > MAX_LINES) begin
+    if ($isunknown(info[0]) || cycles <= 0 || cycles > MAX_LINES) begin
       $fatal(1, "no stimulus in %s", case_dir);
     end
   end
