@@ -23,6 +23,7 @@ module align_buffer (
   output logic [15:0] out_i,
   output logic [15:0] out_q,
   output logic        out_late,
+  output logic        read_issued,
   output logic        busy
 );
 
@@ -302,6 +303,7 @@ module align_buffer (
   assign out_i = word_valid ? capture_data[31:16] : '0;
   assign out_q = word_valid ? capture_data[15:0] : '0;
 
+  assign read_issued = read_slot;
   assign busy = source_ticked | read_slot | defer_q | slot_delay1 | slot_delay2 | out_late;
 
   // Macro and queue checks

@@ -1,6 +1,6 @@
 // Zone blender and output queue.
 // At each read the cell number is placed against the two fade zones, and five cycles later the
-// three band words of that cell are crossfaded as x W + (y - x) d, shifted back by FADE_LOG. Cell r
+// three band words of that cell are crossfaded between the two bands that meet there. Cell r
 // then enters a four-entry queue at edge T0 + 20 (LAG + r) + 9, or is dropped and counted when the
 // queue is full, so a delivered cell always keeps its delay from the trigger.
 module blender (
@@ -160,44 +160,54 @@ module blender (
   end
 
   // Crossfade
-  // x (W - d) + y d equals x W + (y - x) d, and the weighted sum of two
-  // 16-bit words shifted back by FADE_LOG always fits 16 bits.
-  logic signed [23:0] weighted_i;
-  logic signed [23:0] weighted_q;
-  logic signed [23:0] blended_i;
-  logic signed [23:0] blended_q;
-
-  assign weighted_i = (24'(operand_low_i) <<< operand_fade) + operand_step_i * $signed({1'b0, operand_position});
-  assign weighted_q = (24'(operand_low_q) <<< operand_fade) + operand_step_q * $signed({1'b0, operand_position});
-  assign blended_i = weighted_i >>> operand_fade;
-  assign blended_q = weighted_q >>> operand_fade;
-
-  logic             result_valid;
-  logic [15:0]      result_blend_i;
-  logic [15:0]      result_blend_q;
-  logic [15:0]      result_cell;
-  logic [2:0][15:0] result_band_i;
-  logic [2:0][15:0] result_band_q;
+  // x (W - d) + y d shifted back by FADE_LOG equals x + ((y - x) d >>> FADE_LOG),
+  // because x W has no bits below FADE_LOG. The product is registered and the
+  // sum is taken on the way into the queue, and it always fits 16 bits.
+  logic                    product_valid;
+  logic signed [15:0]      product_low_i;
+  logic signed [15:0]      product_low_q;
+  logic signed [22:0]      product_i;
+  logic signed [22:0]      product_q;
+  logic [2:0]              product_fade;
+  logic [15:0]             product_cell;
+  logic [2:0][15:0]        product_band_i;
+  logic [2:0][15:0]        product_band_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
-      result_blend_i <= '0;
-      result_blend_q <= '0;
-      result_cell <= '0;
-      result_band_i <= '0;
-      result_band_q <= '0;
+      product_valid <= 1'b0;
+      product_low_i <= '0;
+      product_low_q <= '0;
+      product_i <= '0;
+      product_q <= '0;
+      product_fade <= '0;
+      product_cell <= '0;
+      product_band_i <= '0;
+      product_band_q <= '0;
     end else begin
-      result_valid <= operand_valid;
+      product_valid <= operand_valid;
       if (operand_valid) begin
-        result_blend_i <= blended_i[15:0];
-        result_blend_q <= blended_q[15:0];
-        result_cell <= operand_cell;
-        result_band_i <= operand_band_i;
-        result_band_q <= operand_band_q;
+        product_low_i <= operand_low_i;
+        product_low_q <= operand_low_q;
+        product_i <= operand_step_i * $signed({1'b0, operand_position});
+        product_q <= operand_step_q * $signed({1'b0, operand_position});
+        product_fade <= operand_fade;
+        product_cell <= operand_cell;
+        product_band_i <= operand_band_i;
+        product_band_q <= operand_band_q;
       end
     end
   end
+
+  logic signed [22:0] fade_i;
+  logic signed [22:0] fade_q;
+  logic [15:0]        blend_i;
+  logic [15:0]        blend_q;
+
+  assign fade_i = product_i >>> product_fade;
+  assign fade_q = product_q >>> product_fade;
+  assign blend_i = 16'(product_low_i + fade_i[15:0]);
+  assign blend_q = 16'(product_low_q + fade_q[15:0]);
 
   // Output queue
   // Entry 0 drives the ports. A pop shifts every entry down, and a push
@@ -215,8 +225,8 @@ module blender (
   logic [3:0]            take_new;
 
   assign pop = queue_valid[0] & det_ready;
-  assign push = result_valid & ~queue_valid[3];
-  assign drop_inc = result_valid & queue_valid[3];
+  assign push = product_valid & ~queue_valid[3];
+  assign drop_inc = product_valid & queue_valid[3];
 
   always_comb begin
     shifted_valid = pop ? {2'b00, queue_valid[3:1]} : {1'b0, queue_valid};
@@ -242,12 +252,12 @@ module blender (
       for (int i = 0; i < 4; i++) begin
         queue_valid[i] <= shifted_valid[i] | take_new[i];
         if (take_new[i]) begin
-          queue_blend_i[i] <= result_blend_i;
-          queue_blend_q[i] <= result_blend_q;
-          queue_band_i[i] <= result_band_i;
-          queue_band_q[i] <= result_band_q;
-          queue_cell[i] <= result_cell;
-          queue_first[i] <= (result_cell == 16'd0);
+          queue_blend_i[i] <= blend_i;
+          queue_blend_q[i] <= blend_q;
+          queue_band_i[i] <= product_band_i;
+          queue_band_q[i] <= product_band_q;
+          queue_cell[i] <= product_cell;
+          queue_first[i] <= (product_cell == 16'd0);
         end else if (pop && i < 3) begin
           queue_blend_i[i] <= queue_blend_i[i+1];
           queue_blend_q[i] <= queue_blend_q[i+1];
@@ -271,6 +281,6 @@ module blender (
   // Late cells of the selected bands
   assign late_add = 2'({1'b0, band_late[0]} + {1'b0, band_late[1]} + {1'b0, band_late[2]});
 
-  assign busy = (|strobe_delay) | operand_valid | result_valid | queue_valid[0];
+  assign busy = (|strobe_delay) | operand_valid | product_valid | queue_valid[0];
 
 endmodule

@@ -533,6 +533,7 @@ module jerez_chn #(
   logic [2:0][15:0] aligned_i;
   logic [2:0][15:0] aligned_q;
   logic [2:0]       aligned_late;
+  logic [2:0]       read_issued;
 
   align_buffer u_align0 (
     .clk         (read_clock),
@@ -554,6 +555,7 @@ module jerez_chn #(
     .out_i       (aligned_i[0]),
     .out_q       (aligned_q[0]),
     .out_late    (aligned_late[0]),
+    .read_issued (read_issued[0]),
     .busy        (align_busy[0])
   );
 
@@ -577,6 +579,7 @@ module jerez_chn #(
     .out_i       (aligned_i[1]),
     .out_q       (aligned_q[1]),
     .out_late    (aligned_late[1]),
+    .read_issued (read_issued[1]),
     .busy        (align_busy[1])
   );
 
@@ -600,6 +603,7 @@ module jerez_chn #(
     .out_i       (aligned_i[2]),
     .out_q       (aligned_q[2]),
     .out_late    (aligned_late[2]),
+    .read_issued (read_issued[2]),
     .busy        (align_busy[2])
   );
 
@@ -645,7 +649,7 @@ module jerez_chn #(
   logic read_issue;
   logic output_waiting;
 
-  assign read_issue = u_align0.read_slot | u_align1.read_slot | u_align2.read_slot;
+  assign read_issue = |read_issued;
   assign output_waiting = det_ready & ~det_valid;
 
   assert property (@(posedge clk) disable iff (!core_rst_n)
