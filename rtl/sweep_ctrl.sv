@@ -1,9 +1,9 @@
 // Burst, sweep and read schedule control.
-// The capture registers put every pin event one cycle behind its edge, so this block decides the
-// actions of an edge in the cycle after it and registers them at the next edge. A trigger for
-// FIRST_SUB starts a burst, loads the working copy when a commit was pending, and each accepted
-// band trigger restarts that band's frames, latches its band copies and opens a new sweep. The
-// read side counts the working lag from the burst start and then reads one cell every 20 cycles.
+// A FIRST_SUB trigger starts a burst and loads the working copy when a commit was pending, and each
+// accepted band trigger restarts that band's frames, latches its band copies and opens a new sweep.
+// The read side counts the working lag from the burst start and then reads one cell every 20 cycles.
+// Pin events arrive one cycle after their edge, so an edge's actions are decided in the cycle after
+// it and registered at the next edge.
 module sweep_ctrl #(
   parameter int LANES = 6
 ) (
