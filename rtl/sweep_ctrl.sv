@@ -259,7 +259,7 @@ module sweep_ctrl #(
     end
   end
 
-  assign read_start_now = (burst_start | lag_pending) & (remaining_now == '0);
+  assign read_start_now = burst_start ? (loaded_read_lag == '0) : (lag_pending & (lag_remaining == 14'd1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,7 +281,7 @@ module sweep_ctrl #(
   logic        active_now;
   logic [4:0]  read_phase_now;
   logic [15:0] cell_now;
-  logic [15:0] count_limit;
+  logic        last_now;
   logic        strobe_now;
 
   always_comb begin
@@ -289,12 +289,12 @@ module sweep_ctrl #(
       active_now = (loaded_read_count != '0);
       read_phase_now = '0;
       cell_now = '0;
-      count_limit = loaded_read_count;
+      last_now = (loaded_read_count == 16'd1);
     end else begin
       active_now = read_active;
       read_phase_now = (read_phase == FRAME_LAST) ? 5'd0 : read_phase + 5'd1;
       cell_now = next_cell;
-      count_limit = sweep_count;
+      last_now = (next_cell + 16'd1 == sweep_count);
     end
   end
 
@@ -310,7 +310,7 @@ module sweep_ctrl #(
       read_zone2 <= '0;
       read_fade_log <= '0;
     end else begin
-      read_active <= active_now & ~(strobe_now & (cell_now + 16'd1 == count_limit));
+      read_active <= active_now & ~(strobe_now & last_now);
       if (active_now) begin
         read_phase <= read_phase_now;
       end
