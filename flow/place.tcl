@@ -1,0 +1,183 @@
+# Placement: global placement, scan stitching, repair and legalization, then slow-corner timing
+
+source $::env(KIT_SETUP)
+foreach lib $SLOW_LIB_FILES { read_liberty $lib }
+read_db $::env(BUILD)/2_pdn.odb
+read_sdc $::env(SDC)
+source $::env(BUILD)/2_regions.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(BUILD)/3_place
+
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# Wire estimate until the layer values are fitted to extraction of this block
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+
+# Synthesis buffered without places, and repair buffers again once cells have them
+remove_buffers
+
+# First global placement, with the scan pins still open
+set density 0.70
+global_placement -density $density
+
+# Scan chains: flops in 16 bands by height, each band a snake of 30 um columns from west to east
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+    set bbox [$inst getBBox]
+    lappend flops [list [expr {[$bbox xCenter] / $dbu}] [expr {[$bbox yCenter] / $dbu}] $inst]
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chains [llength [lsearch -all -inline [lmap bterm [$block getBTerms] { $bterm getName }] scan_in*]]
+set flops [lsort -real -index 1 $flops]
+set start 0
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * [llength $flops] / $chains}]
+    set band [lmap flop [lrange $flops $start [expr {$end - 1}]] {
+        lassign $flop x y inst
+        set column [expr {int($x / 30.0)}]
+        list $column [expr {$column % 2 ? -$y : $y}] $inst
+    }]
+    set band [lsort -real -index 1 $band]
+    set order [lmap flop [lsort -integer -index 0 $band] { lindex $flop 2 }]
+    set start $end
+
+    # A chain must not end on the first stage of a synchronizer
+    if {[string match *stage1* [[lindex $order end] getName]]} {
+        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+
+    set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+    foreach inst $order {
+        [$inst findITerm SCE] connect $scan_enable
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan]
+            [$inst findITerm Q] connect $previous
+        }
+    }
+
+    # The chain's last flop takes over the scan output, whose old driver is dropped once it reads
+    # nothing else
+    set port [$block findBTerm scan_out\[$chain\]]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        set inputs [lmap iterm [$driver getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            $iterm getNet
+        }]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+    }
+    lappend lengths [llength $order]
+}
+puts "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
+# Ties next to their loads
+foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+    if {[string match *tie* $master]} {
+        set output [get_lib_pins -of_objects [get_lib_cells $master] -filter "direction == output"]
+        repair_tie_fanout -separation 1.0 $master/[get_name $output]
+    }
+}
+
+# Second global placement, timing driven, from the first
+global_placement -incremental -timing_driven -density $density
+
+# Region densities: cell area by centre over the free area of each region
+foreach region [array names region_bounds] { set region_cells($region) 0.0 }
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set bbox [$inst getBBox]
+    set x [expr {double([$bbox xCenter]) / $dbu}]
+    set y [expr {double([$bbox yCenter]) / $dbu}]
+    foreach region [array names region_bounds] {
+        lassign $region_bounds($region) x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            set region_cells($region) [expr {$region_cells($region) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+}
+set density_report {}
+foreach region {west middle east} {
+    lappend density_report [format "density %-6s %5.1f%% after global placement (%.0f of %.0f um2)" $region \
+        [expr {100 * $region_cells($region) / $region_free($region)}] $region_cells($region) $region_free($region)]
+}
+puts [join $density_report \n]
+
+# Repair: design rules, then setup with the placement margin
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.8
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Supplies of the cells that placement added
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+if {$unconnected} { error "$unconnected supply pins are not connected" }
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+# Slow-corner timing
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports.paths.rpt
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $reports.endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.rules.rpt
+
+# Worst read path of each SRAM port, from its clock pin
+set macro_report [open $reports.macros.rpt w]
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    foreach clock [get_pins -of_objects $macro -filter "name =~ *_CLK"] {
+        foreach path [find_timing_paths -path_delay max -from $clock -group_path_count 1] {
+            puts $macro_report [format "%-46s %-5s slack %6.3f ns to %s" [get_full_name $macro] [get_name $clock] \
+                [get_property $path slack] [get_full_name [$path endpoint]]]
+        }
+    }
+}
+close $macro_report
+
+set core [$block getCoreArea]
+set area 0.0
+set scan_flops 0
+set gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm GATE] ne "NULL"} { incr gates }
+}
+set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+set summary [open $reports.summary.txt w]
+puts $summary "# Generated by flow/place.tcl"
+puts $summary "instances [llength [$block getInsts]]"
+puts $summary "scan_flops $scan_flops"
+puts $summary "clock_gates $gates"
+puts $summary [format "utilization_pct %.2f" [expr {100 * $area / ([$core dx] * [$core dy] / $dbu / $dbu)}]]
+puts $summary [format "wns_ns %.3f" [sta::worst_slack -max]]
+puts $summary [format "tns_ns %.3f" [sta::total_negative_slack -max]]
+puts $summary "setup_violations [sta::endpoint_violation_count max]"
+puts $summary "worst_path [get_full_name [$worst startpoint]] -> [get_full_name [$worst endpoint]]"
+puts $summary [join $density_report \n]
+close $summary
+puts [exec cat $reports.summary.txt]
+
+write_db $::env(BUILD)/3_place.odb
+write_def $::env(BUILD)/3_place.def
