@@ -193,10 +193,26 @@ module cfg_regs #(
 
   // Write classes
   assign address_writable = address_known & (cmd_addr != ADDR_ID);
-  assign commit_write = is_write & (cmd_addr == ADDR_COMMIT) & cmd_wdata[0];
+  logic apply_write;
+  logic [7:0] apply_addr;
+  logic [31:0] apply_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_write <= 1'b0;
+      apply_addr <= '0;
+      apply_data <= '0;
+    end else begin
+      apply_write <= is_write;
+      if (is_write) begin
+        apply_addr <= cmd_addr;
+        apply_data <= cmd_wdata;
+      end
+    end
+  end
+  assign commit_write = apply_write & (apply_addr == ADDR_COMMIT) & apply_data[0];
 
   always_comb begin
-    case (cmd_addr)
+    case (apply_addr)
       ADDR_BAND_EN,
       ADDR_NCO_FREQ0,
       ADDR_NCO_FREQ1,
@@ -209,7 +225,7 @@ module cfg_regs #(
       ADDR_READ_COUNT,
       ADDR_ZONE1,
       ADDR_ZONE2,
-      ADDR_FADE_LOG: setting_write = is_write;
+      ADDR_FADE_LOG: setting_write = apply_write;
       default: setting_write = 1'b0;
     endcase
   end
@@ -268,22 +284,22 @@ module cfg_regs #(
       zone1 <= 16'd0;
       zone2 <= 16'd0;
       fade_log <= 3'd0;
-    end else if (is_write) begin
-      case (cmd_addr)
-        ADDR_BAND_EN: band_en <= cmd_wdata[2:0];
-        ADDR_FIRST_SUB: first_sub <= cmd_wdata[1:0];
-        ADDR_NCO_FREQ0: nco_freq[0] <= cmd_wdata;
-        ADDR_NCO_FREQ1: nco_freq[1] <= cmd_wdata;
-        ADDR_NCO_FREQ2: nco_freq[2] <= cmd_wdata;
-        ADDR_LANE_MAP: lane_map <= cmd_wdata[2*LANES-1:0];
-        ADDR_WAVE_SET: wave_set <= cmd_wdata[11:0];
-        ADDR_SHIFT: shift <= cmd_wdata[14:0];
-        ADDR_SEG_SHIFT: seg_shift <= cmd_wdata[3:0];
-        ADDR_READ_LAG: read_lag <= cmd_wdata[8:0];
-        ADDR_READ_COUNT: read_count <= cmd_wdata[15:0];
-        ADDR_ZONE1: zone1 <= cmd_wdata[15:0];
-        ADDR_ZONE2: zone2 <= cmd_wdata[15:0];
-        ADDR_FADE_LOG: fade_log <= (cmd_wdata[2:0] == 3'd7) ? 3'd6 : cmd_wdata[2:0];
+    end else if (apply_write) begin
+      case (apply_addr)
+        ADDR_BAND_EN: band_en <= apply_data[2:0];
+        ADDR_FIRST_SUB: first_sub <= apply_data[1:0];
+        ADDR_NCO_FREQ0: nco_freq[0] <= apply_data;
+        ADDR_NCO_FREQ1: nco_freq[1] <= apply_data;
+        ADDR_NCO_FREQ2: nco_freq[2] <= apply_data;
+        ADDR_LANE_MAP: lane_map <= apply_data[2*LANES-1:0];
+        ADDR_WAVE_SET: wave_set <= apply_data[11:0];
+        ADDR_SHIFT: shift <= apply_data[14:0];
+        ADDR_SEG_SHIFT: seg_shift <= apply_data[3:0];
+        ADDR_READ_LAG: read_lag <= apply_data[8:0];
+        ADDR_READ_COUNT: read_count <= apply_data[15:0];
+        ADDR_ZONE1: zone1 <= apply_data[15:0];
+        ADDR_ZONE2: zone2 <= apply_data[15:0];
+        ADDR_FADE_LOG: fade_log <= (apply_data[2:0] == 3'd7) ? 3'd6 : apply_data[2:0];
         default: ;
       endcase
     end

@@ -51,15 +51,15 @@ module sweep_ctrl #(
   localparam logic [4:0] FRAME_LAST = 5'd19;
 
   // Burst start and load
-  // A commit written at the trigger's own edge is already visible here, so
-  // the load looks at the flag as it stood one cycle earlier.
+  // Register writes apply one edge after their execution edge, in step with
+  // the trigger capture register, so the flag seen here is the one that
+  // stood before the trigger's own edge.
   logic       burst_open;
-  logic       commit_before;
   logic       burst_start;
   logic [2:0] trigger_band;
 
   assign burst_start = trig_valid & (trig_sub != 2'd3) & (trig_sub == first_sub);
-  assign load = burst_start & commit_before;
+  assign load = burst_start & commit_pending;
 
   always_comb begin
     trigger_band = '0;
@@ -71,10 +71,8 @@ module sweep_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_open <= 1'b0;
-      commit_before <= 1'b0;
     end else begin
       burst_open <= burst_open | burst_start;
-      commit_before <= commit_pending & ~load;
     end
   end
 

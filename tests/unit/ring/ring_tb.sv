@@ -363,11 +363,13 @@ module ring_tb;
   end
 
   // Register change monitor
-  // A programmed value may change only at an edge that executed a command,
-  // or through the core reset.
+  // A programmed value may change only at an edge that executed a command
+  // or at the edge after it (settings apply one edge late, in step with the
+  // trigger capture), or through the core reset.
   logic [216:0] settings;
   logic [216:0] settings_last;
   bit request_last = 1'b0;
+  bit request_before_last = 1'b0;
   bit core_reset_seen = 1'b1;
 
   assign settings = {band_en, first_sub, nco_freq, lane_map, wave_set, shift, seg_shift, read_lag, read_count, zone1, zone2, fade_log, u_regs.mem_addr, u_regs.mem_cmd};
@@ -377,10 +379,11 @@ module ring_tb;
   end
 
   always @(posedge clk) begin
-    if (settings !== settings_last && !request_last && !core_reset_seen) begin
+    if (settings !== settings_last && !request_last && !request_before_last && !core_reset_seen) begin
       fail("a register changed without a command");
     end
     settings_last = settings;
+    request_before_last = request_last;
     request_last = u_regs.request;
     core_reset_seen = !core_rst_n;
   end
