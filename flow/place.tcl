@@ -17,8 +17,15 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 
-# Synthesis buffered without places, and repair buffers again once cells have them
-remove_buffers
+# Synthesis buffered without places, and repair buffers again once cells have them. Buffers
+# that drive ports stay, because removing one joins its port to the net behind it.
+set buffers {}
+foreach inst [$block getInsts] {
+    if {![string match *_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [llength [$output getBTerms]] == 0} { lappend buffers [$inst getName] }
+}
+if {[llength $buffers]} { remove_buffers $buffers }
 
 # First global placement, with the scan pins still open
 set density 0.70
@@ -63,22 +70,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # The chain's last flop takes over the scan output, whose old driver is dropped once it reads
-    # nothing else
-    set port [$block findBTerm scan_out\[$chain\]]
-    set old [$port getNet]
-    $port disconnect
-    $port connect $previous
-    while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-        set driver [[lindex [$old getITerms] 0] getInst]
-        set inputs [lmap iterm [$driver getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            $iterm getNet
-        }]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old
-        set old [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+    # The port buffer of the scan output, which synthesis fed from a tie, now reads the last flop
+    set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+    set buffer {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "X"} { set buffer [$iterm getInst] }
     }
+    if {$buffer eq {}} { error "scan_out\[$chain\] has no port buffer" }
+    [$buffer findITerm A] connect $previous
     lappend lengths [llength $order]
 }
 puts "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"

@@ -49,6 +49,45 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Clock gates whose test enable synthesis tied low, directly or through buffers, would stay shut
+# in shift, so they take scan_en. The buffers left without loads go.
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gates 0
+foreach inst [$block getInsts] {
+    set test [$inst findITerm SCE]
+    if {$test eq "NULL" || [$inst findITerm GATE] eq "NULL" || [$test getNet] eq "NULL"} continue
+    set source [driver [$test getNet]]
+    while {$source ne "NULL" && [[$source getMTerm] getName] eq "X"} {
+        set source [driver [[[$source getInst] findITerm A] getNet]]
+    }
+    if {$source ne "NULL" && [[$source getMTerm] getName] eq "L_LO"} {
+        $test connect $scan_enable
+        incr gates
+    }
+}
+set dropped 0
+set idle 1
+while {$idle} {
+    set idle 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$inst findITerm A] eq "NULL" || [llength [$inst getITerms]] > 4} continue
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr dropped
+        set idle 1
+    }
+}
+puts "scan: $gates clock gates had their test enable tied low and now take scan_en, $dropped idle buffers dropped"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[regexp {_df} [[$inst getMaster] getName]]} { incr left }

@@ -328,6 +328,12 @@ def check_scan(design, masters):
     open_enables = [f for f in scan_flops if net_of.get((f, "SCE")) not in enable_nets]
     report("scan enable", scan_flops and not open_enables,
            f"{len(scan_flops) - len(open_enables)} of {len(scan_flops)} scan flops on scan_en")
+    gates = {n for n, c in design["components"].items()
+             if {"GATE", "SCE", "GCLK"} <= set(masters[c[0]]["pins"])}
+    shut = [g for g in gates if net_of.get((g, "SCE")) not in enable_nets]
+    report("clock gate test enable", not shut,
+           f"{len(gates) - len(shut)} of {len(gates)} clock gates open on scan_en"
+           + (f", such as {unescape(shut[0])}" if shut else ""))
 
     lengths = []
     seen = set()
