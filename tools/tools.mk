@@ -1,7 +1,7 @@
 # Tool commands and options, for the root Makefile
 
 # Synthesis
-SYNTH_FILES := tools/synth.tcl tools/tools.mk
+SYNTH_FILES := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_LOG = $(DESIGN_DIR)/synth.log
 SYNTH_RUN = : $(SYNTH_VERSION); \
@@ -12,7 +12,7 @@ SYNTH_RUN = : $(SYNTH_VERSION); \
 
 # Equivalence of the synthesized netlist with the RTL. eqcheck refuses inputs through a link and
 # inputs in its working folder, so it runs in the real folder with copies one folder below.
-EQUIV_FILES := tools/eqcheck_job.tcl tools/tools.mk
+EQUIV_FILES := tools/eqcheck_job.tcl
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_DIR = $(DESIGN_DIR)/equiv
 EQUIV_RUN = : $(EQUIV_VERSION); \
@@ -22,3 +22,12 @@ EQUIV_RUN = : $(EQUIV_VERSION); \
 	cd "$$(realpath $(EQUIV_DIR))"; \
 	eqcheck --config job.yaml > eqcheck.out 2>&1 || { grep -m 3 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit 1; }; \
 	grep -m 1 'Verdict' eqcheck.out
+
+# Place and route, with OpenROAD's command line and Tcl
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+PNR = laypnr -no_init -threads $(THREADS) -exit
+
+# Simulation: four-state runs, and Verilator's options and harnesses
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+SIM = poppy sim
+SIM_VERILATE = poppy verilate
