@@ -31,56 +31,8 @@ if {[llength $buffers]} { remove_buffers $buffers }
 set density 0.70
 global_placement -density $density
 
-# Scan chains: flops in 16 bands by height, each band a snake of 30 um columns from west to east
-set flops {}
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
-    set bbox [$inst getBBox]
-    lappend flops [list [expr {[$bbox xCenter] / $dbu}] [expr {[$bbox yCenter] / $dbu}] $inst]
-}
-set scan_enable [[$block findBTerm scan_en] getNet]
-set chains [llength [lsearch -all -inline [lmap bterm [$block getBTerms] { $bterm getName }] scan_in*]]
-set flops [lsort -real -index 1 $flops]
-set start 0
-set lengths {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set end [expr {($chain + 1) * [llength $flops] / $chains}]
-    set band [lmap flop [lrange $flops $start [expr {$end - 1}]] {
-        lassign $flop x y inst
-        set column [expr {int($x / 30.0)}]
-        list $column [expr {$column % 2 ? -$y : $y}] $inst
-    }]
-    set band [lsort -real -index 1 $band]
-    set order [lmap flop [lsort -integer -index 0 $band] { lindex $flop 2 }]
-    set start $end
-
-    # A chain must not end on the first stage of a synchronizer
-    if {[string match *stage1* [[lindex $order end] getName]]} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-    }
-
-    set previous [[$block findBTerm scan_in\[$chain\]] getNet]
-    foreach inst $order {
-        [$inst findITerm SCE] connect $scan_enable
-        [$inst findITerm SCD] connect $previous
-        set previous [[$inst findITerm Q] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block [$inst getName]_scan]
-            [$inst findITerm Q] connect $previous
-        }
-    }
-
-    # The port buffer of the scan output, which synthesis fed from a tie, now reads the last flop
-    set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
-    set buffer {}
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "X"} { set buffer [$iterm getInst] }
-    }
-    if {$buffer eq {}} { error "scan_out\[$chain\] has no port buffer" }
-    [$buffer findITerm A] connect $previous
-    lappend lengths [llength $order]
-}
-puts "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+# Scan chains by location on the first placement
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Ties next to their loads
 foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
