@@ -115,9 +115,15 @@ module jerez_chn_tb;
   int          transfer_count;
   int          first_transfer_edge;
   int          last_transfer_edge;
+  bit          valid_before;
+  bit          previous_valid;
   bit          sweep_open;
+  bit          sweep_timed;
+  logic [15:0] sweep_cell;
   longint      sweep_delay;
   int          sweep_count;
+  int          timed_count;
+  int          on_schedule_count;
 
   // Ring side
   int          transmit_index;
@@ -275,6 +281,8 @@ module jerez_chn_tb;
         fail($sformatf("%s: det_ outputs changed while det_ready was low, held %s now %s",
                        where, describe(held_control, held_data), describe(control, data)));
     end
+    valid_before = previous_valid;
+    previous_valid = (det_valid === 1'b1);
     hold_pending = (det_valid === 1'b1 && det_ready === 1'b0);
     held_control = control;
     held_data = data;
@@ -311,19 +319,32 @@ module jerez_chn_tb;
     end
 
     // Trigger-to-cell delay
-    if (streaming) begin
+    // Where det_ready can be low, only a transfer that follows an empty FIFO
+    // is sure to be on its schedule, so only those are compared.
+    begin
       longint delay;
-      delay = longint'(cycle) - 20 * longint'(control[15:0]);
-      if (control[16] === 1'b1) begin
+      logic [15:0] range_cell;
+      range_cell = control[15:0];
+      delay = longint'(cycle) - 20 * longint'(range_cell);
+      if (control[16] === 1'b1 || !sweep_open || range_cell <= sweep_cell) begin
+        if (streaming && control[16] !== 1'b1)
+          fail($sformatf("%s: cell %0d transferred before any det_first of its sweep", where, range_cell));
+        if (control[16] === 1'b1 && range_cell !== 16'd0)
+          fail($sformatf("%s: det_first with cell %0d", where, range_cell));
         sweep_open = 1'b1;
-        sweep_delay = delay;
+        sweep_timed = 1'b0;
         sweep_count++;
-        if (control[15:0] !== 16'd0)
-          fail($sformatf("%s: det_first with cell %0d", where, control[15:0]));
-      end else if (!sweep_open) begin
-        fail($sformatf("%s: cell %0d transferred before any det_first of its sweep", where, control[15:0]));
-      end else if (delay != sweep_delay) begin
-        fail($sformatf("%s: cell %0d at delay %0d, its sweep started at delay %0d", where, control[15:0], delay, sweep_delay));
+      end
+      sweep_cell = range_cell;
+      if (streaming || !valid_before) begin
+        if (!sweep_timed) begin
+          sweep_timed = 1'b1;
+          sweep_delay = delay;
+          timed_count++;
+        end else if (delay != sweep_delay) begin
+          fail($sformatf("%s: cell %0d at delay %0d, its sweep started at delay %0d", where, range_cell, delay, sweep_delay));
+        end
+        on_schedule_count++;
       end
     end
   endtask
@@ -526,10 +547,8 @@ module jerez_chn_tb;
     finished = 1'b1;
     $display("test %s: %0d cycles, %0d transfers for %0d expected, %0d ring frames sent, %0d received",
              test_name, cycles, transfer_count, expected_count, transmit_index, received_count);
-    if (streaming)
-      $display("trigger-to-cell delay checked in %0d read sweeps", sweep_count);
-    else
-      $display("trigger-to-cell delay not checked, det_ready is low in some cycles");
+    $display("trigger-to-cell delay: %0d transfers on schedule in %0d of %0d read sweeps",
+             on_schedule_count, timed_count, sweep_count);
     noun = errors == 1 ? "error" : "errors";
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -556,8 +575,14 @@ module jerez_chn_tb;
     first_transfer_edge = 0;
     last_transfer_edge = 0;
     sweep_open = 1'b0;
+    valid_before = 1'b0;
+    previous_valid = 1'b0;
+    sweep_timed = 1'b0;
+    sweep_cell = '0;
     sweep_delay = 0;
     sweep_count = 0;
+    timed_count = 0;
+    on_schedule_count = 0;
     transmit_index = 0;
     receiving = 1'b0;
     received_count = 0;
