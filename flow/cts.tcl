@@ -1,0 +1,91 @@
+# Clock tree, timing repair behind it, and legalization
+
+source $::env(KIT_SETUP)
+foreach lib [concat $SLOW_LIB_FILES $FAST_LIB_FILES] { read_liberty $lib }
+read_db $::env(BUILD)/3_place.odb
+
+# Functional and shift modes, each at the slow and the fast corner
+set modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+foreach {mode sdc} $modes { set_mode $mode }
+foreach {mode sdc} $modes {
+    define_scene ${mode}_slow -mode $mode -liberty $SLOW_LIB_FILES
+    define_scene ${mode}_fast -mode $mode -liberty $FAST_LIB_FILES
+}
+foreach {mode sdc} $modes {
+    set_mode $mode
+    read_sdc $sdc
+}
+source [file join [file dirname [info script]] stage_margins.tcl]
+
+set block [ord::get_db_block]
+set reports $::env(BUILD)/4_cts
+set start [clock seconds]
+
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# Wire estimate until the layer values are fitted to extraction of this block
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+
+estimate_parasitics -placement
+set record [stage_record placement]
+
+# Tree from the kit's clock cells only. Liberty's fanout limit of 8 binds clock nets as well, so
+# no leaf cluster takes more than 8 sinks.
+set gates_before [lsort [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $CLOCK_GATE_CELLS} continue
+    $inst getName
+}]]
+# Options that only our router's own tree builder takes, such as its bound on skew, come from the
+# tool set-up.
+set tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
+clock_tree_synthesis -buf_list $CTS_BUF_LIST -root_buf [lindex $CTS_BUF_LIST end] \
+    -sink_clustering_size 8 {*}$tool_options
+report_cts -out_file $reports.tree.rpt
+
+# The clock gates stay where the RTL put them: one copied or removed by the tree builder is an error
+set gates_after [lsort [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $CLOCK_GATE_CELLS} continue
+    $inst getName
+}]]
+if {$gates_after ne $gates_before} {
+    error "the clock tree changed the clock gates: [llength $gates_before] before, [llength $gates_after] after"
+}
+
+write_db $::env(BUILD)/4_1_tree.odb
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again
+set ::clock_tree_built 1
+foreach {mode sdc} $modes {
+    set_mode $mode
+    read_sdc $sdc
+}
+estimate_parasitics -placement
+set record [concat $record [stage_record tree_unrepaired]]
+
+# Setup with the clock-tree margin, then hold at every corner. The margin on hold also covers the
+# SRAM inputs, whose hold needs were the first to fail on this kit.
+repair_timing -setup -setup_margin 0.5
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_db $::env(BUILD)/4_cts.odb
+write_def $::env(BUILD)/4_cts.def
+
+# Reports
+report_clock_skew -setup > $reports.skew.rpt
+report_clock_skew -hold >> $reports.skew.rpt
+report_clock_latency > $reports.latency.rpt
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -scenes $scene -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $reports.$scene.max.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $reports.$scene.min.rpt
+}
+set_mode func
+set record [concat $record [stage_record tree] [clock_record clk {func_slow func_fast}] \
+    [clock_record ring_clk {func_slow func_fast}]]
+lappend record runtime_s [expr {[clock seconds] - $start}]
+write_record $reports.summary.txt cts.tcl $record

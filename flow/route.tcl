@@ -1,0 +1,107 @@
+# Global route with repair, antennas, detailed route and fill
+
+source $::env(KIT_SETUP)
+foreach lib [concat $SLOW_LIB_FILES $FAST_LIB_FILES] { read_liberty $lib }
+read_db $::env(BUILD)/4_cts.odb
+
+# Functional and shift modes, each at the slow and the fast corner, behind the built tree
+set modes [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+foreach {mode sdc} $modes { set_mode $mode }
+foreach {mode sdc} $modes {
+    define_scene ${mode}_slow -mode $mode -liberty $SLOW_LIB_FILES
+    define_scene ${mode}_fast -mode $mode -liberty $FAST_LIB_FILES
+}
+set ::clock_tree_built 1
+foreach {mode sdc} $modes {
+    set_mode $mode
+    read_sdc $sdc
+}
+source [file join [file dirname [info script]] stage_margins.tcl]
+
+set reports $::env(BUILD)/5_route
+set start [clock seconds]
+set record {}
+
+proc masters {type} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] eq $type} { lappend names [$master getName] }
+        }
+    }
+    return [lsort $names]
+}
+
+proc count_violations {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+
+# Global route. Metal1 carries the rails and the cells' pins, and a crowded Metal2 slows the
+# detailed router most, so the lower layers keep the most room in hand.
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $reports.congestion.rpt
+estimate_parasitics -global_routing
+set record [concat $record [stage_record global_unrepaired]]
+
+# Repair with the global-route margin, the routes following each change
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.25
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports.congestion.rpt
+estimate_parasitics -global_routing
+set record [concat $record [stage_record global]]
+
+# Antennas, with room in hand for the wires that detailed routing makes longer
+repair_antennas [lindex [masters CORE_ANTENNACELL] 0] -ratio_margin 30
+check_antennas -report_file $reports.antenna_global.rpt
+
+write_db $::env(BUILD)/5_1_grt.odb
+write_def $::env(BUILD)/5_1_grt.def
+lappend record global_runtime_s [expr {[clock seconds] - $start}]
+
+detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+lappend record router_violations [count_violations $reports.drc.rpt]
+
+# Fill from the kit's spacers without the decap cells, which break M1.b
+set fillers [lsearch -all -inline -not [masters CORE_SPACER] *decap*]
+filler_placement $fillers
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $reports.drc_filled.rpt
+lappend record filled_violations [count_violations $reports.drc_filled.rpt]
+lappend record antenna_violations [check_antennas -report_file $reports.antenna.rpt]
+
+write_db $::env(BUILD)/5_route.odb
+write_def $::env(BUILD)/5_route.def
+file copy -force $::env(BUILD)/5_route.odb $::env(BUILD)/final.odb
+file copy -force $::env(BUILD)/5_route.def $::env(BUILD)/final.def
+write_verilog -remove_cells $fillers $::env(BUILD)/final.v
+lappend record route_runtime_s [expr {[clock seconds] - $start}]
+
+# Routed timing from extraction with the kit's rules
+extract_parasitics -ext_model_file $KIT_ROOT/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $reports.spef
+read_spef $reports.spef
+set record [concat $record [stage_record routed]]
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -scenes $scene -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $reports.$scene.max.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $reports.$scene.min.rpt
+}
+lappend record runtime_s [expr {[clock seconds] - $start}]
+write_record $reports.summary.txt route.tcl $record
