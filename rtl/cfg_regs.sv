@@ -7,7 +7,7 @@
 // when the replica or table port reports it done. Besides the registers this
 // keeps the commit flag and the saturating status counters.
 module cfg_regs #(
-  parameter int LANES = 6
+  parameter int LANES = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

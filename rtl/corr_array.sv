@@ -4,7 +4,7 @@
 // lanes' taps and has them hold their frame results, and one adder tree then sums a band a cycle,
 // lowest band first. Frame k gives cell k - (20 n - 1), issued only from cell 0 on and until an abort.
 module corr_array #(
-  parameter int LANES = 6
+  parameter int LANES = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

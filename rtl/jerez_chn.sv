@@ -5,7 +5,7 @@
 // the result for the detection block. The configuration ring runs on its own clock, which scan
 // mode replaces with the core clock.
 module jerez_chn #(
-  parameter int LANES = 6
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -5,7 +5,7 @@
 // Pin events arrive one cycle after their edge, so an edge's actions are decided in the cycle after
 // it and registered at the next edge.
 module sweep_ctrl #(
-  parameter int LANES = 6
+  parameter int LANES = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,
