@@ -88,10 +88,11 @@ at ``20 W + t`` for cycle *t*. The macro is read in every one of those
 cycles, so its port is fully used while the band runs, and ring access
 to a running lane's replica is refused.
 
-With six lanes the planned lane map gives the short band lane 0, the
-medium band lanes 1 and 2, and the long band lanes 3 to 5. The delay
-lines are therefore 20, 40 and 60 samples long and 120 replica taps are
-applied per output sample. The twelve waveform sets of 20 taps use 240 of
+``LANES`` is 8, set from the first synthesis (the run record of the
+first synthesis gives the figures). The planned lane map gives the short
+band lane 0, the medium band lanes 1 to 3, and the long band lanes 4 to
+7. The delay lines are therefore 20, 60 and 80 samples long and 160
+replica taps are applied per output sample. The twelve waveform sets of 20 taps use 240 of
 the 256 words of each replica macro.
 
 A target whose echo starts in cell *c* peaks in frame ``c + 20 n - 1``
@@ -174,9 +175,9 @@ keeps a fixed delay from the burst's first trigger, which is what the
 detection block relies on.
 
 The read lag must cover the latest band's trigger and its compression
-delay. With the long band on three lanes and a trigger spacing of *D*
+delay. With the long band on four lanes and a trigger spacing of *D*
 cells, the last write that cell *r* needs is due at
-``T0 + 20 (D + r + 60 + 4)``, so ``LAG >= D + 65`` keeps every cell valid,
+``T0 + 20 (D + r + 80 + 4)``, so ``LAG >= D + 85`` keeps every cell valid,
 and ``LAG <= 500`` keeps every cell ahead of its overwrite by the next 512
 writes with margin. A cell that is not valid is output as zero and
 counted, so a wrong lag is seen in ``LATE_COUNT`` and never as data at
