@@ -31,3 +31,6 @@ PNR = laypnr -no_init -threads $(THREADS) -exit
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
+
+# Commands that the checks require on the path
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
