@@ -68,3 +68,5 @@ else
 floorplan place:
 	@echo "$@: flow/layout.mk is not in this checkout" >&2; exit 1
 endif
+
+include scripts/checks.mk

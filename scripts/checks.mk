@@ -1,0 +1,32 @@
+# Landing checks and unit tests
+.PHONY: ci tools-check vectors-check unit unit-front unit-correlator unit-ring unit-top floorplan-check
+
+ci:
+	scripts/ci_checks.sh
+
+tools-check:
+	@missing=0; for command in $(TOOL_COMMANDS); do \
+	  command -v $$command >/dev/null 2>&1 || { echo "missing: $$command"; missing=1; }; \
+	done; exit $$missing
+
+# Committed vectors equal what the generator writes now
+vectors-check:
+	rm -rf $(BUILD)/vectors
+	python3 tests/cases/gen_cases.py --out $(BUILD)/vectors
+	diff -r -q tests/cases $(BUILD)/vectors -x '*.py' -x '*.rst' -x '__pycache__'
+
+unit: unit-front unit-correlator unit-ring unit-top
+
+unit-front:
+	python3 tests/unit/front_end/run.py --seed 1
+
+unit-correlator:
+	BUILD_DIR=$(abspath $(BUILD))/unit/correlator sh tests/unit/correlator/run.sh
+
+unit-ring:
+	$(MAKE) -C tests/unit/ring run BUILD=$(abspath $(BUILD))/unit/ring
+
+unit-top:
+	$(MAKE) -C tests/unit/top_smoke run BUILD=$(abspath $(BUILD))/unit/top_smoke
+
+floorplan-check: check-floorplan check-floorplan-bad
