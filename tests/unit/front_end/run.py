@@ -165,8 +165,8 @@ def main():
     print(result.stdout.strip())
     if result.stderr.strip():
         print(result.stderr.strip())
-    lines = result.stdout.strip().splitlines()
-    passed = result.returncode == 0 and lines and lines[-1] == "FRONT END PASS"
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith("FRONT END ")]
+    passed = result.returncode == 0 and verdicts == ["FRONT END PASS"]
     return 0 if passed else 1
 
 
