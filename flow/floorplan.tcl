@@ -183,7 +183,6 @@ foreach inst $replicas {
     }
     incr lane
 }
-set west_edge [expr {$column_left - $halo - $columns * $replica_width - ($columns - 1) * $mouth - $halo}]
 
 proc clip {x1 y1 x2 y2} {
     list [expr {max($x1, $::core_left)}] [expr {max($y1, $::core_bottom)}] \
@@ -216,11 +215,7 @@ foreach inst $placed {
     }
 }
 
-# Regions and what each group of units needs there
-set regions [list \
-    west [list $core_left $core_bottom $west_edge $core_top] \
-    middle [list $west_edge $core_bottom $column_left $core_top] \
-    east [list $column_left $core_bottom $core_right $core_top]]
+# Groups of units by region
 set groups {
     west {u_mix* u_dec*}
     middle {u_corr*}
@@ -239,27 +234,35 @@ foreach blockage [$block getBlockages] {
     lappend keepouts [lmap value [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] { expr {double($value) / $dbu} }]
 }
 set step 10.0
-foreach {region bounds} $regions {
-    lassign $bounds x1 y1 x2 y2
+proc free_column {x} {
     set free 0
-    for {set y [expr {$y1 + $step / 2}]} {$y < $y2} {set y [expr {$y + $step}]} {
-        set row_y [expr {[$core yMin] + int(($y - $core_bottom) / $row_height) * [$core_site getHeight]}]
-        if {![dict exists $row_spans $row_y]} continue
-        for {set x [expr {$x1 + $step / 2}]} {$x < $x2} {set x [expr {$x + $step}]} {
-            set open 0
-            foreach span [dict get $row_spans $row_y] {
-                lassign $span u1 u2
-                if {$x > $u1 && $x < $u2} { set open 1; break }
-            }
-            foreach keepout $keepouts {
-                if {!$open} break
-                lassign $keepout u1 v1 u2 v2
-                if {$x > $u1 && $x < $u2 && $y > $v1 && $y < $v2} { set open 0 }
-            }
-            incr free $open
+    for {set y [expr {$::core_bottom + $::step / 2}]} {$y < $::core_top} {set y [expr {$y + $::step}]} {
+        set row_y [expr {[$::core yMin] + int(($y - $::core_bottom) / $::row_height) * [$::core_site getHeight]}]
+        if {![dict exists $::row_spans $row_y]} continue
+        set open 0
+        foreach span [dict get $::row_spans $row_y] {
+            lassign $span u1 u2
+            if {$x > $u1 && $x < $u2} { set open 1; break }
         }
+        foreach keepout $::keepouts {
+            if {!$open} break
+            lassign $keepout u1 v1 u2 v2
+            if {$x > $u1 && $x < $u2 && $y > $v1 && $y < $v2} { set open 0 }
+        }
+        incr free $open
     }
-    set free_area($region) [expr {$free * $step * $step}]
+    expr {$free * $::step * $::step}
+}
+set column_free {}
+for {set x [expr {$core_left + $step / 2}]} {$x < $core_right} {set x [expr {$x + $step}]} {
+    lappend column_free $x [free_column $x]
+}
+proc free_between {x1 x2} {
+    set free 0.0
+    foreach {x area} $::column_free {
+        if {$x > $x1 && $x < $x2} { set free [expr {$free + $area}] }
+    }
+    return $free
 }
 
 # Cells take their unit's group by name. Top-level cells, which have no unit in their name, take
@@ -307,8 +310,24 @@ foreach inst [$block getInsts] {
     set group_area($group) [expr {$group_area($group) + [master_area $master]}]
 }
 
-set total_free [expr {$free_area(west) + $free_area(middle) + $free_area(east)}]
+# Region bounds: the east column holds the alignment stack and the table; the west region
+# reaches from the west edge as far as the front end needs at the core's mean density
+set total_free [free_between $core_left $core_right]
 set mean [expr {$cell_area / $total_free}]
+set west_need [expr {$group_area(west) / $mean}]
+set west_edge $core_left
+foreach {x area} $column_free {
+    if {$x > $column_left || [free_between $core_left $west_edge] >= $west_need} break
+    set west_edge [expr {$x + $step / 2}]
+}
+set regions [list \
+    west [list $core_left $core_bottom $west_edge $core_top] \
+    middle [list $west_edge $core_bottom $column_left $core_top] \
+    east [list $column_left $core_bottom $core_right $core_top]]
+foreach {region bounds} $regions {
+    lassign $bounds x1 y1 x2 y2
+    set free_area($region) [free_between $x1 $x2]
+}
 puts [format "regions: mean density %.1f%% over %.0f um2 outside macros and keep-outs" [expr {100 * $mean}] $total_free]
 foreach {region bounds} $regions {
     lassign $bounds x1 y1 x2 y2
@@ -316,8 +335,7 @@ foreach {region bounds} $regions {
         $region $x1 $x2 $free_area($region) $group_area($region) [expr {100 * $group_area($region) / $free_area($region)}]]
 }
 puts [format "region other units (ring, registers, control) %8.0f um2, placed where they are needed" $group_area(other)]
-puts [format "region west: at the mean density %.0f um2 of its units spill along the centre line into the middle" \
-    [expr {max(0, $group_area(west) - $mean * $free_area(west))}]]
+puts [format "region west: ends at x = %.1f um, where the free area left of it holds the front end at the mean density" $west_edge]
 
 set regions_file [open $::env(BUILD)/2_regions.tcl w]
 puts $regions_file "# Generated by flow/floorplan.tcl: region bounds and free areas in um"
@@ -328,13 +346,25 @@ foreach {region bounds} $regions {
 close $regions_file
 
 # Pins: interfaces by edge, kept off the edge stretches that macros and their channels take
-set north_end $core_right
 set east_end $core_top
+set north_spans {}
 foreach inst $placed {
     lassign [box $inst] x1 y1 x2 y2
-    if {$y2 >= $core_top - $row_height} { set north_end [expr {min($north_end, $x1 - $channel)}] }
+    if {$y2 >= $core_top - $row_height} { lappend north_spans [list $x1 $x2] }
     if {$x2 >= $core_right - $site_width} { set east_end [expr {min($east_end, $y1 - $channel)}] }
 }
+
+# Ring pins go in the widest stretch of the north edge that no macro takes
+set north_gap [list $core_left $core_left]
+set edge $core_left
+foreach span [lsort -real -index 0 $north_spans] {
+    lassign $span x1 x2
+    if {$x1 - $edge > [lindex $north_gap 1] - [lindex $north_gap 0]} { set north_gap [list $edge $x1] }
+    set edge [expr {max($edge, $x2)}]
+}
+if {$core_right - $edge > [lindex $north_gap 1] - [lindex $north_gap 0]} { set north_gap [list $edge $core_right] }
+lassign $north_gap north_start north_end
+puts [format "pins: ring pins on the north edge from x = %.1f to %.1f um" $north_start $north_end]
 
 proc port_names {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
@@ -359,8 +389,8 @@ set_io_pin_constraint -region left:[expr {$middle - 300}]-[expr {$middle + 300}]
     -pin_names [concat [port_names adc_i*] [port_names adc_q*] [port_names adc_valid] \
                     [port_names trig_*] [port_names rst_n]]
 set_io_pin_constraint -region left:* -pin_names [port_names {scan_en scan_mode}]
-set_io_pin_constraint -region right:*-$east_end -pin_names [port_names det_*]
-set_io_pin_constraint -region top:*-$north_end -pin_names [port_names ring_*]
+set_io_pin_constraint -region right:0-$east_end -pin_names [port_names det_*]
+set_io_pin_constraint -region top:[expr {$north_start + $halo}]-[expr {$north_end - $halo}] -pin_names [port_names ring_*]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance $margin
 
 write_db $::env(BUILD)/2_floorplan.odb
