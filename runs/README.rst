@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run that decided something. Figures come from the run's own
+reports at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of
+setup uncertainty. Until the layer RC is fitted to extraction, placement
+timing rests on the flow's placeholder wire RC and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - first synthesis, 6 lanes
+     - 33466cc
+     - synthesis
+     - -0.72 (synthesis estimate)
+     -
+     -
+     -
+     -
+     - 94,694 cells
+   * - first placement, 6 lanes
+     - 298d146
+     - detailed placement
+     - +1.110
+     - 0
+     - not checked
+     -
+     -
+     - 1,819,446 (63.97%)
+   * - placement, 8 lanes
+     - ad2f7e4
+     - detailed placement
+     - +1.219
+     - 0
+     - 26 hold buffers inserted
+     -
+     -
+     - 2,238,618 (64.8%)
+
+Records
+-------
+
+* ``2026-12-25-first-synthesis.rst``: per-module cell counts and the
+  choice of eight lanes.
+* ``2026-12-25-placement-eight-lanes.rst``: the floorplan for eight lanes
+  and the first placed timing.
