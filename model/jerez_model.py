@@ -680,7 +680,7 @@ class Core:
             self.restart_band(self.bands[trig_sub], edge)
             self.log.event(edge, "band %d trigger" % trig_sub)
         elif trigger:
-            self.log.event(edge, "trigger %d ignored" % trig_sub)
+            self.log.event(edge, "trigger %d not accepted" % trig_sub)
 
         # alignment writes
         for band in self.bands:

@@ -314,7 +314,8 @@ def peak_cells(result, band, cells):
             magnitude = value[0] ** 2 + value[1] ** 2
             if best is None or magnitude > best[1]:
                 best = (cell, magnitude)
-        peaks.append((sweep.start, best[0] if best else None, int(best[1] ** 0.5) if best else 0))
+        peaks.append((sweep.start, best[0] if best else None, int(best[1] ** 0.5) if best else 0,
+                      len(sweep.outputs)))
     return peaks
 
 
@@ -393,7 +394,7 @@ def workload():
     def check(result):
         problems = []
         for band in range(3):
-            for start, cell, magnitude in peak_cells(result, band, range(0, 80)):
+            for start, cell, magnitude, length in peak_cells(result, band, range(0, 80)):
                 if cell is None or abs(cell - 40 - 4) > 2:
                     problems.append("band %d sweep at %d peaks in cell %s" % (band, start, cell))
         return problems
@@ -457,7 +458,10 @@ def burst(run, start, spacing, targets, codes, order=(0, 1, 2), freqs=(0, 0, 0),
 def peaks_at(result, bands, cells, expected, first_start=0):
     problems = []
     for band in bands:
-        for start, cell, magnitude in peak_cells(result, band, cells):
+        for start, cell, magnitude, length in peak_cells(result, band, cells):
+            # a sweep cut by a reset before the target is not judged
+            if length <= expected + 4:
+                continue
             if start >= first_start and cell != expected:
                 problems.append("band %d sweep at %d peaks in cell %s, expected %d" % (band, start, cell, expected))
     return problems
@@ -699,7 +703,7 @@ def torn():
                     for name in ("old", "new", "reverse", "after reset")]
         if loads != expected:
             problems.append("loads at %s, expected %s" % (loads, expected))
-        ignored = [edge for edge, text in result.log.events if "ignored" in text]
+        ignored = [edge for edge, text in result.log.events if "not accepted" in text]
         if ignored != [early, early + 61]:
             problems.append("ignored triggers at %s" % ignored)
         return problems
@@ -724,40 +728,42 @@ def resets():
             burst(run, first + index * interval, (0, 0, 0), targets, codes, order=(0,))
         return first + bursts * interval
 
-    # ring reset alone during a response, with the core streaming
+    # ring reset alone during a response; a burst starts in the first cycle after it
     first = run.clk_now() + 100
-    end = stream(first, 3)
-    run.wait_clk(first + jm.FRAME * lag + 300)
+    stream(first, 2)
+    run.wait_clk(first + interval + 700)
     run.write(jm.ZONE1, 77)
     cut = jm.first_clk_after(jm.ring_time(run.frames[-1][0] + 48 + 20))
     run.reset_ring(cut)
     release = cut + RESET_LINES
     run.ring = Run.ring_ready(release)
     run.read(jm.ZONE1, value=77)
-    run.trigger(release, 3)
+    stream(release, 2)
 
-    # core reset alone while a frame arrives: refused, then accepted on the first ring edge after it
-    run.wait_clk(first + 2 * interval + 700)
-    frame_start = run.ring
-    request = jm.ring_time(frame_start + 48)
+    # core reset alone while a request toggles: refused at once
+    run.wait_clk(release + interval + 300)
+    request = jm.ring_time(run.ring + 48)
     reset = request // jm.CLK_PERIOD - 8
     run.reset_core(reset)
     run.read(jm.ZONE1, expect=jm.REFUSED, kind="refused")
+
+    # core reset alone under a frame that toggles at the first ring edge the node accepts
+    reset = run.clk_now() + 300
     rise = (reset + RESET_LINES) * jm.CLK_PERIOD
-    accepted = jm.first_ring_after(rise) + 2
-    run.ring = max(run.ring, accepted - 48)
+    run.ring = jm.first_ring_after(rise) + 2 - 48
+    run.reset_core(reset)
     run.read(jm.ZONE1, value=0)
     core_first = reset + RESET_LINES + 2
     run.trigger(core_first, 0)
     run.gap(core_first - 1, core_first + 1)
     run.wait_clk(core_first + 30)
     setup_bands_registers(run, owners, lag, count, 1, (14, 0, 0))
-    restart = max(run.clk_now() + 100, end)
-    end = stream(restart, 2)
+    restart = run.clk_now() + 100
+    stream(restart, 2)
     run.wait_clk(restart + 200)
     run.read(jm.GAP_COUNT, value=1)
 
-    # both resets together in mid-traffic with a command in flight
+    # both resets together with a frame arriving
     run.wait_clk(restart + interval + 900)
     run.write(jm.READ_LAG, lag, kind="lost")
     both = jm.first_clk_after(jm.ring_time(run.frames[-1][0] + 30))
@@ -768,14 +774,19 @@ def resets():
     run.trigger(release + 2, 0)
     run.wait_clk(release + 30)
     setup_bands_registers(run, owners, lag, count, 1, (14, 0, 0))
-    restart = max(run.clk_now() + 100, end)
+    restart = run.clk_now() + 100
     stream(restart, 2)
     run.wait_clk(restart + 2 * interval + jm.FRAME * lag + 40)
     run.read(jm.LATE_COUNT, value=0)
     run.finish(run.clk_now() + 10)
 
     def check(result):
-        return peaks_at(result, (0,), range(count), 15 + FILTER_DELAY)
+        problems = peaks_at(result, (0,), range(count), 15 + FILTER_DELAY)
+        accepted = [outcome for outcome in result.outcomes if outcome.kind == "executed"
+                    and jm.frame_fields(outcome.frame)["address"] == jm.ZONE1 and outcome.data == 0]
+        if not accepted or not result.outcomes[result.outcomes.index(accepted[0]) - 1].kind == "refused":
+            problems.append("no access right after the core reset")
+        return problems
 
     run.extra_check = check
     return run
