@@ -272,6 +272,16 @@ def check_result(run, result):
         if near:
             problems.append("memory command at edge %d next to an enable change at %d" % (edge, near[0]))
 
+    # read lag within D + 20 n + 5 .. 500 for every burst that starts a band
+    for burst in result.log.bursts:
+        if not burst.sweeps:
+            continue
+        spacing = max(sweep.start - burst.start for sweep in burst.sweeps.values())
+        lanes = max(sweep.length // jm.FRAME for sweep in burst.sweeps.values())
+        lowest = -(-spacing // jm.FRAME) + jm.FRAME * lanes + 5
+        if not lowest <= burst.lag <= 500:
+            problems.append("burst at %d: read lag %d outside %d to 500" % (burst.start, burst.lag, lowest))
+
     if result.core is not None and not result.core.idle():
         problems.append("outputs still pending at the end of the run")
     if result.transfers and result.transfers[-1][0] >= run.cycles:
