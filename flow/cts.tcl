@@ -31,20 +31,20 @@ set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 set record [stage_record placement]
 
-# Tree from the kit's clock cells only. Liberty's fanout limit of 8 binds clock nets as well, so
-# no leaf cluster takes more than 8 sinks.
+# The clock gates stay where the RTL put them: the tree builder may neither copy nor remove one
 set gates_before [lsort [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $CLOCK_GATE_CELLS} continue
     $inst getName
 }]]
-# Options that only our router's own tree builder takes, such as its bound on skew, come from the
-# tool set-up.
+
+# Tree from the kit's clock cells only. Liberty's fanout limit of 8 binds clock nets as well, so
+# no leaf cluster takes more than 8 sinks. Options that only our router's own tree builder takes,
+# such as its bound on skew, come from the tool set-up.
 set tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 clock_tree_synthesis -buf_list $CTS_BUF_LIST -root_buf [lindex $CTS_BUF_LIST end] \
     -sink_clustering_size 8 {*}$tool_options
 report_cts -out_file $reports.tree.rpt
 
-# The clock gates stay where the RTL put them: one copied or removed by the tree builder is an error
 set gates_after [lsort [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $CLOCK_GATE_CELLS} continue
     $inst getName
@@ -64,10 +64,14 @@ foreach {mode sdc} $modes {
 estimate_parasitics -placement
 set record [concat $record [stage_record tree_unrepaired]]
 
-# Setup with the clock-tree margin, then hold at every corner. The margin on hold also covers the
-# SRAM inputs, whose hold needs were the first to fail on this kit.
+# Setup with the clock-tree margin, then hold in both modes at both corners. Hold gets 0.1 ns in
+# hand, which the SRAM inputs need on this kit, and may take the delay cells, which are barred
+# from everything else.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
 repair_timing -setup -setup_margin 0.5
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.1
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -87,5 +91,15 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
 set_mode func
 set record [concat $record [stage_record tree] [clock_record clk {func_slow func_fast}] \
     [clock_record ring_clk {func_slow func_fast}]]
+
+# The specification's skew and insertion delay over every flop and macro clock pin of clk. A miss
+# is reported and the flow goes on, so that the routed layout shows what it costs.
+foreach corner {slow fast} {
+    set skew [dict get $record clk_skew_func_${corner}_ns]
+    set insertion [dict get $record clk_insertion_func_${corner}_ns]
+    if {$skew > 0.6 || $insertion > 3.0} {
+        puts "clock: MISS at the $corner corner, skew $skew ns (limit 0.6), insertion $insertion ns (limit 3.0)"
+    }
+}
 lappend record runtime_s [expr {[clock seconds] - $start}]
 write_record $reports.summary.txt cts.tcl $record

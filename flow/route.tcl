@@ -54,11 +54,15 @@ global_route -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing
 set record [concat $record [stage_record global_unrepaired]]
 
-# Repair with the global-route margin, the routes following each change
+# Repair with the global-route margin, the routes following each change. Hold repair alone may
+# take the delay cells.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.25
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.1
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing
