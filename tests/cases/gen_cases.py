@@ -239,6 +239,10 @@ class Run:
 def check_result(run, result):
     """The generator's own checks on what the model answered."""
     problems = []
+    starts = sorted(start for start, _ in run.frames)
+    for previous, start in zip(starts, starts[1:]):
+        if start < previous + 48 + 1:
+            problems.append("ring frame at %d overlaps the frame at %d" % (start, previous))
     for edge, text in result.log.hazards:
         problems.append("hazard at edge %d: %s" % (edge, text))
     for index, kind, expect, value in run.checks:
@@ -779,7 +783,9 @@ def resets():
     both = jm.first_clk_after(jm.ring_time(run.frames[-1][0] + 30))
     run.reset_both(both)
     release = both + RESET_LINES
-    run.ring = Run.ring_ready(release)
+
+    # the cut frame still holds ring_frame_in for its 48 edges
+    run.ring = max(Run.ring_ready(release), run.frames[-1][0] + 48 + 1)
     run.read(jm.READ_LAG, value=0)
     run.trigger(release + 2, 0)
     run.wait_clk(release + 30)
