@@ -15,7 +15,7 @@ ALIGN_WORDS = 512
 WRITE_DELAY = 81
 PUSH_DELAY = 9
 
-# Ring node timing that the specification leaves open
+# ring timing the specification leaves open
 RESPONSE_SLACK = 3
 NODE_GAP = 2
 MEMORY_WAIT = 5
@@ -355,7 +355,8 @@ class Correlator:
         if not owned:
             return 0, 0
 
-        # shift from the top lane down so each lane takes its neighbour's old last element
+        # Shift from the top lane down, so that each lane takes its neighbour's
+        # last element from before this frame.
         for index in reversed(owned):
             if index > 0 and self.lane_map[index - 1] == band:
                 incoming = self.lanes[index - 1].slice[-1]
@@ -597,10 +598,7 @@ class Core:
             self.log.hazard(edge, "commit written with 0")
         if address == FADE_LOG and data & 7 == 7:
             self.log.hazard(edge, "fade width 7 written")
-        status = regs.write(address, data)
-        if address in COUNTERS:
-            self.log.counter_writes.append((edge, address))
-        return status, data
+        return regs.write(address, data), data
 
     def bands_active(self):
         return any(band.sweep is not None for band in self.bands)
@@ -742,7 +740,6 @@ class Log:
         self.lates = []
         self.drops = []
         self.counter_changes = []
-        self.counter_writes = []
         self.memory_commands = []
         self.enable_changes = []
         self.trigger_edges = []
@@ -831,7 +828,6 @@ class Outcome:
         self.exec_edge = None
         self.status = None
         self.data = None
-        self.response = None
 
 
 class RingNode:

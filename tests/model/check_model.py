@@ -7,7 +7,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-import jerez_model as jm  # noqa: E402
+import jerez_model as model  # noqa: E402
 
 failures = []
 
@@ -26,8 +26,8 @@ def expect(name, got, wanted):
 # At phase 0, S[0] = 101 and S[255] = 32767, so ui = 32565000 >>> 14 = 1987 and uq = -65635000 >>> 14 = -4007.
 # ui = (1000 * -1106 + -2000 * 32748) >>> 14 = -66602000 >>> 14 = -4066
 # uq = (-2000 * -1106 - 1000 * 32748) >>> 14 = -30536000 >>> 14 = -1864
-expect("sine table entries", (jm.SINE[5], jm.SINE[250]), (1106, 32748))
-mixer = jm.Mixer()
+expect("sine table entries", (model.SINE[5], model.SINE[250]), (1106, 32748))
+mixer = model.Mixer()
 mixer.restart(0x40000000 + (5 << 22))
 expect("mixer at phase 0", mixer.step(1000, -2000), (1987, -4007))
 expect("mixer in quadrant 1", mixer.step(1000, -2000), (-4066, -1864))
@@ -35,7 +35,7 @@ expect("mixer in quadrant 1", mixer.step(1000, -2000), (-4066, -1864))
 # decimator DC gain
 # 20 ** 5 = 3,200,000, so 1000 gives 3.2e9 >>> 22 = 762 and -300 gives -229.
 # The compensation taps sum to 64, so from frame 8 on s = d.
-decimator = jm.Decimator()
+decimator = model.Decimator()
 samples = []
 for n in range(20 * 10):
     result = decimator.step(1000, -300)
@@ -49,7 +49,7 @@ expect("decimator frames", len(samples), 10)
 # The next sample 7 + 7j gives (21 + 14) + j(-14 + 21) = 35 + 7j, shifted by 1 to 17 + 3j.
 memory = [0] * 256
 memory[0] = (3 << 16) | (-2 & 0xFFFF)
-correlator = jm.Correlator([memory, [0] * 256, [0] * 256])
+correlator = model.Correlator([memory, [0] * 256, [0] * 256])
 correlator.lane_map = [0, 3, 3]
 expect("one-tap correlation", correlator.frame(0, (100, 50), 0, 0), (400, -50))
 expect("one-tap correlation shifted", correlator.frame(0, (7, 7), 0, 1), (17, 3))
@@ -58,29 +58,30 @@ expect("one-tap correlation shifted", correlator.frame(0, (7, 7), 0, 1), (17, 3)
 # 30000 * 8192 >>> 12 = 60000 saturates to 32767, less the floor 1000 is 31767.
 # With N = 2.0 the product 63534 saturates again.
 word = (8192 << 32) | (1000 << 16) | 16384
-expect("equalizer gain saturation", jm.equalize(30000, word), 31767)
-expect("equalizer negative saturation", jm.equalize(-30000, word), -31768)
-expect("equalizer norm saturation", jm.equalize(30000, (8192 << 32) | (1000 << 16) | 32768), 32767)
-expect("equalizer inside the floor", jm.equalize(500, (4096 << 32) | (600 << 16) | 16384), 0)
+expect("equalizer gain saturation", model.equalize(30000, word), 31767)
+expect("equalizer negative saturation", model.equalize(-30000, word), -31768)
+expect("equalizer norm saturation", model.equalize(30000, (8192 << 32) | (1000 << 16) | 32768), 32767)
+expect("equalizer inside the floor", model.equalize(500, (4096 << 32) | (600 << 16) | 16384), 0)
 
 # crossfade cell
 # Z1 = 10, W = 4, r = 11 gives d = 1: (1000 * 3 - 1000) >>> 2 = 500 and (-7 * 3 + 2) >>> 2 = -5.
-expect("crossfade I", jm.blend(1000, -1000, 0, 11, 10, 20, 2), 500)
-expect("crossfade Q", jm.blend(-7, 2, 0, 11, 10, 20, 2), -5)
-expect("before the fade", jm.blend(1000, -1000, 0, 9, 10, 20, 2), 1000)
-expect("between the fades", jm.blend(1000, -1000, 0, 14, 10, 20, 2), -1000)
+expect("crossfade I", model.blend(1000, -1000, 0, 11, 10, 20, 2), 500)
+expect("crossfade Q", model.blend(-7, 2, 0, 11, 10, 20, 2), -5)
+expect("before the fade", model.blend(1000, -1000, 0, 9, 10, 20, 2), 1000)
+expect("between the fades", model.blend(1000, -1000, 0, 14, 10, 20, 2), -1000)
 
 # ID read through the ring
 # A frame starting at ring edge 6 toggles its request at ring edge 54 (2721 ns).
 # The first clk edge after it is 340 (2724 ns), so the core executes at edge 342.
-stimulus = jm.Stimulus(1200)
+stimulus = model.Stimulus(1200)
 for edge in range(1200):
     stimulus.rst_n[edge] = int(edge >= 24)
     stimulus.ring_rst_n[edge] = int(edge >= 24)
-stimulus.frames = [(6, jm.make_frame(0, jm.OP_READ, 0, jm.ID, 0))]
-result = jm.JerezModel(lanes=6).run(stimulus)
+stimulus.frames = [(6, model.make_frame(0, model.OP_READ, 0, model.ID, 0))]
+result = model.JerezModel(lanes=6).run(stimulus)
 expect("execution edge", result.outcomes[0].exec_edge, 342)
-expect("ID response", hex(result.responses[0].frame), hex(jm.make_frame(0, jm.OP_READ, jm.DONE, jm.ID, 0x4A430106)))
+response = model.make_frame(0, model.OP_READ, model.DONE, model.ID, 0x4A430106)
+expect("ID response", hex(result.responses[0].frame), hex(response))
 
 if failures:
     print("%d of the model checks failed" % len(failures))
