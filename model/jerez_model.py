@@ -3,7 +3,7 @@
 import math
 from collections import deque
 
-LANES = 6
+LANES = 8
 
 CLK_PERIOD = 8
 RING_PERIOD = 50
@@ -125,7 +125,7 @@ MEM_DATA_HI = 0x22
 MEM_CMD = 0x23
 
 COUNTERS = (GAP_COUNT, LATE_COUNT, DROP_COUNT, REFUSE_COUNT)
-TABLE_MEMORY = 7
+TABLE_MEMORY = 8
 
 OP_NONE = 0
 OP_READ = 1
@@ -236,7 +236,7 @@ class Registers:
             self.counters[address] = 0
             return DONE
         if address == MEM_ADDR:
-            self.mem_addr = data & 0x7FF
+            self.mem_addr = data & 0xFFF
             return DONE
         if address == MEM_DATA_LO:
             self.mem_data_lo = data & MASK32

@@ -336,14 +336,14 @@ CHIRP_BETA = 0.01
 def workload():
     """All bands with the planned lane map, chirp replicas and three bursts of point targets."""
     run = Run("workload", workload=True, seed=11, noise=6)
-    lengths = (20, 40, 60)
+    lengths = (20, 60, 80)
     freqs = (freq_word(-18.75), freq_word(6.25), freq_word(31.25))
     wave_sets = (1, 2, 3)
-    code = chirp_code(60, CHIRP_BETA) * TAP_MAX
-    codes = (code[20:40], code[10:50], code)
+    code = chirp_code(80, CHIRP_BETA) * TAP_MAX
+    codes = (code[30:50], code[10:70], code)
 
     # planned lane map
-    owners = (0, 1, 1, 2, 2, 2)
+    owners = (0, 1, 1, 1, 2, 2, 2, 2)
     taps = {}
     for lane, band in enumerate(owners):
         position = owners[:lane].count(band)
@@ -357,7 +357,7 @@ def workload():
         128: (4096, 300, 18000), 129: (6144, 160, 17000),
     })
 
-    lag = 170
+    lag = 190
     count = 400
     run.write(model.LANE_MAP, lane_map(*owners))
     run.write(model.FIRST_SUB, 2)
