@@ -64,6 +64,7 @@ equiv: synth
 # Floorplan, placement and the later layout stages
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
+include flow/route.mk
 else
 floorplan place:
 	@echo "$@: flow/layout.mk is not in this checkout" >&2; exit 1
