@@ -29,7 +29,7 @@ set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 
 estimate_parasitics -placement
-set record [stage_record placement]
+set record [concat [stage_record placement] [area_record placement]]
 
 # The clock gates stay where the RTL put them: the tree builder may neither copy nor remove one
 set gates_before [lsort [lmap inst [$block getInsts] {
@@ -89,8 +89,8 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
         -fields {slew cap fanout} -digits 3 > $reports.$scene.min.rpt
 }
 set_mode func
-set record [concat $record [stage_record tree] [clock_record clk {func_slow func_fast}] \
-    [clock_record ring_clk {func_slow func_fast}]]
+set record [concat $record [stage_record tree] [area_record tree] \
+    [clock_record clk {func_slow func_fast}] [clock_record ring_clk {func_slow func_fast}]]
 
 # The specification's skew and insertion delay over every flop and macro clock pin of clk. A miss
 # is reported and the flow goes on, so that the routed layout shows what it costs.

@@ -140,7 +140,7 @@ write_verilog -remove_cells $fillers $::env(BUILD)/6_eco.v
 extract_parasitics -ext_model_file $KIT_ROOT/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $reports.spef
 read_spef $reports.spef
-set record [concat $record [stage_record eco]]
+set record [concat $record [stage_record eco] [area_record eco]]
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
     report_checks -scenes $scene -path_delay max -group_path_count 20 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 3 > $reports.$scene.max.rpt

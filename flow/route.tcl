@@ -66,7 +66,7 @@ set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing
-set record [concat $record [stage_record global]]
+set record [concat $record [stage_record global] [area_record global]]
 
 # Antennas, with room in hand for the wires that detailed routing makes longer
 repair_antennas [lindex [masters CORE_ANTENNACELL] 0] -ratio_margin 30

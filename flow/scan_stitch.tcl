@@ -202,9 +202,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [lmap inst $order { $inst getName }]]
 }
 
-# Scan enable on a buffer tree built bottom up: each level clusters its loads by location into
-# groups of at most 8, the fanout limit, with a buffer at the middle of each group, until the
-# port's own buffer drives what is left
+# Scan enable on a buffer tree built bottom up: each level splits its loads by location into as
+# few groups of at most 8, the fanout limit, as will hold them, with a buffer at the middle of
+# each group, until the port's own buffer drives what is left
 proc clusters {loads} {
     if {[llength $loads] <= 8} { return [list $loads] }
     set xs [lmap load $loads { lindex $load 0 }]
@@ -212,7 +212,8 @@ proc clusters {loads} {
     set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set loads [lsort -real -index $index $loads]
-    set half [expr {[llength $loads] / 2}]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set half [expr {[llength $loads] * ($groups / 2) / $groups}]
     concat [clusters [lrange $loads 0 [expr {$half - 1}]]] [clusters [lrange $loads $half end]]
 }
 
