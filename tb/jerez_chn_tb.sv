@@ -503,6 +503,8 @@ module jerez_chn_tb;
 
     // Watchdog
     limit = cycles * period_ns + (DRAIN_RING_CYCLES + 2 * FRAME_BITS) * RING_PERIOD;
+    if ($value$plusargs("watchdog_ns=%f", limit) && limit <= 0.0)
+      fail("+watchdog_ns must be positive");
     fork
       begin
         #(limit);
