@@ -3,10 +3,23 @@ design = "design.json"
 # The whole run reads every layout view of a flat level of this size slowly
 patience = 3
 
+[vars]
+build = "build/jerez_chn"
+
 [files]
-synth = "build/jerez_chn/synth.v"
-def = "build/jerez_chn/final.def"
-gds = "build/jerez_chn/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# The flow reads the kit's own technology LEF, whose via rules (viaTop1Array, viaTop2Array)
+# and TopMetal2 spacing table the layout uses
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# The extra rules run on one core for hours at this size; a release leaves them out too
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
