@@ -32,3 +32,14 @@ unit-top:
 floorplan-check: check-floorplan check-floorplan-bad
 
 include scripts/sim_checks.mk
+
+# Router violations and slack of the routed design, against the pending list
+route-check: route
+	python3 scripts/check_route.py $(DESIGN_DIR)/5_route.summary.txt
+
+route-check-bad: route
+	@sed 's/^router_violations .*/router_violations 3/' $(DESIGN_DIR)/5_route.summary.txt > $(DESIGN_DIR)/bad_route.summary.txt
+	@if python3 scripts/check_route.py $(DESIGN_DIR)/bad_route.summary.txt > $(LAYOUT_LOGS)/bad_route.log 2>&1; then \
+	  echo "the route check passed three router violations" >&2; exit 1; \
+	fi
+	@grep '^FAIL router_violations 3' $(LAYOUT_LOGS)/bad_route.log
