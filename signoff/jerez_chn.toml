@@ -46,9 +46,9 @@ reason = "asynchronous resets, released through two flops in each domain that us
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed, so scan controls every reset pin"
+reason = "in test mode the reset synchronizers are bypassed and rst_n drives both domains, so scan controls every reset pin; ring_rst_n is then unused"
 
 [[crossing]]
 scheme = "synchroniser"
