@@ -43,13 +43,13 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 
-# Parasitics of the sign-off run where it left them (SLOW.spef and FAST.spef in ECO_SPEF_DIR),
+# Parasitics of a sign-off run where ECO_SPEF_DIR names its folder of them, one file a corner,
 # else our own extraction with the kit's rules
 if {[info exists ::env(ECO_SPEF_DIR)]} {
     foreach corner {slow fast} {
-        set spef $::env(ECO_SPEF_DIR)/$corner.spef
-        if {![file isfile $spef]} { error "no parasitics $spef" }
-        foreach mode {func shift} { read_spef -corner ${mode}_$corner $spef }
+        set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/*$corner*.spef]
+        if {[llength $spef] != 1} { error "no single $corner parasitics file in $::env(ECO_SPEF_DIR): $spef" }
+        foreach mode {func shift} { read_spef -corner ${mode}_$corner [lindex $spef 0] }
     }
 } else {
     extract_parasitics -ext_model_file $KIT_ROOT/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -69,10 +69,12 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Setup down to zero slack, then hold with a margin of 0.05 ns, which is enough on extracted
-# wires. Hold repair may take the delay cells, which are barred from everything else.
+# Slew and load with 15% in hand, since the sign-off extraction takes 12% more capacitance at the
+# slow corner than these nominal rules. Then setup down to zero slack, and hold with a margin of
+# 0.05 ns, which is enough on extracted wires. Hold repair may take the delay cells, which are
+# barred from everything else.
 set delay_cells [get_lib_cells */sg13g2_dlygate*]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.0
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05

@@ -54,15 +54,51 @@ global_route -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing
 set record [concat $record [stage_record global_unrepaired]]
 
-# Repair with the global-route margin, the routes following each change. Hold repair alone may
-# take the delay cells.
+# Repair with the global-route margin, the routes following each change. Slew and load keep 20%
+# in hand for the difference between these estimates and extraction. Hold repair alone may take
+# the delay cells.
 set delay_cells [get_lib_cells */sg13g2_dlygate*]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.25
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.1
 set_dont_use $delay_cells
+
+# A buffer at every port that switches. Synthesis gave some inputs none, and repair can hang
+# logic on a port net beside its buffer.
+set port_buffer [lindex [lsort -real -index 0 [lmap cell [get_lib_cells *] {
+    if {![get_property $cell is_buffer] || [get_property $cell dont_use]} continue
+    list [get_property $cell area] [get_name $cell]
+}]] 0 1]
+set_mode func
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+}
+set diodes [masters CORE_ANTENNACELL]
+set buffered 0
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    if {$name in $clock_sources || [sta::pin_case_logic_value $pin] ne "X"} continue
+    set logic {}
+    set buffers 0
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        if {[get_property $other is_port]} continue
+        set cell [get_property [get_cells -of_objects $other] ref_name]
+        if {$cell in $diodes} continue
+        if {[get_property [lindex [get_lib_cells $cell] 0] is_buffer]} { incr buffers } else { lappend logic $other }
+    }
+    if {[get_property $port direction] eq "input" && [llength $logic]} {
+        insert_buffer -buffer_cell $port_buffer -load_pins $logic -buffer_name port_buffer -net_name port_net
+        incr buffered
+    } elseif {[get_property $port direction] eq "output" && ([llength $logic] || $buffers != 1)} {
+        insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port_net
+        incr buffered
+    }
+}
+puts "ports: $buffered port buffers added"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing

@@ -92,7 +92,7 @@ set first_stages {}
 foreach inst $flops {
     if {[first_stage $inst]} { lappend first_stages [$inst getName] }
 }
-puts "scan: [llength $first_stages] first stages of synchronizers, such as [lrange $first_stages 0 5]"
+puts "scan: [llength $first_stages] first stages of synchronizers: [lrange $first_stages 0 19]"
 
 # Ports of each chain, matched to the bands from the bottom up in the order of their scan inputs
 set inputs [lsort -dictionary [lmap port [get_ports scan_in*] { get_name $port }]]
