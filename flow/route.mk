@@ -2,7 +2,7 @@
 
 ROUTE_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(DESIGN_DIR) \
 	CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
-ROUTE_FIGURES = '^clock:|^(placement|tree|global|routed|eco)(_unrepaired|_start)?_(wns|tns|hold_wns)_ns |^clk_(skew|insertion)_func_|_violations |_utilization_pct |runtime_s '
+ROUTE_FIGURES = '^clock:|^(placement|tree|global|routed|eco)(_unrepaired|_start)?_(wns|tns|hold_wns)_ns |^clk_(skew|insertion)_func_|_violations |_utilization_pct |^rc_|runtime_s '
 
 # $(call route_run,SCRIPT,LOG): one stage script in the place and route tool
 ifeq ($(PNR),)
