@@ -34,3 +34,33 @@ SIM_VERILATE = poppy verilate
 
 # Commands that the checks require on the path
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# Equivalence of the routed netlist with the RTL, with scan held off. The reference is written
+# again without scan_out, and a copy of the netlist loses that port too, because the RTL ties
+# scan_out to 0 while the chains drive it.
+EQUIV_FINAL_FILES := tools/eqcheck_final_job.tcl scripts/remove_output_port.py
+EQUIV_FINAL_DIR = $(DESIGN_DIR)/equiv_final
+
+# $(call equiv_final_setup,NETLIST,FOLDER): the reference, the netlist copy and the job in FOLDER
+equiv_final_setup = : $(EQUIV_VERSION) $(SYNTH_VERSION); \
+	rm -rf $(2) && mkdir -p $(2)/in; \
+	libraries=$$(echo 'source $(KIT_DIR)/kit.tcl; puts [join [lmap file $$SLOW_LIB_FILES {list --lib $$file}]]' | tclsh); \
+	gatesyn ref --top jerez_chn $$libraries -f $(RTL_LIST) --remove-port scan_out --threads $(THREADS) \
+	  -o $(2)/in/ref.v --findings $(2)/ref.found > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }; \
+	python3 scripts/remove_output_port.py $(1) scan_out $(2)/in/final.v; \
+	cp -r $(DESIGN_DIR)/hints $(2)/in/; \
+	tclsh tools/eqcheck_final_job.tcl $(KIT_DIR)/kit.tcl $(2)/ref.found $(THREADS) > $(2)/job.yaml; \
+	cd "$$(realpath $(2))"
+
+EQUIV_FINAL_RUN = $(call equiv_final_setup,$(DESIGN_DIR)/final.v,$(EQUIV_FINAL_DIR)); \
+	eqcheck --config job.yaml > eqcheck.out 2>&1 || { grep -m 3 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit 1; }; \
+	grep -m 1 'Verdict' eqcheck.out
+
+# $(call equiv_final_bad_run,NETLIST,FOLDER,PORT): succeeds only where the check ends in exit 1,
+# not equivalent, with a difference at PORT. No answer (exit 2) or a refused input is a failure.
+equiv_final_bad_run = ( $(call equiv_final_setup,$(1),$(2)); \
+	status=0; eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	grep -m 1 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; \
+	if [ $$status -ne 1 ]; then echo "the equivalence check ended in exit $$status on $(1), not 1" >&2; exit 1; fi; \
+	grep -m 1 'Found difference for PO: $(3) ' eqcheck.log \
+	  || { echo "the equivalence check failed $(1), but not at $(3)" >&2; exit 1; } )
