@@ -43,3 +43,5 @@ route-check-bad: route
 	  echo "the route check passed three router violations" >&2; exit 1; \
 	fi
 	@grep '^FAIL router_violations 3' $(LAYOUT_LOGS)/bad_route.log
+
+include scripts/equiv.mk
