@@ -51,6 +51,13 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in ring_frame_in}]
 set_output_delay {*}$ring -max 20.0 [get_ports {ring_out ring_frame_out}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out ring_frame_out}]
 
+# Scan data: with scan_en held at 0 no flop loads scan_in, and scan_out shows the last flop of
+# its chain. Neither carries function here, so each gets the whole core period.
+set_input_delay {*}$core -max 0.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
 # Both resets assert at once and are released through two flops in each domain that reads them,
 # so they need a bound and no hold check. One core period keeps the reset nets short.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
@@ -68,7 +75,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set read_clock [get_pins -hierarchical */B_CLK]
 
 # Port B of an alignment macro is read at most once in two cycles, and its capture flop loads at
-# the second edge after the edge that samples B_REN, which RTL assertions check. The read data
-# therefore has two periods, and the hold check stays at the launch edge.
+# the second edge after the edge that samples B_REN, which assertions in rtl/align_buffer.sv
+# check in every bench run (B_REN never high two cycles running, capture enable exactly two
+# cycles after it). The read data therefore has two periods, and the hold check stays at the
+# launch edge.
 set_multicycle_path -setup 2 -from $read_clock
 set_multicycle_path -hold 1 -from $read_clock

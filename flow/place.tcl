@@ -67,9 +67,13 @@ foreach region {west middle east} {
 }
 puts [join $density_report \n]
 
-# Repair: design rules, then setup with the placement margin
+# Port buffers: every switching port meets a buffer, so its load and drive are the
+# buffer's and not those of the logic behind it
+buffer_ports -inputs -outputs
+
+# Repair: design rules with headroom for routed wires, then setup with the placement margin
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.8
 
 detailed_placement
