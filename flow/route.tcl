@@ -104,9 +104,7 @@ global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing
 set record [concat $record [stage_record global] [area_record global]]
 set correlation_scene [sta::find_scene func_slow]
-foreach net [get_nets *] {
-    set estimated([get_full_name $net]) [sta::Net_capacitance $net $correlation_scene max]
-}
+set estimated [net_capacitances $correlation_scene]
 
 # Antennas, with room in hand for the wires that detailed routing makes longer
 repair_antennas [lindex [masters CORE_ANTENNACELL] 0] -ratio_margin 30
@@ -142,24 +140,11 @@ write_spef $reports.spef
 read_spef $reports.spef
 set record [concat $record [stage_record routed]]
 
-# Layer RC correlation: the estimate at global route against extraction, on every net whose
-# routed wire is over 50 um, and the same for the worst setup slack
-set errors {}
-foreach net [get_nets *] {
-    set name [get_full_name $net]
-    set wire [[sta::sta_to_db_net $net] getWire]
-    if {![info exists estimated($name)] || $wire eq "NULL"} continue
-    if {[$wire getLength] <= 50 * [[ord::get_db_block] getDbUnitsPerMicron]} continue
-    set extracted [sta::Net_capacitance $net $correlation_scene max]
-    if {$extracted > 0} { lappend errors [expr {100 * ($estimated($name) / $extracted - 1)}] }
-}
-set errors [lsort -real $errors]
-set sizes [lsort -real [lmap error $errors { expr {abs($error)} }]]
-lappend record rc_nets [llength $errors] \
-    rc_cap_error_median_pct [format %.1f [lindex $sizes [expr {[llength $sizes] / 2}]]] \
-    rc_cap_error_p95_pct [format %.1f [lindex $sizes [expr {int(0.95 * [llength $sizes])}]]] \
-    rc_cap_bias_median_pct [format %.1f [lindex $errors [expr {[llength $errors] / 2}]]] \
-    rc_wns_error_ns [format %.3f [expr {[dict get $record global_wns_ns] - [dict get $record routed_wns_ns]}]]
+# Layer RC correlation with the estimate at global route, and a fit of the layer values to this
+# extraction for the stages before routing
+set record [concat $record [rc_record $estimated $correlation_scene]]
+lappend record rc_wns_error_ns [format %.3f [expr {[dict get $record global_wns_ns] - [dict get $record routed_wns_ns]}]]
+write_layer_fit $reports.layer_rc.tcl $correlation_scene
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
     report_checks -scenes $scene -path_delay max -group_path_count 20 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 3 > $reports.$scene.max.rpt
