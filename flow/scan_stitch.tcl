@@ -14,10 +14,10 @@ proc bit {name} {
 }
 
 # Buffers by size, the smallest first
-set buffers [lmap cell [lsort -real -index 0 [lmap cell [get_lib_cells *] {
+set buffers [lmap entry [lsort -real -index 0 [lmap cell [get_lib_cells *] {
     if {![get_property $cell is_buffer] || [get_property $cell dont_use]} continue
     list [get_property $cell area] [get_name $cell]
-}]] { lindex $cell 1 }]
+}]] { lindex $entry 1 }]
 set port_buffer [[ord::get_db] findMaster [lindex $buffers 0]]
 
 proc new_buffer {master name x y} {
