@@ -64,3 +64,6 @@ equiv_final_bad_run = ( $(call equiv_final_setup,$(1),$(2)); \
 	if [ $$status -ne 1 ]; then echo "the equivalence check ended in exit $$status on $(1), not 1" >&2; exit 1; fi; \
 	grep -m 1 'Found difference for PO: $(3) ' eqcheck.log \
 	  || { echo "the equivalence check failed $(1), but not at $(3)" >&2; exit 1; } )
+
+# Clock tree: bound the skew, which the tree builder otherwise spends on timing
+CTS_TOOL_ARGS := -max_skew 0.45
