@@ -302,10 +302,11 @@ Timing budgets
      - 8.0 - 0.25 - 6.96 - 0.29 = 0.5 ns in one cycle, so a multicycle of 2
    * - single-port read to its capture flop
      - 8.0 - 0.25 - 5.57 - 0.29, about 1.9 ns
-   * - 16x16 multiply
-     - two pipeline stages
+   * - 16x16 complex multiply
+     - two pipeline stages: the four real products from registered
+       operands, then their sum and difference with the accumulation
    * - 40-bit accumulate-with-clear
-     - one cycle, fed by a registered product
+     - one cycle, fed by the registered products
    * - lane broadcast
      - one register stage at the decimator and one per lane group
    * - alignment read address to ``det_valid``

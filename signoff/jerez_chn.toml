@@ -6,10 +6,11 @@ patience = 3
 [vars]
 build = "build/jerez_chn"
 
+# The layout after the ECO stage, which repairs the last violations on the routed database
 [files]
 synth = "$build/synth.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
+def = "$build/6_eco.def"
+gds = "$build/6_eco.gds"
 
 # The flow reads the kit's own technology LEF, whose via rules (viaTop1Array, viaTop2Array)
 # and TopMetal2 spacing table the layout uses
