@@ -45,3 +45,4 @@ route-check-bad: route
 	@grep '^FAIL router_violations 3' $(LAYOUT_LOGS)/bad_route.log
 
 include scripts/equiv.mk
+include flow/views.mk

@@ -1,0 +1,69 @@
+# Hand-off views of the final layout, included at the end of scripts/checks.mk
+
+VIEWS_DIR = $(DESIGN_DIR)/views
+VIEWS_LOG = $(LAYOUT_LOGS)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# VIEWS_SPEF_DIR may name a sign-off run's parasitics folder of this layout, one CORNER.spef a
+# corner. Without it every corner gets our own extraction.
+VIEWS_SPEF_DIR ?=
+VIEWS_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl BUILD=$(DESIGN_DIR) VIEWS=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) \
+	SHIFT_SDC=$(SHIFT_SDC) SPEF_DIR=$(VIEWS_SPEF_DIR)
+
+# $(call views_run,VIEW): one session of flow/views.tcl, for the layout views or one corner
+ifeq ($(PNR),)
+views_run = echo "views: tools/tools.mk sets no PNR command" >&2; exit 1
+views_read = $(views_run)
+else
+views_run = : $(PNR_VERSION); mkdir -p $(VIEWS_LOG); \
+	$(VIEWS_ENV) VIEW=$(1) $(PNR) flow/views.tcl > $(VIEWS_LOG)/$(1).log 2>&1 \
+	|| { tail -n 20 $(VIEWS_LOG)/$(1).log; exit 1; }; \
+	grep -E '^(views:|worst slack|Found)' $(VIEWS_LOG)/$(1).log
+
+# $(call views_read,FOLDER,LOG): the layout tool's and the timer's reading of a views folder
+views_read = KIT_SETUP=$(KIT_DIR)/kit.tcl VIEWS=$(1) $(PNR) scripts/read_views.tcl > $(2) 2>&1 \
+	|| { tail -n 20 $(2); exit 1; }; \
+	grep '^read jerez_chn_' $(2)
+endif
+
+VIEWS_INPUTS = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/kit.tcl \
+	$(DESIGN_DIR)/6_eco.odb $(DESIGN_DIR)/6_eco.record
+LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/,jerez_chn.lef jerez_chn.v jerez_chn.pg.v jerez_chn_func.sdc jerez_chn_shift.sdc)
+corner_views = $(VIEWS_DIR)/jerez_chn_$(1).lib $(VIEWS_DIR)/jerez_chn_$(1).spef
+corner_inputs = $(VIEWS_INPUTS) $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$(1).spef)
+
+# Pins and directions agree across LEF, Liberty, netlists, SPEF and SDC, and every Liberty reads
+CHECK_VIEWS = python3 scripts/check_views.py
+VIEWS_CHECK_RUN = $(call views_read,$(VIEWS_DIR),$(VIEWS_LOG)/read.log); \
+	$(CHECK_VIEWS) $(VIEWS_DIR) --timer $(VIEWS_LOG)/read.log
+
+.PHONY: views views-check views-check-bad
+
+views: eco-gds
+	@mkdir -p $(VIEWS_DIR)
+	$(call stage,$(DESIGN_DIR)/views_layout.record,$(VIEWS_INPUTS),$(LAYOUT_VIEWS),$(call views_run,layout))
+	$(call stage,$(DESIGN_DIR)/views_slow.record,$(call corner_inputs,slow_1p08V_125C),\
+		$(call corner_views,slow_1p08V_125C),$(call views_run,slow_1p08V_125C))
+	$(call stage,$(DESIGN_DIR)/views_typ.record,$(call corner_inputs,typ_1p20V_25C),\
+		$(call corner_views,typ_1p20V_25C),$(call views_run,typ_1p20V_25C))
+	$(call stage,$(DESIGN_DIR)/views_fast.record,$(call corner_inputs,fast_1p32V_m40C),\
+		$(call corner_views,fast_1p32V_m40C),$(call views_run,fast_1p32V_m40C))
+	$(call stage,$(DESIGN_DIR)/views_gds.record,$(DESIGN_DIR)/6_eco.gds $(DESIGN_DIR)/6_eco_gds.record,\
+		$(VIEWS_DIR)/jerez_chn.gds,cp $(DESIGN_DIR)/6_eco.gds $(VIEWS_DIR)/jerez_chn.gds)
+	@$(VIEWS_CHECK_RUN)
+
+views-check:
+	@mkdir -p $(VIEWS_LOG)
+	@$(VIEWS_CHECK_RUN)
+
+# The check must fail on views where the typical corner's Liberty has lost the pin ring_out
+views-check-bad: views
+	@rm -rf $(DESIGN_DIR)/views_bad
+	python3 tests/cases/drop_view_pin.py $(VIEWS_DIR) $(DESIGN_DIR)/views_bad jerez_chn_typ_1p20V_25C.lib ring_out
+	@$(call views_read,$(DESIGN_DIR)/views_bad,$(VIEWS_LOG)/read_bad.log)
+	@if $(CHECK_VIEWS) $(DESIGN_DIR)/views_bad --timer $(VIEWS_LOG)/read_bad.log > $(VIEWS_LOG)/check_bad.log 2>&1; then \
+	  echo "the views check passed a Liberty without ring_out" >&2; exit 1; \
+	fi
+	@grep '^FAIL liberty jerez_chn_typ_1p20V_25C.lib: .*missing from jerez_chn_typ_1p20V_25C.lib: ring_out' $(VIEWS_LOG)/check_bad.log
+	@grep '^FAIL timer jerez_chn_typ_1p20V_25C.lib: .*ring_out' $(VIEWS_LOG)/check_bad.log
+	@rm -rf $(DESIGN_DIR)/views_bad
