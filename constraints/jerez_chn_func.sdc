@@ -52,10 +52,10 @@ set_output_delay {*}$ring -max 20.0 [get_ports {ring_out ring_frame_out}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out ring_frame_out}]
 
 # Scan data: with scan_en held at 0 no flop loads scan_in, and scan_out shows the last flop of
-# its chain. Neither carries function here, so each gets the whole core period.
-set_input_delay {*}$core -max 0.0 [get_ports scan_in*]
+# its chain. Neither carries function here, so each gets nearly the whole core period.
+set_input_delay {*}$core -max 1.0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$core -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # Both resets assert at once and are released through two flops in each domain that reads them,

@@ -190,7 +190,10 @@ def check_design(design, start, masters, row_height):
 
     macros = {n: component_box(design, masters, n) for n, c in design["components"].items()
               if masters[c[0]]["block"] and c[1] is not None}
-    report("macros", len(macros) == 10, f"{len(macros)} macros placed")
+    lanes = design_lanes()
+    expected = lanes + 4
+    report("macros", len(macros) == expected,
+           f"{len(macros)} macros placed, {expected} expected for {lanes} lanes (a replica macro each, three alignment macros, the table)")
     for name, box in macros.items():
         inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6
         clash = [other for other, b in macros.items() if other != name and overlaps(box, b)]
@@ -358,6 +361,15 @@ def check_scan(design, masters):
            f"{CHAINS} chains hold {len(seen)} of {len(scan_flops)} scan flops" + (f"; broken: {broken[0]}" if broken else ""))
     if lengths and not broken:
         report("scan balance", max(lengths) - min(lengths) <= 1, f"chains of {min(lengths)} to {max(lengths)} flops")
+
+
+def design_lanes():
+    """The lane count that the top level's parameter gives."""
+    top = Path(__file__).resolve().parents[1] / "rtl" / "jerez_chn.sv"
+    match = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", top.read_text())
+    if not match:
+        raise SystemExit(f"FAIL floorplan check: no LANES parameter in {top}")
+    return int(match.group(1))
 
 
 def main():

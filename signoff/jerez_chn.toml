@@ -31,6 +31,16 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# Scan data in func: with scan_en held at 0 no flop loads scan_in, and scan_out shows the last
+# flop of its chain. The specification gives them no budget in func, so the SDC gives them
+# nearly the whole period (1 ns outside each way), and this entry states that budget for
+# the timing checks.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jerez_chn_func.sdc"]
