@@ -46,3 +46,8 @@ route-check-bad: route
 
 include scripts/equiv.mk
 include flow/views.mk
+
+# Whole sign-off from a clean checkout
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh

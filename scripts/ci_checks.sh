@@ -1,39 +1,8 @@
 #!/usr/bin/env bash
-# Landing checks, one line each. A check that cannot run counts as failed. A check of the
-# project's own that fails while its key stands in signoff/pending is reported as open.
+# Landing checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-open=()
-
-pending_listed() {
-  [ -n "$1" ] && [ -f signoff/pending ] && grep -q -E "^$1([[:space:]]|$)" signoff/pending
-}
-
-# step NAME PENDING_KEY COMMAND...
-step() {
-  local name="$1"
-  local key="$2"
-  shift 2
-  local log="build/ci/${name}.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  ${name}  ($((SECONDS - start)) s)"
-  elif pending_listed "$key"; then
-    passed=$((passed + 1))
-    open+=("$name")
-    echo "OPEN  ${name}  ($((SECONDS - start)) s), listed as ${key} in signoff/pending"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  ${name}  ($((SECONDS - start)) s), last lines of ${log}:"
-    tail -n 25 "$log" | sed 's/^/      /'
-  fi
-}
+source scripts/steps.sh
 
 # Installed tools
 step tools "" scripts/check_tools.sh
@@ -67,12 +36,4 @@ step scan-shift-bad "" make -s scan-check-bad
 step reset-four-state "reset_four_state" make -s reset-check
 step reset-four-state-bad "" make -s reset-check-bad
 
-echo
-if [ "${#open[@]}" -gt 0 ]; then
-  echo "open, listed in signoff/pending: ${open[*]}"
-fi
-if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+close_steps
