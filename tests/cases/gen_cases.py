@@ -78,6 +78,7 @@ class Run:
         self.defaults = {"rst_n": 1, "ring_rst_n": 1, "det_ready": 1, "adc_valid": 1,
                          "trig_valid": 0, "trig_sub": 0, "adc_i": 0, "adc_q": 0}
         self.frames = []
+        self.ignored = []
         self.checks = []
         self.signals = []
         self.triggers = []
@@ -159,6 +160,14 @@ class Run:
         self.ring = model.node_free_edge(start)
         return model.exec_edge(start)
 
+    def ignored_frame(self, op, address, data=0):
+        """A request one idle edge after the last frame, while the node is still busy with it.
+
+        The node must drop it. The model is not given it, and it goes only into ring_tx.hex."""
+        start = self.frames[-1][0] + 48 + 1
+        self.ignored.append((start, model.make_frame(0, op, 0, address, data), len(self.frames) - 1))
+        self.ring = max(self.ring, start + 48 + 1)
+
     def write(self, address, data, expect=model.DONE, kind="executed"):
         return self.command(model.OP_WRITE, address, data, expect=expect, kind=kind)
 
@@ -234,12 +243,20 @@ class Run:
 def check_result(run, result):
     """The generator's own checks on what the model answered."""
     problems = []
-    starts = sorted(start for start, _ in run.frames)
+    starts = sorted([start for start, _ in run.frames] + [start for start, _, _ in run.ignored])
     for previous, start in zip(starts, starts[1:]):
         if start < previous + 48 + 1:
             problems.append("ring frame at %d overlaps the frame at %d" % (start, previous))
     for edge, text in result.log.hazards:
         problems.append("hazard at edge %d: %s" % (edge, text))
+
+    # ignored frames while the node answers the frame before
+    for start, frame, index in run.ignored:
+        outcome = result.outcomes[index]
+        request = model.request_edge(outcome.start)
+        if outcome.kind not in ("executed", "forwarded", "refused") or not request < start <= request + 48:
+            problems.append("frame at ring edge %d is not sure to find the node busy with frame %d (%s)"
+                            % (start, index, outcome.kind))
     for index, kind, expect, value in run.checks:
         outcome = result.outcomes[index]
         if outcome.kind != kind:
@@ -301,10 +318,11 @@ def write_vectors(run, result, folder):
             for line in lines:
                 handle.write(line + "\n")
 
+    sent = sorted(run.frames + [(start, frame) for start, frame, _ in run.ignored])
     emit("info.hex", ["%x" % value for value in (
-        run.cycles, len(run.frames), len(result.responses), len(result.transfers), 1 if run.workload else 0)])
+        run.cycles, len(sent), len(result.responses), len(result.transfers), 1 if run.workload else 0)])
     emit("stim.hex", ["%09x" % stimulus.packed(edge) for edge in range(run.cycles)])
-    emit("ring_tx.hex", ["%08x%012x" % (start, frame) for start, frame in sorted(run.frames)])
+    emit("ring_tx.hex", ["%08x%012x" % (start, frame) for start, frame in sent])
     emit("ring_rx.hex", ["%013x" % response.packed() for response in result.responses])
     emit("expect.hex", ["%045x" % model.pack_transfer(transfer) for transfer in result.transfers])
 
@@ -326,6 +344,39 @@ def peak_cells(result, band, cells):
         peaks.append((sweep.start, best[0] if best else None, int(best[1] ** 0.5) if best else 0,
                       len(sweep.outputs)))
     return peaks
+
+
+def shifted_transfers(result):
+    """Transfers of cells that were pushed behind another entry, so that they moved up the FIFO."""
+    shifted = []
+    previous = None
+    for transfer in result.transfers:
+        edge, cell = transfer[0], transfer[5]
+        push = max(burst.start + model.FRAME * (burst.lag + cell) + model.PUSH_DELAY
+                   for burst in result.log.bursts
+                   if burst.start + model.FRAME * (burst.lag + cell) + model.PUSH_DELAY < edge)
+        if previous is not None and previous > push:
+            shifted.append(transfer)
+        previous = edge
+    return shifted
+
+
+def unseen_bits(transfers, fields):
+    """Bits of the named data fields that the transfers never show as 1, or never as 0."""
+    names = ("blend", "band0", "band1", "band2")
+    problems = []
+    for name in fields:
+        for part, suffix in enumerate(("i", "q")):
+            values = [transfer[1 + names.index(name)][part] & 0xFFFF for transfer in transfers]
+            ones = 0
+            zeros = 0
+            for value in values:
+                ones |= value
+                zeros |= ~value & 0xFFFF
+            if ones & zeros != 0xFFFF:
+                problems.append("%s_%s bits %04x never 1 and %04x never 0"
+                                % (name, suffix, ~ones & 0xFFFF, ~zeros & 0xFFFF))
+    return problems
 
 
 # Runs
@@ -567,12 +618,12 @@ def phases():
 
 
 def stalls():
-    """det_ready low for 3, 30 and 600 frames, the long band disabled, lane maps 1/2/3 and 2/2/2."""
+    """det_ready low for 3, 30 and 600 frames, the long band disabled, lane maps 1/2/3 and 2/2/2, a reset."""
     run = Run("stalls", seed=41)
     code = binary(CODES[0])
     codes = [code] * 4
     lag = 80
-    counts = (130, 700)
+    counts = (130, 700, 40)
     freqs = (freq_word(-25.0), 0, 0)
     setup_bands(run, (0, 1, 1, 2, 2, 2), codes, 3, lag, counts[0], (14, 15, 15), lanes=range(4), freqs=freqs)
 
@@ -586,6 +637,10 @@ def stalls():
     run.stall(read_start + model.FRAME * 10 + 3, read_start + model.FRAME * 13 + 3)
     run.stall(read_start + model.FRAME * 50 + 11, read_start + model.FRAME * 80 + 11)
 
+    # backlogs of large cells of both signs
+    for cell in (14, 20, 31):
+        run.stall(read_start + model.FRAME * cell + 3, read_start + model.FRAME * (cell + 4) + 3)
+
     # 2/2/2 map and a long stall
     run.wait_clk(read_start + model.FRAME * 84)
     run.read(model.DROP_COUNT, value=26)
@@ -595,16 +650,30 @@ def stalls():
     second = max(run.clk_now() + 100, first + model.FRAME * (lag + counts[0]) + 100)
     burst(run, second, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=(2, 2, 2))
     read_start = second + model.FRAME * lag
-    run.stall(read_start + model.FRAME * 20 + 7, read_start + model.FRAME * 620 + 7)
+    run.stall(read_start + model.FRAME * 20 + 7, read_start + model.FRAME * 620 + 3)
     run.wait_clk(read_start + model.FRAME * counts[1] + 40)
     run.read(model.DROP_COUNT, value=26 + 596)
     run.read(model.LATE_COUNT, value=0)
+
+    # core reset with old cells left behind the FIFO head, then a burst without stalls
+    reset = run.clk_now() + 10
+    run.reset_core(reset)
+    run.ring = model.first_ring_after((reset + RESET_LINES) * model.CLK_PERIOD) + 3
+    setup_bands(run, (0, 0, 1, 1, 2, 2), codes, 3, lag, counts[2], (14, 15, 15), freqs=freqs, memories=False)
+    third = run.clk_now() + 100
+    burst(run, third, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=(2, 2, 2))
+    run.wait_clk(third + model.FRAME * (lag + counts[2]) + 40)
     run.finish(run.clk_now() + 10)
 
     def check(result):
         problems = peaks_at(result, (0, 1), range(70), 30 + FILTER_DELAY)
         if len(result.log.drops) != 26 + 596:
             problems.append("%d drops" % len(result.log.drops))
+        shifted = shifted_transfers(result)
+        problems += unseen_bits(shifted, ("blend", "band0", "band1"))
+        left = [transfer for transfer in shifted if transfer[0] < reset][-1]
+        if not all(all(word) for word in left[1:4]) or not any(transfer[0] > reset for transfer in result.transfers):
+            problems.append("reset at %d leaves cell %d %s behind the head" % (reset, left[5], left[1:4]))
         return problems
 
     run.extra_check = check
@@ -695,8 +764,9 @@ def torn():
     reverse = (289, 150, 0)
     starts["reverse"] = next_burst(order=(2, 1, 0), spacing=reverse)
 
-    # early triggers after a core reset
-    reset = run.clk_now() + 10
+    # core reset over a large cell in the FIFO, then early triggers
+    cut_cell = targets[0][0] + FILTER_DELAY
+    reset = starts["reverse"] + model.FRAME * (lag + cut_cell) + model.PUSH_DELAY + 1
     run.reset_core(reset)
     run.ring = model.first_ring_after((reset + RESET_LINES) * model.CLK_PERIOD) + 3
     setup_bands(run, old_map, codes, 7, lag, count, (14, 14, 14), first_sub=2, zones=zones, memories=False)
@@ -716,6 +786,11 @@ def torn():
         ignored = [edge for edge, text in result.log.events if "not accepted" in text]
         if ignored != [early, early + 61]:
             problems.append("ignored triggers at %s" % ignored)
+        cut = [burst for burst in result.log.bursts if burst.start == starts["reverse"]][0]
+        words = [cut.sweeps[band].writes[cut_cell][1] for band in range(3)]
+        delivered = [transfer[5] for transfer in result.transfers if starts["reverse"] < transfer[0] <= reset]
+        if delivered != list(range(cut_cell)) or not all(word[0] and word[1] for word in words):
+            problems.append("reset at %d does not cut cell %d with band words %s" % (reset, cut_cell, words))
         return problems
 
     run.extra_check = check
@@ -897,6 +972,125 @@ def handshake():
     return run
 
 
+def registers():
+    """Read-back of every register, COMMIT cleared by each datapath setting, counters and ignored frames."""
+    run = Run("registers", seed=91)
+    widths = model.setting_widths(model.LANES)
+
+    # counters from a burst whose only band stops before its first cell
+    gap = 23
+    lag = model.FRAME * model.LANES + 5
+    cells = 11
+    run.gap(100, 100 + gap)
+    run.write(model.LANE_MAP, lane_map(*[0] * model.LANES))
+    run.write(model.READ_LAG, lag)
+    run.write(model.READ_COUNT, cells)
+    run.write(model.BAND_EN, 1)
+    run.write(model.MEM_ADDR, 5)
+    run.write(model.MEM_DATA_LO, 0x5A17C3E9)
+    run.write(model.COMMIT, 1)
+    refused = run.write(model.MEM_CMD, 1, expect=model.REFUSED)
+    disable = run.write(model.BAND_EN, 0)
+
+    # burst start just before the refused access, away from a frame close at the disable
+    trigger = refused - 100
+    if (disable - trigger) % model.FRAME == model.FRAME - 1:
+        trigger -= 1
+    run.trigger(trigger, 0)
+    read_start = trigger + model.FRAME * lag
+    run.stall(read_start - 300, read_start + model.FRAME * cells + 40)
+
+    # each datapath setting clears a pending COMMIT
+    values = {
+        model.BAND_EN: 6,
+        model.NCO_FREQ: 0x13579BDF,
+        model.NCO_FREQ + 1: 0x2468ACE0,
+        model.NCO_FREQ + 2: 0x0F1E2D3C,
+        model.LANE_MAP: 0xE4B1,
+        model.WAVE_SET: 0x9C5,
+        model.SHIFT: 0x5A3C,
+        model.SEG_SHIFT: 0xD,
+        model.READ_LAG: 0x1A7,
+        model.READ_COUNT: 0xC35B,
+        model.ZONE1: 0x7E21,
+        model.ZONE2: 0x3BD4,
+        model.FADE_LOG: 5,
+    }
+    for address, value in values.items():
+        mask = (1 << widths[address]) - 1
+        run.write(model.COMMIT, 1)
+        run.write(address, value | (0xA5A5A5A5 & ~mask))
+        if address == model.BAND_EN:
+            run.ignored_frame(model.OP_WRITE, model.COMMIT, 1)
+        run.read(model.COMMIT, value=0)
+
+    # replica and table words through MEM_DATA
+    replica_word = 0x3C5A9617
+    table_word_value = 0xB7C98E1D44B2
+    run.write(model.MEM_ADDR, 7 << 8 | 0xC4)
+    run.write(model.MEM_DATA_LO, replica_word)
+    run.write(model.MEM_CMD, 1)
+    run.write(model.MEM_DATA_LO, 0)
+    run.write(model.MEM_CMD, 2)
+    run.read(model.MEM_DATA_LO, value=replica_word)
+    run.write(model.MEM_ADDR, model.TABLE_MEMORY << 8 | 0xA3)
+    run.write(model.MEM_DATA_LO, table_word_value & model.MASK32)
+    run.write(model.MEM_DATA_HI, table_word_value >> 32)
+    run.write(model.MEM_CMD, 1)
+    run.write(model.MEM_DATA_LO, 0)
+    run.write(model.MEM_DATA_HI, 0)
+    run.write(model.MEM_CMD, 2)
+    run.read(model.MEM_DATA_LO, value=table_word_value & model.MASK32)
+    run.read(model.MEM_DATA_HI, value=table_word_value >> 32)
+
+    # other writes keep COMMIT pending
+    final = {model.FIRST_SUB: 3, model.MEM_ADDR: 0x6E9, model.MEM_DATA_LO: 0x5EC017A3, model.MEM_DATA_HI: 0x2D68}
+    run.write(model.COMMIT, 1)
+    for address, value in final.items():
+        run.write(address, value)
+    run.write(model.ID, 0x1234, expect=model.ERROR)
+    run.write(0x0B, 0x1234, expect=model.ERROR)
+    run.command(model.OP_WRITE, model.ZONE2, 0x4D21, hop=1, kind="forwarded")
+    run.ignored_frame(model.OP_WRITE, model.ZONE2, 0x6B3E)
+    run.read(model.COMMIT, value=1)
+
+    # read-back of every register
+    expected = dict(values)
+    expected.update(final)
+    expected.update({
+        model.ID: 0x4A430100 + model.LANES,
+        model.COMMIT: 1,
+        model.GAP_COUNT: gap,
+        model.LATE_COUNT: cells,
+        model.DROP_COUNT: cells - model.FIFO_DEPTH,
+        model.REFUSE_COUNT: 1,
+        model.MEM_CMD: 2,
+    })
+    for address in sorted(expected):
+        run.read(address, value=expected[address])
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        problems = []
+        if len(result.log.lates) != cells or len(result.log.drops) != cells - model.FIFO_DEPTH:
+            problems.append("%d late and %d dropped cells" % (len(result.log.lates), len(result.log.drops)))
+        readable = [address for address in range(256) if model.Registers(model.LANES).read(address)[0] == model.DONE]
+        last = {}
+        for index, kind, expect, value in run.checks:
+            fields = model.frame_fields(run.frames[index][1])
+            if fields["op"] == model.OP_READ and value is not None:
+                last[fields["address"]] = value
+        if sorted(last) != readable:
+            problems.append("read-back misses registers %s" % sorted(set(readable) - set(last)))
+        wide = [value for value in last.values() if value > 7]
+        if len(set(wide)) != len(wide):
+            problems.append("read-back values repeat: %s" % sorted(wide))
+        return problems
+
+    run.extra_check = check
+    return run
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -906,6 +1100,7 @@ RUNS = {
     "torn": torn,
     "resets": resets,
     "handshake": handshake,
+    "registers": registers,
 }
 
 
@@ -926,7 +1121,7 @@ def build(name, folder, verbose=True):
     write_vectors(run, result, os.path.join(folder, name))
     if verbose:
         print("%-10s %7d cycles %4d frames %4d responses %5d transfers  late %d  drop %d  (%.1f s)" % (
-            name, run.cycles, len(run.frames), len(result.responses), len(result.transfers),
+            name, run.cycles, len(run.frames) + len(run.ignored), len(result.responses), len(result.transfers),
             len(result.log.lates), len(result.log.drops), time.time() - started))
     return run, result
 
