@@ -66,7 +66,9 @@
       "+test=interval",
       "+test=torn",
       "+test=resets",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=registers",
+      "+test=scanmode"
     ],
     "timescale": "1ns/1ps"
   },

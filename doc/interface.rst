@@ -344,7 +344,9 @@ held fewer than four entries before that edge, and is otherwise dropped
 and counted in ``DROP_COUNT``. An entry is popped at an edge where
 ``det_valid`` and ``det_ready`` are both high. With ``det_ready`` high
 and no backlog, cell *r* is therefore transferred at edge
-``T0 + 20 (LAG + r) + 10``.
+``T0 + 20 (LAG + r) + 10``. After a core reset the ``det_`` outputs other
+than ``det_valid`` are 0 whenever ``det_valid`` is low, until a cell has had
+to wait in the FIFO behind another one.
 
 Configuration ring
 ------------------
@@ -559,8 +561,10 @@ Scan
 
 With ``scan_mode`` high, the ring domain's flops run on ``clk``, the
 reset synchronizers are bypassed and both domains take ``rst_n`` from
-the port. With ``scan_en`` also high, all flops shift through 16 chains
-from ``scan_in`` to ``scan_out``.
+the port. With ``scan_en`` low the block then works as in functional use,
+except that ring frames are sent at the ``clk`` rate and ``ring_clk`` and
+``ring_rst_n`` are not used. With ``scan_en`` also high, all flops shift
+through 16 chains from ``scan_in`` to ``scan_out``.
 
 Conflicts
 ---------

@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of jerez_chn, driven by the vector files of one test case
+// Self-checking top-level testbench of jerez_chn, driven by the vector files of one test case or by its scan-mode run
 `timescale 1ns / 1ps
 
 module jerez_chn_tb;
@@ -12,6 +12,19 @@ module jerez_chn_tb;
   localparam realtime SETTLE = 0.1;
   localparam realtime RING_PERIOD = 50.0;
   localparam realtime RING_RISE = 21.0;
+  localparam int LANES = 8;
+  localparam int SCAN_RESET_CYCLES = 20;
+  localparam int SCAN_RESPONSE_CYCLES = 100;
+  localparam int SCAN_QUIET_CYCLES = 120;
+  localparam int SCAN_LONG_TAIL = 200;
+  localparam int SCAN_WATCHDOG_CYCLES = 10000;
+  localparam logic [1:0] OP_READ = 2'd1;
+  localparam logic [1:0] OP_WRITE = 2'd2;
+  localparam logic [1:0] STATUS_REQUEST = 2'd0;
+  localparam logic [1:0] STATUS_DONE = 2'd1;
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_ZONE1 = 8'h12;
+  localparam logic [7:0] ADDRESS_ZONE2 = 8'h13;
 
   // Ports
   logic        clk = 1'b0;
@@ -109,6 +122,7 @@ module jerez_chn_tb;
   bit          core_reset_acted;
   bit          ring_reset_acted;
   bit          hold_pending;
+  bit          no_backlog_since_reset;
   logic [16:0] held_control;
   logic [127:0] held_data;
   int          expected_index;
@@ -243,6 +257,21 @@ module jerez_chn_tb;
                      data[63:48], data[47:32], data[31:16], data[15:0]);
   endfunction
 
+  // Data outputs after a core reset
+  // No cell can have waited behind another before the first edge that
+  // finds det_valid high and det_ready low, so the check runs until then.
+  function automatic void check_cleared(string where, logic [16:0] control, logic [127:0] data);
+    if (rst_n === 1'b0)
+      no_backlog_since_reset = 1'b1;
+    else if (det_valid === 1'b1 && det_ready === 1'b0)
+      no_backlog_since_reset = 1'b0;
+    if (no_backlog_since_reset && det_valid !== 1'b1 && (control !== '0 || data !== '0)) begin
+      fail($sformatf("%s: det_ outputs not 0 with det_valid low after core reset, %s",
+                     where, describe(control, data)));
+      no_backlog_since_reset = 1'b0;
+    end
+  endfunction
+
   // Ring output checks, at every core and ring sample
   function automatic void check_ring_outputs(string where);
     if (ring_reset_acted && $isunknown({ring_out, ring_frame_out}))
@@ -274,6 +303,7 @@ module jerez_chn_tb;
       fail($sformatf("%s: det_valid unknown after core reset", where));
     if (core_run < 4 && det_valid === 1'b1)
       fail($sformatf("%s: det_valid high while the core is in reset", where));
+    check_cleared(where, control, data);
     if (hold_pending && rst_n === 1'b1) begin
       if (det_valid !== 1'b1)
         fail($sformatf("%s: det_valid fell while det_ready was low", where));
@@ -534,6 +564,153 @@ module jerez_chn_tb;
                      response[required_from[first_alive()]][47:0]));
   endtask
 
+  // Scan-mode run
+  // ring_clk stays low and ring_rst_n stays asserted, so the ring node
+  // answers only if it runs on clk and takes its reset from rst_n.
+  logic [47:0] scan_received [$];
+
+  function automatic void sample_scan();
+    string       where;
+    logic [16:0] control;
+    logic [127:0] data;
+    where = $sformatf("edge %0d", cycle);
+    control = {det_first, det_cell};
+    data = {det_blend_i, det_blend_q, det_band0_i, det_band0_q, det_band1_i, det_band1_q, det_band2_i, det_band2_q};
+    if (!core_reset_acted)
+      core_reset_acted = (rst_n === 1'b0);
+    if (!core_reset_acted)
+      return;
+
+    if ($isunknown({det_valid, ring_out, ring_frame_out}))
+      fail($sformatf("%s: det_valid %b ring_out %b ring_frame_out %b unknown after reset",
+                     where, det_valid, ring_out, ring_frame_out));
+    if (det_valid !== 1'b0)
+      fail($sformatf("%s: det_valid high with no trigger", where));
+    check_cleared(where, control, data);
+    if (rst_n === 1'b0 && (ring_out !== 1'b0 || ring_frame_out !== 1'b0))
+      fail($sformatf("%s: ring_out %b ring_frame_out %b while rst_n is low", where, ring_out, ring_frame_out));
+
+    if (ring_frame_out === 1'b1) begin
+      if (!receiving) begin
+        receiving = 1'b1;
+        received_bits = '0;
+        received_length = 0;
+      end
+      if (received_length < FRAME_BITS)
+        received_bits = {received_bits[46:0], ring_out};
+      received_length++;
+      if (received_length == FRAME_BITS + 1)
+        fail($sformatf("%s: ring_frame_out high for more than %0d edges", where, FRAME_BITS));
+    end else if (receiving) begin
+      receiving = 1'b0;
+      received_count++;
+      if (received_length < FRAME_BITS)
+        fail($sformatf("%s: response cut after %0d bits (%h)", where, received_length, received_bits));
+      scan_received.push_back(received_bits);
+    end
+  endfunction
+
+  task automatic run_scan_clock();
+    realtime half;
+    half = period_ns / 2.0;
+    forever begin
+      #(half - SETTLE);
+      sample_scan();
+      #(SETTLE);
+      clk = 1'b1;
+      #(half);
+      clk = 1'b0;
+      cycle++;
+    end
+  endtask
+
+  task automatic scan_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  // One request, with tail extra edges of ring_frame_in high and ring_in low
+  // after its 48 bits, and the one response it must bring.
+  task automatic scan_command(logic [47:0] request, int tail, logic [47:0] answer);
+    int waited;
+    scan_received.delete();
+    for (int k = 0; k < FRAME_BITS + tail; k++) begin
+      ring_frame_in = 1'b1;
+      ring_in = k < FRAME_BITS ? request[FRAME_BITS - 1 - k] : 1'b0;
+      @(negedge clk);
+    end
+    ring_frame_in = 1'b0;
+    ring_in = 1'b0;
+    transmit_index++;
+    waited = 0;
+    while (scan_received.size() == 0 && waited < SCAN_RESPONSE_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    scan_cycles(SCAN_QUIET_CYCLES);
+    if (scan_received.size() == 0)
+      fail($sformatf("edge %0d: no response to request %h", cycle, request));
+    else if (scan_received[0] !== answer)
+      fail($sformatf("edge %0d: response %h to request %h, expected %h", cycle, scan_received[0], request, answer));
+    if (scan_received.size() > 1)
+      fail($sformatf("edge %0d: %0d responses to request %h, the second %h", cycle, scan_received.size(),
+                     request, scan_received[1]));
+  endtask
+
+  task automatic scan_read(logic [7:0] address, logic [31:0] value);
+    scan_command({4'd0, OP_READ, STATUS_REQUEST, address, 32'd0}, 0, {4'd0, OP_READ, STATUS_DONE, address, value});
+  endtask
+
+  task automatic scan_write(logic [7:0] address, logic [31:0] value, int tail);
+    scan_command({4'd0, OP_WRITE, STATUS_REQUEST, address, value}, tail, {4'd0, OP_WRITE, STATUS_DONE, address, value});
+  endtask
+
+  task automatic run_scan_mode();
+    realtime limit;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    ring_rst_n = 1'b0;
+    det_ready = 1'b1;
+    adc_valid = 1'b1;
+    rst_n = 1'b0;
+    cycles = 0;
+    fork
+      run_scan_clock();
+    join_none
+
+    // Watchdog
+    limit = SCAN_WATCHDOG_CYCLES * period_ns;
+    if ($value$plusargs("watchdog_ns=%f", limit) && limit <= 0.0)
+      fail("+watchdog_ns must be positive");
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: run not finished at %0.1f ns", $realtime));
+        finish_run();
+      end
+    join_none
+
+    // Reset, then requests at the clk rate
+    scan_cycles(SCAN_RESET_CYCLES);
+    rst_n = 1'b1;
+    scan_cycles(SCAN_RESET_CYCLES);
+    scan_read(ADDRESS_ID, 32'h4A43_0100 + LANES);
+    scan_write(ADDRESS_ZONE1, 32'h2C5A, 0);
+    scan_read(ADDRESS_ZONE1, 32'h2C5A);
+
+    // Bits past the 48th are ignored, also after the response has gone
+    scan_write(ADDRESS_ZONE2, 32'h1A2B, SCAN_LONG_TAIL);
+    scan_read(ADDRESS_ZONE2, 32'h1A2B);
+
+    // rst_n alone resets both domains
+    rst_n = 1'b0;
+    scan_cycles(SCAN_RESET_CYCLES);
+    rst_n = 1'b1;
+    scan_cycles(SCAN_RESET_CYCLES);
+    scan_read(ADDRESS_ZONE1, 32'h0);
+    cycles = cycle;
+  endtask
+
   // Verdict
   task automatic finish_run();
     string noun;
@@ -572,6 +749,7 @@ module jerez_chn_tb;
     core_reset_acted = 1'b0;
     ring_reset_acted = 1'b0;
     hold_pending = 1'b0;
+    no_backlog_since_reset = 1'b0;
     expected_index = 0;
     transfer_count = 0;
     first_transfer_edge = 0;
@@ -602,7 +780,9 @@ module jerez_chn_tb;
       cases_folder = "tests/cases";
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
-    if (errors == 0 && load_case())
+    else if (test_name == "scanmode")
+      run_scan_mode();
+    else if (errors == 0 && load_case())
       run_case();
     finish_run();
   end
