@@ -46,6 +46,34 @@ timing rests on the flow's placeholder wire RC and is an estimate.
      -
      - 2,238,618 (64.8%)
 
+   * - first route, 8 lanes
+     - 0484eee
+     - GDS
+     - +0.468 (extracted, nominal)
+     - 0
+     - +0.064
+     - 12 gcells over adjusted capacity
+     - 0
+     - 2,324,450 (66.6%)
+   * - sign-off run 1
+     - 0484eee
+     - sign-off
+     - +0.586
+     - 0
+     - +0.102
+     -
+     - 0 (DRC, LVS pass)
+     - 2,304,900
+   * - ECO stage, skew bound
+     - 8e0e52c
+     - GDS after ECO
+     - +0.460
+     - 0
+     - +0.111
+     - 12 gcells over adjusted capacity
+     - 0
+     - 2,329,791 (66.7%)
+
 Records
 -------
 
@@ -53,3 +81,5 @@ Records
   choice of eight lanes.
 * ``2026-12-25-placement-eight-lanes.rst``: the floorplan for eight lanes
   and the first placed timing.
+* ``2026-12-25-first-route-and-signoff.rst``: the first route to GDS, the
+  first whole sign-off run, its failures and their fixes.
