@@ -51,3 +51,5 @@ include flow/views.mk
 .PHONY: signoff
 signoff:
 	scripts/signoff_all.sh
+
+include scripts/measure.mk

@@ -1,0 +1,142 @@
+# Targets of the specification that sign-off does not measure, on the newest routed database
+
+MEASURE_DIR := $(BUILD)/measure
+MEASURE_RUN ?= $(DESIGN_DIR)
+MEASURE_DB = $(MEASURE_RUN)/final.odb
+MEASURE_DEF = $(MEASURE_RUN)/final.def
+MEASURE_NETLIST = $(MEASURE_RUN)/final.v
+MEASURE_TREE_DB = $(MEASURE_RUN)/4_cts.odb
+MEASURE_CASES ?= tests/cases
+LAYER_RC_TABLE := flow/layer_rc.tcl
+$(shell mkdir -p $(MEASURE_DIR))
+
+# The specification's targets
+CLOCK_SKEW_NS := 0.6
+CLOCK_INSERTION_NS := 3.0
+IDLE_POWER_PCT := 15
+GATED_FLOPS_PCT := 92
+CAPACITANCE_MEDIAN_PCT := 5
+CAPACITANCE_HIGH_PCT := 15
+SLACK_ERROR_NS := 0.2
+
+include tools/measure.mk
+
+MEASURE_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) MEASURE_DIR=$(MEASURE_DIR)
+
+# $(call measure_need,CHECK,FILES): a missing input fails the check
+measure_need = for file in $(2); do \
+	  [ -f $$file ] || { echo "FAIL $(1): $$file is missing"; exit 1; }; \
+	done
+
+# $(call measure_run,CHECK,SCRIPT,NAME,SETTINGS): one script in the place and route tool, which must
+# end with its verdict line, into NAME.log and its report NAME.txt
+measure_run = status=0; $(MEASURE_ENV) MEASURE_REPORT=$(MEASURE_DIR)/$(3).txt $(4) $(PNR) $(2) > $(MEASURE_DIR)/$(3).log 2>&1 || status=$$?; \
+	if ! grep -E '^(PASS|FAIL) $(1):' $(MEASURE_DIR)/$(3).log; then \
+	  tail -n 20 $(MEASURE_DIR)/$(3).log; echo "FAIL $(1): no verdict, see $(MEASURE_DIR)/$(3).log"; status=1; \
+	fi; exit $$status
+
+# $(call measure_bad,CHECK,LOG,PATTERN): the check ran on a bad input, and must have failed on it
+measure_bad = if grep -q '^PASS $(1):' $(MEASURE_DIR)/$(2).log; then \
+	  echo "$(1) passed the bad input of $(2)" >&2; exit 1; \
+	fi; \
+	grep -E '^FAIL $(1):.*$(3)' $(MEASURE_DIR)/$(2).log || { echo "$(1) did not fail on $(3) with $(2)" >&2; exit 1; }
+
+.PHONY: measure measure-bad clock-skew clock-skew-bad idle-power idle-power-bad layer-rc layer-rc-fit \
+	layer-rc-bad tm2-spacing tm2-spacing-bad
+
+measure: clock-skew idle-power layer-rc tm2-spacing
+
+measure-bad: clock-skew-bad idle-power-bad layer-rc-bad tm2-spacing-bad
+
+# Clock skew and insertion delay
+CLOCK_SKEW_SETTINGS = CLOCK_SKEW_NS=$(CLOCK_SKEW_NS) CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS)
+
+clock-skew:
+	@$(call measure_need,clock-skew,$(MEASURE_DB) $(KIT_DIR)/kit.tcl)
+	@$(call measure_run,clock-skew,scripts/clock_skew.tcl,clock_skew,MEASURE_DB=$(MEASURE_DB) $(CLOCK_SKEW_SETTINGS))
+
+# The check must fail on a tree with four delay cells ahead of one flop
+clock-skew-bad:
+	@$(call measure_need,clock-skew,$(MEASURE_TREE_DB) $(KIT_DIR)/kit.tcl)
+	@$(MEASURE_ENV) SOURCE_DB=$(MEASURE_TREE_DB) TARGET_DB=$(MEASURE_DIR)/bad_slow_clock_leaf.odb \
+	  $(PNR) tests/cases/slow_clock_leaf.tcl > $(MEASURE_DIR)/bad_slow_clock_leaf_make.log 2>&1 \
+	  || { tail -n 20 $(MEASURE_DIR)/bad_slow_clock_leaf_make.log; exit 1; }
+	@( $(call measure_run,clock-skew,scripts/clock_skew.tcl,bad_slow_clock_leaf,\
+	  MEASURE_DB=$(MEASURE_DIR)/bad_slow_clock_leaf.odb $(CLOCK_SKEW_SETTINGS)) ) > /dev/null || true
+	@$(call measure_bad,clock-skew,bad_slow_clock_leaf,worst skew [1-9])
+
+# Idle power against the workload at the typical corner, and the flops behind clock gates
+IDLE_POWER_SETTINGS = IDLE_POWER_PCT=$(IDLE_POWER_PCT) GATED_FLOPS_PCT=$(GATED_FLOPS_PCT)
+
+idle-power:
+	@$(call measure_need,idle-power,$(MEASURE_DB) $(MEASURE_NETLIST) $(KIT_DIR)/kit.tcl)
+	@$(call activity_run,workload,streaming,$(MEASURE_NETLIST),$(MEASURE_DIR)/activity)
+	@$(call activity_run,idle,idle,$(MEASURE_NETLIST),$(MEASURE_DIR)/activity)
+	@$(call measure_run,idle-power,scripts/idle_power.tcl,idle_power,\
+	  MEASURE_DB=$(MEASURE_DB) ACTIVITY_DIR=$(MEASURE_DIR)/activity $(IDLE_POWER_SETTINGS))
+
+# The check must fail on a database with every clock gate bypassed, on both figures, and refuse a
+# workload dump whose time unit is 1000 times too long. Both take the activity of idle-power.
+idle-power-bad:
+	@$(call measure_need,idle-power,$(MEASURE_DB) $(MEASURE_DIR)/activity/workload.vcd $(MEASURE_DIR)/activity/idle.vcd)
+	@$(MEASURE_ENV) SOURCE_DB=$(MEASURE_DB) TARGET_DB=$(MEASURE_DIR)/bad_bypass_clock_gates.odb \
+	  $(PNR) tests/cases/bypass_clock_gates.tcl > $(MEASURE_DIR)/bad_bypass_clock_gates_make.log 2>&1 \
+	  || { tail -n 20 $(MEASURE_DIR)/bad_bypass_clock_gates_make.log; exit 1; }
+	@( $(call measure_run,idle-power,scripts/idle_power.tcl,bad_bypass_clock_gates,\
+	  MEASURE_DB=$(MEASURE_DIR)/bad_bypass_clock_gates.odb ACTIVITY_DIR=$(MEASURE_DIR)/activity $(IDLE_POWER_SETTINGS)) ) \
+	  > /dev/null || true
+	@$(call measure_bad,idle-power,bad_bypass_clock_gates,missed: idle power. gated flops)
+	@mkdir -p $(MEASURE_DIR)/bad_activity
+	@python3 tests/cases/slow_workload_dump.py $(MEASURE_DIR)/activity/workload.vcd $(MEASURE_DIR)/bad_activity/workload.vcd
+	@ln -sf ../activity/idle.vcd $(MEASURE_DIR)/bad_activity/idle.vcd
+	@( $(call measure_run,idle-power,scripts/idle_power.tcl,bad_slow_workload,\
+	  MEASURE_DB=$(MEASURE_DB) ACTIVITY_DIR=$(MEASURE_DIR)/bad_activity $(IDLE_POWER_SETTINGS)) ) > /dev/null || true
+	@$(call measure_bad,idle-power,bad_slow_workload,det_valid switches [0-9.e+-]+ times per us)
+	@rm -f $(MEASURE_DIR)/bad_activity/workload.vcd
+
+# Layer values fitted to extraction; layer-rc-fit rewrites the committed table from this database
+LAYER_RC_SETTINGS = --median-pct $(CAPACITANCE_MEDIAN_PCT) --high-pct $(CAPACITANCE_HIGH_PCT) --slack-ns $(SLACK_ERROR_NS)
+layer_rc_extract = $(MEASURE_ENV) MEASURE_DB=$(MEASURE_DB) $(PNR) scripts/layer_rc_extract.tcl \
+	  > $(MEASURE_DIR)/layer_rc_extract.log 2>&1 || { tail -n 20 $(MEASURE_DIR)/layer_rc_extract.log; exit 1; }; \
+	grep '^layer rc:' $(MEASURE_DIR)/layer_rc_extract.log
+# $(call layer_rc_record,TABLE,REPORT)
+layer_rc_record = $(MEASURE_ENV) MEASURE_DB=$(MEASURE_DB) LAYER_RC_TABLE=$(1) $(PNR) scripts/layer_rc_record.tcl \
+	  > $(MEASURE_DIR)/$(2)_record.log 2>&1 || { tail -n 20 $(MEASURE_DIR)/$(2)_record.log; echo "FAIL layer-rc: no record"; exit 1; }; \
+	python3 scripts/layer_rc.py record --nets $(MEASURE_DIR)/layer_rc_nets.tsv --slack $(MEASURE_DIR)/layer_rc_slack.tsv \
+	  --report $(MEASURE_DIR)/$(2).txt $(LAYER_RC_SETTINGS)
+
+layer-rc-fit:
+	@$(call measure_need,layer-rc,$(MEASURE_DB) $(KIT_DIR)/kit.tcl)
+	@$(layer_rc_extract)
+	python3 scripts/layer_rc.py fit --spef $(MEASURE_DIR)/layer_rc_extracted.spef \
+	  --lengths $(MEASURE_DIR)/layer_rc_lengths.txt --design "the routed jerez_chn" --table $(LAYER_RC_TABLE)
+
+layer-rc:
+	@$(call measure_need,layer-rc,$(MEASURE_DB) $(KIT_DIR)/kit.tcl $(LAYER_RC_TABLE))
+	@$(layer_rc_extract)
+	@$(call layer_rc_record,$(LAYER_RC_TABLE),layer_rc)
+
+# The record must fail with a table whose capacitances are 20% high
+layer-rc-bad:
+	@$(call measure_need,layer-rc,$(MEASURE_DB) $(KIT_DIR)/kit.tcl $(LAYER_RC_TABLE))
+	@python3 tests/cases/scale_layer_rc.py $(LAYER_RC_TABLE) $(MEASURE_DIR)/bad_layer_rc.tcl
+	@$(layer_rc_extract)
+	@( $(call layer_rc_record,$(MEASURE_DIR)/bad_layer_rc.tcl,bad_layer_rc) ) > $(MEASURE_DIR)/bad_layer_rc.log 2>&1 || true
+	@$(call measure_bad,layer-rc,bad_layer_rc,median [0-9.]+% over)
+
+# TopMetal2 spacing on the final layout
+TM2_SPACING = python3 scripts/check_tm2_spacing.py
+
+tm2-spacing:
+	@$(call measure_need,tm2-spacing,$(MEASURE_DEF))
+	@status=0; $(TM2_SPACING) $(MEASURE_DEF) > $(MEASURE_DIR)/tm2_spacing.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) tm2-spacing:' $(MEASURE_DIR)/tm2_spacing.log || { cat $(MEASURE_DIR)/tm2_spacing.log; status=1; }; \
+	exit $$status
+
+# The check must fail on a layout with one strap moved to 3 um from its neighbour
+tm2-spacing-bad:
+	@$(call measure_need,tm2-spacing,$(MEASURE_DEF))
+	@python3 tests/cases/crowd_top_metal.py $(MEASURE_DEF) $(MEASURE_DIR)/bad_crowd_top_metal.def
+	@$(TM2_SPACING) $(MEASURE_DIR)/bad_crowd_top_metal.def > $(MEASURE_DIR)/bad_crowd_top_metal.log 2>&1 || true
+	@$(call measure_bad,tm2-spacing,bad_crowd_top_metal,wide pairs closer)
+	@rm -f $(MEASURE_DIR)/bad_crowd_top_metal.def
