@@ -32,7 +32,7 @@ fi
 
 # Run
 if [ $# -eq 0 ]; then
-  set -- $(cd "$cases" && ls -d */ | tr -d /)
+  set -- $(cd "$cases" && ls -d */ | tr -d /) scanmode
 fi
 failed=0
 for test in "$@"; do
