@@ -100,9 +100,10 @@ layer_rc_extract = $(MEASURE_ENV) MEASURE_DB=$(MEASURE_DB) $(PNR) scripts/layer_
 	  > $(MEASURE_DIR)/layer_rc_extract.log 2>&1 || { tail -n 20 $(MEASURE_DIR)/layer_rc_extract.log; exit 1; }; \
 	grep '^layer rc:' $(MEASURE_DIR)/layer_rc_extract.log
 # $(call layer_rc_record,TABLE,REPORT)
-layer_rc_record = $(MEASURE_ENV) MEASURE_DB=$(MEASURE_DB) LAYER_RC_TABLE=$(1) $(PNR) scripts/layer_rc_record.tcl \
-	  > $(MEASURE_DIR)/$(2)_record.log 2>&1 || { tail -n 20 $(MEASURE_DIR)/$(2)_record.log; echo "FAIL layer-rc: no record"; exit 1; }; \
-	python3 scripts/layer_rc.py record --nets $(MEASURE_DIR)/layer_rc_nets.tsv --slack $(MEASURE_DIR)/layer_rc_slack.tsv \
+layer_rc_record = $(MEASURE_ENV) MEASURE_DB=$(MEASURE_DB) LAYER_RC_TABLE=$(1) RECORD_PREFIX=$(MEASURE_DIR)/$(2) \
+	  $(PNR) scripts/layer_rc_record.tcl > $(MEASURE_DIR)/$(2)_record.log 2>&1 \
+	  || { tail -n 20 $(MEASURE_DIR)/$(2)_record.log; echo "FAIL layer-rc: no record"; exit 1; }; \
+	python3 scripts/layer_rc.py record --nets $(MEASURE_DIR)/$(2)_nets.tsv --slack $(MEASURE_DIR)/$(2)_slack.tsv \
 	  --report $(MEASURE_DIR)/$(2).txt $(LAYER_RC_SETTINGS)
 
 layer-rc-fit:
