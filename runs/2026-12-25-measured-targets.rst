@@ -262,6 +262,6 @@ streaming part, whose dump would be some 8 GB. Two more windows of the same
 length, taken by hand from the start and the end of the streaming part, gave
 115.8 and 103.5 mW, so the idle share lies between 4.4% and 4.9% whichever of
 the three is taken. Power was taken at the typical
-corner only, with the SRAMs' typical views. The flow's stages do not source
-``flow/layer_rc.tcl`` yet, so the placement and clock tree records of this
-run still rest on the technology's values.
+corner only, with the SRAMs' typical views. The database measured here was made
+before the flow's stages sourced ``flow/layer_rc.tcl``, so its placement and
+clock tree records rest on the technology's layer values.
