@@ -45,8 +45,9 @@ foreach inst [$block getInsts] {
 if {![llength $flops]} { error "no scan flops to stitch" }
 
 # Clock domain of each flop in functional mode. All of them shift on clk, but flops of another
-# clock are kept together at the end of their chain, so that a chain crosses between clock trees
-# once at most and hold repair has few paths to mend there.
+# clock are kept together at the start of their chain, so that a chain crosses between clock
+# trees once at most and hold repair has few paths to mend there, and so that no scan output,
+# which func times on clk, shows a flop of another clock.
 set domain_size {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -123,6 +124,9 @@ foreach inst $flops {
     if {[loads_memory $inst]} { lappend unfit_ends [$inst getName] }
 }
 puts "scan: [expr {[llength $unfit_ends] - [llength $first_stages]}] flops load a memory output"
+foreach inst $flops {
+    if {$domain([$inst getName]) ne $main_domain} { lappend unfit_ends [$inst getName] }
+}
 set unfit_ends [lsort -unique $unfit_ends]
 
 # Ports of each chain, matched to the bands from the bottom up in the order of their scan inputs
@@ -151,7 +155,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set area [expr {max(1.0, ([lindex $xs end] - [lindex $xs 0]) * ([lindex $ys end] - [lindex $ys 0]))}]
     set width [expr {sqrt(3.0 * $area / [llength $band])}]
     set order {}
-    foreach group {main other} {
+    foreach group {other main} {
         set members {}
         foreach flop $band {
             lassign $flop x y inst
@@ -163,12 +167,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set order [concat $order [lmap member $members { lindex $member 2 }]]
     }
 
-    # The last flop that is neither a first stage nor a memory capture moves to the end
+    # The last flop that is neither a first stage, a memory capture nor of another clock moves
+    # to the end
     if {[[lindex $order end] getName] in $unfit_ends} {
         for {set last [expr {[llength $order] - 2}]} {$last >= 0} {incr last -1} {
             if {[[lindex $order $last] getName] ni $unfit_ends} break
         }
-        if {$last < 0} { error "chain $chain holds only first stages of synchronizers and memory captures" }
+        if {$last < 0} { error "chain $chain has no flop fit to end it" }
         set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         incr moved_ends
     }
