@@ -83,3 +83,6 @@ Records
   and the first placed timing.
 * ``2026-12-25-first-route-and-signoff.rst``: the first route to GDS, the
   first whole sign-off run, its failures and their fixes.
+* ``2026-12-25-measured-targets.rst``: clock skew and insertion, idle power
+  and gating share, layer RC correlation and TopMetal2 spacing on the routed
+  block.
