@@ -20,7 +20,7 @@ SCAN_INPUTS = flow/scan.tcl $(FLOORPLAN_OUTPUTS) $(DESIGN_DIR)/2_floorplan.recor
 SCAN_OUTPUTS = $(DESIGN_DIR)/2_scan.odb $(DESIGN_DIR)/2_scan.def
 PDN_INPUTS = flow/pdn.tcl $(SCAN_OUTPUTS) $(DESIGN_DIR)/2_scan.record
 PDN_OUTPUTS = $(DESIGN_DIR)/2_pdn.odb $(DESIGN_DIR)/2_pdn.def
-PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl $(PDN_OUTPUTS) $(DESIGN_DIR)/2_pdn.record $(DESIGN_DIR)/2_regions.tcl \
+PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/layer_rc.tcl $(PDN_OUTPUTS) $(DESIGN_DIR)/2_pdn.record $(DESIGN_DIR)/2_regions.tcl \
 	$(FUNC_SDC) /opt/signoff/sdc.tcl
 PLACE_OUTPUTS = $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.summary.txt \
 	$(DESIGN_DIR)/3_place.paths.rpt $(DESIGN_DIR)/3_place.endpoints.rpt $(DESIGN_DIR)/3_place.rules.rpt \

@@ -13,7 +13,8 @@ set reports $::env(BUILD)/3_place
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
-# Wire estimate until the layer values are fitted to extraction of this block
+# Wire estimate from the layer values fitted to extraction of this block
+source [file join [file dirname [info script]] layer_rc.tcl]
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 

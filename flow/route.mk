@@ -13,7 +13,7 @@ route_run = : $(PNR_VERSION); $(ROUTE_ENV) $(PNR) $(1) > $(LAYOUT_LOGS)/$(2).log
 	grep -E $(ROUTE_FIGURES) $(LAYOUT_LOGS)/$(2).log || true
 endif
 
-TIMING_INPUTS = flow/stage_margins.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/kit.tcl
+TIMING_INPUTS = flow/stage_margins.tcl flow/layer_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/kit.tcl
 CTS_INPUTS = flow/cts.tcl $(TIMING_INPUTS) $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.record
 CTS_OUTPUTS = $(DESIGN_DIR)/4_1_tree.odb $(DESIGN_DIR)/4_cts.odb $(DESIGN_DIR)/4_cts.def \
 	$(DESIGN_DIR)/4_cts.summary.txt
