@@ -9,7 +9,7 @@ source scripts/steps.sh
 step layout "" make -s eco-gds
 
 # The sign-off command, every check
-step signoff "" signoff run signoff/jerez_chn.toml -j 8
+step signoff "" signoff run signoff/jerez_chn.toml -j 8 --record
 
 # Floorplan, route and equivalence of the final netlist
 step floorplan-check "" make -s floorplan-check
