@@ -53,3 +53,9 @@ signoff:
 	scripts/signoff_all.sh
 
 include scripts/measure.mk
+
+# The small picture of the final layout for the README, in 16 colours
+final-picture: eco
+	QT_QPA_PLATFORM=offscreen KIT_SETUP=$(KIT_DIR)/kit.tcl PICTURE_DEF=$(DESIGN_DIR)/6_eco.def \
+	  PICTURE=$(DESIGN_DIR)/6_eco.png $(LAYOUT_VIEWER) flow/picture.tcl > $(LAYOUT_LOGS)/6_picture.log 2>&1
+	magick $(DESIGN_DIR)/6_eco.png -resize 700x -colors 16 +dither doc/layout.png
