@@ -314,3 +314,12 @@ Timing budgets
 
 Setup is closed with 0.8 ns of margin at placement, 0.5 ns after the
 clock tree and 0.25 ns after global route.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 43e5c97, the commit that set ``LANES`` to 8.
+The first whole sign-off run, the coverage of the bench runs and the
+mutant runs called for no further RTL change. Any later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a
+failing test, stated in its commit message.
