@@ -13,7 +13,10 @@ tools-check:
 vectors-check:
 	rm -rf $(BUILD)/vectors
 	python3 tests/cases/gen_cases.py --out $(BUILD)/vectors
-	diff -r -q tests/cases $(BUILD)/vectors -x '*.py' -x '*.rst' -x '__pycache__'
+	@for run in $$(cd $(BUILD)/vectors && ls -d */ | tr -d /); do diff -r -q tests/cases/$$run $(BUILD)/vectors/$$run || exit 1; done
+	@for info in tests/cases/*/info.hex; do run=$$(basename $$(dirname $$info)); \
+	  [ -d $(BUILD)/vectors/$$run ] || { echo "tests/cases/$$run has no generator run"; exit 1; }; done
+	@echo "vectors: every run equals what the generator writes"
 
 unit: unit-front unit-correlator unit-ring unit-top
 
