@@ -73,6 +73,15 @@ timing rests on the flow's placeholder wire RC and is an estimate.
      - 12 gcells over adjusted capacity
      - 0
      - 2,329,791 (66.7%)
+   * - final sign-off run
+     - 06d9dde
+     - SIGNOFF PASS
+     - +1.169
+     - 0
+     - +0.086
+     - 12 gcells over adjusted capacity
+     - 0 (DRC, LVS pass)
+     - 2,341,643 (66.9%)
 
 Records
 -------
@@ -86,3 +95,5 @@ Records
 * ``2026-12-25-measured-targets.rst``: clock skew and insertion, idle power
   and gating share, layer RC correlation and TopMetal2 spacing on the routed
   block.
+* ``2026-12-25-final-signoff.rst``: the final ``make signoff`` run, excerpts
+  of the sign-off report and the project's own checks.
