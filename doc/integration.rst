@@ -164,11 +164,10 @@ between VDD and VSS. The chip's straps that meet them must keep the rule
 too, both among themselves and against the block's straps.
 
 The specification's limit of 2.5% static IR drop is split between the
-chip and the block. Sign-off's static analysis of an earlier routed build
-of the block, with ideal supplies at its TopMetal2 pin shapes, read 0.057%
-on VDD and 0.048% on VSS. That build had the same grid and had not been
-through the timing ECO, which adds and resizes cells but leaves the grid
-as it is.
+chip and the block. Sign-off's static analysis of the final layout (the
+final sign-off run in ``runs/``), with ideal supplies at its TopMetal2 pin
+shapes, read 0.047% (0.57 mV) at the bench workload's power, which leaves
+nearly all of the limit to the chip's grid.
 
 Clocks
 ------
@@ -378,8 +377,8 @@ What the views leave out
   VIEWS_SPEF_DIR=FOLDER``, with one ``CORNER.spef`` per corner of this same
   layout), every corner gets one extraction with the kit's rules, which
   hold a single nominal model. It gives this layout 964 pF of wire.
-  Sign-off's extraction of an earlier routed build held 1033 pF at slow,
-  922 at typ and 812 at fast, so our slow model is somewhat fast and our
+  Sign-off's extraction of the final layout holds 1040 pF at slow,
+  928 at typ and 817 at fast, so our slow model is somewhat fast and our
   fast model somewhat slow, which flatters hold at the chip. Where a SPEF
   is given, the views refuse it if any connected driver of this layout
   lacks parasitics in it.
