@@ -315,6 +315,42 @@ Timing budgets
 Setup is closed with 0.8 ns of margin at placement, 0.5 ns after the
 clock tree and 0.25 ns after global route.
 
+Layer RC correlation
+--------------------
+
+The per-layer capacitance and resistance that placement, the clock tree
+and global route use are fitted to OpenRCX extraction of this block with
+the kit's rules (``flow/layer_rc.tcl``, written by
+``make layer-rc-fit``). The figure that is judged is the estimate at
+global route, after its repair, against the extraction of the same nets
+once they are routed. It is the one estimate in which the per-layer
+values act on known layers, and the last one before routing on which
+timing is repaired. The placement estimate is recorded beside it and not
+judged, because it puts every signal wire on one layer.
+
+The error of a net is (estimated - extracted) / extracted, on wire
+capacitance alone: coupling counts as ground, as in timing, and pin
+capacitance stays out of both terms. Nets count when their routed wire
+is over 50 um. Nets that the timer holds constant (ties, ``scan_en``,
+``scan_mode``) get no estimate and stay out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - median of the error, with its sign (the offset that the layer values set)
+     - within 5%
+   * - 95th percentile of the error's size (the spread about it)
+     - 15%
+   * - worst setup slack at global route against the routed, extracted one
+     - within 0.2 ns
+
+The route stage writes each net's two capacitances to
+``5_route.rc_nets.tsv`` and the figures to its summary. The route check
+in CI and ``make layer-rc`` in ``make signoff`` judge them. The median
+of the error's size is printed too, for information.
+
 RTL freeze
 ----------
 

@@ -20,7 +20,7 @@ CTS_OUTPUTS = $(DESIGN_DIR)/4_1_tree.odb $(DESIGN_DIR)/4_cts.odb $(DESIGN_DIR)/4
 ROUTE_INPUTS = flow/route.tcl $(TIMING_INPUTS) $(CTS_OUTPUTS) $(DESIGN_DIR)/4_cts.record
 ROUTE_OUTPUTS = $(DESIGN_DIR)/5_1_grt.odb $(DESIGN_DIR)/5_1_grt.def $(DESIGN_DIR)/5_route.odb \
 	$(DESIGN_DIR)/5_route.def $(DESIGN_DIR)/final.odb $(DESIGN_DIR)/final.def $(DESIGN_DIR)/final.v \
-	$(DESIGN_DIR)/5_route.spef $(DESIGN_DIR)/5_route.summary.txt
+	$(DESIGN_DIR)/5_route.spef $(DESIGN_DIR)/5_route.summary.txt $(DESIGN_DIR)/5_route.rc_nets.tsv
 ECO_INPUTS = flow/eco.tcl $(TIMING_INPUTS) $(DESIGN_DIR)/final.odb $(DESIGN_DIR)/5_route.record
 ECO_OUTPUTS = $(DESIGN_DIR)/6_eco.odb $(DESIGN_DIR)/6_eco.def $(DESIGN_DIR)/6_eco.v $(DESIGN_DIR)/6_eco.summary.txt
 

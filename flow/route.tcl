@@ -41,6 +41,7 @@ proc count_violations {report} {
 
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+source [file join [file dirname [info script]] layer_rc.tcl]
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 
@@ -104,7 +105,7 @@ global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing
 set record [concat $record [stage_record global] [area_record global]]
 set correlation_scene [sta::find_scene func_slow]
-set estimated [net_capacitances $correlation_scene]
+set estimated [net_wire_capacitances $correlation_scene]
 
 # Antennas, with room in hand for the wires that detailed routing makes longer
 repair_antennas [lindex [masters CORE_ANTENNACELL] 0] -ratio_margin 30
@@ -140,11 +141,9 @@ write_spef $reports.spef
 read_spef $reports.spef
 set record [concat $record [stage_record routed]]
 
-# Layer RC correlation with the estimate at global route, and a fit of the layer values to this
-# extraction for the stages before routing
-set record [concat $record [rc_record $estimated $correlation_scene]]
+# Layer RC correlation of the estimate at global route with this extraction
+set record [concat $record [rc_record $estimated $correlation_scene $reports.rc_nets.tsv]]
 lappend record rc_wns_error_ns [format %.3f [expr {[dict get $record global_wns_ns] - [dict get $record routed_wns_ns]}]]
-write_layer_fit $reports.layer_rc.tcl $correlation_scene
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
     report_checks -scenes $scene -path_delay max -group_path_count 20 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 3 > $reports.$scene.max.rpt

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the routed design's own figures to zero router violations and non-negative slack."""
+"""Holds the routed design's own figures to zero router violations, non-negative slack and the layer RC limits."""
 
 import argparse
 import re
@@ -14,6 +14,9 @@ RULES = [
     ("routed_wns_ns", "nonnegative", "route_setup", "worst setup slack after routing"),
     ("routed_hold_violations", "zero", "route_hold", "hold endpoints below zero after routing"),
     ("routed_hold_wns_ns", "nonnegative", "route_hold", "worst hold slack after routing"),
+    ("rc_cap_bias_median_pct", "within 5", "layer_rc", "median wire capacitance error at global route"),
+    ("rc_cap_error_p95_pct", "within 15", "layer_rc", "95th percentile of the wire capacitance error's size"),
+    ("rc_wns_error_ns", "within 0.2", "layer_rc", "worst setup slack at global route against extracted"),
 ]
 
 
@@ -57,7 +60,12 @@ def main():
             failed += 1
             continue
         value = figures[figure]
-        held = value == 0 if limit == "zero" else value >= 0
+        if limit == "zero":
+            held = value == 0
+        elif limit == "nonnegative":
+            held = value >= 0
+        else:
+            held = abs(value) <= float(limit.split()[1])
         if held:
             print(f"PASS {figure} {value:g}")
         elif key in pending:

@@ -3,6 +3,7 @@
 
 import argparse
 import sys
+import zlib
 from pathlib import Path
 
 import numpy
@@ -16,7 +17,7 @@ def unescape(name):
 
 
 def read_spef(path):
-    """Total capacitance in fF and summed resistance in ohm of each net."""
+    """Wire capacitance in fF (coupling counted as ground, as timing does) and summed resistance in ohm of each net."""
     scale = {"PF": 1e3, "FF": 1.0}
     names = {}
     nets = {}
@@ -51,7 +52,7 @@ def read_spef(path):
     return nets
 
 
-def read_lengths(path):
+def read_routed_lengths(path):
     """Routed length in um by layer, and via count, of each net."""
     lines = Path(path).read_text().splitlines()
     header = lines[0].split()
@@ -67,39 +68,111 @@ def read_lengths(path):
     return lengths
 
 
+def read_estimator_lengths(path):
+    """Length in um by layer of each net, as the global-route estimate counts it."""
+    lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
+    if lines[0].split("\t") != ["net"] + LAYERS:
+        sys.exit(f"layer rc: {path} does not start with the columns net {' '.join(LAYERS)}")
+    lengths = {}
+    for line in lines[1:]:
+        words = line.split("\t")
+        if len(words) != len(LAYERS) + 1:
+            sys.exit(f"layer rc: unreadable line in {path}: {line}")
+        lengths[words[0]] = [float(value) for value in words[1:]]
+    return lengths
+
+
+def figures(error):
+    return 100 * numpy.median(error), 100 * numpy.median(abs(error)), 100 * numpy.percentile(abs(error), 95)
+
+
+def nelder_mead(objective, start, rounds=4000):
+    """Plain Nelder-Mead search; the objective has five values and no gradient."""
+    size = len(start)
+    simplex = [start] + [start * (1 + 0.05 * numpy.eye(size)[index]) for index in range(size)]
+    values = [objective(point) for point in simplex]
+    for _ in range(rounds):
+        order = numpy.argsort(values)
+        simplex = [simplex[index] for index in order]
+        values = [values[index] for index in order]
+        centre = numpy.mean(simplex[:-1], axis=0)
+        reflected = centre + (centre - simplex[-1])
+        reflected_value = objective(reflected)
+        if reflected_value < values[0]:
+            expanded = centre + 2 * (centre - simplex[-1])
+            expanded_value = objective(expanded)
+            simplex[-1], values[-1] = (expanded, expanded_value) if expanded_value < reflected_value \
+                else (reflected, reflected_value)
+        elif reflected_value < values[-2]:
+            simplex[-1], values[-1] = reflected, reflected_value
+        else:
+            contracted = centre + 0.5 * (simplex[-1] - centre)
+            contracted_value = objective(contracted)
+            if contracted_value < values[-1]:
+                simplex[-1], values[-1] = contracted, contracted_value
+            else:
+                simplex = [simplex[0]] + [simplex[0] + 0.5 * (point - simplex[0]) for point in simplex[1:]]
+                values = [objective(point) for point in simplex]
+    return simplex[int(numpy.argmin(values))]
+
+
 def fit(arguments):
     nets = read_spef(arguments.spef)
-    lengths = read_lengths(arguments.lengths)
-    rows, vias, capacitances, resistances = [], [], [], []
-    for name, (by_layer, via_count) in lengths.items():
-        if sum(by_layer) <= arguments.min_length or name not in nets:
+    routed = read_routed_lengths(arguments.routed_lengths)
+    seen = read_estimator_lengths(arguments.estimator_lengths)
+    names, rows, seen_rows, vias = [], [], [], []
+    for name, (by_layer, via_count) in routed.items():
+        if sum(by_layer) <= arguments.min_length or name not in nets or name not in seen:
             continue
+        if nets[name][0] <= 0 or sum(seen[name]) <= 0:
+            continue
+        names.append(name)
         rows.append(by_layer)
+        seen_rows.append(seen[name])
         vias.append(via_count)
-        capacitances.append(nets[name][0])
-        resistances.append(nets[name][1])
-    if len(rows) < 100:
+    if len(rows) < 200:
         sys.exit(f"layer rc: only {len(rows)} nets over {arguments.min_length} um to fit")
-    lengths_um = numpy.array(rows)
-    capacitance = numpy.array(capacitances)
-    resistance = numpy.array(resistances)
+    capacitance = numpy.array([nets[name][0] for name in names])
+    resistance = numpy.array([nets[name][1] for name in names])
+    seen_um = numpy.array(seen_rows)
 
-    # Least squares on the relative error of each net, so that long nets do not outweigh the rest
-    weight = 1.0 / capacitance
-    capacitance_per_um = numpy.linalg.lstsq(lengths_um * weight[:, None], capacitance * weight, rcond=None)[0]
-    with_vias = numpy.column_stack([lengths_um, vias])
+    # Half of the nets, chosen by a hash of the name, are fitted; the other half judge the fit
+    fitted_half = numpy.array([zlib.crc32(name.encode()) % 2 == 0 for name in names])
+    judged_half = ~fitted_half
+
+    # Least squares on the relative error, then the judged figures themselves: the 95th
+    # percentile of the error's size, with the median's offset held within a fifth of its limit
+    weight = 1.0 / capacitance[fitted_half]
+    start = numpy.linalg.lstsq(seen_um[fitted_half] * weight[:, None], capacitance[fitted_half] * weight,
+                               rcond=None)[0]
+
+    def objective(values):
+        error = (seen_um[fitted_half] @ values - capacitance[fitted_half]) / capacitance[fitted_half]
+        offset = abs(numpy.median(error))
+        return numpy.percentile(abs(error), 95) + 10 * max(0.0, offset - arguments.median_pct / 500)
+
+    capacitance_per_um = nelder_mead(objective, start)
+    if min(capacitance_per_um) <= 0:
+        sys.exit(f"layer rc: the fit is not physical (fF/um {capacitance_per_um})")
+    fitted_error = (seen_um[fitted_half] @ capacitance_per_um - capacitance[fitted_half]) / capacitance[fitted_half]
+    judged_error = (seen_um[judged_half] @ capacitance_per_um - capacitance[judged_half]) / capacitance[judged_half]
+
+    # Resistance by routed length and via count, which the estimate's layer choice follows closely
+    routed_um = numpy.array(rows)
+    with_vias = numpy.column_stack([routed_um, vias])
     weight = 1.0 / numpy.maximum(resistance, 1.0)
     resistance_fit = numpy.linalg.lstsq(with_vias * weight[:, None], resistance * weight, rcond=None)[0]
-    if min(capacitance_per_um) <= 0 or min(resistance_fit) <= 0:
-        sys.exit(f"layer rc: the fit is not physical (fF/um {capacitance_per_um}, ohm {resistance_fit})")
-    fitted = lengths_um @ capacitance_per_um
-    error = (fitted - capacitance) / capacitance
+    if min(resistance_fit) <= 0:
+        sys.exit(f"layer rc: the resistance fit is not physical (ohm {resistance_fit})")
 
     # The table is in the session's units, kohm and pF per um, with the via value per cut
     lines = [f"# Generated by scripts/layer_rc.py from OpenRCX extraction of {arguments.design}; do not edit",
-             f"# Fitted on {len(rows)} routed nets over {arguments.min_length:g} um; on them the fit is off by "
-             f"{100 * numpy.median(error):+.1f}% at the median and {100 * numpy.percentile(abs(error), 95):.1f}% "
-             "at the 95th percentile",
+             f"# Capacitance fitted to the global-route estimate's own lengths on {fitted_half.sum()} of "
+             f"{len(names)} routed nets over {arguments.min_length:g} um",
+             "# Wire capacitance error on the fitted nets: median %+.1f%%, median size %.1f%%, 95th percentile %.1f%%"
+             % figures(fitted_error),
+             "# and on the other %d nets: median %+.1f%%, median size %.1f%%, 95th percentile %.1f%%"
+             % ((judged_half.sum(),) + figures(judged_error)),
              "# The top metals carry no signal, so they keep the technology's values"]
     for layer, capacitance_value, resistance_value in zip(LAYERS, capacitance_per_um, resistance_fit):
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance_value / 1e3:.5e} "
@@ -111,63 +184,62 @@ def fit(arguments):
     print(f"layer rc: wrote {arguments.table}")
 
 
-def percentile_line(label, error):
-    return (f"{label}: median {100 * numpy.median(error):+.1f}%, 95th percentile of the size "
-            f"{100 * numpy.percentile(abs(error), 95):.1f}%")
-
-
-def record(arguments):
-    estimated, extracted, pins = [], [], []
-    constant = 0
-    lines = Path(arguments.nets).read_text().splitlines()
-    for line in lines[2:]:
+def read_nets(path, min_length):
+    """Estimated and extracted wire capacitance of each net over the length, from the route stage's table."""
+    lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
+    if not lines or lines[0].split("\t") != ["net", "routed_um", "estimated_ff", "extracted_ff"]:
+        sys.exit(f"layer rc: {path} has no header net, routed_um, estimated_ff, extracted_ff")
+    estimated, extracted = [], []
+    for line in lines[1:]:
         words = line.split("\t")
-        if len(words) != 5:
-            sys.exit(f"layer rc: unreadable line in {arguments.nets}: {line}")
-        if float(words[1]) <= arguments.min_length:
-            continue
-        # The timer gives no estimate to a net that it holds constant (ties, scan_en, scan_mode)
-        if float(words[2]) == 0.0:
-            constant += 1
+        if len(words) != 4:
+            sys.exit(f"layer rc: unreadable line in {path}: {line}")
+        if float(words[1]) <= min_length:
             continue
         estimated.append(float(words[2]))
         extracted.append(float(words[3]))
-        pins.append(float(words[4]))
     if len(extracted) < 100 or min(extracted) <= 0:
-        sys.exit(f"layer rc: {len(extracted)} nets over {arguments.min_length} um, too few or without extracted wire")
-    estimated = numpy.array(estimated)
-    extracted = numpy.array(extracted)
-    pins = numpy.array(pins)
-    wire_error = (estimated - extracted) / extracted
-    total_error = (estimated - extracted) / (extracted + pins)
+        sys.exit(f"layer rc: {len(extracted)} nets over {min_length} um in {path}, too few or without extracted wire")
+    return numpy.array(estimated), numpy.array(extracted)
 
-    slack_lines = Path(arguments.slack).read_text().splitlines()[2:]
-    slacks = [line.split("\t") for line in slack_lines]
-    if not slacks or any(len(words) != 3 for words in slacks):
-        sys.exit(f"layer rc: unreadable slack record {arguments.slack}")
-    worst_estimated = min(float(words[1]) for words in slacks)
-    worst_extracted = min(float(words[2]) for words in slacks)
-    slack_gap = worst_estimated - worst_extracted
 
-    median = 100 * abs(numpy.median(wire_error))
-    high = 100 * numpy.percentile(abs(wire_error), 95)
-    report = [f"# Generated by scripts/layer_rc.py from {arguments.nets} and {arguments.slack}",
-              f"nets over {arguments.min_length:g} um: {len(extracted)}, and {constant} constant ones left out",
-              percentile_line("wire capacitance, estimated against extracted", wire_error),
-              percentile_line("net capacitance with pins, for comparison", total_error),
-              f"{'scene':<12} {'estimated':>10} {'extracted':>10}"]
-    report += [f"{words[0]:<12} {float(words[1]):>10.3f} {float(words[2]):>10.3f}" for words in slacks]
-    report.append(f"worst setup slack: estimated {worst_estimated:.3f} ns, extracted {worst_extracted:.3f} ns, "
-                  f"off by {slack_gap:+.3f} ns")
+def read_summary(path, keys):
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 2:
+            sys.exit(f"layer rc: unreadable line in {path}: {line}")
+        values[words[0]] = words[1]
+    missing = [key for key in keys if key not in values]
+    if missing:
+        sys.exit(f"layer rc: {path} has no {', '.join(missing)}")
+    return {key: float(values[key]) for key in keys}
+
+
+def record(arguments):
+    estimated, extracted = read_nets(arguments.nets, arguments.min_length)
+    error = (estimated - extracted) / extracted
+    median, median_size, high = figures(error)
+    slack = read_summary(arguments.summary, ["global_wns_ns", "routed_wns_ns"])
+    slack_gap = slack["global_wns_ns"] - slack["routed_wns_ns"]
+
+    report = [f"# Generated by scripts/layer_rc.py from {arguments.nets} and {arguments.summary}",
+              f"nets over {arguments.min_length:g} um: {len(extracted)}",
+              f"wire capacitance at global route against extracted: median {median:+.1f}%, "
+              f"median size {median_size:.1f}%, 95th percentile of the size {high:.1f}%",
+              f"worst setup slack: global route {slack['global_wns_ns']:.3f} ns, extracted "
+              f"{slack['routed_wns_ns']:.3f} ns, off by {slack_gap:+.3f} ns"]
     misses = []
-    if median > arguments.median_pct:
-        misses.append(f"median {median:.1f}% over {arguments.median_pct:g}%")
+    if abs(median) > arguments.median_pct:
+        misses.append(f"median {median:+.1f}% beyond {arguments.median_pct:g}%")
     if high > arguments.high_pct:
         misses.append(f"95th percentile {high:.1f}% over {arguments.high_pct:g}%")
     if abs(slack_gap) > arguments.slack_ns:
         misses.append(f"slack off by {abs(slack_gap):.3f} ns, over {arguments.slack_ns:g} ns")
     verdict = "FAIL" if misses else "PASS"
-    report.append(f"{verdict} layer-rc: wire capacitance median {median:.1f}% (limit {arguments.median_pct:g}%), "
+    report.append(f"{verdict} layer-rc: median {median:+.1f}% (limit {arguments.median_pct:g}%), "
                   f"95th percentile {high:.1f}% (limit {arguments.high_pct:g}%), worst setup slack off by "
                   f"{abs(slack_gap):.3f} ns (limit {arguments.slack_ns:g})" + (f"; missed: {', '.join(misses)}" if misses else ""))
     Path(arguments.report).write_text("\n".join(report) + "\n")
@@ -175,29 +247,58 @@ def record(arguments):
     return 1 if misses else 0
 
 
+def placement(arguments):
+    """The placement estimate beside the judged one, recorded and not judged."""
+    lines = Path(arguments.nets).read_text().splitlines()
+    estimated, extracted = [], []
+    for line in lines[2:]:
+        words = line.split("\t")
+        if len(words) != 5:
+            sys.exit(f"layer rc: unreadable line in {arguments.nets}: {line}")
+        # The timer gives no estimate to a net that it holds constant (ties, scan_en, scan_mode)
+        if float(words[1]) <= arguments.min_length or float(words[2]) == 0.0 or float(words[3]) <= 0.0:
+            continue
+        estimated.append(float(words[2]))
+        extracted.append(float(words[3]))
+    if len(extracted) < 100:
+        sys.exit(f"layer rc: {len(extracted)} nets over {arguments.min_length} um in {arguments.nets}")
+    error = (numpy.array(estimated) - numpy.array(extracted)) / numpy.array(extracted)
+    line = ("placement estimate, for comparison: %d nets, median %+.1f%%, median size %.1f%%, "
+            "95th percentile of the size %.1f%%" % ((len(extracted),) + figures(error)))
+    Path(arguments.report).write_text(f"# Generated by scripts/layer_rc.py from {arguments.nets}\n{line}\n")
+    print(line)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     fitting = commands.add_parser("fit", help="write the table of layer values")
     fitting.add_argument("--spef", required=True)
-    fitting.add_argument("--lengths", required=True)
+    fitting.add_argument("--routed-lengths", required=True)
+    fitting.add_argument("--estimator-lengths", required=True)
     fitting.add_argument("--design", required=True, help="the database named in the table's first line")
     fitting.add_argument("--table", required=True)
     fitting.add_argument("--min-length", type=float, default=50.0)
-    recording = commands.add_parser("record", help="judge the estimates against extraction")
+    fitting.add_argument("--median-pct", type=float, required=True)
+    recording = commands.add_parser("record", help="judge the global-route estimate against extraction")
     recording.add_argument("--nets", required=True)
-    recording.add_argument("--slack", required=True)
+    recording.add_argument("--summary", required=True)
     recording.add_argument("--report", required=True)
     recording.add_argument("--min-length", type=float, default=50.0)
     recording.add_argument("--median-pct", type=float, required=True)
     recording.add_argument("--high-pct", type=float, required=True)
     recording.add_argument("--slack-ns", type=float, required=True)
+    placed = commands.add_parser("placement", help="record the placement estimate against extraction")
+    placed.add_argument("--nets", required=True)
+    placed.add_argument("--report", required=True)
+    placed.add_argument("--min-length", type=float, default=50.0)
     arguments = parser.parse_args()
     try:
         if arguments.command == "fit":
             fit(arguments)
             return 0
-        return record(arguments)
+        return record(arguments) if arguments.command == "record" else placement(arguments)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL layer-rc: {type(error).__name__}: {error}")
         return 1

@@ -41,7 +41,7 @@ measure_bad = if grep -q '^PASS $(1):' $(MEASURE_DIR)/$(2).log; then \
 	fi; \
 	grep -E '^FAIL $(1):.*$(3)' $(MEASURE_DIR)/$(2).log || { echo "$(1) did not fail on $(3) with $(2)" >&2; exit 1; }
 
-.PHONY: measure measure-bad clock-skew clock-skew-bad idle-power idle-power-bad layer-rc layer-rc-fit \
+.PHONY: measure measure-bad clock-skew clock-skew-bad idle-power idle-power-bad layer-rc layer-rc-fit layer-rc-tail \
 	layer-rc-bad tm2-spacing tm2-spacing-bad
 
 measure: clock-skew idle-power layer-rc tm2-spacing
@@ -94,36 +94,59 @@ idle-power-bad:
 	@$(call measure_bad,idle-power,bad_slow_workload,det_valid switches [0-9.e+-]+ times per us)
 	@rm -f $(MEASURE_DIR)/bad_activity/workload.vcd
 
-# Layer values fitted to extraction; layer-rc-fit rewrites the committed table from this database
+# Layer RC: the route stage's estimate at global route against its own extraction, as the
+# specification's layer RC section defines it, with the placement estimate of the same nets beside it
+LAYER_RC_NETS = $(MEASURE_RUN)/5_route.rc_nets.tsv
+LAYER_RC_SUMMARY = $(MEASURE_RUN)/5_route.summary.txt
+LAYER_RC_SPEF = $(MEASURE_RUN)/5_route.spef
+LAYER_RC_GLOBAL_DB = $(MEASURE_RUN)/5_1_grt.odb
 LAYER_RC_SETTINGS = --median-pct $(CAPACITANCE_MEDIAN_PCT) --high-pct $(CAPACITANCE_HIGH_PCT) --slack-ns $(SLACK_ERROR_NS)
-layer_rc_extract = $(MEASURE_ENV) MEASURE_DB=$(MEASURE_DB) $(PNR) scripts/layer_rc_extract.tcl \
-	  > $(MEASURE_DIR)/layer_rc_extract.log 2>&1 || { tail -n 20 $(MEASURE_DIR)/layer_rc_extract.log; exit 1; }; \
-	grep '^layer rc:' $(MEASURE_DIR)/layer_rc_extract.log
-# $(call layer_rc_record,TABLE,REPORT)
-layer_rc_record = $(MEASURE_ENV) MEASURE_DB=$(MEASURE_DB) LAYER_RC_TABLE=$(1) RECORD_PREFIX=$(MEASURE_DIR)/$(2) \
-	  $(PNR) scripts/layer_rc_record.tcl > $(MEASURE_DIR)/$(2)_record.log 2>&1 \
-	  || { tail -n 20 $(MEASURE_DIR)/$(2)_record.log; echo "FAIL layer-rc: no record"; exit 1; }; \
-	python3 scripts/layer_rc.py record --nets $(MEASURE_DIR)/$(2)_nets.tsv --slack $(MEASURE_DIR)/$(2)_slack.tsv \
-	  --report $(MEASURE_DIR)/$(2).txt $(LAYER_RC_SETTINGS)
+LAYER_RC_ENV = $(MEASURE_ENV) MEASURE_DB=$(MEASURE_DB) LAYER_RC_TABLE=$(LAYER_RC_TABLE) LAYER_RC_SPEF=$(LAYER_RC_SPEF) \
+	ROUTED_DB=$(MEASURE_DB) GLOBAL_DB=$(LAYER_RC_GLOBAL_DB)
 
-layer-rc-fit:
-	@$(call measure_need,layer-rc,$(MEASURE_DB) $(KIT_DIR)/kit.tcl)
-	@$(layer_rc_extract)
-	python3 scripts/layer_rc.py fit --spef $(MEASURE_DIR)/layer_rc_extracted.spef \
-	  --lengths $(MEASURE_DIR)/layer_rc_lengths.txt --design "the routed jerez_chn" --table $(LAYER_RC_TABLE)
+# $(call layer_rc_judge,NETS,REPORT)
+layer_rc_judge = python3 scripts/layer_rc.py record --nets $(1) --summary $(LAYER_RC_SUMMARY) \
+	--report $(MEASURE_DIR)/$(2).txt $(LAYER_RC_SETTINGS)
+layer_rc_placement = $(LAYER_RC_ENV) RECORD_PREFIX=$(MEASURE_DIR)/layer_rc_placement \
+	  $(PNR) scripts/layer_rc_record.tcl > $(MEASURE_DIR)/layer_rc_placement.log 2>&1 \
+	  || { tail -n 20 $(MEASURE_DIR)/layer_rc_placement.log; echo "FAIL layer-rc: no placement record"; exit 1; }; \
+	python3 scripts/layer_rc.py placement --nets $(MEASURE_DIR)/layer_rc_placement_nets.tsv \
+	  --report $(MEASURE_DIR)/layer_rc_placement.txt
+# $(call layer_rc_lengths,KIND): lengths by layer, routed or as the global-route estimate counts them
+layer_rc_lengths = $(LAYER_RC_ENV) LENGTHS=$(1) $(PNR) scripts/layer_rc_lengths.tcl \
+	  > $(MEASURE_DIR)/layer_rc_$(1)_lengths.log 2>&1 || { tail -n 20 $(MEASURE_DIR)/layer_rc_$(1)_lengths.log; exit 1; }; \
+	grep '^layer rc:' $(MEASURE_DIR)/layer_rc_$(1)_lengths.log
 
 layer-rc:
-	@$(call measure_need,layer-rc,$(MEASURE_DB) $(KIT_DIR)/kit.tcl $(LAYER_RC_TABLE))
-	@$(layer_rc_extract)
-	@$(call layer_rc_record,$(LAYER_RC_TABLE),layer_rc)
+	@$(call measure_need,layer-rc,$(LAYER_RC_NETS) $(LAYER_RC_SUMMARY) $(LAYER_RC_SPEF) $(MEASURE_DB) $(KIT_DIR)/kit.tcl $(LAYER_RC_TABLE))
+	@$(layer_rc_placement)
+	@$(call layer_rc_judge,$(LAYER_RC_NETS),layer_rc)
 
-# The record must fail with a table whose capacitances are 20% high
+# Rewrites the committed table from the newest route: fitted on half of the nets, judged on the rest
+layer-rc-fit:
+	@$(call measure_need,layer-rc,$(LAYER_RC_SPEF) $(MEASURE_DB) $(LAYER_RC_GLOBAL_DB) $(KIT_DIR)/kit.tcl)
+	@$(call layer_rc_lengths,routed)
+	@$(call layer_rc_lengths,estimator)
+	python3 scripts/layer_rc.py fit --spef $(LAYER_RC_SPEF) --routed-lengths $(MEASURE_DIR)/layer_rc_routed_lengths.txt \
+	  --estimator-lengths $(MEASURE_DIR)/layer_rc_estimator_lengths.tsv --design "the routed jerez_chn" \
+	  --table $(LAYER_RC_TABLE) --median-pct $(CAPACITANCE_MEDIAN_PCT)
+
+# The worst 5% of nets against the rest, from the inputs of layer-rc-fit
+layer-rc-tail:
+	@$(call measure_need,layer-rc,$(LAYER_RC_NETS) $(LAYER_RC_SPEF) $(MEASURE_DIR)/layer_rc_routed_lengths.txt \
+	  $(MEASURE_DIR)/layer_rc_estimator_lengths.tsv $(MEASURE_DIR)/layer_rc_net_boxes.tsv)
+	python3 scripts/layer_rc_tail.py --nets $(LAYER_RC_NETS) --spef $(LAYER_RC_SPEF) \
+	  --routed-lengths $(MEASURE_DIR)/layer_rc_routed_lengths.txt --estimator-lengths $(MEASURE_DIR)/layer_rc_estimator_lengths.tsv \
+	  --boxes $(MEASURE_DIR)/layer_rc_net_boxes.tsv > $(MEASURE_DIR)/layer_rc_tail.txt
+	@cat $(MEASURE_DIR)/layer_rc_tail.txt
+
+# The judgement must fail on the route stage's table with every estimate 20% high
 layer-rc-bad:
-	@$(call measure_need,layer-rc,$(MEASURE_DB) $(KIT_DIR)/kit.tcl $(LAYER_RC_TABLE))
-	@python3 tests/cases/scale_layer_rc.py $(LAYER_RC_TABLE) $(MEASURE_DIR)/bad_layer_rc.tcl
-	@$(layer_rc_extract)
-	@( $(call layer_rc_record,$(MEASURE_DIR)/bad_layer_rc.tcl,bad_layer_rc) ) > $(MEASURE_DIR)/bad_layer_rc.log 2>&1 || true
-	@$(call measure_bad,layer-rc,bad_layer_rc,median [0-9.]+% over)
+	@$(call measure_need,layer-rc,$(LAYER_RC_NETS) $(LAYER_RC_SUMMARY))
+	@python3 tests/cases/scale_estimates.py $(LAYER_RC_NETS) $(MEASURE_DIR)/bad_layer_rc_nets.tsv
+	@( $(call layer_rc_judge,$(MEASURE_DIR)/bad_layer_rc_nets.tsv,bad_layer_rc) ) > $(MEASURE_DIR)/bad_layer_rc.log 2>&1 || true
+	@$(call measure_bad,layer-rc,bad_layer_rc,median [+-][0-9.]+% beyond)
+	@rm -f $(MEASURE_DIR)/bad_layer_rc_nets.tsv
 
 # TopMetal2 spacing on the final layout
 TM2_SPACING = python3 scripts/check_tm2_spacing.py
