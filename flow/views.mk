@@ -5,7 +5,7 @@ VIEWS_LOG = $(LAYOUT_LOGS)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # VIEWS_SPEF_DIR may name a sign-off run's parasitics folder of this layout, one CORNER.spef a
-# corner. Without it every corner gets our own extraction.
+# corner, as the whole sign-off does. Without it every corner gets our own extraction.
 VIEWS_SPEF_DIR ?=
 VIEWS_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl BUILD=$(DESIGN_DIR) VIEWS=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) \
 	SHIFT_SDC=$(SHIFT_SDC) SPEF_DIR=$(VIEWS_SPEF_DIR)
@@ -32,14 +32,22 @@ LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/,jerez_chn.lef jerez_chn.v jerez_chn.pg.
 corner_views = $(VIEWS_DIR)/jerez_chn_$(1).lib $(VIEWS_DIR)/jerez_chn_$(1).spef
 corner_inputs = $(VIEWS_INPUTS) $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$(1).spef)
 
+# A named parasitics folder must hold every corner's SPEF
+VIEWS_SPEF_CHECK = for corner in $(VIEW_CORNERS); do \
+	  [ -f $(VIEWS_SPEF_DIR)/$$corner.spef ] || { echo "views: $(VIEWS_SPEF_DIR)/$$corner.spef is missing" >&2; exit 1; }; \
+	done
+
 # Pins and directions agree across LEF, Liberty, netlists, SPEF and SDC, and every Liberty reads
 CHECK_VIEWS = python3 scripts/check_views.py
 VIEWS_CHECK_RUN = $(call views_read,$(VIEWS_DIR),$(VIEWS_LOG)/read.log); \
 	$(CHECK_VIEWS) $(VIEWS_DIR) --timer $(VIEWS_LOG)/read.log
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-spef views-check views-check-bad views-spef-bad
 
-views: eco-gds
+views-spef:
+	@$(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_CHECK),:)
+
+views: eco-gds views-spef
 	@mkdir -p $(VIEWS_DIR)
 	$(call stage,$(DESIGN_DIR)/views_layout.record,$(VIEWS_INPUTS),$(LAYOUT_VIEWS),$(call views_run,layout))
 	$(call stage,$(DESIGN_DIR)/views_slow.record,$(call corner_inputs,slow_1p08V_125C),\
@@ -67,3 +75,14 @@ views-check-bad: views
 	@grep '^FAIL liberty jerez_chn_typ_1p20V_25C.lib: .*missing from jerez_chn_typ_1p20V_25C.lib: ring_out' $(VIEWS_LOG)/check_bad.log
 	@grep '^FAIL timer jerez_chn_typ_1p20V_25C.lib: .*ring_out' $(VIEWS_LOG)/check_bad.log
 	@rm -rf $(DESIGN_DIR)/views_bad
+
+# The views must refuse a parasitics folder that lacks the typical corner's SPEF
+views-spef-bad:
+	@rm -rf $(DESIGN_DIR)/spef_bad && mkdir -p $(DESIGN_DIR)/spef_bad
+	@touch $(DESIGN_DIR)/spef_bad/slow_1p08V_125C.spef $(DESIGN_DIR)/spef_bad/fast_1p32V_m40C.spef
+	@mkdir -p $(VIEWS_LOG)
+	@if $(MAKE) -s views-spef VIEWS_SPEF_DIR=$(DESIGN_DIR)/spef_bad > $(VIEWS_LOG)/spef_bad.log 2>&1; then \
+	  echo "the views took a parasitics folder without the typical corner's SPEF" >&2; exit 1; \
+	fi
+	@grep '^views: $(DESIGN_DIR)/spef_bad/typ_1p20V_25C.spef is missing' $(VIEWS_LOG)/spef_bad.log
+	@rm -rf $(DESIGN_DIR)/spef_bad

@@ -80,6 +80,12 @@ if {$view eq "layout"} {
     }
     read_spef $spef
 
+    # Wire capacitance of every net, which tells the corners' parasitics apart
+    set scene [lindex [sta::scenes] 0]
+    set wire 0.0
+    foreach net [get_nets *] { set wire [expr {$wire + [sta::Net_wire_capacitance $net $scene max]}] }
+    puts [format "views: %.1f pF of wire in %s" [expr {1e12 * $wire}] [file tail $spef]]
+
     # Only drivers without loads may lack parasitics, such as the unused read port of the
     # alignment macros. Any other means that the SPEF belongs to another layout.
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }

@@ -30,7 +30,8 @@ step layer-rc "layer_rc" make -s layer-rc
 step tm2-spacing "tm2_spacing" make -s tm2-spacing
 step measure-bad "" make -s measure-bad
 
-# Hand-off views
-step views "" make -s views views-check views-check-bad
+# Hand-off views, each corner with the sign-off run's own parasitics of that corner
+step views "" make -s views views-check views-check-bad views-spef-bad \
+  VIEWS_SPEF_DIR=build/signoff/jerez_chn/parasitics
 
 close_steps
