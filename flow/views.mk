@@ -10,7 +10,7 @@ VIEWS_SPEF_DIR ?=
 VIEWS_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl BUILD=$(DESIGN_DIR) VIEWS=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) \
 	SHIFT_SDC=$(SHIFT_SDC) SPEF_DIR=$(VIEWS_SPEF_DIR)
 
-# $(call views_run,VIEW): one session of flow/views.tcl, for the layout views or one corner
+# $(call views_run,VIEW): one session of flow/views.tcl, for the layout views, a corner or shift_CORNER
 ifeq ($(PNR),)
 views_run = echo "views: tools/tools.mk sets no PNR command" >&2; exit 1
 views_read = $(views_run)
@@ -31,6 +31,7 @@ VIEWS_INPUTS = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KI
 LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/,jerez_chn.lef jerez_chn.v jerez_chn.pg.v jerez_chn_func.sdc jerez_chn_shift.sdc)
 corner_views = $(VIEWS_DIR)/jerez_chn_$(1).lib $(VIEWS_DIR)/jerez_chn_$(1).spef
 corner_inputs = $(VIEWS_INPUTS) $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$(1).spef)
+shift_inputs = $(VIEWS_INPUTS) $(call corner_views,$(1))
 
 # A named parasitics folder must hold every corner's SPEF
 VIEWS_SPEF_CHECK = for corner in $(VIEW_CORNERS); do \
@@ -56,6 +57,12 @@ views: eco-gds views-spef
 		$(call corner_views,typ_1p20V_25C),$(call views_run,typ_1p20V_25C))
 	$(call stage,$(DESIGN_DIR)/views_fast.record,$(call corner_inputs,fast_1p32V_m40C),\
 		$(call corner_views,fast_1p32V_m40C),$(call views_run,fast_1p32V_m40C))
+	$(call stage,$(DESIGN_DIR)/views_shift_slow.record,$(call shift_inputs,slow_1p08V_125C),\
+		$(VIEWS_DIR)/jerez_chn_shift_slow_1p08V_125C.lib,$(call views_run,shift_slow_1p08V_125C))
+	$(call stage,$(DESIGN_DIR)/views_shift_typ.record,$(call shift_inputs,typ_1p20V_25C),\
+		$(VIEWS_DIR)/jerez_chn_shift_typ_1p20V_25C.lib,$(call views_run,shift_typ_1p20V_25C))
+	$(call stage,$(DESIGN_DIR)/views_shift_fast.record,$(call shift_inputs,fast_1p32V_m40C),\
+		$(VIEWS_DIR)/jerez_chn_shift_fast_1p32V_m40C.lib,$(call views_run,shift_fast_1p32V_m40C))
 	$(call stage,$(DESIGN_DIR)/views_gds.record,$(DESIGN_DIR)/6_eco.gds $(DESIGN_DIR)/6_eco_gds.record,\
 		$(VIEWS_DIR)/jerez_chn.gds,cp $(DESIGN_DIR)/6_eco.gds $(VIEWS_DIR)/jerez_chn.gds)
 	@$(VIEWS_CHECK_RUN)
@@ -75,6 +82,19 @@ views-check-bad: views
 	@grep '^FAIL liberty jerez_chn_typ_1p20V_25C.lib: .*missing from jerez_chn_typ_1p20V_25C.lib: ring_out' $(VIEWS_LOG)/check_bad.log
 	@grep '^FAIL timer jerez_chn_typ_1p20V_25C.lib: .*ring_out' $(VIEWS_LOG)/check_bad.log
 	@rm -rf $(DESIGN_DIR)/views_bad
+
+# It must fail too where the typical shift model is a copy of the functional one
+	@rm -rf $(DESIGN_DIR)/views_bad_mode && mkdir -p $(DESIGN_DIR)/views_bad_mode
+	@for view in $(VIEWS_DIR)/*; do ln -s $$(realpath $$view) $(DESIGN_DIR)/views_bad_mode/; done
+	@rm $(DESIGN_DIR)/views_bad_mode/jerez_chn_shift_typ_1p20V_25C.lib
+	@sed 's/^library (jerez_chn_typ_/library (jerez_chn_shift_typ_/' $(VIEWS_DIR)/jerez_chn_typ_1p20V_25C.lib \
+	  > $(DESIGN_DIR)/views_bad_mode/jerez_chn_shift_typ_1p20V_25C.lib
+	@$(call views_read,$(DESIGN_DIR)/views_bad_mode,$(VIEWS_LOG)/read_bad_mode.log)
+	@if $(CHECK_VIEWS) $(DESIGN_DIR)/views_bad_mode --timer $(VIEWS_LOG)/read_bad_mode.log > $(VIEWS_LOG)/check_bad_mode.log 2>&1; then \
+	  echo "the views check passed a functional model as the shift model" >&2; exit 1; \
+	fi
+	@grep '^FAIL mode jerez_chn_shift_typ_1p20V_25C.lib: ring_out is timed on ring_clk;' $(VIEWS_LOG)/check_bad_mode.log
+	@rm -rf $(DESIGN_DIR)/views_bad_mode
 
 # The views must refuse a parasitics folder that lacks the typical corner's SPEF
 views-spef-bad:

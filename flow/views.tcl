@@ -1,9 +1,14 @@
-# Hand-off views of the final layout, one session per corner
+# Hand-off views of the final layout, one session for each corner and mode
 
 source $::env(KIT_SETUP)
 set view $::env(VIEW)
 set views $::env(VIEWS)
 file mkdir $views
+
+# A corner's shift model is named shift_CORNER and reads the SPEF that the corner's own session wrote
+set view_mode func
+if {[regexp {^shift_(.+)$} $view -> view]} { set view_mode shift }
+set prefix [expr {$view_mode eq "shift" ? "jerez_chn_shift" : "jerez_chn"}]
 
 # The session loads one corner only. With several corners loaded, every corner's model gets the
 # slow clock-to-output, which hides hold misses at the chip.
@@ -15,7 +20,9 @@ foreach key $CORNERS {
         set lib_files [set [string toupper $key]_LIB_FILES]
     }
 }
-if {$corner eq ""} { error "views: $view is neither a corner of the kit set-up ($CORNERS) nor layout" }
+if {$corner eq "" || ($view_mode eq "shift" && $view eq "layout")} {
+    error "views: $::env(VIEW) is neither a corner of the kit set-up ($CORNERS), shift_CORNER nor layout"
+}
 foreach lib $lib_files { read_liberty $lib }
 read_db $::env(BUILD)/6_eco.odb
 set block [ord::get_db_block]
@@ -62,13 +69,16 @@ if {$view eq "layout"} {
         [llength [$block getInsts]] instances"
     puts "views: jerez_chn_func.sdc and jerez_chn_shift.sdc"
 } else {
-    read_sdc $copies/jerez_chn_func.sdc
+    read_sdc $copies/jerez_chn_$view_mode.sdc
 
     # Parasitics of a sign-off run where SPEF_DIR names its folder, else our own extraction with
     # the kit's rules. The rules hold one nominal model, so our extraction is the same at every
     # corner.
     set spef $views/jerez_chn_$corner.spef
-    if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    if {$view_mode eq "shift"} {
+        if {![file exists $spef]} { error "views: $spef is missing, so the $corner session must run first" }
+        set source "of $spef"
+    } elseif {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
         set given $::env(SPEF_DIR)/$corner.spef
         if {![file exists $given]} { error "views: $given is missing" }
         file copy -force $given $spef
@@ -104,8 +114,9 @@ if {$view eq "layout"} {
         error "views: [llength $missing] connected drivers have no parasitics in $spef, such as [lindex $missing 0]"
     }
 
-    write_timing_model -library_name jerez_chn_$corner -cell_name jerez_chn $views/jerez_chn_$corner.lib
+    write_timing_model -library_name ${prefix}_$corner -cell_name jerez_chn $views/${prefix}_$corner.lib
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
-    puts "views: jerez_chn_$corner.lib and jerez_chn_$corner.spef, parasitics $source"
+    set written [expr {$view_mode eq "func" ? "${prefix}_$corner.lib and jerez_chn_$corner.spef" : "${prefix}_$corner.lib"}]
+    puts "views: $written, $view_mode mode, parasitics $source"
 }

@@ -9,6 +9,8 @@ from pathlib import Path
 CELL = "jerez_chn"
 SUPPLY_LAYER = "TopMetal2"
 CORNER_ORDER = ["slow", "typ", "fast"]
+# The ring domain runs on ring_clk in functional use and on clk in shift
+RING_CLOCK = {"func": "ring_clk", "shift": "clk"}
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout",
               "i": "input", "o": "output", "b": "inout"}
 
@@ -196,6 +198,13 @@ def liberty_pins(cell):
     return pins, supplies
 
 
+def related_clocks(cell, name):
+    """Clocks of the edge arcs of one output pin."""
+    pins = [g for g in cell.groups if g.kind == "pin" and g.arguments == [name]]
+    return {timing.attributes.get("related_pin") for pin in pins for timing in pin.groups
+            if timing.kind == "timing" and timing.attributes.get("timing_type") in ("rising_edge", "falling_edge")}
+
+
 def clock_to_output(cell):
     """Worst delay of each output's clock arcs, over rise and fall tables."""
     worst = {}
@@ -263,13 +272,22 @@ def main():
     wanted = ["jerez_chn.lef", "jerez_chn.v", "jerez_chn.pg.v", "jerez_chn.gds",
               "jerez_chn_func.sdc", "jerez_chn_shift.sdc"]
     libraries = sorted(views.glob("jerez_chn_*.lib"))
-    corners = [path.name[len("jerez_chn_"):-len(".lib")] for path in libraries]
+    # Functional models are jerez_chn_CORNER.lib, shift models jerez_chn_shift_CORNER.lib
+    modes = {}
+    for path in libraries:
+        name = path.name[len("jerez_chn_"):-len(".lib")]
+        mode, corner = name.split("_", 1) if name.startswith("shift_") else ("func", name)
+        modes.setdefault(mode, {})[corner.split("_")[0]] = path
+    corners = sorted(path.name[len("jerez_chn_"):-len(".lib")] for path in modes.get("func", {}).values())
     missing = [name for name in wanted if not (views / name).is_file()]
     missing += [f"jerez_chn_{corner}.spef" for corner in corners if not (views / f"jerez_chn_{corner}.spef").is_file()]
-    named = sorted(corner.split("_")[0] for corner in corners)
-    report("files", not missing and named == sorted(CORNER_ORDER),
-           f"missing {' '.join(missing)}" if missing else f"corners {' '.join(corners)}")
-    if missing or not libraries:
+    incomplete = sorted(mode for mode in ("func", "shift")
+                        if sorted(modes.get(mode, {})) != sorted(CORNER_ORDER))
+    report("files", not missing and not incomplete,
+           f"missing {' '.join(missing)}" if missing else
+           f"models of {' '.join(incomplete)} not one for each of {' '.join(CORNER_ORDER)}" if incomplete else
+           f"corners {' '.join(corners)}, functional and shift models of each")
+    if missing or incomplete:
         return 1
 
     signals, supplies, layers, size = read_lef(views / "jerez_chn.lef")
@@ -294,24 +312,30 @@ def main():
             "jerez_chn.pg.v")
 
     delays = {}
-    for path in libraries:
-        cell = liberty_cell(parse_liberty(path), path)
-        pins, pg_pins = liberty_pins(cell)
-        compare(f"liberty {path.name}", signals, pins, path.name)
-        report(f"liberty {path.name} supplies", pg_pins == set(supplies),
-               f"pg_pin {' '.join(sorted(pg_pins))} against the LEF's {' '.join(sorted(supplies))}")
-        delays[path.name.split("_")[2]] = clock_to_output(cell)
+    for mode, paths in sorted(modes.items()):
+        for corner, path in sorted(paths.items()):
+            cell = liberty_cell(parse_liberty(path), path)
+            pins, pg_pins = liberty_pins(cell)
+            compare(f"liberty {path.name}", signals, pins, path.name)
+            report(f"liberty {path.name} supplies", pg_pins == set(supplies),
+                   f"pg_pin {' '.join(sorted(pg_pins))} against the LEF's {' '.join(sorted(supplies))}")
+            clocks = related_clocks(cell, "ring_out")
+            report(f"mode {path.name}", clocks == {RING_CLOCK[mode]},
+                   f"ring_out is timed on {' '.join(sorted(map(str, clocks))) or 'no clock'}; "
+                   f"the {mode} mode times it on {RING_CLOCK[mode]}")
+            delays.setdefault(mode, {})[corner] = clock_to_output(cell)
 
     # Each corner's model must be its own. A session with several corners loaded gives every model
     # the slow clock-to-output.
     outputs = sorted(pin for pin, direction in signals.items() if direction == "output")
-    unordered = [pin for pin in outputs
-                 if not all(pin in delays[corner] for corner in CORNER_ORDER)
-                 or not delays["slow"][pin] > delays["typ"][pin] > delays["fast"][pin]]
-    report("corners", not unordered,
-           f"clock-to-output not falling from slow to typ to fast at {' '.join(unordered[:5])}" if unordered else
-           f"clock-to-output of {len(outputs)} outputs falls from slow to typ to fast, worst "
-           + " ".join(f"{corner} {max(delays[corner].values()):.3f} ns" for corner in CORNER_ORDER))
+    for mode, by_corner in sorted(delays.items()):
+        unordered = [pin for pin in outputs
+                     if not all(pin in by_corner[corner] for corner in CORNER_ORDER)
+                     or not by_corner["slow"][pin] > by_corner["typ"][pin] > by_corner["fast"][pin]]
+        report(f"corners {mode}", not unordered,
+               f"clock-to-output not falling from slow to typ to fast at {' '.join(unordered[:5])}" if unordered else
+               f"clock-to-output of {len(outputs)} outputs falls from slow to typ to fast, worst "
+               + " ".join(f"{corner} {max(by_corner[corner].values()):.3f} ns" for corner in CORNER_ORDER))
 
     for corner in corners:
         compare(f"spef {corner}", signals, read_spef_ports(views / f"jerez_chn_{corner}.spef"),
