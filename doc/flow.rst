@@ -1,0 +1,704 @@
+Jerez-CHN production flow
+=========================
+
+The flow takes the frozen RTL of ``jerez_chn`` to a routed layout in IHP
+SG13G2, repaired once more in an ECO stage, merged into a GDS and written
+out as hand-off views. It is the first block closed with this kit set-up,
+so the set-up and the stage scripts are meant to be reused. Every stage is
+a make target. The layout scripts in ``flow/`` are plain Tcl in OpenROAD's
+commands, with the GDS merge in KLayout's Python, and the synthesis script
+stands in ``tools/``. The document *Tools* in ``tools/`` names the tool
+that runs each step, with its version.
+
+The design side of the numbers (the regions, the macro placement, the
+clocks and the path budgets) is derived in the *Jerez-CHN specification*.
+This document covers what the flow does with them and derives the flow's
+own sizes and margins.
+
+Setting up
+----------
+
+The flow needs the following on the path, with the kit installed under
+``$PDK_ROOT/ihp-sg13g2``:
+
+* the synthesis, place-and-route, simulation and equivalence tools named
+  in the document *Tools*,
+* OpenROAD and KLayout 0.30 or later, with KLayout's Python module
+  (``klayout.db``), which the views check imports,
+* ``tclsh`` 8.6, which runs the kit set-up, Python 3 with NumPy, GNU make
+  and coreutils (``sha256sum``),
+* Verilator 5 for the bench, and ImageMagick (``magick``) only for the
+  layout pictures,
+* the sign-off command, ``signoff``, installed under ``/opt/signoff``.
+
+The sign-off installation is needed even to synthesize, because both
+constraint files source ``/opt/signoff/sdc.tcl``. It gives the procedures
+that count port delays from the mean clock arrival at the registers.
+
+``PDK_ROOT`` must be set in the environment (``/opt/pdk`` on our machine).
+The Makefile reads the kit's Liberty and LEF files from it, and the kit
+set-up stops with ``PDK_ROOT is not set`` without it. ``make
+tools-check`` lists the missing tools of the four, and ``make ci`` checks
+the rest before it starts.
+
+Everything is built under ``build/``, which may be a link to a larger
+disk. Set ``THREADS`` on the command line to change the thread count of
+the tools (4 by default). The flow from synthesis to the views fills
+about 4 GB in ``build/jerez_chn/``. A whole ``make signoff`` needs about
+3 GB more for the sign-off run (``build/signoff/jerez_chn/``) and the
+checks. The largest single process of the layout stages and views peaked
+at 7.3 GB of memory, so 16 GB is a comfortable minimum for the flow, and
+the sign-off command runs several tools at once on top of that.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it builds
+     - main outputs in ``build/``
+   * - ``kit``
+     - the kit set-up
+     - ``kit/kit.tcl``, ``kit/dont_use.txt``, ``kit/clock_cells.txt``
+   * - ``synth``
+     - synthesis at the slow corner
+     - ``jerez_chn/synth.v``, ``jerez_chn/ref.v``, ``jerez_chn/synth_cells.tsv``
+   * - ``equiv``
+     - equivalence of ``synth.v`` with the RTL
+     - ``jerez_chn/equiv/report.json``
+   * - ``floorplan``
+     - outline, macros, pins, scan flops and the power grid
+     - ``jerez_chn/2_floorplan.odb``, ``2_scan.odb``, ``2_pdn.odb``
+   * - ``place``
+     - placement, scan stitching and repair
+     - ``jerez_chn/3_place.odb``, ``3_scan_chains.txt``
+   * - ``cts``
+     - clock tree and repair behind it
+     - ``jerez_chn/4_cts.odb``
+   * - ``route``
+     - global route, repair, detailed route, fill and extraction
+     - ``jerez_chn/final.odb``, ``final.v``, ``5_route.spef``
+   * - ``eco``
+     - timing ECO on the routed layout
+     - ``jerez_chn/6_eco.odb``, ``6_eco.v``, ``6_eco.spef``
+   * - ``eco-gds``
+     - GDS of the ECO stage's layout
+     - ``jerez_chn/6_eco.gds``
+   * - ``views``
+     - hand-off views and their check
+     - ``jerez_chn/views/``
+   * - ``signoff``
+     - all of the above, then the sign-off command and the project's
+       own checks
+     - ``signoff/jerez_chn/``, ``ci/*.log``
+
+Each target first builds the stages it depends on. ``make kit synth`` is the shortest
+useful run. It takes under a minute and ends with the synthesis line
+``synthesis: 104133 logic cells, 4964 buffers, 18 ties, 12 macros``.
+Synthesis also prints its own estimate of the layout, which misses the
+8 ns clock by 0.72 ns. That estimate is pessimistic, and placement closes
+at +1.099 ns on the same netlist.
+
+Each layout stage writes its log to ``build/jerez_chn/logs/`` and prints
+its headline figures. The clock tree, route and ECO stages also write a
+record of their figures (``4_cts.summary.txt``, ``5_route.summary.txt``,
+``6_eco.summary.txt``). The stage-margin and route checks read the first
+two.
+
+When a stage is redone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A stage runs again only when the content of its inputs, its command or
+its outputs has changed, never because of a date. The ``stage`` macro in
+the Makefile writes the command to ``RECORD.cmd`` and keeps two sha256
+sums in the record: one of its input files together with that command
+file, and one of its outputs as its last good run left them. The command
+text holds the tool's version string, so a new tool version reruns the
+stage too. Before the command runs, the record is removed, so a failed
+run always runs again.
+
+Three things follow from this. Touching a file does nothing, since only
+content counts. Editing an output by hand (a DEF, say) makes the stage
+run again and overwrite the edit. And a setting that reaches a script
+only through the environment, and not through the command or an input,
+is not seen. The one such setting is ``ECO_SPEF_DIR`` of the ECO stage,
+so remove ``build/jerez_chn/6_eco.record`` after changing it.
+
+Kit set-up
+----------
+
+``make kit`` runs ``flow/kit/make_kit.tcl``, which reads the installed
+kit and writes ``build/kit/``. It never changes or copies a file of the
+kit. Its inputs are the script itself and every standard-cell Liberty
+and LEF of the kit, with the Liberty and LEF of the three SRAM macros, so
+a new kit release reruns it and everything after it.
+
+The set-up holds the LEFs, the Liberty files by corner and the cell
+lists. Each corner pairs a standard-cell view with the macros' view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM macros
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+   * - typ
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``, since the kit has no macro view at -40 C
+
+The script stops when a file is missing, when the typical or fast corner
+has other cells than the slow one, when Metal1, Metal5, TopMetal1 or
+TopMetal2 is not a routing layer of the technology LEF, or when a clock
+cell is also on the don't-use list. It writes each file whole through a
+temporary name, so a failed run leaves no half set-up behind.
+
+Don't-use list
+~~~~~~~~~~~~~~
+
+Cells are grouped into families by their Liberty footprint, and a cell's
+drive is the last number of its name. Two rules make the list:
+
+* the weakest drive of every family that has a stronger member, because
+  at the slow corner its edges are too slow for most routed nets, and
+  repair would only resize it again,
+* every delay cell (``sg13g2_dlygate4sd*``), so that only hold repair
+  can use them, and only where it asks for them.
+
+On the installed kit this gives 26 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - cells
+   * - weakest drive of its family
+     - ``a21o_1``, ``a21oi_1``, ``and2_1``, ``and3_1``, ``and4_1``,
+       ``buf_1``, ``dfrbp_1``, ``dfrbpq_1``, ``ebufn_2``, ``einvn_2``,
+       ``inv_1``, ``mux2_1``, ``nand2_1``, ``nand2b_1``, ``nor2_1``,
+       ``nor2b_1``, ``nor3_1``, ``nor4_1``, ``or2_1``, ``or3_1``,
+       ``or4_1``, ``sdfrbp_1``, ``sdfrbpq_1``
+   * - delay cells
+     - ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``dlygate4sd3_1``
+
+Every name carries the prefix ``sg13g2_``. Families with one member, such
+as ``nand3_1``, ``xor2_1``, ``mux4_1`` and the clock gates, keep it.
+Synthesis maps every flop to ``sg13g2_dfrbpq_2``, so the scan swap takes
+``sg13g2_sdfrbpq_2``. Where a scan twin is on the list, the swap takes the
+next drive up. The kit's own Liberty marks the clock gates don't-use,
+which synthesis overrides for the gate it is told to use.
+
+Clock cells
+~~~~~~~~~~~
+
+The clock tree may use the buffers and inverters whose drive lies
+strictly between the weakest and the strongest of their family, and the
+kit's clock gates. On the installed kit these are ``sg13g2_buf_2``,
+``buf_4``, ``buf_8``, ``inv_2``, ``inv_4``, ``inv_8``, ``lgcp_1`` and
+``slgcp_1``. The weakest drives are on the don't-use list anyway. The
+strongest (``buf_16``, ``inv_16``) are left out because with the fanout
+limit of 8 no tree net needs them, and their input load would slow the
+level above. The tree's buffer list is the three buffers, and its root
+buffer is the strongest of them, ``sg13g2_buf_8``.
+
+Layers
+~~~~~~
+
+Signals are routed on Metal1 to Metal5 (``MIN_ROUTING_LAYER`` and
+``MAX_ROUTING_LAYER``). TopMetal1 and TopMetal2 are the kit's thick top
+layers. They carry only the power grid, whose straps take them over the
+whole core, and the chip reaches the supplies on TopMetal2 at the
+block's edges.
+
+Stages
+------
+
+Synthesis
+~~~~~~~~~
+
+Synthesis reads the slow-corner Liberty of the cells and macros with the
+don't-use list, the technology and cell LEFs, the RTL in the order of
+``rtl/files.f`` and the functional constraints. It writes the flat
+netlist ``synth.v``, the reference ``ref.v`` for the equivalence check
+(with the macros as boxes), a table of cells by instance and its reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - why
+   * - the slow corner only
+     - setup binds there, and hold is repaired in the layout
+   * - wires estimated from the technology LEF, no wire-load model
+     - the estimate then follows the metal stack that the layout uses
+   * - registers keep their RTL names and never hold their complement
+     - the equivalence check and sign-off's register matching pair
+       registers by name
+   * - modules kept as groups, optimised across their borders, flat
+       netlist with each cell named after its instance
+     - the floorplan finds a unit's cells by name, and the cell table
+       counts them per instance
+   * - register enables become ``sg13g2_slgcp_1`` clock gates
+     - the gating share of the specification, with the test enable free
+       for ``scan_en``
+   * - the reset bound lifted for synthesis alone, ``rst_n``,
+       ``ring_rst_n`` and ``scan_mode`` timed as inputs of their clocks
+     - synthesis otherwise takes the resets as untimed and puts no clock
+       gate behind them. Layout and sign-off read the constraints
+       unchanged.
+   * - the decimator outputs and the broadcast copies of each lane group
+       kept apart, one register at a time
+     - equal registers would merge, and one copy would then drive wires
+       across more than half the die in one cycle
+   * - the run fails when a constraint was not applied
+     - synthesis only warns about it
+
+``make equiv`` then proves ``synth.v`` equal to ``ref.v``.
+
+Floorplan
+~~~~~~~~~
+
+``flow/floorplan.tcl`` sizes the outline from the netlist (see *Sizes and
+margins* below), places the twelve macros, cuts the rows under their
+halos, sets the keep-outs and places the pins. It writes
+``2_floorplan.odb`` and ``2_regions.tcl``, the bounds and free area of the
+west, middle and east regions, which placement uses for its density
+report. The macro plan and the regions follow the specification's
+section *Floorplan*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - why
+   * - halo round each macro
+     - 20 um, no rows
+     - the specification's halo
+   * - channel on each macro's pin edge
+     - 80 um, soft blockage
+     - keeps global placement out and still lets capture flops, ties and
+       repair buffers in
+   * - mouths between neighbouring replica macros
+     - 60 um, soft blockage down to the end of their channels
+     - logic placed in the gaps would crowd the routes that enter the
+       pin channels there
+   * - east column
+     - at least 705 um wide
+     - the 685.5 um alignment macro, unrotated, with its 20 um halo
+   * - die margin round the core
+     - 8 rows, 30.24 um
+     - room for the pins and the ends of the TopMetal2 straps
+   * - pins
+     - 0.72 x 0.20 um, Metal3 on the west and east edges, Metal4 on the
+       north edge
+     - Metal3 runs horizontally and Metal4 vertically, so each pin lies
+       on a layer that leaves its edge at right angles
+
+Scan flops
+~~~~~~~~~~
+
+``flow/scan.tcl`` replaces every flop by its scan twin (``_df`` becomes
+``_sdf``) before the power grid is built. Each twin is created anew under
+the old name, because the twin has two more pins and a cell swap needs
+equal pins, and the grid step then connects the new cells' supplies.
+Clock gates whose test enable synthesis tied low take ``scan_en``
+instead, so that they stay open in shift, and the buffers left without a
+load are removed. In the final run this swapped 15,835 flops, moved 2,114
+gate enables and raised the cell area by 12.2%.
+
+Power grid
+~~~~~~~~~~
+
+``flow/pdn.tcl`` builds the grid described in the specification's
+section *Power grid*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - why
+   * - Metal1
+     - rails of 0.44 um on every row
+     - the cells' own supply pins
+   * - TopMetal1
+     - vertical straps, 4 um wide, 41 um apart, pitch 90 um
+     - joins the rails to TopMetal2 through the via stack
+   * - TopMetal2
+     - horizontal straps, 10 um wide, 35 um apart, pitch 90 um, out to
+       the die edge, and the block's supply pins
+     - the chip reaches the supplies at the strap ends. The 35 um gap
+       keeps the kit's TM2.bR rule of 5 um between wide lines.
+   * - Metal5 over each SRAM
+     - stripes 2 um wide, pitch 20 um, halo 2 um
+     - crosses the macros' upright Metal4 supply pins and joins them to
+       TopMetal1
+
+The macros' ``VDD!`` and ``VDDARRAY!`` both join ``VDD``. The stage fails
+when any supply pin is left without a net.
+
+Placement
+~~~~~~~~~
+
+``flow/place.tcl`` reads the grid's database and the functional
+constraints at the slow corner, and estimates wires with the layer values
+in ``flow/layer_rc.tcl``. That file is generated by ``make layer-rc-fit``
+from extraction of the routed block, and is committed with its generator
+(``scripts/layer_rc.py``). Refitting it changes an input of every layout
+stage, so the whole layout reruns.
+
+The stage removes the buffers of synthesis, except those that drive a
+port, because removing one of those joins its port to the net behind it.
+It places globally at a target density of 0.70, stitches the scan chains
+by location (``flow/scan_stitch.tcl``), moves the tie cells next to their
+loads and places again, now timing driven. It then buffers every port,
+repairs design rules and setup, legalizes and reports slow-corner timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - why
+   * - target density
+     - 0.70
+     - see *Sizes and margins*
+   * - slew and capacitance margins of repair
+     - 20%
+     - headroom for routed wires, which the estimate makes too short
+   * - setup margin of repair
+     - 0.8 ns
+     - the placement stage margin
+   * - port buffers
+     - at every input and output
+     - a port's load and drive are then the buffer's and not those of
+       the logic behind it
+   * - wire estimate
+     - signals on Metal3, clocks on Metal4
+     - Metal3 carries the most signal wire (2.36 of 6.44 m in the final
+       layout), and the clock estimate takes the layer above
+
+There are 16 chains, stitched in horizontal bands from the bottom up, each starting with its ring-domain
+flops so that a chain crosses between the clock trees at most once and no
+scan output shows a ring-domain flop. No chain ends on the first stage of
+a synchronizer or on a flop that captures a memory output. The list of
+every chain is ``3_scan_chains.txt``.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/cts.tcl`` times both modes (``func`` and ``shift``) at the slow and
+the fast corner. It builds the tree from the clock-cell list, checks that
+the clock gates came through unchanged, reads the constraints again with
+the tree built (``::clock_tree_built``), repairs setup and hold and
+legalizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - why
+   * - sinks per leaf cluster
+     - 8
+     - the Liberty's fanout limit of 8 binds clock nets as well
+   * - skew bound of the tree builder
+     - 0.45 ns
+     - without a bound the builder spent skew on timing (0.808 ns in the
+       first route)
+   * - constraints after the tree
+     - read again, with the tree built
+     - the port budgets count from the mean arrival of the built tree
+   * - setup margin
+     - 0.5 ns
+     - the tree stage margin
+   * - hold margin
+     - 0.1 ns, delay cells allowed for hold alone
+     - see *Sizes and margins*
+   * - clock gates
+     - may be neither copied nor removed
+     - the tree is built round the RTL's own gates, which the gating
+       share counts
+
+The stage reports the skew and insertion delay of ``clk`` over every flop
+and macro clock pin against the specification's 0.6 ns and 3.0 ns. A miss
+is printed as ``clock: MISS`` and the flow goes on, so that the routed
+layout shows what it costs.
+
+Routing
+~~~~~~~
+
+``flow/route.tcl`` routes globally, repairs incrementally on the global
+routes, adds the port buffers that are still missing, repairs antennas,
+routes in detail on Metal1 to Metal5, fills and extracts. It copies its
+result to ``final.odb``, ``final.def`` and ``final.v``, which the ECO
+stage and the route checks read. It does not source
+``flow/layer_rc.tcl`` itself, because the earlier stages leave the fitted
+values in the database that it reads. That holds only while the router
+keeps its layer values in the database. With one that does not, the
+table must be sourced here too, or global routing is estimated with the
+technology LEF's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - why
+   * - global-route layer adjustments
+     - Metal1 0.8, Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15
+     - see *Sizes and margins*
+   * - slew and capacitance margins
+     - 20%
+     - for the difference between the global-route estimate and
+       extraction
+   * - setup and hold margins
+     - 0.25 ns and 0.1 ns
+     - the global-route stage margin, and the hold margin
+   * - port buffers
+     - the smallest usable buffer, where a port still meets logic
+     - synthesis gave some inputs none, and repair can hang logic on a
+       port net beside its buffer
+   * - antenna repair
+     - ratio margin 30%
+     - room for the wires that detailed routing makes longer
+   * - filler cells
+     - the kit's spacers without the decap cells
+     - the decap cells break the kit's M1.b rule
+
+After extraction with the kit's rules the stage writes the routed timing,
+the layer RC correlation of the global-route estimate against
+extraction, and a refit of the layer values (``5_route.layer_rc.tcl``)
+for comparison with the committed table.
+
+ECO
+~~~
+
+``flow/eco.tcl`` repairs the routed layout once more on extracted
+parasitics. By default it extracts with the kit's rules. With
+``ECO_SPEF_DIR`` naming a sign-off run's parasitics folder, it reads that
+run's slow and fast SPEF instead. It removes the fillers, repairs, places
+only the new and resized cells, reroutes the nets whose pins changed or
+moved, repairs antennas, routes in detail, fills again and extracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - why
+   * - slew and capacitance margins
+     - 15%
+     - sign-off's slow corner takes 12% more capacitance than the kit's
+       nominal rules
+   * - setup margin
+     - 0
+     - the wires are extracted, so no estimate error is left
+   * - hold margin
+     - 0.05 ns
+     - enough on extracted wires
+   * - unchanged cells
+     - locked during legalization
+     - only new and resized cells move, so the routing stays
+
+In the final run the stage changed 553 cells and rerouted 1,079 nets,
+and hold at the fast corner rose from +0.063 to +0.099 ns.
+
+GDS
+~~~
+
+``flow/gds.py`` runs in KLayout. It reads the DEF with the kit's layer
+map and LEFs, takes every cell's and macro's layout from the kit's GDS,
+and writes one merged GDS (``6_eco.gds`` from ``make eco-gds``,
+``final.gds`` from ``make gds``). It fails when a placed cell has no
+layout, since a missing cell would otherwise come out empty without an
+error. The GDS has no metal fill.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views from ``6_eco.odb`` in one session for the
+layout views and one for each corner and mode, and then checks them. The
+views and their check are described in the *Jerez-CHN integration notes*.
+``make signoff`` passes the sign-off run's parasitics folder
+(``VIEWS_SPEF_DIR=build/signoff/jerez_chn/parasitics``), so each corner's
+Liberty and SPEF carry that corner's parasitics. Without it every corner
+gets one extraction with the kit's nominal rules. A named folder that
+lacks a corner's SPEF stops the views before any session starts.
+
+Sizes and margins
+-----------------
+
+The outline
+~~~~~~~~~~~
+
+The floorplan sizes the core for a starting utilization of 62% at an
+aspect of 1.4, both from the specification. It counts every flop at its
+scan twin's area, since the scan stage swaps them next, and adds the
+macros. For the final netlist:
+
+* cells after scan 2,102,097 um2 and macros 918,708 um2, together
+  3,020,805 um2,
+* core area wanted 3,020,805 / 0.62 = 4,872,266 um2,
+* height sqrt(4,872,266 / 1.4) = 1865.5 um, rounded to 494 rows of
+  3.78 um, which gives 1867.32 um,
+* width 4,872,266 / 1867.32 = 2609.2 um, rounded to the 0.48 um site,
+  which gives 2609.28 um and an aspect of 1.397.
+
+With the 30.24 um margin on each side the die is 2669.76 x 1927.80 um,
+and the utilization at the start is 62.00%. Placement, the tree and
+repair then add cells up to 66.9% at the end.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The global placer aims at 0.70, eight points above the starting
+utilization. That leaves room for what later stages add (to 66.9%) and
+lets each region pack its own units a little, which came out at 64 to
+65% in every region after global placement.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage repairs setup to a margin that covers what the later stages
+will cost the worst path before they can repair it. Working back from
+the routed layout:
+
+* after global route the remaining error is that of the wire estimate
+  against extraction, which the specification bounds at 0.2 ns of worst
+  slack, and the detours of the detailed router, for which we keep
+  0.05 ns, so 0.25 ns,
+* after the tree the global routes have yet to replace the placement
+  estimate, and we allow 0.25 ns for their detours and congestion on top
+  of the 0.25 ns that must remain, so 0.5 ns,
+* at placement the clocks are still ideal. A path then loses the
+  difference between its two clock arrivals, which is at most the tree's
+  skew, and the builder keeps that under 0.45 ns. The worst paths join
+  flops of one unit on nearby branches, so we allow 0.3 ns on top of the
+  0.5 ns, which gives 0.8 ns.
+
+The records of the final run show what each step cost in fact. The tree
+cost a little more than its 0.3 ns, and its own repair took the slack
+back above 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin (ns)
+     - closed at (ns)
+     - next stage before repair (ns)
+     - cost (ns)
+   * - placement
+     - 0.80
+     - +1.099
+     - +0.793 (tree)
+     - 0.306
+   * - clock tree
+     - 0.50
+     - +1.063
+     - +0.965 (global route)
+     - 0.098
+   * - global route
+     - 0.25
+     - +1.065
+     - +0.974 (routed)
+     - 0.091
+
+``make stage-margins`` checks that each stage closed at its margin and
+that the next stage started with positive slack.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired after the tree, with 0.1 ns in hand at the tree and at
+global route and 0.05 ns in the ECO stage. The estimate before routing
+can be off both ways, and the SRAM inputs need the larger margin on this
+kit. In the ECO stage the wires are extracted, and the only error left is
+sign-off's fast corner, which takes 12% less capacitance than the kit's
+nominal rules. That shortens the early wire delays by little, and in the
+final run the ECO stage's +0.099 ns at the fast corner came out at
++0.086 ns in sign-off.
+
+Slew and capacitance margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair keeps 20% in hand on slew and capacitance at placement and global
+route, where the estimate undercounts the routed wire. The ECO stage
+works on extracted wires, and sign-off's slow corner adds 12% of
+capacitance to the kit's nominal rules, so 15% covers that with a little
+to spare.
+
+Layer adjustments
+~~~~~~~~~~~~~~~~~
+
+The global router reserves part of each layer's tracks for the detailed
+router. Metal1 keeps 80% in hand because it carries the rails and the
+cells' pins. Metal2 keeps 65% because a crowded Metal2 slows the detailed
+router most, and Metal3 keeps 50%. Metal4 and Metal5 run the long wires
+and keep only 15%. In the final run global routing left ten gcell edges
+one track over their reduced capacity, and detailed routing took about
+50 s and ended with no violations.
+
+Clock tree skew
+~~~~~~~~~~~~~~~
+
+The specification allows 0.6 ns of skew. The tree builder is given
+0.45 ns, which leaves 0.15 ns for the repairs, legalization and routing
+after the tree. In the final run the tree came out at 0.364 ns at the
+slow corner, and the skew check of the routed layout read 0.396 ns over
+both modes and corners.
+
+Run times
+---------
+
+The table gives the wall time of each stage in the final sign-off run
+(commit 06d9dde), from the stage records' ``runtime_s`` where a stage
+writes one and from the times of its outputs otherwise. The layout ran
+with ``THREADS=4`` and the sign-off command with ``-j 8``, on a machine
+with 15 cores and 47 GB of memory. When the final run is repeated, its
+figures and thread counts replace these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - kit set-up
+     - about 1 s
+   * - synthesis
+     - 17 s
+   * - floorplan, scan flops and power grid
+     - 9 s
+   * - placement and its picture
+     - 40 s
+   * - clock tree
+     - 192 s (``runtime_s`` 191)
+   * - routing
+     - 128 s (``runtime_s`` 119)
+   * - ECO
+     - 54 s (``runtime_s`` 44)
+   * - GDS
+     - 14 s
+   * - layout from the checkout to the GDS, in all
+     - 454 s
+   * - the whole sign-off command
+     - 4257 s
+   * - the project's own checks after it
+     - 1,157 s
+   * - ``make signoff`` in all
+     - 97 min 48 s
+
+A later run on this machine from a fresh clone, with the kit set-up and
+synthesis already built, took 8 min 24 s from the floorplan to the
+checked views at four threads, and wrote a ``6_eco.def`` identical to the
+final run's, so the stages gave the same layout again on unchanged
+inputs.
