@@ -10,8 +10,9 @@ VDD and VSS, on TopMetal2 straps. It holds twelve SRAM macros, which are
 supplied and clocked inside it and need nothing from the chip.
 
 The behaviour at the ports is given in the document *Jerez-CHN
-interface*. These notes cover what the chip needs to place, supply, clock
-and time the block.
+interface*. These notes cover what the chip needs to place, supply, clock,
+time, test and fill the block. The document *Jerez-CHN production flow*
+describes how the flow builds the block and its views.
 
 Views
 -----
@@ -36,6 +37,9 @@ is committed.
    * - ``jerez_chn_<corner>.lib``
      - timing model of the functional mode, one file per corner
      - the layout tool's timing model writer, one session per corner
+   * - ``jerez_chn_shift_<corner>.lib``
+     - timing model of the shift mode, one file per corner
+     - the same writer, from the shift constraints and the corner's SPEF
    * - ``jerez_chn.v``
      - netlist without supplies and without filler cells
      - the layout tool
@@ -43,8 +47,8 @@ is committed.
      - netlist with VDD and VSS on every cell, fillers included
      - the layout tool
    * - ``jerez_chn_<corner>.spef``
-     - parasitics of every routed net
-     - our extraction with the kit's rules, or a sign-off run's
+     - parasitics of every routed net at that corner
+     - the sign-off run's extraction, copied (see *Parasitics*)
    * - ``jerez_chn_func.sdc``, ``jerez_chn_shift.sdc``
      - constraints of each mode as the timer holds them
      - the timer, from the block's constraints
@@ -53,24 +57,65 @@ The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The macros have no view at -40 C, so the fast corner
 takes their -55 C view.
 
-Each timing model is written in a session that loads only its own corner.
-With several corners loaded, every model gets the slow corner's
-clock-to-output, which would hide hold misses at the chip.
+Each timing model is written in a session that loads only its own corner
+and mode. With several corners loaded, every model gets the slow corner's
+clock-to-output, which would hide hold misses at the chip. A library is
+named after its file (``jerez_chn_slow_1p08V_125C``,
+``jerez_chn_shift_slow_1p08V_125C``) and holds one cell, ``jerez_chn``,
+so the chip loads the functional or the shift set for each mode.
 
 The check reads every view and fails unless each has the LEF's 221
 signal pins, each with the LEF's direction. This covers both netlists,
 every Liberty as parsed and as the timer reads it, every SPEF's port
 list, and every port that the SDC names. It also asks that the supplies
 lie on TopMetal2 alone, that the GDS has one top cell with the LEF's
-outline and one label for each pin, and that every output's
-clock-to-output falls from slow to typ to fast. ``make views-check-bad``
-takes ``ring_out`` out of the typical Liberty and expects the check to
-fail there.
+outline and one label for each pin, that every output's clock-to-output
+falls from slow to typ to fast in each mode, and that ``ring_out`` is
+timed on ``ring_clk`` in the functional models and on ``clk`` in the
+shift models. ``make views-check-bad`` takes ``ring_out`` out of the
+typical Liberty, and then passes a functional model off as the typical
+shift model, and expects the check to fail on each.
 
 The models and the written SDC come from copies of the constraints
 without their ``set_driving_cell`` lines. That line names a cell of the
 slow library, and the model writer counts the clock port's driver into
 every arc.
+
+Parasitics
+~~~~~~~~~~
+
+``make signoff`` writes the views with the parasitics of its own sign-off
+run, one SPEF for each corner. The kit's extraction rules are nominal
+only, so sign-off takes its minimum and maximum from them by scaling the
+capacitance. The scale stands in each SPEF's ``*C_UNIT`` line, which a
+reader of the SPEF must honour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - parasitics in its Liberty and SPEF
+     - wire capacitance (pF)
+   * - ``slow_1p08V_125C``
+     - maximum RC, the nominal capacitance times 1.12
+     - 1039.5
+   * - ``typ_1p20V_25C``
+     - nominal RC
+     - 928.2
+   * - ``fast_1p32V_m40C``
+     - minimum RC, the nominal capacitance times 0.88
+     - 816.8
+
+The figures are the final sign-off run's (commit 06d9dde), and the views
+session of each corner reads the same sum back from its SPEF. The shift
+model of a corner is timed on the same SPEF as its functional model.
+``make views`` on its own, without ``VIEWS_SPEF_DIR``, gives every corner
+one extraction with the nominal rules (959.3 pF on the final layout),
+whose slow model is then somewhat fast and whose fast model somewhat
+slow, which flatters hold at the chip. Views for the chip must therefore
+come from ``make signoff`` or name the sign-off run's folder, and the
+views refuse a SPEF that lacks parasitics for any connected driver of
+this layout.
 
 Outline and pins
 ----------------
@@ -154,20 +199,50 @@ Each strap runs the full width of the block and is part of its pin, so
 the chip reaches the supplies only at the strap ends on the west and east
 edges, where each strap has a 2 um pin shape. The block's IR figure below
 assumes supplies at every strap end, so the chip's TopMetal2 ring or
-straps should join every strap at both edges. Inside, the block carries
-the supply down through TopMetal1 straps and Metal5 stripes over the
-macros to the Metal1 rails.
+straps should join every strap at both edges.
+
+Inside, the block carries the supply down through vertical TopMetal1
+straps (4 um wide at a 90 um pitch for each net, VSS from x = 50.24 um
+and VDD from x = 95.24 um, over the whole core), Metal5 stripes over the
+macros and the Metal1 rails. Both top metals are therefore taken over the
+whole outline, and the LEF obstructs both there. The chip may route
+nothing across the block on TopMetal1 or TopMetal2, its straps included,
+and meets the block's straps on TopMetal2 only at the die edge.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side
 by side for over 50 um (the kit's TM2.bR). The block's straps keep 35 um
 between VDD and VSS. The chip's straps that meet them must keep the rule
 too, both among themselves and against the block's straps.
 
-The specification's limit of 2.5% static IR drop is split between the
-chip and the block. Sign-off's static analysis of the final layout (the
-final sign-off run in ``runs/``), with ideal supplies at its TopMetal2 pin
-shapes, read 0.047% (0.57 mV) at the bench workload's power, which leaves
-nearly all of the limit to the chip's grid.
+The specification's limit of 2.5% static IR drop covers the whole path
+from the chip's supply to the cells, so the block's own drop and the drop
+of the chip's grid up to the block's pins add. Sign-off's static analysis
+takes ideal supplies at the block's 63 TopMetal2 pin shapes of each net
+and gives the block's own share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - block's own drop, worst rail
+     - left to the chip's grid
+     - run
+   * - bench workload, whole run (20.28 mW, typical corner)
+     - 0.047% (0.57 mV, VDD)
+     - 2.453% (29.4 mV at 1.2 V)
+     - final sign-off run, commit 06d9dde
+   * - full load, streaming window (115.28 mW in the standard cells,
+       typical corner)
+     - **to be filled from the final run**
+     - **to be filled from the final run**
+     - final run, sign-off's IR check on the streaming power window
+
+The bench workload's power averages over its idle stretches. The
+streaming window of the idle-power check draws 5.7 times as much in the
+standard cells, and a static drop scales with the current, so the
+full-load drop can be expected near 0.27%, which would leave about 2.23%
+to the chip. That is an estimate by scaling, not a run, and the chip must
+plan with the full-load figure once it stands in the table.
 
 Clocks
 ------
@@ -194,10 +269,41 @@ asynchronous. The only crossing is the ring handshake inside the block,
 bounded there by one core period, so the chip needs no constraint between
 them.
 
-The block has its own clock trees. The models give their insertion delay
-from the clock pin to the registers, which the chip's tree must allow
-for. The figures below are read from the models at a clock slew of
-0.1 ns. The last column is the model's minimum period.
+The block has its own clock trees. Their insertion delay from the clock
+pin to the registers is what the chip's tree must balance against. For
+balancing, use the mean arrival at the registers that the port budgets
+count from, which sign-off measured in the final run (commit 06d9dde).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean arrival (ns)
+     - ``ring_clk`` mean arrival (ns)
+     - spread at the port registers of ``clk`` (ns)
+   * - slow
+     - 2.161
+     - 0.977
+     - 0.079
+   * - typ
+     - 1.349
+     - 0.600
+     - 0.064
+   * - fast
+     - 0.885
+     - 0.388
+     - 0.066
+
+In shift the ``clk`` arrivals are the same to 1 ps. Over every flop and
+macro clock pin the tree's skew is 0.396 ns and its latest arrival
+2.174 ns, worst over both modes and corners (the project's skew check in
+the same run).
+
+The models carry the tree as a range, from the earliest to the latest
+register. The figures below are read from the views that ``make views``
+wrote from the final run's databases with that run's sign-off parasitics,
+at a clock slew of 0.1 ns. The last two columns are the models' minimum
+periods.
 
 .. list-table::
    :header-rows: 1
@@ -205,19 +311,23 @@ for. The figures below are read from the models at a clock slew of
    * - corner
      - ``clk`` insertion (ns)
      - ``ring_clk`` insertion (ns)
-     - ``clk`` minimum period (ns)
+     - ``clk`` minimum period, func (ns)
+     - ``clk`` minimum period, shift (ns)
    * - slow
-     - 1.95 to 2.51
-     - 0.80 to 0.84
-     - 7.63
+     - 1.85 to 2.31
+     - 0.94 to 0.97
+     - 7.08
+     - 7.80
    * - typ
-     - 1.29 to 1.66
-     - 0.53 to 0.56
-     - 4.94
+     - 1.17 to 1.46
+     - 0.59 to 0.61
+     - 4.53
+     - 4.79
    * - fast
-     - 0.89 to 1.15
-     - 0.37 to 0.39
-     - 3.37
+     - 0.78 to 0.99
+     - 0.39 to 0.41
+     - 3.05
+     - 3.09
 
 Port budgets
 ------------
@@ -262,7 +372,7 @@ pin, with the block's clock as its registers see it.
      - output 20 ns, on ``clk``
    * - scan
      - ``scan_in``, ``scan_out``
-     - 0 ns, so the whole period
+     - 1 ns, on ``clk``, so nearly the whole period
      - 20 ns, on ``clk``
    * - scan
      - ``scan_en``, ``scan_mode``
@@ -274,11 +384,13 @@ pin, with the block's clock as its registers see it.
      - 50 ns
 
 Every minimum delay is 0. Every input was closed driven by an
-``sg13g2_buf_4`` and every output with a 20 fF load. Input pins load 4 to
-15 fF, except ``rst_n`` (73 fF), ``scan_mode`` (67 fF) and
-``ring_rst_n`` (36 fF).
+``sg13g2_buf_4`` and every output with a 20 fF load. In the slow model the
+input pins load 4 to 14 fF, except ``scan_mode`` (52 fF), ``rst_n``
+(37 fF) and ``ring_clk`` (33 fF).
 
-The models give these checks at the pins, read at 0.1 ns slew and 20 fF.
+The models give these checks at the pins, read at 0.1 ns slew and 20 fF
+from the same views as the insertion ranges above. The scan rows are
+those of the shift models.
 A negative setup time means that data may arrive after the clock edge at
 the pin, because the block's registers see that edge one insertion delay
 later. For the same reason every input on ``clk`` needs a hold time of
@@ -293,35 +405,45 @@ about one insertion delay.
      - clock-to-output, slow (ns)
      - clock-to-output, fast (ns)
    * - ``adc_i``, ``adc_q``, ``adc_valid``
-     - -0.49 at worst
-     - 0.77 at worst
+     - -0.51 at worst
+     - 0.64 at worst
      -
      -
    * - ``trig_valid``, ``trig_sub``
-     - -0.95
-     - 0.72
+     - -0.84
+     - 0.60
      -
      -
    * - ``det_ready``
-     - 1.24
-     - 0.75
+     - 1.23
+     - 0.61
      -
      -
    * - ``det_`` outputs
      -
      -
-     - 3.02 to 3.43
-     - 1.34 to 1.52
+     - 2.75 to 3.17
+     - 1.17 to 1.31
    * - ``ring_in``, ``ring_frame_in``
-     - 1.99
-     - 0.02
+     - 1.57
+     - 0.05
      -
      -
    * - ``ring_out``, ``ring_frame_out``
      -
      -
-     - 1.73 to 2.09
-     - 0.75 to 0.90
+     - 1.95 to 2.37
+     - 0.79 to 0.94
+   * - ``scan_in``, shift
+     - -0.78
+     - 0.64
+     -
+     -
+   * - ``scan_out``, shift
+     -
+     -
+     - 2.75 to 3.73
+     - 1.17 to 1.52
 
 Resets
 ------
@@ -350,22 +472,83 @@ The block stores a whole 48-bit frame before it sends one on, so each node
 on the way delays a frame by about its own length. The six ring pins lie
 within 15 um of each other, so the ring wires of the chip can stay short.
 
-Scan has 16 chains of 989 or 990 flops. Chain *i* runs from ``scan_in[i]``
-on the west edge to ``scan_out[i]`` on the east edge, and the flow lists
-every chain in order in ``build/jerez_chn/3_scan_chains.txt``. For shift,
-``scan_mode`` and ``scan_en`` are both 1 and ``clk`` runs at up to
-20 MHz. ``scan_mode`` moves the ring domain onto ``clk`` and bypasses the
-reset synchronizers, so ``ring_clk`` and ``ring_rst_n`` are not used
-then. In functional use the chip must tie ``scan_en`` and ``scan_mode``
-to 0, which the functional constraints and the models assume. The
-``scan_out`` pins then follow the last flop of each chain.
+Scan has 16 chains, which hold all 15,835 flops of the block. Chain *i*
+runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
+edge, and the flow lists every chain flop by flop in
+``build/jerez_chn/3_scan_chains.txt``. Each chain starts with its
+ring-domain flops, if it has any.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops in each
+     - length of each as stitched at placement (mm)
+   * - 0, 3, 6, 9, 12
+     - 989
+     - 19.5, 15.9, 16.3, 17.2, 21.3
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
+     - 990
+     - 16.7, 14.9, 18.6, 18.0, 16.9, 16.3, 20.8, 20.8, 24.4, 20.5, 23.8
+
+A load therefore takes 990 shift cycles, 49.5 us at 20 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk``
+   * - functional use
+     - 0
+     - 0
+     - 8.0 ns
+   * - shift
+     - 1
+     - 1
+     - 50 ns at the shortest
+   * - capture
+     - 1
+     - 0
+     - as the tester applies it
+
+``scan_mode`` moves the ring domain onto ``clk`` and bypasses the reset
+synchronizers, so that ``rst_n`` reaches every flop straight from the pin
+and ``ring_clk`` and ``ring_rst_n`` are not used. It must stay at 1 for
+the whole test, since it also selects a clock. ``scan_en`` switches
+between shift and capture. The shift constraints hold it at 1, so its own
+delay is not timed, and inside the block it drives 17,964 pins through
+2,569 buffers in five levels. Allow it at least one shift period to
+settle on each change. In functional use the chip must tie
+``scan_en`` and ``scan_mode`` to 0, which the functional constraints and
+models assume. The ``scan_out`` pins then follow the last flop of each
+chain.
+
+The scan path was checked by simulating a shift through all 16 chains on
+the final netlist. The block has no compression and no test points, and
+no fault coverage figure was computed for it.
+
+Fill and density
+----------------
+
+The block is drawn without metal fill, and its GDS holds the cells, the
+macros, the routing and the grid only. Fill and the density rules are
+left to the chip, which fills across the whole die. Sign-off ran the
+kit's DRC on the block without its extra rules, which it leaves out for a
+design of over 10,000 cells, and did not check density. Neither set of
+rules has therefore been run on the block, and the chip's DRC over the
+filled die is the first check of both.
 
 What the views leave out
 ------------------------
 
-* The models cover the functional mode only, with ``scan_en`` and
-  ``scan_mode`` at 0. Shift timing at the chip needs the netlist, the SPEF
-  and the shift SDC.
+* The functional models hold ``scan_en`` and ``scan_mode`` at 0, and the
+  shift models hold both at 1. No model covers capture with
+  ``scan_mode`` at 1 and ``scan_en`` at 0, which needs the netlist, the
+  SPEF and the shift SDC with ``scan_en`` set to 0.
+* The shift models give ``ring_rst_n`` no arc, since it reaches only its
+  own synchronizer's flops in shift, and give ``ring_clk`` none.
 * The models carry no on-chip variation. A slow model written from
   constraints without the 5% derates came out identical, so the chip must
   apply its own derates to the block's arcs.
@@ -373,15 +556,8 @@ What the views leave out
   ``-to``. The block's exceptions of that kind are the bounds between its
   two clocks, which join internal registers only.
 * The models hold no power figures.
-* Without a sign-off run's parasitics (``make views
-  VIEWS_SPEF_DIR=FOLDER``, with one ``CORNER.spef`` per corner of this same
-  layout), every corner gets one extraction with the kit's rules, which
-  hold a single nominal model. It gives this layout 964 pF of wire.
-  Sign-off's extraction of the final layout holds 1040 pF at slow,
-  928 at typ and 817 at fast, so our slow model is somewhat fast and our
-  fast model somewhat slow, which flatters hold at the chip. Where a SPEF
-  is given, the views refuse it if any connected driver of this layout
-  lacks parasitics in it.
-* The GDS has no metal fill.
-* The block is not signed off yet, and the views come from the best
-  routed database.
+* The block is drawn without metal fill, and the kit's density and
+  extra DRC rules were not run on it (see *Fill and density*).
+* The block is not signed off while the layer RC item of the
+  specification stays open, and the views come from the final routed
+  database.
