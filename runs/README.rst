@@ -83,6 +83,16 @@ timing rests on the flow's placeholder wire RC and is an estimate.
      - 0 (DRC, LVS pass)
      - 2,341,643 (66.9%)
 
+   * - layer table fitted at global route (build l9)
+     - 0eb61ee
+     - GDS after ECO
+     - +0.988
+     - 0
+     - +0.096
+     - 4 gcells over adjusted capacity
+     - 0
+     - 2,324,359 (66.6%)
+
 Records
 -------
 
@@ -97,3 +107,5 @@ Records
   block.
 * ``2026-12-25-final-signoff.rst``: the final ``make signoff`` run, excerpts
   of the sign-off report and the project's own checks.
+* ``2026-12-25-layer-rc-study.rst``: the tail of the layer RC error, one
+  definition of the judged figure, and three attempts on the 95th percentile.
