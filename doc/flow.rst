@@ -440,12 +440,9 @@ Routing
 routes, adds the port buffers that are still missing, repairs antennas,
 routes in detail on Metal1 to Metal5, fills and extracts. It copies its
 result to ``final.odb``, ``final.def`` and ``final.v``, which the ECO
-stage and the route checks read. It does not source
-``flow/layer_rc.tcl`` itself, because the earlier stages leave the fitted
-values in the database that it reads. That holds only while the router
-keeps its layer values in the database. With one that does not, the
-table must be sourced here too, or global routing is estimated with the
-technology LEF's values.
+stage and the route checks read. It sources ``flow/layer_rc.tcl`` itself
+ahead of global routing, so the estimate there never rests on layer values
+that an earlier stage left in the database.
 
 .. list-table::
    :header-rows: 1
@@ -475,9 +472,10 @@ technology LEF's values.
      - the decap cells break the kit's M1.b rule
 
 After extraction with the kit's rules the stage writes the routed timing,
-the layer RC correlation of the global-route estimate against
-extraction, and a refit of the layer values (``5_route.layer_rc.tcl``)
-for comparison with the committed table.
+and the layer RC correlation: each net's wire capacitance at global route
+and extracted goes to ``5_route.rc_nets.tsv``, and the median, the 95th
+percentile and the slack error go to the stage's summary, where the route
+check judges them.
 
 ECO
 ~~~
