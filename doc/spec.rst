@@ -253,8 +253,44 @@ Floorplan
 
 The core is a rectangle 1.4 times as wide as it is tall, sized for a
 starting utilization of 62% (standard cells after scan insertion plus
-macros, over the core). Data flows from west to east. The exact outline
-is derived from the synthesized area by the floorplan script.
+macros, over the core). Data flows from west to east.
+
+The outline was derived once, from the netlist of the frozen RTL, and is
+fixed from then on. The floorplan stage of the final sign-off run counts
+2,102,097 um2 of standard cells after scan insertion (each of the 15,835
+flops at the area of its scan twin) and 918,708 um2 of macros. At 62% the
+core needs 3,020,805 / 0.62 = 4,872,266 um2. At 1.4:1 it is
+sqrt(4,872,266 / 1.4) = 1865.5 um tall, which we round to 494 rows of
+3.78 um, or 1867.32 um. The width is then 4,872,266 / 1867.32 = 2609.2 um,
+rounded to 5,436 sites of 0.48 um, or 2609.28 um. That gives an aspect of
+1.397 and a starting utilization of 62.00%. A margin of eight rows
+(30.24 um) on every side of the core holds the pins and the ends of the
+power straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - lower left (um)
+     - upper right (um)
+     - size
+   * - die
+     - 0, 0
+     - 2669.76, 1927.80
+     - 2669.76 x 1927.80 um, 5,146,763 um2
+   * - core
+     - 30.24, 30.24
+     - 2639.52, 1897.56
+     - 2609.28 x 1867.32 um
+
+The die area meets the goal of at most 5,150,000 um2. The floorplan
+script places exactly this outline, and the floorplan check holds the
+placed design to it. A later netlist change, such as a few registers
+fewer, moves the starting utilization a little but never the outline. The
+floorplan stage prints the utilization that it gets with the netlist
+at hand.
+
+The units are grouped into three regions, from west to east.
 
 .. list-table::
    :header-rows: 1

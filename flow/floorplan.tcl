@@ -63,8 +63,6 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-set utilization 0.62
-set aspect 1.4
 foreach lib [$db getLibs] {
     foreach site [$lib getSites] {
         if {[$site getClass] eq "CORE"} { set core_site $site }
@@ -73,17 +71,15 @@ foreach lib [$db getLibs] {
 set dbu [$block getDbUnitsPerMicron]
 set site_width [expr {double([$core_site getWidth]) / $dbu}]
 set row_height [expr {double([$core_site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-# Die margin for the pins and the ends of the straps
-set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+
+# The outline is fixed at its size for the frozen netlist, so that later netlist changes leave
+# the floorplan where it is. The die margin of eight rows holds the pins and the strap ends.
+set die_width 2669.76
+set die_height 1927.80
+set margin 30.24
 initialize_floorplan -site [$core_site getName] \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    -core_area [list $margin $margin 2639.52 1897.56]
 make_tracks
 
 set core [$block getCoreArea]
