@@ -54,9 +54,10 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --kit $(KIT_DIR)/kit.tcl --
 check-floorplan: place
 	$(CHECK_FLOORPLAN) $(DESIGN_DIR)/3_place.def
 
-# The check must fail on a placed design with one replica macro mirrored the wrong way, and on
-# one with two TopMetal2 straps too close, and on one with a broken scan chain
-BAD_CASES := mirror_macro:pin_edge crowd_top_metal:TopMetal2_spacing break_chain:scan_chains
+# The check must fail on a placed design with one replica macro mirrored the wrong way, on one
+# with two TopMetal2 straps too close, on one with a broken scan chain and on one whose die is
+# wider than the frozen outline
+BAD_CASES := mirror_macro:pin_edge crowd_top_metal:TopMetal2_spacing break_chain:scan_chains widen_die:die_outline
 
 check-floorplan-bad: place
 	@for case in $(BAD_CASES); do \

@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+DIE = (0.0, 0.0, 2669.76, 1927.80)
+CORE = (30.24, 30.24, 2639.52, 1897.56)
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 62.0
@@ -161,9 +163,6 @@ def check_settings(flow, kit):
         match = re.search(rf"^set {name} ([\d.]+)", floorplan, re.M)
         return float(match.group(1)) if match else None
 
-    report("settings utilization", value("utilization") == UTILIZATION / 100,
-           f"floorplan sizes for {value('utilization')}, target {UTILIZATION / 100}")
-    report("settings aspect", value("aspect") == ASPECT, f"floorplan aspect {value('aspect')}, target {ASPECT}")
     report("settings halo", (value("halo") or 0) >= HALO, f"halo {value('halo')} um, at least {HALO}")
     report("settings channel", (value("channel") or 0) >= CHANNEL, f"channel {value('channel')} um, at least {CHANNEL}")
     layers = [kit.get("MIN_ROUTING_LAYER", ["?"])[0], kit.get("MAX_ROUTING_LAYER", ["?"])[0]]
@@ -177,6 +176,16 @@ def check_design(design, start, masters, row_height):
     rows = [(r[0], r[1], r[2], r[1] + row_height) for r in design["rows"]]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     width, height = core[2] - core[0], core[3] - core[1]
+
+    # Frozen outline, to the DEF's own grid
+    def box_text(box):
+        return f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) um"
+
+    def same(box, frozen):
+        return all(abs(a - b) < 1e-4 for a, b in zip(box, frozen))
+
+    report("die outline", same(design["die"], DIE), f"die {box_text(design['die'])}, frozen {box_text(DIE)}")
+    report("core outline", same(core, CORE), f"core rows span {box_text(core)}, frozen {box_text(CORE)}")
     report("aspect", abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
            f"core {width:.2f} x {height:.2f} um, {width / height:.3f}, target {ASPECT}")
 
