@@ -33,7 +33,7 @@ step equivalence "" make -s -o route equiv-final equiv-final-bad
 # Scan chains and the four-state reset on the routed netlist
 step scan-shift "" make -s scan-check STAGE=route
 step scan-shift-bad "" make -s scan-check-bad
-step reset-four-state "reset_four_state" make -s reset-check
+step reset-four-state "reset_four_state" make -s reset-check STAGE=route
 step reset-four-state-bad "" make -s reset-check-bad
 
 close_steps

@@ -20,7 +20,7 @@ step stage-margins "stage_margins" make -s -o route stage-margins stage-margins-
 # Scan chains and the four-state reset
 step scan-shift "" make -s scan-check STAGE=eco
 step scan-shift-bad "" make -s scan-check-bad
-step reset-four-state "reset_four_state" make -s reset-check
+step reset-four-state "reset_four_state" make -s reset-check STAGE=eco
 step reset-four-state-bad "" make -s reset-check-bad
 
 # Targets that the sign-off command does not measure

@@ -40,16 +40,17 @@ scan-check-bad:
 	  grep -E "^chain [0-9]+: after|no length|$$expected|^scan-check" $$bad/$$name.log; \
 	done
 
-# The RTL, and the final netlist once it is built
+# The RTL and the netlist of a stage: the routed one in CI, the one after the ECO in sign-off.
+# A netlist that is not built fails the check.
+reset_netlist_route = $(DESIGN_DIR)/final.v
+reset_netlist_eco = $(DESIGN_DIR)/6_eco.v
+
 reset-check:
+	@if [ -z '$(reset_netlist_$(STAGE))' ]; then echo "reset-check: STAGE is route or eco" >&2; exit 1; fi
 	@failed=0; \
 	$(RESET_CHECK) --rtl $(RTL_LIST) --work $(SIM_CHECK_DIR)/reset_rtl --name "reset-check rtl" || failed=1; \
-	if [ -f $(DESIGN_DIR)/final.v ]; then \
-	  $(RESET_CHECK) --netlist $(DESIGN_DIR)/final.v --chains $(SCAN_CHAINS) --work $(SIM_CHECK_DIR)/reset_final \
-	    --name "reset-check final" || failed=1; \
-	else \
-	  echo "reset-check final: not run, $(DESIGN_DIR)/final.v is not built"; \
-	fi; \
+	$(RESET_CHECK) --netlist $(reset_netlist_$(STAGE)) --chains $(SCAN_CHAINS) --work $(SIM_CHECK_DIR)/reset_$(STAGE) \
+	  --name "reset-check $(STAGE)" || failed=1; \
 	exit $$failed
 
 # The check must fail on a copy of the RTL whose output queue valid flags have no reset
