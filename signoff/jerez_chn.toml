@@ -71,9 +71,13 @@ scheme = "qualified"
 from = ["u_ring.cmd_*", "u_regs.rsp_*"]
 reason = "command and response words, held stable while the handshake is open"
 
+# Power and IR drop at full load: the workload's streaming part, from its first det_ transfer
+# to its last, leaving out the ring set-up before it
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

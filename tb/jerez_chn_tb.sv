@@ -719,9 +719,15 @@ module jerez_chn_tb;
     if (workload) begin
       if (transfer_count < 2)
         fail($sformatf("workload gave %0d transfers, too few for cycles_per_sample", transfer_count));
-      else
+      else begin
         $display("FIGURE cycles_per_sample %0.3f",
                  real'(last_transfer_edge - first_transfer_edge) / real'(transfer_count - 1));
+        // Streaming window for the sign-off power and IR drop. The idle-power check takes the
+        // middle 4000 cycles of the same stretch from expect.hex, whose edges the scoreboard
+        // holds every transfer to, so its window lies inside this one.
+        $display("FIGURE stream_from_ns %0.1f", first_transfer_edge * period_ns + period_ns / 2.0);
+        $display("FIGURE stream_to_ns %0.1f", last_transfer_edge * period_ns + period_ns / 2.0);
+      end
     end
     finished = 1'b1;
     $display("test %s: %0d cycles, %0d transfers for %0d expected, %0d ring frames sent, %0d received",
