@@ -265,8 +265,9 @@ netlist ``synth.v``, the reference ``ref.v`` for the equivalence check
 Floorplan
 ~~~~~~~~~
 
-``flow/floorplan.tcl`` sizes the outline from the netlist (see *Sizes and
-margins* below), places the twelve macros, cuts the rows under their
+``flow/floorplan.tcl`` sets the outline frozen at RTL freeze (see *Sizes
+and margins* below) and prints the utilization that the netlist gives in
+it, places the twelve macros, cuts the rows under their
 halos, sets the keep-outs and places the pins. It writes
 ``2_floorplan.odb`` and ``2_regions.tcl``, the bounds and free area of the
 west, middle and east regions, which placement uses for its density
@@ -538,10 +539,11 @@ Sizes and margins
 The outline
 ~~~~~~~~~~~
 
-The floorplan sizes the core for a starting utilization of 62% at an
-aspect of 1.4, both from the specification. It counts every flop at its
-scan twin's area, since the scan stage swaps them next, and adds the
-macros. For the final netlist:
+The outline was sized once, from the frozen netlist, for a starting
+utilization of 62% at an aspect of 1.4, both from the specification, and
+is now fixed in the floorplan script (specification, section
+*Floorplan*). The sizing counts every flop at its scan twin's area, since
+the scan stage swaps them next, and adds the macros:
 
 * cells after scan 2,102,097 um2 and macros 918,708 um2, together
   3,020,805 um2,
