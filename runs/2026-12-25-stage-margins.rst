@@ -1,0 +1,70 @@
+Stage margins
+=============
+
+Setup is closed with a margin at each stage, so that the next stage's loss
+(the tree's insertion and skew, global routing's detours, extraction)
+leaves the design met: 0.8 ns at placement, 0.5 ns after the clock tree and
+0.25 ns after global route (specification, section *Timing budgets*; the
+derivation is in the production flow document, section *Sizes and
+margins*). ``tclsh flow/stage_margins.tcl BUILD`` makes the table below from
+the stage summaries of one build, and ``make signoff`` fails when a margin
+is missed or does not hold. Each figure is the worst setup slack at the slow
+corner over both modes, from the stage's own estimate (placement and the
+tree on the fitted layer values, global route on its routes, routed on
+extraction with the kit's rules). "Next" is the slack with which the next
+stage starts, before it repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - placement (0.8)
+     - next: tree before repair
+     - tree (0.5)
+     - next: global route before repair
+     - global route (0.25)
+     - next: routed
+     - every margin met and held
+FINAL_ROWS
+   * - layer table fitted at global route (build l9)
+     - 0eb61ee
+     - 1.122
+     - 0.951
+     - 0.948
+     - 0.897
+     - 1.001
+     - 0.988
+     - yes
+   * - final sign-off run
+     - 06d9dde
+     - 1.099
+     - 0.793
+     - 1.063
+     - 0.965
+     - 1.065
+     - 0.974
+     - yes
+   * - earlier eight-lane builds (l8c, l8b, l8)
+     - not recorded
+     - 1.160, 1.179, 1.168
+     - 0.937, 1.109, 1.047
+     - 1.028, 1.118, 1.144
+     - 0.941, 1.117, 1.089
+     - 0.987, 1.095, 1.107
+     - 0.388, 0.579, 0.461
+     - yes
+
+The builds l8, l8b and l8c were made on this day before the ECO stage and
+the skew bound were in place; their databases are still on the build
+machine, but the commit each was made from was not written down, so they
+are given for the trend only. In them the routed slack fell 0.5 to 0.6 ns
+below the global-route figure. Since the layer values came from extraction
+of this block (06d9dde and later) it falls by 0.01 to 0.09 ns, so the 0.25 ns
+margin at global route now covers extraction with room in hand.
+
+The tree costs the most. It took 0.306 ns from the placed slack in the
+06d9dde run and 0.171 ns in build l9, against the 0.3 ns that the
+difference between the placement and tree margins allows for it. Its own
+repair then restored the slack, so the tree's margin of 0.5 ns was met with
+0.45 to 0.56 ns to spare.
