@@ -26,7 +26,6 @@ stage starts, before it repairs.
      - global route (0.25)
      - next: routed
      - every margin met and held
-FINAL_ROWS
    * - layer table fitted at global route (build l9)
      - 0eb61ee
      - 1.122
