@@ -323,3 +323,30 @@ The first whole sign-off run, the coverage of the bench runs and the
 mutant runs called for no further RTL change. Any later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a
 failing test, stated in its commit message.
+
+One change has followed the freeze. In the final sign-off run the rtl
+check, which compares the final netlist with the RTL register by register,
+left 4,964 of its 20,463 compare points to random cycles. Synthesis had
+joined four registers with others that hold the same value from reset on,
+and the comparison cannot follow such a join, so the correlator, the
+alignment buffers and the sweep control had been taken out of the proof.
+Each duplicate is now gone from the RTL and its readers take the register
+that it equalled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register removed
+     - register read instead
+     - why the two are equal
+   * - ``u_sweep.started[2:0]``
+     - ``u_sweep.read_select[2:0]``
+     - both load the bands started since the burst start, at every edge
+       and from the same reset
+   * - ``u_corr.pending[0]``
+     - ``u_corr.g_band[0].tail[3]``
+     - band 0 has the first claim on the adder tree, so it is served in the
+       cycle after its lanes are ready and its flag never waits longer
+
+The function at the ports is the same, and the bench, the unit tests and
+the vectors pass unchanged.

@@ -299,11 +299,15 @@ module corr_array #(
   assign serve[2] = pending[2] & ~pending[1] & ~pending[0];
   assign serve_band = serve[0] ? 2'd0 : (serve[1] ? 2'd1 : 2'd2);
 
+  // Band 0 always wins, so it is served in the cycle after its lanes are
+  // ready and its pending flag is the capture flag of its lanes.
+  assign pending[0] = capture_by_band[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
+      pending[2:1] <= '0;
     end else begin
-      pending <= ((pending & ~serve) | ready_by_band) & ~band_abort;
+      pending[2:1] <= ((pending[2:1] & ~serve[2:1]) | ready_by_band[2:1]) & ~band_abort[2:1];
     end
   end
 

@@ -174,7 +174,6 @@ module sweep_ctrl #(
   logic [2:0]      in_sweep;
   logic [2:0]      sweep_stop;
   logic [2:0]      write_now;
-  logic [2:0]      started;
   logic [2:0]      started_now;
 
   assign accept = trigger_band & loaded_en & {3{burst_open | burst_start}};
@@ -204,7 +203,9 @@ module sweep_ctrl #(
   end
 
   assign band_abort = accept | sweep_stop;
-  assign started_now = burst_start ? accept : (started | accept);
+
+  // The read select register holds the bands started since the burst start
+  assign started_now = burst_start ? accept : (read_select | accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,13 +213,11 @@ module sweep_ctrl #(
       frame_phase <= '0;
       frame_count <= '0;
       in_sweep <= '0;
-      started <= '0;
     end else begin
       work_en <= loaded_en & ~disable_now;
       frame_phase <= phase_now;
       frame_count <= count_now;
       in_sweep <= accept | (in_sweep & ~sweep_stop);
-      started <= started_now;
     end
   end
 
