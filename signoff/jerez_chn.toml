@@ -80,12 +80,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
-
-# Synthesis joins registers that hold equal values from reset on (the read select with the
-# started flags, one of the band-sum pending flags) and re-encodes the alignment read state,
-# which the register-by-register comparison cannot follow. The equivalence check of the
-# routed netlist against the RTL proves these modules, so what they feed rests on that proof
-# and on the random runs.
-[[retimed]]
-registers = ["u_corr.*", "u_align0.*", "u_align1.*", "u_align2.*", "u_sweep.*", "read_select*"]
-reason = "synthesis joins equal registers and re-encodes the alignment read state; the routed netlist is proved equal to the RTL by the project's equivalence check"
