@@ -52,7 +52,7 @@ equiv_final_setup = : $(EQUIV_VERSION) $(SYNTH_VERSION); \
 	tclsh tools/eqcheck_final_job.tcl $(KIT_DIR)/kit.tcl $(2)/ref.found $(THREADS) > $(2)/job.yaml; \
 	cd "$$(realpath $(2))"
 
-EQUIV_FINAL_RUN = $(call equiv_final_setup,$(DESIGN_DIR)/final.v,$(EQUIV_FINAL_DIR)); \
+EQUIV_FINAL_RUN = $(call equiv_final_setup,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR)); \
 	eqcheck --config job.yaml > eqcheck.out 2>&1 || { grep -m 3 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit 1; }; \
 	grep -m 1 'Verdict' eqcheck.out
 
