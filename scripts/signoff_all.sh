@@ -14,7 +14,7 @@ step signoff "" signoff run signoff/jerez_chn.toml -j 8 --record
 # Floorplan, route and equivalence of the final netlist
 step floorplan-check "" make -s floorplan-check
 step route-check "" make -s route-check route-check-bad
-step equivalence "" make -s -o route equiv-final equiv-final-bad
+step equivalence "" make -s equiv-final equiv-final-bad EQUIV_STAGE=eco
 step stage-margins "stage_margins" make -s -o route stage-margins stage-margins-bad
 
 # Scan chains and the four-state reset
