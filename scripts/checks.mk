@@ -35,6 +35,7 @@ unit-top:
 floorplan-check: check-floorplan check-floorplan-bad
 
 include scripts/sim_checks.mk
+include tests/formal/formal.mk
 
 # Router violations and slack of the routed design, against the pending list
 route-check: route

@@ -1,0 +1,36 @@
+# Proofs of the mutants that the bench leaves alive, included by scripts/checks.mk
+.PHONY: formal formal-bad
+
+FORMAL_BUILD = $(abspath $(BUILD))/formal
+
+# sby file, its task and the mutant, one proof each
+FORMAL_PROOFS := align:read_unreset:align_read_unreset \
+	table:write_through:table_write_through \
+	lane:write_through:replica_write_through \
+	lane:idle_read:replica_idle_read
+
+# $(call formal_run,SBY,TASK,MUTANT): the proof's verdict line, and its exit status
+define formal_run
+dir=$(FORMAL_BUILD)/$(3); rm -rf $$dir; \
+python3 tests/formal/mutate.py $(3) -o $$dir/in || exit 1; \
+start=$$(date +%s); \
+( cd tests/formal && FORMAL_DIR=$$dir/in sby -f -d $$dir/run $(1).sby $(2) > $$dir/sby.log 2>&1 ); status=$$?; \
+verdict=$$(grep -o 'DONE ([A-Z]*' $$dir/sby.log | tail -n 1 | cut -c7-); \
+echo "formal $(3): $${verdict:-no verdict} after $$(( $$(date +%s) - start )) s"; \
+grep -m 1 'failed assertion' $$dir/sby.log || true; \
+[ $$status -eq 0 ] && [ "$$verdict" = PASS ]
+endef
+
+formal:
+	@failed=0; for proof in $(FORMAL_PROOFS); do \
+	  IFS=: read -r sby task mutant <<< "$$proof"; \
+	  ( $(call formal_run,$$sby,$$task,$$mutant) ) || failed=1; \
+	done; exit $$failed
+
+# The proof of the unreset read enable must fail on a mutant that the bench catches
+formal-bad:
+	@if ( $(call formal_run,align,push_stuck,align_push_stuck) ); then \
+	  echo "formal-bad: the align proof passed a mutant that the bench catches" >&2; exit 1; \
+	fi; \
+	grep -q 'DONE (FAIL' $(FORMAL_BUILD)/align_push_stuck/sby.log || { echo "formal-bad: no failed proof" >&2; exit 1; }; \
+	echo "formal-bad: the align proof fails on align_push_stuck, as it must"

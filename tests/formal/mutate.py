@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+"""Write a mutated copy of RTL modules for the formal miters.
+
+Each mutant is found by its text, never by line number, so it follows edits
+elsewhere in the file. Every mutated module, and every module on the way down
+to it from the proof's unit, is written with the suffix _mutant.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+class MutationError(Exception):
+    pass
+
+
+def replace_once(text, pattern, replacement, where):
+    found = list(re.finditer(pattern, text))
+    if len(found) != 1:
+        raise MutationError(f"{where}: {len(found)} matches for {pattern!r}, expected exactly one")
+    match = found[0]
+    return text[:match.start()] + match.expand(replacement) + text[match.end():]
+
+
+def block_end(text, start):
+    depth = 0
+    for token in re.finditer(r"\b(begin|end)\b", text[start:]):
+        depth += 1 if token.group(1) == "begin" else -1
+        if depth == 0:
+            return start + token.end()
+    raise MutationError("unbalanced begin and end")
+
+
+def assigned_register(line):
+    match = re.match(r"\s*(\w+)(\[[^\]]*\])?\s*<=", line)
+    return match.group(1) if match else None
+
+
+def drop_reset(text, register, where):
+    """Take one register out of its asynchronous reset.
+
+    The register keeps the same next-state logic in a copy of its block whose
+    reset branch can never be taken, so it loads that logic at every clock
+    edge, also while the reset is asserted.
+    """
+    reset_line = re.compile(rf"^\s*{register}\s*<=\s*[^;]*;\s*$", re.M)
+    blocks = []
+    for header in re.finditer(r"always_ff\s*@\(posedge (\w+) or negedge (\w+)\)\s*begin", text):
+        end = block_end(text, header.end() - len("begin"))
+        if reset_line.search(text, header.end(), end):
+            blocks.append((header, end))
+    if len(blocks) != 1:
+        raise MutationError(f"{where}: {register} is assigned in {len(blocks)} reset blocks")
+    header, end = blocks[0]
+    clock, reset = header.group(1), header.group(2)
+    block = text[header.start():end]
+    lines = block.split("\n")
+    for line in lines:
+        if "<=" in line and assigned_register(line) is None:
+            raise MutationError(f"{where}: cannot read the assignment {line.strip()!r}")
+    kept = [line for line in lines if assigned_register(line) != register]
+    split = [line for line in lines if assigned_register(line) in (None, register)]
+    unreset = "\n".join(split)
+    unreset = unreset.replace(f"posedge {clock} or negedge {reset}", f"posedge {clock}", 1)
+    unreset = replace_once(unreset, rf"if \(!{reset}\)", "if (1'b0)", where)
+    return text[:header.start()] + "\n".join(kept) + "\n\n  " + unreset + text[end:]
+
+
+# name: survivor numbers of the sign-off run, the unit of the proof, and per module the file
+# and its edits, listed from the unit down to the mutated module
+MUTANTS = {
+    "replica_write_through": {
+        "survivors": "15, 101",
+        "unit": "corr_lane",
+        "modules": [
+            ("corr_lane", "rtl/corr_lane.sv", []),
+            ("sram_sp_256x32", "rtl/sram_sp_256x32.sv",
+             [(r"\(enable & ~write\)", "(enable & 1'b1)")]),
+        ],
+    },
+    "table_write_through": {
+        "survivors": "17",
+        "unit": "eq_table",
+        "modules": [
+            ("eq_table", "rtl/eq_table.sv", []),
+            ("sram_sp_256x48", "rtl/sram_sp_256x48.sv",
+             [(r"\(enable & ~write\)", "(1'b1)")]),
+        ],
+    },
+    "replica_idle_read": {
+        "survivors": "103",
+        "unit": "corr_lane",
+        "modules": [
+            ("corr_lane", "rtl/corr_lane.sv",
+             [(r"assign memory_enable = access_active \| read_enable;",
+               "assign memory_enable = access_active | 1'b1;")]),
+        ],
+    },
+    "align_read_unreset": {
+        "survivors": "98",
+        "unit": "align_buffer",
+        "modules": [
+            ("align_buffer", "rtl/align_buffer.sv", [("drop_reset", "read_enable_q")]),
+        ],
+    },
+    # Caught by the bench (run resets), for the bad case of the align proofs
+    "align_push_stuck": {
+        "survivors": "none, caught",
+        "unit": "align_buffer",
+        "modules": [
+            ("align_buffer", "rtl/align_buffer.sv", [(r"if \(push\) begin", "if (1'b1) begin")]),
+        ],
+    },
+}
+
+
+# Per unit: its miter, and the macro ports of each copy with data and address widths
+UNITS = {
+    "align_buffer": ("align_miter", [("u_memory.u_macro", "A", 32, 9), ("u_memory.u_macro", "B", 32, 9)]),
+    "corr_lane": ("lane_miter", [("u_replica.u_macro", "A", 32, 8)]),
+    "eq_table": ("table_miter", [("u_table.u_macro", "A", 48, 8)]),
+}
+
+PAIR_PINS = [("CLK", "clk"), ("MEN", "men"), ("WEN", "wen"), ("REN", "ren"), ("ADDR", "addr"),
+             ("DIN", "din"), ("BM", "bm"), ("DOUT", "dout")]
+
+
+def proof_top(unit, root):
+    """The top of a proof: the unit's miter with the macros cut out, and a RAM pair on each port."""
+    miter, ports = UNITS[unit]
+    source = (root / "tests/formal" / f"{miter}.sv").read_text()
+    inputs = re.findall(r"^\s*input\s+logic\s*(\[[^\]]*\])?\s*(\w+)", source, re.M)
+    lines = ["// Proof top for " + miter + ", written by tests/formal/mutate.py", "module formal_proof ("]
+    lines.append(",\n".join(f"  input logic {width} {name}".replace("  ", " ").replace("logic  ", "logic ")
+                            for width, name in inputs))
+    lines.append(");")
+    connections = [f"    .{name} ({name})" for _, name in inputs]
+    for index, (path, port, width, address_bits) in enumerate(ports):
+        for copy, instance in enumerate(["u_original", "u_mutant"]):
+            for pin, signal in PAIR_PINS:
+                bits = {"ADDR": address_bits, "DIN": width, "BM": width, "DOUT": width}.get(pin, 1)
+                wire = f"pair{index}_{signal}_{copy}"
+                lines.append(f"  logic [{bits - 1}:0] {wire};")
+                connections.append(f"    .\\{instance}.{path}.{port}_{pin} ({wire})")
+    lines.append(f"  {miter} u_miter (")
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    for index, (path, port, width, address_bits) in enumerate(ports):
+        pins = [f"    .{signal}_{copy} (pair{index}_{signal}_{copy})" for copy in (0, 1) for _, signal in PAIR_PINS]
+        lines.append(f"  formal_ram_pair #(.WIDTH({width}), .ADDR_BITS({address_bits})) u_pair{index} (")
+        lines.append(",\n".join(pins))
+        lines.append("  );")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def module_text(path, name):
+    text = path.read_text()
+    match = re.search(rf"^module {name}\b.*?^endmodule\b", text, re.M | re.S)
+    if not match:
+        raise MutationError(f"{path}: no module {name}")
+    return match.group(0)
+
+
+def mutate(name, root):
+    spec = MUTANTS[name]
+    renamed = [module for module, _, _ in spec["modules"]]
+    output = [f"// Mutant {name} (sign-off survivors {spec['survivors']}), written by tests/formal/mutate.py"]
+    for module, file, edits in spec["modules"]:
+        where = f"{file} ({name})"
+        text = module_text(root / file, module)
+        for pattern, replacement in edits:
+            if pattern == "drop_reset":
+                text = drop_reset(text, replacement, where)
+            else:
+                text = replace_once(text, pattern, replacement, where)
+        text = replace_once(text, rf"^module {module}\b", f"module {module}_mutant", where)
+        for child in renamed:
+            if child != module:
+                text, count = re.subn(rf"^(\s*){child}(\s)", rf"\1{child}_mutant\2", text, flags=re.M)
+                if renamed.index(child) == renamed.index(module) + 1 and count != 1:
+                    raise MutationError(f"{where}: {count} instances of {child}, expected one")
+        output.append(text)
+    return "\n\n".join(output) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("--root", type=Path, default=Path(__file__).resolve().parents[2])
+    parser.add_argument("-o", "--output", type=Path, required=True, help="folder for mutant.sv and proof.sv")
+    arguments = parser.parse_args()
+    try:
+        text = mutate(arguments.mutant, arguments.root)
+        top = proof_top(MUTANTS[arguments.mutant]["unit"], arguments.root)
+    except MutationError as error:
+        print(f"mutate: {error}", file=sys.stderr)
+        return 1
+    arguments.output.mkdir(parents=True, exist_ok=True)
+    (arguments.output / "mutant.sv").write_text(text)
+    (arguments.output / "proof.sv").write_text(top)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
