@@ -7,7 +7,14 @@ FORMAL_BUILD = $(abspath $(BUILD))/formal
 FORMAL_PROOFS := align:read_unreset:align_read_unreset \
 	table:write_through:table_write_through \
 	lane:write_through:replica_write_through \
-	lane:idle_read:replica_idle_read
+	lane:idle_read:replica_idle_read \
+	regs:busy_inverted:access_busy_inverted
+
+# The same proofs against mutants that the bench catches, each of which must fail
+FORMAL_BAD := align:push_stuck:align_push_stuck \
+	table:grant_inverted:table_grant_inverted \
+	lane:frame_unread:replica_frame_unread \
+	regs:refused_kept:refused_data_kept
 
 # $(call formal_run,SBY,TASK,MUTANT): the proof's verdict line, and its exit status
 define formal_run
@@ -27,10 +34,13 @@ formal:
 	  ( $(call formal_run,$$sby,$$task,$$mutant) ) || failed=1; \
 	done; exit $$failed
 
-# The proof of the unreset read enable must fail on a mutant that the bench catches
 formal-bad:
-	@if ( $(call formal_run,align,push_stuck,align_push_stuck) ); then \
-	  echo "formal-bad: the align proof passed a mutant that the bench catches" >&2; exit 1; \
-	fi; \
-	grep -q 'DONE (FAIL' $(FORMAL_BUILD)/align_push_stuck/sby.log || { echo "formal-bad: no failed proof" >&2; exit 1; }; \
-	echo "formal-bad: the align proof fails on align_push_stuck, as it must"
+	@failed=0; for proof in $(FORMAL_BAD); do \
+	  IFS=: read -r sby task mutant <<< "$$proof"; \
+	  if ( $(call formal_run,$$sby,$$task,$$mutant) ); then \
+	    echo "formal-bad: $$sby.sby passed $$mutant, which the bench catches" >&2; failed=1; \
+	  elif ! grep -q 'DONE (FAIL' $(FORMAL_BUILD)/$$mutant/sby.log; then \
+	    echo "formal-bad: $$sby.sby did not fail on an assertion for $$mutant" >&2; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "formal-bad: every proof failed on its caught mutant"; fi; exit $$failed

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write a mutated copy of RTL modules for the formal miters.
-
-Each mutant is found by its text, never by line number, so it follows edits
-elsewhere in the file. Every mutated module, and every module on the way down
-to it from the proof's unit, is written with the suffix _mutant.
-"""
+"""Mutated copies of RTL modules, and the proof top, for the formal miters"""
 
 import argparse
 import re
@@ -68,8 +63,8 @@ def drop_reset(text, register, where):
     return text[:header.start()] + "\n".join(kept) + "\n\n  " + unreset + text[end:]
 
 
-# name: survivor numbers of the sign-off run, the unit of the proof, and per module the file
-# and its edits, listed from the unit down to the mutated module
+# Edits are found by their text, so they follow edits elsewhere in the file. Modules are
+# listed from the proof's unit down to the mutated one, and each is written as NAME_mutant.
 MUTANTS = {
     "replica_write_through": {
         "survivors": "15, 101",
@@ -105,12 +100,48 @@ MUTANTS = {
             ("align_buffer", "rtl/align_buffer.sv", [("drop_reset", "read_enable_q")]),
         ],
     },
-    # Caught by the bench (run resets), for the bad case of the align proofs
+    "access_busy_inverted": {
+        "survivors": "109",
+        "unit": "cfg_regs",
+        "modules": [
+            ("cfg_regs", "rtl/cfg_regs.sv",
+             [(r"if \(access_start\) begin(\s*)access_busy <= 1'b1;",
+               r"if (!access_start) begin\1access_busy <= 1'b1;")]),
+        ],
+    },
+    # Caught by the bench, for the bad cases: each proof must fail on one of these
     "align_push_stuck": {
-        "survivors": "none, caught",
+        "survivors": "none, 1 is caught by run resets",
         "unit": "align_buffer",
         "modules": [
             ("align_buffer", "rtl/align_buffer.sv", [(r"if \(push\) begin", "if (1'b1) begin")]),
+        ],
+    },
+    "replica_frame_unread": {
+        "survivors": "none, 6 is caught by run stalls",
+        "unit": "corr_lane",
+        "modules": [
+            ("corr_lane", "rtl/corr_lane.sv",
+             [(r"assign memory_enable = access_active \| read_enable;",
+               "assign memory_enable = access_active | 1'b0;")]),
+        ],
+    },
+    "table_grant_inverted": {
+        "survivors": "none, 96 is caught by run registers",
+        "unit": "eq_table",
+        "modules": [
+            ("eq_table", "rtl/eq_table.sv",
+             [(r"assign memory_write = ring_grant & tab_write;",
+               "assign memory_write = ~ring_grant & tab_write;")]),
+        ],
+    },
+    "refused_data_kept": {
+        "survivors": "none, 95 is caught by run registers",
+        "unit": "cfg_regs",
+        "modules": [
+            ("cfg_regs", "rtl/cfg_regs.sv",
+             [(r"access_done & access_reads & ~access_refused\)",
+               "access_done & access_reads & access_refused)")]),
         ],
     },
 }
@@ -121,6 +152,7 @@ UNITS = {
     "align_buffer": ("align_miter", [("u_memory.u_macro", "A", 32, 9), ("u_memory.u_macro", "B", 32, 9)]),
     "corr_lane": ("lane_miter", [("u_replica.u_macro", "A", 32, 8)]),
     "eq_table": ("table_miter", [("u_table.u_macro", "A", 48, 8)]),
+    "cfg_regs": ("regs_miter", []),
 }
 
 PAIR_PINS = [("CLK", "clk"), ("MEN", "men"), ("WEN", "wen"), ("REN", "ren"), ("ADDR", "addr"),
