@@ -33,10 +33,10 @@ module lane_miter (
     .result_i (result_i[1]), .result_q (result_q[1])
   );
 
-  // Frame timing, assumed and not proved here: the lane clock runs, and a frame's sum is
-  // captured exactly 23 edges after its frame_start, with no other frame_start and no ring
-  // access from that edge to the capture. Frames start at least 20 edges apart. The weights of a frame's 20 products are the
-  // replica_data of the 20 edges after frame_start.
+  // Frame timing, assumed and not proved here: the lane clock runs, frames start at least
+  // 20 edges apart, and a frame's sum is captured exactly 23 edges after its frame_start,
+  // with no ring access in between. The weights of its 20 products are the replica_data
+  // of the 20 edges after frame_start.
   logic [4:0] since_frame;
   logic       frame_clean;
   logic [1:0] ring_read;
