@@ -23,6 +23,9 @@ step scan-shift-bad "" make -s scan-check-bad
 step reset-four-state "reset_four_state" make -s reset-check STAGE=eco
 step reset-four-state-bad "" make -s reset-check-bad
 
+# Proofs of the mutants that the bench leaves alive
+step formal "" make -s formal formal-bad
+
 # Targets that the sign-off command does not measure
 step clock-skew "clock_skew" make -s clock-skew
 step idle-power "idle_power" make -s idle-power
