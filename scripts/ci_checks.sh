@@ -14,6 +14,9 @@ step vectors "" make -s vectors-check
 # Unit tests of the blocks
 step unit "" make -s unit
 
+# Proofs of the mutants that the bench leaves alive
+step formal "" make -s formal formal-bad
+
 # Bench, coverage and mutants through sign-off
 step signoff-function "" signoff run signoff/jerez_chn.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci-function
