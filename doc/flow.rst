@@ -428,6 +428,10 @@ legalizes.
      - may be neither copied nor removed
      - the tree is built round the RTL's own gates, which the gating
        share counts
+   * - clock gates while the tree is built
+     - held at their placed spots (FIRM), free again after
+     - the builder otherwise moved each lane's gate 700 um away from its
+       enable logic, and the enable missed setup by 0.25 ns before repair
 
 The stage reports the skew and insertion delay of ``clk`` over every flop
 and macro clock pin against the specification's 0.6 ns and 3.0 ns. A miss

@@ -38,6 +38,16 @@ set gates_before [lsort [lmap inst [$block getInsts] {
     $inst getName
 }]]
 
+# The clock gates keep their placed spots while the tree is built. Left free, the tree builder
+# drew each lane's gate to the middle of its lane, 700 um from its enable logic, and the weak
+# enable driver then missed setup by 0.25 ns until the repair below. Held in place, the gates stay
+# beside their enable logic and the tree carries the clock out to the lane instead.
+set gate_insts [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $CLOCK_GATE_CELLS} continue
+    set inst
+}]
+foreach inst $gate_insts { $inst setPlacementStatus FIRM }
+
 # Tree from the kit's clock cells only. Liberty's fanout limit of 8 binds clock nets as well, so
 # no leaf cluster takes more than 8 sinks. Options that only our router's own tree builder takes,
 # such as its bound on skew, come from the tool set-up.
@@ -45,6 +55,7 @@ set tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARG
 clock_tree_synthesis -buf_list $CTS_BUF_LIST -root_buf [lindex $CTS_BUF_LIST end] \
     -sink_clustering_size 8 {*}$tool_options
 report_cts -out_file $reports.tree.rpt
+foreach inst $gate_insts { $inst setPlacementStatus PLACED }
 
 set gates_after [lsort [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $CLOCK_GATE_CELLS} continue
