@@ -194,7 +194,9 @@ Outcome
 
 Three attempts of different kind missed the 95th percentile. The best figure
 is 24.9% (new table, new route), with the median at -0.8% and the slack off by
-0.013 ns. What limits it is the spread of coupling between nets of one layer,
+0.013 ns. The final run (commit eb33bcc, the RTL without its duplicate
+registers and the table refitted on its route) gave 25.2%, -0.7% and
+0.023 ns, with the placement estimate beside it at 36.8% (median -0.4%). What limits it is the spread of coupling between nets of one layer,
 which only detailed routing sets. The item stays in ``signoff/pending`` with
 the final run's figure. The experiment settings of attempts 2 and 3 were run
 as one-off sessions and are not in the flow; their lines are given above.

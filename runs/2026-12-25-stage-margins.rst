@@ -26,6 +26,33 @@ stage starts, before it repairs.
      - global route (0.25)
      - next: routed
      - every margin met and held
+   * - final sign-off run, clock gates held during the tree
+     - eb33bcc
+     - 1.198
+     - 1.022
+     - 1.071
+     - 0.958
+     - 1.043
+     - 1.020
+     - yes
+   * - first try of the final run, stopped after its layout
+     - b06e787
+     - 1.198
+     - -0.250
+     - 0.691
+     - 0.618
+     - 0.843
+     - 0.839
+     - no: placement did not hold
+   * - RTL without duplicate registers (build l10)
+     - 0e7b551
+     - 1.234
+     - -0.175
+     - 0.918
+     - 0.914
+     - 0.913
+     - 0.890
+     - no: placement did not hold
    * - layer table fitted at global route (build l9)
      - 0eb61ee
      - 1.122
@@ -66,4 +93,18 @@ The tree costs the most. It took 0.306 ns from the placed slack in the
 06d9dde run and 0.171 ns in build l9, against the 0.3 ns that the
 difference between the placement and tree margins allows for it. Its own
 repair then restored the slack, so the tree's margin of 0.5 ns was met with
-0.45 to 0.56 ns to spare.
+0.45 to 0.57 ns to spare.
+
+Once the duplicate registers were gone from the RTL (build l10 and the
+first try of the final run), the tree started below zero: -0.175 and
+-0.250 ns on the enable of a correlator lane's clock gate. The tree builder
+had moved each lane's gate from beside its enable logic, in the middle of
+the die, to the middle of its lane, 700 um away, and the enable's driver
+(an ``o21ai_1``) then drove 0.149 pF with a slew of 2.2 ns. The repair after
+the tree mended it (+0.691 ns), but the placement margin had not held, so
+that run was stopped after its layout and not signed off. The tree stage now
+holds the clock gates at their placed spots while it builds (commit
+eb33bcc). On the same placement the tree then started at +1.022 ns and
+closed at +1.071 ns, with the skew at 0.320 ns (was 0.400) and the insertion
+at 2.470 ns (was 2.289). In the final run every margin was met and held, and
+the tree took 0.176 ns from the placed slack.

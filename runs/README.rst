@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something. Figures come from the run's own
 reports at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of
-setup uncertainty. Until the layer RC is fitted to extraction, placement
-timing rests on the flow's placeholder wire RC and is an estimate.
+setup uncertainty. The first runs, up to the first route, timed placement
+on the flow's placeholder wire RC; later runs use layer values fitted to
+extraction of this block.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +93,33 @@ timing rests on the flow's placeholder wire RC and is an estimate.
      - 4 gcells over adjusted capacity
      - 0
      - 2,324,359 (66.6%)
+   * - RTL without duplicate registers (build l10)
+     - 0e7b551
+     - ECO stage
+     - +0.890
+     - 0
+     - +0.097
+     - 14 gcells over adjusted capacity
+     - 0
+     - 2,322,459 (66.5%)
+   * - first try of the final run, stopped: the tree started at -0.250 ns
+     - b06e787
+     - ECO stage
+     - +0.834
+     - 0
+     - +0.093
+     - 10 gcells over adjusted capacity
+     - 0
+     - 2,338,834 (66.9%)
+   * - final sign-off run, release candidate
+     - eb33bcc
+     - SIGNOFF PASS
+     - +1.216
+     - 0
+     - +0.091
+     - 27 gcells over adjusted capacity
+     - 0 (DRC, LVS pass)
+     - 2,340,483 (66.9%)
 
 Records
 -------
@@ -109,3 +137,7 @@ Records
   of the sign-off report and the project's own checks.
 * ``2026-12-25-layer-rc-study.rst``: the tail of the layer RC error, one
   definition of the judged figure, and three attempts on the 95th percentile.
+* ``2026-12-25-stage-margins.rst``: the setup slack of every stage against
+  its margin, for every run that recorded them.
+* ``2026-12-25-release-signoff.rst``: the final ``make signoff`` run on
+  eb33bcc, and the release run of the sign-off command.

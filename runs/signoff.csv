@@ -1,16 +1,18 @@
 name,figure,value
 jerez_chn,bench_cycles_per_sample,20
-jerez_chn,cell_area_um2,2.34164e+06
+jerez_chn,bench_stream_from_ns,2.0396e+06
+jerez_chn,bench_stream_to_ns,2.23144e+06
+jerez_chn,cell_area_um2,2.34048e+06
 jerez_chn,core_area_um2,4.87236e+06
 jerez_chn,die_area_um2,5.14676e+06
 jerez_chn,excepted_endpoints,32476
 jerez_chn,exceptions,12
-jerez_chn,hold_slack_ns,0.086071
+jerez_chn,hold_slack_ns,0.091227
 jerez_chn,max_delays_ns,58
 jerez_chn,multicycles,3
 jerez_chn,period_ns,8
-jerez_chn,power_mw,20.2844
-jerez_chn,setup_slack_ns,1.16947
-jerez_chn,synth_cells,109115
-jerez_chn,timed_endpoints,100722
-jerez_chn,wire_length_um,6.4406e+06
+jerez_chn,power_mw,156.126
+jerez_chn,setup_slack_ns,1.21593
+jerez_chn,synth_cells,109161
+jerez_chn,timed_endpoints,100720
+jerez_chn,wire_length_um,6.47836e+06
