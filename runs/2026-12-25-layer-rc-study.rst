@@ -196,7 +196,18 @@ Three attempts of different kind missed the 95th percentile. The best figure
 is 24.9% (new table, new route), with the median at -0.8% and the slack off by
 0.013 ns. The final run (commit eb33bcc, the RTL without its duplicate
 registers and the table refitted on its route) gave 25.2%, -0.7% and
-0.023 ns, with the placement estimate beside it at 36.8% (median -0.4%). What limits it is the spread of coupling between nets of one layer,
+0.023 ns, with the placement estimate beside it at 36.8% (median -0.4%).
+
+On the final run the tail has turned over (``make layer-rc-tail``): 68% of
+the worst nets are over-estimated. They are lone wires, with 38% of their
+capacitance coupled against 45% for the rest and 0.121 fF/um against
+0.149, a quarter of their length on Metal5 against a tenth, and 15.5% of
+them within 30 um of a macro against 3.1% of the rest. Metal5 over and
+beside the SRAMs has few neighbours, and one value for Metal5 cannot serve
+both there and in the logic. Keeping signal wires off the macros (a routing
+blockage on Metal5 over them) is the next layout attempt. It was not tried
+in this release, and by the shares above it would take out less than a
+fifth of the tail. What limits it is the spread of coupling between nets of one layer,
 which only detailed routing sets. The item stays in ``signoff/pending`` with
 the final run's figure. The experiment settings of attempts 2 and 3 were run
 as one-off sessions and are not in the flow; their lines are given above.

@@ -17,7 +17,8 @@ def unescape(name):
 
 
 def read_spef(path):
-    """Wire capacitance in fF (coupling counted as ground, as timing does) and summed resistance in ohm of each net."""
+    """Wire capacitance in fF (coupling counted as ground, as timing does), summed resistance in ohm, and the
+    coupling and grounded capacitance in fF of each net."""
     scale = {"PF": 1e3, "FF": 1.0}
     names = {}
     nets = {}
@@ -35,8 +36,10 @@ def read_spef(path):
                 section = "names"
             elif words[0] == "*D_NET":
                 net = unescape(names.get(words[1], words[1]))
-                nets[net] = [float(words[2]) * capacitance_unit, 0.0]
+                nets[net] = [float(words[2]) * capacitance_unit, 0.0, 0.0, 0.0]
                 section = None
+            elif words[0] == "*CAP":
+                section = "capacitors"
             elif words[0] == "*RES":
                 section = "resistors"
             elif words[0].startswith("*") and section != "names":
@@ -47,6 +50,10 @@ def read_spef(path):
                 section = None
             elif section == "resistors":
                 nets[net][1] += float(words[3])
+            elif section == "capacitors" and len(words) == 4:
+                nets[net][2] += float(words[3]) * capacitance_unit
+            elif section == "capacitors" and len(words) == 3:
+                nets[net][3] += float(words[2]) * capacitance_unit
     if capacitance_unit is None or not nets:
         sys.exit(f"layer rc: {path} has no units or no nets")
     return nets

@@ -11,34 +11,9 @@ import layer_rc
 
 def read_coupling(path):
     """Share of each net's extracted capacitance that couples to other nets."""
-    names, coupled, grounded = {}, {}, {}
-    net, section, unit = None, None, 1.0
-    with open(path) as spef:
-        for line in spef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "*C_UNIT":
-                unit = float(words[1]) * (1e3 if words[2].upper() == "PF" else 1.0)
-            elif words[0] == "*NAME_MAP":
-                section = "names"
-            elif words[0] == "*D_NET":
-                net = layer_rc.unescape(names.get(words[1], words[1]))
-                coupled[net] = grounded[net] = 0.0
-                section = None
-            elif words[0] == "*CAP":
-                section = "capacitors"
-            elif words[0].startswith("*") and section != "names":
-                section = None
-            elif section == "names" and len(words) == 2 and words[0].startswith("*"):
-                names[words[0]] = words[1]
-            elif section == "names":
-                section = None
-            elif section == "capacitors" and len(words) == 4:
-                coupled[net] += float(words[3]) * unit
-            elif section == "capacitors" and len(words) == 3:
-                grounded[net] += float(words[2]) * unit
-    return {net: coupled[net] / (coupled[net] + grounded[net]) for net in coupled if coupled[net] + grounded[net] > 0}
+    nets = layer_rc.read_spef(path)
+    return {net: coupled / (coupled + grounded) for net, (_, _, coupled, grounded) in nets.items()
+            if coupled + grounded > 0}
 
 
 def read_boxes(path):
