@@ -43,12 +43,15 @@ the rest before it starts.
 
 Everything is built under ``build/``, which may be a link to a larger
 disk. Set ``THREADS`` on the command line to change the thread count of
-the tools (4 by default). The flow from synthesis to the views fills
-about 4 GB in ``build/jerez_chn/``. A whole ``make signoff`` needs about
-3 GB more for the sign-off run (``build/signoff/jerez_chn/``) and the
-checks. The largest single process of the layout stages and views peaked
-at 7.3 GB of memory, so 16 GB is a comfortable minimum for the flow, and
-the sign-off command runs several tools at once on top of that.
+the tools (4 by default). In the final run (commit eb33bcc) the flow
+from synthesis to the views filled about 3.5 GB in ``build/jerez_chn/``,
+and a whole ``make signoff`` took about 6 GB more for the sign-off run
+(``build/signoff/jerez_chn/``, 2.6 GB) and the checks (mostly
+``build/measure/``, 3.1 GB). The largest single process of the layout
+stages and views was the clock tree stage, which peaked at 7.2 GB of
+memory by the tool's own count, so 16 GB is a comfortable minimum for
+the flow, and the sign-off command runs several tools at once on top of
+that.
 
 Running the flow
 ----------------
@@ -95,11 +98,12 @@ Running the flow
      - ``signoff/jerez_chn/``, ``ci/*.log``
 
 Each target first builds the stages it depends on. ``make kit synth`` is the shortest
-useful run. It takes under a minute and ends with the synthesis line
-``synthesis: 104133 logic cells, 4964 buffers, 18 ties, 12 macros``.
-Synthesis also prints its own estimate of the layout, which misses the
-8 ns clock by 0.72 ns. That estimate is pessimistic, and placement closes
-at +1.099 ns on the same netlist.
+useful run. It takes under a minute and, in the final run, ended with
+the synthesis line
+``synthesis: 104281 logic cells, 4862 buffers, 18 ties, 12 macros``.
+Synthesis also prints its own estimate of the layout, which there missed
+the 8 ns clock by 0.53 ns. That estimate is pessimistic, and placement
+closed at +1.198 ns on the same netlist.
 
 Each layout stage writes its log to ``build/jerez_chn/logs/`` and prints
 its headline figures. The clock tree, route and ECO stages also write a
@@ -384,7 +388,7 @@ repairs design rules and setup, legalizes and reports slow-corner timing.
        the logic behind it
    * - wire estimate
      - signals on Metal3, clocks on Metal4
-     - Metal3 carries the most signal wire (2.36 of 6.44 m in the final
+     - Metal3 carries the most signal wire (2.38 of 6.48 m in the final
        layout), and the clock estimate takes the layer above
 
 There are 16 chains, stitched in horizontal bands from the bottom up, each starting with its ring-domain
@@ -512,8 +516,8 @@ moved, repairs antennas, routes in detail, fills again and extracts.
      - locked during legalization
      - only new and resized cells move, so the routing stays
 
-In the final run the stage changed 553 cells and rerouted 1,079 nets,
-and hold at the fast corner rose from +0.063 to +0.099 ns.
+In the final run the stage changed 215 cells and rerouted 429 nets, and
+hold at the fast corner rose from +0.079 to +0.104 ns.
 
 GDS
 ~~~
@@ -566,8 +570,8 @@ Placement density
 
 The global placer aims at 0.70, eight points above the starting
 utilization. That leaves room for what later stages add (to 66.9%) and
-lets each region pack its own units a little, which came out at 64 to
-65% in every region after global placement.
+lets each region pack its own units a little, which came out at 63.7 to
+64.9% in the three regions after global placement in the final run.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -589,9 +593,10 @@ the routed layout:
   flops of one unit on nearby branches, so we allow 0.3 ns on top of the
   0.5 ns, which gives 0.8 ns.
 
-The records of the final run show what each step cost in fact. The tree
-cost a little more than its 0.3 ns, and its own repair took the slack
-back above 0.5 ns.
+The records of the final run show what each step cost in fact. Every
+step cost less than we allowed for it. The tree took 0.18 ns of its
+0.3 ns, global routing 0.11 ns of its 0.25 ns, and detailed routing with
+extraction 0.02 ns of its 0.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -603,19 +608,19 @@ back above 0.5 ns.
      - cost (ns)
    * - placement
      - 0.80
-     - +1.099
-     - +0.793 (tree)
-     - 0.306
+     - +1.198
+     - +1.022 (tree)
+     - 0.176
    * - clock tree
      - 0.50
-     - +1.063
-     - +0.965 (global route)
-     - 0.098
+     - +1.071
+     - +0.958 (global route)
+     - 0.113
    * - global route
      - 0.25
-     - +1.065
-     - +0.974 (routed)
-     - 0.091
+     - +1.043
+     - +1.020 (routed)
+     - 0.023
 
 ``make stage-margins`` checks that each stage closed at its margin and
 that the next stage started with positive slack.
@@ -629,8 +634,8 @@ can be off both ways, and the SRAM inputs need the larger margin on this
 kit. In the ECO stage the wires are extracted, and the only error left is
 sign-off's fast corner, which takes 12% less capacitance than the kit's
 nominal rules. That shortens the early wire delays by little, and in the
-final run the ECO stage's +0.099 ns at the fast corner came out at
-+0.086 ns in sign-off.
+final run the ECO stage's +0.104 ns at the fast corner came out at
++0.091 ns in sign-off.
 
 Slew and capacitance margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -648,25 +653,28 @@ The global router reserves part of each layer's tracks for the detailed
 router. Metal1 keeps 80% in hand because it carries the rails and the
 cells' pins. Metal2 keeps 65% because a crowded Metal2 slows the detailed
 router most, and Metal3 keeps 50%. Metal4 and Metal5 run the long wires
-and keep only 15%. In the final run global routing left ten gcell edges
-one track over their reduced capacity, and detailed routing took about
-50 s and ended with no violations.
+and keep only 15%. In the final run global routing left 28 gcell edges
+over their reduced capacity, by 28 tracks in all and each with free
+tracks left, and detailed routing took 46 s and ended with no
+violations.
 
 Clock tree skew
 ~~~~~~~~~~~~~~~
 
 The specification allows 0.6 ns of skew. The tree builder is given
 0.45 ns, which leaves 0.15 ns for the repairs, legalization and routing
-after the tree. In the final run the tree came out at 0.364 ns at the
-slow corner, and the skew check of the routed layout read 0.396 ns over
-both modes and corners.
+after the tree. In the final run the tree came out at 0.320 ns at the
+slow corner (insertion 2.470 ns), and the skew check of the routed layout
+read 0.386 ns over both modes and corners.
 
 Run times
 ---------
 
 The table gives the wall time of each stage in the final sign-off run
-(commit 06d9dde), from the stage records' ``runtime_s`` where a stage
-writes one and from the times of its outputs otherwise. The layout ran
+(commit eb33bcc), from the times at which the stages wrote their
+outputs, with the ``runtime_s`` of the stage's summary beside it where
+there is one. The last four rows come from the log of ``make signoff``
+and its time. The layout ran
 with ``THREADS=4`` and the sign-off command with ``-j 8``, on a machine
 with 15 cores and 47 GB of memory. When the final run is repeated, its
 figures and thread counts replace these.
@@ -679,30 +687,31 @@ figures and thread counts replace these.
    * - kit set-up
      - about 1 s
    * - synthesis
-     - 17 s
+     - 16 s
    * - floorplan, scan flops and power grid
-     - 9 s
+     - 11 s
    * - placement and its picture
-     - 40 s
+     - 46 s
    * - clock tree
-     - 192 s (``runtime_s`` 191)
+     - 173 s (``runtime_s`` 173)
    * - routing
-     - 128 s (``runtime_s`` 119)
+     - 112 s (``runtime_s`` 100)
    * - ECO
-     - 54 s (``runtime_s`` 44)
+     - 51 s (``runtime_s`` 42)
    * - GDS
-     - 14 s
+     - 16 s
    * - layout from the checkout to the GDS, in all
-     - 454 s
+     - 425 s
    * - the whole sign-off command
-     - 4257 s
-   * - the project's own checks after it
-     - 1,157 s
+     - 1942 s
+   * - the project's own checks and the views after it
+     - 1443 s
    * - ``make signoff`` in all
-     - 97 min 48 s
+     - 63 min 31 s
 
-A later run on this machine from a fresh clone, with the kit set-up and
-synthesis already built, took 8 min 24 s from the floorplan to the
-checked views at four threads, and wrote a ``6_eco.def`` identical to the
-final run's, so the stages gave the same layout again on unchanged
-inputs.
+The earlier sign-off run on commit 06d9dde was repeated on this machine
+from a fresh clone, with the kit set-up and synthesis already built. It
+took 8 min 24 s from the floorplan to the checked views at four threads
+and wrote a ``6_eco.def`` identical to that run's, so the stages gave the
+same layout again on unchanged inputs. The final run on commit eb33bcc
+has not been repeated.

@@ -98,31 +98,34 @@ reader of the SPEF must honour.
      - wire capacitance (pF)
    * - ``slow_1p08V_125C``
      - maximum RC, the nominal capacitance times 1.12
-     - 1039.5
+     - 1046.9
    * - ``typ_1p20V_25C``
      - nominal RC
-     - 928.2
+     - 934.7
    * - ``fast_1p32V_m40C``
      - minimum RC, the nominal capacitance times 0.88
-     - 816.8
+     - 822.5
 
-The figures are the final sign-off run's (commit 06d9dde), and the views
+The figures are the final sign-off run's (commit eb33bcc), and the views
 session of each corner reads the same sum back from its SPEF. The shift
 model of a corner is timed on the same SPEF as its functional model.
 ``make views`` on its own, without ``VIEWS_SPEF_DIR``, gives every corner
-one extraction with the nominal rules (959.3 pF on the final layout),
-whose slow model is then somewhat fast and whose fast model somewhat
-slow, which flatters hold at the chip. Views for the chip must therefore
-come from ``make signoff`` or name the sign-off run's folder, and the
-views refuse a SPEF that lacks parasitics for any connected driver of
-this layout.
+one extraction with the nominal rules, whose slow model is then somewhat
+fast and whose fast model somewhat slow, which flatters hold at the chip.
+It was not run alone on commit eb33bcc, but the ECO stage of the final
+run extracts the same database with the same rules, and its SPEF holds
+965.4 pF. Views for the chip must therefore come from ``make signoff`` or
+name the sign-off run's folder, and the views refuse a SPEF that lacks
+parasitics for any connected driver of this layout.
 
 Outline and pins
 ----------------
 
 Every signal pin is a 0.72 x 0.20 um shape on the die edge, on Metal3 on
 the west and east edges and on Metal4 on the north edge. The LEF gives
-each pin's exact place. Nothing is on the south edge.
+each pin's exact place, and the table gives the pins of the final run's
+LEF (commit eb33bcc). On the east edge the ranges of the ``det_`` and
+``scan_out`` pins overlap. Nothing is on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -135,22 +138,22 @@ each pin's exact place. Nothing is on the south edge.
    * - west
      - ``adc_i``, ``adc_q``, ``adc_valid``, ``trig_sub``, ``trig_valid``, ``rst_n``
      - Metal3
-     - y 837.06
-     - y 863.94
+     - y 1121.82
+     - y 1148.70
    * - west
      - ``clk``
      - Metal3
-     - y 954.66
+     - y 973.14
      -
    * - west
      - ``scan_en``
      - Metal3
-     - y 542.22
+     - y 862.26
      -
    * - west
      - ``scan_mode``
      - Metal3
-     - y 1001.70
+     - y 1404.06
      -
    * - west
      - ``scan_in[0]`` to ``scan_in[15]``, in order upwards
@@ -160,8 +163,8 @@ each pin's exact place. Nothing is on the south edge.
    * - east
      - every ``det_`` pin, ``det_ready`` included
      - Metal3
-     - y 52.50
-     - y 444.78
+     - y 334.74
+     - y 789.18
    * - east
      - ``scan_out[0]`` to ``scan_out[15]``, in order upwards
      - Metal3
@@ -171,7 +174,7 @@ each pin's exact place. Nothing is on the south edge.
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_frame_in``, ``ring_out``, ``ring_frame_out``
      - Metal4
      - x 1933.92
-     - x 1948.32
+     - x 1938.72
 
 The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
 outline, so the chip routes no signal and no strap across the block.
@@ -227,22 +230,22 @@ and gives the block's own share.
      - block's own drop, worst rail
      - left to the chip's grid
      - run
+   * - full load, streaming window of the bench workload (156.13 mW with
+       the macros, typical corner)
+     - 0.102% (1.22 mV, VDD)
+     - 2.398% (28.8 mV at 1.2 V)
+     - final sign-off run, commit eb33bcc
    * - bench workload, whole run (20.28 mW, typical corner)
      - 0.047% (0.57 mV, VDD)
      - 2.453% (29.4 mV at 1.2 V)
-     - final sign-off run, commit 06d9dde
-   * - full load, streaming window (115.28 mW in the standard cells,
-       typical corner)
-     - **to be filled from the final run**
-     - **to be filled from the final run**
-     - final run, sign-off's IR check on the streaming power window
+     - earlier sign-off run, commit 06d9dde
 
-The bench workload's power averages over its idle stretches. The
-streaming window of the idle-power check draws 5.7 times as much in the
-standard cells, and a static drop scales with the current, so the
-full-load drop can be expected near 0.27%, which would leave about 2.23%
-to the chip. That is an estimate by scaling, not a run, and the chip must
-plan with the full-load figure once it stands in the table.
+The chip must plan with the full-load row. Sign-off takes its power, and
+with it the current of the IR check, over the streaming window of the
+workload, so the full-load drop is measured and not scaled. The
+whole-run row is kept for comparison only. That earlier run averaged the
+power over the whole bench run, idle stretches included, and no run on
+commit eb33bcc gives that figure.
 
 Clocks
 ------
@@ -272,7 +275,7 @@ them.
 The block has its own clock trees. Their insertion delay from the clock
 pin to the registers is what the chip's tree must balance against. For
 balancing, use the mean arrival at the registers that the port budgets
-count from, which sign-off measured in the final run (commit 06d9dde).
+count from, which sign-off measured in the final run (commit eb33bcc).
 
 .. list-table::
    :header-rows: 1
@@ -282,28 +285,30 @@ count from, which sign-off measured in the final run (commit 06d9dde).
      - ``ring_clk`` mean arrival (ns)
      - spread at the port registers of ``clk`` (ns)
    * - slow
-     - 2.161
-     - 0.977
+     - 2.360
+     - 1.060
      - 0.079
    * - typ
-     - 1.349
-     - 0.600
-     - 0.064
+     - 1.497
+     - 0.654
+     - 0.045
    * - fast
-     - 0.885
-     - 0.388
-     - 0.066
+     - 1.003
+     - 0.426
+     - 0.057
 
 In shift the ``clk`` arrivals are the same to 1 ps. Over every flop and
-macro clock pin the tree's skew is 0.396 ns and its latest arrival
-2.174 ns, worst over both modes and corners (the project's skew check in
-the same run).
+macro clock pin the tree's skew is 0.386 ns and its latest arrival
+2.368 ns, worst over both modes and the slow and fast corners. These
+come from the project's skew check in the same run, which reads the
+routed layout before the ECO stage with the kit's nominal extraction.
 
 The models carry the tree as a range, from the earliest to the latest
 register. The figures below are read from the views that ``make views``
 wrote from the final run's databases with that run's sign-off parasitics,
-at a clock slew of 0.1 ns. The last two columns are the models' minimum
-periods.
+at a clock slew of 0.1 ns, from the rising clock edge. The last two
+columns are the models' minimum periods. The shift model's 8.20 ns at the
+slow corner is well inside the 50 ns shift period.
 
 .. list-table::
    :header-rows: 1
@@ -314,20 +319,20 @@ periods.
      - ``clk`` minimum period, func (ns)
      - ``clk`` minimum period, shift (ns)
    * - slow
-     - 1.85 to 2.31
-     - 0.94 to 0.97
-     - 7.08
-     - 7.80
+     - 2.05 to 2.50
+     - 1.04 to 1.12
+     - 7.02
+     - 8.20
    * - typ
-     - 1.17 to 1.46
-     - 0.59 to 0.61
-     - 4.53
-     - 4.79
+     - 1.30 to 1.62
+     - 0.65 to 0.71
+     - 4.48
+     - 4.97
    * - fast
-     - 0.78 to 0.99
-     - 0.39 to 0.41
-     - 3.05
-     - 3.09
+     - 0.88 to 1.10
+     - 0.43 to 0.47
+     - 3.04
+     - 3.15
 
 Port budgets
 ------------
@@ -384,9 +389,10 @@ pin, with the block's clock as its registers see it.
      - 50 ns
 
 Every minimum delay is 0. Every input was closed driven by an
-``sg13g2_buf_4`` and every output with a 20 fF load. In the slow model the
-input pins load 4 to 14 fF, except ``scan_mode`` (52 fF), ``rst_n``
-(37 fF) and ``ring_clk`` (33 fF).
+``sg13g2_buf_4`` and every output with a 20 fF load. In the slow model of
+the final run the input pins load 4.5 to 13 fF, except ``clk`` (28 fF),
+``rst_n`` (27 fF), ``scan_mode`` (22 fF) and ``scan_in[6]`` to
+``scan_in[8]`` (22 to 24 fF).
 
 The models give these checks at the pins, read at 0.1 ns slew and 20 fF
 from the same views as the insertion ranges above. The scan rows are
@@ -405,45 +411,45 @@ about one insertion delay.
      - clock-to-output, slow (ns)
      - clock-to-output, fast (ns)
    * - ``adc_i``, ``adc_q``, ``adc_valid``
-     - -0.51 at worst
-     - 0.64 at worst
+     - -0.45 at worst
+     - 0.77 at worst
      -
      -
    * - ``trig_valid``, ``trig_sub``
-     - -0.84
-     - 0.60
+     - -0.93
+     - 0.70
      -
      -
    * - ``det_ready``
-     - 1.23
-     - 0.61
+     - 0.68
+     - 0.74
      -
      -
    * - ``det_`` outputs
      -
      -
-     - 2.75 to 3.17
-     - 1.17 to 1.31
+     - 3.12 to 3.49
+     - 1.32 to 1.49
    * - ``ring_in``, ``ring_frame_in``
-     - 1.57
-     - 0.05
+     - 2.02
+     - 0.17
      -
      -
    * - ``ring_out``, ``ring_frame_out``
      -
      -
-     - 1.95 to 2.37
-     - 0.79 to 0.94
+     - 2.14 to 3.00
+     - 0.85 to 1.14
    * - ``scan_in``, shift
-     - -0.78
-     - 0.64
+     - -0.82
+     - 0.79
      -
      -
    * - ``scan_out``, shift
      -
      -
-     - 2.75 to 3.73
-     - 1.17 to 1.52
+     - 3.13 to 3.89
+     - 1.32 to 1.60
 
 Resets
 ------
@@ -470,13 +476,14 @@ previous node drives ``ring_in`` and ``ring_frame_in``, and ``ring_out``
 and ``ring_frame_out`` go to the next node. All nodes share ``ring_clk``.
 The block stores a whole 48-bit frame before it sends one on, so each node
 on the way delays a frame by about its own length. The six ring pins lie
-within 15 um of each other, so the ring wires of the chip can stay short.
+within 5 um of each other, so the ring wires of the chip can stay short.
 
 Scan has 16 chains, which hold all 15,835 flops of the block. Chain *i*
 runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
 edge, and the flow lists every chain flop by flop in
 ``build/jerez_chn/3_scan_chains.txt``. Each chain starts with its
-ring-domain flops, if it has any.
+ring-domain flops, if it has any. The lengths are those of the final run
+(commit eb33bcc).
 
 .. list-table::
    :header-rows: 1
@@ -486,10 +493,10 @@ ring-domain flops, if it has any.
      - length of each as stitched at placement (mm)
    * - 0, 3, 6, 9, 12
      - 989
-     - 19.5, 15.9, 16.3, 17.2, 21.3
+     - 23.0, 16.1, 19.5, 20.8, 18.1
    * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
      - 990
-     - 16.7, 14.9, 18.6, 18.0, 16.9, 16.3, 20.8, 20.8, 24.4, 20.5, 23.8
+     - 17.6, 16.4, 15.7, 15.7, 19.6, 20.3, 21.3, 17.8, 20.9, 20.8, 22.8
 
 A load therefore takes 990 shift cycles, 49.5 us at 20 MHz.
 
