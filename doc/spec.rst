@@ -256,8 +256,8 @@ starting utilization of 62% (standard cells after scan insertion plus
 macros, over the core). Data flows from west to east.
 
 The outline was derived once, from the netlist of the frozen RTL, and is
-fixed from then on. The floorplan stage of the final sign-off run counts
-2,102,097 um2 of standard cells after scan insertion (each of the 15,835
+fixed from then on. The floorplan stage of the sign-off run on commit
+06d9dde, on the frozen netlist, counts 2,102,097 um2 of standard cells after scan insertion (each of the 15,835
 flops at the area of its scan twin) and 918,708 um2 of macros. At 62% the
 core needs 3,020,805 / 0.62 = 4,872,266 um2. At 1.4:1 it is
 sqrt(4,872,266 / 1.4) = 1865.5 um tall, which we round to 494 rows of
@@ -288,7 +288,8 @@ script places exactly this outline, and the floorplan check holds the
 placed design to it. A later netlist change, such as a few registers
 fewer, moves the starting utilization a little but never the outline. The
 floorplan stage prints the utilization that it gets with the netlist
-at hand.
+at hand: 2,100,513 um2 of cells and 61.97% on the RTL after its one change
+(final run, commit eb33bcc).
 
 The units are grouped into three regions, from west to east.
 
