@@ -148,3 +148,32 @@ What was not run or not met
   holds the macros (26.28 mW) and its own window, the idle-power check's
   115.57 mW the standard cells over the middle 4,000 cycles of the same
   stretch.
+
+The release run
+---------------
+
+A second fresh clone, of commit ee0c017 (the first commit with this
+record), rebuilt the layout with ``make eco-gds`` and ran
+``signoff run signoff/jerez_chn.toml --release -j 8`` on it, without
+``--record``. The rebuilt ``6_eco.def`` and ``6_eco.v`` were byte for byte
+those of the final run (the same sha256), and the two took 37 min 29 s
+together. The release run's record check compared its figures with the
+committed ``runs/signoff.csv`` of the final run.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1294 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 1681 s
+           note: not a full proof: 1441 of 50052 compare points rest on 20000 random cycles
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS jerez_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars passed, and every recorded figure came back within the
+record check's tolerance. The one open item, the layer RC 95th percentile,
+is the project's own and stands in ``signoff/pending``; the release run of
+the sign-off command does not judge it. The project's own checks were not
+repeated in the release run; they passed in the final run above on the
+same layout.

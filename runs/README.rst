@@ -120,6 +120,15 @@ extraction of this block.
      - 27 gcells over adjusted capacity
      - 0 (DRC, LVS pass)
      - 2,340,483 (66.9%)
+   * - release run of the sign-off command, layout rebuilt from a clone
+     - ee0c017
+     - SIGNOFF PASS (release)
+     - +1.216
+     - 0
+     - +0.091
+     - 27 gcells over adjusted capacity
+     - 0 (DRC, LVS pass)
+     - 2,340,483 (66.9%)
 
 Records
 -------
