@@ -1,5 +1,5 @@
 Layer RC: the tail of the capacitance error, and three attempts on it
-====================================================================
+=====================================================================
 
 The layer RC target was the one open item after the final sign-off run on
 06d9dde. Its record gave two figures that were not the same measure (17.5%
