@@ -4,9 +4,17 @@
 // takes one range cell of all three bands every frame on a fixed schedule, blends them and queues
 // the result for the detection block. The configuration ring runs on its own clock, which scan
 // mode replaces with the core clock.
+
+// JEREZ_CHN_L6 builds the six-lane derivative, with every instance path the same.
+`ifdef JEREZ_CHN_L6
+module jerez_chn_l6 #(
+  parameter int LANES = 6
+) (
+`else
 module jerez_chn #(
   parameter int LANES = 8
 ) (
+`endif
   input  logic        clk,
   input  logic        rst_n,
   input  logic [13:0] adc_i,
