@@ -1,6 +1,6 @@
 # eqcheck job: the synthesized netlist against the RTL reference, run from the job's folder
 
-lassign $argv kit_setup findings threads
+lassign $argv kit_setup findings threads top
 source $kit_setup
 
 proc quoted {items} {
@@ -10,8 +10,8 @@ proc quoted {items} {
 puts "input_paths:"
 puts "  - [quoted {in/ref.v in/ref.v.boxes}]"
 puts "  - [quoted {in/synth.v in/ref.v.boxes}]"
-puts "verilog_design1_top: 'jerez_chn'"
-puts "verilog_design2_top: 'jerez_chn'"
+puts "verilog_design1_top: '$top'"
+puts "verilog_design2_top: '$top'"
 
 # Macros are compared at their pins, so their Liberty views stand beside the cells'
 puts "liberty_files: [quoted $SLOW_LIB_FILES]"

@@ -12,6 +12,7 @@ ACTIVITY_LIBRARY := $(ACTIVITY_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 activity_run = : $(SIM_VERSION); mkdir -p $(4); \
 	window=$$(python3 scripts/activity_windows.py $(2) $(MEASURE_CASES)/$(1)); \
 	$(SIM) $(ACTIVITY_LIBRARY) $(3) scripts/activity_window.sv tb/jerez_chn_tb.sv --top jerez_chn_tb -nospecify \
+	  $(foreach define,$(RTL_DEFINES),-D $(define)) \
 	  --threads $(THREADS) --build-threads $(THREADS) --cache $(4)/simulation \
 	  +cases=$(MEASURE_CASES) +test=$(1) +period_ns=8 +activity_vcd=$(4)/$(1).vcd $$window \
 	  > $(4)/$(1).log 2>&1 || { tail -n 20 $(4)/$(1).log; echo "FAIL idle-power: the $(1) run stopped"; exit 1; }; \

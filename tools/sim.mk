@@ -2,4 +2,4 @@
 # The check scripts fill in the testbench top and the file list.
 
 # The kit's cell models run without their specify blocks, whose delays and limits are all zero
-SIM_CHECK = $(SIM) -nospecify --threads $(THREADS) --seed 1 --top {top} -f {files}
+SIM_CHECK = $(SIM) -nospecify --threads $(THREADS) --seed 1 $(foreach define,$(RTL_DEFINES),-D $(define)) --top {top} -f {files}

@@ -1,6 +1,6 @@
-# Synthesis of jerez_chn with gatesyn at the slow corner
+# Synthesis of one level of jerez_chn with gatesyn at the slow corner
 
-lassign $argv kit_setup file_list sdc out_dir threads
+lassign $argv kit_setup file_list sdc out_dir threads top defines
 source $kit_setup
 set_thread_count $threads
 
@@ -31,7 +31,10 @@ if {![llength $sources]} { error "$file_list names no source" }
 foreach folder [lsort -unique $includes] {
     read_rtl -include $folder
 }
-read_rtl -top jerez_chn {*}$sources
+foreach define $defines {
+    read_rtl -define $define=1
+}
+read_rtl -top $top {*}$sources
 
 # Registers pair by name with the RTL and never hold their complement
 set_register_policy keep
@@ -62,7 +65,7 @@ foreach register [concat $broadcast $outputs] {
     set_dont_touch $register
 }
 
-set modules [dict create "" jerez_chn]
+set modules [dict create "" $top]
 foreach instance [get_cells -hierarchical -filter "is_hierarchical == true" *] {
     dict set modules [get_full_name $instance] [get_property $instance ref_name]
 }
@@ -124,7 +127,7 @@ foreach cell [get_cells *] {
 set channel [open [file join $out_dir synth_cells.tsv] w]
 puts $channel [join [concat instance module $columns] \t]
 foreach instance [lsort [dict keys $modules]] {
-    set row [list [expr {$instance eq "" ? "jerez_chn" : $instance}] [dict get $modules $instance]]
+    set row [list [expr {$instance eq "" ? $top : $instance}] [dict get $modules $instance]]
     foreach column $columns { lappend row $count($instance,$column) }
     lset row end [format %.0f [lindex $row end]]
     puts $channel [join $row \t]

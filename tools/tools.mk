@@ -5,7 +5,7 @@ SYNTH_FILES := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_LOG = $(DESIGN_DIR)/synth.log
 SYNTH_RUN = : $(SYNTH_VERSION); \
-	gatesyn tools/synth.tcl $(KIT_DIR)/kit.tcl $(RTL_LIST) $(FUNC_SDC) $(DESIGN_DIR) $(THREADS) \
+	gatesyn tools/synth.tcl $(KIT_DIR)/kit.tcl $(RTL_LIST) $(FUNC_SDC) $(DESIGN_DIR) $(THREADS) $(TOP) '$(RTL_DEFINES)' \
 	  > $(SYNTH_LOG) 2>&1 || { tail -n 20 $(SYNTH_LOG); exit 1; }; \
 	if grep -n 'SDC-002' $(SYNTH_LOG); then echo "synthesis: a constraint was not applied" >&2; exit 1; fi; \
 	grep -E '^synthesis:|FLOW-04[012]' $(SYNTH_LOG)
@@ -18,7 +18,7 @@ EQUIV_DIR = $(DESIGN_DIR)/equiv
 EQUIV_RUN = : $(EQUIV_VERSION); \
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in; \
 	cp -r $(DESIGN_DIR)/synth.v $(DESIGN_DIR)/ref.v $(DESIGN_DIR)/ref.v.boxes $(DESIGN_DIR)/hints $(EQUIV_DIR)/in/; \
-	tclsh tools/eqcheck_job.tcl $(KIT_DIR)/kit.tcl $(DESIGN_DIR)/ref.found $(THREADS) > $(EQUIV_DIR)/job.yaml; \
+	tclsh tools/eqcheck_job.tcl $(KIT_DIR)/kit.tcl $(DESIGN_DIR)/ref.found $(THREADS) $(TOP) > $(EQUIV_DIR)/job.yaml; \
 	cd "$$(realpath $(EQUIV_DIR))"; \
 	eqcheck --config job.yaml > eqcheck.out 2>&1 || { grep -m 3 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit 1; }; \
 	grep -m 1 'Verdict' eqcheck.out
@@ -45,11 +45,11 @@ EQUIV_FINAL_DIR = $(DESIGN_DIR)/equiv_final
 equiv_final_setup = : $(EQUIV_VERSION) $(SYNTH_VERSION); \
 	rm -rf $(2) && mkdir -p $(2)/in; \
 	libraries=$$(echo 'source $(KIT_DIR)/kit.tcl; puts [join [lmap file $$SLOW_LIB_FILES {list --lib $$file}]]' | tclsh); \
-	gatesyn ref --top jerez_chn $$libraries -f $(RTL_LIST) --remove-port scan_out --threads $(THREADS) \
+	gatesyn ref --top $(TOP) $(foreach define,$(RTL_DEFINES),-D $(define)) $$libraries -f $(RTL_LIST) --remove-port scan_out --threads $(THREADS) \
 	  -o $(2)/in/ref.v --findings $(2)/ref.found > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }; \
 	python3 scripts/remove_output_port.py $(1) scan_out $(2)/in/final.v; \
 	cp -r $(DESIGN_DIR)/hints $(2)/in/; \
-	tclsh tools/eqcheck_final_job.tcl $(KIT_DIR)/kit.tcl $(2)/ref.found $(THREADS) > $(2)/job.yaml; \
+	tclsh tools/eqcheck_final_job.tcl $(KIT_DIR)/kit.tcl $(2)/ref.found $(THREADS) $(TOP) > $(2)/job.yaml; \
 	cd "$$(realpath $(2))"
 
 EQUIV_FINAL_RUN = $(call equiv_final_setup,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR)); \
