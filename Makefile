@@ -4,9 +4,17 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := synth
 
+# Level: jerez_chn (release 1.0) or its six-lane derivative jerez_chn_l6
+LEVEL := jerez_chn
+ifeq ($(wildcard levels/$(LEVEL).mk),)
+$(error LEVEL=$(LEVEL) has no levels/$(LEVEL).mk)
+endif
+LEVEL_FILE := levels/$(LEVEL).mk
+include $(LEVEL_FILE)
+
 BUILD := build
 KIT_DIR := $(BUILD)/kit
-DESIGN_DIR := $(BUILD)/jerez_chn
+DESIGN_DIR := $(BUILD)/$(LEVEL)
 THREADS := 4
 $(shell mkdir -p $(KIT_DIR) $(DESIGN_DIR))
 

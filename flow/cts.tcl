@@ -25,7 +25,7 @@ set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # Wire estimate from the layer values fitted to extraction of this block
-source [file join [file dirname [info script]] layer_rc.tcl]
+source $::env(LAYER_RC_TABLE)
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 

@@ -1,4 +1,4 @@
-# jerez_chn floorplan: outline, macros, keep-outs and pins
+# Floorplan of a jerez_chn level: outline, macros, keep-outs and pins
 
 source $::env(KIT_SETUP)
 read_lef $TECH_LEF
@@ -6,7 +6,7 @@ read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS { read_lef $lef }
 foreach lib $SLOW_LIB_FILES { read_liberty $lib }
 read_verilog $::env(NETLIST)
-link_design jerez_chn
+link_design $::env(TOP)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -72,14 +72,14 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width [expr {double([$core_site getWidth]) / $dbu}]
 set row_height [expr {double([$core_site getHeight]) / $dbu}]
 
-# The outline is fixed at its size for the frozen netlist, so that later netlist changes leave
-# the floorplan where it is. The die margin of eight rows holds the pins and the strap ends.
-set die_width 2669.76
-set die_height 1927.80
-set margin 30.24
-initialize_floorplan -site [$core_site getName] \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin 2639.52 1897.56]
+# The level fixes its outline at the size for its frozen netlist, so that later netlist changes
+# leave the floorplan where it is. The die margin of eight rows holds the pins and the strap ends.
+set die_area $::env(DIE_AREA)
+set core_box $::env(CORE_AREA)
+set die_width [lindex $die_area 2]
+set die_height [lindex $die_area 3]
+set margin [lindex $core_box 0]
+initialize_floorplan -site [$core_site getName] -die_area $die_area -core_area $core_box
 make_tracks
 
 set core [$block getCoreArea]

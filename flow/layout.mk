@@ -2,7 +2,8 @@
 
 LAYOUT_LOGS := $(DESIGN_DIR)/logs
 $(shell mkdir -p $(LAYOUT_LOGS))
-LAYOUT_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl NETLIST=$(DESIGN_DIR)/synth.v SDC=$(FUNC_SDC) BUILD=$(DESIGN_DIR)
+LAYOUT_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl NETLIST=$(DESIGN_DIR)/synth.v SDC=$(FUNC_SDC) BUILD=$(DESIGN_DIR) \
+	TOP=$(TOP) DIE_AREA='$(DIE_AREA)' CORE_AREA='$(CORE_AREA)' LAYER_RC_TABLE=$(LAYER_RC_TABLE)
 
 # $(call layout_run,SCRIPT,LOG): one stage script in the place and route tool
 ifeq ($(PNR),)
@@ -20,7 +21,7 @@ SCAN_INPUTS = flow/scan.tcl $(FLOORPLAN_OUTPUTS) $(DESIGN_DIR)/2_floorplan.recor
 SCAN_OUTPUTS = $(DESIGN_DIR)/2_scan.odb $(DESIGN_DIR)/2_scan.def
 PDN_INPUTS = flow/pdn.tcl $(SCAN_OUTPUTS) $(DESIGN_DIR)/2_scan.record
 PDN_OUTPUTS = $(DESIGN_DIR)/2_pdn.odb $(DESIGN_DIR)/2_pdn.def
-PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/layer_rc.tcl $(PDN_OUTPUTS) $(DESIGN_DIR)/2_pdn.record $(DESIGN_DIR)/2_regions.tcl \
+PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl $(LAYER_RC_TABLE) $(PDN_OUTPUTS) $(DESIGN_DIR)/2_pdn.record $(DESIGN_DIR)/2_regions.tcl \
 	$(FUNC_SDC) /opt/signoff/sdc.tcl
 PLACE_OUTPUTS = $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.summary.txt \
 	$(DESIGN_DIR)/3_place.paths.rpt $(DESIGN_DIR)/3_place.endpoints.rpt $(DESIGN_DIR)/3_place.rules.rpt \
@@ -49,7 +50,7 @@ layout-picture: place
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --kit $(KIT_DIR)/kit.tcl --flow flow \
-	--start $(DESIGN_DIR)/2_scan.def
+	--die '$(DIE_AREA)' --core '$(CORE_AREA)' --macros $(MACRO_COUNT) --lanes $(LANES) --start $(DESIGN_DIR)/2_scan.def
 
 check-floorplan: place
 	$(CHECK_FLOORPLAN) $(DESIGN_DIR)/3_place.def

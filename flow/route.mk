@@ -1,6 +1,7 @@
 # Clock tree, routing, GDS and ECO stages, included after flow/layout.mk
 
 ROUTE_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(DESIGN_DIR) \
+	LAYER_RC_TABLE=$(LAYER_RC_TABLE) \
 	CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 ROUTE_FIGURES = '^clock:|^(placement|tree|global|routed|eco)(_unrepaired|_start)?_(wns|tns|hold_wns)_ns |^clk_(skew|insertion)_func_|_violations |_utilization_pct |^rc_|runtime_s '
 
@@ -13,7 +14,7 @@ route_run = : $(PNR_VERSION); $(ROUTE_ENV) $(PNR) $(1) > $(LAYOUT_LOGS)/$(2).log
 	grep -E $(ROUTE_FIGURES) $(LAYOUT_LOGS)/$(2).log || true
 endif
 
-TIMING_INPUTS = flow/stage_margins.tcl flow/layer_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/kit.tcl
+TIMING_INPUTS = flow/stage_margins.tcl $(LAYER_RC_TABLE) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/kit.tcl
 CTS_INPUTS = flow/cts.tcl $(TIMING_INPUTS) $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.record
 CTS_OUTPUTS = $(DESIGN_DIR)/4_1_tree.odb $(DESIGN_DIR)/4_cts.odb $(DESIGN_DIR)/4_cts.def \
 	$(DESIGN_DIR)/4_cts.summary.txt

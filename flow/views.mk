@@ -7,7 +7,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # VIEWS_SPEF_DIR may name a sign-off run's parasitics folder of this layout, one CORNER.spef a
 # corner, as the whole sign-off does. Without it every corner gets our own extraction.
 VIEWS_SPEF_DIR ?=
-VIEWS_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl BUILD=$(DESIGN_DIR) VIEWS=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) \
+VIEWS_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl TOP=$(TOP) BUILD=$(DESIGN_DIR) VIEWS=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) \
 	SHIFT_SDC=$(SHIFT_SDC) SPEF_DIR=$(VIEWS_SPEF_DIR)
 
 # $(call views_run,VIEW): one session of flow/views.tcl, for the layout views, a corner or shift_CORNER
@@ -21,15 +21,15 @@ views_run = : $(PNR_VERSION); mkdir -p $(VIEWS_LOG); \
 	grep -E '^(views:|worst slack|Found)' $(VIEWS_LOG)/$(1).log
 
 # $(call views_read,FOLDER,LOG): the layout tool's and the timer's reading of a views folder
-views_read = KIT_SETUP=$(KIT_DIR)/kit.tcl VIEWS=$(1) $(PNR) scripts/read_views.tcl > $(2) 2>&1 \
+views_read = KIT_SETUP=$(KIT_DIR)/kit.tcl TOP=$(TOP) VIEWS=$(1) $(PNR) scripts/read_views.tcl > $(2) 2>&1 \
 	|| { tail -n 20 $(2); exit 1; }; \
-	grep '^read jerez_chn_' $(2)
+	grep '^read $(TOP)_' $(2)
 endif
 
 VIEWS_INPUTS = flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/kit.tcl \
 	$(DESIGN_DIR)/6_eco.odb $(DESIGN_DIR)/6_eco.record
-LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/,jerez_chn.lef jerez_chn.v jerez_chn.pg.v jerez_chn_func.sdc jerez_chn_shift.sdc)
-corner_views = $(VIEWS_DIR)/jerez_chn_$(1).lib $(VIEWS_DIR)/jerez_chn_$(1).spef
+LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/,$(TOP).lef $(TOP).v $(TOP).pg.v $(TOP)_func.sdc $(TOP)_shift.sdc)
+corner_views = $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef
 corner_inputs = $(VIEWS_INPUTS) $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$(1).spef)
 shift_inputs = $(VIEWS_INPUTS) $(call corner_views,$(1))
 
@@ -39,7 +39,7 @@ VIEWS_SPEF_CHECK = for corner in $(VIEW_CORNERS); do \
 	done
 
 # Pins and directions agree across LEF, Liberty, netlists, SPEF and SDC, and every Liberty reads
-CHECK_VIEWS = python3 scripts/check_views.py
+CHECK_VIEWS = python3 scripts/check_views.py --cell $(TOP)
 VIEWS_CHECK_RUN = $(call views_read,$(VIEWS_DIR),$(VIEWS_LOG)/read.log); \
 	$(CHECK_VIEWS) $(VIEWS_DIR) --timer $(VIEWS_LOG)/read.log
 
@@ -58,13 +58,13 @@ views: eco-gds views-spef
 	$(call stage,$(DESIGN_DIR)/views_fast.record,$(call corner_inputs,fast_1p32V_m40C),\
 		$(call corner_views,fast_1p32V_m40C),$(call views_run,fast_1p32V_m40C))
 	$(call stage,$(DESIGN_DIR)/views_shift_slow.record,$(call shift_inputs,slow_1p08V_125C),\
-		$(VIEWS_DIR)/jerez_chn_shift_slow_1p08V_125C.lib,$(call views_run,shift_slow_1p08V_125C))
+		$(VIEWS_DIR)/$(TOP)_shift_slow_1p08V_125C.lib,$(call views_run,shift_slow_1p08V_125C))
 	$(call stage,$(DESIGN_DIR)/views_shift_typ.record,$(call shift_inputs,typ_1p20V_25C),\
-		$(VIEWS_DIR)/jerez_chn_shift_typ_1p20V_25C.lib,$(call views_run,shift_typ_1p20V_25C))
+		$(VIEWS_DIR)/$(TOP)_shift_typ_1p20V_25C.lib,$(call views_run,shift_typ_1p20V_25C))
 	$(call stage,$(DESIGN_DIR)/views_shift_fast.record,$(call shift_inputs,fast_1p32V_m40C),\
-		$(VIEWS_DIR)/jerez_chn_shift_fast_1p32V_m40C.lib,$(call views_run,shift_fast_1p32V_m40C))
+		$(VIEWS_DIR)/$(TOP)_shift_fast_1p32V_m40C.lib,$(call views_run,shift_fast_1p32V_m40C))
 	$(call stage,$(DESIGN_DIR)/views_gds.record,$(DESIGN_DIR)/6_eco.gds $(DESIGN_DIR)/6_eco_gds.record,\
-		$(VIEWS_DIR)/jerez_chn.gds,cp $(DESIGN_DIR)/6_eco.gds $(VIEWS_DIR)/jerez_chn.gds)
+		$(VIEWS_DIR)/$(TOP).gds,cp $(DESIGN_DIR)/6_eco.gds $(VIEWS_DIR)/$(TOP).gds)
 	@$(VIEWS_CHECK_RUN)
 
 views-check:
@@ -74,26 +74,26 @@ views-check:
 # The check must fail on views where the typical corner's Liberty has lost the pin ring_out
 views-check-bad: views
 	@rm -rf $(DESIGN_DIR)/views_bad
-	python3 tests/cases/drop_view_pin.py $(VIEWS_DIR) $(DESIGN_DIR)/views_bad jerez_chn_typ_1p20V_25C.lib ring_out
+	python3 tests/cases/drop_view_pin.py $(VIEWS_DIR) $(DESIGN_DIR)/views_bad $(TOP)_typ_1p20V_25C.lib ring_out
 	@$(call views_read,$(DESIGN_DIR)/views_bad,$(VIEWS_LOG)/read_bad.log)
 	@if $(CHECK_VIEWS) $(DESIGN_DIR)/views_bad --timer $(VIEWS_LOG)/read_bad.log > $(VIEWS_LOG)/check_bad.log 2>&1; then \
 	  echo "the views check passed a Liberty without ring_out" >&2; exit 1; \
 	fi
-	@grep '^FAIL liberty jerez_chn_typ_1p20V_25C.lib: .*missing from jerez_chn_typ_1p20V_25C.lib: ring_out' $(VIEWS_LOG)/check_bad.log
-	@grep '^FAIL timer jerez_chn_typ_1p20V_25C.lib: .*ring_out' $(VIEWS_LOG)/check_bad.log
+	@grep '^FAIL liberty $(TOP)_typ_1p20V_25C.lib: .*missing from $(TOP)_typ_1p20V_25C.lib: ring_out' $(VIEWS_LOG)/check_bad.log
+	@grep '^FAIL timer $(TOP)_typ_1p20V_25C.lib: .*ring_out' $(VIEWS_LOG)/check_bad.log
 	@rm -rf $(DESIGN_DIR)/views_bad
 
 # It must fail too where the typical shift model is a copy of the functional one
 	@rm -rf $(DESIGN_DIR)/views_bad_mode && mkdir -p $(DESIGN_DIR)/views_bad_mode
 	@for view in $(VIEWS_DIR)/*; do ln -s $$(realpath $$view) $(DESIGN_DIR)/views_bad_mode/; done
-	@rm $(DESIGN_DIR)/views_bad_mode/jerez_chn_shift_typ_1p20V_25C.lib
-	@sed 's/^library (jerez_chn_typ_/library (jerez_chn_shift_typ_/' $(VIEWS_DIR)/jerez_chn_typ_1p20V_25C.lib \
-	  > $(DESIGN_DIR)/views_bad_mode/jerez_chn_shift_typ_1p20V_25C.lib
+	@rm $(DESIGN_DIR)/views_bad_mode/$(TOP)_shift_typ_1p20V_25C.lib
+	@sed 's/^library ($(TOP)_typ_/library ($(TOP)_shift_typ_/' $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.lib \
+	  > $(DESIGN_DIR)/views_bad_mode/$(TOP)_shift_typ_1p20V_25C.lib
 	@$(call views_read,$(DESIGN_DIR)/views_bad_mode,$(VIEWS_LOG)/read_bad_mode.log)
 	@if $(CHECK_VIEWS) $(DESIGN_DIR)/views_bad_mode --timer $(VIEWS_LOG)/read_bad_mode.log > $(VIEWS_LOG)/check_bad_mode.log 2>&1; then \
 	  echo "the views check passed a functional model as the shift model" >&2; exit 1; \
 	fi
-	@grep '^FAIL mode jerez_chn_shift_typ_1p20V_25C.lib: ring_out is timed on ring_clk;' $(VIEWS_LOG)/check_bad_mode.log
+	@grep '^FAIL mode $(TOP)_shift_typ_1p20V_25C.lib: ring_out is timed on ring_clk;' $(VIEWS_LOG)/check_bad_mode.log
 	@rm -rf $(DESIGN_DIR)/views_bad_mode
 
 # The views must refuse a parasitics folder that lacks the typical corner's SPEF

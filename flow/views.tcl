@@ -3,12 +3,13 @@
 source $::env(KIT_SETUP)
 set view $::env(VIEW)
 set views $::env(VIEWS)
+set top $::env(TOP)
 file mkdir $views
 
 # A corner's shift model is named shift_CORNER and reads the SPEF that the corner's own session wrote
 set view_mode func
 if {[regexp {^shift_(.+)$} $view -> view]} { set view_mode shift }
-set prefix [expr {$view_mode eq "shift" ? "jerez_chn_shift" : "jerez_chn"}]
+set prefix [expr {$view_mode eq "shift" ? "${top}_shift" : $top}]
 
 # The session loads one corner only. With several corners loaded, every corner's model gets the
 # slow clock-to-output, which hides hold misses at the chip.
@@ -35,7 +36,7 @@ foreach mode {func shift} {
     set channel [open $::env([string toupper $mode]_SDC)]
     set lines [split [read $channel] \n]
     close $channel
-    set channel [open $copies/jerez_chn_$mode.sdc w]
+    set channel [open $copies/${top}_$mode.sdc w]
     puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
     close $channel
 }
@@ -44,7 +45,7 @@ set ::clock_tree_built 1
 if {$view eq "layout"} {
     # Every layer is obstructed over the whole block, so the supply pins on TopMetal2 are reached
     # only at their ends on the west and east edges
-    write_abstract_lef -bloat_occupied_layers $views/jerez_chn.lef
+    write_abstract_lef -bloat_occupied_layers $views/${top}.lef
 
     # Netlists without the filler cells, and with supplies and every cell
     set fillers {}
@@ -53,28 +54,28 @@ if {$view eq "layout"} {
             if {[$master getType] eq "CORE_SPACER"} { lappend fillers [$master getName] }
         }
     }
-    write_verilog -remove_cells $fillers $views/jerez_chn.v
-    write_verilog -include_pwr_gnd $views/jerez_chn.pg.v
+    write_verilog -remove_cells $fillers $views/${top}.v
+    write_verilog -include_pwr_gnd $views/${top}.pg.v
 
     # Constraints of both modes, written out with each port budget's reference register named
     foreach mode {func shift} { set_mode $mode }
     foreach mode {func shift} { define_scene ${mode}_$corner -mode $mode -liberty $lib_files }
     foreach mode {func shift} {
         set_mode $mode
-        read_sdc $copies/jerez_chn_$mode.sdc
+        read_sdc $copies/${top}_$mode.sdc
     }
-    foreach mode {func shift} { write_sdc -mode $mode -digits 4 $views/jerez_chn_$mode.sdc }
+    foreach mode {func shift} { write_sdc -mode $mode -digits 4 $views/${top}_$mode.sdc }
 
-    puts "views: jerez_chn.lef, jerez_chn.v and jerez_chn.pg.v, [llength [$block getBTerms]] pins,\
+    puts "views: ${top}.lef, ${top}.v and ${top}.pg.v, [llength [$block getBTerms]] pins,\
         [llength [$block getInsts]] instances"
-    puts "views: jerez_chn_func.sdc and jerez_chn_shift.sdc"
+    puts "views: ${top}_func.sdc and ${top}_shift.sdc"
 } else {
-    read_sdc $copies/jerez_chn_$view_mode.sdc
+    read_sdc $copies/${top}_$view_mode.sdc
 
     # Parasitics of a sign-off run where SPEF_DIR names its folder, else our own extraction with
     # the kit's rules. The rules hold one nominal model, so our extraction is the same at every
     # corner.
-    set spef $views/jerez_chn_$corner.spef
+    set spef $views/${top}_$corner.spef
     if {$view_mode eq "shift"} {
         if {![file exists $spef]} { error "views: $spef is missing, so the $corner session must run first" }
         set source "of $spef"
@@ -114,9 +115,9 @@ if {$view eq "layout"} {
         error "views: [llength $missing] connected drivers have no parasitics in $spef, such as [lindex $missing 0]"
     }
 
-    write_timing_model -library_name ${prefix}_$corner -cell_name jerez_chn $views/${prefix}_$corner.lib
+    write_timing_model -library_name ${prefix}_$corner -cell_name $top $views/${prefix}_$corner.lib
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
-    set written [expr {$view_mode eq "func" ? "${prefix}_$corner.lib and jerez_chn_$corner.spef" : "${prefix}_$corner.lib"}]
+    set written [expr {$view_mode eq "func" ? "${prefix}_$corner.lib and ${top}_$corner.spef" : "${prefix}_$corner.lib"}]
     puts "views: $written, $view_mode mode, parasitics $source"
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed jerez_chn and the layout settings to the floorplan and scan targets."""
+"""Hold a placed level of jerez_chn and the layout settings to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -7,8 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-DIE = (0.0, 0.0, 2669.76, 1927.80)
-CORE = (30.24, 30.24, 2639.52, 1897.56)
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 62.0
@@ -184,8 +182,8 @@ def check_design(design, start, masters, row_height):
     def same(box, frozen):
         return all(abs(a - b) < 1e-4 for a, b in zip(box, frozen))
 
-    report("die outline", same(design["die"], DIE), f"die {box_text(design['die'])}, frozen {box_text(DIE)}")
-    report("core outline", same(core, CORE), f"core rows span {box_text(core)}, frozen {box_text(CORE)}")
+    report("die outline", same(design["die"], level.die), f"die {box_text(design['die'])}, frozen {box_text(level.die)}")
+    report("core outline", same(core, level.core), f"core rows span {box_text(core)}, frozen {box_text(level.core)}")
     report("aspect", abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
            f"core {width:.2f} x {height:.2f} um, {width / height:.3f}, target {ASPECT}")
 
@@ -199,10 +197,8 @@ def check_design(design, start, masters, row_height):
 
     macros = {n: component_box(design, masters, n) for n, c in design["components"].items()
               if masters[c[0]]["block"] and c[1] is not None}
-    lanes = design_lanes()
-    expected = lanes + 4
-    report("macros", len(macros) == expected,
-           f"{len(macros)} macros placed, {expected} expected for {lanes} lanes (a replica macro each, three alignment macros, the table)")
+    report("macros", len(macros) == level.macros == level.lanes + 4,
+           f"{len(macros)} macros placed, {level.macros} expected for {level.lanes} lanes (a replica macro each, three alignment macros, the table)")
     for name, box in macros.items():
         inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6
         clash = [other for other, b in macros.items() if other != name and overlaps(box, b)]
@@ -372,13 +368,11 @@ def check_scan(design, masters):
         report("scan balance", max(lengths) - min(lengths) <= 1, f"chains of {min(lengths)} to {max(lengths)} flops")
 
 
-def design_lanes():
-    """The lane count that the top level's parameter gives."""
-    top = Path(__file__).resolve().parents[1] / "rtl" / "jerez_chn.sv"
-    match = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", top.read_text())
-    if not match:
-        raise SystemExit(f"FAIL floorplan check: no LANES parameter in {top}")
-    return int(match.group(1))
+def box_value(text):
+    values = tuple(float(word) for word in text.split())
+    if len(values) != 4:
+        raise argparse.ArgumentTypeError(f"{text!r} is not four numbers")
+    return values
 
 
 def main():
@@ -387,7 +381,13 @@ def main():
     parser.add_argument("--start", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--kit", required=True, help="kit set-up Tcl")
     parser.add_argument("--flow", required=True, help="folder of the layout scripts")
+    parser.add_argument("--die", required=True, type=box_value, help="the level's frozen die, x1 y1 x2 y2 in um")
+    parser.add_argument("--core", required=True, type=box_value, help="the level's frozen core, x1 y1 x2 y2 in um")
+    parser.add_argument("--macros", required=True, type=int, help="macro count of the level")
+    parser.add_argument("--lanes", required=True, type=int, help="lane count of the level")
     args = parser.parse_args()
+    global level
+    level = argparse.Namespace(die=args.die, core=args.core, macros=args.macros, lanes=args.lanes)
     try:
         kit = kit_settings(args.kit)
         masters = read_lef([kit["SC_LEF"][0]] + kit["ADDITIONAL_LEFS"])

@@ -47,6 +47,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("summary", type=Path, help="the routing stage's summary file")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--key-suffix", default="", help="the level's ending of its pending keys")
     arguments = parser.parse_args()
     if not arguments.summary.exists():
         print(f"FAIL route check: {arguments.summary} is missing")
@@ -55,6 +56,7 @@ def main():
     pending = pending_keys(arguments.pending)
     failed = 0
     for figure, limit, key, meaning in RULES:
+        key += arguments.key_suffix
         if figure not in figures:
             print(f"FAIL {figure}: not in {arguments.summary}")
             failed += 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the hand-off views of jerez_chn to one set of pins with one direction each."""
+"""Hold the hand-off views of a jerez_chn level to one set of pins with one direction each."""
 
 import argparse
 import re
@@ -266,21 +266,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", type=Path, help="folder of the hand-off views")
     parser.add_argument("--timer", type=Path, required=True, help="log of scripts/read_views.tcl on the same folder")
+    parser.add_argument("--cell", default="jerez_chn", help="top cell of the level")
     arguments = parser.parse_args()
+    global CELL
+    CELL = arguments.cell
     views = arguments.views
 
-    wanted = ["jerez_chn.lef", "jerez_chn.v", "jerez_chn.pg.v", "jerez_chn.gds",
-              "jerez_chn_func.sdc", "jerez_chn_shift.sdc"]
-    libraries = sorted(views.glob("jerez_chn_*.lib"))
-    # Functional models are jerez_chn_CORNER.lib, shift models jerez_chn_shift_CORNER.lib
+    wanted = [f"{CELL}.lef", f"{CELL}.v", f"{CELL}.pg.v", f"{CELL}.gds",
+              f"{CELL}_func.sdc", f"{CELL}_shift.sdc"]
+    libraries = sorted(views.glob(f"{CELL}_*.lib"))
+    # Functional models are CELL_CORNER.lib, shift models CELL_shift_CORNER.lib
     modes = {}
     for path in libraries:
-        name = path.name[len("jerez_chn_"):-len(".lib")]
+        name = path.name[len(CELL) + 1:-len(".lib")]
         mode, corner = name.split("_", 1) if name.startswith("shift_") else ("func", name)
         modes.setdefault(mode, {})[corner.split("_")[0]] = path
-    corners = sorted(path.name[len("jerez_chn_"):-len(".lib")] for path in modes.get("func", {}).values())
+    corners = sorted(path.name[len(CELL) + 1:-len(".lib")] for path in modes.get("func", {}).values())
     missing = [name for name in wanted if not (views / name).is_file()]
-    missing += [f"jerez_chn_{corner}.spef" for corner in corners if not (views / f"jerez_chn_{corner}.spef").is_file()]
+    missing += [f"{CELL}_{corner}.spef" for corner in corners if not (views / f"{CELL}_{corner}.spef").is_file()]
     incomplete = sorted(mode for mode in ("func", "shift")
                         if sorted(modes.get(mode, {})) != sorted(CORNER_ORDER))
     report("files", not missing and not incomplete,
@@ -290,14 +293,14 @@ def main():
     if missing or incomplete:
         return 1
 
-    signals, supplies, layers, size = read_lef(views / "jerez_chn.lef")
+    signals, supplies, layers, size = read_lef(views / f"{CELL}.lef")
     report("lef", bool(signals), f"{len(signals)} signal pins, supplies {' '.join(sorted(supplies))}")
     off_layer = sorted(name for name in supplies if layers[name] != {SUPPLY_LAYER})
     report("lef supplies", len(supplies) >= 2 and not off_layer,
            f"on {' '.join(sorted(set().union(*(layers[name] for name in off_layer))))} too: {' '.join(off_layer)}"
            if off_layer else f"{' '.join(sorted(supplies))} on {SUPPLY_LAYER} only")
 
-    tops, box, labels = read_gds(views / "jerez_chn.gds")
+    tops, box, labels = read_gds(views / f"{CELL}.gds")
     outline = (0.0, 0.0, *size)
     report("gds", tops == [CELL] and all(abs(a - b) < 0.001 for a, b in zip(box, outline)),
            f"top cells {' '.join(tops)}, outline {box} against the LEF's {outline}")
@@ -307,9 +310,9 @@ def main():
            f"LEF pins without a label: {' '.join(lacking[:5])}; labels that are no LEF pin: {' '.join(extra[:5])}"
            if lacking or extra else f"{len(labels)} pin labels in {CELL}, one for each LEF pin")
 
-    compare("netlist", signals, read_verilog_ports(views / "jerez_chn.v"), "jerez_chn.v")
-    compare("netlist with supplies", {**signals, **supplies}, read_verilog_ports(views / "jerez_chn.pg.v"),
-            "jerez_chn.pg.v")
+    compare("netlist", signals, read_verilog_ports(views / f"{CELL}.v"), f"{CELL}.v")
+    compare("netlist with supplies", {**signals, **supplies}, read_verilog_ports(views / f"{CELL}.pg.v"),
+            f"{CELL}.pg.v")
 
     delays = {}
     for mode, paths in sorted(modes.items()):
@@ -338,11 +341,11 @@ def main():
                + " ".join(f"{corner} {max(by_corner[corner].values()):.3f} ns" for corner in CORNER_ORDER))
 
     for corner in corners:
-        compare(f"spef {corner}", signals, read_spef_ports(views / f"jerez_chn_{corner}.spef"),
-                f"jerez_chn_{corner}.spef")
+        compare(f"spef {corner}", signals, read_spef_ports(views / f"{CELL}_{corner}.spef"),
+                f"{CELL}_{corner}.spef")
 
     for mode in ("func", "shift"):
-        text = (views / f"jerez_chn_{mode}.sdc").read_text()
+        text = (views / f"{CELL}_{mode}.sdc").read_text()
         named_ports = {name for group in re.findall(r"get_ports \{([^}]*)\}", text) for name in group.split()}
         unknown = sorted(named_ports - set(signals))
         report(f"sdc {mode}", named_ports and not unknown,

@@ -39,11 +39,11 @@ include tests/formal/formal.mk
 
 # Router violations and slack of the routed design, against the pending list
 route-check: route
-	python3 scripts/check_route.py $(DESIGN_DIR)/5_route.summary.txt
+	python3 scripts/check_route.py $(DESIGN_DIR)/5_route.summary.txt --key-suffix '$(PENDING_SUFFIX)'
 
 route-check-bad: route
 	@sed 's/^router_violations .*/router_violations 3/' $(DESIGN_DIR)/5_route.summary.txt > $(DESIGN_DIR)/bad_route.summary.txt
-	@if python3 scripts/check_route.py $(DESIGN_DIR)/bad_route.summary.txt > $(LAYOUT_LOGS)/bad_route.log 2>&1; then \
+	@if python3 scripts/check_route.py $(DESIGN_DIR)/bad_route.summary.txt --key-suffix '$(PENDING_SUFFIX)' > $(LAYOUT_LOGS)/bad_route.log 2>&1; then \
 	  echo "the route check passed three router violations" >&2; exit 1; \
 	fi
 	@grep '^FAIL router_violations 3' $(LAYOUT_LOGS)/bad_route.log
@@ -51,10 +51,15 @@ route-check-bad: route
 include scripts/equiv.mk
 include flow/views.mk
 
-# Whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout, of every level or of those in SIGNOFF_LEVELS
 .PHONY: signoff
+SIGNOFF_LEVELS ?= jerez_chn jerez_chn_l6
 signoff:
-	scripts/signoff_all.sh
+	scripts/signoff_all.sh $(SIGNOFF_LEVELS)
+
+# A value of the selected level, for the scripts that run each level
+print-%:
+	@echo '$($*)'
 
 include scripts/measure.mk
 

@@ -1,42 +1,55 @@
 #!/usr/bin/env bash
-# Landing checks
+# Landing checks of both levels. The kit set-up and the level-free checks run first; then the
+# mutant proofs and each level's chain run side by side, each level on four layout threads and
+# four sign-off jobs, the proofs on the rest of the cores.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+LEVELS=${LEVELS:-"jerez_chn jerez_chn_l6"}
+start=$SECONDS
 source scripts/steps.sh
 
-# Installed tools
+# Installed tools and the shared kit set-up
 step tools "" scripts/check_tools.sh
+step kit "" make -s kit
 
-# Specification model and generated vectors
+# Specification model, and each level's vectors against a fresh generation
 step model "" python3 tests/model/check_model.py
-step vectors "" make -s vectors-check
+for level in $LEVELS; do
+  step "vectors-$level" "" make -s vectors-check LEVEL=$level
+done
 
 # Unit tests of the blocks
 step unit "" make -s unit
 
-# Proofs of the mutants that the bench leaves alive
-step formal "" make -s formal formal-bad
+# Proofs of the mutants that the bench leaves alive, beside the level chains
+scripts/ci_formal.sh > build/ci/formal.out 2>&1 &
+formal_job=$!
+level_jobs=()
+for level in $LEVELS; do
+  scripts/ci_level.sh "$level" > "build/ci/$level.out" 2>&1 &
+  level_jobs+=("$!")
+done
 
-# Bench, coverage and mutants through sign-off
-step signoff-function "" signoff run signoff/jerez_chn.toml --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/signoff/ci-function
+wait_part() {
+  local name="$1"
+  local job="$2"
+  if wait "$job"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+  echo
+  echo "== $name"
+  cat "build/ci/$name.out"
+}
+wait_part formal "$formal_job"
+index=0
+for level in $LEVELS; do
+  wait_part "$level" "${level_jobs[$index]}"
+  index=$((index + 1))
+done
 
-# Flow at full size through detailed routing
-step synthesis "" make -s synth
-step placement "" make -s place
-step floorplan-check "" make -s floorplan-check
-step signoff-early "" signoff run signoff/jerez_chn.toml --early build/jerez_chn/3_place.def \
-  --out build/signoff/ci-early
-step route "" make -s route
-step route-check "" make -s route-check route-check-bad
-
-# The routed netlist against the RTL
-step equivalence "" make -s -o route equiv-final equiv-final-bad
-
-# Scan chains and the four-state reset on the routed netlist
-step scan-shift "" make -s scan-check STAGE=route
-step scan-shift-bad "" make -s scan-check-bad
-step reset-four-state "reset_four_state" make -s reset-check STAGE=route
-step reset-four-state-bad "" make -s reset-check-bad
-
+echo
+echo "landing checks took $((SECONDS - start)) s on $(nproc) cores"
 close_steps

@@ -1,13 +1,13 @@
-# Targets of the specification that sign-off does not measure, on the newest routed database
+# Targets of the specification that sign-off does not measure, on the signed-off database after
+# the ECO stage, and layer RC on the route stage that it judges
 
-MEASURE_DIR := $(BUILD)/measure
+MEASURE_DIR := $(DESIGN_DIR)/measure
 MEASURE_RUN ?= $(DESIGN_DIR)
-MEASURE_DB = $(MEASURE_RUN)/final.odb
-MEASURE_DEF = $(MEASURE_RUN)/final.def
-MEASURE_NETLIST = $(MEASURE_RUN)/final.v
+MEASURE_DB = $(MEASURE_RUN)/6_eco.odb
+MEASURE_DEF = $(MEASURE_RUN)/6_eco.def
+MEASURE_NETLIST = $(MEASURE_RUN)/6_eco.v
 MEASURE_TREE_DB = $(MEASURE_RUN)/4_cts.odb
-MEASURE_CASES ?= tests/cases
-LAYER_RC_TABLE := flow/layer_rc.tcl
+MEASURE_CASES ?= $(VECTORS)
 $(shell mkdir -p $(MEASURE_DIR))
 
 # The specification's targets
@@ -101,8 +101,9 @@ LAYER_RC_SUMMARY = $(MEASURE_RUN)/5_route.summary.txt
 LAYER_RC_SPEF = $(MEASURE_RUN)/5_route.spef
 LAYER_RC_GLOBAL_DB = $(MEASURE_RUN)/5_1_grt.odb
 LAYER_RC_SETTINGS = --median-pct $(CAPACITANCE_MEDIAN_PCT) --high-pct $(CAPACITANCE_HIGH_PCT) --slack-ns $(SLACK_ERROR_NS)
-LAYER_RC_ENV = $(MEASURE_ENV) MEASURE_DB=$(MEASURE_DB) LAYER_RC_TABLE=$(LAYER_RC_TABLE) LAYER_RC_SPEF=$(LAYER_RC_SPEF) \
-	ROUTED_DB=$(MEASURE_DB) GLOBAL_DB=$(LAYER_RC_GLOBAL_DB)
+LAYER_RC_ROUTED_DB = $(MEASURE_RUN)/final.odb
+LAYER_RC_ENV = $(MEASURE_ENV) MEASURE_DB=$(LAYER_RC_ROUTED_DB) LAYER_RC_TABLE=$(LAYER_RC_TABLE) LAYER_RC_SPEF=$(LAYER_RC_SPEF) \
+	ROUTED_DB=$(LAYER_RC_ROUTED_DB) GLOBAL_DB=$(LAYER_RC_GLOBAL_DB)
 
 # $(call layer_rc_judge,NETS,REPORT)
 layer_rc_judge = python3 scripts/layer_rc.py record --nets $(1) --summary $(LAYER_RC_SUMMARY) \
@@ -118,17 +119,17 @@ layer_rc_lengths = $(LAYER_RC_ENV) LENGTHS=$(1) $(PNR) scripts/layer_rc_lengths.
 	grep '^layer rc:' $(MEASURE_DIR)/layer_rc_$(1)_lengths.log
 
 layer-rc:
-	@$(call measure_need,layer-rc,$(LAYER_RC_NETS) $(LAYER_RC_SUMMARY) $(LAYER_RC_SPEF) $(MEASURE_DB) $(KIT_DIR)/kit.tcl $(LAYER_RC_TABLE))
+	@$(call measure_need,layer-rc,$(LAYER_RC_NETS) $(LAYER_RC_SUMMARY) $(LAYER_RC_SPEF) $(LAYER_RC_ROUTED_DB) $(KIT_DIR)/kit.tcl $(LAYER_RC_TABLE))
 	@$(layer_rc_placement)
 	@$(call layer_rc_judge,$(LAYER_RC_NETS),layer_rc)
 
 # Rewrites the committed table from the newest route: fitted on half of the nets, judged on the rest
 layer-rc-fit:
-	@$(call measure_need,layer-rc,$(LAYER_RC_SPEF) $(MEASURE_DB) $(LAYER_RC_GLOBAL_DB) $(KIT_DIR)/kit.tcl)
+	@$(call measure_need,layer-rc,$(LAYER_RC_SPEF) $(LAYER_RC_ROUTED_DB) $(LAYER_RC_GLOBAL_DB) $(KIT_DIR)/kit.tcl)
 	@$(call layer_rc_lengths,routed)
 	@$(call layer_rc_lengths,estimator)
 	python3 scripts/layer_rc.py fit --spef $(LAYER_RC_SPEF) --routed-lengths $(MEASURE_DIR)/layer_rc_routed_lengths.txt \
-	  --estimator-lengths $(MEASURE_DIR)/layer_rc_estimator_lengths.tsv --design "the routed jerez_chn" \
+	  --estimator-lengths $(MEASURE_DIR)/layer_rc_estimator_lengths.tsv --design "the routed $(TOP)" \
 	  --table $(LAYER_RC_TABLE) --median-pct $(CAPACITANCE_MEDIAN_PCT)
 
 # The worst 5% of nets against the rest, from the inputs of layer-rc-fit

@@ -13,7 +13,7 @@ scan_source_cts = --def $(DESIGN_DIR)/4_cts.def
 scan_source_route = --netlist $(DESIGN_DIR)/final.v
 scan_source_eco = --netlist $(DESIGN_DIR)/6_eco.v
 
-SCAN_CHECK = scripts/scan_shift_check --kit $(KIT_DIR)/kit.tcl --layout '$(PNR)' --simulator '$(SIM_CHECK)'
+SCAN_CHECK = scripts/scan_shift_check --kit $(KIT_DIR)/kit.tcl --top $(TOP) --layout '$(PNR)' --simulator '$(SIM_CHECK)'
 RESET_CHECK = scripts/reset_x_check --kit $(KIT_DIR)/kit.tcl --simulator '$(SIM_CHECK)'
 
 scan-check:
@@ -26,11 +26,11 @@ scan-check-bad:
 	@$(MAKE) --no-print-directory scan-check STAGE=place
 	@bad=$(SIM_CHECK_DIR)/scan_bad; rm -rf $$bad; mkdir -p $$bad; \
 	python3 tests/cases/break_chain.py $(DESIGN_DIR)/3_place.def $$bad/open.def; \
-	python3 tests/cases/bypass_scan_flop.py $(SIM_CHECK_DIR)/scan_place/jerez_chn.v $(SCAN_CHAINS) $$bad/bypass.v 5 100; \
+	python3 tests/cases/bypass_scan_flop.py $(SIM_CHECK_DIR)/scan_place/$(TOP).v $(SCAN_CHAINS) $$bad/bypass.v 5 100; \
 	grep -v '^9 ' $(SCAN_CHAINS) > $$bad/no_chain_9.txt; \
 	for case in "open:--def $$bad/open.def --chains $(SCAN_CHAINS):is open" \
 	    "bypass:--netlist $$bad/bypass.v --chains $(SCAN_CHAINS):forks" \
-	    "no_chain_9:--netlist $(SIM_CHECK_DIR)/scan_place/jerez_chn.v --chains $$bad/no_chain_9.txt:chain 9 is not in"; do \
+	    "no_chain_9:--netlist $(SIM_CHECK_DIR)/scan_place/$(TOP).v --chains $$bad/no_chain_9.txt:chain 9 is not in"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; source=$${rest%%:*}; expected=$${rest#*:}; \
 	  if $(SCAN_CHECK) $$source --work $$bad/$$name --name "scan-check $$name" > $$bad/$$name.log 2>&1; then \
 	    cat $$bad/$$name.log; echo "scan-check passed the bad case $$name" >&2; exit 1; \

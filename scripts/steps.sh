@@ -1,7 +1,8 @@
 # Shared by the landing checks and the whole sign-off: one line per step. A step that cannot
 # run counts as failed. A step of the project's own that fails while its key stands in
 # signoff/pending is reported as open.
-mkdir -p build/ci
+STEP_LOGS=${STEP_LOGS:-build/ci}
+mkdir -p "$STEP_LOGS"
 passed=0
 failed=0
 failures=()
@@ -16,7 +17,7 @@ step() {
   local name="$1"
   local key="$2"
   shift 2
-  local log="build/ci/${name}.log"
+  local log="${STEP_LOGS}/${name}.log"
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
     passed=$((passed + 1))

@@ -43,7 +43,11 @@ module reset_x_tb;
   wire         ring_frame_out;
   wire  [15:0] scan_out;
 
+`ifdef JEREZ_CHN_L6
+  jerez_chn_l6 dut (
+`else
   jerez_chn dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .adc_i          (adc_i),

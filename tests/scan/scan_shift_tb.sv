@@ -10,7 +10,11 @@ module scan_shift_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
+`ifdef JEREZ_CHN_L6
+  jerez_chn_l6 dut (
+`else
   jerez_chn dut (
+`endif
     .clk            (clk),
     .rst_n          (1'b1),
     .adc_i          (14'd0),

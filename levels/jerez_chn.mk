@@ -1,0 +1,19 @@
+# jerez_chn: eight lanes and twelve macros, released as 1.0
+
+TOP := jerez_chn
+LANES := 8
+RTL_DEFINES :=
+DESIGN_FILE := design.json
+SIGNOFF_CONFIG := signoff/jerez_chn.toml
+VECTORS := tests/cases/jerez_chn
+MACRO_COUNT := 12
+
+# Outline, fixed from the netlist at RTL freeze by the specification's floorplan rule
+DIE_AREA := 0 0 2669.76 1927.80
+CORE_AREA := 30.24 30.24 2639.52 1897.56
+
+# Layer resistance and capacitance before routing, fitted on this level's own extraction
+LAYER_RC_TABLE := flow/layer_rc.tcl
+
+# Keys of this level's own checks in signoff/pending end in this
+PENDING_SUFFIX :=

@@ -1,0 +1,19 @@
+# jerez_chn_l6: the six-lane derivative with the ten macros of the memory plan
+
+TOP := jerez_chn_l6
+LANES := 6
+RTL_DEFINES := JEREZ_CHN_L6
+DESIGN_FILE := designs/jerez_chn_l6.json
+SIGNOFF_CONFIG := signoff/jerez_chn_l6.toml
+VECTORS := tests/cases/jerez_chn_l6
+MACRO_COUNT := 10
+
+# Outline, fixed from the derivative's first netlist by the specification's floorplan rule
+DIE_AREA := 0 0 2501.28 1803.06
+CORE_AREA := 30.24 30.24 2471.04 1772.82
+
+# Layer resistance and capacitance before routing, fitted on this level's own extraction
+LAYER_RC_TABLE := flow/layer_rc_l6.tcl
+
+# Keys of this level's own checks in signoff/pending end in this
+PENDING_SUFFIX := _l6

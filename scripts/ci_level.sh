@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# One level's landing checks: bench, coverage and mutants through sign-off, then the flow at full
+# size through detailed routing and the checks of the routed design
+set -uo pipefail
+cd "$(dirname "$0")/.."
+level="$1"
+STEP_LOGS="build/ci/$level"
+source scripts/steps.sh
+value() { make -s --no-print-directory LEVEL="$level" "print-$1"; }
+config=$(value SIGNOFF_CONFIG)
+suffix=$(value PENDING_SUFFIX)
+run_make() { make -s LEVEL="$level" THREADS=4 "$@"; }
+
+# Bench, coverage and mutants through sign-off
+step signoff-function "" signoff run "$config" --only lock,design,bench,coverage,mutants -j 4 \
+  --out "build/signoff/ci-function-$level"
+
+# Flow at full size through detailed routing
+step synthesis "" run_make synth
+step placement "" run_make place
+step floorplan-check "" run_make floorplan-check
+step signoff-early "" signoff run "$config" --early "build/$level/3_place.def" \
+  --out "build/signoff/ci-early-$level"
+step route "" run_make route
+step route-check "" run_make route-check route-check-bad
+
+# The routed netlist against the RTL
+step equivalence "" run_make -o route equiv-final equiv-final-bad
+
+# Scan chains and the four-state reset on the routed netlist
+step scan-shift "" run_make scan-check STAGE=route
+step scan-shift-bad "" run_make scan-check-bad
+step reset-four-state "reset_four_state$suffix" run_make reset-check STAGE=route
+step reset-four-state-bad "" run_make reset-check-bad
+
+close_steps
