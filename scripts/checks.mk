@@ -1,5 +1,6 @@
 # Landing checks and unit tests
-.PHONY: ci tools-check vectors-check unit unit-front unit-correlator unit-ring unit-top floorplan-check
+.PHONY: ci tools-check vectors-check unit unit-front unit-correlator unit-ring unit-top floorplan-check \
+	release-compare release-compare-bad
 
 ci:
 	scripts/ci_checks.sh
@@ -50,6 +51,28 @@ route-check-bad: route
 
 include scripts/equiv.mk
 include flow/views.mk
+
+# The level's netlist and layout against its release, where runs/ holds the release's hashes
+RELEASE_HASHES := runs/$(LEVEL)-1.0.sha256
+
+release-compare: eco-gds
+	scripts/release_compare.sh $(DESIGN_DIR) $(RELEASE_HASHES)
+
+# The comparison must fail on a netlist copy with one cell renamed and on a GDS copy with one byte changed
+release-compare-bad: eco-gds
+	@rm -rf $(DESIGN_DIR)/release_bad && mkdir -p $(DESIGN_DIR)/release_bad
+	@for name in synth.v 6_eco.def 6_eco.v; do ln -s $$(realpath $(DESIGN_DIR)/$$name) $(DESIGN_DIR)/release_bad/$$name; done
+	@rm $(DESIGN_DIR)/release_bad/synth.v
+	@sed '0,/^  sg13g2_/s/^  sg13g2_\(\w*\) /  sg13g2_\1 renamed_/' $(DESIGN_DIR)/synth.v > $(DESIGN_DIR)/release_bad/synth.v
+	@cp $(DESIGN_DIR)/6_eco.gds $(DESIGN_DIR)/release_bad/6_eco.gds
+	@python3 -c "import sys; f = open(sys.argv[1], 'r+b'); f.seek(-40, 2); b = f.read(1); f.seek(-40, 2); f.write(bytes([b[0] ^ 1]))" \
+	  $(DESIGN_DIR)/release_bad/6_eco.gds
+	@if scripts/release_compare.sh $(DESIGN_DIR)/release_bad $(RELEASE_HASHES) > $(DESIGN_DIR)/release_bad.log 2>&1; then \
+	  echo "the release comparison passed a changed netlist and GDS" >&2; exit 1; \
+	fi
+	@grep -E '^DIFFERS (synth.v|6_eco.gds) ' $(DESIGN_DIR)/release_bad.log
+	@[ $$(grep -c -E '^DIFFERS (synth.v|6_eco.gds) ' $(DESIGN_DIR)/release_bad.log) -eq 2 ]
+	@rm -rf $(DESIGN_DIR)/release_bad
 
 # Whole sign-off from a clean checkout, of every level or of those in SIGNOFF_LEVELS
 .PHONY: signoff

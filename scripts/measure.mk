@@ -123,14 +123,18 @@ layer-rc:
 	@$(layer_rc_placement)
 	@$(call layer_rc_judge,$(LAYER_RC_NETS),layer_rc)
 
-# Rewrites the committed table from the newest route: fitted on half of the nets, judged on the rest
+# Rewrites the committed table from the newest route: fitted on half of the nets, judged on the rest.
+# A level's first table is fitted on a route made with another table, named in LAYER_RC_TABLE,
+# and written to LAYER_RC_FIT_TABLE.
+LAYER_RC_FIT_TABLE ?= $(LAYER_RC_TABLE)
+
 layer-rc-fit:
 	@$(call measure_need,layer-rc,$(LAYER_RC_SPEF) $(LAYER_RC_ROUTED_DB) $(LAYER_RC_GLOBAL_DB) $(KIT_DIR)/kit.tcl)
 	@$(call layer_rc_lengths,routed)
 	@$(call layer_rc_lengths,estimator)
 	python3 scripts/layer_rc.py fit --spef $(LAYER_RC_SPEF) --routed-lengths $(MEASURE_DIR)/layer_rc_routed_lengths.txt \
 	  --estimator-lengths $(MEASURE_DIR)/layer_rc_estimator_lengths.tsv --design "the routed $(TOP)" \
-	  --table $(LAYER_RC_TABLE) --median-pct $(CAPACITANCE_MEDIAN_PCT)
+	  --table $(LAYER_RC_FIT_TABLE) --median-pct $(CAPACITANCE_MEDIAN_PCT)
 
 # The worst 5% of nets against the rest, from the inputs of layer-rc-fit
 layer-rc-tail:
