@@ -6,8 +6,33 @@ solid-state marine radar processor. It takes one complex ADC sample per
 cycle at 125 MS/s, splits the stream into the short, medium and long
 subpulse bands, compresses each band against its replica, normalizes it
 by range and blends the three range zones into one output stream for the
-detection block. It is closed as one flat level, ``jerez_chn``, in IHP
-SG13G2 at 125 MHz (8.0 ns at the slow corner, 1.08 V, 125 C).
+detection block. It is closed flat in IHP SG13G2 at 125 MHz (8.0 ns at
+the slow corner, 1.08 V, 125 C), in two levels from the same RTL and the
+same flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lanes
+     - macros
+     - role
+   * - ``jerez_chn``
+     - 8
+     - 12
+     - release 1.0
+   * - ``jerez_chn_l6``
+     - 6
+     - 10
+     - the derivative, with the memory set of the requirements
+
+The derivative is the top RTL file read with the define
+``JEREZ_CHN_L6``, which names the module ``jerez_chn_l6`` and sets
+``LANES`` to 6. Every instance path below the top is the same in both,
+so both blocks' views can sit in one chip library. Each level keeps its
+own values (outline, lane count, macro count, layer table, vector
+folder, pending keys) in ``levels/LEVEL.mk``, and ``make LEVEL=...``
+selects it.
 
 The behaviour at the ports and registers is given bit for bit in the
 document *Jerez-CHN interface*, and the reference model follows it. This
@@ -88,12 +113,16 @@ at ``20 W + t`` for cycle *t*. The macro is read in every one of those
 cycles, so its port is fully used while the band runs, and ring access
 to a running lane's replica is refused.
 
-``LANES`` is 8, set from the first synthesis (the run record of the
-first synthesis gives the figures). The planned lane map gives the short
-band lane 0, the medium band lanes 1 to 3, and the long band lanes 4 to
-7. The delay lines are therefore 20, 60 and 80 samples long and 160
-replica taps are applied per output sample. The twelve waveform sets of 20 taps use 240 of
-the 256 words of each replica macro.
+``LANES`` is 8 in ``jerez_chn``, set from the first synthesis (the run
+record of the first synthesis gives the figures). Its lane map gives the
+short band lane 0, the medium band lanes 1 to 3, and the long band lanes
+4 to 7. The delay lines are therefore 20, 60 and 80 samples long and 160
+replica taps are applied per output sample. In ``jerez_chn_l6`` the
+planned map gives the short band lane 0, the medium band lanes 1 and 2
+and the long band lanes 3 to 5, so the delay lines are 20, 40 and 60
+samples long and 120 taps are applied per output sample. The lane map is
+a register, so either block runs any map that software writes. The twelve
+waveform sets of 20 taps use 240 of the 256 words of each replica macro.
 
 A target whose echo starts in cell *c* peaks in frame ``c + 20 n - 1``
 of a band with *n* lanes. The band writes frame *k* as cell
@@ -283,13 +312,46 @@ power straps.
      - 2639.52, 1897.56
      - 2609.28 x 1867.32 um
 
-The die area meets the goal of at most 5,150,000 um2. The floorplan
+The derivative ``jerez_chn_l6`` takes its outline by the same rule from
+its own first netlist. Its floorplan stage on commit 1316d66 counts
+1,817,401 um2 of standard cells after scan insertion (13,731 flops) and
+819,731 um2 of macros. At 62% the core needs 2,637,132 / 0.62 =
+4,253,439 um2. At 1.4:1 it is sqrt(4,253,439 / 1.4) = 1743.0 um tall,
+rounded to 461 rows, or 1742.58 um. The width is then
+4,253,439 / 1742.58 = 2440.9 um, rounded to 5,085 sites, or 2440.80 um.
+That gives an aspect of 1.401 and a starting utilization of 62.00%, with
+the same margin of eight rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - die area
+   * - ``jerez_chn``
+     - 0, 0 to 2669.76, 1927.80
+     - 30.24, 30.24 to 2639.52, 1897.56
+     - 5,146,763 um2
+   * - ``jerez_chn_l6``
+     - 0, 0 to 2501.28, 1803.06
+     - 30.24, 30.24 to 2471.04, 1772.82
+     - 4,509,958 um2
+
+The die area of ``jerez_chn`` meets its goal of at most 5,150,000 um2.
+Each level's file holds its outline as these fixed numbers. The floorplan
 script places exactly this outline, and the floorplan check holds the
 placed design to it. A later netlist change, such as a few registers
 fewer, moves the starting utilization a little but never the outline. The
 floorplan stage prints the utilization that it gets with the netlist
 at hand: 2,100,513 um2 of cells and 61.97% on the RTL after its one change
 (final run, commit eb33bcc).
+
+The derivative's floorplan is the same script on its own netlist: three
+replica macros on the north row (lanes 0, 2 and 4) and three on the south
+row (lanes 1, 3 and 5), packed against the same east column, and the
+regions sized from each group's area. Its west region ends at x = 660.2
+um, where ``jerez_chn``'s ends at 680.2 um.
 
 The units are grouped into three regions, from west to east.
 

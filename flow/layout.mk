@@ -46,7 +46,7 @@ place: floorplan
 
 # The small picture for the documents, in 16 colours
 layout-picture: place
-	magick $(DESIGN_DIR)/3_place.png -resize 700x -colors 16 +dither doc/layout_placed.png
+	magick $(DESIGN_DIR)/3_place.png -resize 700x -colors 16 +dither doc/layout_placed$(LEVEL_SUFFIX).png
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --kit $(KIT_DIR)/kit.tcl --flow flow \

@@ -15,5 +15,5 @@ CORE_AREA := 30.24 30.24 2639.52 1897.56
 # Layer resistance and capacitance before routing, fitted on this level's own extraction
 LAYER_RC_TABLE := flow/layer_rc.tcl
 
-# Keys of this level's own checks in signoff/pending end in this
-PENDING_SUFFIX :=
+# Ending of this level's keys in signoff/pending and of its pictures in doc/
+LEVEL_SUFFIX :=

@@ -40,11 +40,11 @@ include tests/formal/formal.mk
 
 # Router violations and slack of the routed design, against the pending list
 route-check: route
-	python3 scripts/check_route.py $(DESIGN_DIR)/5_route.summary.txt --key-suffix '$(PENDING_SUFFIX)'
+	python3 scripts/check_route.py $(DESIGN_DIR)/5_route.summary.txt --key-suffix '$(LEVEL_SUFFIX)'
 
 route-check-bad: route
 	@sed 's/^router_violations .*/router_violations 3/' $(DESIGN_DIR)/5_route.summary.txt > $(DESIGN_DIR)/bad_route.summary.txt
-	@if python3 scripts/check_route.py $(DESIGN_DIR)/bad_route.summary.txt --key-suffix '$(PENDING_SUFFIX)' > $(LAYOUT_LOGS)/bad_route.log 2>&1; then \
+	@if python3 scripts/check_route.py $(DESIGN_DIR)/bad_route.summary.txt --key-suffix '$(LEVEL_SUFFIX)' > $(LAYOUT_LOGS)/bad_route.log 2>&1; then \
 	  echo "the route check passed three router violations" >&2; exit 1; \
 	fi
 	@grep '^FAIL router_violations 3' $(LAYOUT_LOGS)/bad_route.log
@@ -90,4 +90,4 @@ include scripts/measure.mk
 final-picture: eco
 	QT_QPA_PLATFORM=offscreen KIT_SETUP=$(KIT_DIR)/kit.tcl PICTURE_DEF=$(DESIGN_DIR)/6_eco.def \
 	  PICTURE=$(DESIGN_DIR)/6_eco.png $(LAYOUT_VIEWER) flow/picture.tcl > $(LAYOUT_LOGS)/6_picture.log 2>&1
-	magick $(DESIGN_DIR)/6_eco.png -resize 700x -colors 16 +dither doc/layout.png
+	magick $(DESIGN_DIR)/6_eco.png -resize 700x -colors 16 +dither doc/layout$(LEVEL_SUFFIX).png

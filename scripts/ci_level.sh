@@ -8,7 +8,7 @@ STEP_LOGS="build/ci/$level"
 source scripts/steps.sh
 value() { make -s --no-print-directory LEVEL="$level" "print-$1"; }
 config=$(value SIGNOFF_CONFIG)
-suffix=$(value PENDING_SUFFIX)
+suffix=$(value LEVEL_SUFFIX)
 run_make() { make -s LEVEL="$level" THREADS=4 "$@"; }
 
 # Bench, coverage and mutants through sign-off

@@ -7,7 +7,7 @@ STEP_LOGS="build/ci/signoff-$level"
 source scripts/steps.sh
 value() { make -s --no-print-directory LEVEL="$level" "print-$1"; }
 config=$(value SIGNOFF_CONFIG)
-suffix=$(value PENDING_SUFFIX)
+suffix=$(value LEVEL_SUFFIX)
 name=$(basename "$config" .toml)
 run_make() { make -s LEVEL="$level" "$@"; }
 
