@@ -42,11 +42,11 @@ measure_bad = if grep -q '^PASS $(1):' $(MEASURE_DIR)/$(2).log; then \
 	grep -E '^FAIL $(1):.*$(3)' $(MEASURE_DIR)/$(2).log || { echo "$(1) did not fail on $(3) with $(2)" >&2; exit 1; }
 
 .PHONY: measure measure-bad clock-skew clock-skew-bad idle-power idle-power-bad layer-rc layer-rc-fit layer-rc-tail \
-	layer-rc-bad tm2-spacing tm2-spacing-bad
+	layer-rc-bad tm2-spacing tm2-spacing-bad worst-paths worst-paths-bad
 
 measure: clock-skew idle-power layer-rc tm2-spacing
 
-measure-bad: clock-skew-bad idle-power-bad layer-rc-bad tm2-spacing-bad
+measure-bad: clock-skew-bad idle-power-bad layer-rc-bad tm2-spacing-bad worst-paths-bad
 
 # Clock skew and insertion delay
 CLOCK_SKEW_SETTINGS = CLOCK_SKEW_NS=$(CLOCK_SKEW_NS) CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS)
@@ -165,3 +165,27 @@ tm2-spacing-bad:
 	@$(TM2_SPACING) $(MEASURE_DIR)/bad_crowd_top_metal.def > $(MEASURE_DIR)/bad_crowd_top_metal.log 2>&1 || true
 	@$(call measure_bad,tm2-spacing,bad_crowd_top_metal,wide pairs closer)
 	@rm -f $(MEASURE_DIR)/bad_crowd_top_metal.def
+
+# Worst setup path of each mode at the slow corner and worst hold path at the fast corner, from the
+# sign-off run's own path reports, for the run record
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+WORST_PATHS = python3 scripts/worst_paths.py --modes func shift --slow-corner slow_1p08V_125C --fast-corner fast_1p32V_m40C
+
+worst-paths:
+	@$(WORST_PATHS) --timing $(SIGNOFF_RUN)/timing --output $(DESIGN_DIR)/worst_paths.txt
+
+# The paths must fail on a report line that they can't read, on a slack that its path's times do
+# not give, on an empty report and on a missing one
+worst-paths-bad:
+	@for damage in unreadable inconsistent empty missing; do \
+	  python3 tests/cases/damage_timing_reports.py $(SIGNOFF_RUN)/timing $(MEASURE_DIR)/bad_timing_$$damage $$damage || exit 1; \
+	  if $(WORST_PATHS) --timing $(MEASURE_DIR)/bad_timing_$$damage --output $(MEASURE_DIR)/bad_worst_paths_$$damage.txt \
+	    > $(MEASURE_DIR)/bad_worst_paths_$$damage.log 2>&1; then \
+	    echo "worst-paths passed the $$damage reports" >&2; exit 1; \
+	  fi; \
+	done
+	@$(call measure_bad,worst-paths,bad_worst_paths_unreadable,line [0-9]+: .*library set-up time)
+	@$(call measure_bad,worst-paths,bad_worst_paths_inconsistent,give a slack of)
+	@$(call measure_bad,worst-paths,bad_worst_paths_empty,holds no path)
+	@$(call measure_bad,worst-paths,bad_worst_paths_missing,shift/slow_1p08V_125C/setup.rpt is missing)
+	@rm -rf $(MEASURE_DIR)/bad_timing_*
