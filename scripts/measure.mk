@@ -42,7 +42,7 @@ measure_bad = if grep -q '^PASS $(1):' $(MEASURE_DIR)/$(2).log; then \
 	grep -E '^FAIL $(1):.*$(3)' $(MEASURE_DIR)/$(2).log || { echo "$(1) did not fail on $(3) with $(2)" >&2; exit 1; }
 
 .PHONY: measure measure-bad clock-skew clock-skew-bad idle-power idle-power-bad layer-rc layer-rc-fit layer-rc-tail \
-	layer-rc-bad tm2-spacing tm2-spacing-bad worst-paths worst-paths-bad
+	layer-rc-bad layer-rc-cross layer-rc-cross-bad tm2-spacing tm2-spacing-bad worst-paths worst-paths-bad
 
 measure: clock-skew idle-power layer-rc tm2-spacing
 
@@ -148,6 +148,44 @@ layer-rc-bad:
 	@( $(call layer_rc_judge,$(MEASURE_DIR)/bad_layer_rc_nets.tsv,bad_layer_rc) ) > $(MEASURE_DIR)/bad_layer_rc.log 2>&1 || true
 	@$(call measure_bad,layer-rc,bad_layer_rc,median [+-][0-9.]+% beyond)
 	@rm -f $(MEASURE_DIR)/bad_layer_rc_nets.tsv
+
+# Another table, such as another level's, in place of the level's own: the judged figures from the
+# same global-route database and extraction, the capacitance by the estimator's own lengths and the
+# slack from timing runs at global route with OTHER_TABLE loaded. Recorded, not judged.
+OTHER_TABLE ?= $(CROSS_LAYER_RC_TABLE)
+LAYER_RC_CROSS_SCENES := func:$(FUNC_SDC):slow func:$(FUNC_SDC):fast shift:$(SHIFT_SDC):slow shift:$(SHIFT_SDC):fast
+LAYER_RC_CROSS_SLACKS = $(MEASURE_DIR)/layer_rc_cross_slacks.txt
+
+# $(call layer_rc_cross_run,ESTIMATE,MODE,SDC,CORNER): one mode at one corner, in a session of its own
+layer_rc_cross_run = log=$(MEASURE_DIR)/layer_rc_cross_$(1)_$(2)_$(4).log; \
+	$(MEASURE_ENV) LAYER_RC_TABLE=$(OTHER_TABLE) GLOBAL_DB=$(LAYER_RC_GLOBAL_DB) ROUTED_DB=$(LAYER_RC_ROUTED_DB) \
+	  LAYER_RC_SPEF=$(LAYER_RC_SPEF) ESTIMATE=$(1) MODE=$(2) SDC=$(3) CORNER=$(4) $(PNR) scripts/layer_rc_cross.tcl > $$log 2>&1 \
+	  || { tail -n 20 $$log; echo "FAIL layer-rc-cross: the $(1) timing of $(2) at $(4) stopped"; exit 1; }; \
+	grep '^layer rc cross:' $$log >> $(LAYER_RC_CROSS_SLACKS) || { echo "FAIL layer-rc-cross: no slack in $$log"; exit 1; }
+
+layer-rc-cross:
+	@[ -n "$(OTHER_TABLE)" ] || { echo "FAIL layer-rc-cross: give the table as OTHER_TABLE=path"; exit 1; }
+	@$(call measure_need,layer-rc-cross,$(OTHER_TABLE) $(LAYER_RC_NETS) $(LAYER_RC_SUMMARY) $(LAYER_RC_SPEF) \
+	  $(LAYER_RC_GLOBAL_DB) $(LAYER_RC_ROUTED_DB) $(KIT_DIR)/kit.tcl)
+	@rm -f $(MEASURE_DIR)/layer_rc_cross.txt $(LAYER_RC_CROSS_SLACKS)
+	@( $(call layer_rc_lengths,estimator) ) || { echo "FAIL layer-rc-cross: no estimator lengths"; exit 1; }
+	@$(foreach scene,$(LAYER_RC_CROSS_SCENES),$(foreach estimate,global routed,\
+	  $(call layer_rc_cross_run,$(estimate),$(word 1,$(subst :, ,$(scene))),$(word 2,$(subst :, ,$(scene))),$(word 3,$(subst :, ,$(scene))));))
+	@python3 scripts/layer_rc.py cross --table $(OTHER_TABLE) --estimator-lengths $(MEASURE_DIR)/layer_rc_estimator_lengths.tsv \
+	  --nets $(LAYER_RC_NETS) --slacks $(LAYER_RC_CROSS_SLACKS) --summary $(LAYER_RC_SUMMARY) --design $(MEASURE_RUN) \
+	  --scenes $(foreach scene,$(LAYER_RC_CROSS_SCENES),'$(word 1,$(subst :, ,$(scene))) $(word 3,$(subst :, ,$(scene)))') \
+	  --report $(MEASURE_DIR)/layer_rc_cross.txt || { echo "FAIL layer-rc-cross: no figures"; exit 1; }
+
+# The measurement must stop on a table that gives Metal5 no values, in a folder of its own
+layer-rc-cross-bad:
+	@rm -rf $(MEASURE_DIR)/bad_cross && mkdir -p $(MEASURE_DIR)/bad_cross
+	@python3 tests/cases/drop_layer_value.py $(or $(OTHER_TABLE),$(LAYER_RC_TABLE)) Metal5 $(MEASURE_DIR)/bad_cross/table.tcl
+	@if $(MAKE) -s --no-print-directory layer-rc-cross OTHER_TABLE=$(MEASURE_DIR)/bad_cross/table.tcl \
+	  MEASURE_DIR=$(MEASURE_DIR)/bad_cross MEASURE_RUN=$(MEASURE_RUN) > $(MEASURE_DIR)/bad_cross.log 2>&1; then \
+	  echo "layer-rc-cross ran with a table that gives Metal5 no values" >&2; exit 1; \
+	fi
+	@grep -E '^FAIL layer-rc-cross:' $(MEASURE_DIR)/bad_cross.log && grep 'gives no capacitance for Metal5' $(MEASURE_DIR)/bad_cross.log
+	@rm -rf $(MEASURE_DIR)/bad_cross
 
 # TopMetal2 spacing on the final layout
 TM2_SPACING = python3 scripts/check_tm2_spacing.py
