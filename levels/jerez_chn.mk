@@ -15,5 +15,8 @@ CORE_AREA := 30.24 30.24 2639.52 1897.56
 # Layer resistance and capacitance before routing, fitted on this level's own extraction
 LAYER_RC_TABLE := flow/layer_rc.tcl
 
+# No other level's layer table is measured on this level's route
+CROSS_LAYER_RC_TABLE :=
+
 # Keys of this level's own checks in signoff/pending end in this
 PENDING_SUFFIX :=

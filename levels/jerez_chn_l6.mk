@@ -15,5 +15,8 @@ CORE_AREA := 30.24 30.24 2471.04 1772.82
 # Layer resistance and capacitance before routing, fitted on this level's own extraction
 LAYER_RC_TABLE := flow/layer_rc_l6.tcl
 
+# jerez_chn's layer table, measured on this level's route for its run record
+CROSS_LAYER_RC_TABLE := flow/layer_rc.tcl
+
 # Keys of this level's own checks in signoff/pending end in this
 PENDING_SUFFIX := _l6

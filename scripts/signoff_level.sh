@@ -9,6 +9,7 @@ value() { make -s --no-print-directory LEVEL="$level" "print-$1"; }
 config=$(value SIGNOFF_CONFIG)
 suffix=$(value PENDING_SUFFIX)
 name=$(basename "$config" .toml)
+cross_table=$(value CROSS_LAYER_RC_TABLE)
 run_make() { make -s LEVEL="$level" "$@"; }
 
 # Layout to the GDS after the ECO stage
@@ -37,6 +38,9 @@ step clock-skew "clock_skew$suffix" run_make clock-skew
 step idle-power "idle_power$suffix" run_make idle-power
 step layer-rc "layer_rc$suffix" run_make layer-rc
 step tm2-spacing "tm2_spacing$suffix" run_make tm2-spacing
+if [ -n "$cross_table" ]; then
+  step layer-rc-cross "" run_make layer-rc-cross layer-rc-cross-bad
+fi
 step measure-bad "" run_make measure-bad
 
 # Worst paths of the signed-off layout, for the run record
