@@ -205,16 +205,21 @@ tm2-spacing-bad:
 	@rm -f $(MEASURE_DIR)/bad_crowd_top_metal.def
 
 # Worst setup path of each mode at the slow corner and worst hold path at the fast corner, from the
-# sign-off run's own path reports, for the run record
+# sign-off run's own path reports, with the wires inside the data path from its extraction, for the
+# run record
 SIGNOFF_RUN ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
-WORST_PATHS = python3 scripts/worst_paths.py --modes func shift --slow-corner slow_1p08V_125C --fast-corner fast_1p32V_m40C
+kit_libraries = $$(echo 'source $(KIT_DIR)/kit.tcl; puts $$$(1)_LIB_FILES' | tclsh)
+WORST_PATHS = python3 scripts/worst_paths.py --modes func shift --slow-corner slow_1p08V_125C --fast-corner fast_1p32V_m40C \
+	--slow-liberty $(call kit_libraries,SLOW) --fast-liberty $(call kit_libraries,FAST) --parasitics $(SIGNOFF_RUN)/parasitics
 
 worst-paths:
+	@$(call measure_need,worst-paths,$(KIT_DIR)/kit.tcl)
 	@$(WORST_PATHS) --timing $(SIGNOFF_RUN)/timing --output $(DESIGN_DIR)/worst_paths.txt
 
 # The paths must fail on a report line that they can't read, on a slack that its path's times do
-# not give, on an empty report and on a missing one
+# not give, on an empty report, on a missing one and without the extraction
 worst-paths-bad:
+	@$(call measure_need,worst-paths,$(KIT_DIR)/kit.tcl)
 	@for damage in unreadable inconsistent empty missing; do \
 	  python3 tests/cases/damage_timing_reports.py $(SIGNOFF_RUN)/timing $(MEASURE_DIR)/bad_timing_$$damage $$damage || exit 1; \
 	  if $(WORST_PATHS) --timing $(MEASURE_DIR)/bad_timing_$$damage --output $(MEASURE_DIR)/bad_worst_paths_$$damage.txt \
@@ -222,8 +227,13 @@ worst-paths-bad:
 	    echo "worst-paths passed the $$damage reports" >&2; exit 1; \
 	  fi; \
 	done
+	@if $(WORST_PATHS) --timing $(SIGNOFF_RUN)/timing --parasitics $(MEASURE_DIR)/bad_timing_missing \
+	  --output $(MEASURE_DIR)/bad_worst_paths_parasitics.txt > $(MEASURE_DIR)/bad_worst_paths_parasitics.log 2>&1; then \
+	  echo "worst-paths passed without the extraction" >&2; exit 1; \
+	fi
 	@$(call measure_bad,worst-paths,bad_worst_paths_unreadable,line [0-9]+: .*library set-up time)
 	@$(call measure_bad,worst-paths,bad_worst_paths_inconsistent,give a slack of)
 	@$(call measure_bad,worst-paths,bad_worst_paths_empty,holds no path)
 	@$(call measure_bad,worst-paths,bad_worst_paths_missing,shift/slow_1p08V_125C/setup.rpt is missing)
+	@$(call measure_bad,worst-paths,bad_worst_paths_parasitics,slow_1p08V_125C.spef is missing)
 	@rm -rf $(MEASURE_DIR)/bad_timing_*

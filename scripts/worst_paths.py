@@ -3,6 +3,7 @@
 their delay goes, from the sign-off run's full path reports."""
 
 import argparse
+import collections
 import re
 import sys
 from pathlib import Path
@@ -22,6 +23,10 @@ LABELS = {"clock source latency", "clock network delay (propagated)", "input ext
 
 # Times are printed to 4 digits, so sums of rounded steps may miss their total by this much a step
 ROUNDING = 0.0001
+
+# An Elmore delay off by more than this from a wire that the report does show means a misread net
+WIRE_TOLERANCE_NS = 0.01
+WIRE_TOLERANCE_SHARE = 0.5
 
 
 class Unreadable(Exception):
@@ -142,6 +147,7 @@ def analyse(entry):
     if not data or any(point.kind == "label" for point in data):
         raise Unreadable(f"{where} has no data path or a label inside it")
     entry["data"] = entry["arrival"] - data_start
+    entry["data_points"] = data
     entry["cells"] = [point for point in data if point.kind == "driver"]
     entry["wires"] = [point for point in data if point.kind == "input"]
     entry["endpoint_pin"] = data[-1].name
@@ -186,13 +192,210 @@ def analyse(entry):
     return entry
 
 
+def instance_of(pin):
+    return pin.rsplit("/", 1)[0] if "/" in pin else None
+
+
+def read_pin_capacitances(files):
+    """Input capacitance in pF of each cell's pins, a bus's own value standing for its bits."""
+    capacitances = {}
+    for file in files:
+        cell = pin = None
+        scale = 1.0
+        for line in Path(file).read_text().splitlines():
+            text = line.strip()
+            match = re.match(r"capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(pf|ff)\s*\)", text, re.IGNORECASE)
+            if match:
+                scale = float(match.group(1)) * (1.0 if match.group(2).lower() == "pf" else 1e-3)
+                continue
+            match = re.match(r"cell\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
+            if match:
+                cell, pin = match.group(1), None
+                continue
+            match = re.match(r"(?:pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r"capacitance\s*:\s*([0-9.eE+-]+)", text)
+            if match and cell and pin:
+                capacitances[(cell, pin)] = float(match.group(1)) * scale
+    if not capacitances:
+        raise Unreadable(f"no pin capacitance in {' '.join(map(str, files))}")
+    return capacitances
+
+
+def read_parasitics(spef, drivers, instances):
+    """The RC network of each net that one of the driver pins drives, by that pin's name."""
+    units = {"PF": 1.0, "FF": 1e-3, "OHM": 1.0, "KOHM": 1e3}
+    ids, nets = {}, {}
+    capacitance_unit = resistance_unit = None
+    in_map = False
+    with open(spef) as lines:
+        for line in lines:
+            if line.startswith("*C_UNIT") or line.startswith("*R_UNIT"):
+                words = line.split()
+                value = float(words[1]) * units[words[2].upper()]
+                if line.startswith("*C_UNIT"):
+                    capacitance_unit = value
+                else:
+                    resistance_unit = value
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith("*D_NET"):
+                in_map = False
+                pins, driver = {}, None
+                section = "*END"
+                for line in lines:
+                    words = line.split()
+                    if words[:1] in (["*CAP"], ["*RES"], ["*END"]):
+                        section = words[0]
+                        break
+                    if words[:1] == ["*I"]:
+                        number, pin = words[1].rsplit(":", 1)
+                        name = f"{ids[number]}/{pin}" if number in ids else None
+                        cell = words[words.index("*D") + 1] if "*D" in words else None
+                        if words[2] == "O":
+                            driver = (words[1], name)
+                        else:
+                            pins[words[1]] = (name, cell, pin)
+                    elif words[:1] == ["*P"]:
+                        if words[2] == "I":
+                            driver = (words[1], words[1])
+                        else:
+                            pins[words[1]] = (words[1], None, None)
+                wanted = driver is not None and driver[1] in drivers
+                capacitors, resistors = collections.defaultdict(float), []
+                resistances = section == "*RES"
+                for line in lines if section != "*END" else ():
+                    if line.startswith("*END"):
+                        break
+                    if not wanted:
+                        continue
+                    words = line.split()
+                    if line.startswith("*RES"):
+                        resistances = True
+                    elif len(words) == 4 and resistances:
+                        resistors.append((words[1], words[2], float(words[3]) * resistance_unit))
+                    elif len(words) in (3, 4) and not resistances:
+                        # Coupling counts as ground, at this net's own node
+                        capacitors[words[1]] += float(words[-1]) * capacitance_unit
+                    elif words:
+                        raise Unreadable(f"{spef}: unreadable line {line.strip()}")
+                if wanted:
+                    nets[driver[1]] = (driver[0], pins, capacitors, resistors)
+            elif in_map:
+                words = line.split()
+                if len(words) == 2 and words[0].startswith("*") and words[1].replace("\\", "") in instances:
+                    ids[words[0]] = words[1].replace("\\", "")
+    if capacitance_unit is None or resistance_unit is None:
+        raise Unreadable(f"{spef} gives no units")
+    missing = sorted(set(drivers) - set(nets))
+    if missing:
+        raise Unreadable(f"{spef} has no net driven by {missing[0]}")
+    return nets
+
+
+def elmore_delays(net, pin_capacitances):
+    """Elmore delay in ns from the driver to each named pin, with the pins' own capacitance at their nodes."""
+    root, pins, capacitors, resistors = net
+    neighbours = collections.defaultdict(list)
+    for one, other, resistance in resistors:
+        neighbours[one].append((other, resistance))
+        neighbours[other].append((one, resistance))
+    load = dict(capacitors)
+    for node, (_, cell, pin) in pins.items():
+        if cell is not None:
+            capacitance = pin_capacitances.get((cell, pin), pin_capacitances.get((cell, re.sub(r"\[\d+\]$", "", pin))))
+            if capacitance is None:
+                raise Unreadable(f"no input capacitance for {cell} pin {pin}")
+            load[node] = load.get(node, 0.0) + capacitance
+
+    # A resistor that closes a loop is left out, as the tree reaches every node without it
+    order, parent = [root], {root: (None, 0.0)}
+    for node in order:
+        for other, resistance in neighbours[node]:
+            if other not in parent:
+                parent[other] = (node, resistance)
+                order.append(other)
+    downstream = {node: load.get(node, 0.0) for node in order}
+    for node in reversed(order[1:]):
+        downstream[parent[node][0]] += downstream[node]
+    delay = {root: 0.0}
+    for node in order[1:]:
+        above, resistance = parent[node]
+        delay[node] = delay[above] + resistance * downstream[node]
+    return {name: 1e-3 * delay[node] for node, (name, _, _) in pins.items() if name and node in delay}
+
+
+def read_net_derates(sdc):
+    """Early and late derate of net delays across the design, from the constraints as read."""
+    derates, by_nets = {"early": 1.0, "late": 1.0}, set()
+    for line in Path(sdc).read_text().splitlines():
+        words = line.split()
+        if words[:1] != ["set_timing_derate"] or not re.fullmatch(r"[0-9.]+", words[-1]):
+            continue
+        # Derates of cells, of clock paths alone or of named objects do not reach these wires
+        options = set(words[1:-1])
+        if not options <= {"-early", "-late", "-net_delay", "-data", "-clock"}:
+            continue
+        if "-clock" in options and "-data" not in options:
+            continue
+        for side in [side for side in ("early", "late") if f"-{side}" in options] or ["early", "late"]:
+            if "-net_delay" in options or side not in by_nets:
+                derates[side] = float(words[-1])
+                if "-net_delay" in options:
+                    by_nets.add(side)
+    return derates
+
+
+def estimate_wires(paths, spef, pin_capacitances):
+    """The wire into each data path stage by its Elmore delay, derated, and the same for every input pin that the
+    report shows after a driver, which checks the estimate."""
+    drivers, instances = set(), set()
+    for path in paths:
+        points = [point for point in path["arrival_points"] + path["required_points"] if point.kind != "label"]
+        for before, after in zip(points, points[1:]):
+            if before.kind == "driver":
+                drivers.add(before.name)
+                instances.update(filter(None, (instance_of(before.name), instance_of(after.name))))
+    nets = read_parasitics(spef, drivers, instances)
+    delays = {}
+
+    def wire(path, driver, chosen, pin=None, instance=None):
+        if driver.name not in delays:
+            delays[driver.name] = elmore_delays(nets[driver.name], pin_capacitances)
+        found = [value for name, value in delays[driver.name].items()
+                 if name == pin or (instance is not None and instance_of(name) == instance)]
+        if not found:
+            raise Unreadable(f"the net of {driver.name} reaches no pin of {pin or instance}")
+        return chosen(found) * path["derate"]
+
+    for path in paths:
+        chosen = max if path["type"] == "max" else min
+        data = path["data_points"]
+        path["folded"] = {}
+        for before, after in zip(data, data[1:]):
+            if before.kind == "driver" and after.kind == "driver":
+                path["folded"][after.name] = wire(path, before, chosen, instance=instance_of(after.name))
+        path["checked"] = []
+        points = [point for point in path["arrival_points"] + path["required_points"] if point.kind != "label"]
+        for before, after in zip(points, points[1:]):
+            if before.kind == "driver" and after.kind == "input":
+                estimate = wire(path, before, chosen, pin=after.name)
+                path["checked"].append((after.name, after.delay, estimate))
+                if abs(estimate - after.delay) > WIRE_TOLERANCE_NS + WIRE_TOLERANCE_SHARE * after.delay:
+                    raise Unreadable(f"the Elmore delay of {before.name} to {after.name} is {estimate:.4f}, "
+                                     f"and the report gives {after.delay:.4f}")
+
+
 def clock_name(clock):
     return f"{clock[0]} {clock[1]}" if clock else "no clock"
 
 
 def describe(side, mode, corner, path):
-    cell_time = sum(point.delay for point in path["cells"])
-    wire_time = sum(point.delay for point in path["wires"])
+    reported_wires = sum(point.delay for point in path["wires"])
+    folded = sum(path["folded"].values())
+    cell_time = sum(point.delay for point in path["cells"]) - folded
     largest = sorted(path["cells"], key=lambda point: -point.delay)[:3]
     capture = (f"capture clock latency {path['capture_latency']:.4f}" if path["capture_clock"]
                else f"no capture clock ({path['limit']} {path['required_points'][0].time:.4f})")
@@ -204,57 +407,80 @@ def describe(side, mode, corner, path):
     launch = f"launch clock latency {path['launch_latency']:.4f}"
     if path["input_delay"] is not None:
         launch += f", input delay {path['input_delay']:.4f}"
-    lines = [f"{side} {mode} {corner}: slack {path['slack']:.4f} ns ({path['verdict']}), {path['check']} check, "
-             f"path group {path['group']}",
-             f"  from {path['start']} ({clock_name(path['launch_clock'])}) to {path['endpoint_pin']} "
-             f"({clock_name(path['capture_clock'])})",
-             f"  {launch}; data path {path['data']:.4f} = cells {cell_time:.4f} in {len(path['cells'])} stages"
-             f" + wires {wire_time:.4f} at {len(path['wires'])} input pin{'' if len(path['wires']) == 1 else 's'}",
-             f"  {capture}; " + ", ".join(terms) + f" (required {path['required']:.4f}, arrival {path['arrival']:.4f})",
-             "  largest stages: " + ", ".join(f"{point.name} ({point.cell}) {point.delay:.4f}" for point in largest)]
-    return lines
+    pins = len(path["wires"])
+    return [f"{side} {mode} {corner}: slack {path['slack']:.4f} ns ({path['verdict']}), {path['check']} check, "
+            f"path group {path['group']}",
+            f"  from {path['start']} ({clock_name(path['launch_clock'])}) to {path['endpoint_pin']} "
+            f"({clock_name(path['capture_clock'])})",
+            f"  {launch}; data path {path['data']:.4f} in {len(path['cells'])} stages = cells {cell_time:.4f} + wires "
+            f"{folded + reported_wires:.4f} ({folded:.4f} estimated into the stages, {reported_wires:.4f} reported at "
+            f"{pins} input pin{'' if pins == 1 else 's'})",
+            f"  {capture}; " + ", ".join(terms) + f" (required {path['required']:.4f}, arrival {path['arrival']:.4f})",
+            "  largest stages: " + ", ".join(f"{point.name} ({point.cell}) {point.delay:.4f}" + (
+                f" of which wire {path['folded'][point.name]:.4f}" if point.name in path["folded"] else "")
+                for point in largest)]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", required=True, help="the sign-off run's timing folder")
+    parser.add_argument("--parasitics", required=True, help="the sign-off run's parasitics folder")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--slow-corner", required=True)
     parser.add_argument("--fast-corner", required=True)
+    parser.add_argument("--slow-liberty", nargs="+", required=True, help="for the pins' input capacitance")
+    parser.add_argument("--fast-liberty", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     output = Path(arguments.output)
     output.unlink(missing_ok=True)
     timing = Path(arguments.timing)
 
-    lines = [f"# Generated by scripts/worst_paths.py from {timing}", "# Times in ns; each check's terms are signed as "
-             "they enter the required time"]
-    folded = False
-    for side, corner, report in (("setup", arguments.slow_corner, "setup.rpt"),
-                                 ("hold", arguments.fast_corner, "hold.rpt")):
-        for mode in arguments.modes:
-            path = timing / mode / corner / report
-            if not path.is_file():
-                print(f"FAIL worst-paths: {path} is missing")
-                return 1
-            try:
-                paths = read_paths(path)
-            except (Unreadable, ValueError) as error:
-                print(f"FAIL worst-paths: {path}: {error}")
-                return 1
-            if not paths:
-                print(f"FAIL worst-paths: {path} holds no path")
-                return 1
-            expected = "max" if side == "setup" else "min"
-            if any(entry["type"] != expected for entry in paths):
-                print(f"FAIL worst-paths: {path} holds a path that is not of type {expected}")
-                return 1
-            worst = min(paths, key=lambda entry: entry["slack"])
-            folded |= len(worst["wires"]) <= 1 and len(worst["cells"]) > 1
-            lines += describe(side, mode, corner, worst)
-    if folded:
-        lines.append("# The reports show no input pin inside the data path, so each stage's delay holds the wire "
-                     "that drives its input, and the wires counted apart are those to the endpoint.")
+    lines = [f"# Generated by scripts/worst_paths.py from {timing} and {arguments.parasitics}",
+             "# Times in ns; each check's terms are signed as they enter the required time"]
+    checked, folded_any = [], False
+    for side, corner, report, liberty in (("setup", arguments.slow_corner, "setup.rpt", arguments.slow_liberty),
+                                          ("hold", arguments.fast_corner, "hold.rpt", arguments.fast_liberty)):
+        worst = {}
+        try:
+            for mode in arguments.modes:
+                path = timing / mode / corner / report
+                sdc = timing / mode / corner / "effective.sdc"
+                for needed in (path, sdc):
+                    if not needed.is_file():
+                        raise Unreadable(f"{needed} is missing")
+                try:
+                    paths = read_paths(path)
+                except Unreadable as error:
+                    raise Unreadable(f"{path}: {error}")
+                if not paths:
+                    raise Unreadable(f"{path} holds no path")
+                expected = "max" if side == "setup" else "min"
+                if any(entry["type"] != expected for entry in paths):
+                    raise Unreadable(f"{path} holds a path that is not of type {expected}")
+                worst[mode] = min(paths, key=lambda entry: entry["slack"])
+                worst[mode]["derate"] = read_net_derates(sdc)["late" if side == "setup" else "early"]
+            spef = Path(arguments.parasitics) / f"{corner}.spef"
+            if not spef.is_file():
+                raise Unreadable(f"{spef} is missing")
+            estimate_wires(list(worst.values()), spef, read_pin_capacitances(liberty))
+        except (Unreadable, ValueError, OSError) as error:
+            print(f"FAIL worst-paths: {error}")
+            return 1
+        for mode, path in worst.items():
+            lines += describe(side, mode, corner, path)
+            checked += path["checked"]
+            folded_any |= bool(path["folded"])
+
+    if folded_any:
+        lines.append("# The reports list no input pin inside the data path, so each stage's delay there holds the wire "
+                     "into it. That wire is estimated by its Elmore delay on the sign-off extraction, derated as the "
+                     "constraints derate nets, and taken off the stage's delay to give the cells' share. Elmore delay "
+                     "bounds an RC tree's delay from above, so long wires come out high.")
+    if checked:
+        miss = max(checked, key=lambda entry: abs(entry[2] - entry[1]))
+        lines.append(f"# On the {len(checked)} wires that the reports show in these paths, the estimate is off by at "
+                     f"most {abs(miss[2] - miss[1]):.4f} ns ({miss[0]}: {miss[2]:.4f} against {miss[1]:.4f}).")
     output.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy the setup and hold reports of a sign-off run's timing folder with one kind of damage."""
+"""Copy the setup and hold reports and the constraints as read of a sign-off run's timing folder, with one kind
+of damage."""
 
 import re
 import shutil
@@ -8,9 +9,9 @@ from pathlib import Path
 
 source, target, damage = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
 shutil.rmtree(target, ignore_errors=True)
-reports = sorted(source.glob("*/*/setup.rpt")) + sorted(source.glob("*/*/hold.rpt"))
+reports = sorted(source.glob("*/*/setup.rpt")) + sorted(source.glob("*/*/hold.rpt")) + sorted(source.glob("*/*/effective.sdc"))
 if not reports:
-    sys.exit(f"{source}: no setup or hold report to copy")
+    sys.exit(f"{source}: no report to copy")
 for report in reports:
     copy = target / report.relative_to(source)
     copy.parent.mkdir(parents=True, exist_ok=True)
@@ -37,4 +38,4 @@ else:
     sys.exit(f"unknown damage {damage}")
 if not count:
     sys.exit(f"{source}: nothing to damage for {damage}")
-print(f"copied {len(reports)} reports to {target} with damage {damage}")
+print(f"copied {len(reports)} files to {target} with damage {damage}")
