@@ -541,6 +541,64 @@ Liberty and SPEF carry that corner's parasitics. Without it every corner
 gets one extraction with the kit's nominal rules. A named folder that
 lacks a corner's SPEF stops the views before any session starts.
 
+Run records
+~~~~~~~~~~~
+
+``make worst-paths`` reads the sign-off run's full path reports
+(``build/signoff/jerez_chn/timing/``, or the run named by
+``SIGNOFF_RUN``) and writes ``worst_paths.txt`` into the level's build
+folder. For each mode it gives the worst setup path at the slow corner
+and the worst hold path at the fast corner, over every path group, with
+the clock latencies, the check's terms and the largest stages. The
+reports list no input pins inside the data path, so each stage's delay
+there holds the wire into it. We estimate that wire by its Elmore delay
+on the sign-off run's SPEF of the corner and take it off the stage's
+delay. Elmore delay bounds the delay of an RC tree from above, so long
+wires come out high. The script checks the estimate against the wires
+that the reports do show, and fails on a missing or empty report, on a
+line it can't read and on a slack that the path's own times do not give.
+On the 1.0 sign-off run the four slacks equal the reports' and the
+estimate was off by 0.0005 ns at most.
+
+``make layer-rc-cross OTHER_TABLE=path`` gives the three layer RC
+figures of the specification with another table in place of the level's
+own, from the same global-route database and extraction. The
+capacitance is the estimator's own length of each net by layer
+(``scripts/layer_rc_lengths.tcl``) times the table's values, against the
+route stage's extracted value of the same net. The slack comes from one
+session for each mode and corner at global route with the table loaded,
+and one on the routed layout with its extraction, whose worst must equal
+the route stage's own. The derivative's sign-off runs it with jerez_chn's
+table (``CROSS_LAYER_RC_TABLE`` in ``levels/jerez_chn_l6.mk``). With
+jerez_chn's own table on the 1.0 route it gives nearly the route stage's
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route stage
+     - ``make layer-rc-cross``
+   * - median of the error
+     - -0.7%
+     - -0.6%
+   * - 95th percentile of the error's size
+     - 25.2%
+     - 25.2%
+   * - worst setup slack at global route against routed
+     - +0.023 ns
+     - +0.021 ns
+
+The gap comes from the global-route database. Read back from
+``5_1_grt.odb``, the estimate of many nets differs slightly from the one
+that the route stage made in its own session before writing it, and the
+worst slack at global route comes out at 1.041 ns instead of 1.043 ns.
+The routed side is equal. At the fast corner a session with one corner
+gives 0.03 to 0.04 ns more slack than the route stage's session with all
+four, at global route and routed alike, because the port paths count
+from another clock arrival. The worst slack, at the slow corner, is not
+affected.
+
 Sizes and margins
 -----------------
 
