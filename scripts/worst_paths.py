@@ -395,7 +395,7 @@ def clock_name(clock):
 def describe(side, mode, corner, path):
     reported_wires = sum(point.delay for point in path["wires"])
     folded = sum(path["folded"].values())
-    cell_time = sum(point.delay for point in path["cells"]) - folded
+    cell_time = path["data"] - folded - reported_wires
     largest = sorted(path["cells"], key=lambda point: -point.delay)[:3]
     capture = (f"capture clock latency {path['capture_latency']:.4f}" if path["capture_clock"]
                else f"no capture clock ({path['limit']} {path['required_points'][0].time:.4f})")
