@@ -156,3 +156,71 @@ Second reading
      - medium
      - A write to any datapath setting cancels a pending commit.
      - bench ``torn``
+
+Derivative ``jerez_chn_l6``
+---------------------------
+
+The plan for the six-lane derivative was reviewed in the same way before
+its work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Release 1.0 misses the layer RC 95th percentile (25.2% against
+       15%), yet the plan made the derivative's layer RC figures a mere
+       measurement, one pending key would have carried the eight-lane
+       figure for both levels, and refitting in place would have moved
+       1.0's placement input.
+     - high
+     - The three layer RC limits are targets of the derivative. Each level
+       has its own fitted table in its own file (``flow/layer_rc.tcl``,
+       ``flow/layer_rc_l6.tcl``) and its own pending key and figure, and
+       ``jerez_chn``'s table is also measured on the derivative.
+     - the derivative's route check and ``make layer-rc``,
+       ``make layer-rc-cross`` in its sign-off, and
+       ``make release-compare`` on ``jerez_chn``
+   * - D2
+     - ``make ci`` took about 27 minutes for one level, step after step,
+       and a second level would have taken it to about 50.
+     - medium
+     - Both levels' chains run side by side on a stated split of the cores
+       (four layout threads and four sign-off jobs each), with the kit
+       set-up and the level-free checks run once.
+     - the time that CI prints on its last lines, and the runs table
+   * - D3
+     - The vector generator used the eight-lane map and wrote replica
+       memory 7, which a six-lane block answers with an error. The bench
+       fixed ``LANES = 8`` and the DUT, and the floorplan check the
+       eight-lane outline and twelve macros.
+     - high
+     - The generator takes the lane count and writes each level's folder.
+       The bench takes the DUT and lane count from the level's define, and
+       the floorplan check its outline and macro count from the level.
+     - ``make vectors-check`` on each level against a fresh generation,
+       and ``check-floorplan-bad`` (a widened die) on each level
+   * - D4
+     - A wrapper around ``jerez_chn #(.LANES(6))`` moved every instance
+       under a new prefix, so synthesis, the floorplan groups and the
+       idle-power check stopped finding their cells. A define alone left
+       the module named ``jerez_chn`` with eight lanes.
+     - high
+     - One define in the top file's header names the module
+       ``jerez_chn_l6`` and sets six lanes, keeping every instance path.
+       One make variable selects the level, and every script takes the top
+       and the build folder from it.
+     - ``make release-compare`` (``jerez_chn`` rebuilt without the define
+       gives release 1.0's netlist and layout), and the derivative's
+       synthesis and floorplan finding every group
+   * - D5
+     - The size check allows 1.5 times the locked cell count, so a ceiling
+       meant at twice the estimate allowed three times it.
+     - medium
+     - Both levels' limits set the size ratio to 1.0.
+     - the ``size`` check of both levels' whole sign-off runs

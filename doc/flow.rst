@@ -3,8 +3,10 @@ Jerez-CHN production flow
 
 The flow takes the frozen RTL of ``jerez_chn`` to a routed layout in IHP
 SG13G2, repaired once more in an ECO stage, merged into a GDS and written
-out as hand-off views. It is the first block closed with this kit set-up,
-so the set-up and the stage scripts are meant to be reused. Every stage is
+out as hand-off views. It builds two levels from the same scripts, the
+eight-lane ``jerez_chn`` of release 1.0 and its six-lane derivative
+``jerez_chn_l6``. It is the first block closed with this kit set-up, so
+the set-up and the stage scripts are meant to be reused. Every stage is
 a make target. The layout scripts in ``flow/`` are plain Tcl in OpenROAD's
 commands, with the GDS merge in KLayout's Python, and the synthesis script
 stands in ``tools/``. The document *Tools* in ``tools/`` names the tool
@@ -47,7 +49,7 @@ the tools (4 by default). In the final run (commit eb33bcc) the flow
 from synthesis to the views filled about 3.5 GB in ``build/jerez_chn/``,
 and a whole ``make signoff`` took about 6 GB more for the sign-off run
 (``build/signoff/jerez_chn/``, 2.6 GB) and the checks (mostly
-``build/measure/``, 3.1 GB). The largest single process of the layout
+``build/jerez_chn/measure/`` as it is now named, 3.1 GB). The largest single process of the layout
 stages and views was the clock tree stage, which peaked at 7.2 GB of
 memory by the tool's own count, so 16 GB is a comfortable minimum for
 the flow, and the sign-off command runs several tools at once on top of
@@ -93,9 +95,9 @@ Running the flow
      - hand-off views and their check
      - ``jerez_chn/views/``
    * - ``signoff``
-     - all of the above, then the sign-off command and the project's
-       own checks
-     - ``signoff/jerez_chn/``, ``ci/*.log``
+     - all of the above for each level in turn (``SIGNOFF_LEVELS``), then
+       the sign-off command and the project's own checks
+     - ``signoff/LEVEL/``, ``ci/signoff-LEVEL/*.log``
 
 Each target first builds the stages it depends on. ``make kit synth`` is the shortest
 useful run. It takes under a minute and, in the final run, ended with
@@ -110,6 +112,62 @@ its headline figures. The clock tree, route and ECO stages also write a
 record of their figures (``4_cts.summary.txt``, ``5_route.summary.txt``,
 ``6_eco.summary.txt``). The stage-margin and route checks read the first
 two.
+
+Levels
+~~~~~~
+
+``make LEVEL=jerez_chn_l6 ...`` selects the derivative; without it every
+target builds ``jerez_chn``. Each level's values stand in
+``levels/LEVEL.mk`` and nowhere else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - ``jerez_chn``
+     - ``jerez_chn_l6``
+   * - top module and GDS top cell (``TOP``)
+     - ``jerez_chn``
+     - ``jerez_chn_l6``
+   * - lanes, macros
+     - 8, 12
+     - 6, 10
+   * - RTL define
+     - none
+     - ``JEREZ_CHN_L6``
+   * - design file, sign-off configuration
+     - ``design.json``, ``signoff/jerez_chn.toml``
+     - ``designs/jerez_chn_l6.json``, ``signoff/jerez_chn_l6.toml``
+   * - vectors
+     - ``tests/cases/jerez_chn/``
+     - ``tests/cases/jerez_chn_l6/``
+   * - outline (die, core)
+     - as derived in the specification
+     - as derived in the specification
+   * - layer table
+     - ``flow/layer_rc.tcl``
+     - ``flow/layer_rc_l6.tcl``
+   * - ending of pending keys and pictures
+     - none
+     - ``_l6``
+
+The build folder of a level is ``build/LEVEL/``, and the kit set-up in
+``build/kit/`` is shared. The stage scripts get the top, the outline and
+the layer table through the environment, and the stage commands hold
+them, so changing a level's value reruns the stages that read it. The
+scripts find macros, units and pins by query, so the floorplan script
+places six replica macros as readily as eight.
+
+A new level's first layer table is fitted on a route made with another
+level's table. The derivative's was made as
+
+.. code-block:: sh
+
+   make route LEVEL=jerez_chn_l6 LAYER_RC_TABLE=flow/layer_rc.tcl
+   make layer-rc-fit LEVEL=jerez_chn_l6 LAYER_RC_TABLE=flow/layer_rc.tcl \
+     LAYER_RC_FIT_TABLE=flow/layer_rc_l6.tcl
+
+after which the level's own stages run with its own table.
 
 When a stage is redone
 ~~~~~~~~~~~~~~~~~~~~~~
