@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Builds the testbench runs, runs the reference model on each and writes their vector files."""
+"""Builds the testbench runs of one level, runs the reference model on each and writes their vector files."""
 
 import argparse
 import os
@@ -23,12 +23,21 @@ class GenerationError(Exception):
     pass
 
 
-def lane_map(*bands):
-    value = (1 << 2 * model.LANES) - 1
-    for lane, band in enumerate(bands):
+def lane_map(lanes, owners):
+    """LANE_MAP value of a list of lane owners, with every lane past the list unused."""
+    if any(band != 3 for band in owners[lanes:]):
+        raise GenerationError("lane map %s needs more than %d lanes" % (owners, lanes))
+    value = (1 << 2 * lanes) - 1
+    for lane, band in enumerate(owners[:lanes]):
         value &= ~(3 << 2 * lane)
         value |= band << 2 * lane
     return value
+
+
+def planned_map(lanes):
+    """Short band on lane 0, the other lanes split between medium and long, long taking the odd one."""
+    medium = (lanes - 1) // 2
+    return (0,) + (1,) * medium + (2,) * (lanes - 1 - medium)
 
 
 def freq_word(megahertz):
@@ -69,8 +78,9 @@ def replica(code):
 class Run:
     """One testbench run: inputs by clk edge, ring frames and the checks on the model's answer."""
 
-    def __init__(self, name, workload=False, seed=1, noise=4):
+    def __init__(self, name, lanes, workload=False, seed=1, noise=4):
         self.name = name
+        self.lanes = lanes
         self.workload = workload
         self.seed = seed
         self.noise = noise
@@ -384,17 +394,19 @@ def unseen_bits(transfers, fields):
 CHIRP_BETA = 0.01
 
 
-def workload():
+def workload(lanes):
     """All bands with the planned lane map, chirp replicas and three bursts of point targets."""
-    run = Run("workload", workload=True, seed=11, noise=6)
-    lengths = (20, 60, 80)
+    run = Run("workload", lanes, workload=True, seed=11, noise=6)
+    owners = planned_map(lanes)
+    lengths = tuple(model.FRAME * owners.count(band) for band in range(3))
     freqs = (freq_word(-18.75), freq_word(6.25), freq_word(31.25))
     wave_sets = (1, 2, 3)
-    code = chirp_code(80, CHIRP_BETA) * TAP_MAX
-    codes = (code[30:50], code[10:70], code)
+
+    # shorter replicas from the middle of the long one
+    code = chirp_code(lengths[2], CHIRP_BETA) * TAP_MAX
+    codes = tuple(code[(lengths[2] - length) // 2:(lengths[2] + length) // 2] for length in lengths)
 
     # planned lane map
-    owners = (0, 1, 1, 1, 2, 2, 2, 2)
     taps = {}
     for lane, band in enumerate(owners):
         position = owners[:lane].count(band)
@@ -410,7 +422,7 @@ def workload():
 
     lag = 190
     count = 400
-    run.write(model.LANE_MAP, lane_map(*owners))
+    run.write(model.LANE_MAP, lane_map(lanes, owners))
     run.write(model.FIRST_SUB, 2)
     for band in range(3):
         run.write(model.NCO_FREQ + band, freqs[band])
@@ -442,7 +454,7 @@ def workload():
 
     # replica write to a running lane
     run.wait_clk(first + interval // 2)
-    run.memory_write(3, model.FRAME * 3 + 5, 0x12345678, expect=model.REFUSED)
+    run.memory_write(min(3, lanes - 1), model.FRAME * 3 + 5, 0x12345678, expect=model.REFUSED)
     run.write(model.ZONE1, 60)
     run.read(model.REFUSE_COUNT, value=1)
 
@@ -483,7 +495,7 @@ def setup_bands(run, owners, codes, enable, lag, count, shift, first_sub=0, freq
         taps = {lane: replica(codes[lane]) * BINARY_TAP for lane in lanes}
         run.load_replica(taps, {lane: 0 for lane in taps})
         run.load_table({64 * band: FLAT_TABLE for band in range(3) if enable >> band & 1})
-    run.write(model.LANE_MAP, lane_map(*owners))
+    run.write(model.LANE_MAP, lane_map(run.lanes, owners))
     if first_sub:
         run.write(model.FIRST_SUB, first_sub)
     for band in range(3):
@@ -528,9 +540,9 @@ def peaks_at(result, bands, cells, expected, first_start=0):
     return problems
 
 
-def idle():
+def idle(lanes):
     """Streaming on all bands, then every band disabled with no trigger after it and the ADC idle."""
-    run = Run("idle", seed=21)
+    run = Run("idle", lanes, seed=21)
     codes = [binary(code) for code in CODES]
     lag = 45
     count = 150
@@ -576,9 +588,9 @@ def idle():
     return run
 
 
-def phases():
+def phases(lanes):
     """Triggers at all 20 frame phases, odd spacings, an ADC gap and a restart in mid-frame."""
-    run = Run("phases", seed=31)
+    run = Run("phases", lanes, seed=31)
     codes = [binary(code) for code in CODES]
     freqs = (freq_word(-25.0), freq_word(0.0), freq_word(25.0))
     lag = 70
@@ -617,20 +629,30 @@ def phases():
     return run
 
 
-def stalls():
+def stalls(lanes):
     """det_ready low for 3, 30 and 600 frames, the long band disabled, lane maps 1/2/3 and 2/2/2, a reset."""
-    run = Run("stalls", seed=41)
+    run = Run("stalls", lanes, seed=41)
     code = binary(CODES[0])
     codes = [code] * 4
     lag = 80
     counts = (130, 700, 40)
     freqs = (freq_word(-25.0), 0, 0)
-    setup_bands(run, (0, 1, 1, 2, 2, 2), codes, 3, lag, counts[0], (14, 15, 15), lanes=range(4), freqs=freqs)
+
+    # the long band is off, so below six lanes it keeps what is left
+    first_map = (0, 1, 1) + (2,) * min(3, lanes - 3)
+    second_map = (0, 0, 1, 1, 2, 2)[:lanes] if lanes > 3 else (0, 0, 1)
+    first_lanes = tuple(first_map.count(band) for band in range(3))
+    second_lanes = tuple(second_map.count(band) for band in range(3))
+
+    # a medium band of one lane shifts two bits less, so that the cells left behind at the reset are not 0
+    first_shift = (14, 15, 15)
+    second_shift = (14, 15 if second_lanes[1] > 1 else 13, 15)
+    setup_bands(run, first_map, codes, 3, lag, counts[0], first_shift, lanes=range(min(4, lanes)), freqs=freqs)
 
     spacing = (0, 517, 0)
     targets = ((30, 800, 0.4), (95, 500, 1.3))
     first = run.clk_now() + 100
-    burst(run, first, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=(1, 2, 3))
+    burst(run, first, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=first_lanes)
 
     # short stalls
     read_start = first + model.FRAME * lag
@@ -641,14 +663,16 @@ def stalls():
     for cell in (14, 20, 31):
         run.stall(read_start + model.FRAME * cell + 3, read_start + model.FRAME * (cell + 4) + 3)
 
-    # 2/2/2 map and a long stall
+    # 2/2/2 map from six lanes on, and a long stall
     run.wait_clk(read_start + model.FRAME * 84)
     run.read(model.DROP_COUNT, value=26)
-    run.write(model.LANE_MAP, lane_map(0, 0, 1, 1, 2, 2))
+    run.write(model.LANE_MAP, lane_map(lanes, second_map))
+    if second_shift != first_shift:
+        run.write(model.SHIFT, second_shift[0] | second_shift[1] << 5 | second_shift[2] << 10)
     run.write(model.READ_COUNT, counts[1])
     run.write(model.COMMIT, 1)
     second = max(run.clk_now() + 100, first + model.FRAME * (lag + counts[0]) + 100)
-    burst(run, second, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=(2, 2, 2))
+    burst(run, second, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=second_lanes)
     read_start = second + model.FRAME * lag
     run.stall(read_start + model.FRAME * 20 + 7, read_start + model.FRAME * 620 + 3)
     run.wait_clk(read_start + model.FRAME * counts[1] + 40)
@@ -659,9 +683,9 @@ def stalls():
     reset = run.clk_now() + 10
     run.reset_core(reset)
     run.ring = model.first_ring_after((reset + RESET_LINES) * model.CLK_PERIOD) + 3
-    setup_bands(run, (0, 0, 1, 1, 2, 2), codes, 3, lag, counts[2], (14, 15, 15), freqs=freqs, memories=False)
+    setup_bands(run, second_map, codes, 3, lag, counts[2], second_shift, freqs=freqs, memories=False)
     third = run.clk_now() + 100
-    burst(run, third, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=(2, 2, 2))
+    burst(run, third, spacing, targets, (code, code, code), order=(0, 1), freqs=freqs, lanes=second_lanes)
     run.wait_clk(third + model.FRAME * (lag + counts[2]) + 40)
     run.finish(run.clk_now() + 10)
 
@@ -680,9 +704,9 @@ def stalls():
     return run
 
 
-def interval():
+def interval(lanes):
     """Pulse interval of 62,500 cycles with targets in the last cells of both sweeps."""
-    run = Run("interval", seed=51)
+    run = Run("interval", lanes, seed=51)
     codes = [binary(code) for code in CODES]
     lag = 60
     counts = (3096, 120)
@@ -718,9 +742,9 @@ def interval():
     return run
 
 
-def torn():
+def torn(lanes):
     """A change split across bursts, a commit at a trigger's edge, a cancelled commit, FIRST_SUB = 2."""
-    run = Run("torn", seed=61)
+    run = Run("torn", lanes, seed=61)
     codes = [binary(code) for code in CODES]
     lag = 40
     count = 48
@@ -741,7 +765,7 @@ def torn():
     starts["old"] = next_burst()
 
     # half a change, no commit
-    run.write(model.LANE_MAP, lane_map(*new_map))
+    run.write(model.LANE_MAP, lane_map(lanes, new_map))
     starts["half"] = next_burst()
 
     # other half, commit at the trigger
@@ -797,9 +821,9 @@ def torn():
     return run
 
 
-def resets():
+def resets(lanes):
     """Each reset alone in mid-traffic at 150 ns, accesses and triggers right after, both together."""
-    run = Run("resets", seed=71)
+    run = Run("resets", lanes, seed=71)
     codes = [binary(code) for code in CODES]
     lag = 40
     count = 70
@@ -880,7 +904,7 @@ def resets():
 
 
 def setup_bands_registers(run, owners, lag, count, enable, shift):
-    run.write(model.LANE_MAP, lane_map(*owners))
+    run.write(model.LANE_MAP, lane_map(run.lanes, owners))
     run.write(model.SHIFT, shift[0] | shift[1] << 5 | shift[2] << 10)
     run.write(model.SEG_SHIFT, 15)
     run.write(model.READ_LAG, lag)
@@ -889,12 +913,12 @@ def setup_bands_registers(run, owners, lag, count, enable, shift):
     run.write(model.COMMIT, 1)
 
 
-def handshake():
+def handshake(lanes):
     """A reset of either domain in each ring cycle of an open transfer, after odd and even command counts."""
-    run = Run("handshake", seed=81)
+    run = Run("handshake", lanes, seed=81)
 
     # answers outside the core
-    run.read(model.ID, value=0x4A430100 + model.LANES)
+    run.read(model.ID, value=0x4A430100 + lanes)
     run.command(model.OP_WRITE, model.ZONE1, 5, hop=1, kind="forwarded")
     run.command(model.OP_READ, model.ZONE2, 0x1234, status=model.DONE, kind="forwarded")
     run.command(3, model.ZONE1, 9, expect=model.ERROR)
@@ -972,17 +996,17 @@ def handshake():
     return run
 
 
-def registers():
+def registers(lanes):
     """Read-back of every register, COMMIT cleared by each datapath setting, counters and ignored frames."""
-    run = Run("registers", seed=91)
-    widths = model.setting_widths(model.LANES)
+    run = Run("registers", lanes, seed=91)
+    widths = model.setting_widths(lanes)
 
     # counters from a burst whose only band stops before its first cell
     gap = 23
-    lag = model.FRAME * model.LANES + 5
+    lag = model.FRAME * lanes + 5
     cells = 11
     run.gap(100, 100 + gap)
-    run.write(model.LANE_MAP, lane_map(*[0] * model.LANES))
+    run.write(model.LANE_MAP, lane_map(lanes, [0] * lanes))
     run.write(model.READ_LAG, lag)
     run.write(model.READ_COUNT, cells)
     run.write(model.BAND_EN, 1)
@@ -1027,7 +1051,7 @@ def registers():
     # replica and table words through MEM_DATA
     replica_word = 0x3C5A9617
     table_word_value = 0xB7C98E1D44B2
-    run.write(model.MEM_ADDR, 7 << 8 | 0xC4)
+    run.write(model.MEM_ADDR, (lanes - 1) << 8 | 0xC4)
     run.write(model.MEM_DATA_LO, replica_word)
     run.write(model.MEM_CMD, 1)
     run.write(model.MEM_DATA_LO, 0)
@@ -1043,6 +1067,19 @@ def registers():
     run.read(model.MEM_DATA_LO, value=table_word_value & model.MASK32)
     run.read(model.MEM_DATA_HI, value=table_word_value >> 32)
 
+    # memories past the last lane answer with an error and change nothing
+    if lanes < 8:
+        stray_word = 0x69D2A5E1
+        run.write(model.MEM_DATA_LO, stray_word)
+        for memory in range(lanes, 8):
+            run.write(model.MEM_ADDR, memory << 8 | 0xC4)
+            run.write(model.MEM_CMD, 1, expect=model.ERROR)
+            run.write(model.MEM_CMD, 2, expect=model.ERROR)
+        run.read(model.MEM_DATA_LO, value=stray_word)
+        run.write(model.MEM_ADDR, (lanes - 1) << 8 | 0xC4)
+        run.write(model.MEM_CMD, 2)
+        run.read(model.MEM_DATA_LO, value=replica_word)
+
     # other writes keep COMMIT pending
     final = {model.FIRST_SUB: 3, model.MEM_ADDR: 0x6E9, model.MEM_DATA_LO: 0x5EC017A3, model.MEM_DATA_HI: 0x2D68}
     run.write(model.COMMIT, 1)
@@ -1055,10 +1092,10 @@ def registers():
     run.read(model.COMMIT, value=1)
 
     # read-back of every register
-    expected = dict(values)
+    expected = {address: value & (1 << widths[address]) - 1 for address, value in values.items()}
     expected.update(final)
     expected.update({
-        model.ID: 0x4A430100 + model.LANES,
+        model.ID: 0x4A430100 + lanes,
         model.COMMIT: 1,
         model.GAP_COUNT: gap,
         model.LATE_COUNT: cells,
@@ -1074,7 +1111,7 @@ def registers():
         problems = []
         if len(result.log.lates) != cells or len(result.log.drops) != cells - model.FIFO_DEPTH:
             problems.append("%d late and %d dropped cells" % (len(result.log.lates), len(result.log.drops)))
-        readable = [address for address in range(256) if model.Registers(model.LANES).read(address)[0] == model.DONE]
+        readable = [address for address in range(256) if model.Registers(lanes).read(address)[0] == model.DONE]
         last = {}
         for index, kind, expect, value in run.checks:
             fields = model.frame_fields(run.frames[index][1])
@@ -1104,12 +1141,12 @@ RUNS = {
 }
 
 
-def build(name, folder, verbose=True):
+def build(name, folder, lanes, verbose=True):
     started = time.time()
-    run = RUNS[name]()
+    run = RUNS[name](lanes)
     stimulus = run.stimulus()
     run.stimulus_cache = stimulus
-    result = model.JerezModel().run(stimulus)
+    result = model.JerezModel(lanes).run(stimulus)
     problems = check_result(run, result)
     extra = getattr(run, "extra_check", None)
     if extra is not None:
@@ -1129,13 +1166,16 @@ def build(name, folder, verbose=True):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to build (all by default)")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--lanes", type=int, default=8, help="LANES of the level, 3 to 8")
+    parser.add_argument("--out", required=True, help="folder of the level's runs")
     arguments = parser.parse_args()
+    if not 3 <= arguments.lanes <= 8:
+        raise SystemExit("--lanes must be 3 to 8")
     names = arguments.runs or list(RUNS)
     for name in names:
         if name not in RUNS:
             raise SystemExit("unknown run %s" % name)
-        build(name, arguments.out)
+        build(name, arguments.out, arguments.lanes)
 
 
 if __name__ == "__main__":
