@@ -9,14 +9,21 @@ tools-check:
 	  command -v $$command >/dev/null 2>&1 || { echo "missing: $$command"; missing=1; }; \
 	done; exit $$missing
 
-# Committed vectors equal what the generator writes now
+# The level's committed vectors equal what the generator writes now, with no run on one side only
 vectors-check:
-	rm -rf $(BUILD)/vectors
-	python3 tests/cases/gen_cases.py --out $(BUILD)/vectors
-	@for run in $$(cd $(BUILD)/vectors && ls -d */ | tr -d /); do diff -r -q tests/cases/$$run $(BUILD)/vectors/$$run || exit 1; done
-	@for info in tests/cases/*/info.hex; do run=$$(basename $$(dirname $$info)); \
-	  [ -d $(BUILD)/vectors/$$run ] || { echo "tests/cases/$$run has no generator run"; exit 1; }; done
-	@echo "vectors: every run equals what the generator writes"
+	rm -rf $(DESIGN_DIR)/vectors
+	python3 tests/cases/gen_cases.py --lanes $(LANES) --out $(DESIGN_DIR)/vectors
+	@[ -d $(VECTORS) ] || { echo "FAIL vectors: $(VECTORS) is missing"; exit 1; }
+	@status=0; \
+	for run in $$(ls $(DESIGN_DIR)/vectors); do \
+	  if [ -d $(VECTORS)/$$run ]; then diff -r -q $(VECTORS)/$$run $(DESIGN_DIR)/vectors/$$run || status=1; \
+	  else echo "generator run $$run is not in $(VECTORS)"; status=1; fi; \
+	done; \
+	for run in $$(ls $(VECTORS)); do \
+	  [ -d $(DESIGN_DIR)/vectors/$$run ] || { echo "$(VECTORS)/$$run has no generator run"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL vectors: $(VECTORS) is not what the generator writes with --lanes $(LANES)"; exit 1; fi; \
+	echo "vectors: every run of $(VECTORS) equals what the generator writes with --lanes $(LANES)"
 
 unit: unit-front unit-correlator unit-ring unit-top
 
