@@ -70,18 +70,41 @@ expect("crossfade Q", model.blend(-7, 2, 0, 11, 10, 20, 2), -5)
 expect("before the fade", model.blend(1000, -1000, 0, 9, 10, 20, 2), 1000)
 expect("between the fades", model.blend(1000, -1000, 0, 14, 10, 20, 2), -1000)
 
-# ID read through the ring
+# ID read through the ring, at both levels
 # A frame starting at ring edge 6 toggles its request at ring edge 54 (2721 ns).
 # The first clk edge after it is 340 (2724 ns), so the core executes at edge 342.
-stimulus = model.Stimulus(1200)
-for edge in range(1200):
-    stimulus.rst_n[edge] = int(edge >= 24)
-    stimulus.ring_rst_n[edge] = int(edge >= 24)
-stimulus.frames = [(6, model.make_frame(0, model.OP_READ, 0, model.ID, 0))]
-result = model.JerezModel(lanes=6).run(stimulus)
-expect("execution edge", result.outcomes[0].exec_edge, 342)
-response = model.make_frame(0, model.OP_READ, model.DONE, model.ID, 0x4A430106)
-expect("ID response", hex(result.responses[0].frame), hex(response))
+for lanes in (6, 8):
+    stimulus = model.Stimulus(1200)
+    for edge in range(1200):
+        stimulus.rst_n[edge] = int(edge >= 24)
+        stimulus.ring_rst_n[edge] = int(edge >= 24)
+    stimulus.frames = [(6, model.make_frame(0, model.OP_READ, 0, model.ID, 0))]
+    result = model.JerezModel(lanes=lanes).run(stimulus)
+    expect("execution edge, %d lanes" % lanes, result.outcomes[0].exec_edge, 342)
+    response = model.make_frame(0, model.OP_READ, model.DONE, model.ID, 0x4A430100 + lanes)
+    expect("ID response, %d lanes" % lanes, hex(result.responses[0].frame), hex(response))
+
+# LANE_MAP width
+# Six lanes give 12 bits, all lanes unused (3) after reset, so a write of 0xFFFF5A5A keeps 0xA5A.
+for lanes, reset, kept in ((6, 0xFFF, 0xA5A), (8, 0xFFFF, 0x5A5A)):
+    registers = model.Registers(lanes)
+    expect("LANE_MAP after reset, %d lanes" % lanes, registers.read(model.LANE_MAP), (model.DONE, reset))
+    registers.write(model.LANE_MAP, 0xFFFF5A5A)
+    expect("LANE_MAP written, %d lanes" % lanes, registers.read(model.LANE_MAP), (model.DONE, kept))
+
+# memory commands by memory number
+# Memories 6 and 7 are replicas at eight lanes and missing at six, so they answer with status 3.
+# Memory 8 is the table at both levels, and 9 is never a memory.
+for lanes in (6, 8):
+    for memory in (5, 6, 7, 8, 9):
+        core = model.Core(lanes, [[None] * 256 for _ in range(lanes)], [None] * 256, model.Log())
+        core.regs.mem_addr = memory << 8 | 0x31
+        core.regs.mem_data_lo = 0x600DF00D
+        status, _ = core.memory_command(100, 1)
+        wanted = model.DONE if memory < lanes or memory == model.TABLE_MEMORY else model.ERROR
+        expect("memory %d write, %d lanes" % (memory, lanes), status, wanted)
+        if memory < lanes:
+            expect("memory %d word, %d lanes" % (memory, lanes), core.replica[memory][0x31], 0x600DF00D)
 
 if failures:
     print("%d of the model checks failed" % len(failures))
