@@ -55,7 +55,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/jerez_chn"
     ],
     "seconds": 40,
     "plusargs": [

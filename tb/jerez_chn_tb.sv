@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of jerez_chn, driven by the vector files of one test case or by its scan-mode run
+// Self-checking top-level testbench of jerez_chn or jerez_chn_l6, driven by the vector files of one test case or by its scan-mode run
 `timescale 1ns / 1ps
 
 module jerez_chn_tb;
@@ -12,7 +12,13 @@ module jerez_chn_tb;
   localparam realtime SETTLE = 0.1;
   localparam realtime RING_PERIOD = 50.0;
   localparam realtime RING_RISE = 21.0;
+`ifdef JEREZ_CHN_L6
+  localparam int LANES = 6;
+  localparam string DEFAULT_CASES = "tests/cases/jerez_chn_l6";
+`else
   localparam int LANES = 8;
+  localparam string DEFAULT_CASES = "tests/cases/jerez_chn";
+`endif
   localparam int SCAN_RESET_CYCLES = 20;
   localparam int SCAN_RESPONSE_CYCLES = 100;
   localparam int SCAN_QUIET_CYCLES = 120;
@@ -25,6 +31,7 @@ module jerez_chn_tb;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_ZONE1 = 8'h12;
   localparam logic [7:0] ADDRESS_ZONE2 = 8'h13;
+  localparam logic [31:0] ID_VALUE = 32'h4A43_0100 + LANES;
 
   // Ports
   logic        clk = 1'b0;
@@ -57,7 +64,11 @@ module jerez_chn_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+`ifdef JEREZ_CHN_L6
+  jerez_chn_l6 dut (
+`else
   jerez_chn dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .adc_i          (adc_i),
@@ -228,6 +239,13 @@ module jerez_chn_tb;
       if (stimulus[k][34] && !stimulus[k][32])
         streaming = 1'b0;
 
+    for (int k = 0; k < response_count; k++)
+      if (!response[k][49] && !identification_matches(response[k][47:0])) begin
+        fail($sformatf("ring_rx.hex: response %0d reads ID %h, not %h of a testbench with %0d lanes",
+                       k, response[k][31:0], ID_VALUE, LANES));
+        return 1'b0;
+      end
+
     required_from[response_count] = response_count;
     for (int k = response_count - 1; k >= 0; k--)
       required_from[k] = response[k][48] ? required_from[k + 1] : k;
@@ -395,6 +413,18 @@ module jerez_chn_tb;
     end
   endtask
 
+  // ID responses
+  // A read of ID must give the lane count this testbench was built for, whatever the
+  // vectors hold. A frame that was sent as it stands is only forwarded.
+  function automatic bit identification_matches(logic [47:0] bits);
+    if (bits[47:32] !== {4'd0, OP_READ, STATUS_DONE, ADDRESS_ID} || bits[31:0] === ID_VALUE)
+      return 1'b1;
+    for (int k = 0; k < transmit_count; k++)
+      if (transmit[k][47:0] === bits)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Response matching
   // The expected list may hold optional entries, so the receiver keeps every
   // position in the list that the frames so far can have reached.
@@ -446,6 +476,9 @@ module jerez_chn_tb;
       end
     end
     received_count++;
+    if (length == FRAME_BITS && !identification_matches(bits))
+      fail($sformatf("ring edge %0d: frame %0d reads ID %h, not %h of %0d lanes", ring_edge, received_count - 1,
+                     bits[31:0], ID_VALUE, LANES));
     if (any) begin
       for (int k = 0; k <= response_count; k++)
         alive[k] = next_alive[k];
@@ -694,7 +727,7 @@ module jerez_chn_tb;
     scan_cycles(SCAN_RESET_CYCLES);
     rst_n = 1'b1;
     scan_cycles(SCAN_RESET_CYCLES);
-    scan_read(ADDRESS_ID, 32'h4A43_0100 + LANES);
+    scan_read(ADDRESS_ID, ID_VALUE);
     scan_write(ADDRESS_ZONE1, 32'h2C5A, 0);
     scan_read(ADDRESS_ZONE1, 32'h2C5A);
 
@@ -730,8 +763,8 @@ module jerez_chn_tb;
       end
     end
     finished = 1'b1;
-    $display("test %s: %0d cycles, %0d transfers for %0d expected, %0d ring frames sent, %0d received",
-             test_name, cycles, transfer_count, expected_count, transmit_index, received_count);
+    $display("test %s with %0d lanes: %0d cycles, %0d transfers for %0d expected, %0d ring frames sent, %0d received",
+             test_name, LANES, cycles, transfer_count, expected_count, transmit_index, received_count);
     $display("trigger-to-cell delay: %0d transfers on schedule in %0d of %0d read sweeps",
              on_schedule_count, timed_count, sweep_count);
     noun = errors == 1 ? "error" : "errors";
@@ -781,9 +814,9 @@ module jerez_chn_tb;
     print_limit = 20;
     if ($value$plusargs("print_limit=%d", print_limit) && print_limit < 0)
       print_limit = 0;
-    cases_folder = "tests/cases";
+    cases_folder = DEFAULT_CASES;
     if (!$value$plusargs("cases=%s", cases_folder))
-      cases_folder = "tests/cases";
+      cases_folder = DEFAULT_CASES;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     else if (test_name == "scanmode")

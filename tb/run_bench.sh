@@ -1,15 +1,28 @@
 #!/bin/sh
-# Build the testbench with Verilator and run test cases from tests/cases
+# Build the testbench of one level with Verilator and run its test cases
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-$root/build/bench}
-cases=${BENCH_CASES:-tests/cases}
+cd "$root"
+
+# Level: jerez_chn or jerez_chn_l6, with its define and vector folder from levels/
+level=${LEVEL:-jerez_chn}
+if [ ! -f "levels/$level.mk" ]; then
+  echo "LEVEL=$level has no levels/$level.mk"
+  exit 1
+fi
+defines=$(make -s --no-print-directory LEVEL="$level" print-RTL_DEFINES)
+vectors=$(make -s --no-print-directory LEVEL="$level" print-VECTORS)
+build=${BENCH_BUILD:-$root/build/bench/$level}
+cases=${BENCH_CASES:-$vectors}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
 # File list
 {
+  for define in $defines; do
+    echo "+define+$define"
+  done
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
@@ -22,7 +35,6 @@ mkdir -p "$build"
 } > "$build/bench.f"
 
 # Build
-cd "$root"
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module jerez_chn_tb \
      -Mdir "$build/verilator" -f "$build/bench.f" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
