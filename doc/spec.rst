@@ -459,7 +459,8 @@ mutant runs called for no further RTL change. Any later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a
 failing test, stated in its commit message.
 
-One change has followed the freeze. In the final sign-off run the rtl
+Two changes have followed the freeze. The first removed two duplicate
+registers, the second added the derivative. In the final sign-off run the rtl
 check, which compares the final netlist with the RTL register by register,
 left 4,964 of its 20,463 compare points to random cycles. Synthesis had
 joined four registers with others that hold the same value from reset on,
@@ -485,3 +486,13 @@ that it equalled:
 
 The function at the ports is the same, and the bench, the unit tests and
 the vectors pass unchanged.
+
+The second change, at b871be5, is the derivative ``jerez_chn_l6``. Its
+reason is the derivative itself: the block with the memory set of the
+requirements and the planned lane map. The header of
+``rtl/jerez_chn.sv`` reads the define ``JEREZ_CHN_L6``, which names the
+module ``jerez_chn_l6`` and sets ``LANES`` to 6. Without the define the
+file reads as before, and ``jerez_chn`` rebuilt from it gives release
+1.0's synthesized netlist, layout after the ECO stage and GDS unchanged
+(``make release-compare`` against ``runs/jerez_chn-1.0.sha256``). No
+other file under ``rtl/`` changed.
