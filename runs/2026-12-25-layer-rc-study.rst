@@ -211,3 +211,52 @@ fifth of the tail. What limits it is the spread of coupling between nets of one 
 which only detailed routing sets. The item stays in ``signoff/pending`` with
 the final run's figure. The experiment settings of attempts 2 and 3 were run
 as one-off sessions and are not in the flow; their lines are given above.
+
+The derivative
+--------------
+
+The derivative ``jerez_chn_l6`` has its own table, ``flow/layer_rc_l6.tcl``,
+fitted by ``make layer-rc-fit`` on its first route, which was made with
+``jerez_chn``'s table (derivative run record). Its capacitances lie within
+3% of ``jerez_chn``'s on every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table, layout
+     - median
+     - 95th percentile
+     - slack error
+   * - ``jerez_chn``'s, on the derivative's first route (made with it)
+     - -1.5%
+     - 25.0%
+     - 0.008 ns
+   * - the derivative's own, on its route (d1f9421)
+     - -0.4%
+     - 25.0%
+     - -0.011 ns
+   * - ``jerez_chn``'s, on the same route (``make layer-rc-cross``)
+     - -0.9%
+     - 24.7%
+     - -0.016 ns
+
+A table fitted on one level serves the other as well as that level's own,
+and the 95th percentile stays at 25% with either. The derivative's item
+stands in ``signoff/pending`` under ``layer_rc_l6``.
+
+A fourth attempt, the routing blockage on Metal5 over the SRAMs named above,
+was run once on the derivative. An obstruction on Metal5 over each macro,
+added in the route stage before global routing, took every signal wire off
+the macros (30 Metal5 segments, 3.5 mm, before it; none after it), and the
+route stayed clean. The figures were -0.7%, 25.1% and -0.029 ns against
+-0.4%, 25.0% and -0.011 ns without it, so the wires over the macros are not
+what sets the 95th percentile. The change was not kept. Its lines were:
+
+.. code-block:: tcl
+
+   set metal5 [[ord::get_db_tech] findLayer Metal5]
+   foreach inst [[ord::get_db_block] getInsts] {
+       if {![[$inst getMaster] isBlock]} continue
+       set box [$inst getBBox]
+       odb::dbObstruction_create [ord::get_db_block] $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+   }
