@@ -130,6 +130,66 @@ extraction of this block.
      - 0 (DRC, LVS pass)
      - 2,340,483 (66.9%)
 
+The derivative ``jerez_chn_l6`` and the landing checks of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - derivative, first synthesis
+     - b871be5
+     - synthesis
+     - -1.17 (synthesis estimate)
+     -
+     -
+     -
+     -
+     - 94,152 cells
+   * - derivative, first route, jerez_chn's layer table
+     - 1316d66
+     - routed
+     - +0.865
+     - 0
+     - +0.063
+     - 262 gcell edges over adjusted capacity
+     - 0
+     - 2,013,630 (66.6%, global route)
+   * - derivative, own layer table
+     - d1f9421
+     - GDS after ECO
+     - +1.001
+     - 0
+     - +0.105
+     - 242 gcell edges over adjusted capacity
+     - 0
+     - 2,016,107 (66.7%)
+   * - derivative, sign-off checks without the bench
+     - d1f9421
+     - SIGNOFF PARTIAL, 20 of 20 passed
+     - +1.066
+     - 0
+     - +0.099
+     -
+     - 0 (DRC, LVS pass)
+     -
+   * - landing checks of both levels, side by side (1315 s on 15 cores)
+     - 907b52d
+     - routed, both levels
+     - +1.020 and +1.001
+     - 0
+     - +0.079 and +0.068
+     -
+     - 0
+     -
+
 Records
 -------
 
@@ -150,3 +210,7 @@ Records
   its margin, for every run that recorded them.
 * ``2026-12-25-release-signoff.rst``: the final ``make signoff`` run on
   eb33bcc, and the release run of the sign-off command.
+* ``2026-12-25-derivative-l6.rst``: the derivative's first synthesis
+  against the plan, its outline, its first route with ``jerez_chn``'s
+  layer table and the route with its own, and ``jerez_chn`` rebuilt from
+  the level flow.
