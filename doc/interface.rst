@@ -19,6 +19,9 @@ right shift, which rounds toward minus infinity. ``sat16(x)`` clamps
 shifted.
 
 ``LANES`` is the only parameter, the number of correlator lanes (3 to 8).
+It is 8 in ``jerez_chn`` and 6 in ``jerez_chn_l6``, and everything below
+holds for both with their own value. The two differ in nothing else at
+the ports.
 
 Ports
 -----

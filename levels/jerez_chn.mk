@@ -18,5 +18,8 @@ LAYER_RC_TABLE := flow/layer_rc.tcl
 # No other level's layer table is measured on this level's route
 CROSS_LAYER_RC_TABLE :=
 
+# Hashes of the netlist and layout of this level's release
+RELEASE_HASHES := runs/jerez_chn-1.0.sha256
+
 # Ending of this level's keys in signoff/pending and of its pictures in doc/
 LEVEL_SUFFIX :=

@@ -59,8 +59,7 @@ route-check-bad: route
 include scripts/equiv.mk
 include flow/views.mk
 
-# The level's netlist and layout against its release, where runs/ holds the release's hashes
-RELEASE_HASHES := runs/$(LEVEL)-1.0.sha256
+# The level's netlist and layout against the hashes of its release
 
 release-compare: eco-gds
 	scripts/release_compare.sh $(DESIGN_DIR) $(RELEASE_HASHES)
