@@ -26,6 +26,33 @@ stage starts, before it repairs.
      - global route (0.25)
      - next: routed
      - every margin met and held
+   * - release 1.1, final sign-off run, ``jerez_chn`` (layout equal to 1.0's)
+     - d917666
+     - 1.198
+     - 1.022
+     - 1.071
+     - 0.958
+     - 1.043
+     - 1.020
+     - yes
+   * - release 1.1, final sign-off run, ``jerez_chn_l6``
+     - d917666
+     - 1.124
+     - 1.011
+     - 1.011
+     - 0.858
+     - 0.990
+     - 1.001
+     - yes
+   * - ``jerez_chn_l6``, first route with ``jerez_chn``'s layer table
+     - 1316d66
+     - 1.019
+     - 0.937
+     - 0.961
+     - 0.814
+     - 0.873
+     - 0.865
+     - yes
    * - final sign-off run, clock gates held during the tree
      - eb33bcc
      - 1.198
@@ -108,3 +135,10 @@ eb33bcc). On the same placement the tree then started at +1.022 ns and
 closed at +1.071 ns, with the skew at 0.320 ns (was 0.400) and the insertion
 at 2.470 ns (was 2.289). In the final run every margin was met and held, and
 the tree took 0.176 ns from the placed slack.
+
+The derivative holds every margin with the same scripts and no setting of
+its own. Its tree cost less than ``jerez_chn``'s (0.113 ns from the placed
+slack against 0.176 ns), and global routing cost a little more before its
+repair (0.153 ns against 0.113 ns). With ``jerez_chn``'s layer table its
+first route closed each stage some 0.1 ns lower, still with every margin
+held.
