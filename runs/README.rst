@@ -190,6 +190,34 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      - 0
      -
 
+   * - release 1.1 final run, ``jerez_chn`` (layout equal to 1.0's)
+     - d917666
+     - SIGNOFF PASS
+     - +1.216
+     - 0
+     - +0.091
+     - 28 gcell edges over adjusted capacity
+     - 0 (DRC, LVS pass)
+     - 2,340,483 (66.9%)
+   * - release 1.1 final run, ``jerez_chn_l6``
+     - d917666
+     - SIGNOFF PASS
+     - +1.066
+     - 0
+     - +0.099
+     - 242 gcell edges over adjusted capacity
+     - 0 (DRC, LVS pass)
+     - 2,016,107 (66.7%)
+   * - release runs of the sign-off command, both levels
+     - d917666
+     - SIGNOFF PASS (release), 30 checks each
+     - +1.216 and +1.066
+     - 0
+     - +0.091 and +0.099
+     -
+     - 0 (DRC, LVS pass)
+     -
+
 Records
 -------
 
@@ -214,3 +242,6 @@ Records
   against the plan, its outline, its first route with ``jerez_chn``'s
   layer table and the route with its own, and ``jerez_chn`` rebuilt from
   the level flow.
+* ``2026-12-25-release-1.1.rst``: the final ``make signoff`` of both levels
+  on d917666, their release runs, worst paths, and the landing checks of
+  both levels side by side.
