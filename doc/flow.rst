@@ -825,9 +825,17 @@ figures and thread counts replace these.
    * - ``make signoff`` in all
      - 63 min 31 s
 
+In the final run of release 1.1 (commit d917666, both levels in one
+``make signoff``), ``jerez_chn`` took 300 s of layout, 1,656 s of the
+sign-off command and 3,457 s in all, and ``jerez_chn_l6`` 262 s, 1,287 s
+and 2,994 s, with the same thread counts. The whole ``make signoff`` took
+107 min 32 s. The landing checks of both levels, side by side, took
+1,315 s (release record). The final run of eb33bcc was repeated there in
+effect: the level flow rebuilt ``jerez_chn`` to the same synthesized
+netlist, ECO layout and GDS (``make release-compare``).
+
 The earlier sign-off run on commit 06d9dde was repeated on this machine
 from a fresh clone, with the kit set-up and synthesis already built. It
 took 8 min 24 s from the floorplan to the checked views at four threads
 and wrote a ``6_eco.def`` identical to that run's, so the stages gave the
-same layout again on unchanged inputs. The final run on commit eb33bcc
-has not been repeated.
+same layout again on unchanged inputs.
