@@ -418,9 +418,13 @@ Layer RC correlation
 --------------------
 
 The per-layer capacitance and resistance that placement, the clock tree
-and global route use are fitted to OpenRCX extraction of this block with
-the kit's rules (``flow/layer_rc.tcl``, written by
-``make layer-rc-fit``). The figure that is judged is the estimate at
+and global route use are fitted to OpenRCX extraction of each level with
+the kit's rules, and each level has its own table
+(``flow/layer_rc.tcl`` for ``jerez_chn``, ``flow/layer_rc_l6.tcl`` for
+``jerez_chn_l6``, written by ``make layer-rc-fit``), so that refitting one
+level moves nothing in the other. The limits below hold for both levels,
+each under its own pending key when missed, and the derivative's run
+also records ``jerez_chn``'s table on its route (``make layer-rc-cross``). The figure that is judged is the estimate at
 global route, after its repair, against the extraction of the same nets
 once they are routed. It is the one estimate in which the per-layer
 values act on known layers, and the last one before routing on which
