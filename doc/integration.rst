@@ -9,6 +9,17 @@ configuration ring passes along the north edge. The block has one supply,
 VDD and VSS, on TopMetal2 straps. It holds twelve SRAM macros, which are
 supplied and clocked inside it and need nothing from the chip.
 
+The same RTL and flow also build a smaller derivative, ``jerez_chn_l6``,
+with six lanes instead of eight and ten SRAM macros instead of twelve. It
+has its own top module and GDS top cell, ``jerez_chn_l6``, the same 221
+signal pins with the same directions, the same constraints and the same
+instance paths below the top. Everything in these notes holds for both
+blocks unless a section says otherwise. The figures in the sections below
+are those of ``jerez_chn``, and the derivative's own stand in *The
+derivative jerez_chn_l6*. The final sign-off run on commit d917666 rebuilt
+``jerez_chn``'s netlist and layout unchanged from release 1.0, so the
+figures of its 1.0 final run (commit eb33bcc) still hold.
+
 The behaviour at the ports is given in the document *Jerez-CHN
 interface*. These notes cover what the chip needs to place, supply, clock,
 time, test and fill the block. The document *Jerez-CHN production flow*
@@ -20,7 +31,11 @@ Views
 ``make views`` writes every view into ``build/jerez_chn/views/`` after the
 ECO stage, from the final database of that stage, and then checks that
 they agree (``make views-check`` repeats the check alone). Nothing there
-is committed.
+is committed. ``make views LEVEL=jerez_chn_l6`` writes the derivative's
+views into ``build/jerez_chn_l6/views/``, with ``jerez_chn_l6`` in place
+of ``jerez_chn`` in every file name (``jerez_chn_l6.lef``,
+``jerez_chn_l6_<corner>.lib``, ``jerez_chn_l6_<corner>.spef`` and so
+on).
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +77,9 @@ and mode. With several corners loaded, every model gets the slow corner's
 clock-to-output, which would hide hold misses at the chip. A library is
 named after its file (``jerez_chn_slow_1p08V_125C``,
 ``jerez_chn_shift_slow_1p08V_125C``) and holds one cell, ``jerez_chn``,
-so the chip loads the functional or the shift set for each mode.
+so the chip loads the functional or the shift set for each mode. The
+derivative's libraries are named the same way
+(``jerez_chn_l6_slow_1p08V_125C``) and hold the cell ``jerez_chn_l6``.
 
 The check reads every view and fails unless each has the LEF's 221
 signal pins, each with the LEF's direction. This covers both netlists,
@@ -298,10 +315,14 @@ count from, which sign-off measured in the final run (commit eb33bcc).
      - 0.057
 
 In shift the ``clk`` arrivals are the same to 1 ps. Over every flop and
-macro clock pin the tree's skew is 0.386 ns and its latest arrival
-2.368 ns, worst over both modes and the slow and fast corners. These
-come from the project's skew check in the same run, which reads the
-routed layout before the ECO stage with the kit's nominal extraction.
+macro clock pin the tree's skew is 0.376 ns and its latest arrival
+2.369 ns, worst over both modes and the slow and fast corners. These
+come from the project's skew check
+(``build/jerez_chn/measure/clock_skew.txt``) in the
+final sign-off run on commit d917666, which reads the database after the
+ECO stage with the kit's nominal extraction. In the 1.0 run the check
+read the routed layout before the ECO stage and gave 0.386 ns and
+2.368 ns.
 
 The models carry the tree as a range, from the earliest to the latest
 register. The figures below are read from the views that ``make views``
@@ -481,7 +502,8 @@ within 5 um of each other, so the ring wires of the chip can stay short.
 Scan has 16 chains, which hold all 15,835 flops of the block. Chain *i*
 runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
 edge, and the flow lists every chain flop by flop in
-``build/jerez_chn/3_scan_chains.txt``. Each chain starts with its
+``build/jerez_chn/3_scan_chains.txt`` (``build/jerez_chn_l6/`` for the
+derivative). Each chain starts with its
 ring-domain flops, if it has any. The lengths are those of the final run
 (commit eb33bcc).
 
@@ -568,3 +590,346 @@ What the views leave out
 * The block is not signed off while the layer RC item of the
   specification stays open, and the views come from the final routed
   database.
+
+The derivative jerez_chn_l6
+---------------------------
+
+``jerez_chn_l6`` is built like ``jerez_chn`` and is integrated the same
+way, so its views, constraints and checks are those described above. Its
+outline, pin places, straps and the figures below are its own. They all
+come from the derivative's files of the final sign-off run (commit
+d917666), which are its views in ``build/jerez_chn_l6/views/``, the ECO
+stage's DEF and SPEF, the sign-off report
+``build/signoff/jerez_chn_l6/report.json`` and the project's own checks of
+that run. Figures read from the Liberty models were interpolated linearly
+between the points of each table.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 2501.28 x 1803.06 um, origin at the lower left corner
+   * - core
+     - x 30.24 to 2471.04 um, y 30.24 to 1772.82 um
+   * - lanes
+     - 6 (``u_corr.g_lane[0]`` to ``u_corr.g_lane[5]``)
+   * - SRAM macros
+     - 10, 819,731 um2
+   * - flops
+     - 13,731, in 16 scan chains
+
+Lanes 6 and 7 of ``jerez_chn`` and their replica memories are left out.
+The other instance paths are those of ``jerez_chn``. The macros are placed
+as below (lower left corners from the ECO stage's DEF, sizes from the
+kit's LEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - lower left corner (um)
+     - orientation
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78 um)
+     - ``u_corr.g_lane[i].u_lane.u_replica.u_macro``, i = 0, 2, 4
+     - x 375.36, 852.00, 1328.64, y 1651.86
+     - N
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - the same, i = 1, 3, 5
+     - x 375.36, 852.00, 1328.64, y 30.24
+     - FS
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um)
+     - ``u_align0.u_memory.u_macro``, ``u_align1...``, ``u_align2...``
+     - x 1785.12, y 1349.46, 1047.06, 744.66
+     - N, N, FS
+   * - ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (596.48 x 118.78 um)
+     - ``u_table.u_table.u_macro``
+     - x 1874.40, y 1651.86
+     - N
+
+Pins
+~~~~
+
+The 221 signal pins are the same 0.72 x 0.20 um shapes on the same
+layers and edges as ``jerez_chn``'s, and the LEF again obstructs every
+layer over the whole outline. Their places differ. The ring pins now lie
+near the west end of the north edge. The table gives the pin centres of
+the derivative's LEF. On the east edge the ranges of the ``det_`` and
+``scan_out`` pins overlap, and nothing is on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - from (um)
+     - to (um)
+   * - west
+     - ``adc_i``, ``adc_q``, ``adc_valid``, ``trig_sub``, ``trig_valid``, ``rst_n``
+     - Metal3
+     - y 1009.26
+     - y 1036.14
+   * - west
+     - ``clk``
+     - Metal3
+     - y 891.66
+     -
+   * - west
+     - ``scan_en``
+     - Metal3
+     - y 614.46
+     -
+   * - west
+     - ``scan_mode``
+     - Metal3
+     - y 1102.50
+     -
+   * - west
+     - ``scan_in[0]`` to ``scan_in[15]``, in order upwards
+     - Metal3
+     - y 84.84
+     - y 1718.22
+   * - east
+     - every ``det_`` pin, ``det_ready`` included
+     - Metal3
+     - y 115.50
+     - y 601.02
+   * - east
+     - ``scan_out[0]`` to ``scan_out[15]``, in order upwards
+     - Metal3
+     - y 49.98
+     - y 644.70
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_frame_in``, ``ring_out``, ``ring_frame_out``
+     - Metal4
+     - x 349.92
+     - x 354.72
+
+Supplies and IR drop
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is built by the same rules as ``jerez_chn``'s, so the TopMetal1
+straps keep their width, pitch and positions (VSS from x = 50.24 um and
+VDD from x = 95.24 um in the ECO stage's DEF), and VDD and VSS keep 35 um
+apart on TopMetal2. The smaller die holds fewer TopMetal2 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps
+     - lower edges (um)
+     - width
+   * - ``VDD``
+     - 19, horizontal on TopMetal2
+     - y = 90.24 + 90 k, k = 0 to 18
+     - 10 um
+   * - ``VSS``
+     - 20, horizontal on TopMetal2
+     - y = 45.24 + 90 k, k = 0 to 19
+     - 10 um
+
+With a 2 um pin shape at each end of every strap, the LEF gives VDD 57 pin
+shapes and VSS 60, and sign-off's static analysis takes ideal supplies at
+those. The power and the current of the check are again taken over
+the streaming window of the bench workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - block's own drop, worst rail
+     - left to the chip's grid
+     - run
+   * - full load, streaming window of the bench workload (128.36 mW with
+       the macros, typical corner)
+     - 0.135% (1.62 mV, VDD)
+     - 2.365% (28.4 mV at 1.2 V)
+     - final sign-off run, commit d917666
+
+VSS drops 0.072% (0.86 mV). No figure averaged over the whole bench run
+was computed for the derivative.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The wire capacitance below is the sum of the ``*D_NET`` totals of each
+sign-off SPEF, scaled by its ``*C_UNIT`` line, and the views session of
+each corner reads the same sum back. The ECO stage's own SPEF, extracted
+with the nominal rules, holds 817.2 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - wire capacitance (pF)
+   * - ``slow_1p08V_125C``
+     - 885.7
+   * - ``typ_1p20V_25C``
+     - 790.8
+   * - ``fast_1p32V_m40C``
+     - 695.9
+
+Clock arrivals and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean arrivals and spreads come from sign-off's clock check in the
+report, as for ``jerez_chn``. In shift the ``clk`` arrivals are the same
+to 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean arrival (ns)
+     - ``ring_clk`` mean arrival (ns)
+     - spread at the port registers of ``clk`` (ns)
+   * - slow
+     - 2.373
+     - 1.417
+     - 0.090
+   * - typ
+     - 1.488
+     - 0.875
+     - 0.072
+   * - fast
+     - 0.989
+     - 0.567
+     - 0.062
+
+The skew check on the ECO stage's database
+(``build/jerez_chn_l6/measure/clock_skew.txt``) gives a skew of 0.408 ns
+and a latest arrival of 2.415 ns over every flop and macro clock pin,
+worst over both modes and the slow and fast corners.
+
+The insertion ranges and minimum periods below were read from the
+derivative's models in the same way as ``jerez_chn``'s, at a clock slew of
+0.1 ns from the rising clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion (ns)
+     - ``ring_clk`` insertion (ns)
+     - ``clk`` minimum period, func (ns)
+     - ``clk`` minimum period, shift (ns)
+   * - slow
+     - 2.09 to 2.53
+     - 1.32 to 1.40
+     - 7.08
+     - 8.28
+   * - typ
+     - 1.32 to 1.61
+     - 0.82 to 0.89
+     - 4.52
+     - 5.15
+   * - fast
+     - 0.88 to 1.09
+     - 0.53 to 0.59
+     - 3.06
+     - 3.37
+
+The slow mean of ``ring_clk`` (1.417 ns) lies above its range in the
+models. Sign-off's arrivals include the ``sg13g2_buf_4`` that the
+constraints put in front of each input, and the models' ranges start at
+the pin. With about 43 fF on ``ring_clk``, that driver adds 0.055 to
+0.061 ns at the slow corner (``setup.rpt`` and ``hold.rpt`` of
+``build/signoff/jerez_chn_l6/timing/func/slow_1p08V_125C/``).
+
+Pin checks
+~~~~~~~~~~
+
+The port budgets are those of ``jerez_chn``, since both levels are closed
+with the same constraints. The models give these checks, read like
+``jerez_chn``'s at 0.1 ns slew and 20 fF, with the worst over every bit
+and both data edges. The scan rows are those of the shift models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - setup, slow (ns)
+     - hold, fast (ns)
+     - clock-to-output, slow (ns)
+     - clock-to-output, fast (ns)
+   * - ``adc_i``, ``adc_q``, ``adc_valid``
+     - -0.39 at worst
+     - 0.72 at worst
+     -
+     -
+   * - ``trig_valid``, ``trig_sub``
+     - -0.94
+     - 0.66
+     -
+     -
+   * - ``det_ready``
+     - 0.58
+     - 0.72
+     -
+     -
+   * - ``det_`` outputs
+     -
+     -
+     - 3.18 to 3.50
+     - 1.31 to 1.47
+   * - ``ring_in``, ``ring_frame_in``
+     - 1.66
+     - 0.17
+     -
+     -
+   * - ``ring_out``, ``ring_frame_out``
+     -
+     -
+     - 2.88 to 3.65
+     - 1.15 to 1.41
+   * - ``scan_in``, shift
+     - -0.99
+     - 0.75
+     -
+     -
+   * - ``scan_out``, shift
+     -
+     -
+     - 3.19 to 4.16
+     - 1.31 to 1.72
+
+In the slow model the input pins load 4.5 to 9.4 fF, except ``ring_clk``
+(43.7 fF), ``ring_frame_in`` (21.6 fF), ``rst_n`` (16.5 fF), ``clk``
+(12.3 fF) and ``ring_rst_n`` (12.2 fF).
+
+Scan
+~~~~
+
+The 13,731 flops, 66 of which are in the ring domain, form 16 chains.
+The counts and lengths are those of
+``build/jerez_chn_l6/3_scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops in each
+     - length of each as stitched at placement (mm)
+   * - 5, 10, 15
+     - 859
+     - 15.5, 15.7, 24.0
+   * - 0, 1, 2, 3, 4, 6, 7, 8, 9, 11, 12, 13, 14
+     - 858
+     - 17.6, 14.1, 16.6, 17.5, 17.7, 19.2, 19.9, 16.5, 15.5, 17.8, 16.8, 17.9, 18.6
+
+A load therefore takes 859 shift cycles, 42.95 us at 20 MHz. Inside the
+block ``scan_en`` drives 15,564 pins through 2,226 buffers in five levels
+(the placement log). In the same run the scan check traced all 16
+chains in the netlist after the ECO stage and simulated a shift through
+them.
+
+The comparison of a slow model written without the 5% derates was made on
+``jerez_chn`` only. The derivative's models come from the same writer and
+constraints, so they too carry no on-chip variation.
