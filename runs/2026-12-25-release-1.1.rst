@@ -195,3 +195,5 @@ proofs (567 s) beside the two level chains (``jerez_chn`` 1,244 s of
 steps, ``jerez_chn_l6`` 1,112 s), each on four layout threads and four
 sign-off jobs. The bench, coverage and mutants step grew from 340 s at six
 jobs to 522 and 570 s at four with both levels running.
+A second clean clone, of e61a423 with the documents of this release,
+passed the same checks in 1,126 s (18 min 48 s with the package set-up).
