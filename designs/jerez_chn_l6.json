@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/metal_revision.sv",
     "rtl/sram_sp_256x32.sv",
     "rtl/sram_sp_256x48.sv",
     "rtl/sram_2p_512x32.sv",

@@ -89,7 +89,8 @@ module cfg_regs #(
   localparam logic [1:0] MEM_WRITE = 2'd1;
   localparam logic [1:0] MEM_READ = 2'd2;
   localparam logic [3:0] MEMORY_TABLE = 4'd8;
-  localparam logic [31:0] ID_VALUE = 32'h4A43_0100 + 32'(LANES);
+  localparam logic [31:0] ID_VALUE = 32'h4A43_0000 + 32'(LANES);
+  localparam logic [7:0] METAL_REVISION = 8'h01;
 
   logic handshake_rst_n;
   logic req_sync;
@@ -97,6 +98,7 @@ module cfg_regs #(
   logic request;
   logic is_read;
   logic is_write;
+  logic [7:0] revision;
   logic [31:0] read_value;
   logic address_known;
   logic address_writable;
@@ -159,11 +161,19 @@ module cfg_regs #(
   assign is_write = request & (cmd_op == OP_WRITE);
 
   // Register read
+  // Bits 15:8 of ID come from tie cells rather than the constant, so that a metal-only
+  // change can step the revision.
+  metal_revision #(
+    .VALUE (METAL_REVISION)
+  ) u_metal_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     read_value = 32'd0;
     address_known = 1'b1;
     case (cmd_addr)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_VALUE[31:16], revision, ID_VALUE[7:0]};
       ADDR_BAND_EN: read_value[2:0] = band_en;
       ADDR_FIRST_SUB: read_value[1:0] = first_sub;
       ADDR_COMMIT: read_value[0] = commit_pending;

@@ -3,6 +3,7 @@ rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
 rtl/clock_mux.sv
+rtl/metal_revision.sv
 rtl/sram_sp_256x32.sv
 rtl/sram_sp_256x48.sv
 rtl/sram_2p_512x32.sv
