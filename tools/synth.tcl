@@ -65,6 +65,17 @@ foreach register [concat $broadcast $outputs] {
     set_dont_touch $register
 }
 
+# Metal revision ties: both cells of every bit stay, so a later revision step is a change of
+# wiring alone, and the read logic takes the net of the loaded one instead of its constant
+set revision_ties {}
+foreach cell [get_cells -hierarchical -quiet *u_tie_*] {
+    if {[string match *u_metal_revision* [get_full_name $cell]]} { lappend revision_ties $cell }
+}
+if {[llength $revision_ties] != 16} {
+    error "[llength $revision_ties] metal revision tie cells found, not 16"
+}
+set_dont_touch $revision_ties
+
 set modules [dict create "" $top]
 foreach instance [get_cells -hierarchical -filter "is_hierarchical == true" *] {
     dict set modules [get_full_name $instance] [get_property $instance ref_name]
