@@ -100,8 +100,13 @@ def make_frame(hop, op, status, address, data):
     return (hop << 44) | (op << 42) | (status << 40) | (address << 32) | (data & MASK32)
 
 
+def id_value(lanes):
+    return 0x4A430000 | METAL_REVISION << 8 | lanes
+
+
 # Register map
 ID = 0x00
+METAL_REVISION = 0x01
 BAND_EN = 0x01
 FIRST_SUB = 0x02
 COMMIT = 0x03
@@ -198,7 +203,7 @@ class Registers:
 
     def read(self, address):
         if address == ID:
-            return DONE, 0x4A430100 + self.lanes
+            return DONE, id_value(self.lanes)
         if address in self.widths:
             return DONE, self.programmed[address]
         if address == FIRST_SUB:

@@ -918,7 +918,7 @@ def handshake(lanes):
     run = Run("handshake", lanes, seed=81)
 
     # answers outside the core
-    run.read(model.ID, value=0x4A430100 + lanes)
+    run.read(model.ID, value=model.id_value(lanes))
     run.command(model.OP_WRITE, model.ZONE1, 5, hop=1, kind="forwarded")
     run.command(model.OP_READ, model.ZONE2, 0x1234, status=model.DONE, kind="forwarded")
     run.command(3, model.ZONE1, 9, expect=model.ERROR)
@@ -1095,7 +1095,7 @@ def registers(lanes):
     expected = {address: value & (1 << widths[address]) - 1 for address, value in values.items()}
     expected.update(final)
     expected.update({
-        model.ID: 0x4A430100 + lanes,
+        model.ID: model.id_value(lanes),
         model.COMMIT: 1,
         model.GAP_COUNT: gap,
         model.LATE_COUNT: cells,
