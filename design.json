@@ -54,7 +54,9 @@
     "files": [
       "tb/jerez_chn_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/jerez_chn"
     ],

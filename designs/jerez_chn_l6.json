@@ -57,7 +57,9 @@
     "files": [
       "tb/jerez_chn_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/jerez_chn_l6"
     ],

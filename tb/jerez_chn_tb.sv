@@ -1,5 +1,6 @@
 // Self-checking top-level testbench of jerez_chn or jerez_chn_l6, driven by the vector files of one test case or by its scan-mode run
 `timescale 1ns / 1ps
+`include "metal_revision.svh"
 
 module jerez_chn_tb;
 
@@ -31,7 +32,9 @@ module jerez_chn_tb;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_ZONE1 = 8'h12;
   localparam logic [7:0] ADDRESS_ZONE2 = 8'h13;
-  localparam logic [31:0] ID_VALUE = 32'h4A43_0100 + LANES;
+  localparam logic [7:0] METAL_REVISION = `METAL_REVISION;
+  localparam logic [31:0] ID_VALUE = {16'h4A43, METAL_REVISION, 8'(LANES)};
+  localparam logic [31:0] ID_FIXED_BITS = 32'hFFFF_00FF;
 
   // Ports
   logic        clk = 1'b0;
@@ -240,7 +243,7 @@ module jerez_chn_tb;
         streaming = 1'b0;
 
     for (int k = 0; k < response_count; k++)
-      if (!response[k][49] && !identification_matches(response[k][47:0])) begin
+      if (!response[k][49] && !identification_matches(response[k][47:0], ID_FIXED_BITS)) begin
         fail($sformatf("ring_rx.hex: response %0d reads ID %h, not %h of a testbench with %0d lanes",
                        k, response[k][31:0], ID_VALUE, LANES));
         return 1'b0;
@@ -414,10 +417,16 @@ module jerez_chn_tb;
   endtask
 
   // ID responses
-  // A read of ID must give the lane count this testbench was built for, whatever the
-  // vectors hold. A frame that was sent as it stands is only forwarded.
-  function automatic bit identification_matches(logic [47:0] bits);
-    if (bits[47:32] !== {4'd0, OP_READ, STATUS_DONE, ADDRESS_ID} || bits[31:0] === ID_VALUE)
+  // A read of ID must give the lane count this testbench was built for and its metal
+  // revision, whatever the vectors hold. The vectors' own revision field is replaced by
+  // METAL_REVISION, so a revision step changes the RTL and the header alone. A frame that
+  // was sent as it stands is only forwarded.
+  function automatic bit is_identification(logic [47:0] bits);
+    return bits[47:32] === {4'd0, OP_READ, STATUS_DONE, ADDRESS_ID};
+  endfunction
+
+  function automatic bit identification_matches(logic [47:0] bits, logic [31:0] compared);
+    if (!is_identification(bits) || ((bits[31:0] ^ ID_VALUE) & compared) === '0)
       return 1'b1;
     for (int k = 0; k < transmit_count; k++)
       if (transmit[k][47:0] === bits)
@@ -433,6 +442,8 @@ module jerez_chn_tb;
     logic [47:0] wanted;
     mask = response[index][49] ? 48'hFFFF_0000_0000 : '1;
     wanted = response[index][47:0];
+    if (is_identification(wanted))
+      wanted[15:8] = METAL_REVISION;
     if (length < FRAME_BITS) begin
       if (!response[index][48])
         return 1'b0;
@@ -476,9 +487,9 @@ module jerez_chn_tb;
       end
     end
     received_count++;
-    if (length == FRAME_BITS && !identification_matches(bits))
-      fail($sformatf("ring edge %0d: frame %0d reads ID %h, not %h of %0d lanes", ring_edge, received_count - 1,
-                     bits[31:0], ID_VALUE, LANES));
+    if (length == FRAME_BITS && !identification_matches(bits, '1))
+      fail($sformatf("ring edge %0d: frame %0d reads ID %h, not %h of %0d lanes and revision %h", ring_edge,
+                     received_count - 1, bits[31:0], ID_VALUE, LANES, METAL_REVISION));
     if (any) begin
       for (int k = 0; k <= response_count; k++)
         alive[k] = next_alive[k];

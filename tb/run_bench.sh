@@ -31,6 +31,10 @@ mkdir -p "$build"
     echo "$kit/sg13g2_sram/verilog/$model.v"
   done
   echo "-f rtl/files.f"
+  if [ -n "${BENCH_INCLUDE:-}" ]; then
+    echo "+incdir+$BENCH_INCLUDE"
+  fi
+  echo "+incdir+tb"
   echo "tb/jerez_chn_tb.sv"
 } > "$build/bench.f"
 

@@ -1,4 +1,5 @@
 `timescale 1ns / 1ps
+`include "metal_revision.svh"
 // Unit test of the ring node and the configuration registers
 module ring_tb;
 
@@ -18,6 +19,7 @@ module ring_tb;
   localparam logic [1:0] STATUS_ERROR = 2'd3;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [31:0] ID_VALUE = {16'h4A43, `METAL_REVISION, 8'(LANES)};
   localparam logic [7:0] ADDR_BAND_EN = 8'h01;
   localparam logic [7:0] ADDR_FIRST_SUB = 8'h02;
   localparam logic [7:0] ADDR_COMMIT = 8'h03;
@@ -564,9 +566,7 @@ module ring_tb;
 
   // Test groups
   task automatic test_reset_values();
-    logic [31:0] id_value;
-    id_value = 32'h4A43_0100 + LANES;
-    check_reg(ADDR_ID, id_value);
+    check_reg(ADDR_ID, ID_VALUE);
     check_reg(ADDR_BAND_EN, 32'd0);
     check_reg(ADDR_FIRST_SUB, 32'd0);
     check_reg(ADDR_COMMIT, 32'd0);
@@ -632,10 +632,8 @@ module ring_tb;
 
   task automatic test_errors();
     logic [31:0] value;
-    logic [31:0] id_value;
-    id_value = 32'h4A43_0100 + LANES;
     write_reg(ADDR_ID, 32'h0, STATUS_ERROR);
-    check_reg(ADDR_ID, id_value);
+    check_reg(ADDR_ID, ID_VALUE);
     transact(OP_READ, 8'h0B, 32'h0, STATUS_ERROR, value);
     transact(OP_READ, 8'h15, 32'h0, STATUS_ERROR, value);
     transact(OP_READ, 8'hFF, 32'h0, STATUS_ERROR, value);

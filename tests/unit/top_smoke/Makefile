@@ -17,7 +17,7 @@ TEST := $(ROOT)/tests/unit/top_smoke/top_smoke_tb.sv
 run: $(BUILD)/Vtop_smoke_tb
 	cd $(ROOT) && $(BUILD)/Vtop_smoke_tb $(PLUSARGS)
 
-$(BUILD)/Vtop_smoke_tb: $(addprefix $(ROOT)/,$(RTL)) $(TEST)
+$(BUILD)/Vtop_smoke_tb: $(addprefix $(ROOT)/,$(RTL)) $(TEST) $(ROOT)/tb/metal_revision.svh
 	cd $(ROOT) && verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module top_smoke_tb --Mdir $(BUILD) -o Vtop_smoke_tb \
-	  -f rtl/files.f $(MODELS) $(TEST)
+	  -f rtl/files.f +incdir+tb $(MODELS) $(TEST)

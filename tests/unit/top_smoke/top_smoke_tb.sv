@@ -1,4 +1,5 @@
 `timescale 1ns / 1ps
+`include "metal_revision.svh"
 // Directed smoke test of the whole block: one band, one burst, one point echo
 module top_smoke_tb;
 
@@ -209,7 +210,7 @@ module top_smoke_tb;
     repeat (10) @(posedge ring_clk);
 
     read_register(8'h00, value);
-    if (value != 32'h4A43_0100 + LANES) begin
+    if (value != {16'h4A43, `METAL_REVISION, 8'(LANES)}) begin
       fail($sformatf("ID reads %08h", value));
     end
 
