@@ -97,3 +97,55 @@ final-picture: eco
 	QT_QPA_PLATFORM=offscreen KIT_SETUP=$(KIT_DIR)/kit.tcl PICTURE_DEF=$(DESIGN_DIR)/6_eco.def \
 	  PICTURE=$(DESIGN_DIR)/6_eco.png $(LAYOUT_VIEWER) flow/picture.tcl > $(LAYOUT_LOGS)/6_picture.log 2>&1
 	magick $(DESIGN_DIR)/6_eco.png -resize 700x -colors 16 +dither doc/layout$(LEVEL_SUFFIX).png
+
+# The level's testbench cases in Verilator
+.PHONY: bench bench-bad
+bench:
+	LEVEL=$(LEVEL) tb/run_bench.sh
+
+# The testbench must fail every run that reads ID when it expects one revision more than the
+# RTL gives, from a copy of its revision header found ahead of tb/
+BENCH_BAD_DIR = $(BUILD)/bench_bad/$(LEVEL)
+BENCH_BAD_RUNS := handshake:reads.ID registers:reads.ID scanmode:response.05004a43
+
+bench-bad:
+	@rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)/include
+	@python3 -c "import re, sys; text = open('tb/metal_revision.svh').read(); \
+	  match = re.search(r\"define METAL_REVISION 8'h([0-9A-Fa-f]{2})\", text) or sys.exit('tb/metal_revision.svh sets no METAL_REVISION'); \
+	  value = (int(match.group(1), 16) + 1) % 256; \
+	  open(sys.argv[1], 'w').write(text[:match.start(1)] + '%02x' % value + text[match.end(1):]); \
+	  print('bench-bad: the testbench expects revision %02x' % value)" $(BENCH_BAD_DIR)/include/metal_revision.svh
+	@if BENCH_INCLUDE=$(BENCH_BAD_DIR)/include BENCH_BUILD=$(abspath $(BENCH_BAD_DIR)) LEVEL=$(LEVEL) \
+	    tb/run_bench.sh $(foreach run,$(BENCH_BAD_RUNS),$(firstword $(subst :, ,$(run)))) > $(BENCH_BAD_DIR)/runs.log 2>&1; then \
+	  cat $(BENCH_BAD_DIR)/runs.log; echo "bench-bad: the testbench passed another revision than the RTL's" >&2; exit 1; \
+	fi
+	@for run in $(BENCH_BAD_RUNS); do \
+	  name=$${run%%:*}; expected=$${run#*:}; \
+	  grep -q "^$$name .* FAIL " $(BENCH_BAD_DIR)/runs.log && grep -m 1 "$$expected" $(BENCH_BAD_DIR)/$$name.log \
+	    || { cat $(BENCH_BAD_DIR)/runs.log; echo "bench-bad: $$name did not fail on the ID read" >&2; exit 1; }; \
+	done
+
+# The metal revision ties in the synthesized netlist, or in another flat netlist of the level
+.PHONY: revision-check revision-check-bad
+REVISION_NETLIST ?= $(DESIGN_DIR)/synth.v
+REVISION_BAD_DIR = $(DESIGN_DIR)/revision_bad
+
+revision-check: synth
+	python3 scripts/check_revision.py $(REVISION_NETLIST)
+
+# The check must fail on copies of the netlist with the unloaded tie of bit 3 removed, with the
+# loaded one's constant folded into its readers, and with the two swapped
+REVISION_BAD_CASES := drop:is.missing fold:has.no.load swap:should.be.unloaded
+
+revision-check-bad: synth
+	@rm -rf $(REVISION_BAD_DIR) && mkdir -p $(REVISION_BAD_DIR)
+	@for case in $(REVISION_BAD_CASES); do \
+	  mode=$${case%%:*}; expected=$${case#*:}; \
+	  python3 tests/cases/break_revision.py $(REVISION_NETLIST) $(REVISION_BAD_DIR)/$$mode.v $$mode 3; \
+	  if python3 scripts/check_revision.py $(REVISION_BAD_DIR)/$$mode.v > $(REVISION_BAD_DIR)/$$mode.log 2>&1; then \
+	    echo "revision-check passed the bad case $$mode" >&2; exit 1; \
+	  fi; \
+	  grep "^FAIL bit 3: .*$$expected" $(REVISION_BAD_DIR)/$$mode.log \
+	    || { cat $(REVISION_BAD_DIR)/$$mode.log; echo "revision-check failed $$mode, but not on bit 3" >&2; exit 1; }; \
+	  rm -f $(REVISION_BAD_DIR)/$$mode.v; \
+	done
