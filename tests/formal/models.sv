@@ -1,4 +1,4 @@
-// The kit's clock gate for the formal miters
+// The kit's clock gate and tie cells for the formal miters
 
 // Latch-based clock gate: the enable is taken while the clock is low
 module sg13g2_slgcp_1 (
@@ -17,5 +17,21 @@ module sg13g2_slgcp_1 (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module sg13g2_tiehi (
+  output logic L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+  output logic L_LO
+);
+
+  assign L_LO = 1'b0;
 
 endmodule
