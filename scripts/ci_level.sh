@@ -14,9 +14,11 @@ run_make() { make -s LEVEL="$level" THREADS=4 "$@"; }
 # Bench, coverage and mutants through sign-off
 step signoff-function "" signoff run "$config" --only lock,design,bench,coverage,mutants -j 4 \
   --out "build/signoff/ci-function-$level"
+step bench-bad "" run_make bench-bad
 
 # Flow at full size through detailed routing
 step synthesis "" run_make synth
+step revision-check "" run_make revision-check revision-check-bad
 step placement "" run_make place
 step floorplan-check "" run_make floorplan-check
 step signoff-early "" signoff run "$config" --early "build/$level/3_place.def" \
