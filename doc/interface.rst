@@ -424,7 +424,8 @@ any write. Unlisted bits read 0.
      - ``ID``
      - 31:0
      - 0x4A430100 + LANES
-     - read only
+     - read only, with 0x4A43 in bits 31:16, the metal revision in bits
+       15:8 (0x01 at the release 1.2 base) and ``LANES`` in bits 7:0
    * - 0x01
      - ``BAND_EN``
      - 2:0

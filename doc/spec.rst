@@ -463,8 +463,9 @@ mutant runs called for no further RTL change. Any later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a
 failing test, stated in its commit message.
 
-Two changes have followed the freeze. The first removed two duplicate
-registers, the second added the derivative. In the final sign-off run the rtl
+Three changes have followed the freeze. The first removed two duplicate
+registers, the second added the derivative, and the third gave ``ID`` its
+metal revision field. In the final sign-off run the rtl
 check, which compares the final netlist with the RTL register by register,
 left 4,964 of its 20,463 compare points to random cycles. Synthesis had
 joined four registers with others that hold the same value from reset on,
@@ -500,3 +501,29 @@ file reads as before, and ``jerez_chn`` rebuilt from it gives release
 1.0's synthesized netlist, layout after the ECO stage and GDS unchanged
 (``make release-compare`` against ``runs/jerez_chn-1.0.sha256``). No
 other file under ``rtl/`` changed.
+
+The third change makes bits 15:8 of ``ID`` the metal revision, on both
+levels. Its reason is the *Jerez-CHN architecture*, section *Metal-only
+change readiness, after release 1.1*. In release 1.1 synthesis folded the
+constant of ``ID`` into the read logic, so not one bit of it could change
+without new base layers, and release 1.2 is to be the base for metal-only
+changes. The bits now come from the wrapper ``metal_revision`` (instance
+``u_regs.u_metal_revision``). Every bit has its own pair of kit tie cells,
+``sg13g2_tiehi`` and ``sg13g2_tielo``, and the parameter ``VALUE``
+(``METAL_REVISION`` in ``cfg_regs``) only picks which cell of the pair
+drives the bit. Both cells stay in the netlist and in the layout, so a
+revision step moves one connection a bit and adds no cell. The wrapper
+joins the clock gate, synchronizer and clock mux wrappers as the RTL's
+only kit cells.
+
+The value is 0x01 at this base, so ``ID`` still reads 0x4A430100 +
+``LANES`` and the vectors are unchanged. Synthesis keeps the 16 cells with
+dont_touch. In the flat netlist they are
+``u_regs.u_metal_revision.g_bit[N].u_tie_high`` and
+``u_regs.u_metal_revision.g_bit[N].u_tie_low`` for N from 0 to 7, and
+``make revision-check`` holds a netlist to them. With 0x01 the tie-high
+cell of bit 0 and the tie-low cells of bits 1 to 7 are loaded, each by one
+gate of the read multiplexer, and the other eight are unloaded. The
+synthesized netlist of each level was proved equal to the RTL
+(``make equiv``), and the bench and the unit tests pass unchanged but for
+the revision check.
