@@ -1,16 +1,19 @@
 # Proofs of the mutants that the bench leaves alive, included by scripts/checks.mk
 .PHONY: formal formal-bad
 
-FORMAL_BUILD = $(abspath $(BUILD))/formal
+# Each level reads the units with its own LANES and defines, from levels/LEVEL.mk
+FORMAL_BUILD = $(abspath $(BUILD))/formal/$(LEVEL)
+FORMAL_LEVEL = --lanes $(LANES) $(foreach name,$(RTL_DEFINES),--define $(name))
 
-# sby file, its task and the mutant, one proof each
+# sby file, its task and the mutant, one proof each. Every job runs abc pdr with aigsmt z3,
+# because the installed Yices can pass a false property on a wide sum.
 FORMAL_PROOFS := align:read_unreset:align_read_unreset \
 	table:write_through:table_write_through \
 	lane:write_through:replica_write_through \
 	lane:idle_read:replica_idle_read \
 	regs:busy_inverted:access_busy_inverted
 
-# The same proofs against mutants that the bench catches, each of which must fail
+# The same proofs against mutants that the bench catches at eight lanes, each of which must fail
 FORMAL_BAD := align:push_stuck:align_push_stuck \
 	table:grant_inverted:table_grant_inverted \
 	lane:frame_unread:replica_frame_unread \
@@ -19,11 +22,11 @@ FORMAL_BAD := align:push_stuck:align_push_stuck \
 # $(call formal_run,SBY,TASK,MUTANT): the proof's verdict line, and its exit status
 define formal_run
 dir=$(FORMAL_BUILD)/$(3); rm -rf $$dir; \
-python3 tests/formal/mutate.py $(3) -o $$dir/in || exit 1; \
+python3 tests/formal/mutate.py $(3) $(FORMAL_LEVEL) -o $$dir/in || exit 1; \
 start=$$(date +%s); \
 ( cd tests/formal && FORMAL_DIR=$$dir/in sby -f -d $$dir/run $(1).sby $(2) > $$dir/sby.log 2>&1 ); status=$$?; \
 verdict=$$(grep -o 'DONE ([A-Z]*' $$dir/sby.log | tail -n 1 | cut -c7-); \
-echo "formal $(3): $${verdict:-no verdict} after $$(( $$(date +%s) - start )) s"; \
+echo "formal $(3) at $(LANES) lanes: $${verdict:-no verdict} after $$(( $$(date +%s) - start )) s"; \
 grep -m 1 'failed assertion' $$dir/sby.log || true; \
 [ $$status -eq 0 ] && [ "$$verdict" = PASS ]
 endef

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutated copies of RTL modules, and the proof top, for the formal miters"""
+"""Mutated copies of RTL modules, the proof top and the level's reader options, for the formal miters"""
 
 import argparse
 import re
@@ -67,7 +67,7 @@ def drop_reset(text, register, where):
 # listed from the proof's unit down to the mutated one, and each is written as NAME_mutant.
 MUTANTS = {
     "replica_write_through": {
-        "survivors": "15, 101",
+        "survivors": "15 and 101 of jerez_chn, 15 and 102 of jerez_chn_l6",
         "unit": "corr_lane",
         "modules": [
             ("corr_lane", "rtl/corr_lane.sv", []),
@@ -76,7 +76,7 @@ MUTANTS = {
         ],
     },
     "table_write_through": {
-        "survivors": "17",
+        "survivors": "17 at both levels",
         "unit": "eq_table",
         "modules": [
             ("eq_table", "rtl/eq_table.sv", []),
@@ -85,7 +85,7 @@ MUTANTS = {
         ],
     },
     "replica_idle_read": {
-        "survivors": "103",
+        "survivors": "103 of jerez_chn, 95 of jerez_chn_l6",
         "unit": "corr_lane",
         "modules": [
             ("corr_lane", "rtl/corr_lane.sv",
@@ -94,14 +94,14 @@ MUTANTS = {
         ],
     },
     "align_read_unreset": {
-        "survivors": "98",
+        "survivors": "98 of jerez_chn, 99 of jerez_chn_l6",
         "unit": "align_buffer",
         "modules": [
             ("align_buffer", "rtl/align_buffer.sv", [("drop_reset", "read_enable_q")]),
         ],
     },
     "access_busy_inverted": {
-        "survivors": "109",
+        "survivors": "109 at both levels",
         "unit": "cfg_regs",
         "modules": [
             ("cfg_regs", "rtl/cfg_regs.sv",
@@ -111,14 +111,14 @@ MUTANTS = {
     },
     # Caught by the bench, for the bad cases: each proof must fail on one of these
     "align_push_stuck": {
-        "survivors": "none, 1 is caught by run resets",
+        "survivors": "none, 1 of the eight-lane draw is caught by run resets",
         "unit": "align_buffer",
         "modules": [
             ("align_buffer", "rtl/align_buffer.sv", [(r"if \(push\) begin", "if (1'b1) begin")]),
         ],
     },
     "replica_frame_unread": {
-        "survivors": "none, 6 is caught by run stalls",
+        "survivors": "none, 6 of the eight-lane draw is caught by run stalls",
         "unit": "corr_lane",
         "modules": [
             ("corr_lane", "rtl/corr_lane.sv",
@@ -127,7 +127,7 @@ MUTANTS = {
         ],
     },
     "table_grant_inverted": {
-        "survivors": "none, 96 is caught by run registers",
+        "survivors": "none, 96 of the eight-lane draw is caught by run registers",
         "unit": "eq_table",
         "modules": [
             ("eq_table", "rtl/eq_table.sv",
@@ -136,7 +136,7 @@ MUTANTS = {
         ],
     },
     "refused_data_kept": {
-        "survivors": "none, 95 is caught by run registers",
+        "survivors": "none, 95 of the eight-lane draw is caught by run registers",
         "unit": "cfg_regs",
         "modules": [
             ("cfg_regs", "rtl/cfg_regs.sv",
@@ -159,12 +159,12 @@ PAIR_PINS = [("CLK", "clk"), ("MEN", "men"), ("WEN", "wen"), ("REN", "ren"), ("A
              ("DIN", "din"), ("BM", "bm"), ("DOUT", "dout")]
 
 
-def proof_top(unit, root):
+def proof_top(unit, root, lanes):
     """The top of a proof: the unit's miter with the macros cut out, and a RAM pair on each port."""
     miter, ports = UNITS[unit]
     source = (root / "tests/formal" / f"{miter}.sv").read_text()
     inputs = re.findall(r"^\s*input\s+logic\s*(\[[^\]]*\])?\s*(\w+)", source, re.M)
-    lines = ["// Proof top for " + miter + ", written by tests/formal/mutate.py", "module formal_proof ("]
+    lines = [f"// Proof top for {miter} at {lanes} lanes, written by tests/formal/mutate.py", "module formal_proof ("]
     lines.append(",\n".join(f"  input logic {width} {name}".replace("  ", " ").replace("logic  ", "logic ")
                             for width, name in inputs))
     lines.append(");")
@@ -176,7 +176,11 @@ def proof_top(unit, root):
                 wire = f"pair{index}_{signal}_{copy}"
                 lines.append(f"  logic [{bits - 1}:0] {wire};")
                 connections.append(f"    .\\{instance}.{path}.{port}_{pin} ({wire})")
-    lines.append(f"  {miter} u_miter (")
+    # A miter whose ports follow the lane count takes it as a parameter
+    if re.search(r"\bparameter\s+int\s+LANES\b", source):
+        lines.append(f"  {miter} #(.LANES ({lanes})) u_miter (")
+    else:
+        lines.append(f"  {miter} u_miter (")
     lines.append(",\n".join(connections))
     lines.append("  );")
     for index, (path, port, width, address_bits) in enumerate(ports):
@@ -222,17 +226,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("--root", type=Path, default=Path(__file__).resolve().parents[2])
-    parser.add_argument("-o", "--output", type=Path, required=True, help="folder for mutant.sv and proof.sv")
+    parser.add_argument("--lanes", type=int, required=True, help="LANES of the level")
+    parser.add_argument("--define", action="append", default=[], help="RTL define of the level")
+    parser.add_argument("-o", "--output", type=Path, required=True,
+                        help="folder for mutant.sv, proof.sv and level.f")
     arguments = parser.parse_args()
     try:
         text = mutate(arguments.mutant, arguments.root)
-        top = proof_top(MUTANTS[arguments.mutant]["unit"], arguments.root)
+        top = proof_top(MUTANTS[arguments.mutant]["unit"], arguments.root, arguments.lanes)
     except MutationError as error:
         print(f"mutate: {error}", file=sys.stderr)
         return 1
+    # The RTL reader sets LANES on every top module that declares it, which is the unit and
+    # its mutant, as the level's top sets it on their instances
+    options = [f"-G LANES={arguments.lanes}"] + [f"-D {name}" for name in arguments.define]
     arguments.output.mkdir(parents=True, exist_ok=True)
     (arguments.output / "mutant.sv").write_text(text)
     (arguments.output / "proof.sv").write_text(top)
+    (arguments.output / "level.f").write_text("\n".join(options) + "\n")
     return 0
 
 

@@ -1,6 +1,9 @@
 // The configuration registers against their mutant, with the memory ports answering as
 // the array and the table do and ring commands as far apart as the ring allows
-module regs_miter (
+// LANES sizes lane_map only. The unit takes the same value from the RTL reader's options.
+module regs_miter #(
+  parameter int LANES = 8
+) (
   input logic        clk,
   input logic        rst_n,
   input logic        ring_in_reset,
@@ -26,7 +29,7 @@ module regs_miter (
   logic [1:0] first_sub [2];
   logic [0:0] commit_pending [2];
   logic [95:0] nco_freq [2];
-  logic [15:0] lane_map [2];
+  logic [2*LANES-1:0] lane_map [2];
   logic [11:0] wave_set [2];
   logic [14:0] shift [2];
   logic [3:0] seg_shift [2];
