@@ -158,6 +158,13 @@ them, so changing a level's value reruns the stages that read it. The
 scripts find macros, units and pins by query, so the floorplan script
 places six replica macros as readily as eight.
 
+The mutant proofs of ``tests/formal/`` take the level too. ``make
+LEVEL=jerez_chn_l6 formal formal-bad`` reads every proved unit with six
+lanes and the derivative's define, and runs in ``build/formal/jerez_chn_l6/``.
+Of the proved units only the configuration registers take ``LANES``. The
+testbench notes in ``tb/README.rst`` list the proofs, what each one rests
+on, and their run times at both levels.
+
 A new level's first layer table is fitted on a route made with another
 level's table. The derivative's was made as
 
