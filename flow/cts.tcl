@@ -42,18 +42,25 @@ set gates_before [lsort [lmap inst [$block getInsts] {
 # drew each lane's gate to the middle of its lane, 700 um from its enable logic, and the weak
 # enable driver then missed setup by 0.25 ns until the repair below. Held in place, the gates stay
 # beside their enable logic and the tree carries the clock out to the lane instead.
+# Spares stay where placement fixed them
+set spares_before [lsort [lmap inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+}]]
+
 set gate_insts [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $CLOCK_GATE_CELLS} continue
     set inst
 }]
 foreach inst $gate_insts { $inst setPlacementStatus FIRM }
 
-# Tree from the kit's clock cells only. Liberty's fanout limit of 8 binds clock nets as well, so
-# no leaf cluster takes more than 8 sinks. Options that only our router's own tree builder takes,
-# such as its bound on skew, come from the tool set-up.
+# Tree from the kit's clock cells only. Liberty's fanout limit of 8 binds clock nets as well, and
+# leaves take at most 7 sinks, so that a metal-only change can join a spare flop to any leaf.
+# Options that only our router's own tree builder takes, such as its bound on skew, come from the
+# tool set-up.
 set tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 clock_tree_synthesis -buf_list $CTS_BUF_LIST -root_buf [lindex $CTS_BUF_LIST end] \
-    -sink_clustering_size 8 {*}$tool_options
+    -sink_clustering_size 7 {*}$tool_options
 report_cts -out_file $reports.tree.rpt
 foreach inst $gate_insts { $inst setPlacementStatus PLACED }
 
@@ -63,6 +70,34 @@ set gates_after [lsort [lmap inst [$block getInsts] {
 }]]
 if {$gates_after ne $gates_before} {
     error "the clock tree changed the clock gates: [llength $gates_before] before, [llength $gates_after] after"
+}
+
+# A free slot on every leaf: each net that reaches a register's or a macro's clock pin, and each
+# clock gate's output, drives at most 7 pins
+set leaves {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *_CLK"]] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { dict set leaves [$net getName] $net }
+}
+foreach inst $gate_insts {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { dict set leaves [$net getName] $net }
+}
+set full_leaves {}
+set leaf_sinks 0
+dict for {name net} $leaves {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] } elseif {[$iterm isInputSignal]} { incr sinks }
+    }
+    if {$driver ne "" && [string match *tie* [$driver getName]]} continue
+    set leaf_sinks [expr {max($leaf_sinks, $sinks)}]
+    if {$sinks > 7} { lappend full_leaves "$name ($sinks)" }
+}
+puts "clock: [dict size $leaves] leaf nets, at most $leaf_sinks sinks on one"
+if {[llength $full_leaves]} {
+    error "[llength $full_leaves] clock leaves drive more than 7 sinks, such as [lrange $full_leaves 0 4]"
 }
 
 write_db $::env(BUILD)/4_1_tree.odb
@@ -87,6 +122,14 @@ set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+set spares_after [lsort [lmap inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+}]]
+if {$spares_after ne $spares_before} {
+    error "the clock tree stage changed the spares: [llength $spares_before] before, [llength $spares_after] after"
+}
 write_db $::env(BUILD)/4_cts.odb
 write_def $::env(BUILD)/4_cts.def
 
@@ -101,7 +144,7 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
         -fields {slew cap fanout} -digits 3 > $reports.$scene.min.rpt
 }
 set_mode func
-set record [concat $record [stage_record tree] [area_record tree] \
+set record [concat $record [list clk_leaf_sinks_max $leaf_sinks spares [llength $spares_after]] [stage_record tree] [area_record tree] \
     [clock_record clk {func_slow func_fast}] [clock_record ring_clk {func_slow func_fast}]]
 
 # The specification's skew and insertion delay over every flop and macro clock pin of clk. A miss

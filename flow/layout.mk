@@ -3,7 +3,7 @@
 LAYOUT_LOGS := $(DESIGN_DIR)/logs
 $(shell mkdir -p $(LAYOUT_LOGS))
 LAYOUT_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl NETLIST=$(DESIGN_DIR)/synth.v SDC=$(FUNC_SDC) BUILD=$(DESIGN_DIR) \
-	TOP=$(TOP) DIE_AREA='$(DIE_AREA)' CORE_AREA='$(CORE_AREA)' LAYER_RC_TABLE=$(LAYER_RC_TABLE)
+	TOP=$(TOP) DIE_AREA='$(DIE_AREA)' CORE_AREA='$(CORE_AREA)' LAYER_RC_TABLE=$(LAYER_RC_TABLE) SPARE_PITCH='$(SPARE_PITCH)'
 
 # $(call layout_run,SCRIPT,LOG): one stage script in the place and route tool
 ifeq ($(PNR),)
@@ -11,7 +11,7 @@ layout_run = echo "layout: tools/tools.mk sets no PNR command" >&2; exit 1
 else
 layout_run = : $(PNR_VERSION); $(LAYOUT_ENV) $(PNR) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 \
 	|| { tail -n 20 $(LAYOUT_LOGS)/$(2).log; exit 1; }; \
-	grep -E '^(outline|regions?|scan|grid|density|wns|tns|setup)' $(LAYOUT_LOGS)/$(2).log || true
+	grep -E '^(outline|regions?|scan|grid|density|spares|wns|tns|setup)' $(LAYOUT_LOGS)/$(2).log || true
 endif
 
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(DESIGN_DIR)/synth.v $(DESIGN_DIR)/synth.record \
@@ -21,11 +21,11 @@ SCAN_INPUTS = flow/scan.tcl $(FLOORPLAN_OUTPUTS) $(DESIGN_DIR)/2_floorplan.recor
 SCAN_OUTPUTS = $(DESIGN_DIR)/2_scan.odb $(DESIGN_DIR)/2_scan.def
 PDN_INPUTS = flow/pdn.tcl $(SCAN_OUTPUTS) $(DESIGN_DIR)/2_scan.record
 PDN_OUTPUTS = $(DESIGN_DIR)/2_pdn.odb $(DESIGN_DIR)/2_pdn.def
-PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl $(LAYER_RC_TABLE) $(PDN_OUTPUTS) $(DESIGN_DIR)/2_pdn.record $(DESIGN_DIR)/2_regions.tcl \
+PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYER_RC_TABLE) $(PDN_OUTPUTS) $(DESIGN_DIR)/2_pdn.record $(DESIGN_DIR)/2_regions.tcl \
 	$(FUNC_SDC) /opt/signoff/sdc.tcl
 PLACE_OUTPUTS = $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.summary.txt \
 	$(DESIGN_DIR)/3_place.paths.rpt $(DESIGN_DIR)/3_place.endpoints.rpt $(DESIGN_DIR)/3_place.rules.rpt \
-	$(DESIGN_DIR)/3_place.macros.rpt $(DESIGN_DIR)/3_scan_chains.txt
+	$(DESIGN_DIR)/3_place.macros.rpt $(DESIGN_DIR)/3_scan_chains.txt $(DESIGN_DIR)/3_spares.tsv
 
 # The picture is drawn by OpenROAD's own viewer from the DEF
 LAYOUT_VIEWER ?= openroad -no_init -threads $(THREADS) -exit

@@ -35,7 +35,13 @@ global_placement -density $density
 # Scan chains by location on the first placement
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Ties next to their loads
+# Ties next to their loads. The metal revision's tie pairs are dont_touch, so the repair leaves
+# both cells of each bit where a change of wiring can reach them.
+foreach inst [$block getInsts] {
+    if {[string match *tie* [[$inst getMaster] getName]] && [string match *revision* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
     if {[string match *tie* $master]} {
         set output [get_lib_pins -of_objects [get_lib_cells $master] -filter "direction == output"]
@@ -45,6 +51,9 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] g
 
 # Second global placement, timing driven, from the first
 global_placement -incremental -timing_driven -density $density
+
+# Spare cells and the revision pairs, fixed for every later stage
+source [file join [file dirname [info script]] spares.tcl]
 
 # Region densities: cell area by centre over the free area of each region
 foreach region [array names region_bounds] { set region_cells($region) 0.0 }
@@ -127,6 +136,7 @@ puts $summary "instances [llength [$block getInsts]]"
 puts $summary "scan_flops $scan_flops"
 puts $summary "clock_gates $gates"
 puts $summary [format "utilization_pct %.2f" [expr {100 * $area / ([$core dx] * [$core dy] / $dbu / $dbu)}]]
+puts $summary [format "spare_utilization_pct %.2f" [expr {100 * $spare_area * $dbu * $dbu / ([$core dx] * [$core dy])}]]
 puts $summary [format "wns_ns %.3f" [sta::worst_slack -max]]
 puts $summary [format "tns_ns %.3f" [sta::total_negative_slack -max]]
 puts $summary "setup_violations [sta::endpoint_violation_count max]"

@@ -12,6 +12,10 @@ MACRO_COUNT := 10
 DIE_AREA := 0 0 2501.28 1803.06
 CORE_AREA := 30.24 30.24 2471.04 1772.82
 
+# Spare cell grid pitch along x and y in um, the largest that keeps every row position within
+# 150 um of a spare of each kind on this level's floorplan
+SPARE_PITCH := 144 135
+
 # Layer resistance and capacitance before routing, fitted on this level's own extraction
 LAYER_RC_TABLE := flow/layer_rc_l6.tcl
 
