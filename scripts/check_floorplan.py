@@ -189,8 +189,11 @@ def check_design(design, start, masters, row_height):
 
     area = sum(masters[c[0]]["width"] * masters[c[0]]["height"] for c in start["components"].values())
     utilization = 100 * area / (width * height)
+    spare_area = sum(masters[c[0]]["width"] * masters[c[0]]["height"] for n, c in design["components"].items()
+                     if unescape(n).startswith("spare_"))
     report("start utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"{utilization:.2f}% after the scan swap, target {UTILIZATION}%")
+           f"{utilization:.2f}% after the scan swap, target {UTILIZATION}%; "
+           f"{100 * (area + spare_area) / (width * height):.2f}% with the {spare_area:.0f} um2 of spare cells")
 
     unplaced = [n for n, c in design["components"].items() if c[1] is None]
     report("placed", not unplaced, f"{len(unplaced)} components unplaced" + (f", such as {unplaced[0]}" if unplaced else ""))
@@ -335,7 +338,21 @@ def check_scan(design, masters):
     enable_nets = through_buffers(port_net.get("scan_en", ""))
     open_enables = [f for f in scan_flops if net_of.get((f, "SCE")) not in enable_nets]
     report("scan enable", scan_flops and not open_enables,
-           f"{len(scan_flops) - len(open_enables)} of {len(scan_flops)} scan flops on scan_en")
+           f"{len(scan_flops) - len(open_enables)} of {len(scan_flops)} scan flops on scan_en, spares included"
+           + (f", not {unescape(open_enables[0])}" if open_enables else ""))
+
+    # Spare flops stand outside the chains and their count until a change takes one into use: their
+    # scan data comes from a tie cell
+    spares = {f for f in scan_flops if unescape(f).startswith("spare_")}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN" and masters[design["components"][inst][0]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = design["components"][inst][0]
+    chained = [f for f in spares if not re.match(r"sg13g2_tie", drivers.get(net_of.get((f, "SCD")), ""))]
+    report("spare flops", not chained, f"{len(spares)} spare flops with their scan data tied, off the chains"
+           + (f"; {unescape(chained[0])} takes its scan data from {drivers.get(net_of.get((chained[0], 'SCD')))}" if chained else ""))
+    scan_flops = scan_flops - spares
     gates = {n for n, c in design["components"].items()
              if {"GATE", "SCE", "GCLK"} <= set(masters[c[0]]["pins"])}
     shut = [g for g in gates if net_of.get((g, "SCE")) not in enable_nets]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a placed DEF with the scan data pin of one flop taken off its chain."""
+"""Copy a placed DEF with the scan data pin of one functional flop taken off its chain."""
 
 import re
 import sys
@@ -7,7 +7,7 @@ import sys
 source, target = sys.argv[1:3]
 text = open(source).read()
 nets = text.index("\nNETS ")
-match = re.compile(r"\( (\S+) SCD \)").search(text, nets)
+match = re.compile(r"\( ((?!spare_)\S+) SCD \)").search(text, nets)
 if not match:
     sys.exit(f"{source}: no scan data pin in the nets")
 print(f"took {match.group(1)}/SCD off its chain")
