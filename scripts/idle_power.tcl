@@ -38,12 +38,15 @@ proc clock_source {net} {
     return $found
 }
 
+# Every flop counts, the spares too: their clock pin is tied, so they count as ungated
 set flops 0
 set gated 0
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
     incr flops
+    if {[string match spare_* [get_full_name $cell]]} { incr spares }
     set source [clock_source [get_nets -of_objects $pin]]
     if {$source eq "gate"} {
         incr gated
@@ -55,7 +58,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 if {!$flops} { error "no flop in $::env(MEASURE_DB)" }
 set gated_pct [expr {100.0 * $gated / $flops}]
-lappend lines [format "flops %d, behind a clock gate %d (%.1f%%)" $flops $gated $gated_pct]
+lappend lines [format "flops %d, spares among them %d, behind a clock gate %d (%.1f%%)" $flops $spares $gated $gated_pct]
 if {[info exists open_by_source]} {
     dict for {source count} $open_by_source { lappend lines [format "  ungated, clocked from %-28s %6d" $source $count] }
     foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $open_by_unit] {
