@@ -1,6 +1,6 @@
 # Landing checks and unit tests
 .PHONY: ci tools-check vectors-check unit unit-front unit-correlator unit-ring unit-top floorplan-check \
-	release-compare release-compare-bad
+	release-compare release-compare-bad check-spares check-spares-bad
 
 ci:
 	scripts/ci_checks.sh
@@ -55,6 +55,31 @@ route-check-bad: route
 	  echo "the route check passed three router violations" >&2; exit 1; \
 	fi
 	@grep '^FAIL router_violations 3' $(LAYOUT_LOGS)/bad_route.log
+
+# Spare cells and the metal revision's tie pairs on the signed-off layout, against the level's plan
+CHECK_SPARES = python3 scripts/check_spares.py --netlist $(DESIGN_DIR)/6_eco.v --settings flow/spares.tcl \
+	--pitch '$(SPARE_PITCH)' --kit $(KIT_DIR)/kit.tcl --core '$(CORE_AREA)'
+
+check-spares: eco
+	$(CHECK_SPARES) --plan $(DESIGN_DIR)/3_spares.tsv $(DESIGN_DIR)/6_eco.def
+
+# The check must fail a layout with one spare removed, one with a spare moved by a site, and one
+# with a whole cluster gone from the layout and from the plan, each on its own item
+check-spares-bad: eco
+	@python3 tests/cases/remove_spare.py $(DESIGN_DIR)/6_eco.def $(DESIGN_DIR)/bad_spares.def
+	@! $(CHECK_SPARES) --plan $(DESIGN_DIR)/3_spares.tsv $(DESIGN_DIR)/bad_spares.def > $(LAYOUT_LOGS)/bad_remove_spare.log 2>&1 \
+	  || { echo "check-spares passed a removed spare" >&2; exit 1; }
+	@grep '^FAIL spares present: .* removed: spare_' $(LAYOUT_LOGS)/bad_remove_spare.log
+	@python3 tests/cases/move_spare.py $(DESIGN_DIR)/6_eco.def $(DESIGN_DIR)/bad_spares.def
+	@! $(CHECK_SPARES) --plan $(DESIGN_DIR)/3_spares.tsv $(DESIGN_DIR)/bad_spares.def > $(LAYOUT_LOGS)/bad_move_spare.log 2>&1 \
+	  || { echo "check-spares passed a moved spare" >&2; exit 1; }
+	@grep '^FAIL spares in place: .* moved: spare_' $(LAYOUT_LOGS)/bad_move_spare.log
+	@python3 tests/cases/drop_cluster.py $(DESIGN_DIR)/6_eco.def $(DESIGN_DIR)/3_spares.tsv \
+	  $(DESIGN_DIR)/bad_spares.def $(DESIGN_DIR)/bad_spares.tsv
+	@! $(CHECK_SPARES) --plan $(DESIGN_DIR)/bad_spares.tsv $(DESIGN_DIR)/bad_spares.def > $(LAYOUT_LOGS)/bad_drop_cluster.log 2>&1 \
+	  || { echo "check-spares passed a hole in the grid" >&2; exit 1; }
+	@grep '^FAIL grid complete: .* holes at column' $(LAYOUT_LOGS)/bad_drop_cluster.log
+	@rm -f $(DESIGN_DIR)/bad_spares.def $(DESIGN_DIR)/bad_spares.tsv
 
 include scripts/equiv.mk
 include flow/views.mk
