@@ -33,7 +33,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen KIT_SETUP=$(KIT_DIR)/kit.tcl PICTURE_DEF
 	PICTURE=$(DESIGN_DIR)/3_place.png $(LAYOUT_VIEWER) flow/picture.tcl > $(LAYOUT_LOGS)/3_picture.log 2>&1 \
 	|| { tail -n 20 $(LAYOUT_LOGS)/3_picture.log; exit 1; }
 
-.PHONY: check-floorplan check-floorplan-bad layout-picture
+.PHONY: check-floorplan check-floorplan-bad layout-picture spares-picture
 
 floorplan: synth
 	$(call stage,$(DESIGN_DIR)/2_floorplan.record,$(FLOORPLAN_INPUTS),$(FLOORPLAN_OUTPUTS),$(call layout_run,flow/floorplan.tcl,2_floorplan))
@@ -47,6 +47,14 @@ place: floorplan
 # The small picture for the documents, in 16 colours
 layout-picture: place
 	magick $(DESIGN_DIR)/3_place.png -resize 700x -colors 16 +dither doc/layout_placed$(LEVEL_SUFFIX).png
+
+# The placed spares for the specification, each cluster marked on the placed layout
+spares-picture: place
+	QT_QPA_PLATFORM=offscreen KIT_SETUP=$(KIT_DIR)/kit.tcl PICTURE_DEF=$(DESIGN_DIR)/3_place.def \
+	  PICTURE=$(DESIGN_DIR)/3_spares.png $(LAYOUT_VIEWER) flow/spares_picture.tcl > $(LAYOUT_LOGS)/3_spares_picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_LOGS)/3_spares_picture.log; exit 1; }
+	python3 scripts/draw_spares.py $(DESIGN_DIR)/3_spares.png $(DESIGN_DIR)/3_spares.tsv --die '$(DIE_AREA)' \
+	  --out doc/spares$(LEVEL_SUFFIX).png
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --kit $(KIT_DIR)/kit.tcl --flow flow \
