@@ -135,7 +135,7 @@ proc loads {inst} {
 set revision_pairs {}
 foreach inst [$block getInsts] {
     if {![string match *tie* [[$inst getMaster] getName]] || ![string match *revision* [$inst getName]]} continue
-    if {![regexp {\[(\d+)\]|_(\d+)(?:_|$)} [$inst getName] -> bracket plain]} {
+    if {![regexp {\\?\[(\d+)\\?\]|_(\d+)(?:_|$)} [$inst getName] -> bracket plain]} {
         error "revision cell [$inst getName] names no bit"
     }
     dict lappend revision_pairs [expr {$bracket ne "" ? $bracket : $plain}] $inst
