@@ -248,7 +248,7 @@ def check(args):
     report("spares in place", not moved,
            f"{len(plan) - len(moved)} of {len(plan)} spares at their planned place and orientation"
            + (f"; moved: {moved[0]} to ({components[moved[0]][1]}, {components[moved[0]][2]}) {components[moved[0]][3]},"
-              f" planned ({plan[moved[0]][1]}, {plan[moved[0]][2]}) {plan[moved[0]][3]}" if moved else ""))
+              f" planned ({plan[moved[0]][1]}, {plan[moved[0]][2]}) {orient_text(plan[moved[0]][3])}" if moved else ""))
     loose = [n for n in plan if n in components and components[n][4] != "FIXED"]
     report("spares fixed", not loose, f"{len(loose)} spares not fixed (FIRM)" + (f", such as {loose[0]}" if loose else ""))
     in_netlist = [n for n in plan if n in components and netlist.get(n) != components[n][0]]
@@ -268,6 +268,8 @@ def check(args):
         for pin, way in signal_pins(components[name][0]).items():
             net = net_of.get((name, pin))
             if way == "OUTPUT":
+                if kind_of(name.rsplit("_", 1)[1]) == "tie":
+                    continue
                 if net and [load for load in loads(net) if load[0] != name]:
                     loaded.append(f"{name}/{pin}")
             elif pin == "SCE":
@@ -294,21 +296,20 @@ def check(args):
 
 
 def scan_enable_nets(design, components, masters, net_of):
-    """The nets that scan_en reaches through buffers, not inverted."""
-    port_net = design["pins"].get("scan_en")
-    reached, todo = {port_net}, [port_net]
+    """The nets that scan_en reaches through buffers and inverters, not inverted."""
+    reached, todo = {design["pins"].get("scan_en"): 0}, [design["pins"].get("scan_en")]
     while todo:
         net = todo.pop()
         for inst, pin in design["nets"].get(net, []):
             if inst == "PIN" or pin != "A":
                 continue
             pins = {p for p, v in masters[components[inst][0]]["pins"].items() if v["use"] not in ("POWER", "GROUND")}
-            if pins == {"A", "X"}:
-                following = net_of.get((inst, "X"))
-                if following and following not in reached:
-                    reached.add(following)
-                    todo.append(following)
-    return reached
+            kind = {frozenset("AX"): ("X", 0), frozenset("AY"): ("Y", 1)}.get(frozenset(pins))
+            following = net_of.get((inst, kind[0])) if kind else None
+            if following and following not in reached:
+                reached[following] = reached[net] ^ kind[1]
+                todo.append(following)
+    return {net for net, inverted in reached.items() if not inverted}
 
 
 def check_reach(design, components, masters, kinds, cluster, width):
@@ -391,10 +392,11 @@ def check_revision(design, components, masters, net_of, loads):
 
 
 def check_leaves(design, components, masters, net_of, loads):
-    """Every clock net that reaches a register, and every clock gate's output, keeps a free slot."""
-    sequential = {name for name, master in masters.items()
-                  if master["block"] or re.match(r"sg13g2_(s?dfr|sdf|dll|dfrbp|slgcp|lgcp)", name)}
-    ties = {inst for inst, c in components.items() if re.match(r"sg13g2_tie", c[0])}
+    """Every clock net that reaches a flop's or a macro's clock pin, and every clock gate's output,
+    keeps a free slot under the fanout limit, antenna diodes aside."""
+    gates = {name for name, master in masters.items() if {"GATE", "GCLK"} <= set(master["pins"])}
+    diodes = {name for name in masters if "antenna" in name}
+    ties = {inst for inst, c in components.items() if c[0].startswith("sg13g2_tie")}
     leaves = set()
     for net, connections in design["nets"].items():
         if any(inst in ties for inst, _ in connections):
@@ -403,14 +405,19 @@ def check_leaves(design, components, masters, net_of, loads):
             if inst == "PIN":
                 continue
             master = components[inst][0]
-            if master in sequential and (pin == "CLK" or pin.endswith("_CLK")):
+            if master in gates:
+                if pin == "GCLK":
+                    leaves.add(net)
+            elif pin == "CLK" or (masters[master]["block"] and pin.endswith("_CLK")):
                 leaves.add(net)
-            if master in sequential and pin == "GCLK":
-                leaves.add(net)
-    full = sorted((len(loads(net)), net) for net in leaves if len(loads(net)) >= FANOUT_LIMIT)
+
+    def fanout(net):
+        return len([load for load in loads(net) if load[0] == "PIN" or components[load[0]][0] not in diodes])
+
+    full = sorted((fanout(net), net) for net in leaves if fanout(net) >= FANOUT_LIMIT)
     report("free slot on clock leaves", leaves and not full,
-           f"{len(leaves)} clock nets that reach registers or leave a clock gate, largest fanout "
-           f"{max((len(loads(n)) for n in leaves), default=0)} (a free slot needs fewer than {FANOUT_LIMIT})"
+           f"{len(leaves)} clock nets that reach a flop or a macro or leave a clock gate, largest fanout "
+           f"{max((fanout(n) for n in leaves), default=0)} (a free slot needs fewer than {FANOUT_LIMIT})"
            + (f"; full: {full[-1][1]} with {full[-1][0]}" if full else ""))
 
 
