@@ -389,6 +389,312 @@ Metal5. TopMetal2 lines wider than 5 um keep 5 um apart where they run
 side by side for over 50 um (the kit's TM2.bR). Static IR drop must stay
 at or below 2.5% on each rail.
 
+Spare cells
+-----------
+
+Each level carries clusters of spare cells on a regular grid over the
+core, so that a fix or a revision step after tape-out can be made in
+metal alone. A cluster is 16 cells in four abutting rows, 19.20 um wide
+and 15.12 um tall, narrow enough for the 20 um mouths between the
+replica macros. Every input of a cluster is tied to its own tie-low cell
+and every output is left open, except the flops' scan enables (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (name)
+     - cell
+     - count
+     - area (um2)
+   * - inverter (``inv``)
+     - ``sg13g2_inv_2``
+     - 2
+     - 14.52
+   * - buffer (``buf``)
+     - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+   * - NAND2 (``nand``)
+     - ``sg13g2_nand2_2``
+     - 2
+     - 21.77
+   * - NOR2 (``nor``)
+     - ``sg13g2_nor2_2``
+     - 2
+     - 21.77
+   * - AND2 (``and``)
+     - ``sg13g2_and2_2``
+     - 1
+     - 10.89
+   * - OR2 (``or``)
+     - ``sg13g2_or2_2``
+     - 1
+     - 10.89
+   * - XOR2 (``xor``)
+     - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+   * - MUX2 (``mux``)
+     - ``sg13g2_mux2_2``
+     - 1
+     - 19.96
+   * - AOI21 (``aoi``)
+     - ``sg13g2_a21oi_2``
+     - 1
+     - 14.52
+   * - OAI21 (``oai``)
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+   * - scan flop with asynchronous reset (``flop``)
+     - ``sg13g2_sdfrbpq_2``
+     - 2
+     - 130.64
+   * - tie-low (``tie``)
+     - ``sg13g2_tielo``
+     - 1
+     - 7.26
+   * - cluster
+     -
+     - 16
+     - 284.86
+
+The kit set-up bars the weakest drive of most of these gates, so we take
+drive 2, and a spare taken into use is then a cell that the flow itself
+may use. The flop is the same cell as every functional flop, so a spare
+can clone a control register cell for cell. A change of about 20 gates
+and 4 flops takes the two nearest clusters.
+
+Cells are named ``spare_<column>_<row>_<kind><n>`` after their grid
+point (``spare_7_4_nand1``), and the cluster's tie net
+``spare_<column>_<row>_tie``. The stage ``flow/spares.tcl`` runs inside
+placement right after the second global placement, so after scan
+stitching and the tie repair and before port buffering, repair and
+legalization. It computes each cell's site directly, in the row's own
+orientation, and writes the result to ``build/LEVEL/3_spares.tsv``
+(name, cell, x, y, orientation).
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The grid points run evenly from the centre of a cluster at one core
+edge to that of a cluster at the other, at most the level's pitch
+(``SPARE_PITCH`` in ``levels/LEVEL.mk``) apart along x and along y. A
+point is kept where its column and row add up to an even number, and the
+four corners are kept too. On this checkerboard every point reaches a
+diamond (along x plus y) that meets its neighbours' edge to edge, so no
+place inside the core is farther from a point than the mean of the two
+spacings, and no place on the core's edge farther than the shorter one.
+A square grid with the same reach would need twice the clusters.
+
+A point that falls on a macro, its halo or outside the rows moves to the
+nearest place where the whole cluster fits on free sites. Pin channels
+and mouths under soft blockages count as free, because logic at the
+macro pins needs spares as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch (um)
+     - points, spacing (um)
+     - clusters
+     - cells, area
+     - share of placed cells
+     - farthest row position
+   * - ``jerez_chn``
+     - 144 x 130
+     - 19 x 16, 143.9 x 123.5
+     - 154
+     - 2,464, 43,869 um2
+     - 1.92% (1.96% of the functional cells)
+     - 145.1 um
+   * - ``jerez_chn_l6``
+     - 144 x 135
+     - 18 x 14, 142.4 x 132.9
+     - 128
+     - 2,048, 36,462 um2
+     - 1.84% (1.87%)
+     - 144.4 um
+
+The shares are of the standard-cell area after placement (2,279,306 and
+1,986,567 um2, spares included) and the reach is the spare check's on the
+layout after the ECO stage, both from the run on commit 2ffdc17. The
+pitches differ because point counts are whole numbers. With 135 um along
+y, ``jerez_chn`` gets 15 spacings of 132.3 um, and three row positions
+beside the middle alignment macro are then 152.7 um from a spare, since
+the grid point on that macro moves north into its channel. With 130 um,
+the derivative would need 137 clusters, 2.07% of its cells.
+
+The reach is judged at every row position, every 10 um along each row,
+against the nearest spare of each kind. The rows between the core edge
+and the halos of the two west replica macros of ``jerez_chn`` are 16.8 um
+long, too short for a cluster or even a flop. The check measures their
+150 positions and shows the farthest (162.1 um), but does not judge them.
+
+The starting utilization of 62% counts the functional netlist after scan
+insertion, and the outline stays as it is. With the spares it is 62.91%
+on ``jerez_chn`` (62.01% without) and 63.00% on ``jerez_chn_l6``
+(62.15% without). The floorplan check prints both.
+
+.. list-table::
+
+   * - .. image:: spares.png
+          :width: 330
+     - .. image:: spares_l6.png
+          :width: 330
+
+Each yellow square marks a placed cluster, ``jerez_chn`` on the left
+and ``jerez_chn_l6`` on the right (``make spares-picture``).
+
+Spare flops and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops have ``D``, ``SCD``, ``CLK`` and ``RESET_B`` on the tie-low,
+so they sit in reset with no clock load. Their ``SCE`` is on ``scan_en``,
+so that a flop taken into use shifts like every other. They stand outside
+the 16 chains and the chain count, and a change that takes one into use
+stitches it into the shortest chain. The stitched ``scan_en`` tree has 8
+loads on most leaves (1,684 of about 2,000 on ``jerez_chn``), and its free
+slots lie up to 1,070 um from some clusters, so the spare flops get leaf
+buffers of their own. These are built like the stitched tree (groups of
+at most 8 by place, ``sg13g2_buf_2``), and their root joins the nearest
+net of the stitched tree that has a free slot: 308 flops behind 45
+buffers on ``jerez_chn``, 256 behind 37 on the derivative. Later repair
+may rebuffer this tree like any other net.
+
+A flop taken into use joins a leaf of the same clock behind the same gate
+as the flops it works with. The clock tree is therefore built with leaves
+of at most 7 sinks (``-sink_clustering_size 7``), so every leaf keeps a free
+slot under the fanout limit of 8. The clock tree stage fails when a net
+that reaches a flop's or a macro's clock pin, or a clock gate's output,
+drives more than 7 pins. The spare check repeats this on the signed-off
+layout, where antenna diodes do not count.
+
+The table compares the tree at 8 and at 7 sinks on the same placed
+netlist of commit 2ffdc17, at the tree stage and the slow corner. The 8-sink
+tree was built by a copy of the stage with that one number changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, leaf size
+     - skew (ns)
+     - insertion (ns)
+     - clock buffers
+     - leaf nets
+   * - ``jerez_chn``, 8
+     - 0.310
+     - 2.456
+     - 3,964
+     - 5,308
+   * - ``jerez_chn``, 7
+     - 0.344
+     - 2.393
+     - 3,989
+     - 5,403
+   * - ``jerez_chn_l6``, 8
+     - 0.299
+     - 2.410
+     - 3,345
+     - 4,555
+   * - ``jerez_chn_l6``, 7
+     - 0.347
+     - 2.471
+     - 3,416
+     - 4,632
+
+Both stay well inside 0.6 ns of skew and 3.0 ns of insertion delay.
+
+Fixed for every later stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare is set FIRM when it is placed (the DEF writes FIXED), so the
+detailed placements of the clock tree, route and ECO stages leave it
+where it is. The spare gates, the tie cells and the tie nets are
+dont_touch, so no repair resizes, buffers or removes them. In a first
+trial without the flag on the net, timing repair split a tie net of 34
+loads with a buffer. The flops are not dont_touch, because a dont_touch
+flop stops the tree builder. A change that takes a spare into use must
+clear the flag on the cell and on its tie net first: the database
+refused to destroy a dont_touch cell. The clock tree stage
+fails when any spare has changed cell, place, orientation or status.
+
+Each tie-low drives the 34 inputs of its cluster. The timer counts no
+fanout on a net that it holds constant, and sign-off's electrical check
+passed these nets on ``jerez_chn`` (below).
+
+The gating share counts every flop, the spares included. Their clock
+pin is tied, so they count as ungated: ``make idle-power`` on the layout
+after the ECO stage of commit 2ffdc17 gives 15,125 of 16,143 flops behind a
+clock gate on ``jerez_chn`` (93.7%, 308 spares) and 13,089 of 13,987 on
+``jerez_chn_l6`` (93.6%, 256 spares), against at least 92%.
+
+Sign-off's placement, electrical, clocks, constrained and structure
+checks passed on ``jerez_chn`` with its spares (``signoff run --only``
+on that layout). The tied clock pins of the spare flops did not fail the
+constrained check, and their open outputs did not fail the structure
+check. The other checks, and every check on the derivative, were not run
+on this layout.
+
+Metal revision cells
+~~~~~~~~~~~~~~~~~~~~
+
+The 16 tie cells of ``u_regs.u_metal_revision`` (a tie-high and a
+tie-low for each bit of ``ID[15:8]``) are dont_touch before the tie
+repair, so ``repair_tie_fanout`` leaves them. After the second global
+placement the cell that drives the read logic goes to the nearest free
+site of its place, and its partner abuts it on the right, both FIRM.
+
+Spare check
+~~~~~~~~~~~
+
+``make check-spares`` reads the layout and netlist after the ECO stage
+(``6_eco.def``, ``6_eco.v``), which sign-off reads, and the stage's
+table. It rebuilds the grid from the cluster in ``flow/spares.tcl`` and
+the level's pitch, so a cluster missing from the table and the layout
+alike is still a hole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - grid complete
+     - every grid point holds cells of its cluster
+   * - spares present, no other spares
+     - every spare of the grid is in the layout and in the table, and no
+       other cell is named ``spare_``
+   * - unresized, in place, fixed
+     - each spare has its planned cell, place and orientation, and is
+       fixed
+   * - in the netlist
+     - each spare is in ``6_eco.v`` as the same cell
+   * - inputs tied
+     - every input is on its cluster's tie net, driven by its own tie-low
+   * - scan enables
+     - every spare flop's ``SCE`` is reached from ``scan_en`` through
+       buffers and inverter pairs
+   * - outputs unloaded
+     - no spare output drives a pin, and no tie net reaches another cluster
+   * - reach
+     - every row position within 150 um, along x plus y, of a spare of
+       each kind
+   * - revision cells and pairs
+     - 16 tie cells, a tie-high and a tie-low for each of 8 bits, side by
+       side and fixed, one driving cells of ``u_regs`` only and the other
+       nothing
+   * - free slot on clock leaves
+     - fewer than 8 pins on every net that reaches a flop's or a macro's
+       clock pin or leaves a clock gate
+
+``make check-spares-bad`` must see the check fail on three copies, each
+on its own item: one spare NAND2 removed (*spares present*), one spare
+flop moved by a site (*spares in place*), and a whole cluster gone from
+the layout and the table (*grid complete*). The copies are made by
+``tests/cases/remove_spare.py``, ``move_spare.py`` and
+``drop_cluster.py``.
+
 Timing budgets
 --------------
 
