@@ -211,6 +211,16 @@ foreach inst $placed {
     }
 }
 
+# Lane beside the alignment stack. Metal1 to Metal4 are blocked over the macros and Metal5 runs
+# east-west, so the wires between the stack's pin channels and the logic south of it all pass the
+# stack's west side or the die margin east of it. The lane keeps a strip along the west side
+# free of cells for them, from the table's channel down to the end of the lowest channel.
+set lane 100.0
+set lowest [lindex [lsort -real [lmap inst $alignments { lindex [box $inst] 1 }]] 0]
+set lane_bottom [expr {$lowest - $channel}]
+set lane_top [expr {[lindex [box $table] 1] - $channel}]
+create_blockage -soft -region [clip [expr {$column_left - $lane}] $lane_bottom $column_left $lane_top]
+
 # Groups of units by region
 set groups {
     west {u_mix* u_dec*}

@@ -28,6 +28,10 @@ foreach inst [$block getInsts] {
 }
 if {[llength $buffers]} { remove_buffers $buffers }
 
+# The mixers' small gates carry about 40% more pins per um2 than the rest of the block, so each
+# mixer cell keeps a free site on either side to spread its pin access on Metal2
+set_placement_padding -instances [get_cells u_mix*] -left 1 -right 1
+
 # First global placement, with the scan pins still open
 set density 0.70
 global_placement -density $density
