@@ -224,3 +224,73 @@ its work started.
      - medium
      - Both levels' limits set the size ratio to 1.0.
      - the ``size`` check of both levels' whole sign-off runs
+
+Metal-only change readiness
+---------------------------
+
+The plan for spare cells, the metal revision and the ECO structure of
+release 1.2 was reviewed in the same way before its work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Placement's tie repair runs on every tie master and skips only
+       dont_touch cells, so it would put a new tie beside each load of
+       the revision, delete the original and leave the unloaded partner
+       wherever placement put it. Synthesis may drop the unloaded half or
+       fold the constant into the read multiplexer. A later bit change
+       would then no longer be a change of wiring.
+     - high
+     - The 16 revision cells are dont_touch in synthesis and in layout,
+       the tie repair skips them, and the spare stage places each pair
+       side by side at the read logic and holds both FIRM.
+     - ``make revision-check`` on the synthesized netlist (bad cases: a
+       pair half missing, a folded constant, a wrong value),
+       ``make check-spares`` on each level's final database, and the
+       rehearsal's revision step through the sign-off ``frozen`` check
+   * - E2
+     - Hold repair and the route stage's repairs run detailed placement
+       with no cell locked, so a spare beside a new buffer shifts by a
+       few sites and the planned positions no longer hold. dont_touch
+       would hold it but stops the tree builder at a spare flop.
+     - high
+     - Every spare is set FIRM right after it is placed and stays so.
+       Only the spare gates and their tie cells are dont_touch.
+     - ``make check-spares`` compares the kind, site and orientation of
+       every spare on the final database with the plan (bad cases: a spare
+       moved, a spare removed, a whole cluster gone), and the tree stage
+       stops if a spare changed
+   * - E3
+     - About 94% of the flops sit behind band, lane and unit clock gates,
+       so the nearest leaf usually belongs to another gate, and the rtl
+       check, which compares each register's clock and enable, fails.
+       Leaves hold up to 8 sinks, the fanout limit of 8 binds clocks too,
+       and the base layers allow no new buffer.
+     - high
+     - The tree is built with leaves of at most 7 sinks, so every leaf of
+       every gated clock has a free slot. A used spare flop joins a leaf
+       behind the same gate as the flops it works with.
+     - the tree stage's own stop on a leaf over 7 sinks, the free-slot
+       item of ``make check-spares``, and the rehearsal's flop clone
+       through the sign-off ``clocks``, ``electrical``, ``rtl`` and
+       ``slack`` checks
+   * - E4
+     - A plain spare flop taken into use is a functional flop on no
+       chain, and no check sees it. A scan flop with its scan enable tied
+       fails the floorplan check's rule that every scan flop is on a chain
+       and on ``scan_en``.
+     - medium
+     - Spare flops are scan flops with their scan enable on the
+       ``scan_en`` tree and every other input tied, outside the chain
+       count. A change that uses one stitches it into the shortest chain
+       by wiring.
+     - ``make check-floorplan`` on each level (spare flops on
+       ``scan_en``, off the chains; a broken functional chain still
+       fails), and the scan shift simulation of the rehearsal's netlist
