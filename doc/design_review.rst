@@ -251,8 +251,8 @@ release 1.2 was reviewed in the same way before its work started.
      - The 16 revision cells are dont_touch in synthesis and in layout,
        the tie repair skips them, and the spare stage places each pair
        side by side at the read logic and holds both FIRM.
-     - ``make revision-check`` on the synthesized netlist (bad cases: a
-       pair half missing, a folded constant, a wrong value),
+     - ``make revision-check`` on the synthesized netlist (bad cases: an
+       unloaded tie removed, a constant folded, a pair swapped),
        ``make check-spares`` on each level's final database, and the
        rehearsal's revision step through the sign-off ``frozen`` check
    * - E2
