@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # One level's landing checks: bench, coverage and mutants through sign-off, then the flow at full
-# size through detailed routing and the checks of the routed design
+# size through detailed routing and the timing ECO stage, and the checks of the routed design
 set -uo pipefail
 cd "$(dirname "$0")/.."
 level="$1"
@@ -25,6 +25,10 @@ step signoff-early "" signoff run "$config" --early "build/$level/3_place.def" \
   --out "build/signoff/ci-early-$level"
 step route "" run_make route
 step route-check "" run_make route-check route-check-bad
+
+# Timing ECO stage, then the spares and revision cells on its database
+step eco "" run_make -o route eco
+step spares "" run_make -o route -o eco check-spares check-spares-bad
 
 # The routed netlist against the RTL
 step equivalence "" run_make -o route equiv-final equiv-final-bad

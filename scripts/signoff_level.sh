@@ -21,6 +21,7 @@ step signoff "" signoff run "$config" -j 8 --record
 # Floorplan, route and equivalence of the final netlist
 step floorplan-check "" run_make floorplan-check
 step route-check "" run_make route-check route-check-bad
+step spares "" run_make check-spares check-spares-bad
 step equivalence "" run_make equiv-final equiv-final-bad EQUIV_STAGE=eco
 step stage-margins "stage_margins$suffix" run_make -o route stage-margins stage-margins-bad
 
