@@ -54,8 +54,10 @@ set_input_delay {*}$core -min 0.0 [get_ports {ring_in ring_frame_in}]
 set_output_delay {*}$core -max 20.0 [get_ports {ring_out ring_frame_out}]
 set_output_delay {*}$core -min 0.0 [get_ports {ring_out ring_frame_out}]
 
-# With the synchronizers bypassed, rst_n reaches every flop straight from the port and ring_rst_n
-# only its synchronizer's flops. Both stay asynchronous, so they need a bound and no hold check,
-# and one shift period is the bound.
+# With the synchronizers bypassed, rst_n reaches every flop straight from the port, the ring
+# domain's synchronizers included. ring_rst_n reaches only the deselected input of the multiplexer
+# that gives those synchronizers rst_n, so it clears nothing in shift and the models give it no
+# arc. The bound below covers that stub as well. Both stay asynchronous, so they need a bound and
+# no hold check, and one shift period is the bound.
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -89,9 +89,26 @@ lie on TopMetal2 alone, that the GDS has one top cell with the LEF's
 outline and one label for each pin, that every output's clock-to-output
 falls from slow to typ to fast in each mode, and that ``ring_out`` is
 timed on ``ring_clk`` in the functional models and on ``clk`` in the
-shift models. ``make views-check-bad`` takes ``ring_out`` out of the
-typical Liberty, and then passes a functional model off as the typical
-shift model, and expects the check to fail on each.
+shift models. The reset pins must carry checks on these clocks and no
+others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - models
+     - ``rst_n``
+     - ``ring_rst_n``
+   * - functional
+     - ``clk``, ``ring_clk``
+     - ``clk``, ``ring_clk``
+   * - shift
+     - ``clk``
+     - none
+
+``make views-check-bad`` takes ``ring_out`` out of the typical Liberty,
+then passes a functional model off as the typical shift model, and then
+takes the check of ``rst_n`` out of the typical shift model. It expects
+the check to fail on each.
 
 The models and the written SDC come from copies of the constraints
 without their ``set_driving_cell`` lines. That line names a cell of the
@@ -487,7 +504,9 @@ triggers are ignored and ring requests are refused. The core acts first at
 the third rising edge of ``clk`` after ``rst_n`` rises. A ring reset alone
 leaves the core's settings as they are, and the core goes on working.
 The models give the reset pins setup arcs against each clock, which come
-from the recovery checks of the flops they clear, and no hold arcs.
+from the recovery checks of the flops they clear, and no hold arcs. In
+shift only ``rst_n`` has them, against ``clk``, because ``scan_mode``
+gives every flop ``rst_n`` and leaves ``ring_rst_n`` unused.
 
 Ring and scan
 -------------
@@ -576,8 +595,14 @@ What the views leave out
   shift models hold both at 1. No model covers capture with
   ``scan_mode`` at 1 and ``scan_en`` at 0, which needs the netlist, the
   SPEF and the shift SDC with ``scan_en`` set to 0.
-* The shift models give ``ring_rst_n`` no arc, since it reaches only its
-  own synchronizer's flops in shift, and give ``ring_clk`` none.
+* The shift models give ``ring_rst_n`` and ``ring_clk`` no arc, because
+  neither reaches a flop while ``scan_mode`` is 1. In the netlist
+  ``ring_rst_n`` ends at the deselected input of the multiplexer that
+  gives the ring domain's synchronizers ``rst_n`` in scan mode
+  (``_2336_`` on ``jerez_chn`` and ``_2123_`` on the derivative), and
+  ``ring_clk`` at the deselected input of the clock multiplexer
+  (``u_ring_clock_mux``). The chip may drive both freely during shift and
+  capture, and needs no timing on them there.
 * The models carry no on-chip variation. A slow model written from
   constraints without the 5% derates came out identical, so the chip must
   apply its own derates to the block's arcs.
