@@ -94,7 +94,20 @@ views-check-bad: views
 	  echo "the views check passed a functional model as the shift model" >&2; exit 1; \
 	fi
 	@grep '^FAIL mode $(TOP)_shift_typ_1p20V_25C.lib: ring_out is timed on ring_clk;' $(VIEWS_LOG)/check_bad_mode.log
+	@grep '^FAIL resets $(TOP)_shift_typ_1p20V_25C.lib: .*ring_rst_n has checks on clk ring_clk, the shift mode wants none' \
+	  $(VIEWS_LOG)/check_bad_mode.log
 	@rm -rf $(DESIGN_DIR)/views_bad_mode
+
+# And where the typical shift model has lost the check of rst_n, which clears every flop in shift
+	@rm -rf $(DESIGN_DIR)/views_bad_reset
+	python3 tests/cases/drop_pin_arcs.py $(VIEWS_DIR) $(DESIGN_DIR)/views_bad_reset $(TOP)_shift_typ_1p20V_25C.lib rst_n
+	@$(call views_read,$(DESIGN_DIR)/views_bad_reset,$(VIEWS_LOG)/read_bad_reset.log)
+	@if $(CHECK_VIEWS) $(DESIGN_DIR)/views_bad_reset --timer $(VIEWS_LOG)/read_bad_reset.log > $(VIEWS_LOG)/check_bad_reset.log 2>&1; then \
+	  echo "the views check passed a shift model without the check of rst_n" >&2; exit 1; \
+	fi
+	@grep '^FAIL resets $(TOP)_shift_typ_1p20V_25C.lib: rst_n has checks on no clock, the shift mode wants clk' \
+	  $(VIEWS_LOG)/check_bad_reset.log
+	@rm -rf $(DESIGN_DIR)/views_bad_reset
 
 # The views must refuse a parasitics folder that lacks the typical corner's SPEF
 views-spef-bad:

@@ -11,6 +11,12 @@ SUPPLY_LAYER = "TopMetal2"
 CORNER_ORDER = ["slow", "typ", "fast"]
 # The ring domain runs on ring_clk in functional use and on clk in shift
 RING_CLOCK = {"func": "ring_clk", "shift": "clk"}
+# Clocks of each reset pin's checks. In functional use each reset is released through a
+# synchronizer in both domains. In shift scan_mode gives every flop rst_n, the ring domain's
+# synchronizers included, so ring_rst_n ends at the deselected input of a multiplexer.
+RESET_CLOCKS = {"func": {"rst_n": {"clk", "ring_clk"}, "ring_rst_n": {"clk", "ring_clk"}},
+                "shift": {"rst_n": {"clk"}, "ring_rst_n": set()}}
+CHECK_TYPES = ("setup_", "hold_", "recovery_", "removal_")
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout",
               "i": "input", "o": "output", "b": "inout"}
 
@@ -205,6 +211,13 @@ def related_clocks(cell, name):
             if timing.kind == "timing" and timing.attributes.get("timing_type") in ("rising_edge", "falling_edge")}
 
 
+def check_clocks(cell, name):
+    """Clocks of the setup, hold, recovery and removal arcs of one input pin."""
+    pins = [g for g in cell.groups if g.kind == "pin" and g.arguments == [name]]
+    return {timing.attributes.get("related_pin") for pin in pins for timing in pin.groups
+            if timing.kind == "timing" and timing.attributes.get("timing_type", "").startswith(CHECK_TYPES)}
+
+
 def clock_to_output(cell):
     """Worst delay of each output's clock arcs, over rise and fall tables."""
     worst = {}
@@ -326,6 +339,14 @@ def main():
             report(f"mode {path.name}", clocks == {RING_CLOCK[mode]},
                    f"ring_out is timed on {' '.join(sorted(map(str, clocks))) or 'no clock'}; "
                    f"the {mode} mode times it on {RING_CLOCK[mode]}")
+            found = {pin: check_clocks(cell, pin) for pin in RESET_CLOCKS[mode]}
+            wrong = [pin for pin, clocks in found.items() if clocks != RESET_CLOCKS[mode][pin]]
+            report(f"resets {path.name}", not wrong,
+                   "; ".join(f"{pin} has checks on {' '.join(sorted(map(str, found[pin]))) or 'no clock'}, "
+                             f"the {mode} mode wants {' '.join(sorted(RESET_CLOCKS[mode][pin])) or 'none'}"
+                             for pin in wrong)
+                   or "; ".join(f"{pin} on {' '.join(sorted(clocks)) or 'no clock'}"
+                                for pin, clocks in sorted(RESET_CLOCKS[mode].items())))
             delays.setdefault(mode, {})[corner] = clock_to_output(cell)
 
     # Each corner's model must be its own. A session with several corners loaded gives every model
