@@ -356,6 +356,13 @@ section *Floorplan*.
    * - east column
      - at least 705 um wide
      - the 685.5 um alignment macro, unrotated, with its 20 um halo
+   * - lane west of the alignment stack
+     - 100 um, soft blockage from the table's channel down to the end of
+       the lowest alignment channel
+     - the stack blocks every vertical signal layer, so the wires
+       between its pin channels and the logic south of it run up its west
+       side. Without the lane that side overflowed at global route (run
+       record *Congestion at global route*).
    * - die margin round the core
      - 8 rows, 30.24 um
      - room for the pins and the ends of the TopMetal2 straps
@@ -434,6 +441,11 @@ repairs design rules and setup, legalizes and reports slow-corner timing.
    * - target density
      - 0.70
      - see *Sizes and margins*
+   * - padding of the mixers' cells
+     - one site on each side
+     - the mixers' small gates carry 0.27 pins per um2 of cell area
+       against 0.19 for the rest of the block. The padding brings them
+       to 0.21 and keeps Metal2 from filling over them.
    * - slew and capacitance margins of repair
      - 20%
      - headroom for routed wires, which the estimate makes too short

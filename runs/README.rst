@@ -217,6 +217,16 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 (DRC, LVS pass)
      -
+   * - congestion: lane beside the alignment stack, mixers padded, both
+       levels
+     - ac94873
+     - GDS after ECO, both levels
+     - +0.959 and +0.854
+     - 0
+     - +0.103 and +0.088
+     - 5 and 6 gcell edges over adjusted capacity (were 28 and 242)
+     - 0
+     - 2,317,517 (66.4%) and 2,009,203 (66.5%), global route
 
 Records
 -------
@@ -245,3 +255,6 @@ Records
 * ``2026-12-25-release-1.1.rst``: the final ``make signoff`` of both levels
   on d917666, their release runs, worst paths, and the landing checks of
   both levels side by side.
+* ``2026-12-26-congestion.rst``: the causes of the global-route overflow
+  beside the alignment stack and in the mixers, and the lane and padding
+  that remove it on both levels.
