@@ -156,9 +156,14 @@ at 0.854 ns (hold 0.088 ns) on the derivative and 0.959 ns (hold
 What was not checked
 --------------------
 
-* No sign-off command ran on these layouts. The layer RC figures of the
-  routed runs (95th percentile 25.0% on the derivative and 24.6% on
-  ``jerez_chn``) are recorded but were not compared with the release.
+* The sign-off command ran only ``slack``, ``electrical``, ``clocks``,
+  ``constrained``, ``exceptions`` and ``sdc`` on the ECO layouts of
+  18a2aa4, and all six passed on both levels. It read setup slack
+  1.029 ns and hold 0.063 ns on the derivative, and 1.197 ns and 0.099 ns
+  on ``jerez_chn``. Routing, DRC, LVS, power and the rest were not run.
+* The layer RC figures of the routed runs (95th percentile 25.0% on the
+  derivative and 24.6% on ``jerez_chn``) are recorded but were not
+  compared with the release.
 * The spare cells planned for release 1.2 were not in these runs. They
   add cells on a grid over the core, some inside the lane, and the whole
   flow must be judged again with them.
