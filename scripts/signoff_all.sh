@@ -1,13 +1,26 @@
 #!/usr/bin/env bash
-# The whole sign-off of each level named, one after the other: every stage from the checkout to
-# the GDS after the ECO, the sign-off command, and the project's own checks of what the command
-# does not measure
+# The whole sign-off of each level named, the levels side by side: every stage from the checkout
+# to the GDS after the ECO stage, the sign-off command, and the project's own checks of what the
+# command does not measure. Each level takes four layout threads and six sign-off jobs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 levels=${*:-"jerez_chn jerez_chn_l6"}
-status=0
+mkdir -p build/ci
+
+# The kit set-up, which both levels share, first
+make -s kit || exit 1
+
+jobs=()
 for level in $levels; do
+  scripts/signoff_level.sh "$level" > "build/ci/signoff-$level.out" 2>&1 &
+  jobs+=("$!")
+done
+status=0
+index=0
+for level in $levels; do
+  wait "${jobs[$index]}" || status=1
   echo "== $level"
-  scripts/signoff_level.sh "$level" || status=1
+  cat "build/ci/signoff-$level.out"
+  index=$((index + 1))
 done
 exit $status

@@ -1,24 +1,24 @@
 #!/usr/bin/env bash
-# The whole sign-off of one level
+# The whole sign-off of one level. Once the layout is built, the sign-off command runs beside the
+# project's own checks, which read only the layout.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 level="$1"
 STEP_LOGS="build/ci/signoff-$level"
 source scripts/steps.sh
 value() { make -s --no-print-directory LEVEL="$level" "print-$1"; }
-config=$(value SIGNOFF_CONFIG)
 suffix=$(value LEVEL_SUFFIX)
-name=$(basename "$config" .toml)
 cross_table=$(value CROSS_LAYER_RC_TABLE)
 run_make() { make -s LEVEL="$level" "$@"; }
 
 # Layout to the GDS after the ECO stage
 step layout "" run_make eco-gds
 
-# The sign-off command, every check
-step signoff "" signoff run "$config" -j 8 --record
+# The sign-off command and what follows from it, in the background
+scripts/signoff_command.sh "$level" > "$STEP_LOGS/command.out" 2>&1 &
+command_job=$!
 
-# Floorplan, route and equivalence of the final netlist
+# Floorplan, spares, route and equivalence of the final netlist
 step floorplan-check "" run_make floorplan-check
 step route-check "" run_make route-check route-check-bad
 step spares "" run_make check-spares check-spares-bad
@@ -44,11 +44,20 @@ if [ -n "$cross_table" ]; then
 fi
 step measure-bad "" run_make measure-bad
 
-# Worst paths of the signed-off layout, for the run record
+# The sign-off command's part, then the worst paths from its timing reports
+wait "$command_job"
+cat "$STEP_LOGS/command.out"
+counts=$(tail -n 1 "$STEP_LOGS/command.out")
+if [[ "$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+  passed=$((passed + BASH_REMATCH[1]))
+  failed=$((failed + BASH_REMATCH[2]))
+  read -r -a command_failures <<<"$(sed -n 's/^failed: //p' "$STEP_LOGS/command.out")"
+  failures+=("${command_failures[@]}")
+else
+  failed=$((failed + 1))
+  failures+=("signoff-command")
+  echo "FAIL  signoff-command  (no count on the last line of $STEP_LOGS/command.out)"
+fi
 step worst-paths "" run_make worst-paths
-
-# Hand-off views, each corner with the sign-off run's own parasitics of that corner
-step views "" run_make views views-check views-check-bad views-spef-bad \
-  VIEWS_SPEF_DIR="build/signoff/$name/parasitics"
 
 close_steps

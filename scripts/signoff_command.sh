@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# The sign-off command on one level's layout and what follows from its results: the hand-off
+# views from its parasitics, and the metal-only change rehearsal on that layout
+set -uo pipefail
+cd "$(dirname "$0")/.."
+level="$1"
+STEP_LOGS="build/ci/signoff-$level"
+source scripts/steps.sh
+value() { make -s --no-print-directory LEVEL="$level" "print-$1"; }
+config=$(value SIGNOFF_CONFIG)
+name=$(basename "$config" .toml)
+run_make() { make -s LEVEL="$level" "$@"; }
+
+# The sign-off command, every check
+step signoff "" signoff run "$config" -j "${SIGNOFF_JOBS:-6}" --record
+
+# Hand-off views, each corner with the sign-off run's own parasitics of that corner
+step views "" run_make views views-check views-check-bad views-spef-bad \
+  VIEWS_SPEF_DIR="build/signoff/$name/parasitics"
+
+close_steps
