@@ -73,6 +73,7 @@ equiv: synth
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/route.mk
+include flow/eco.mk
 else
 floorplan place:
 	@echo "$@: flow/layout.mk is not in this checkout" >&2; exit 1

@@ -1,0 +1,115 @@
+# Metal-only changes on the signed-off layout, included by the root Makefile after the layout
+# stages. A change lives in eco/CHANGE/ and is built in build/LEVEL/eco_CHANGE/, and its targets
+# carry its name (rehearsal, rehearsal-checks, rehearsal-signoff and so on).
+
+CHANGE := rehearsal
+CHANGE_SOURCE := eco/$(CHANGE)
+CHANGE_DIR := $(DESIGN_DIR)/eco_$(CHANGE)
+CHANGE_COPY := $(CHANGE_DIR)/src
+CHANGE_LOGS := $(CHANGE_DIR)/logs
+CHANGE_CONFIG := signoff/$(LEVEL)_$(CHANGE).toml
+CHANGE_NETLIST := $(CHANGE_DIR)/$(CHANGE).v
+CHANGE_CHAINS := $(CHANGE_DIR)/$(CHANGE)_scan_chains.txt
+ifneq ($(wildcard $(CHANGE_SOURCE)/edits.tcl),)
+$(shell mkdir -p $(CHANGE_LOGS))
+endif
+
+.PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad \
+	$(CHANGE)-equiv $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-signoff-bad
+
+# Patched copy of the RTL and the testbench, with its file list and design file. The patch must
+# apply exactly, so that it never lands on RTL that it was not written for.
+CHANGE_SOURCE_INPUTS = $(CHANGE_SOURCE)/change.patch eco/copy_design.py $(RTL_FILES) $(wildcard tb/*.sv) $(DESIGN_FILE)
+CHANGE_SOURCE_OUTPUTS = $(CHANGE_COPY)/rtl/files.f $(CHANGE_COPY)/design.json
+CHANGE_SOURCE_RUN = rm -rf $(CHANGE_COPY) && mkdir -p $(CHANGE_COPY) && cp -r rtl tb $(CHANGE_COPY)/; \
+	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(CHANGE_COPY) -i $(abspath $(CHANGE_SOURCE)/change.patch) \
+	  > $(CHANGE_LOGS)/patch.log 2>&1 || { cat $(CHANGE_LOGS)/patch.log; exit 1; }; \
+	sed 's/^/patch: /' $(CHANGE_LOGS)/patch.log; \
+	python3 eco/copy_design.py $(DESIGN_FILE) $(CHANGE_COPY)
+
+$(CHANGE)-source:
+	$(call stage,$(CHANGE_DIR)/source.record,$(CHANGE_SOURCE_INPUTS),$(CHANGE_SOURCE_OUTPUTS),$(CHANGE_SOURCE_RUN))
+
+# Synthesis of the patched copy, the netlist that sign-off's equivalence takes after a change of
+# function
+$(CHANGE)-synth: private RTL_LIST := $(CHANGE_COPY)/rtl/files.f
+$(CHANGE)-synth: private DESIGN_DIR := $(CHANGE_DIR)/synth
+$(CHANGE)-synth: $(CHANGE)-source kit
+	@mkdir -p $(CHANGE_DIR)/synth
+	$(call stage,$(CHANGE_DIR)/synth.record,$(CHANGE_DIR)/source.record $(SYNTH_FILES) $(FUNC_SDC) /opt/signoff/sdc.tcl \
+		$(KIT_DIR)/kit.tcl $(KIT_DIR)/kit.record,$(CHANGE_DIR)/synth/synth.v,$(SYNTH_RUN))
+
+# The change on the base layout after the ECO stage, then its GDS
+CHANGE_ENV = $(ROUTE_ENV) BASE=$(DESIGN_DIR)/6_eco.odb CHANGE=$(CHANGE) CHANGE_DIR=$(CHANGE_DIR) \
+	CHANGE_EDITS=$(CHANGE_SOURCE)/edits.tcl SCAN_CHAINS=$(DESIGN_DIR)/3_scan_chains.txt
+CHANGE_INPUTS = eco/change.tcl $(CHANGE_SOURCE)/edits.tcl $(TIMING_INPUTS) $(DESIGN_DIR)/6_eco.odb \
+	$(DESIGN_DIR)/6_eco.record $(DESIGN_DIR)/3_scan_chains.txt
+CHANGE_OUTPUTS = $(CHANGE_DIR)/$(CHANGE).odb $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_NETLIST) $(CHANGE_CHAINS) \
+	$(CHANGE_DIR)/$(CHANGE).summary.txt $(CHANGE_DIR)/$(CHANGE).timing.txt $(CHANGE_DIR)/$(CHANGE).nets.tsv
+ifeq ($(PNR),)
+change_run = echo "layout: tools/tools.mk sets no PNR command" >&2; exit 1
+else
+change_run = : $(PNR_VERSION); $(CHANGE_ENV) $(PNR) eco/change.tcl > $(CHANGE_LOGS)/$(CHANGE).log 2>&1 \
+	|| { tail -n 20 $(CHANGE_LOGS)/$(CHANGE).log; exit 1; }; \
+	grep -E '^$(CHANGE): ' $(CHANGE_LOGS)/$(CHANGE).log
+endif
+
+$(CHANGE): eco
+	$(call stage,$(CHANGE_DIR)/$(CHANGE).record,$(CHANGE_INPUTS),$(CHANGE_OUTPUTS),$(change_run))
+	$(call stage,$(CHANGE_DIR)/gds.record,flow/gds.py $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_DIR)/$(CHANGE).record,\
+		$(CHANGE_DIR)/$(CHANGE).gds,$(call gds_run,$(CHANGE_DIR)/$(CHANGE).def,$(CHANGE_DIR)/$(CHANGE).gds,$(CHANGE)_gds))
+
+# The project's own checks of the change: equivalence of its netlist with the patched RTL, the
+# testbench on the patched copy, and the scan shift through every chain of its netlist
+$(CHANGE)-checks: $(CHANGE)-equiv $(CHANGE)-bench $(CHANGE)-scan
+
+$(CHANGE)-equiv: private RTL_LIST := $(CHANGE_COPY)/rtl/files.f
+$(CHANGE)-equiv: private EQUIV_FINAL_NETLIST := $(CHANGE_NETLIST)
+$(CHANGE)-equiv: private EQUIV_FINAL_DIR := $(CHANGE_DIR)/equiv_final
+$(CHANGE)-equiv: $(CHANGE)-source $(CHANGE)
+	$(call stage,$(CHANGE_DIR)/equiv_final.record,$(CHANGE_DIR)/source.record $(CHANGE_DIR)/$(CHANGE).record \
+		$(EQUIV_FINAL_FILES) $(KIT_DIR)/kit.tcl,$(CHANGE_DIR)/equiv_final/report.json,$(EQUIV_FINAL_RUN))
+
+# The testbench runs in sign-off, here on the patched copy that the change's design file names
+$(CHANGE)-bench: $(CHANGE)-source
+	signoff run $(CHANGE_CONFIG) --only bench --out $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench -j 4 \
+	  > $(CHANGE_LOGS)/bench.log 2>&1 || { tail -n 30 $(CHANGE_LOGS)/bench.log; exit 1; }
+	@tail -n 1 $(CHANGE_LOGS)/bench.log
+
+$(CHANGE)-scan: $(CHANGE)
+	$(SCAN_CHECK) --netlist $(CHANGE_NETLIST) --chains $(CHANGE_CHAINS) --work $(CHANGE_DIR)/scan --name "scan-check $(CHANGE)"
+
+# The equivalence must fail on the base netlist, whose revision is not stepped, against the patched
+# RTL, and the scan shift on the change's netlist with the base chain list, which lacks the flop
+# that the change stitched in
+CHANGE_EQUIV_BAD_PORT := ring_out
+
+$(CHANGE)-checks-bad: private RTL_LIST := $(CHANGE_COPY)/rtl/files.f
+$(CHANGE)-checks-bad: $(CHANGE)-source $(CHANGE)
+	@$(call equiv_final_bad_run,$(DESIGN_DIR)/6_eco.v,$(CHANGE_DIR)/equiv_final_bad,$(CHANGE_EQUIV_BAD_PORT))
+	@bad=$(CHANGE_DIR)/scan_bad; rm -rf $$bad; \
+	if $(SCAN_CHECK) --netlist $(CHANGE_NETLIST) --chains $(DESIGN_DIR)/3_scan_chains.txt --work $$bad \
+	  --name "scan-check $(CHANGE) base chains" > $(CHANGE_LOGS)/scan_bad.log 2>&1; then \
+	  cat $(CHANGE_LOGS)/scan_bad.log; echo "scan-check passed the base chain list on the $(CHANGE) netlist" >&2; exit 1; \
+	fi; \
+	grep -E 'flops in the netlist and [0-9]+ in the chain list' $(CHANGE_LOGS)/scan_bad.log \
+	  || { cat $(CHANGE_LOGS)/scan_bad.log; echo "scan-check failed, but not on the chain that took the flop" >&2; exit 1; }
+
+# Sign-off of the change with its own configuration. The decks take longest, so CHANGE_CHECKS can
+# leave them out of a first run; every run has its own folder.
+CHANGE_CHECKS := frozen,equiv,rtl,routing,antenna,clocks,electrical,slack,drc,lvs
+CHANGE_SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)-$(CHANGE)
+
+$(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
+	signoff run $(CHANGE_CONFIG) --only $(CHANGE_CHECKS) --out $(CHANGE_SIGNOFF_OUT) -j 4 \
+	  > $(CHANGE_LOGS)/signoff.log 2>&1 || { tail -n 40 $(CHANGE_LOGS)/signoff.log; exit 1; }
+	@tail -n 1 $(CHANGE_LOGS)/signoff.log
+
+# The frozen check must fail on a copy of the change's DEF with one cell moved by a site
+$(CHANGE)-signoff-bad: $(CHANGE)
+	python3 tests/cases/move_cell.py $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_DIR)/bad_moved.def
+	@if signoff run $(CHANGE_CONFIG) -D def=$(CHANGE_DIR)/bad_moved.def --only frozen \
+	  --out $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad -j 4 > $(CHANGE_LOGS)/signoff_bad.log 2>&1; then \
+	  tail -n 20 $(CHANGE_LOGS)/signoff_bad.log; echo "sign-off passed the frozen check on a moved cell" >&2; exit 1; \
+	fi
+	python3 eco/expect_failure.py $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad/report.json frozen base_layers
