@@ -8,7 +8,6 @@ import sys
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("design", help="the level's design file")
 parser.add_argument("copy", help="folder that holds the patched rtl/ and tb/")
-parser.add_argument("--file-list", default="rtl/files.f", help="the RTL file list, as the project keeps it")
 options = parser.parse_args()
 
 copy = pathlib.Path(options.copy)
@@ -25,9 +24,9 @@ def moved(path):
     return str(target)
 
 
-# File list, word by word, with include folders too
+# The copy's file list, word by word, with include folders too
 lines = []
-for line in pathlib.Path(options.file_list).read_text().splitlines():
+for line in (copy / "rtl" / "files.f").read_text().splitlines():
     word = line.strip()
     if word.startswith("+incdir+"):
         lines.append("+incdir+" + "+".join(moved(folder) for folder in word[len("+incdir+"):].split("+") if folder))

@@ -3,6 +3,7 @@
 # carry its name (rehearsal, rehearsal-checks, rehearsal-signoff and so on).
 
 CHANGE := rehearsal
+CHANGE_BASE := $(DESIGN_DIR)
 CHANGE_SOURCE := eco/$(CHANGE)
 CHANGE_DIR := $(DESIGN_DIR)/eco_$(CHANGE)
 CHANGE_COPY := $(CHANGE_DIR)/src
@@ -14,12 +15,12 @@ ifneq ($(wildcard $(CHANGE_SOURCE)/edits.tcl),)
 $(shell mkdir -p $(CHANGE_LOGS))
 endif
 
-.PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad \
-	$(CHANGE)-equiv $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-signoff-bad
+.PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
+	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-signoff-bad
 
 # Patched copy of the RTL and the testbench, with its file list and design file. The patch must
 # apply exactly, so that it never lands on RTL that it was not written for.
-CHANGE_SOURCE_INPUTS = $(CHANGE_SOURCE)/change.patch eco/copy_design.py $(RTL_FILES) $(wildcard tb/*.sv) $(DESIGN_FILE)
+CHANGE_SOURCE_INPUTS = $(CHANGE_SOURCE)/change.patch eco/copy_design.py $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) $(DESIGN_FILE)
 CHANGE_SOURCE_OUTPUTS = $(CHANGE_COPY)/rtl/files.f $(CHANGE_COPY)/design.json
 CHANGE_SOURCE_RUN = rm -rf $(CHANGE_COPY) && mkdir -p $(CHANGE_COPY) && cp -r rtl tb $(CHANGE_COPY)/; \
 	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(CHANGE_COPY) -i $(abspath $(CHANGE_SOURCE)/change.patch) \
@@ -45,7 +46,8 @@ CHANGE_ENV = $(ROUTE_ENV) BASE=$(DESIGN_DIR)/6_eco.odb CHANGE=$(CHANGE) CHANGE_D
 CHANGE_INPUTS = eco/change.tcl $(CHANGE_SOURCE)/edits.tcl $(TIMING_INPUTS) $(DESIGN_DIR)/6_eco.odb \
 	$(DESIGN_DIR)/6_eco.record $(DESIGN_DIR)/3_scan_chains.txt
 CHANGE_OUTPUTS = $(CHANGE_DIR)/$(CHANGE).odb $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_NETLIST) $(CHANGE_CHAINS) \
-	$(CHANGE_DIR)/$(CHANGE).summary.txt $(CHANGE_DIR)/$(CHANGE).timing.txt $(CHANGE_DIR)/$(CHANGE).nets.tsv
+	$(CHANGE_DIR)/$(CHANGE).summary.txt $(CHANGE_DIR)/$(CHANGE).timing.txt $(CHANGE_DIR)/$(CHANGE).nets.tsv \
+	$(CHANGE_DIR)/$(CHANGE).clones.txt
 ifeq ($(PNR),)
 change_run = echo "layout: tools/tools.mk sets no PNR command" >&2; exit 1
 else
@@ -59,41 +61,69 @@ $(CHANGE): eco
 	$(call stage,$(CHANGE_DIR)/gds.record,flow/gds.py $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_DIR)/$(CHANGE).record,\
 		$(CHANGE_DIR)/$(CHANGE).gds,$(call gds_run,$(CHANGE_DIR)/$(CHANGE).def,$(CHANGE_DIR)/$(CHANGE).gds,$(CHANGE)_gds))
 
-# The project's own checks of the change: equivalence of its netlist with the patched RTL, the
-# testbench on the patched copy, and the scan shift through every chain of its netlist
-$(CHANGE)-checks: $(CHANGE)-equiv $(CHANGE)-bench $(CHANGE)-scan
+# The project's own checks of the change: equivalence of its netlist with the patched RTL, its
+# revision ties against the patched RTL, the testbench on the patched copy, and the scan shift
+# through every chain of its netlist
+$(CHANGE)-checks: $(CHANGE)-equiv $(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan
+
+# The equivalence checker finds no partner for a cloned register and then gives no answer, so it
+# compares a copy of the netlist with each clone folded back into its register. The clones
+# themselves are proved in sign-off's equivalence and RTL checks. The search follows the stages
+# of the patched copy's synthesis, whose revision is the change's.
+CHANGE_CLONES := $(CHANGE_DIR)/$(CHANGE).clones.txt
+CHANGE_FOLDED := $(CHANGE_DIR)/$(CHANGE)_folded.v
+fold_run = python3 eco/fold_clones.py $(CHANGE_NETLIST) $(CHANGE_CLONES) $(CHANGE_FOLDED)
 
 $(CHANGE)-equiv: private RTL_LIST := $(CHANGE_COPY)/rtl/files.f
-$(CHANGE)-equiv: private EQUIV_FINAL_NETLIST := $(CHANGE_NETLIST)
+$(CHANGE)-equiv: private DESIGN_DIR := $(CHANGE_DIR)/synth
+$(CHANGE)-equiv: private EQUIV_FINAL_NETLIST := $(CHANGE_FOLDED)
 $(CHANGE)-equiv: private EQUIV_FINAL_DIR := $(CHANGE_DIR)/equiv_final
-$(CHANGE)-equiv: $(CHANGE)-source $(CHANGE)
-	$(call stage,$(CHANGE_DIR)/equiv_final.record,$(CHANGE_DIR)/source.record $(CHANGE_DIR)/$(CHANGE).record \
-		$(EQUIV_FINAL_FILES) $(KIT_DIR)/kit.tcl,$(CHANGE_DIR)/equiv_final/report.json,$(EQUIV_FINAL_RUN))
+$(CHANGE)-equiv: $(CHANGE)-synth $(CHANGE)
+	$(call stage,$(CHANGE_DIR)/equiv_final.record,$(CHANGE_DIR)/synth.record $(CHANGE_DIR)/$(CHANGE).record eco/fold_clones.py \
+		$(EQUIV_FINAL_FILES) $(KIT_DIR)/kit.tcl,$(CHANGE_DIR)/equiv_final/report.json,$(fold_run); $(EQUIV_FINAL_RUN))
+
+$(CHANGE)-revision: $(CHANGE)-source $(CHANGE)
+	python3 scripts/check_revision.py $(CHANGE_NETLIST) --rtl $(CHANGE_COPY)/rtl/cfg_regs.sv
 
 # The testbench runs in sign-off, here on the patched copy that the change's design file names
 $(CHANGE)-bench: $(CHANGE)-source
 	signoff run $(CHANGE_CONFIG) --only bench --out $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench -j 4 \
-	  > $(CHANGE_LOGS)/bench.log 2>&1 || { tail -n 30 $(CHANGE_LOGS)/bench.log; exit 1; }
-	@tail -n 1 $(CHANGE_LOGS)/bench.log
+	  > $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log 2>&1 || { tail -n 30 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log; exit 1; }
+	@tail -n 1 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log
 
 $(CHANGE)-scan: $(CHANGE)
 	$(SCAN_CHECK) --netlist $(CHANGE_NETLIST) --chains $(CHANGE_CHAINS) --work $(CHANGE_DIR)/scan --name "scan-check $(CHANGE)"
 
-# The equivalence must fail on the base netlist, whose revision is not stepped, against the patched
-# RTL, and the scan shift on the change's netlist with the base chain list, which lacks the flop
-# that the change stitched in
-CHANGE_EQUIV_BAD_PORT := ring_out
-
+# The equivalence and the revision check must fail on the base netlist, whose revision is not
+# stepped, against the patched RTL. The equivalence checker cannot reach an ID read from reset
+# within its budget, so this case ends in no answer (exit 2) rather than a difference; it must
+# not pass. The scan shift must fail on the change's netlist with the base chain list, which
+# lacks the flop that the change stitched in, and on a copy of that netlist in which an idle
+# spare flop's output has a net but the flop is on no chain.
 $(CHANGE)-checks-bad: private RTL_LIST := $(CHANGE_COPY)/rtl/files.f
-$(CHANGE)-checks-bad: $(CHANGE)-source $(CHANGE)
-	@$(call equiv_final_bad_run,$(DESIGN_DIR)/6_eco.v,$(CHANGE_DIR)/equiv_final_bad,$(CHANGE_EQUIV_BAD_PORT))
-	@bad=$(CHANGE_DIR)/scan_bad; rm -rf $$bad; \
-	if $(SCAN_CHECK) --netlist $(CHANGE_NETLIST) --chains $(DESIGN_DIR)/3_scan_chains.txt --work $$bad \
-	  --name "scan-check $(CHANGE) base chains" > $(CHANGE_LOGS)/scan_bad.log 2>&1; then \
-	  cat $(CHANGE_LOGS)/scan_bad.log; echo "scan-check passed the base chain list on the $(CHANGE) netlist" >&2; exit 1; \
+$(CHANGE)-checks-bad: private DESIGN_DIR := $(CHANGE_DIR)/synth
+$(CHANGE)-checks-bad: private EQUIV_FINAL_NETLIST := $(CHANGE_BASE)/6_eco.v
+$(CHANGE)-checks-bad: private EQUIV_FINAL_DIR := $(CHANGE_DIR)/equiv_final_bad
+$(CHANGE)-checks-bad: $(CHANGE)-synth $(CHANGE)
+	@if ( $(EQUIV_FINAL_RUN) ) > $(CHANGE_LOGS)/equiv_bad.log 2>&1; then \
+	  cat $(CHANGE_LOGS)/equiv_bad.log; echo "the equivalence passed the base netlist against the patched RTL" >&2; exit 1; \
 	fi; \
-	grep -E 'flops in the netlist and [0-9]+ in the chain list' $(CHANGE_LOGS)/scan_bad.log \
-	  || { cat $(CHANGE_LOGS)/scan_bad.log; echo "scan-check failed, but not on the chain that took the flop" >&2; exit 1; }
+	tail -n 2 $(CHANGE_LOGS)/equiv_bad.log
+	@if python3 scripts/check_revision.py $(CHANGE_BASE)/6_eco.v --rtl $(CHANGE_COPY)/rtl/cfg_regs.sv \
+	  > $(CHANGE_LOGS)/revision_bad.log 2>&1; then \
+	  cat $(CHANGE_LOGS)/revision_bad.log; echo "the revision check passed the base netlist against the patched RTL" >&2; exit 1; \
+	fi; \
+	grep '^FAIL bit [01]:' $(CHANGE_LOGS)/revision_bad.log
+	@bad=$(CHANGE_DIR)/scan_bad; rm -rf $$bad; mkdir -p $$bad; \
+	python3 tests/cases/use_spare_flop.py $(CHANGE_NETLIST) $$bad/used_spare.v; \
+	for case in "base_chains:--netlist $(CHANGE_NETLIST) --chains $(CHANGE_BASE)/3_scan_chains.txt:flops in the netlist and [0-9]+ in the chain list" \
+	    "used_spare:--netlist $$bad/used_spare.v --chains $(CHANGE_CHAINS):scan flops on no chain, such as spare_"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; source=$${rest%%:*}; expected=$${rest#*:}; \
+	  if $(SCAN_CHECK) $$source --work $$bad/$$name --name "scan-check $(CHANGE) $$name" > $$bad/$$name.log 2>&1; then \
+	    cat $$bad/$$name.log; echo "scan-check passed the bad case $$name" >&2; exit 1; \
+	  fi; \
+	  grep -E "$$expected" $$bad/$$name.log || { cat $$bad/$$name.log; echo "scan-check failed $$name, but not on '$$expected'" >&2; exit 1; }; \
+	done
 
 # Sign-off of the change with its own configuration. The decks take longest, so CHANGE_CHECKS can
 # leave them out of a first run; every run has its own folder.
@@ -102,14 +132,14 @@ CHANGE_SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)-$(CHANGE)
 
 $(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
 	signoff run $(CHANGE_CONFIG) --only $(CHANGE_CHECKS) --out $(CHANGE_SIGNOFF_OUT) -j 4 \
-	  > $(CHANGE_LOGS)/signoff.log 2>&1 || { tail -n 40 $(CHANGE_LOGS)/signoff.log; exit 1; }
-	@tail -n 1 $(CHANGE_LOGS)/signoff.log
+	  > $(CHANGE_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(CHANGE_SIGNOFF_OUT).log; exit 1; }
+	@tail -n 1 $(CHANGE_SIGNOFF_OUT).log
 
 # The frozen check must fail on a copy of the change's DEF with one cell moved by a site
 $(CHANGE)-signoff-bad: $(CHANGE)
 	python3 tests/cases/move_cell.py $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_DIR)/bad_moved.def
 	@if signoff run $(CHANGE_CONFIG) -D def=$(CHANGE_DIR)/bad_moved.def --only frozen \
-	  --out $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad -j 4 > $(CHANGE_LOGS)/signoff_bad.log 2>&1; then \
-	  tail -n 20 $(CHANGE_LOGS)/signoff_bad.log; echo "sign-off passed the frozen check on a moved cell" >&2; exit 1; \
+	  --out $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad -j 4 > $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad.log 2>&1; then \
+	  tail -n 20 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad.log; echo "sign-off passed the frozen check on a moved cell" >&2; exit 1; \
 	fi
 	python3 eco/expect_failure.py $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad/report.json frozen base_layers
