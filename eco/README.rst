@@ -1,0 +1,90 @@
+Metal-only changes
+==================
+
+A metal-only change rewires the signed-off layout of a level and leaves its
+cells where they are, so that only the metal and via masks change. The base
+is the layout after the flow's ECO stage (``build/LEVEL/6_eco.odb``), which
+``make`` rebuilds from the frozen RTL and scripts. Those stay as they are.
+Every cell that a change needs must already be in the base: the spare
+clusters and the metal revision's tie pairs (see the specification).
+
+Each change has a folder ``eco/NAME/`` with three files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``change.patch``
+     - the RTL and testbench change, for ``patch -p1`` from the project root.
+       ``make`` applies it to a copy in the build folder, never to the tree
+   * - ``changes.rst``
+     - the change list: what is rewired, which spares are taken, and why
+   * - ``edits.tcl``
+     - the edits of connections, sourced by ``eco/change.tcl``
+
+``eco/change.tcl`` is the layout stage that every change shares. It reads the
+base database, times it on our own extraction, and sources the change's
+``edits.tcl`` inside an incremental global route. After the edits it stops
+with an error if any cell was added, removed, moved, resized or flipped.
+Each net whose pins changed loses its wire and is routed again, and the
+detailed router may move neighbouring wires to make room. Antennas are mended
+by the router's metal bridges alone (``-bridge_antennas``), because a diode or
+a buffer would change the base layers, and the cell check runs again after
+routing. The stage then writes the database, DEF and netlist, times the
+change on a second extraction, and records the worst slack of the paths that
+the edits named before and after.
+
+The edits find every object by query, because the base is rebuilt whenever
+other changes land and its generated names move. They use the helpers of
+``eco/change.tcl``: ``free_spares``, ``reconnect`` (which lifts dont_touch
+for the edit and sets it again), ``watch`` for the timed paths, and ``note``
+for the record.
+
+Building and checking a change
+------------------------------
+
+The targets take the change's name (``CHANGE``, by default ``rehearsal``)
+and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``NAME-source``
+     - copies ``rtl/`` and ``tb/`` to ``src/``, applies the patch without
+       fuzz, and writes the copy's file list and design file
+   * - ``NAME-synth``
+     - synthesizes the patched copy, the netlist that sign-off's equivalence
+       check takes after a change of function
+   * - ``NAME``
+     - the layout stage and its GDS (``NAME.odb``, ``.def``, ``.v``,
+       ``.gds``, ``NAME_scan_chains.txt``, ``NAME.summary.txt``,
+       ``NAME.timing.txt`` and ``NAME.nets.tsv``)
+   * - ``NAME-checks``
+     - the equivalence of the change's netlist with the patched RTL, the
+       revision check of its netlist against the patched ``cfg_regs``, the
+       testbench on the patched copy (in sign-off, ``--only bench``) and the
+       scan shift through every chain of its netlist
+   * - ``NAME-checks-bad``
+     - the equivalence must fail on the base netlist, whose revision is not
+       stepped, and the scan shift must fail on the change's netlist with the
+       base chain list
+   * - ``NAME-signoff``
+     - ``signoff run signoff/LEVEL_NAME.toml`` with the checks in
+       ``CHANGE_CHECKS`` (frozen, equivalence, RTL, routing, antennas,
+       clocks, electrical, slack, DRC and LVS) into
+       ``build/signoff/LEVEL-NAME``
+   * - ``NAME-signoff-bad``
+     - the frozen check must fail on a copy of the change's DEF with one
+       scan flop moved by a site
+
+A change's sign-off configuration includes the level's locked limits and
+``signoff/implementation.toml``, which holds the settings that every
+configuration of both levels shares. Its ``[frozen]`` table starts from the
+base DEF after the ECO stage and keeps the base layers, ports, pin shapes
+and outline. Its ``layers`` key names the layers whose wires must not change
+at all: the power grid's TopVia1, TopMetal1, TopVia2 and TopMetal2. Metal1 to
+Metal5 and their vias may change, which is what a metal-only change on this
+block needs.
