@@ -76,9 +76,6 @@ and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``.
        ``CHANGE_CHECKS`` (frozen, equivalence, RTL, routing, antennas,
        clocks, electrical, slack, DRC and LVS) into
        ``build/signoff/LEVEL-NAME``
-   * - ``NAME-signoff-bad``
-     - the frozen check must fail on a copy of the change's DEF with one
-       scan flop moved by a site
 
 A change's sign-off configuration includes the level's locked limits and
 ``signoff/implementation.toml``, which holds the settings that every

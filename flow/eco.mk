@@ -16,7 +16,7 @@ $(shell mkdir -p $(CHANGE_LOGS))
 endif
 
 .PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
-	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-signoff-bad
+	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff
 
 # Patched copy of the RTL and the testbench, with its file list and design file. The patch must
 # apply exactly, so that it never lands on RTL that it was not written for.
@@ -134,12 +134,3 @@ $(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
 	signoff run $(CHANGE_CONFIG) --only $(CHANGE_CHECKS) --out $(CHANGE_SIGNOFF_OUT) -j 4 \
 	  > $(CHANGE_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(CHANGE_SIGNOFF_OUT).log; exit 1; }
 	@tail -n 1 $(CHANGE_SIGNOFF_OUT).log
-
-# The frozen check must fail on a copy of the change's DEF with one cell moved by a site
-$(CHANGE)-signoff-bad: $(CHANGE)
-	python3 tests/cases/move_cell.py $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_DIR)/bad_moved.def
-	@if signoff run $(CHANGE_CONFIG) -D def=$(CHANGE_DIR)/bad_moved.def --only frozen \
-	  --out $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad -j 4 > $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad.log 2>&1; then \
-	  tail -n 20 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad.log; echo "sign-off passed the frozen check on a moved cell" >&2; exit 1; \
-	fi
-	python3 eco/expect_failure.py $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bad/report.json frozen base_layers

@@ -18,4 +18,9 @@ step signoff "" signoff run "$config" -j "${SIGNOFF_JOBS:-6}" --record
 step views "" run_make views views-check views-check-bad views-spef-bad \
   VIEWS_SPEF_DIR="build/signoff/$name/parasitics"
 
+# The rehearsal of a metal-only change on this layout: the change stage, the project's checks of
+# the patched copy with their bad cases, and its own sign-off configuration
+step rehearsal "" run_make rehearsal rehearsal-checks rehearsal-checks-bad
+step rehearsal-signoff "" run_make rehearsal-signoff
+
 close_steps
