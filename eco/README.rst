@@ -36,7 +36,7 @@ change on a second extraction, and records the worst slack of the paths that
 the edits named before and after.
 
 The edits find every object by query, because the base is rebuilt whenever
-other changes land and its generated names move. They use the helpers of
+other changes land and its generated names move. They use the procedures of
 ``eco/change.tcl``: ``free_spares``, ``reconnect`` (which lifts dont_touch
 for the edit and sets it again), ``watch`` for the timed paths, and ``note``
 for the record.
