@@ -436,8 +436,24 @@ The stage removes the buffers of synthesis, except those that drive a
 port, because removing one of those joins its port to the net behind it.
 It places globally at a target density of 0.70, stitches the scan chains
 by location (``flow/scan_stitch.tcl``), moves the tie cells next to their
-loads and places again, now timing driven. It then buffers every port,
-repairs design rules and setup, legalizes and reports slow-corner timing.
+loads and places again, now timing driven. The spare stage
+(``flow/spares.tcl``) then adds the spare clusters and places the metal
+revision's tie pairs. The stage then buffers every port, repairs design
+rules and setup, legalizes and reports slow-corner timing.
+
+The spare stage places every spare cell on a site that it computes
+itself, in the row's own orientation, and sets it FIRM, so no later
+legalization moves it. The spare gates, their tie-low cells and the tie
+nets are dont_touch, so no repair resizes, buffers or removes them, while
+the spare flops stay free for the tree builder, which stops at a
+dont_touch flop. The spare flops take ``scan_en`` from small buffers of
+their own on the stitched tree, since most of its leaves already hold 8
+loads. The 16 revision tie cells are set dont_touch before the tie repair,
+which then skips them, and the stage moves each unloaded cell beside its
+loaded partner at the read logic and sets both FIRM. The grid, the cluster
+and the reach are derived in the specification (*Spare cells*), and the
+stage writes its plan to ``3_spares.tsv``, which ``make check-spares``
+compares with the layout after the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -490,8 +506,11 @@ legalizes.
      - value
      - why
    * - sinks per leaf cluster
-     - 8
-     - the Liberty's fanout limit of 8 binds clock nets as well
+     - 7
+     - the Liberty's fanout limit of 8 binds clock nets as well, and every
+       leaf keeps a free slot for a spare flop taken into use behind the
+       same clock gate. The stage stops if a leaf net or a clock gate's
+       output drives more than 7 pins, or if a spare changed.
    * - skew bound of the tree builder
      - 0.45 ns
      - without a bound the builder spent skew on timing (0.808 ns in the
