@@ -153,6 +153,39 @@ and gave the same overflow and slack on both levels. The ECO stage closed
 at 0.854 ns (hold 0.088 ns) on the derivative and 0.959 ns (hold
 0.103 ns) on ``jerez_chn``, and its router found no violation.
 
+With the spare cells
+--------------------
+
+The flow with the spare clusters, the revision pairs and the 7-sink clock
+leaves, merged with the lane and the padding (b02d5a8), left more edges
+over their adjusted capacity than the lane and padding alone:
+
+.. code-block:: text
+
+   jerez_chn     [INFO GRT-9010] 48 gcell edges exceed the adjusted capacity by 141 tracks; all have free tracks.
+   jerez_chn_l6  [INFO GRT-9010] 69 gcell edges exceed the adjusted capacity by 75 tracks; all have free tracks.
+
+Detailed routing stayed clean on both levels. Nearly all of the new edges
+are vertical and lie along the core's east edge beside the middle and
+lowest alignment macros (on ``jerez_chn`` 31 of 48 report entries east of
+x = 2590 um, between y = 800 and 1100 um; on the derivative 61 of 69 east
+of x = 2390 um). That is where the wires of the shared pin channel of
+``u_align1`` and ``u_align2`` turn south past the stack, and where the
+grid points that fall on those macros put their clusters: two on
+``jerez_chn`` at the channel's east end (``spare_18_8`` and
+``spare_18_10``) and one just south of the stack at the core's edge
+(``spare_18_6``).
+
+One attempt kept every cluster out of every soft blockage, the pin
+channels and the lane included, with an uncommitted change to
+``flow/spares.tcl`` on 09cb165. It took the overflow to 29 and 11 edges,
+but no row of the alignment column lies outside a soft blockage, so its
+row positions were left up to 885 um from a spare and the spare check
+failed its reach. It was not kept. The clusters stay in the pin channels,
+and the overflow above stands as the figure of both levels. Closing it
+needs a cluster place in the east column that leaves the channel's east
+end free, which was not tried.
+
 What was not checked
 --------------------
 

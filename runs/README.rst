@@ -227,6 +227,35 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      - 5 and 6 gcell edges over adjusted capacity (were 28 and 242)
      - 0
      - 2,317,517 (66.4%) and 2,009,203 (66.5%), global route
+   * - spare cells, revision cells, 7-sink leaves, with the lane and
+       padding, both levels
+     - b02d5a8
+     - GDS after ECO, both levels
+     - +1.107 and +0.965
+     - 0
+     - +0.104 and +0.100
+     - 48 and 69 gcell edges over adjusted capacity
+     - 0
+     - 2,374,872 (67.6%) and 2,054,039 (67.6%)
+   * - whole sign-off of that layout, both levels
+     - b02d5a8 (layout), 09cb165 (configuration)
+     - SIGNOFF FAIL on ``record`` alone (wire length 5.7% and 3.6% over
+       release 1.1's recorded figure)
+     - +1.211 and +1.105
+     - 0
+     - +0.092 and +0.104
+     -
+     - 0 (DRC, LVS pass)
+     - 2,374,900 and 2,054,000
+   * - spare clusters kept out of every soft blockage (not kept)
+     - 09cb165 with an uncommitted change to ``flow/spares.tcl``
+     - GDS after ECO, both levels; spare check fails its reach
+     - +0.990 and +0.978
+     - 0
+     - +0.104 and +0.100
+     - 29 and 11 gcell edges over adjusted capacity
+     - 0
+     -
 
 Records
 -------
