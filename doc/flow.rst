@@ -587,6 +587,17 @@ and writes one merged GDS (``6_eco.gds`` from ``make eco-gds``,
 layout, since a missing cell would otherwise come out empty without an
 error. The GDS has no metal fill.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change runs on the layout of the ECO stage and adds, moves and
+resizes no cell, so that only the metal and via masks change. Its folder in
+``eco/`` holds the RTL and test patch, the change list and the edits of
+connections, and ``flow/eco.mk`` builds it into ``build/LEVEL/eco_NAME/``
+with its own checks and its own sign-off configuration. ``eco/README.rst``
+describes the structure and its targets. The rehearsal of release 1.2
+(``eco/rehearsal/``) is judged but not released.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
