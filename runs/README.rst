@@ -217,6 +217,15 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 (DRC, LVS pass)
      -
+   * - rehearsal of a metal-only change, both levels (not released)
+     - cbd2b2e
+     - ten sign-off checks in two runs each, all pass
+     - +0.980 and +1.114
+     - 0
+     - +0.101 and +0.080
+     -
+     - 0 (DRC, LVS pass)
+     - no cell added, moved or resized
 
 Records
 -------
@@ -245,3 +254,6 @@ Records
 * ``2026-12-25-release-1.1.rst``: the final ``make signoff`` of both levels
   on d917666, their release runs, worst paths, and the landing checks of
   both levels side by side.
+* ``2026-12-26-rehearsal.rst``: the rehearsal of a metal-only change on
+  the release 1.2 base of both levels, its picks, wire, timing before and
+  after, and its sign-off and own checks.

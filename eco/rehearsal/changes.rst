@@ -28,7 +28,7 @@ function.
    * - clone of a control register
      - a spare flop takes the register's data net, a leaf of the same clock
        gate with a free slot, a net of the same reset tree with a free slot,
-       and the register's loads that lie nearer to it; it is stitched into a
+       and the register's loads that lie nearer to it. It is stitched into a
        shortest scan chain between two neighbouring flops
      - one spare flop
      - shows that a flop joins the right gated clock under the fanout limit
