@@ -67,3 +67,7 @@ equiv_final_bad_run = ( $(call equiv_final_setup,$(1),$(2)); \
 
 # Clock tree: bound the skew, which the tree builder otherwise spends on timing
 CTS_TOOL_ARGS := -max_skew 0.45
+
+# Metal-only change: the detailed router mends antennas with metal bridges alone, since a diode or
+# a repeater would change the base layers
+CHANGE_ROUTE_ARGS := -bridge_antennas
