@@ -29,9 +29,9 @@ base database, times it on our own extraction, and sources the change's
 with an error if any cell was added, removed, moved, resized or flipped.
 Each net whose pins changed loses its wire and is routed again, and the
 detailed router may move neighbouring wires to make room. Antennas are mended
-by the router's metal bridges alone (``-bridge_antennas``), because a diode or
-a buffer would change the base layers, and the cell check runs again after
-routing. The stage then writes the database, DEF and netlist, times the
+by the router's metal bridges alone (the option in ``CHANGE_ROUTE_ARGS`` of
+``tools/tools.mk``), because a diode or a buffer would change the base
+layers, and the cell check runs again after routing. The stage then writes the database, DEF and netlist, times the
 change on a second extraction, and records the worst slack of the paths that
 the edits named before and after.
 

@@ -42,7 +42,8 @@ $(CHANGE)-synth: $(CHANGE)-source kit
 
 # The change on the base layout after the ECO stage, then its GDS
 CHANGE_ENV = $(ROUTE_ENV) BASE=$(DESIGN_DIR)/6_eco.odb CHANGE=$(CHANGE) CHANGE_DIR=$(CHANGE_DIR) \
-	CHANGE_EDITS=$(CHANGE_SOURCE)/edits.tcl SCAN_CHAINS=$(DESIGN_DIR)/3_scan_chains.txt
+	CHANGE_EDITS=$(CHANGE_SOURCE)/edits.tcl SCAN_CHAINS=$(DESIGN_DIR)/3_scan_chains.txt \
+	CHANGE_ROUTE_ARGS='$(CHANGE_ROUTE_ARGS)'
 CHANGE_INPUTS = eco/change.tcl $(CHANGE_SOURCE)/edits.tcl $(TIMING_INPUTS) $(DESIGN_DIR)/6_eco.odb \
 	$(DESIGN_DIR)/6_eco.record $(DESIGN_DIR)/3_scan_chains.txt
 CHANGE_OUTPUTS = $(CHANGE_DIR)/$(CHANGE).odb $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_NETLIST) $(CHANGE_CHAINS) \
