@@ -5,9 +5,9 @@ The rehearsal (``eco/rehearsal/``) ran on the release 1.2 base of both
 levels: the flow with the spare clusters and the metal revision's tie
 pairs, built from the kit set-up to the GDS after the ECO stage
 (``make LEVEL=... eco-gds THREADS=4``, the derivative first) on commit
-99e9218. The rehearsal's scripts are those of commit cbd2b2e. The change
-stage was run again on them and wrote the same DEF and netlist as the run
-that sign-off judged, byte for byte. The change stage takes about half a
+99e9218. Sign-off judged the change as the scripts of commit cbd2b2e
+wrote it. The change stage was run again with the scripts of commit
+bd61866 and wrote the same DEF and netlist, byte for byte. The change stage takes about half a
 minute a level (``runtime_s`` 28 on the derivative and 33 on
 ``jerez_chn``). The rehearsal is judged, not released.
 
@@ -293,9 +293,9 @@ The clone and the equivalence check
 
 Our equivalence check on the change's netlist as it stands gave no answer
 on the derivative: after its 540 s budget it named the clone as a register
-without a partner and left 8,000 points undecided. The same with mode
-``settled`` ended the same way, and a run with a 3,000 s budget had no
-verdict after 1,560 s, when we stopped it. A layout of the same change
+without a partner and left 8,000 points undecided. A run with looser
+register matching ended the same way, and a run with a 3,000 s budget had
+no verdict after 1,560 s, when we stopped it. A layout of the same change
 without the clone (revision and inverter pair only) was proved equivalent
 within two minutes. The target therefore folds each clone back into its
 register in a copy of the netlist (``eco/fold_clones.py``, which also
