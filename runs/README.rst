@@ -256,6 +256,15 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      - 29 and 11 gcell edges over adjusted capacity
      - 0
      -
+   * - rehearsal of a metal-only change, both levels (not released)
+     - cbd2b2e
+     - ten sign-off checks in two runs each, all pass
+     - +0.980 and +1.114
+     - 0
+     - +0.101 and +0.080
+     -
+     - 0 (DRC, LVS pass)
+     - no cell added, moved or resized
 
 Records
 -------
@@ -287,3 +296,6 @@ Records
 * ``2026-12-26-congestion.rst``: the causes of the global-route overflow
   beside the alignment stack and in the mixers, and the lane and padding
   that remove it on both levels.
+* ``2026-12-26-rehearsal.rst``: the rehearsal of a metal-only change on
+  the release 1.2 base of both levels, its picks, wire, timing before and
+  after, and its sign-off and own checks.
