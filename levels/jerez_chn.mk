@@ -1,4 +1,4 @@
-# jerez_chn: eight lanes and twelve macros, released as 1.0
+# jerez_chn: eight lanes and twelve macros
 
 TOP := jerez_chn
 LANES := 8
@@ -22,8 +22,8 @@ LAYER_RC_TABLE := flow/layer_rc.tcl
 # No other level's layer table is measured on this level's route
 CROSS_LAYER_RC_TABLE :=
 
-# Hashes of the netlist and layout of this level's release
-RELEASE_HASHES := runs/jerez_chn-1.0.sha256
+# Hashes of the netlist and layout of this level's latest release; runs/ keeps the earlier ones
+RELEASE_HASHES := runs/jerez_chn-1.2.sha256
 
 # Ending of this level's keys in signoff/pending and of its pictures in doc/
 LEVEL_SUFFIX :=

@@ -22,8 +22,8 @@ LAYER_RC_TABLE := flow/layer_rc_l6.tcl
 # jerez_chn's layer table, measured on this level's route for its run record
 CROSS_LAYER_RC_TABLE := flow/layer_rc.tcl
 
-# Hashes of the netlist and layout of this level's release
-RELEASE_HASHES := runs/jerez_chn_l6-1.1.sha256
+# Hashes of the netlist and layout of this level's latest release; runs/ keeps the earlier ones
+RELEASE_HASHES := runs/jerez_chn_l6-1.2.sha256
 
 # Ending of this level's keys in signoff/pending and of its pictures in doc/
 LEVEL_SUFFIX := _l6

@@ -2,34 +2,34 @@ name,figure,value
 jerez_chn,bench_cycles_per_sample,20
 jerez_chn,bench_stream_from_ns,2.0396e+06
 jerez_chn,bench_stream_to_ns,2.23144e+06
-jerez_chn,cell_area_um2,2.34048e+06
+jerez_chn,cell_area_um2,2.37487e+06
 jerez_chn,core_area_um2,4.87236e+06
 jerez_chn,die_area_um2,5.14676e+06
-jerez_chn,excepted_endpoints,32476
+jerez_chn,excepted_endpoints,32472
 jerez_chn,exceptions,12
-jerez_chn,hold_slack_ns,0.091227
+jerez_chn,hold_slack_ns,0.091818
 jerez_chn,max_delays_ns,58
 jerez_chn,multicycles,3
 jerez_chn,period_ns,8
-jerez_chn,power_mw,156.126
-jerez_chn,setup_slack_ns,1.21593
-jerez_chn,synth_cells,109161
+jerez_chn,power_mw,157.148
+jerez_chn,setup_slack_ns,1.21053
+jerez_chn,synth_cells,109495
 jerez_chn,timed_endpoints,100720
-jerez_chn,wire_length_um,6.47836e+06
+jerez_chn,wire_length_um,6.84986e+06
 jerez_chn_l6,bench_cycles_per_sample,20
 jerez_chn_l6,bench_stream_from_ns,1.5872e+06
 jerez_chn_l6,bench_stream_to_ns,1.77904e+06
-jerez_chn_l6,cell_area_um2,2.01611e+06
+jerez_chn_l6,cell_area_um2,2.05404e+06
 jerez_chn_l6,core_area_um2,4.25329e+06
 jerez_chn_l6,die_area_um2,4.50996e+06
-jerez_chn_l6,excepted_endpoints,28268
+jerez_chn_l6,excepted_endpoints,28264
 jerez_chn_l6,exceptions,12
-jerez_chn_l6,hold_slack_ns,0.099295
+jerez_chn_l6,hold_slack_ns,0.104395
 jerez_chn_l6,max_delays_ns,58
 jerez_chn_l6,multicycles,3
 jerez_chn_l6,period_ns,8
-jerez_chn_l6,power_mw,128.365
-jerez_chn_l6,setup_slack_ns,1.06557
-jerez_chn_l6,synth_cells,94152
-jerez_chn_l6,timed_endpoints,87332
-jerez_chn_l6,wire_length_um,5.4691e+06
+jerez_chn_l6,power_mw,128.883
+jerez_chn_l6,setup_slack_ns,1.10501
+jerez_chn_l6,synth_cells,94902
+jerez_chn_l6,timed_endpoints,87338
+jerez_chn_l6,wire_length_um,5.66429e+06
