@@ -500,26 +500,28 @@ macro pins needs spares as well.
      - points, spacing (um)
      - clusters
      - cells, area
-     - share of placed cells
+     - share of the final cell area
      - farthest row position
    * - ``jerez_chn``
      - 144 x 130
      - 19 x 16, 143.9 x 123.5
      - 154
      - 2,464, 43,869 um2
-     - 1.92% (1.96% of the functional cells)
+     - 1.85%
      - 145.1 um
    * - ``jerez_chn_l6``
      - 144 x 135
      - 18 x 14, 142.4 x 132.9
      - 128
      - 2,048, 36,462 um2
-     - 1.84% (1.87%)
+     - 1.78%
      - 144.4 um
 
-The shares are of the standard-cell area after placement (2,279,306 and
-1,986,567 um2, spares included) and the reach is the spare check's on the
-layout after the ECO stage, both from the run on commit 2ffdc17. The
+The shares are of the standard-cell area after the ECO stage (2,374,872
+and 2,054,039 um2, spares included, sign-off's cell area) and the reach is
+the spare check's on that layout, both from the final run on commit
+a59d392. At its own point in placement, before repair adds its buffers,
+the stage prints 2.01% and 1.92% of the cells then placed. The
 pitches differ because point counts are whole numbers. With 135 um along
 y, ``jerez_chn`` gets 15 spacings of 132.3 um, and three row positions
 beside the middle alignment macro are then 152.7 um from a spare, since
@@ -622,20 +624,19 @@ fails when any spare has changed cell, place, orientation or status.
 
 Each tie-low drives the 34 inputs of its cluster. The timer counts no
 fanout on a net that it holds constant, and sign-off's electrical check
-passed these nets on ``jerez_chn`` (below).
+passed these nets on both levels (below).
 
 The gating share counts every flop, the spares included. Their clock
 pin is tied, so they count as ungated: ``make idle-power`` on the layout
-after the ECO stage of commit 2ffdc17 gives 15,125 of 16,143 flops behind a
-clock gate on ``jerez_chn`` (93.7%, 308 spares) and 13,089 of 13,987 on
-``jerez_chn_l6`` (93.6%, 256 spares), against at least 92%.
+after the ECO stage of the final run on a59d392 gives 15,125 of 16,143
+flops behind a clock gate on ``jerez_chn`` (93.7%, 308 spares) and
+13,089 of 13,987 on ``jerez_chn_l6`` (93.6%, 256 spares), against at
+least 92%.
 
-Sign-off's placement, electrical, clocks, constrained and structure
-checks passed on ``jerez_chn`` with its spares (``signoff run --only``
-on that layout). The tied clock pins of the spare flops did not fail the
-constrained check, and their open outputs did not fail the structure
-check. The other checks, and every check on the derivative, were not run
-on this layout.
+The whole sign-off command passed on both levels with their spares in
+the final run on a59d392. The tied clock pins of the spare flops did not
+fail the constrained check, and their open outputs did not fail the
+structure check.
 
 Metal revision cells
 ~~~~~~~~~~~~~~~~~~~~
