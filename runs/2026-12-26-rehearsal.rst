@@ -269,7 +269,10 @@ Our own checks
      - pass, all 10 runs, 20 cycles a sample
      - pass, all 10 runs, 20 cycles a sample
 
-Each check was seen to fail on its bad case, on both levels:
+Each check but the equivalence was seen to fail on its bad case, on both
+levels. The equivalence gave no answer on its bad case, and the target
+counts that as the failure it wants, which is weaker than a found
+difference:
 
 - The base netlist, whose revision is not stepped, against the patched
   RTL. The revision check failed on bits 0 and 1 (``FAIL bit 0:
@@ -282,11 +285,6 @@ Each check was seen to fail on its bad case, on both levels:
   (``chain 6`` and 990 against 989 on ``jerez_chn``), and a copy with an
   idle spare flop's output given a net failed with ``1 scan flops on no
   chain, such as spare_0_0_flop0``.
-- Sign-off's frozen check failed on a copy of the change's DEF with one
-  scan flop moved a site east (``make LEVEL=... rehearsal-signoff-bad``):
-  ``fail base_layers: 2 changes: adc_i_q[0]$_DFF_PP0_ (sg13g2_sdfrbpq_2
-  gone from 37.44 1031.94 MX), ... (new at 37.92 1031.94 MX)`` on the
-  derivative, and alike on ``jerez_chn`` (67.68 to 68.16 um).
 
 The clone and the equivalence check
 -----------------------------------
@@ -318,9 +316,10 @@ What failed or was not run
   no chain by design, so it now leaves spare flops with an open output
   outside the chains (commit 28e950c). It was not run on the base's own
   netlists.
-- The spare check of the base (``scripts/check_spares.py`` as tagged)
-  fails on the rehearsal's layout, as a check of an unused base would: 6
-  spare inputs are off their tie-low and the used spares drive loads. It
-  also failed its clock-leaf item on this base (``clknet_leaf_7__1362_``
-  with 8 loads) and counted the ties' own outputs as loads. Later commits
-  of the spare branch, not merged here, change how both items count.
+- The spare check of the base fails on the rehearsal's layout, as a check
+  of an unused base must: 6 spare inputs are off their tie-low and the
+  used spares drive loads. It is run on the base only. The version of the
+  check that these runs used also failed its clock-leaf item on this base
+  (``clknet_leaf_7__1362_`` with 8 loads) and counted the ties' own
+  outputs as loads. The merged check counts both as the specification
+  says, and passed on both bases of the final run of release 1.2.
