@@ -883,6 +883,19 @@ and 2,994 s, with the same thread counts. The whole ``make signoff`` took
 effect: the level flow rebuilt ``jerez_chn`` to the same synthesized
 netlist, ECO layout and GDS (``make release-compare``).
 
+In the final run of release 1.2 (commit a59d392) both levels ran side by
+side, each with four layout threads and the sign-off command at six jobs,
+and within each level the command ran beside the project's own checks.
+``jerez_chn`` took 240 s of layout and 2,266 s of the sign-off command,
+``jerez_chn_l6`` 222 s and 1,883 s, and each level's rehearsal of a
+metal-only change took about 11 minutes for the change and its checks and
+32 minutes for its sign-off. The whole ``make signoff`` took 78 min 57 s.
+With a release run started beside it, the machine's 47 GB ran out and the
+kernel stopped the largest sign-off process twice (release record), so a
+release run should wait for ``make signoff`` to end. The run rebuilt
+both levels to the synthesized netlists and ECO layouts of the earlier run
+on b02d5a8, byte for byte.
+
 The earlier sign-off run on commit 06d9dde was repeated on this machine
 from a fresh clone, with the kit set-up and synthesis already built. It
 took 8 min 24 s from the floorplan to the checked views at four threads

@@ -26,6 +26,24 @@ stage starts, before it repairs.
      - global route (0.25)
      - next: routed
      - every margin met and held
+   * - release 1.2, final sign-off run, ``jerez_chn``
+     - a59d392
+     - 1.223
+     - 1.086
+     - 1.136
+     - 0.483
+     - 1.041
+     - 1.107
+     - yes
+   * - release 1.2, final sign-off run, ``jerez_chn_l6``
+     - a59d392
+     - 1.103
+     - 0.937
+     - 0.980
+     - 0.978
+     - 0.933
+     - 0.965
+     - yes
    * - release 1.1, final sign-off run, ``jerez_chn`` (layout equal to 1.0's)
      - d917666
      - 1.198

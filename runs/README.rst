@@ -265,6 +265,43 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 (DRC, LVS pass)
      - no cell added, moved or resized
+   * - release 1.2 final run, ``jerez_chn``
+     - a59d392
+     - SIGNOFF PASS
+     - +1.211
+     - 0
+     - +0.092
+     - 48 gcell edges over adjusted capacity
+     - 0 (DRC, LVS pass)
+     - 2,374,872 (67.6%)
+   * - release 1.2 final run, ``jerez_chn_l6``
+     - a59d392
+     - SIGNOFF PASS
+     - +1.105
+     - 0
+     - +0.104
+     - 69 gcell edges over adjusted capacity
+     - 0 (DRC, LVS pass)
+     - 2,054,039 (67.6%)
+   * - release 1.2 rehearsal in the final run, both levels (not released)
+     - a59d392
+     - ten sign-off checks pass on both levels (``jerez_chn`` run again
+       alone after the kernel stopped it for memory)
+     - +1.211 and +1.105
+     - 0
+     - +0.092 and +0.104
+     -
+     - 0 (DRC, LVS pass)
+     - no cell added, moved or resized
+   * - release runs of the sign-off command, both levels
+     - a59d392
+     - SIGNOFF PASS (release), 30 checks each
+     - +1.211 and +1.105
+     - 0
+     - +0.092 and +0.104
+     -
+     - 0 (DRC, LVS pass)
+     -
 
 Records
 -------
@@ -294,8 +331,10 @@ Records
   on d917666, their release runs, worst paths, and the landing checks of
   both levels side by side.
 * ``2026-12-26-congestion.rst``: the causes of the global-route overflow
-  beside the alignment stack and in the mixers, and the lane and padding
-  that remove it on both levels.
+  beside the alignment stack and in the mixers, the lane and padding
+  that remove most of it, and what the spare clusters added back.
+* ``2026-12-26-release-1.2.rst``: the final ``make signoff`` of both levels
+  on a59d392 with the rehearsal, the release runs and the worst paths.
 * ``2026-12-26-rehearsal.rst``: the rehearsal of a metal-only change on
   the release 1.2 base of both levels, its picks, wire, timing before and
   after, and its sign-off and own checks.
