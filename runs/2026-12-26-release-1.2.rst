@@ -211,7 +211,20 @@ on ``jerez_chn`` and ``22 passed, 0 failed`` on the derivative.
 Release runs
 ------------
 
-RELEASE_RESULTS
+Each release run read the final run's layout and ran every check with
+the release bars, and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS jerez_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS jerez_chn_l6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared each level's figures with the final run's rows
+of ``runs/signoff.csv`` and passed 19 of 19 items within 2% on both. The
+derivative's release run took 33 min 5 s beside the end of ``make
+signoff``. The first release run of ``jerez_chn`` was stopped by the
+kernel for memory (above); the second, beside the rehearsal's
+sign-off and the start of a landing-check run, took 37 min 27 s.
 
 What was not run
 ----------------
