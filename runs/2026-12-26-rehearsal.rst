@@ -11,6 +11,13 @@ bd61866 and wrote the same DEF and netlist, byte for byte. The change stage take
 minute a level (``runtime_s`` 28 on the derivative and 33 on
 ``jerez_chn``). The rehearsal is judged, not released.
 
+The figures below come from those first runs, on a base without the lane
+beside the alignment stack and the padded mixers. The final run of
+release 1.2 (commit a59d392) ran the rehearsal again on the signed-off
+base of each level, with the same scripts. Its picks, timing and sign-off
+are in the release 1.2 record: all ten sign-off checks passed on both
+levels there too.
+
 What changed
 ------------
 
