@@ -377,7 +377,11 @@ The units are grouped into three regions, from west to east.
 The kit's SRAMs have every signal pin on the south edge in R0, so a
 macro against the north edge is placed R0 and one against the south edge
 MX, and every pin edge faces the core. Macros keep a halo of at least
-20 um and a channel of at least 80 um on each pin edge.
+20 um and a channel of at least 80 um on each pin edge. A lane 100 um
+wide along the west side of the alignment stack stays free of cells
+(a soft blockage), because the stack blocks every vertical signal layer
+and the wires between its pin channels and the logic south of it pass
+there (run record *Congestion at global route*).
 
 Power grid
 ----------
