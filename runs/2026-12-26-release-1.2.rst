@@ -226,6 +226,17 @@ signoff``. The first release run of ``jerez_chn`` was stopped by the
 kernel for memory (above); the second, beside the rehearsal's
 sign-off and the start of a landing-check run, took 37 min 27 s.
 
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of c40b130, with an empty ``HOME``, passed
+every check of both levels in 1,297 s (21 min 39 s with the package
+set-up) on 15 cores: the level-free checks, then the mutant proofs of both
+levels (369 and 518 s) beside the two level chains, which now also run
+the bench against a wrong revision, the revision check of the synthesized
+netlist, the timing ECO stage and the spare check with its bad cases. The
+clone stood in ``/var/cache``, with no lock beside it.
+
 What was not run
 ----------------
 

@@ -302,6 +302,15 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 (DRC, LVS pass)
      -
+   * - landing checks of both levels, side by side (1297 s on 15 cores)
+     - c40b130
+     - ECO stage, both levels, spare check
+     - +1.107 and +0.965
+     - 0
+     - +0.104 and +0.100
+     -
+     - 0
+     -
 
 Records
 -------
