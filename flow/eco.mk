@@ -11,7 +11,7 @@ CHANGE_LOGS := $(CHANGE_DIR)/logs
 CHANGE_CONFIG := signoff/$(LEVEL)_$(CHANGE).toml
 CHANGE_NETLIST := $(CHANGE_DIR)/$(CHANGE).v
 CHANGE_CHAINS := $(CHANGE_DIR)/$(CHANGE)_scan_chains.txt
-ifneq ($(wildcard $(CHANGE_SOURCE)/edits.tcl),)
+ifneq ($(wildcard $(CHANGE_SOURCE)/change.patch),)
 $(shell mkdir -p $(CHANGE_LOGS))
 endif
 
