@@ -15,7 +15,7 @@ ifneq ($(wildcard $(CHANGE_SOURCE)/change.patch),)
 $(shell mkdir -p $(CHANGE_LOGS))
 endif
 
-.PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
+.PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE)-plan $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
 	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff
 
 # Patched copy of the RTL and the testbench, with its file list and design file. The patch must
@@ -40,12 +40,29 @@ $(CHANGE)-synth: $(CHANGE)-source kit
 	$(call stage,$(CHANGE_DIR)/synth.record,$(CHANGE_DIR)/source.record $(SYNTH_FILES) $(FUNC_SDC) /opt/signoff/sdc.tcl \
 		$(KIT_DIR)/kit.tcl $(KIT_DIR)/kit.record,$(CHANGE_DIR)/synth/synth.v,$(SYNTH_RUN))
 
+# A change may first search the base netlist for the nets that it takes and write its gate list.
+# The search runs again with other vectors and must give the same list.
+CHANGE_FINDER := $(wildcard $(CHANGE_SOURCE)/find_terms.py)
+CHANGE_PLAN := $(if $(CHANGE_FINDER),$(CHANGE_DIR)/$(CHANGE).plan.tsv)
+CHANGE_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHANGE_PLAN_RUN = python3 $(CHANGE_FINDER) $(DESIGN_DIR)/6_eco.v $(CHANGE_LIBERTY) $(CHANGE_PLAN) > $(CHANGE_LOGS)/plan.log 2>&1 \
+	  || { cat $(CHANGE_LOGS)/plan.log; exit 1; }; \
+	python3 $(CHANGE_FINDER) $(DESIGN_DIR)/6_eco.v $(CHANGE_LIBERTY) $(CHANGE_DIR)/plan_check.tsv --seed 7 --vectors 16384 \
+	  > $(CHANGE_LOGS)/plan_check.log 2>&1 || { cat $(CHANGE_LOGS)/plan_check.log; exit 1; }; \
+	diff <(grep -v '^\#' $(CHANGE_PLAN)) <(grep -v '^\#' $(CHANGE_DIR)/plan_check.tsv) \
+	  || { echo "$(CHANGE): the search gave another gate list on other vectors" >&2; exit 1; }; \
+	tail -n 1 $(CHANGE_LOGS)/plan.log
+
+$(CHANGE)-plan: eco
+	$(if $(CHANGE_FINDER),$(call stage,$(CHANGE_DIR)/plan.record,$(CHANGE_FINDER) $(DESIGN_DIR)/6_eco.v $(DESIGN_DIR)/6_eco.record \
+		$(CHANGE_LIBERTY),$(CHANGE_PLAN),$(CHANGE_PLAN_RUN)),@:)
+
 # The change on the base layout after the ECO stage, then its GDS
 CHANGE_ENV = $(ROUTE_ENV) BASE=$(DESIGN_DIR)/6_eco.odb CHANGE=$(CHANGE) CHANGE_DIR=$(CHANGE_DIR) \
 	CHANGE_EDITS=$(CHANGE_SOURCE)/edits.tcl SCAN_CHAINS=$(DESIGN_DIR)/3_scan_chains.txt \
-	CHANGE_ROUTE_ARGS='$(CHANGE_ROUTE_ARGS)'
+	CHANGE_PLAN=$(CHANGE_PLAN) CHANGE_ROUTE_ARGS='$(CHANGE_ROUTE_ARGS)'
 CHANGE_INPUTS = eco/change.tcl $(CHANGE_SOURCE)/edits.tcl $(TIMING_INPUTS) $(DESIGN_DIR)/6_eco.odb \
-	$(DESIGN_DIR)/6_eco.record $(DESIGN_DIR)/3_scan_chains.txt
+	$(DESIGN_DIR)/6_eco.record $(DESIGN_DIR)/3_scan_chains.txt $(CHANGE_PLAN)
 CHANGE_OUTPUTS = $(CHANGE_DIR)/$(CHANGE).odb $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_NETLIST) $(CHANGE_CHAINS) \
 	$(CHANGE_DIR)/$(CHANGE).summary.txt $(CHANGE_DIR)/$(CHANGE).timing.txt $(CHANGE_DIR)/$(CHANGE).nets.tsv \
 	$(CHANGE_DIR)/$(CHANGE).clones.txt
@@ -57,7 +74,7 @@ change_run = : $(PNR_VERSION); $(CHANGE_ENV) $(PNR) eco/change.tcl > $(CHANGE_LO
 	grep -E '^$(CHANGE): ' $(CHANGE_LOGS)/$(CHANGE).log
 endif
 
-$(CHANGE): eco
+$(CHANGE): eco $(CHANGE)-plan
 	$(call stage,$(CHANGE_DIR)/$(CHANGE).record,$(CHANGE_INPUTS),$(CHANGE_OUTPUTS),$(change_run))
 	$(call stage,$(CHANGE_DIR)/gds.record,flow/gds.py $(CHANGE_DIR)/$(CHANGE).def $(CHANGE_DIR)/$(CHANGE).record,\
 		$(CHANGE_DIR)/$(CHANGE).gds,$(call gds_run,$(CHANGE_DIR)/$(CHANGE).def,$(CHANGE_DIR)/$(CHANGE).gds,$(CHANGE)_gds))

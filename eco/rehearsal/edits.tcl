@@ -14,50 +14,6 @@ proc is_flop {inst} {
     expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"}
 }
 
-# Nets of one signal's buffer tree: up from a net through buffers to the root, then down
-proc tree_root {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set source [driver $net]
-        if {$source eq "" || ![is_buffer [$source getInst]] ||
-            [get_property [lib_cell [$source getInst]] is_inverter]} { return $net }
-        set inputs [lmap iterm [[$source getInst] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-        set net [[lindex $inputs 0] getNet]
-    }
-    error "rehearsal: no root above [$net getName] within 32 buffers"
-}
-
-proc tree_nets {root} {
-    set nets [list $root]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [loads [lindex $nets $index]] {
-            set inst [$iterm getInst]
-            if {![is_buffer $inst] || [get_property [lib_cell $inst] is_inverter]} continue
-            foreach other [$inst getITerms] {
-                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
-            }
-        }
-    }
-    return $nets
-}
-
-# The net of a tree with a free slot under the fanout limit nearest a place, a leaf of the
-# tree where asked
-set fanout_limit 8
-proc free_slot {nets place {leaves_only 0}} {
-    set best ""
-    set best_distance inf
-    foreach net $nets {
-        set sinks [loads $net]
-        if {[llength $sinks] >= $::fanout_limit} continue
-        if {$leaves_only && [llength [lmap iterm $sinks { if {[is_buffer [$iterm getInst]]} { set iterm } else continue }]]} continue
-        set source [driver $net]
-        if {$source eq ""} continue
-        set distance [distance [location [$source getInst]] $place]
-        if {$distance < $best_distance} { set best $net; set best_distance $distance }
-    }
-    return $best
-}
-
 # Spare clusters: each spare gate or flop sits on its cluster's tie net until it is taken
 proc cluster_of {inst} {
     foreach iterm [$inst getITerms] {
@@ -69,56 +25,7 @@ proc cluster_of {inst} {
 
 # Revision step
 
-set revision_from 0x01
-set revision_to 0x02
-set revision_cells {}
-foreach inst [$block getInsts] {
-    if {[string match *u_metal_revision.g_bit* [$inst getName]] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
-        lappend revision_cells $inst
-    }
-}
-if {[llength $revision_cells] != 16} { error "rehearsal: [llength $revision_cells] metal revision tie cells, not 16" }
-
-proc tie_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    error "rehearsal: [$inst getName] has no output"
-}
-
-# The database keeps the escapes of the bit's brackets in the cell names
-set revision_pairs {}
-foreach inst $revision_cells {
-    if {![regexp {g_bit\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit]} {
-        error "rehearsal: [$inst getName] names no bit"
-    }
-    dict set revision_pairs $bit [expr {[string match *tiehi* [[$inst getMaster] getName]] ? "high" : "low"}] $inst
-}
-
-set stepped {}
-for {set bit 0} {$bit < 8} {incr bit} {
-    if {![dict exists $revision_pairs $bit] || [dict size [dict get $revision_pairs $bit]] != 2} {
-        error "rehearsal: revision bit $bit has no tie-high and tie-low pair"
-    }
-    set pair [dict get $revision_pairs $bit]
-    set was [expr {($revision_from >> $bit) & 1 ? "high" : "low"}]
-    set now [expr {($revision_to >> $bit) & 1 ? "high" : "low"}]
-    set old [tie_output [dict get $pair $was]]
-    set new [tie_output [dict get $pair $now]]
-    if {[$old getNet] eq "NULL" || ![llength [loads [$old getNet]]]} {
-        error "rehearsal: revision bit $bit is not driven by its tie-$was cell on the base"
-    }
-    if {$was eq $now} continue
-
-    # The loads' net changes driver; the other cell's own net, if it has one, goes to the old driver
-    set read_net [$old getNet]
-    set spare_net [$new getNet]
-    reconnect $old NULL
-    reconnect $new $read_net
-    if {$spare_net ne "NULL"} { reconnect $old $spare_net }
-    lappend stepped "$bit:$was>$now"
-}
-note revision_step "$revision_from to $revision_to, bits [join $stepped { }]"
+step_revision 0x01 0x02
 
 # Spare inverter pair in a control net far from its nearest cluster. The net must feed only
 # data inputs of cells in the control units, and its loads' centre must lie 100 to 150 um from
@@ -209,14 +116,7 @@ note inverter_driver_um [format %.1f [distance [location [$source getInst]] [loc
 # a free slot, and takes the loads that lie nearer to it than to the register. It is stitched
 # into a shortest chain where that adds the least wire.
 
-set chains {}
-set channel [open $::env(SCAN_CHAINS)]
-foreach line [split [read $channel] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[llength $line] != 6 || [llength [lindex $line 5]] != [lindex $line 3]} { error "rehearsal: unread chain line [string range $line 0 60]" }
-    lappend chains $line
-}
-close $channel
+set chains [read_chains $::env(SCAN_CHAINS)]
 set shortest [tcl::mathfunc::min {*}[lmap chain $chains { lindex $chain 3 }]]
 
 proc stitch_place {spare_place} {
@@ -317,16 +217,8 @@ note clone_spare_um [format %.1f [distance [location $register] [location $spare
 note clone_stitch "chain $chain, between [$stitch_from getName] and [$stitch_to getName], [format %.1f $detour] um more"
 
 # Chain list with the clone in its place
-set channel [open ${out}_scan_chains.txt w]
-puts $channel "# Generated by eco/rehearsal/edits.tcl from $::env(SCAN_CHAINS), with the clone stitched in"
-foreach line $chains {
-    lassign $line index input output count length names
-    if {$index == $chain} {
-        set at [lsearch -exact $names [$stitch_from getName]]
-        set names [linsert $names [expr {$at + 1}] [$spare getName]]
-        incr count
-        set length [expr {round($length + $detour)}]
-    }
-    puts $channel [list $index $input $output $count $length $names]
-}
-close $channel
+set at [lsearch -index 0 $chains $chain]
+lassign [lindex $chains $at] index input output count length names
+set names [linsert $names [expr {[lsearch -exact $names [$stitch_from getName]] + 1}] [$spare getName]]
+lset chains $at [list $index $input $output [expr {$count + 1}] [expr {round($length + $detour)}] $names]
+write_chains ${out}_scan_chains.txt "with the clone stitched in" $chains
