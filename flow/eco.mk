@@ -143,12 +143,15 @@ $(CHANGE)-checks-bad: $(CHANGE)-synth $(CHANGE)
 	  grep -E "$$expected" $$bad/$$name.log || { cat $$bad/$$name.log; echo "scan-check failed $$name, but not on '$$expected'" >&2; exit 1; }; \
 	done
 
-# Sign-off of the change with its own configuration. The decks take longest, so CHANGE_CHECKS can
-# leave them out of a first run; every run has its own folder.
-CHANGE_CHECKS := frozen,equiv,rtl,routing,antenna,clocks,electrical,slack,drc,lvs
+# Sign-off of the change with its own configuration, into its own folder. The rehearsal is judged
+# by the checks that a change of wiring touches; a released change runs the whole command, with
+# its record.
+CHANGE_CHECKS_rehearsal := frozen,equiv,rtl,routing,antenna,clocks,electrical,slack,drc,lvs
+CHANGE_CHECKS = $(CHANGE_CHECKS_$(CHANGE))
+CHANGE_SIGNOFF_JOBS := 4
 CHANGE_SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)-$(CHANGE)
 
 $(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
-	signoff run $(CHANGE_CONFIG) --only $(CHANGE_CHECKS) --out $(CHANGE_SIGNOFF_OUT) -j 4 \
+	signoff run $(CHANGE_CONFIG) $(if $(CHANGE_CHECKS),--only $(CHANGE_CHECKS),--record) --out $(CHANGE_SIGNOFF_OUT) -j $(CHANGE_SIGNOFF_JOBS) \
 	  > $(CHANGE_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(CHANGE_SIGNOFF_OUT).log; exit 1; }
 	@tail -n 1 $(CHANGE_SIGNOFF_OUT).log
