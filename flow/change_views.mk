@@ -1,0 +1,48 @@
+# Mask comparison and hand-off views of a metal-only change, included at the end of flow/eco.mk
+
+.PHONY: $(CHANGE)-masks $(CHANGE)-masks-bad
+
+# Per-layer comparison of the change's GDS with the base's, named by the kit's layer properties.
+# KLayout's Python module does the reading, so the interpreter that has it is named here.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+COMPARE_MASKS = $(KLAYOUT_PYTHON) scripts/compare_masks.py --layer-properties $(KIT_LAYER_PROPERTIES)
+CHANGE_GDS := $(CHANGE_DIR)/$(CHANGE).gds
+CHANGE_MASKS := $(CHANGE_DIR)/$(CHANGE).masks.txt
+CHANGE_MASKS_INPUTS = scripts/compare_masks.py $(KIT_LAYER_PROPERTIES) $(DESIGN_DIR)/6_eco.gds $(DESIGN_DIR)/6_eco_gds.record \
+	$(CHANGE_GDS) $(CHANGE_DIR)/gds.record
+masks_run = $(COMPARE_MASKS) $(DESIGN_DIR)/6_eco.gds $(CHANGE_GDS) --report $(CHANGE_MASKS) \
+	> $(CHANGE_LOGS)/masks.log 2>&1 || { cat $(CHANGE_LOGS)/masks.log; exit 1; }; \
+	sed -n '/^layer /,$$p' $(CHANGE_MASKS)
+
+$(CHANGE)-masks: $(CHANGE) eco-gds
+	$(call stage,$(CHANGE_DIR)/masks.record,$(CHANGE_MASKS_INPUTS),$(CHANGE_MASKS),$(masks_run))
+
+# The comparison must fail on copies of the change's GDS with a square added on TopMetal1, a
+# square added on GatPoly, or one logic cell moved, each naming the layer, and on a stream cut
+# in half. It must pass a copy of the base whose dates alone differ.
+MASK_BAD_CASES := top_metal:TopMetal1.drawing gate_poly:GatPoly.drawing moved_cell:Activ.drawing
+
+$(CHANGE)-masks-bad: $(CHANGE) eco-gds
+	@bad=$(CHANGE_DIR)/masks_bad; rm -rf $$bad; \
+	$(KLAYOUT_PYTHON) tests/cases/alter_masks.py $(CHANGE_GDS) $(DESIGN_DIR)/6_eco.gds $$bad; \
+	for case in $(MASK_BAD_CASES); do \
+	  name=$${case%%:*}; layer=$${case#*:}; \
+	  if $(COMPARE_MASKS) $(DESIGN_DIR)/6_eco.gds $$bad/$$name.gds > $$bad/$$name.log 2>&1; then \
+	    cat $$bad/$$name.log; echo "the mask comparison passed the bad case $$name" >&2; exit 1; \
+	  fi; \
+	  grep "^FAIL layer $$layer " $$bad/$$name.log \
+	    || { cat $$bad/$$name.log; echo "the mask comparison failed $$name, but not on $$layer" >&2; exit 1; }; \
+	done; \
+	if $(COMPARE_MASKS) $(DESIGN_DIR)/6_eco.gds $$bad/truncated.gds > $$bad/truncated.log 2>&1; then \
+	  cat $$bad/truncated.log; echo "the mask comparison passed a stream cut in half" >&2; exit 1; \
+	fi; \
+	grep '^FAIL read changed ' $$bad/truncated.log; \
+	if cmp -s $(DESIGN_DIR)/6_eco.gds $$bad/dated.gds; then echo "the dated copy equals the base" >&2; exit 1; fi; \
+	python3 scripts/gds_digest.py $(DESIGN_DIR)/6_eco.gds $$bad/dated.gds | awk '{ print; digest[NR] = $$1 } \
+	  END { if (NR != 2 || digest[1] != digest[2]) { print "the dated copy differs beyond its dates" > "/dev/stderr"; exit 1 } }'; \
+	$(COMPARE_MASKS) $(DESIGN_DIR)/6_eco.gds $$bad/dated.gds > $$bad/dated.log 2>&1 \
+	  || { cat $$bad/dated.log; echo "the mask comparison failed a copy of the base whose dates alone differ" >&2; exit 1; }; \
+	grep '^PASS masks: no layer differs' $$bad/dated.log; \
+	rm -rf $$bad
+
