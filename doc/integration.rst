@@ -61,6 +61,10 @@ on).
    * - ``jerez_chn.pg.v``
      - netlist with VDD and VSS on every cell, fillers included
      - the layout tool
+   * - ``jerez_chn_scan_chains.txt``
+     - the 16 scan chains, each with its ``scan_in`` and ``scan_out`` bit,
+       its flop count, its length and its flops from input to output
+     - the placement's chain stitching, copied
    * - ``jerez_chn_<corner>.spef``
      - parasitics of every routed net at that corner
      - the sign-off run's extraction, copied (see *Parasitics*)

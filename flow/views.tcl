@@ -1,4 +1,4 @@
-# Hand-off views of the final layout, one session for each corner and mode
+# Hand-off views of a final layout, one session for each corner and mode
 
 source $::env(KIT_SETUP)
 set view $::env(VIEW)
@@ -25,7 +25,7 @@ if {$corner eq "" || ($view_mode eq "shift" && $view eq "layout")} {
     error "views: $::env(VIEW) is neither a corner of the kit set-up ($CORNERS), shift_CORNER nor layout"
 }
 foreach lib $lib_files { read_liberty $lib }
-read_db $::env(BUILD)/6_eco.odb
+read_db $::env(LAYOUT)
 set block [ord::get_db_block]
 
 # Constraint copies without set_driving_cell. The models would otherwise count the clock port's

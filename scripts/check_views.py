@@ -17,6 +17,7 @@ RING_CLOCK = {"func": "ring_clk", "shift": "clk"}
 RESET_CLOCKS = {"func": {"rst_n": {"clk", "ring_clk"}, "ring_rst_n": {"clk", "ring_clk"}},
                 "shift": {"rst_n": {"clk"}, "ring_rst_n": set()}}
 CHECK_TYPES = ("setup_", "hold_", "recovery_", "removal_")
+SCAN_CELL = re.compile(r"sg13g2_sdf")
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout",
               "i": "input", "o": "output", "b": "inout"}
 
@@ -262,6 +263,61 @@ def read_spef_ports(path):
     return ports
 
 
+# Scan chain list: chain, scan input, scan output, flop count, length, flops in order
+
+def tcl_words(text):
+    """Top-level words of a Tcl list, braces stripped once, backslashes kept."""
+    words, depth, word = [], 0, ""
+    for character in text:
+        if character == "{":
+            depth += 1
+            if depth == 1:
+                continue
+        elif character == "}":
+            depth -= 1
+            if depth == 0:
+                words.append(word)
+                word = ""
+                continue
+        if depth == 0 and character.isspace():
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += character
+    if depth:
+        raise ValueError("unbalanced braces")
+    if word:
+        words.append(word)
+    return words
+
+
+def read_chains(path):
+    chains = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        try:
+            chain, scan_in, scan_out, count, _length, flops = tcl_words(line)
+            chains.append((chain, scan_in, scan_out, int(count),
+                           [flop.replace("\\", "") for flop in tcl_words(flops)]))
+        except ValueError as error:
+            raise SystemExit(f"FAIL scan chains: line {number} of {path} does not parse ({error})")
+    return chains
+
+
+def read_instances(path):
+    """Cell of each instance of the flat netlist, by its name without escapes."""
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    with path.open() as netlist:
+        for line in netlist:
+            match = pattern.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+                instances[match.group(2).lstrip("\\")] = match.group(1)
+    return instances
+
+
 def read_timer_log(path):
     lef, libraries, read = {}, {}, set()
     for line in path.read_text().splitlines():
@@ -286,7 +342,7 @@ def main():
     views = arguments.views
 
     wanted = [f"{CELL}.lef", f"{CELL}.v", f"{CELL}.pg.v", f"{CELL}.gds",
-              f"{CELL}_func.sdc", f"{CELL}_shift.sdc"]
+              f"{CELL}_func.sdc", f"{CELL}_shift.sdc", f"{CELL}_scan_chains.txt"]
     libraries = sorted(views.glob(f"{CELL}_*.lib"))
     # Functional models are CELL_CORNER.lib, shift models CELL_shift_CORNER.lib
     modes = {}
@@ -326,6 +382,33 @@ def main():
     compare("netlist", signals, read_verilog_ports(views / f"{CELL}.v"), f"{CELL}.v")
     compare("netlist with supplies", {**signals, **supplies}, read_verilog_ports(views / f"{CELL}.pg.v"),
             f"{CELL}.pg.v")
+
+    # Every chain runs from its own scan_in bit to the same bit of scan_out, through scan flops of
+    # the netlist, and no flop is on two chains
+    chains = read_chains(views / f"{CELL}_scan_chains.txt")
+    cells = read_instances(views / f"{CELL}.v")
+    scan_inputs = sorted(pin for pin, direction in signals.items() if pin.startswith("scan_in[") and direction == "input")
+    problems = []
+    ends = sorted((scan_in, scan_out) for _, scan_in, scan_out, _, _ in chains)
+    expected = sorted((pin, pin.replace("scan_in", "scan_out")) for pin in scan_inputs)
+    if ends != expected or any(signals.get(scan_out) != "output" for _, scan_out in ends):
+        problems.append(f"chain ends {' '.join(f'{a}>{b}' for a, b in ends[:3])} against the LEF's "
+                        f"{len(scan_inputs)} scan_in pins and their scan_out outputs")
+    miscounted = [chain for chain, _, _, count, flops in chains if count != len(flops)]
+    if miscounted:
+        problems.append(f"chains {' '.join(miscounted[:5])} list another number of flops than they give")
+    flops = [flop for *_, members in chains for flop in members]
+    absent = [flop for flop in flops if flop not in cells]
+    if absent:
+        problems.append(f"{len(absent)} flops not in {CELL}.v, such as {absent[0]}")
+    plain = [flop for flop in flops if flop in cells and not SCAN_CELL.match(cells[flop])]
+    if plain:
+        problems.append(f"{len(plain)} chain members are no scan flops, such as {plain[0]} ({cells[plain[0]]})")
+    twice = len(flops) - len(set(flops))
+    if twice:
+        problems.append(f"{twice} flops on more than one chain")
+    report("scan chains", not problems,
+           "; ".join(problems) or f"{len(chains)} chains of {len(flops)} scan flops, all in {CELL}.v")
 
     delays = {}
     for mode, paths in sorted(modes.items()):
