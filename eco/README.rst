@@ -71,11 +71,37 @@ and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``.
      - the equivalence must fail on the base netlist, whose revision is not
        stepped, and the scan shift must fail on the change's netlist with the
        base chain list
+   * - ``NAME-masks``
+     - compares ``NAME.gds`` with the base's ``6_eco.gds`` layer by layer
+       into ``NAME.masks.txt``, and fails unless every layer that differs
+       is one of Metal1 to Metal5 or Via1 to Via4
+   * - ``NAME-masks-bad``
+     - the comparison must fail on copies of ``NAME.gds`` with a square
+       added on TopMetal1 or on GatPoly, or with one logic cell moved, each
+       naming the layer, and on a stream cut in half. It must pass a copy
+       of the base that differs only in its dates
+   * - ``NAME-views``
+     - the hand-off views of the change in ``views/``, written and checked
+       like the base's from ``NAME.odb``, ``NAME.gds`` and
+       ``NAME_scan_chains.txt``
+   * - ``NAME-views-check``, ``NAME-views-check-bad``
+     - the check of those views alone, and its bad cases, as
+       ``views-check`` and ``views-check-bad`` do for the base
    * - ``NAME-signoff``
      - ``signoff run signoff/LEVEL_NAME.toml`` with the checks in
        ``CHANGE_CHECKS`` (frozen, equivalence, RTL, routing, antennas,
        clocks, electrical, slack, DRC and LVS) into
        ``build/signoff/LEVEL-NAME``
+
+The mask comparison reads both streams in KLayout and names each layer
+after the kit's layer properties. It compares the layouts cell by cell and
+object by object, counts the shapes added and removed on each layer of the
+flat top cell, and takes each such layer's XOR area over the places that
+changed. The dates that the stream writer records are not compared.
+
+Like the base's views, the change's views take our own extraction at every
+corner unless ``CHANGE_SPEF_DIR`` names a sign-off run's parasitics folder
+of the change.
 
 A change's sign-off configuration includes the level's locked limits and
 ``signoff/implementation.toml``, which holds the settings that every

@@ -1,6 +1,6 @@
 # Mask comparison and hand-off views of a metal-only change, included at the end of flow/eco.mk
 
-.PHONY: $(CHANGE)-masks $(CHANGE)-masks-bad
+.PHONY: $(CHANGE)-masks $(CHANGE)-masks-bad $(CHANGE)-views $(CHANGE)-views-check $(CHANGE)-views-check-bad
 
 # Per-layer comparison of the change's GDS with the base's, named by the kit's layer properties.
 # KLayout's Python module does the reading, so the interpreter that has it is named here.
@@ -46,3 +46,25 @@ $(CHANGE)-masks-bad: $(CHANGE) eco-gds
 	grep '^PASS masks: no layer differs' $$bad/dated.log; \
 	rm -rf $$bad
 
+# Hand-off views of the change, written and checked like the base's (flow/views.mk) from the
+# change's database, GDS and scan chain list. CHANGE_SPEF_DIR may name a sign-off run's
+# parasitics folder of the change, and without it every corner gets our own extraction.
+CHANGE_SPEF_DIR ?=
+CHANGE_VIEW_TARGETS := $(CHANGE)-views $(CHANGE)-views-check $(CHANGE)-views-check-bad
+$(CHANGE_VIEW_TARGETS): private VIEWS_LAYOUT := $(CHANGE_DIR)/$(CHANGE).odb
+$(CHANGE_VIEW_TARGETS): private VIEWS_LAYOUT_RECORD := $(CHANGE_DIR)/$(CHANGE).record
+$(CHANGE_VIEW_TARGETS): private VIEWS_GDS := $(CHANGE_GDS)
+$(CHANGE_VIEW_TARGETS): private VIEWS_GDS_RECORD := $(CHANGE_DIR)/gds.record
+$(CHANGE_VIEW_TARGETS): private VIEWS_CHAINS := $(CHANGE_CHAINS)
+$(CHANGE_VIEW_TARGETS): private VIEWS_RECORDS := $(CHANGE_DIR)
+$(CHANGE_VIEW_TARGETS): private VIEWS_SPEF_DIR := $(CHANGE_SPEF_DIR)
+
+$(CHANGE)-views: $(CHANGE)
+	$(views_build)
+
+$(CHANGE)-views-check:
+	@mkdir -p $(VIEWS_LOG)
+	@$(VIEWS_CHECK_RUN)
+
+$(CHANGE)-views-check-bad: $(CHANGE)-views
+	$(views_check_bad)
