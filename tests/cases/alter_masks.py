@@ -28,6 +28,15 @@ for name, layer, datatype in (("top_metal", 126, 0), ("gate_poly", 5, 0)):
     write(name, f"one square on {layer}/{datatype} at the centre of {top.name}")
     top.shapes(index).erase(square)
 
+# A square on Activ inside one cell's own layout, which changes every place of that cell
+master = layout.cell("sg13g2_inv_2")
+if master is None:
+    sys.exit(f"{changed}: no cell sg13g2_inv_2")
+index = layout.layer(1, 0)
+square = master.shapes(index).insert(db.Box(0, 0, 200, 200))
+write("cell_activ", "one square on 1/0 in the cell sg13g2_inv_2")
+master.shapes(index).erase(square)
+
 # One logic cell moved a site to the east
 for instance in top.each_inst():
     if re.match(r"sg13g2_(inv|buf|nand2)_\d+$", instance.cell.name):
