@@ -78,9 +78,9 @@ and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``.
    * - ``NAME-masks-bad``
      - the comparison must fail on copies of ``NAME.gds`` with a square
        added on TopMetal1 or on GatPoly in the top cell, or on Activ inside
-       one cell, or with one logic cell moved, each naming the layer, and
-       on a stream cut in half. It must pass a copy of the base that
-       differs only in its dates
+       one cell, with one logic cell moved, or with shapes on a layer that
+       the kit does not name, each naming the layer, and on a stream cut in
+       half. It must pass a copy of the base that differs only in its dates
    * - ``NAME-views``
      - the hand-off views of the change in ``views/``, written and checked
        like the base's from ``NAME.odb``, ``NAME.gds`` and

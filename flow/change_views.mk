@@ -19,9 +19,11 @@ $(CHANGE)-masks: $(CHANGE) eco-gds
 	$(call stage,$(CHANGE_DIR)/masks.record,$(CHANGE_MASKS_INPUTS),$(CHANGE_MASKS),$(masks_run))
 
 # The comparison must fail on copies of the change's GDS with a square added on TopMetal1 or on
-# GatPoly in the top cell, or on Activ inside one cell, or with one logic cell moved, each naming
-# the layer, and on a stream cut in half. It must pass a copy of the base whose dates alone differ.
-MASK_BAD_CASES := top_metal:TopMetal1.drawing gate_poly:GatPoly.drawing cell_activ:Activ.drawing moved_cell:Activ.drawing
+# GatPoly in the top cell, or on Activ inside one cell, with one logic cell moved, or with shapes
+# on a layer that the kit does not name, each naming the layer, and on a stream cut in half. It
+# must pass a copy of the base whose dates alone differ.
+MASK_BAD_CASES := top_metal:TopMetal1.drawing gate_poly:GatPoly.drawing cell_activ:Activ.drawing moved_cell:Activ.drawing \
+	new_layer:unnamed
 
 $(CHANGE)-masks-bad: $(CHANGE) eco-gds
 	@bad=$(CHANGE_DIR)/masks_bad; rm -rf $$bad; \

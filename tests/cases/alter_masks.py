@@ -28,6 +28,14 @@ for name, layer, datatype in (("top_metal", 126, 0), ("gate_poly", 5, 0)):
     write(name, f"one square on {layer}/{datatype} at the centre of {top.name}")
     top.shapes(index).erase(square)
 
+# Two squares on a layer that neither the base nor the kit's layer table has
+index = layout.layer(99, 99)
+top.shapes(index).insert(db.Box(0, 0, 1000, 1000))
+top.shapes(index).insert(db.Box(5000, 0, 6000, 1000))
+write("new_layer", "two squares on 99/99")
+top.shapes(index).clear()
+layout.delete_layer(index)
+
 # A square on Activ inside one cell's own layout, which changes every place of that cell
 master = layout.cell("sg13g2_inv_2")
 if master is None:
