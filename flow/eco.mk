@@ -155,3 +155,5 @@ $(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
 	signoff run $(CHANGE_CONFIG) $(if $(CHANGE_CHECKS),--only $(CHANGE_CHECKS),--record) --out $(CHANGE_SIGNOFF_OUT) -j $(CHANGE_SIGNOFF_JOBS) \
 	  > $(CHANGE_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(CHANGE_SIGNOFF_OUT).log; exit 1; }
 	@tail -n 1 $(CHANGE_SIGNOFF_OUT).log
+
+include flow/change_views.mk
