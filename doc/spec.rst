@@ -700,6 +700,154 @@ the layout and the table (*grid complete*). The copies are made by
 ``tests/cases/remove_spare.py``, ``move_spare.py`` and
 ``drop_cluster.py``.
 
+Revision 0x02
+-------------
+
+Revision 0x02 is the first change made with the spare cells and the
+metal revision. It is made in metal alone on the signed-off release 1.2
+layout of each level and is released as 1.3. Its reason is given in the
+*Jerez-CHN architecture*, section *Revision 0x02, the first metal-only
+change, after release 1.2*. It fixes two faults of the status counters,
+which the base RTL has on both levels:
+
+* In standby (``adc_valid`` low and every band disabled) ``GAP_COUNT``
+  counts every cycle. It saturates about 0.52 ms into standby (65,536
+  cycles of 8 ns), so every wake-up reads 65535. Its fine clock gate also
+  stays open for as long as standby lasts, because the gate's enable is
+  the increment and not a change of value.
+* A counter at 65535 cannot be told from one that has lost counts.
+
+Function
+~~~~~~~~
+
+The document *Jerez-CHN interface* gives revisions 0x01 and 0x02 side by
+side. The change does three things:
+
+a. ``GAP_COUNT`` counts a cycle with ``adc_valid`` low only while at
+   least one band's root clock gate is open, that is while at least one
+   of the three root-gate enables ``band_run[2:0]`` is set. These are the
+   enables of ``u_band_gate0..2``, each the band's programmed enable AND
+   its working enable.
+b. Bit 16 of ``GAP_COUNT``, ``LATE_COUNT``, ``DROP_COUNT`` and
+   ``REFUSE_COUNT`` is a sticky lost-count flag. It sets at an edge where
+   the counter's increment would take it past 65535, holds, and clears
+   with its counter on a write to the counter's own address and on core
+   reset. The clear wins over a set in the same cycle. A write to any
+   other address leaves the flag alone, and bits 31:17 still read 0.
+c. ``ID`` reads 0x4A430200 + ``LANES``. Bits 15:8 go from 0x01 to 0x02
+   by rewiring the tie pairs of bits 0 and 1 of ``u_regs.u_metal_revision``.
+
+The rule in (a) is the one definition of a gap, and the model, the RTL
+and the bench use it as it stands here. The count therefore stops in the
+cycle in which the last root gate closes, whatever the working enables
+do. Take band 0 alone enabled, ``adc_valid`` low, and a write that clears
+band 0 in frame cycle 3. Band 0's root-gate enable falls in cycle 4 and
+the count stops there, 16 cycles before the frame close that clears the
+working enable.
+
+Logic from the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - logic
+   * - lost-count term, one per counter
+     - the carry out of the counter's 17-bit sum, which is the net that
+       selects saturation
+   * - flag hold and clear, one per counter
+     - ``D = NOR(clear, NOR(flag, carry))``, two NOR2 gates when the
+       counter's clear is one net
+   * - bit 16 of the read value
+     - one term for addresses 0x04 to 0x07, ORed in where the read value
+       enters the read data register, ahead of its load select or hold
+   * - gap increment
+     - the OR of the three root-gate enables, ANDed into every use of the
+       gap increment, the counter's fine-gate enable included
+   * - flags
+     - four spare flops
+
+The lost-count term must be the carry and not an all-ones detect of the
+count. ``LATE_COUNT`` adds up to 2, so at 65534 plus 2 it saturates and
+loses a count while its 16 bits were not all one. An all-ones detect
+would also cost about 15 gates a counter. The carry is searched for in
+the 1.2 netlist first. Where synthesis did not keep it as one net, the
+change list counts the gates that rebuild it and shows that the spares
+within reach hold them.
+
+The flag's ``D`` input is low while the clear is high and otherwise holds
+the flag or sets it on a carry. The flop sits behind its counter's fine
+clock gate, whose enable covers both the clear and the increment, so a
+closed gate holds the flag as well.
+
+Bit 16 enters ahead of the read data register's load select or hold
+because the response word is held while its handshake is open. A term
+ORed in at the register's output would let a flag that sets during the
+handshake change a word that was already sampled.
+
+Every use of the gap increment is gated, the fine-gate enable of
+``GAP_COUNT`` included. Gating the count alone would stop the value in
+standby and still leave its clock gate open.
+
+In all, the change takes about 20 to 30 gates and four flops on each
+level.
+
+Flags on the clock tree and the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each flag is a spare flop on a leaf of its own counter's gated clock
+that has a free slot, because the rtl check compares each register's
+clock and enable with the RTL. It takes the core reset like its counter.
+Each flag is stitched into one of the shortest scan chains, so the 16
+chains stay balanced within one.
+
+A flag under one clock gate usually links to flops under another, and
+the spares hold no delay cells. Each chain link is therefore chosen from
+the base's shift-mode hold slack at the fast corner, and a spare buffer
+is put into a link as delay where that slack calls for it.
+
+Why metal
+~~~~~~~~~
+
+The base layers of both levels are released, and a change of about 30
+gates and four flops is the size that the spare plan was made for. The
+change is therefore made in metal, and only metal and via layers at or
+below Metal5 may differ from release 1.2.
+
+Saturation edges in the tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench presets no counter. It also runs on the synthesized and final
+netlists, so it must not reach into the hierarchy. It reaches one
+saturation edge in its run time, and a unit test covers the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - saturation edges
+     - covered by
+   * - ``GAP_COUNT``
+     - 65535 + 1
+     - the bench run ``counters``, after 65,536 gap cycles with one band
+       enabled (about 0.52 ms)
+   * - ``LATE_COUNT``
+     - 65535 + 1 and 65534 + 2
+     - the unit test ``tests/unit/status_counters``
+   * - ``DROP_COUNT``
+     - 65535 + 1
+     - the unit test
+   * - ``REFUSE_COUNT``
+     - 65535 + 1
+     - the unit test
+
+The unit test drives ``cfg_regs`` alone at its ports, so every counter
+reaches 65535 in 65,536 cycles. It comes with the change's patch and
+runs on the patched copy (``make CHANGE=rev02 rev02-unit``). In the bench
+each refused access is a whole ring command, so 65,536 of them would take
+tens of millions of core cycles.
+
 Timing budgets
 --------------
 
@@ -838,3 +986,10 @@ gate of the read multiplexer, and the other eight are unloaded. The
 synthesized netlist of each level was proved equal to the RTL
 (``make equiv``), and the bench and the unit tests pass unchanged but for
 the revision check.
+
+Revision 0x02 is not a change of ``rtl/``. That folder stays at revision
+0x01, because ``make`` rebuilds the 1.2 base from it and
+``make release-compare`` holds the rebuild to the release 1.2 hashes.
+Revision 0x02 lives in ``eco/rev02/``, and ``make`` applies its patch to
+a copy under ``build/LEVEL/eco_rev02/src/``, from which the change's
+synthesis, bench and unit test run (section *Revision 0x02*).
