@@ -23,6 +23,10 @@ It is 8 in ``jerez_chn`` and 6 in ``jerez_chn_l6``, and everything below
 holds for both with their own value. The two differ in nothing else at
 the ports.
 
+Two revisions of the block are in use, 0x01 (release 1.2) and 0x02
+(release 1.3). They differ only in ``ID`` and the status counters, as
+given in section *Revisions*, and everything else holds for both.
+
 Ports
 -----
 
@@ -405,12 +409,47 @@ falls until the second rising edge of ``ring_clk`` after it rises.
 Op 3 and an unknown address give status 3. A write to a read-only
 register gives status 3 and changes nothing.
 
+Revisions
+---------
+
+Bits 15:8 of ``ID`` give the revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 0x01
+     - revision 0x02
+   * - ``ID`` value and reset value
+     - 0x4A430100 + ``LANES``
+     - 0x4A430200 + ``LANES``
+   * - cycles that ``GAP_COUNT`` counts
+     - every cycle with ``adc_valid`` low
+     - a cycle with ``adc_valid`` low while at least one band's clocks
+       run
+   * - ``GAP_COUNT`` in standby
+     - counts every cycle, up to 65535
+     - holds its value
+   * - bit 16 of 0x04 to 0x07
+     - reads 0
+     - the counter's lost-count flag
+   * - bits 31:17 of 0x04 to 0x07
+     - read 0
+     - read 0
+   * - a write to a counter's own address, and core reset
+     - clear the counter
+     - clear the counter and its flag
+   * - a clear and an increment at the same edge
+     - the clear wins
+     - the clear wins, and the flag is not set
+
 Registers
 ---------
 
 Datapath settings have a programmed and a working value, and a read
-returns the programmed value. Counters saturate at 65535 and clear on
-any write. Unlisted bits read 0.
+returns the programmed value. Counters saturate at 65535 and clear on a
+write of any value to their own address and on core reset. Unlisted bits
+read 0. Where the revisions differ, a row gives both.
 
 .. list-table::
    :header-rows: 1
@@ -423,9 +462,10 @@ any write. Unlisted bits read 0.
    * - 0x00
      - ``ID``
      - 31:0
-     - 0x4A430100 + LANES
+     - 0x4A430100 + LANES in 0x01, 0x4A430200 + LANES in 0x02
      - read only, with 0x4A43 in bits 31:16, the metal revision in bits
-       15:8 (0x01 at the release 1.2 base) and ``LANES`` in bits 7:0
+       15:8 (0x01 in release 1.2, 0x02 in release 1.3) and ``LANES`` in
+       bits 7:0
    * - 0x01
      - ``BAND_EN``
      - 2:0
@@ -443,24 +483,28 @@ any write. Unlisted bits read 0.
      - write 1 to request a load; reads 1 while pending
    * - 0x04
      - ``GAP_COUNT``
-     - 15:0
+     - 15:0 in 0x01, 16:0 in 0x02
      - 0
-     - cycles with ``adc_valid`` low
+     - cycles with ``adc_valid`` low in 0x01. In 0x02, cycles with
+       ``adc_valid`` low while a band's clocks run, and the lost-count
+       flag in bit 16
    * - 0x05
      - ``LATE_COUNT``
-     - 15:0
+     - 15:0 in 0x01, 16:0 in 0x02
      - 0
-     - late cells of selected bands
+     - late cells of selected bands, and in 0x02 the lost-count flag in
+       bit 16
    * - 0x06
      - ``DROP_COUNT``
-     - 15:0
+     - 15:0 in 0x01, 16:0 in 0x02
      - 0
-     - cells dropped at a full FIFO
+     - cells dropped at a full FIFO, and in 0x02 the lost-count flag in
+       bit 16
    * - 0x07
      - ``REFUSE_COUNT``
-     - 15:0
+     - 15:0 in 0x01, 16:0 in 0x02
      - 0
-     - refused replica accesses
+     - refused replica accesses, and in 0x02 the lost-count flag in bit 16
    * - 0x08 + b
      - ``NCO_FREQ_b``
      - 31:0
@@ -540,6 +584,59 @@ memory, at most four core cycles. ``MEM_CMD`` with a memory number that
 is neither a replica nor 8 gives status 3. A replica write stores bits
 31:0, a table write bits 47:0.
 
+Status counters
+~~~~~~~~~~~~~~~
+
+A counter moves by its increment at an edge and stops at 65535.
+``LATE_COUNT`` can add 2 at one edge, the other three add 1. A read of a
+counter gives its value and, in revision 0x02, its flag as they stood
+before the execution edge.
+
+In revision 0x02 a cycle with ``adc_valid`` low is counted in
+``GAP_COUNT`` only while at least one band has both its programmed and
+its working enable set, which is while that band's clocks run (section
+*Bursts and settings*). In standby, with every band disabled, the count
+holds. After a disable the count stops with the last band's clocks, not
+at its frame close. For example, with band 0 alone enabled and
+``adc_valid`` low, a write that clears band 0 in frame cycle 3 stops the
+count from cycle 4 on, although band 0's working enable clears only at
+the frame close 16 cycles later.
+
+In revision 0x02 bit 16 of each counter's address is its lost-count
+flag, which tells a counter that lost counts from one that reached 65535
+exactly. At each edge the counter and its flag move as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the edge
+     - counter after it
+     - flag after it
+   * - an increment that keeps the sum at or below 65535
+     - the sum
+     - unchanged
+   * - an increment that would take the sum past 65535 (65535 + 1,
+       65535 + 2, 65534 + 2)
+     - 65535
+     - set
+   * - a write of any value to the counter's own address
+     - 0
+     - 0
+   * - such a write and an increment together
+     - 0
+     - 0, the write wins
+   * - a write to any other address
+     - not affected
+     - not affected
+   * - core reset
+     - 0
+     - 0
+
+``LATE_COUNT`` at 65534 that adds 2 therefore reads 0x0001FFFF after that
+edge, and keeps reading it until a write to 0x05 or a core reset clears
+both. Bits 31:17 of the
+four counters read 0.
+
 Resets
 ------
 
@@ -597,3 +694,10 @@ Conflicts
      - the cell is dropped and counted; later cells keep their delay
    * - ring frame while the node is busy
      - ignored
+   * - a write to a counter and its increment at the same edge
+     - the write wins, so the counter (and in revision 0x02 its flag) is
+       0 after the edge and the increment is lost
+   * - a flag that sets while a read of its counter waits for its
+       response (revision 0x02)
+     - the response gives the value and flag as they stood before the
+       execution edge, and the later set shows at the next read
