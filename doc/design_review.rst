@@ -294,3 +294,89 @@ release 1.2 was reviewed in the same way before its work started.
      - ``make check-floorplan`` on each level (spare flops on
        ``scan_en``, off the chains; a broken functional chain still
        fails), and the scan shift simulation of the rehearsal's netlist
+
+Revision 0x02
+-------------
+
+The plan for revision 0x02, the first metal-only change on the release
+1.2 base, was reviewed in the same way before its work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The ``[frozen]`` table's ``layers`` held the power-grid layers.
+       The grid has Metal1 rails and Metal5 stripes, and ``layers`` holds
+       every wire, via and fill on a named layer, so joining a spare's
+       Metal1 pin and rerouting each touched net would fail the frozen
+       check on both levels. The plan also let every layer up to Metal5
+       change, so it contradicted itself.
+     - high
+     - ``layers`` holds TopVia1, TopMetal1, TopVia2 and TopMetal2 only,
+       which carry no signal. The change stage touches no special wire
+       of a supply net and stops if one changed, and the whole sign-off
+       run's power-grid and IR checks judge the grid again.
+     - the frozen check of each level's change in its whole sign-off
+       run, and the change stage's stop on a changed supply net wire
+   * - F2
+     - With band 0 alone enabled and ``adc_valid`` low, a write clears
+       band 0 in frame cycle 3. The root-gate enable falls in cycle 4 and
+       the logic stopped ``GAP_COUNT`` there, while the bench expected
+       counting up to the frame close 16 cycles later. Either the bench
+       failed, or RTL that followed the working enables failed
+       equivalence with the layout.
+     - high
+     - One definition in the specification, the model, the RTL and the
+       bench: ``GAP_COUNT`` counts while at least one root-gate enable is
+       set.
+     - bench ``counters`` on the patched copy (the last band disabled
+       mid-frame with ``adc_valid`` low, the count checked in the cycles
+       after the write)
+   * - F3
+     - ``LATE_COUNT`` at 65534 with an increment of 2 saturates and loses
+       a count, but an increment while all 16 bits are one is false, so
+       the flag stayed 0. An all-ones detect also cost about 15 gates a
+       counter, 60 for four, three times the design point.
+     - high
+     - The lost-count term is the carry of each counter's 17-bit sum,
+       the net that selects saturation, searched for in the 1.2 netlist
+       first. Where it is not one net, the change list counts the gates
+       that rebuild it and shows them within reach.
+     - unit test ``status_counters`` on the patched RTL (65535 + 1 for
+       each counter, 65534 + 2 for ``LATE_COUNT``), and on each level's
+       changed netlist the sign-off equivalence and
+       ``make CHANGE=rev02 rev02-equiv``, both against the patched RTL
+   * - F4
+     - A bit-16 term ORed in after the read data register would let a
+       flag that sets during the open handshake change a held response
+       word.
+     - medium
+     - The term enters where the read value enters the read data
+       register, ahead of its load select or hold.
+     - bench ``counters`` (a held response word, with the flag setting
+       while it is held)
+   * - F5
+     - 65,536 refused ring accesses take tens of millions of core cycles,
+       so the bench cannot reach every counter's saturation in its run
+       time.
+     - medium
+     - Where the bench cannot reach an edge, a preset or a unit test
+       covers it, and the specification says which.
+     - the specification, section *Revision 0x02*, subsection
+       *Saturation edges in the tests*
+   * - F6
+     - A flag linked into a chain beside flops under another clock gate
+       can fail shift hold at the fast corner, and the spares hold no
+       delay cells.
+     - medium
+     - Each chain link is chosen from the base's fast-corner shift hold
+       slack, with a spare buffer as delay where needed.
+     - the change stage's choice of each link from that slack, the whole
+       sign-off run's shift-mode hold check at the fast corner, and the
+       scan shift through every chain (``make CHANGE=rev02 rev02-scan``)
