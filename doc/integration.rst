@@ -958,3 +958,72 @@ them.
 The comparison of a slow model written without the 5% derates was made on
 ``jerez_chn`` only. The derivative's models come from the same writer and
 constraints, so they too carry no on-chip variation.
+
+Revision 0x02, release 1.3
+--------------------------
+
+Release 1.3 is revision 0x02 of both levels, a change made in metal
+alone on the signed-off layout of release 1.2. It keeps every cell, the
+outline, the pin shapes and their order and the TopMetal1 and TopMetal2
+straps, which its sign-off configuration holds frozen, so the block is
+placed, supplied and filled in the chip as before. The change is
+described in the specification, section *Revision 0x02*, and the
+registers of both revisions in the document *Jerez-CHN interface*,
+section *Revisions*.
+
+Software sees three differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.2 (0x01)
+     - release 1.3 (0x02)
+   * - ``ID``
+     - 0x4A430100 + ``LANES`` (0x4A430108 on ``jerez_chn``, 0x4A430106 on
+       ``jerez_chn_l6``)
+     - 0x4A430200 + ``LANES`` (0x4A430208 and 0x4A430206)
+   * - ``GAP_COUNT``
+     - every cycle with ``adc_valid`` low, so it reads 65535 after about
+       0.52 ms of standby
+     - a cycle with ``adc_valid`` low while at least one band's clocks
+       run, so it holds in standby
+   * - bit 16 of ``GAP_COUNT``, ``LATE_COUNT``, ``DROP_COUNT`` and
+       ``REFUSE_COUNT``
+     - reads 0
+     - sticky lost-count flag, cleared with its counter
+
+Software that compares a counter's read word with 65535 must take bits
+15:0 alone on release 1.3, and can read bit 16 to learn whether counts
+were lost. The revision in bits 15:8 of ``ID`` tells the two releases
+apart.
+
+The four flags are spare flops stitched into four of the shortest scan
+chains, so the longest chain, and with it a load of 990 shift cycles (859
+on the derivative), should stay as in release 1.2. The change writes its
+own chain list, ``build/LEVEL/eco_rev02/rev02_scan_chains.txt``, which
+the chip's test takes in place of the base's.
+
+``make CHANGE=rev02 rev02-views`` writes the hand-off views of release
+1.3 from the changed layout into ``build/LEVEL/eco_rev02/views/``, the
+same set of files as in section *Views*, and ``rev02-views-check`` checks
+them in the same way. The figures in the sections above come from the
+runs that they name on the base layout and have not been taken again on
+the changed one.
+
+The mask layers whose GDS differs from release 1.2 are found by a
+per-layer comparison of the two GDS files
+(``make CHANGE=rev02 rev02-masks``), which fails if a layer other than a
+metal or via layer at or below Metal5 differs. Only these masks are made
+anew for release 1.3. The layers that the comparison lists on the
+release run are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mask layers that differ from release 1.2
+   * - ``jerez_chn``
+     - not yet run
+   * - ``jerez_chn_l6``
+     - not yet run
