@@ -35,6 +35,11 @@ layers, and the cell check runs again after routing. The stage then writes the d
 change on a second extraction, and records the worst slack of the paths that
 the edits named before and after.
 
+Two changes are here. ``rehearsal`` proves that the base can take a
+metal-only change and is judged but not released. ``rev02`` is revision
+0x02 of both levels, released as 1.3 (the specification, section
+*Revision 0x02*).
+
 The edits find every object by query, because the base is rebuilt whenever
 other changes land and its generated names move. They use the procedures of
 ``eco/change.tcl``: ``free_spares``, ``reconnect`` (which lifts dont_touch
@@ -45,7 +50,9 @@ Building and checking a change
 ------------------------------
 
 The targets take the change's name (``CHANGE``, by default ``rehearsal``)
-and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``.
+and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``, so
+revision 0x02 is built with ``make CHANGE=rev02 rev02`` into
+``build/LEVEL/eco_rev02/``.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +92,8 @@ and outline. Its ``layers`` key names the layers whose wires must not change
 at all: the power grid's TopVia1, TopMetal1, TopVia2 and TopMetal2. Metal1 to
 Metal5 and their vias may change, which is what a metal-only change on this
 block needs.
+
+The rehearsal is judged on the checks in ``CHANGE_CHECKS``. ``rev02`` is
+released, so its configuration (``signoff/LEVEL_rev02.toml``) is run by the
+whole sign-off command with no check left out, the bench, coverage and
+mutants on the patched copy included.
