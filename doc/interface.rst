@@ -23,8 +23,8 @@ It is 8 in ``jerez_chn`` and 6 in ``jerez_chn_l6``, and everything below
 holds for both with their own value. The two differ in nothing else at
 the ports.
 
-Two revisions of the block are in use, 0x01 (release 1.2) and 0x02
-(release 1.3). They differ only in ``ID`` and the status counters, as
+The block has two revisions, 0x01 (release 1.2) and 0x02 (release
+1.3). They differ only in ``ID`` and the status counters, as
 given in section *Revisions*, and everything else holds for both.
 
 Ports

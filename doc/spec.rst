@@ -843,7 +843,7 @@ saturation edge in its run time, and a unit test covers the others.
      - the unit test
 
 The unit test drives ``cfg_regs`` alone at its ports, so every counter
-reaches 65535 in 65,536 cycles. It comes with the change's patch and
+reaches its saturation edge within 65,536 cycles. It comes with the change's patch and
 runs on the patched copy (``make CHANGE=rev02 rev02-unit``). In the bench
 each refused access is a whole ring command, so 65,536 of them would take
 tens of millions of core cycles.
