@@ -588,7 +588,8 @@ Status counters
 ~~~~~~~~~~~~~~~
 
 A counter moves by its increment at an edge and stops at 65535.
-``LATE_COUNT`` can add 2 at one edge, the other three add 1. A read of a
+``LATE_COUNT`` adds one for each selected band that gives a late cell at
+the same read edge, so up to 3 at once. The other three add 1. A read of a
 counter gives its value and, in revision 0x02, its flag as they stood
 before the execution edge.
 

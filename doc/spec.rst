@@ -712,9 +712,9 @@ which the base RTL has on both levels:
 
 * In standby (``adc_valid`` low and every band disabled) ``GAP_COUNT``
   counts every cycle. It saturates about 0.52 ms into standby (65,536
-  cycles of 8 ns), so every wake-up reads 65535. Its fine clock gate also
-  stays open for as long as standby lasts, because the gate's enable is
-  the increment and not a change of value.
+  cycles of 8 ns), so every wake-up reads 65535. Until then its 16 flops
+  toggle in standby, since synthesis put them on the free-running clock
+  with the increment as their data select (no fine clock gate).
 * A counter at 65535 cannot be told from one that has lost counts.
 
 Function
@@ -764,41 +764,45 @@ Logic from the spares
        enters the read data register, ahead of its load select or hold
    * - gap increment
      - the OR of the three root-gate enables, ANDed into every use of the
-       gap increment, the counter's fine-gate enable included
+       gap increment
    * - flags
      - four spare flops
 
 The lost-count term must be the carry and not an all-ones detect of the
-count. ``LATE_COUNT`` adds up to 2, so at 65534 plus 2 it saturates and
-loses a count while its 16 bits were not all one. An all-ones detect
+count. ``LATE_COUNT`` adds one for each selected band that gives a late
+cell at a read edge, so up to 3 at once, and at 65534 plus 2 it saturates
+and loses a count while its 16 bits were not all one. An all-ones detect
 would also cost about 15 gates a counter. The carry is searched for in
-the 1.2 netlist first. Where synthesis did not keep it as one net, the
-change list counts the gates that rebuild it and shows that the spares
-within reach hold them.
+the 1.2 netlist first. Synthesis kept it as one net on no counter of
+either level, but on each it is the AND of two nets of the counter's
+cone, which the flag's AOI21 takes directly (see the *Revision 0x02
+change list*).
 
 The flag's ``D`` input is low while the clear is high and otherwise holds
-the flag or sets it on a carry. The flop sits behind its counter's fine
-clock gate, whose enable covers both the clear and the increment, so a
-closed gate holds the flag as well.
+the flag or sets it on a carry. No counter has a fine clock gate on
+either level, so the flag needs no enable of its own and holds through
+its ``D`` input.
 
 Bit 16 enters ahead of the read data register's load select or hold
 because the response word is held while its handshake is open. A term
 ORed in at the register's output would let a flag that sets during the
 handshake change a word that was already sampled.
 
-Every use of the gap increment is gated, the fine-gate enable of
-``GAP_COUNT`` included. Gating the count alone would stop the value in
-standby and still leave its clock gate open.
+Every use of the gap increment is gated, so every pin of the counter's
+cone that read the increment reads the gated one. Where a counter has a
+fine clock gate, its enable is one of those uses, but the four counters
+have none.
 
-In all, the change takes about 20 to 30 gates and four flops on each
-level.
+In all, the change takes 20 gates and four flops on ``jerez_chn`` and 22
+gates (two of them scan delay buffers) and four flops on
+``jerez_chn_l6``.
 
 Flags on the clock tree and the scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each flag is a spare flop on a leaf of its own counter's gated clock
-that has a free slot, because the rtl check compares each register's
-clock and enable with the RTL. It takes the core reset like its counter.
+Each flag is a spare flop on a leaf of its own counter's clock that has
+a free slot, because the rtl check compares each register's clock and
+enable with the RTL. It takes the core reset like its counter.
 Each flag is stitched into one of the shortest scan chains, so the 16
 chains stay balanced within one.
 
