@@ -157,3 +157,7 @@ $(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
 	@tail -n 1 $(CHANGE_SIGNOFF_OUT).log
 
 include flow/change_views.mk
+
+# A released change against the hashes of its release (CHANGE_RELEASE_HASHES of the level file)
+$(CHANGE)-release-compare: $(CHANGE) $(CHANGE)-synth
+	scripts/release_compare.sh $(CHANGE_DIR) $(CHANGE_RELEASE_HASHES)

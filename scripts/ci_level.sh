@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # One level's landing checks: bench, coverage and mutants through sign-off, then the flow at full
-# size through detailed routing and the timing ECO stage, and the checks of the routed design
+# size through detailed routing and the timing ECO stage, revision 0x02 on that layout, and the
+# checks of the routed design
 set -uo pipefail
 cd "$(dirname "$0")/.."
 level="$1"
@@ -16,6 +17,10 @@ step signoff-function "" signoff run "$config" --only lock,design,bench,coverage
   --out "build/signoff/ci-function-$level"
 step bench-bad "" run_make bench-bad
 
+# Revision 0x02 on its patched copy: the bench through sign-off and the counters' unit test
+step change-bench "" run_make CHANGE=rev02 rev02-bench
+step change-unit "" run_make CHANGE=rev02 rev02-unit rev02-unit-bad
+
 # Flow at full size through detailed routing
 step synthesis "" run_make synth
 step revision-check "" run_make revision-check revision-check-bad
@@ -29,6 +34,11 @@ step route-check "" run_make route-check route-check-bad
 # Timing ECO stage, then the spares and revision cells on its database
 step eco "" run_make -o route eco
 step spares "" run_make -o route -o eco check-spares check-spares-bad
+
+# The base still equals release 1.2, and revision 0x02 routes on it with every chain shifting
+step release-compare "" run_make -o route -o eco release-compare
+step change "" run_make -o route -o eco CHANGE=rev02 rev02
+step change-scan "" run_make -o route -o eco CHANGE=rev02 rev02-scan
 
 # The routed netlist against the RTL
 step equivalence "" run_make -o route equiv-final equiv-final-bad

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # The whole sign-off of each level named, the levels side by side: every stage from the checkout
-# to the GDS after the ECO stage, the sign-off command, and the project's own checks of what the
-# command does not measure. Each level takes four layout threads and six sign-off jobs.
+# to the GDS after the ECO stage, then by default the release 1.3 procedure on it (the base's
+# release comparison, revision 0x02 and the sign-off of the changed layout), or with
+# SIGNOFF_PROCEDURE=signoff_base the base's own sign-off of release 1.2. Each level takes four
+# layout threads and six sign-off jobs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 levels=${*:-"jerez_chn jerez_chn_l6"}
@@ -12,7 +14,7 @@ make -s kit || exit 1
 
 jobs=()
 for level in $levels; do
-  scripts/signoff_level.sh "$level" > "build/ci/signoff-$level.out" 2>&1 &
+  scripts/"${SIGNOFF_PROCEDURE:-signoff_level}".sh "$level" > "build/ci/signoff-$level.out" 2>&1 &
   jobs+=("$!")
 done
 status=0

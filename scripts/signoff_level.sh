@@ -1,50 +1,35 @@
 #!/usr/bin/env bash
-# The whole sign-off of one level. Once the layout is built, the sign-off command runs beside the
-# project's own checks, which read only the layout.
+# Release 1.3 of one level: the 1.2 base rebuilt and shown equal to its release, revision 0x02 on
+# it, and the whole sign-off of the changed layout beside the project's own checks of it
 set -uo pipefail
 cd "$(dirname "$0")/.."
 level="$1"
+change=${CHANGE:-rev02}
 STEP_LOGS="build/ci/signoff-$level"
 source scripts/steps.sh
-value() { make -s --no-print-directory LEVEL="$level" "print-$1"; }
-suffix=$(value LEVEL_SUFFIX)
-cross_table=$(value CROSS_LAYER_RC_TABLE)
-run_make() { make -s LEVEL="$level" "$@"; }
+run_make() { make -s LEVEL="$level" CHANGE="$change" "$@"; }
 
-# Layout to the GDS after the ECO stage
+# The base, which the change may only take when it equals release 1.2
 step layout "" run_make eco-gds
+step release-compare "" run_make release-compare release-compare-bad
+if [ "$failed" -gt 0 ]; then
+  close_steps
+  exit 1
+fi
 
-# The sign-off command and what follows from it, in the background
-scripts/signoff_command.sh "$level" > "$STEP_LOGS/command.out" 2>&1 &
+# The change stage and the patched copy's synthesis
+step change "" run_make "$change" "$change-synth"
+
+# The sign-off command on the changed layout, and the hand-off views from its parasitics
+scripts/signoff_change_command.sh "$level" "$change" > "$STEP_LOGS/command.out" 2>&1 &
 command_job=$!
 
-# Floorplan, spares, route and equivalence of the final netlist
-step floorplan-check "" run_make floorplan-check
-step route-check "" run_make route-check route-check-bad
-step spares "" run_make check-spares check-spares-bad
-step equivalence "" run_make equiv-final equiv-final-bad EQUIV_STAGE=eco
-step stage-margins "stage_margins$suffix" run_make -o route stage-margins stage-margins-bad
+# The project's own checks of the changed layout
+step change-equivalence "" run_make "$change-checks" "$change-checks-bad"
+step change-unit "" run_make "$change-unit" "$change-unit-bad"
+step change-masks "" run_make "$change-masks" "$change-masks-bad"
+step change-own-checks "" run_make "$change-own-checks" "$change-own-checks-bad"
 
-# Scan chains and the four-state reset
-step scan-shift "" run_make scan-check STAGE=eco
-step scan-shift-bad "" run_make scan-check-bad
-step reset-four-state "reset_four_state$suffix" run_make reset-check STAGE=eco
-step reset-four-state-bad "" run_make reset-check-bad
-
-# Proofs of the mutants that the bench leaves alive
-step formal "" run_make formal formal-bad
-
-# Targets that the sign-off command does not measure
-step clock-skew "clock_skew$suffix" run_make clock-skew
-step idle-power "idle_power$suffix" run_make idle-power
-step layer-rc "layer_rc$suffix" run_make layer-rc
-step tm2-spacing "tm2_spacing$suffix" run_make tm2-spacing
-if [ -n "$cross_table" ]; then
-  step layer-rc-cross "" run_make layer-rc-cross layer-rc-cross-bad
-fi
-step measure-bad "" run_make measure-bad
-
-# The sign-off command's part, then the worst paths from its timing reports
 wait "$command_job"
 cat "$STEP_LOGS/command.out"
 counts=$(tail -n 1 "$STEP_LOGS/command.out")
@@ -58,6 +43,5 @@ else
   failures+=("signoff-command")
   echo "FAIL  signoff-command  (no count on the last line of $STEP_LOGS/command.out)"
 fi
-step worst-paths "" run_make worst-paths
 
 close_steps
