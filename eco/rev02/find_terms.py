@@ -127,6 +127,23 @@ def word(values, bit):
     return sum(((value >> bit) & 1) << index for index, value in enumerate(values))
 
 
+# The Liberty fanout limit of 8 binds every net that the change gives a new load
+FANOUT_LIMIT = 8
+added_loads = collections.Counter()
+
+
+def room(net):
+    return net.startswith("new:") or len(loads[net]) + added_loads[net] < FANOUT_LIMIT
+
+
+def with_room(nets, role):
+    fitting = [net for net in nets if room(net)]
+    if not fitting:
+        fail(f"no net for {role} has a free slot under the fanout limit: "
+             + " ".join(f"{net} ({len(loads[net]) + added_loads[net]})" for net in nets))
+    return sorted(fitting, key=lambda net: len(loads[net]) + added_loads[net])[0]
+
+
 def literals_equal(nets, target, care, exclude=()):
     found = []
     for net, value in sorted(nets.items()):
@@ -143,7 +160,7 @@ def conjunction(nets, target, care, exclude=()):
     """The fewest literals (net, polarity) whose AND equals target wherever care is set."""
     candidates = []
     for net, value in sorted(nets.items()):
-        if net in exclude or net.startswith("1'b"):
+        if net in exclude or net.startswith("1'b") or not room(net):
             continue
         for polarity in (1, 0):
             literal = value if polarity else ~value & MASK
@@ -209,8 +226,26 @@ def note(text):
 
 
 def gate(kind, output, **pins):
+    for net in pins.values():
+        if not net.startswith("new:"):
+            if not room(net):
+                fail(f"{net} has no free slot under the fanout limit for {output}")
+            added_loads[net] += 1
     plan.append(["gate", kind, output] + [f"{pin}={net}" for pin, net in pins.items()])
     return output
+
+
+def positive_and(literals, name):
+    """A net that is the AND of literals: NOR2 for two inverted ones, INV for one, AND2 for the rest."""
+    positives = [net for net, polarity in literals if polarity]
+    negatives = [net for net, polarity in literals if not polarity]
+    while len(negatives) >= 2:
+        positives.append(gate("nor", f"new:{name}_nor{len(positives)}", A=negatives.pop(0), B=negatives.pop(0)))
+    if negatives:
+        positives.append(gate("inv", f"new:{name}_inv", A=negatives.pop()))
+    while len(positives) > 1:
+        positives = [gate("and", f"new:{name}_and{len(positives)}", A=positives[0], B=positives[1])] + positives[2:]
+    return positives[0]
 
 
 def positive(literal, name):
@@ -345,8 +380,17 @@ for short, name, address in COUNTERS:
     clear_nets = [net for net, polarity in clear_literals if polarity]
     if not clear_nets:
         fail(f"{name}: no net of the cone is the clear")
-    clear_net = sorted(clear_nets, key=lambda net: len(loads[net]))[0]
-    note(f"{name} clear: {clear_net}")
+    if any(room(net) for net in clear_nets):
+        clear_net = with_room(clear_nets, f"the clear of {name}")
+        note(f"{name} clear: {clear_net}")
+    else:
+        # Every net that is the clear is full, so the clear is rebuilt from its inputs
+        parts = conjunction(nets, clear_word, MASK, exclude | set(clear_nets))
+        if parts is None:
+            fail(f"{name}: the clear's nets are full and no AND of up to three nets with room rebuilds it")
+        clear_net = positive_and(parts, f"{short}_clear")
+        note(f"{name} clear: {' '.join(clear_nets)} full, rebuilt as the AND of "
+             + " ".join(("" if p else "~") + n for n, p in parts))
 
     # Flag: D = NOR(clear, NOR(flag, carry)), the carry's AND folded into an AOI where it fits
     flag = f"new:{short}_lost"
@@ -391,7 +435,7 @@ if held != ~is_read & MASK or (nets[data_net] ^ values[hold_net]) & ~is_read & M
 read_nets = [net for net, polarity in literals_equal(nets, is_read, MASK) if polarity]
 if not read_nets:
     fail("no net of the read data register's cone is the read strobe")
-read_net = sorted(read_nets, key=lambda net: len(loads[net]))[0]
+read_net = with_room(read_nets, "the read strobe")
 note(f"read data bit 16: register {data16}, data input {data_net}, read strobe {read_net}")
 
 # Decodes of 0x04 to 0x07 from the low read data bits, which select the four counters
@@ -410,8 +454,9 @@ for bit in range(16):
             continue
         target = word([int(value == address) for value in addresses], 0)
         found = [net for net, polarity in literals_equal(bit_nets, target, MASK) if polarity]
+        found = [net for net in found if room(net)]
         if found:
-            decode[short] = sorted(found, key=lambda net: len(loads[net]))[0]
+            decode[short] = sorted(found, key=lambda net: len(loads[net]) + added_loads[net])[0]
     if len(decode) == 4:
         break
 if len(decode) != 4:
