@@ -6,7 +6,7 @@ layout of each level, in metal alone (see the specification, section
 Revision 0x02). The patch ``change.patch`` holds the RTL and tests of the
 new revision; this list gives what the change stage does on each level's
 base after the ECO stage. Every figure below comes from the change stage on
-commit e46a3dd, whose base equals the release 1.2 hashes on both levels.
+commit e46a3dd (``jerez_chn`` again on its successor with the fanout rule), whose base equals the release 1.2 hashes on both levels.
 
 The search
 ----------
@@ -32,7 +32,8 @@ What it found is the same in kind on both levels:
   takes no gate of its own.
 - Each counter's clear (a write to its own address) is one net, and so are
   the read strobe of the read data register and the decodes of addresses
-  0x04 to 0x07.
+  0x04 to 0x07. On ``jerez_chn`` the nets of ``REFUSE_COUNT``'s clear
+  already drive 8 loads, so the change rebuilds the clear with one AND2.
 - Bit 16 of the read data register holds exactly when no read executes, so
   the new term is ANDed with the read strobe and ORed into the register's
   data input. A held response word cannot change.
@@ -59,13 +60,15 @@ What it found is the same in kind on both levels:
      - ``u_regs._0732_ & u_regs._0735_``, ``net8787``
      - ``net6103 & u_regs._0552_``, ``net7465``
    * - ``REFUSE_COUNT`` carry, clear
-     - ``net8786 & u_regs._0642_``, ``u_regs._0645_``
+     - ``net8786 & u_regs._0642_``, ``net14315 & u_regs._0207_`` rebuilt
+       by an AND2, since both nets of the clear (``u_regs._0645_`` and
+       ``u_regs._0647_``) already drive 8 loads
      - ``u_regs._0489_ & u_regs._0492_``, ``net7464``
    * - read data bit 16: data input, read strobe
      - ``u_regs._0563_``, ``u_regs._0161_``
      - ``u_regs._1134_``, ``u_regs._0181_``
    * - decodes of 0x04, 0x05, 0x06, 0x07
-     - ``net8607 u_regs._0181_ net8344 u_regs._0207_``
+     - ``net8607 u_regs._0181_ net8344 net8341``
      - ``net7290 u_regs._0290_ u_regs._0302_ u_regs._0312_``
 
 The gates
@@ -100,7 +103,9 @@ The gates
        link less than 0.15 ns by estimate
      - the flag's scan input takes the buffer
 
-That is 20 gates and 4 flops on ``jerez_chn`` and 22 gates and 4 flops on
+Every base net that takes a new load keeps under the fanout limit of 8,
+and a clear whose nets are full is rebuilt from its inputs. That is 21
+gates and 4 flops on ``jerez_chn`` and 22 gates and 4 flops on
 ``jerez_chn_l6``.
 
 Spares taken
@@ -108,7 +113,7 @@ Spares taken
 
 Each new cell first takes the free spare of its kind nearest its pins, and
 the stage then moves cells between spares of their kind, or swaps them,
-while that shortens the estimated wire (7,193 to 7,007 um on ``jerez_chn``,
+while that shortens the estimated wire (7,408 to 7,223 um on ``jerez_chn``,
 7,225 to 6,526 um on ``jerez_chn_l6``). The distance is from the spare to
 the centre of its pins, and the routed length is that of its output net,
 which for a flag includes its scan link.
@@ -126,7 +131,7 @@ which for a flag includes its scan link.
    * - ``rev02_gap_root_any01``
      - ``spare_14_4_or0``
      - 57.7
-     - 268.4
+     - 267.4
      - ``spare_11_3_or0``
      - 162.4
      - 276.8
@@ -161,7 +166,7 @@ which for a flag includes its scan link.
    * - ``rev02_late_lost_keep_n``
      - ``spare_14_4_aoi0``
      - 227.3
-     - 260.8
+     - 260.2
      - ``spare_14_4_aoi0``
      - 241.5
      - 289.8
@@ -186,6 +191,13 @@ which for a flag includes its scan link.
      - ``spare_14_2_nor0``
      - 45.1
      - 6.0
+   * - ``rev02_refuse_clear_and2``
+     - ``spare_14_2_and0``
+     - 108.0
+     - 9.8
+     - none
+     - -
+     - -
    * - ``rev02_refuse_lost_keep_n``
      - ``spare_14_2_aoi0``
      - 86.1
@@ -195,7 +207,7 @@ which for a flag includes its scan link.
      - 9.8
    * - ``rev02_refuse_lost_next``
      - ``spare_14_2_nor1``
-     - 43.6
+     - 8.5
      - 14.4
      - ``spare_13_1_nor0``
      - 74.4
@@ -203,14 +215,14 @@ which for a flag includes its scan link.
    * - ``rev02_lost_read_gap_n``
      - ``spare_15_3_nand1``
      - 66.9
-     - 256.1
+     - 255.8
      - ``spare_13_3_nand1``
      - 69.2
      - 281.4
    * - ``rev02_lost_read_late_n``
      - ``spare_15_3_nand0``
      - 140.8
-     - 263.1
+     - 266.1
      - ``spare_13_3_nand0``
      - 9.2
      - 262.6
@@ -230,29 +242,29 @@ which for a flag includes its scan link.
      - 256.6
    * - ``rev02_lost_read_refuse_n``
      - ``spare_14_2_nand1``
-     - 39.4
-     - 248.8
+     - 50.9
+     - 248.5
      - ``spare_13_1_nand0``
      - 60.8
      - 17.0
    * - ``rev02_lost_read_drop_refuse``
      - ``spare_15_1_nand0``
      - 238.5
-     - 521.6
+     - 515.4
      - ``spare_13_1_nand1``
      - 80.6
      - 6.4
    * - ``rev02_lost_read``
      - ``spare_15_5_or0``
      - 259.4
-     - 272.7
+     - 271.7
      - ``spare_13_1_or0``
      - 180.1
      - 282.2
    * - ``rev02_lost_read_load``
      - ``spare_14_4_and0``
      - 31.6
-     - 269.6
+     - 265.5
      - ``spare_12_2_and0``
      - 90.4
      - 6.4
@@ -266,14 +278,14 @@ which for a flag includes its scan link.
    * - ``rev02_gap_lost``
      - ``spare_15_3_flop0``
      - 50.4
-     - 2258.3
+     - 2256.6
      - ``spare_13_3_flop1``
      - 41.4
      - 1996.8
    * - ``rev02_late_lost``
      - ``spare_15_3_flop1``
      - 74.3
-     - 580.5
+     - 580.6
      - ``spare_13_3_flop0``
      - 105.7
      - 2168.2
@@ -287,7 +299,7 @@ which for a flag includes its scan link.
    * - ``rev02_refuse_lost``
      - ``spare_14_2_flop1``
      - 179.0
-     - 806.4
+     - 804.5
      - ``spare_13_1_flop1``
      - 223.1
      - 104.3
