@@ -793,7 +793,7 @@ cone that read the increment reads the gated one. Where a counter has a
 fine clock gate, its enable is one of those uses, but the four counters
 have none.
 
-In all, the change takes 20 gates and four flops on ``jerez_chn`` and 22
+In all, the change takes 21 gates and four flops on ``jerez_chn`` and 22
 gates (two of them scan delay buffers) and four flops on
 ``jerez_chn_l6``.
 
