@@ -25,5 +25,8 @@ CROSS_LAYER_RC_TABLE := flow/layer_rc.tcl
 # Hashes of the netlist and layout of this level's latest release; runs/ keeps the earlier ones
 RELEASE_HASHES := runs/jerez_chn_l6-1.2.sha256
 
+# Hashes of the latest release of revision 0x02 on that base, the change's netlist, layout and GDS
+CHANGE_RELEASE_HASHES := runs/jerez_chn_l6-1.3.sha256
+
 # Ending of this level's keys in signoff/pending and of its pictures in doc/
 LEVEL_SUFFIX := _l6
