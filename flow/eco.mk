@@ -18,11 +18,15 @@ endif
 .PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
 	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff
 
-# Patched copy of the RTL and the testbench, with its file list and design file. The patch must
-# apply exactly, so that it never lands on RTL that it was not written for.
-CHANGE_SOURCE_INPUTS = $(CHANGE_SOURCE)/change.patch eco/copy_design.py $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) $(DESIGN_FILE)
+# Patched copy of the RTL, the testbench, the model, the vectors and the unit tests, with its file
+# list and design file. The patch must apply exactly, so that it never lands on files that it was
+# not written for.
+CHANGE_COPIED := rtl tb model tests/cases tests/unit
+CHANGE_COPIED_FILES := $(shell find $(filter-out rtl,$(CHANGE_COPIED)) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+CHANGE_SOURCE_INPUTS = $(CHANGE_SOURCE)/change.patch eco/copy_design.py $(RTL_FILES) $(CHANGE_COPIED_FILES) $(DESIGN_FILE)
 CHANGE_SOURCE_OUTPUTS = $(CHANGE_COPY)/rtl/files.f $(CHANGE_COPY)/design.json
-CHANGE_SOURCE_RUN = rm -rf $(CHANGE_COPY) && mkdir -p $(CHANGE_COPY) && cp -r rtl tb $(CHANGE_COPY)/; \
+CHANGE_SOURCE_RUN = rm -rf $(CHANGE_COPY) && mkdir -p $(CHANGE_COPY)/tests && cp -r rtl tb model $(CHANGE_COPY)/ \
+	  && cp -r tests/cases tests/unit $(CHANGE_COPY)/tests/ && rm -rf $(CHANGE_COPY)/model/__pycache__; \
 	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(CHANGE_COPY) -i $(abspath $(CHANGE_SOURCE)/change.patch) \
 	  > $(CHANGE_LOGS)/patch.log 2>&1 || { cat $(CHANGE_LOGS)/patch.log; exit 1; }; \
 	sed 's/^/patch: /' $(CHANGE_LOGS)/patch.log; \
