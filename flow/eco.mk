@@ -16,7 +16,7 @@ $(shell mkdir -p $(CHANGE_LOGS))
 endif
 
 .PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
-	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff
+	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-unit $(CHANGE)-unit-bad
 
 # Patched copy of the RTL, the testbench, the model, the vectors and the unit tests, with its file
 # list and design file. The patch must apply exactly, so that it never lands on files that it was
@@ -95,6 +95,34 @@ $(CHANGE)-bench: $(CHANGE)-source
 	signoff run $(CHANGE_CONFIG) --only bench --out $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench -j 4 \
 	  > $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log 2>&1 || { tail -n 30 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log; exit 1; }
 	@tail -n 1 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log
+
+# Unit tests that the patch adds to tests/unit/, each run in the copy against the copy's RTL
+CHANGE_UNIT_DIR = $(abspath $(CHANGE_DIR))/unit
+
+$(CHANGE)-unit: $(CHANGE)-source
+	@mkdir -p $(CHANGE_UNIT_DIR); units=$$(cd $(CHANGE_COPY)/tests/unit && for unit in */Makefile; do \
+	  [ -e $(CURDIR)/tests/unit/$$unit ] || echo $${unit%/Makefile}; done); \
+	[ -n "$$units" ] || { echo "$(CHANGE)-unit: the patch of $(CHANGE) adds no unit test" >&2; exit 1; }; \
+	for unit in $$units; do \
+	  $(MAKE) -s -C $(CHANGE_COPY)/tests/unit/$$unit run BUILD=$(CHANGE_UNIT_DIR)/$$unit LANES=$(LANES) \
+	    > $(CHANGE_LOGS)/unit_$$unit.log 2>&1 || { tail -n 30 $(CHANGE_LOGS)/unit_$$unit.log; exit 1; }; \
+	  grep -H 'unit test: PASS' $(CHANGE_LOGS)/unit_$$unit.log; \
+	done
+
+# The status counter test must fail on the base cfg_regs, whose counters have no lost-count flag
+CHANGE_UNIT_BAD := $(CHANGE_COPY)/tests/unit/status_counters
+CHANGE_UNIT_BAD_MESSAGE := LATE_COUNT after 65535 + 1: 0x05 reads 0000ffff
+
+$(CHANGE)-unit-bad: $(CHANGE)-source
+	@[ -f $(CHANGE_UNIT_BAD)/Makefile ] || { echo "$(CHANGE)-unit-bad: the copy has no $(CHANGE_UNIT_BAD)" >&2; exit 1; }
+	@mkdir -p $(CHANGE_UNIT_DIR); log=$(CHANGE_LOGS)/unit_bad.log; \
+	if $(MAKE) -s -C $(CHANGE_UNIT_BAD) run BUILD=$(CHANGE_UNIT_DIR)/status_counters_bad LANES=$(LANES) \
+	    REGS=$(abspath rtl/cfg_regs.sv) > $$log 2>&1; then \
+	  cat $$log; echo "$(CHANGE)-unit-bad: the unit test passed the base cfg_regs" >&2; exit 1; \
+	fi; \
+	grep -m 1 '$(CHANGE_UNIT_BAD_MESSAGE)' $$log \
+	  || { tail -n 30 $$log; echo "$(CHANGE)-unit-bad: the unit test failed, but not on '$(CHANGE_UNIT_BAD_MESSAGE)'" >&2; exit 1; }; \
+	grep -m 1 'unit test: FAIL' $$log
 
 $(CHANGE)-scan: $(CHANGE)
 	$(SCAN_CHECK) --netlist $(CHANGE_NETLIST) --chains $(CHANGE_CHAINS) --work $(CHANGE_DIR)/scan --name "scan-check $(CHANGE)"
