@@ -16,7 +16,8 @@ Each change has a folder ``eco/NAME/`` with three files:
    * - file
      - contents
    * - ``change.patch``
-     - the RTL and testbench change, for ``patch -p1`` from the project root.
+     - the change of the RTL and of whatever tests it needs (testbench,
+       model, vectors, unit tests), for ``patch -p1`` from the project root.
        ``make`` applies it to a copy in the build folder, never to the tree
    * - ``changes.rst``
      - the change list: what is rewired, which spares are taken, and why
@@ -53,8 +54,11 @@ and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``.
    * - target
      - what it does
    * - ``NAME-source``
-     - copies ``rtl/`` and ``tb/`` to ``src/``, applies the patch without
-       fuzz, and writes the copy's file list and design file
+     - copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
+       ``tests/unit/`` to ``src/``, applies the patch without fuzz, and
+       writes the copy's file list and design file. The design file names
+       the copy's sources, bench, vectors and model, and a case folder that
+       the patch adds becomes a bench run of its own
    * - ``NAME-synth``
      - synthesizes the patched copy, the netlist that sign-off's equivalence
        check takes after a change of function
@@ -67,6 +71,12 @@ and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``.
        revision check of its netlist against the patched ``cfg_regs``, the
        testbench on the patched copy (in sign-off, ``--only bench``) and the
        scan shift through every chain of its netlist
+   * - ``NAME-unit``
+     - runs each unit test that the patch adds under ``tests/unit/``, in the
+       copy and against the copy's RTL, and fails when the patch adds none
+   * - ``NAME-unit-bad``
+     - the status counter unit test of the copy must fail on the base
+       ``rtl/cfg_regs.sv`` with its message for ``LATE_COUNT`` at 65535 + 1
    * - ``NAME-checks-bad``
      - the equivalence must fail on the base netlist, whose revision is not
        stepped, and the scan shift must fail on the change's netlist with the
