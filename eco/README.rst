@@ -77,6 +77,10 @@ and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``.
    * - ``NAME-unit-bad``
      - the status counter unit test of the copy must fail on the base
        ``rtl/cfg_regs.sv`` with its message for ``LATE_COUNT`` at 65535 + 1
+   * - ``NAME-bench-bad``
+     - the copy's ``counters`` run, played by the testbench against the base
+       RTL, must fail at its first ``GAP_COUNT`` read, which follows ADC gaps
+       with every root gate closed
    * - ``NAME-checks-bad``
      - the equivalence must fail on the base netlist, whose revision is not
        stepped, and the scan shift must fail on the change's netlist with the

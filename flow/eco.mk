@@ -16,7 +16,7 @@ $(shell mkdir -p $(CHANGE_LOGS))
 endif
 
 .PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
-	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-unit $(CHANGE)-unit-bad
+	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-unit $(CHANGE)-unit-bad $(CHANGE)-bench-bad
 
 # Patched copy of the RTL, the testbench, the model, the vectors and the unit tests, with its file
 # list and design file. The patch must apply exactly, so that it never lands on files that it was
@@ -123,6 +123,20 @@ $(CHANGE)-unit-bad: $(CHANGE)-source
 	grep -m 1 '$(CHANGE_UNIT_BAD_MESSAGE)' $$log \
 	  || { tail -n 30 $$log; echo "$(CHANGE)-unit-bad: the unit test failed, but not on '$(CHANGE_UNIT_BAD_MESSAGE)'" >&2; exit 1; }; \
 	grep -m 1 'unit test: FAIL' $$log
+
+# The copy's counters run must fail on the base RTL, whose GAP_COUNT counts in standby: its first
+# GAP_COUNT read, after ADC gaps with no root gate open, must not give 0
+CHANGE_BENCH_BAD_DIR = $(abspath $(CHANGE_DIR))/bench_bad
+CHANGE_BENCH_BAD_MESSAGE := does not match response 5 050400000000
+
+$(CHANGE)-bench-bad: $(CHANGE)-source
+	@[ -d $(CHANGE_COPY)/tests/cases/$(LEVEL)/counters ] || { echo "$(CHANGE)-bench-bad: the copy has no counters run" >&2; exit 1; }
+	@if BENCH_CASES=$(CHANGE_COPY)/tests/cases/$(LEVEL) BENCH_INCLUDE=$(CHANGE_COPY)/tb BENCH_BUILD=$(CHANGE_BENCH_BAD_DIR) \
+	    LEVEL=$(LEVEL) tb/run_bench.sh counters > $(CHANGE_LOGS)/bench_bad.log 2>&1; then \
+	  cat $(CHANGE_LOGS)/bench_bad.log; echo "$(CHANGE)-bench-bad: the counters run passed the base RTL" >&2; exit 1; \
+	fi; \
+	grep -m 1 '$(CHANGE_BENCH_BAD_MESSAGE)' $(CHANGE_BENCH_BAD_DIR)/counters.log \
+	  || { cat $(CHANGE_LOGS)/bench_bad.log; echo "$(CHANGE)-bench-bad: the counters run failed, but not on '$(CHANGE_BENCH_BAD_MESSAGE)'" >&2; exit 1; }
 
 $(CHANGE)-scan: $(CHANGE)
 	$(SCAN_CHECK) --netlist $(CHANGE_NETLIST) --chains $(CHANGE_CHAINS) --work $(CHANGE_DIR)/scan --name "scan-check $(CHANGE)"
