@@ -16,13 +16,18 @@ $(shell mkdir -p $(CHANGE_LOGS))
 endif
 
 .PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE)-plan $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
-	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff
+	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-unit $(CHANGE)-unit-bad $(CHANGE)-bench-bad \
+	$(CHANGE)-release-compare
 
-# Patched copy of the RTL and the testbench, with its file list and design file. The patch must
-# apply exactly, so that it never lands on RTL that it was not written for.
-CHANGE_SOURCE_INPUTS = $(CHANGE_SOURCE)/change.patch eco/copy_design.py $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) $(DESIGN_FILE)
+# Patched copy of the RTL, the testbench, the model, the vectors and the unit tests, with its file
+# list and design file. The patch must apply exactly, so that it never lands on files that it was
+# not written for.
+CHANGE_COPIED := rtl tb model tests/cases tests/unit
+CHANGE_COPIED_FILES := $(shell find $(filter-out rtl,$(CHANGE_COPIED)) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+CHANGE_SOURCE_INPUTS = $(CHANGE_SOURCE)/change.patch eco/copy_design.py $(RTL_FILES) $(CHANGE_COPIED_FILES) $(DESIGN_FILE)
 CHANGE_SOURCE_OUTPUTS = $(CHANGE_COPY)/rtl/files.f $(CHANGE_COPY)/design.json
-CHANGE_SOURCE_RUN = rm -rf $(CHANGE_COPY) && mkdir -p $(CHANGE_COPY) && cp -r rtl tb $(CHANGE_COPY)/; \
+CHANGE_SOURCE_RUN = rm -rf $(CHANGE_COPY) && mkdir -p $(CHANGE_COPY)/tests && cp -r rtl tb model $(CHANGE_COPY)/ \
+	  && cp -r tests/cases tests/unit $(CHANGE_COPY)/tests/ && rm -rf $(CHANGE_COPY)/model/__pycache__; \
 	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(CHANGE_COPY) -i $(abspath $(CHANGE_SOURCE)/change.patch) \
 	  > $(CHANGE_LOGS)/patch.log 2>&1 || { cat $(CHANGE_LOGS)/patch.log; exit 1; }; \
 	sed 's/^/patch: /' $(CHANGE_LOGS)/patch.log; \
@@ -108,6 +113,48 @@ $(CHANGE)-bench: $(CHANGE)-source
 	signoff run $(CHANGE_CONFIG) --only bench --out $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench -j 4 \
 	  > $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log 2>&1 || { tail -n 30 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log; exit 1; }
 	@tail -n 1 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log
+
+# Unit tests that the patch adds to tests/unit/, each run in the copy against the copy's RTL
+CHANGE_UNIT_DIR = $(abspath $(CHANGE_DIR))/unit
+
+$(CHANGE)-unit: $(CHANGE)-source
+	@mkdir -p $(CHANGE_UNIT_DIR); units=$$(cd $(CHANGE_COPY)/tests/unit && for unit in */Makefile; do \
+	  [ -e $(CURDIR)/tests/unit/$$unit ] || echo $${unit%/Makefile}; done); \
+	[ -n "$$units" ] || { echo "$(CHANGE)-unit: the patch of $(CHANGE) adds no unit test" >&2; exit 1; }; \
+	for unit in $$units; do \
+	  $(MAKE) -s -C $(CHANGE_COPY)/tests/unit/$$unit run BUILD=$(CHANGE_UNIT_DIR)/$$unit LANES=$(LANES) \
+	    > $(CHANGE_LOGS)/unit_$$unit.log 2>&1 || { tail -n 30 $(CHANGE_LOGS)/unit_$$unit.log; exit 1; }; \
+	  grep -H 'unit test: PASS' $(CHANGE_LOGS)/unit_$$unit.log; \
+	done
+
+# The status counter test must fail on the base cfg_regs, whose counters have no lost-count flag
+CHANGE_UNIT_BAD := $(CHANGE_COPY)/tests/unit/status_counters
+CHANGE_UNIT_BAD_MESSAGE := LATE_COUNT after 65535 + 1: 0x05 reads 0000ffff
+
+$(CHANGE)-unit-bad: $(CHANGE)-source
+	@[ -f $(CHANGE_UNIT_BAD)/Makefile ] || { echo "$(CHANGE)-unit-bad: the copy has no $(CHANGE_UNIT_BAD)" >&2; exit 1; }
+	@mkdir -p $(CHANGE_UNIT_DIR); log=$(CHANGE_LOGS)/unit_bad.log; \
+	if $(MAKE) -s -C $(CHANGE_UNIT_BAD) run BUILD=$(CHANGE_UNIT_DIR)/status_counters_bad LANES=$(LANES) \
+	    REGS=$(abspath rtl/cfg_regs.sv) > $$log 2>&1; then \
+	  cat $$log; echo "$(CHANGE)-unit-bad: the unit test passed the base cfg_regs" >&2; exit 1; \
+	fi; \
+	grep -m 1 '$(CHANGE_UNIT_BAD_MESSAGE)' $$log \
+	  || { tail -n 30 $$log; echo "$(CHANGE)-unit-bad: the unit test failed, but not on '$(CHANGE_UNIT_BAD_MESSAGE)'" >&2; exit 1; }; \
+	grep -m 1 'unit test: FAIL' $$log
+
+# The copy's counters run must fail on the base RTL, whose GAP_COUNT counts in standby: its first
+# GAP_COUNT read, after ADC gaps with no root gate open, must not give 0
+CHANGE_BENCH_BAD_DIR = $(abspath $(CHANGE_DIR))/bench_bad
+CHANGE_BENCH_BAD_MESSAGE := does not match response 5 050400000000
+
+$(CHANGE)-bench-bad: $(CHANGE)-source
+	@[ -d $(CHANGE_COPY)/tests/cases/$(LEVEL)/counters ] || { echo "$(CHANGE)-bench-bad: the copy has no counters run" >&2; exit 1; }
+	@if BENCH_CASES=$(CHANGE_COPY)/tests/cases/$(LEVEL) BENCH_INCLUDE=$(CHANGE_COPY)/tb BENCH_BUILD=$(CHANGE_BENCH_BAD_DIR) \
+	    LEVEL=$(LEVEL) tb/run_bench.sh counters > $(CHANGE_LOGS)/bench_bad.log 2>&1; then \
+	  cat $(CHANGE_LOGS)/bench_bad.log; echo "$(CHANGE)-bench-bad: the counters run passed the base RTL" >&2; exit 1; \
+	fi; \
+	grep -m 1 '$(CHANGE_BENCH_BAD_MESSAGE)' $(CHANGE_BENCH_BAD_DIR)/counters.log \
+	  || { cat $(CHANGE_LOGS)/bench_bad.log; echo "$(CHANGE)-bench-bad: the counters run failed, but not on '$(CHANGE_BENCH_BAD_MESSAGE)'" >&2; exit 1; }
 
 $(CHANGE)-scan: $(CHANGE)
 	$(SCAN_CHECK) --netlist $(CHANGE_NETLIST) --chains $(CHANGE_CHAINS) --work $(CHANGE_DIR)/scan --name "scan-check $(CHANGE)"
