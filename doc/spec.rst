@@ -837,7 +837,8 @@ saturation edge in its run time, and a unit test covers the others.
      - the bench run ``counters``, after 65,536 gap cycles with one band
        enabled (about 0.52 ms)
    * - ``LATE_COUNT``
-     - 65535 + 1 and 65534 + 2
+     - 65535 + 1, 65535 + 2, 65534 + 2, 65533 + 3 and 65535 + 3 set the
+       flag, 65533 + 2 and 65532 + 3 do not
      - the unit test ``tests/unit/status_counters``
    * - ``DROP_COUNT``
      - 65535 + 1
@@ -846,8 +847,10 @@ saturation edge in its run time, and a unit test covers the others.
      - 65535 + 1
      - the unit test
 
-The unit test drives ``cfg_regs`` alone at its ports, so every counter
-reaches its saturation edge within 65,536 cycles. It comes with the change's patch and
+The unit test drives ``cfg_regs`` alone at its ports. ``GAP_COUNT``,
+``LATE_COUNT`` and ``DROP_COUNT`` reach their saturation edges within
+65,536 cycles, and ``REFUSE_COUNT`` within about 524,000, since each
+refused access is a whole command of about 8 cycles. It comes with the change's patch and
 runs on the patched copy (``make CHANGE=rev02 rev02-unit``). In the bench
 each refused access is a whole ring command, so 65,536 of them would take
 tens of millions of core cycles.
