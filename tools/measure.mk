@@ -7,11 +7,14 @@ ACTIVITY_LIBRARY := $(ACTIVITY_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	  RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
 	  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(ACTIVITY_MODELS)/sg13g2_sram/verilog/$(model).v)
 
+# A metal-only change runs the testbench of its patched copy
+ACTIVITY_BENCH ?= tb/jerez_chn_tb.sv
+
 # $(call activity_run,CASE,WINDOW,NETLIST,FOLDER): one window of a testbench run on a netlist,
 # dumped to FOLDER/CASE.vcd. The run stops at the window's end, so the testbench gives no verdict.
 activity_run = : $(SIM_VERSION); mkdir -p $(4); \
 	window=$$(python3 scripts/activity_windows.py $(2) $(MEASURE_CASES)/$(1)); \
-	$(SIM) $(ACTIVITY_LIBRARY) $(3) scripts/activity_window.sv tb/jerez_chn_tb.sv --top jerez_chn_tb -nospecify \
+	$(SIM) $(ACTIVITY_LIBRARY) $(3) scripts/activity_window.sv $(ACTIVITY_BENCH) --top jerez_chn_tb -nospecify \
 	  $(foreach define,$(RTL_DEFINES),-D $(define)) \
 	  --threads $(THREADS) --build-threads $(THREADS) --cache $(4)/simulation \
 	  +cases=$(MEASURE_CASES) +test=$(1) +period_ns=8 +activity_vcd=$(4)/$(1).vcd $$window \
