@@ -165,6 +165,7 @@ def main():
     parser.add_argument("--pitch", required=True, help="the level's grid pitch along x and y in um")
     parser.add_argument("--kit", required=True, help="kit set-up Tcl")
     parser.add_argument("--core", required=True, help="the level's core, x1 y1 x2 y2 in um")
+    parser.add_argument("--taken", help="after a metal-only change, its summary, which names every spare that it took")
     args = parser.parse_args()
     try:
         check(args)
@@ -256,9 +257,36 @@ def check(args):
            f"{len(plan) - len(in_netlist)} of {len(plan)} spares in {Path(args.netlist).name} as the same cell"
            + (f"; not so: {in_netlist[0]}" if in_netlist else ""))
 
-    # Connections: inputs on the cluster's tie-low, scan enable on the scan_en tree, outputs unloaded
+    # A spare is taken once an output drives a load. Only a change may take one, and it must name
+    # each in its summary.
+    def output_loads(name):
+        found = []
+        for pin, way in signal_pins(components[name][0]).items():
+            net = net_of.get((name, pin))
+            if way == "OUTPUT" and net:
+                found += [(pin, net, load) for load in loads(net) if load[0] != name]
+        return found
+
+    taken = {name for name in plan if name in components and kind_of(name.rsplit("_", 1)[1]) != "tie" and output_loads(name)}
+    if args.taken:
+        named = set(re.findall(r"\bspare_\d+_\d+_[a-z]+\d+\b", Path(args.taken).read_text()))
+        report("spares taken", taken == named,
+               f"{len(taken)} spares drive loads, {len(named)} named in {Path(args.taken).name}"
+               + (f"; taken but not named: {', '.join(sorted(taken - named)[:4])}" if taken - named else "")
+               + (f"; named but not taken: {', '.join(sorted(named - taken)[:4])}" if named - taken else ""))
+        for name in sorted(taken):
+            drives = output_loads(name)
+            targets = ", ".join(f"{inst}/{pin}" for _, _, (inst, pin) in drives[:4]) + (", ..." if len(drives) > 4 else "")
+            print(f"TAKEN {name}: {kind_of(name.rsplit('_', 1)[1])} ({components[name][0]}), "
+                  + "; ".join(f"{pin} on {net}" for pin, net in sorted({(pin, net) for pin, net, _ in drives}))
+                  + f", {len(drives)} {'load' if len(drives) == 1 else 'loads'}: {targets}")
+
+    # Connections: free inputs on the cluster's tie-low, scan enable on the scan_en tree, free
+    # outputs unloaded, and every input of a taken spare driven
+    drivers = {net: [(i, p) for i, p in connections if direction(i, p) in ("OUTPUT", "PIN")]
+               for net, connections in design["nets"].items()}
     enable_nets = scan_enable_nets(design, components, masters, net_of)
-    untied, open_enable, loaded = [], [], []
+    untied, open_enable, loaded, undriven = [], [], [], []
     for name in plan:
         if name not in components:
             continue
@@ -270,27 +298,38 @@ def check(args):
             if way == "OUTPUT":
                 if kind_of(name.rsplit("_", 1)[1]) == "tie":
                     continue
-                if net and [load for load in loads(net) if load[0] != name]:
-                    loaded.append(f"{name}/{pin}")
+                if name not in taken or not args.taken:
+                    if net and [load for load in loads(net) if load[0] != name]:
+                        loaded.append(f"{name}/{pin}")
             elif pin == "SCE":
                 if net not in enable_nets:
                     open_enable.append(f"{name}/{pin}")
             elif way == "INPUT":
-                if net is None or net != tie_net or components.get(tie, ("",))[0] != kinds.get("tie"):
+                if name in taken and args.taken:
+                    if net is None or not [d for d in drivers.get(net, []) if d[0] != name]:
+                        undriven.append(f"{name}/{pin}")
+                elif net is None or net != tie_net or components.get(tie, ("",))[0] != kinds.get("tie"):
                     untied.append(f"{name}/{pin}")
     for name in [n for n in plan if kind_of(n.rsplit("_", 1)[1]) == "tie" and n in components]:
         net = net_of.get((name, "L_LO"))
         strangers = [i for i, p in design["nets"].get(net, []) if not i.startswith(name.rsplit("_", 1)[0] + "_")]
         if strangers:
             loaded.append(f"{name}/L_LO to {strangers[0]}")
+    free = "free " if args.taken else ""
     report("spare inputs tied", not untied,
-           f"{len(untied)} spare inputs off their cluster's tie-low" + (f", such as {untied[0]}" if untied else ""))
+           f"{len(untied)} {free}spare inputs off their cluster's tie-low" + (f", such as {untied[0]}" if untied else ""))
+    if args.taken:
+        report("taken spare inputs driven", not undriven,
+               f"{len(undriven)} inputs of taken spares on no driven net" + (f", such as {undriven[0]}" if undriven else ""))
     report("spare scan enables", not open_enable,
            f"{len(open_enable)} spare flops off the scan_en tree" + (f", such as {open_enable[0]}" if open_enable else ""))
     report("spare outputs unloaded", not loaded,
-           f"{len(loaded)} spare outputs drive a load" + (f", such as {loaded[0]}" if loaded else ""))
+           f"{len(loaded)} {free}spare outputs drive a load" + (f", such as {loaded[0]}" if loaded else ""))
 
-    check_reach(design, components, masters, kinds, cluster, size[0])
+    if args.taken:
+        free_reach(design, components, masters, cluster, taken, size[0])
+    else:
+        check_reach(design, components, masters, kinds, cluster, size[0])
     check_revision(design, components, masters, net_of, loads)
     check_leaves(design, components, masters, net_of, loads)
 
@@ -310,6 +349,36 @@ def scan_enable_nets(design, components, masters, net_of):
                 reached[following] = reached[net] ^ kind[1]
                 todo.append(following)
     return {net for net, inverted in reached.items() if not inverted}
+
+
+def nearest_distance(samples, centres):
+    nearest = numpy.full(len(samples), numpy.inf)
+    for start in range(0, len(centres), 64):
+        block = centres[start:start + 64]
+        nearest = numpy.minimum(nearest, (numpy.abs(samples[:, None, 0] - block[None, :, 0])
+                                          + numpy.abs(samples[:, None, 1] - block[None, :, 1])).min(axis=1))
+    return nearest
+
+
+def free_reach(design, components, masters, cluster, taken, width):
+    """After a change, the farthest row position from a free spare of each kind, on the rows that
+    the reach judges. The specification's reach holds for the unused grid, so this is shown, not
+    judged."""
+    samples = numpy.concatenate([numpy.column_stack([xs, numpy.full(len(xs), y + 1.89)])
+                                 for x1, y, x2 in design["rows"] if x2 - x1 >= width
+                                 for xs in [numpy.arange(x1 + SAMPLE / 2, x2, SAMPLE)]])
+    for kind in sorted({kind_of(cell) for cell in cluster} - {"tie"}):
+        spares = [(name, master, x, y) for name, (master, x, y, orient, status) in components.items()
+                  if name.startswith("spare_") and kind_of(name.rsplit("_", 1)[1]) == kind and x is not None]
+        free = numpy.array([(x + masters[master]["width"] / 2, y + masters[master]["height"] / 2)
+                            for name, master, x, y in spares if name not in taken])
+        if not len(free):
+            raise ValueError(f"no free spare {kind} in the layout")
+        nearest = nearest_distance(samples, free)
+        index = int(nearest.argmax())
+        print(f"NOTE free reach {kind}: {len(free)} of {len(spares)} free, the farthest row position "
+              f"{nearest[index]:.1f} um along x plus y at ({samples[index][0]:.1f}, {samples[index][1]:.1f}), "
+              f"{int((nearest > REACH).sum())} of {len(samples)} beyond {REACH} (not judged after a change)")
 
 
 def check_reach(design, components, masters, kinds, cluster, width):
