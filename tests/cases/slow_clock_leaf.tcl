@@ -16,4 +16,10 @@ foreach step {1 2 3 4} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clock_pin -buffer_name slow_leaf -net_name slow_leaf
 }
 puts "slow clock leaf: four sg13g2_dlygate4sd3_1 ahead of $flop/CLK"
+
+# The delay cells have no wires, and extraction refuses the opens, so a routed copy keeps no wires
+# and is timed from its placement
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 write_db $::env(TARGET_DB)
