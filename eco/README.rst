@@ -71,11 +71,29 @@ and the level (``LEVEL``). Everything goes to ``build/LEVEL/eco_NAME/``.
      - the equivalence must fail on the base netlist, whose revision is not
        stepped, and the scan shift must fail on the change's netlist with the
        base chain list
+   * - ``NAME-own-checks``
+     - the checks that the base runs beside sign-off, on the change's layout:
+       ``NAME-measure`` (clock skew and insertion, clock slew at every tree
+       pin against the base's worst, idle power and gating share with the
+       patched copy's testbench, TopMetal2 spacing on the DEF and the GDS),
+       ``NAME-reset`` (four-state reset of the patched RTL and the change's
+       netlist), ``NAME-spares`` (the spare inventory) and ``NAME-scan``
+   * - ``NAME-own-checks-bad``
+     - the bad cases of those checks on the change's layout, each of which
+       must fail on its own item. The scan shift's are in ``NAME-checks-bad``
    * - ``NAME-signoff``
      - ``signoff run signoff/LEVEL_NAME.toml`` with the checks in
        ``CHANGE_CHECKS`` (frozen, equivalence, RTL, routing, antennas,
        clocks, electrical, slack, DRC and LVS) into
        ``build/signoff/LEVEL-NAME``
+
+After a change the spare check (``--taken``) requires the spares that drive
+loads to be exactly those that the change's summary names, lists each with
+its kind and loads, and still holds every planned spare to its place. The
+reach of the spares left free is shown for each kind but not judged, since
+the specification's reach is that of the unused grid. The skew and idle
+power targets print the base's verdict line beside the change's, and fail
+when the base has not been measured since its last build.
 
 A change's sign-off configuration includes the level's locked limits and
 ``signoff/implementation.toml``, which holds the settings that every

@@ -135,3 +135,5 @@ $(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
 	signoff run $(CHANGE_CONFIG) --only $(CHANGE_CHECKS) --out $(CHANGE_SIGNOFF_OUT) -j 4 \
 	  > $(CHANGE_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(CHANGE_SIGNOFF_OUT).log; exit 1; }
 	@tail -n 1 $(CHANGE_SIGNOFF_OUT).log
+
+include flow/change_checks.mk
