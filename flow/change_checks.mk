@@ -1,6 +1,4 @@
-# The project's own checks on the layout of a metal-only change, as the base runs them after its ECO
-# stage, included at the end of flow/eco.mk. The base's targets run again with the change's database,
-# netlist and testbench in their parameters, and write to build/LEVEL/eco_CHANGE/.
+# The base's own checks on the layout of a metal-only change, included at the end of flow/eco.mk
 
 CHANGE_DB := $(CHANGE_DIR)/$(CHANGE).odb
 CHANGE_DEF := $(CHANGE_DIR)/$(CHANGE).def
@@ -24,7 +22,7 @@ $(CHANGE)-measure: $(CHANGE)-clock-skew $(CHANGE)-clock-slew $(CHANGE)-idle-powe
 
 $(CHANGE)-measure-bad: $(CHANGE)-clock-skew-bad $(CHANGE)-clock-slew-bad $(CHANGE)-idle-power-bad $(CHANGE)-tm2-spacing-bad
 
-# The measurements of scripts/measure.mk on the change's layout
+# The base's measurement targets, run again with the change's database, netlist and folder
 change_measure = $(MAKE) -s --no-print-directory MEASURE_DIR=$(CHANGE_MEASURE_DIR) MEASURE_DB=$(CHANGE_DB) \
 	MEASURE_DEF=$(CHANGE_DEF) MEASURE_NETLIST=$(CHANGE_NETLIST) MEASURE_TREE_DB=$(CHANGE_DB)
 
