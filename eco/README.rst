@@ -109,11 +109,22 @@ revision 0x02 is built with ``make CHANGE=rev02 rev02`` into
    * - ``NAME-views-check``, ``NAME-views-check-bad``
      - the check of those views alone, and its bad cases, as
        ``views-check`` and ``views-check-bad`` do for the base
+   * - ``NAME-own-checks``
+     - the checks that the base runs beside sign-off, on the change's layout:
+       ``NAME-measure`` (clock skew and insertion, clock slew at every tree
+       pin against the base's worst, idle power and gating share with the
+       patched copy's testbench, TopMetal2 spacing on the DEF and the GDS),
+       ``NAME-reset`` (four-state reset of the patched RTL and the change's
+       netlist), ``NAME-spares`` (the spare inventory) and ``NAME-scan``
+   * - ``NAME-own-checks-bad``
+     - the bad cases of those checks on the change's layout, each of which
+       must fail on its own item. The scan shift's are in ``NAME-checks-bad``
    * - ``NAME-signoff``
-     - ``signoff run signoff/LEVEL_NAME.toml`` with the checks in
-       ``CHANGE_CHECKS`` (frozen, equivalence, RTL, routing, antennas,
-       clocks, electrical, slack, DRC and LVS) into
-       ``build/signoff/LEVEL-NAME``
+     - ``signoff run signoff/LEVEL_NAME.toml`` into
+       ``build/signoff/LEVEL-NAME``: the whole command with its record for
+       a released change (``rev02``), and for the rehearsal the checks in
+       ``CHANGE_CHECKS_rehearsal`` (frozen, equivalence, RTL, routing,
+       antennas, clocks, electrical, slack, DRC and LVS)
 
 The mask comparison reads both streams in KLayout and names each layer
 after the kit's layer properties. It compares the layouts cell by cell and
@@ -124,6 +135,14 @@ changed. The dates that the stream writer records are not compared.
 Like the base's views, the change's views take our own extraction at every
 corner unless ``CHANGE_SPEF_DIR`` names a sign-off run's parasitics folder
 of the change.
+
+After a change the spare check (``--taken``) requires the spares that drive
+loads to be exactly those that the change's summary names, lists each with
+its kind and loads, and still holds every planned spare to its place. The
+reach of the spares left free is shown for each kind but not judged, since
+the specification's reach is that of the unused grid. The skew and idle
+power targets print the base's verdict line beside the change's, and fail
+when the base has not been measured since its last build.
 
 A change's sign-off configuration includes the level's locked limits and
 ``signoff/implementation.toml``, which holds the settings that every

@@ -203,8 +203,9 @@ $(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
 	  > $(CHANGE_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(CHANGE_SIGNOFF_OUT).log; exit 1; }
 	@tail -n 1 $(CHANGE_SIGNOFF_OUT).log
 
-include flow/change_views.mk
-
 # A released change against the hashes of its release (CHANGE_RELEASE_HASHES of the level file)
 $(CHANGE)-release-compare: $(CHANGE) $(CHANGE)-synth
 	scripts/release_compare.sh $(CHANGE_DIR) $(CHANGE_RELEASE_HASHES)
+
+include flow/change_views.mk
+include flow/change_checks.mk
