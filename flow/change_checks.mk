@@ -44,7 +44,7 @@ $(CHANGE)-clock-skew-bad: $(CHANGE)
 
 # Clock slew at every tree pin, against the base's worst of the same mode, clock and corner, since
 # the change may reroute and load clock nets but must leave the tree no worse than the signed-off one
-CLOCK_SLEW_INPUTS = scripts/clock_slew.tcl scripts/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/kit.tcl
+CLOCK_SLEW_INPUTS = scripts/clock_slew.tcl scripts/measure_timing.tcl scripts/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/kit.tcl
 
 # $(call clock_slew_reference,DB,NAME): the slews of a database, recorded to be judged against
 clock_slew_reference = $(MEASURE_ENV) MEASURE_DB=$(1) MEASURE_REPORT=$(MEASURE_DIR)/$(2).txt $(PNR) scripts/clock_slew.tcl \

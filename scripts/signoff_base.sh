@@ -46,18 +46,7 @@ step measure-bad "" run_make measure-bad
 
 # The sign-off command's part, then the worst paths from its timing reports
 wait "$command_job"
-cat "$STEP_LOGS/command.out"
-counts=$(tail -n 1 "$STEP_LOGS/command.out")
-if [[ "$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
-  passed=$((passed + BASH_REMATCH[1]))
-  failed=$((failed + BASH_REMATCH[2]))
-  read -r -a command_failures <<<"$(sed -n 's/^failed: //p' "$STEP_LOGS/command.out")"
-  failures+=("${command_failures[@]}")
-else
-  failed=$((failed + 1))
-  failures+=("signoff-command")
-  echo "FAIL  signoff-command  (no count on the last line of $STEP_LOGS/command.out)"
-fi
+take_counts "$STEP_LOGS/command.out" signoff-command
 step worst-paths "" run_make worst-paths
 
 close_steps

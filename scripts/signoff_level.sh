@@ -31,17 +31,6 @@ step change-masks "" run_make "$change-masks" "$change-masks-bad"
 step change-own-checks "" run_make "$change-own-checks" "$change-own-checks-bad"
 
 wait "$command_job"
-cat "$STEP_LOGS/command.out"
-counts=$(tail -n 1 "$STEP_LOGS/command.out")
-if [[ "$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
-  passed=$((passed + BASH_REMATCH[1]))
-  failed=$((failed + BASH_REMATCH[2]))
-  read -r -a command_failures <<<"$(sed -n 's/^failed: //p' "$STEP_LOGS/command.out")"
-  failures+=("${command_failures[@]}")
-else
-  failed=$((failed + 1))
-  failures+=("signoff-command")
-  echo "FAIL  signoff-command  (no count on the last line of $STEP_LOGS/command.out)"
-fi
+take_counts "$STEP_LOGS/command.out" signoff-command
 
 close_steps

@@ -34,6 +34,26 @@ step() {
   fi
 }
 
+# The steps of another script run in the background, from its output, whose last line is the count
+take_counts() {
+  local out="$1"
+  local name="$2"
+  cat "$out"
+  local counts
+  counts=$(tail -n 1 "$out")
+  if [[ "$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+    passed=$((passed + BASH_REMATCH[1]))
+    failed=$((failed + BASH_REMATCH[2]))
+    local taken
+    read -r -a taken <<<"$(sed -n 's/^failed: //p' "$out")"
+    failures+=("${taken[@]}")
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  ${name}  (no count on the last line of ${out})"
+  fi
+}
+
 # The closing lines: what is open, what failed, and the count
 close_steps() {
   echo
