@@ -27,9 +27,10 @@ change_measure = $(MAKE) -s --no-print-directory MEASURE_DIR=$(CHANGE_MEASURE_DI
 	MEASURE_DEF=$(CHANGE_DEF) MEASURE_NETLIST=$(CHANGE_NETLIST) MEASURE_TREE_DB=$(CHANGE_DB)
 
 # $(call change_before_after,NAME): the base's verdict line beside the change's, from their logs.
-# The base's log must be newer than the database that it was measured on.
-change_before_after = base=$(BASE_MEASURE_DIR)/$(1).log; \
-	[ -f $$base ] || { echo "FAIL $(subst _,-,$(1)): no figure of the base in $$base, run make LEVEL=$(LEVEL) $(subst _,-,$(1))"; exit 1; }; \
+# The base is measured again first, so its figure is that of the database the change started from.
+change_before_after = $(MAKE) -s --no-print-directory $(subst _,-,$(1)) > /dev/null || true; \
+	base=$(BASE_MEASURE_DIR)/$(1).log; \
+	[ -f $$base ] || { echo "FAIL $(subst _,-,$(1)): no figure of the base in $$base"; exit 1; }; \
 	[ $$base -nt $(DESIGN_DIR)/6_eco.odb ] || { echo "FAIL $(subst _,-,$(1)): $$base is older than $(DESIGN_DIR)/6_eco.odb"; exit 1; }; \
 	echo "base:   $$(grep -E '^(PASS|FAIL) $(subst _,-,$(1)):' $$base)"; \
 	echo "change: $$(grep -E '^(PASS|FAIL) $(subst _,-,$(1)):' $(CHANGE_MEASURE_DIR)/$(1).log)"
