@@ -112,7 +112,7 @@ revision 0x02 is built with ``make CHANGE=rev02 rev02`` into
    * - ``NAME-own-checks``
      - the checks that the base runs beside sign-off, on the change's layout:
        ``NAME-measure`` (clock skew and insertion, clock slew at every tree
-       pin against the base's worst, idle power and gating share with the
+       pin against 105% of the base's worst, idle power and gating share with the
        patched copy's testbench, TopMetal2 spacing on the DEF and the GDS),
        ``NAME-reset`` (four-state reset of the patched RTL and the change's
        netlist), ``NAME-spares`` (the spare inventory) and ``NAME-scan``

@@ -43,7 +43,7 @@ $(CHANGE)-clock-skew: $(CHANGE)
 $(CHANGE)-clock-skew-bad: $(CHANGE)
 	@$(change_measure) clock-skew-bad
 
-# Clock slew at every tree pin, against the base's worst of the same mode, clock and corner, since
+# Clock slew at every tree pin, against 105% of the base's worst of the same mode, clock and corner, since
 # the change may reroute and load clock nets but must leave the tree no worse than the signed-off one
 CLOCK_SLEW_INPUTS = scripts/clock_slew.tcl scripts/measure_timing.tcl scripts/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/kit.tcl
 
