@@ -146,8 +146,9 @@ $(CHANGE)-spares: $(CHANGE)
 	$(CHANGE_CHECK_SPARES) --plan $(DESIGN_DIR)/3_spares.tsv $(CHANGE_DEF)
 
 # The check must fail the change's layout with a taken spare removed, a taken spare moved by a
-# site, a whole cluster gone from the layout and the plan, and a free spare driving a load that
-# the change does not name, each on its own item
+# site, a whole cluster gone from the layout and the plan, a free spare driving a load that the
+# change does not name, and a free spare flop clocked from a leaf that a taken one filled, each on
+# its own item
 $(CHANGE)-spares-bad: $(CHANGE)
 	@rm -rf $(CHANGE_SPARES_BAD) && mkdir -p $(CHANGE_SPARES_BAD)
 	@taken=($$(grep -o -E '\bspare_[0-9]+_[0-9]+_[a-z]+[0-9]+\b' $(CHANGE_SUMMARY) | sort -u)); \
@@ -157,10 +158,14 @@ $(CHANGE)-spares-bad: $(CHANGE)
 	@python3 tests/cases/drop_cluster.py $(CHANGE_DEF) $(DESIGN_DIR)/3_spares.tsv $(CHANGE_SPARES_BAD)/hole.def \
 	  $(CHANGE_SPARES_BAD)/hole.tsv
 	@python3 tests/cases/take_spare.py $(CHANGE_DEF) $(CHANGE_SPARES_BAD)/taken.def
+	@leaf=$$(grep -o -E 'clock_[a-z_]+ \S+, 7 sinks before' $(CHANGE_SUMMARY) | head -n 1 | cut -d' ' -f2 | tr -d ,); \
+	[ -n "$$leaf" ] || { echo "$(CHANGE_SUMMARY) names no clock leaf that a spare flop filled" >&2; exit 1; }; \
+	python3 tests/cases/crowd_clock_leaf.py $(CHANGE_DEF) $(CHANGE_SPARES_BAD)/crowded.def $$leaf
 	@for case in "removed:$(DESIGN_DIR)/3_spares.tsv:^FAIL spares present: .* removed: spare_" \
 	    "moved:$(DESIGN_DIR)/3_spares.tsv:^FAIL spares in place: .* moved: spare_" \
 	    "hole:$(CHANGE_SPARES_BAD)/hole.tsv:^FAIL grid complete: .* holes at column" \
-	    "taken:$(DESIGN_DIR)/3_spares.tsv:^FAIL spares taken: .* taken but not named: spare_"; do \
+	    "taken:$(DESIGN_DIR)/3_spares.tsv:^FAIL spares taken: .* taken but not named: spare_" \
+	    "crowded:$(DESIGN_DIR)/3_spares.tsv:^FAIL free slot on clock leaves: .* full: clknet_"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; plan=$${rest%%:*}; expected=$${rest#*:}; \
 	  if $(CHANGE_CHECK_SPARES) --plan $$plan $(CHANGE_SPARES_BAD)/$$name.def > $(CHANGE_SPARES_BAD)/$$name.log 2>&1; then \
 	    echo "check-spares passed the bad case $$name" >&2; exit 1; \

@@ -331,7 +331,7 @@ def check(args):
     else:
         check_reach(design, components, masters, kinds, cluster, size[0])
     check_revision(design, components, masters, net_of, loads)
-    check_leaves(design, components, masters, net_of, loads)
+    check_leaves(design, components, masters, net_of, loads, taken if args.taken else set())
 
 
 def scan_enable_nets(design, components, masters, net_of):
@@ -460,9 +460,10 @@ def check_revision(design, components, masters, net_of, loads):
            + (f"; {bad[0]}" if bad else ""))
 
 
-def check_leaves(design, components, masters, net_of, loads):
+def check_leaves(design, components, masters, net_of, loads, taken):
     """Every clock net that reaches a flop's or a macro's clock pin, and every clock gate's output,
-    keeps a free slot under the fanout limit, antenna diodes aside."""
+    keeps a free slot under the fanout limit, antenna diodes aside. After a change, a leaf that
+    clocks a spare flop the change took may use its free slot, and no leaf may pass the limit."""
     gates = {name for name, master in masters.items() if {"GATE", "GCLK"} <= set(master["pins"])}
     diodes = {name for name in masters if "antenna" in name}
     ties = {inst for inst, c in components.items() if c[0].startswith("sg13g2_tie")}
@@ -483,10 +484,16 @@ def check_leaves(design, components, masters, net_of, loads):
     def fanout(net):
         return len([load for load in loads(net) if load[0] == "PIN" or components[load[0]][0] not in diodes])
 
-    full = sorted((fanout(net), net) for net in leaves if fanout(net) >= FANOUT_LIMIT)
+    def takes_spare(net):
+        return any(inst in taken and pin == "CLK" for inst, pin in design["nets"][net])
+
+    filled = sorted(net for net in leaves if fanout(net) == FANOUT_LIMIT and takes_spare(net))
+    full = sorted((fanout(net), net) for net in leaves
+                  if fanout(net) > FANOUT_LIMIT or (fanout(net) == FANOUT_LIMIT and net not in filled))
     report("free slot on clock leaves", leaves and not full,
            f"{len(leaves)} clock nets that reach a flop or a macro or leave a clock gate, largest fanout "
            f"{max((fanout(n) for n in leaves), default=0)} (a free slot needs fewer than {FANOUT_LIMIT})"
+           + (f", {len(filled)} filled by a taken spare flop: {', '.join(filled[:4])}" if filled else "")
            + (f"; full: {full[-1][1]} with {full[-1][0]}" if full else ""))
 
 
