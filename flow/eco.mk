@@ -17,7 +17,7 @@ endif
 
 .PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE)-plan $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
 	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-unit $(CHANGE)-unit-bad $(CHANGE)-bench-bad \
-	$(CHANGE)-release-compare
+	$(CHANGE)-release-compare $(CHANGE)-supply-bad
 
 # Patched copy of the RTL, the testbench, the model, the vectors and the unit tests, with its file
 # list and design file. The patch must apply exactly, so that it never lands on files that it was
@@ -202,6 +202,18 @@ $(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
 	signoff run $(CHANGE_CONFIG) $(if $(CHANGE_CHECKS),--only $(CHANGE_CHECKS),--record) --out $(CHANGE_SIGNOFF_OUT) -j $(CHANGE_SIGNOFF_JOBS) \
 	  > $(CHANGE_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(CHANGE_SIGNOFF_OUT).log; exit 1; }
 	@tail -n 1 $(CHANGE_SIGNOFF_OUT).log
+
+# The change stage must stop on edits that cut a supply net's special wire, before it routes
+CHANGE_SUPPLY_BAD := $(CHANGE_DIR)/supply_bad
+$(CHANGE)-supply-bad: eco
+	@rm -rf $(CHANGE_SUPPLY_BAD) && mkdir -p $(CHANGE_SUPPLY_BAD)
+	@if $(CHANGE_ENV) CHANGE_DIR=$(CHANGE_SUPPLY_BAD) CHANGE_EDITS=tests/cases/cut_supply_wire.tcl SCAN_CHAINS=$(DESIGN_DIR)/3_scan_chains.txt \
+	    $(PNR) eco/change.tcl > $(CHANGE_SUPPLY_BAD)/change.log 2>&1; then \
+	  echo "the change stage went on after a supply wire was cut" >&2; exit 1; \
+	fi
+	@grep -E 'the edits changed the supply wires \(1 shapes gone, 0 added\)' $(CHANGE_SUPPLY_BAD)/change.log \
+	  || { tail -n 20 $(CHANGE_SUPPLY_BAD)/change.log; echo "the change stage failed, but not on the cut supply wire" >&2; exit 1; }
+	@rm -rf $(CHANGE_SUPPLY_BAD)
 
 # A released change against the hashes of its release (CHANGE_RELEASE_HASHES of the level file)
 $(CHANGE)-release-compare: $(CHANGE) $(CHANGE)-synth

@@ -37,7 +37,7 @@ step spares "" run_make -o route -o eco check-spares check-spares-bad
 
 # The base still equals release 1.2, and revision 0x02 routes on it with every chain shifting
 step release-compare "" run_make -o route -o eco release-compare
-step change "" run_make -o route -o eco CHANGE=rev02 rev02
+step change "" run_make -o route -o eco CHANGE=rev02 rev02 rev02-supply-bad
 step change-scan "" run_make -o route -o eco CHANGE=rev02 rev02-scan
 
 # The routed netlist against the RTL

@@ -18,7 +18,7 @@ if [ "$failed" -gt 0 ]; then
 fi
 
 # The change stage and the patched copy's synthesis
-step change "" run_make "$change" "$change-synth"
+step change "" run_make "$change" "$change-synth" "$change-supply-bad"
 
 # The sign-off command on the changed layout, and the hand-off views from its parasitics
 scripts/signoff_change_command.sh "$level" "$change" > "$STEP_LOGS/command.out" 2>&1 &
