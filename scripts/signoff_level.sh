@@ -9,6 +9,13 @@ STEP_LOGS="build/ci/signoff-$level"
 source scripts/steps.sh
 run_make() { make -s LEVEL="$level" CHANGE="$change" "$@"; }
 
+# Once the change is built, the steps that run side by side leave its stages alone, so that no two
+# makes check the same stage record at once
+after_change() {
+  make -s LEVEL="$level" CHANGE="$change" -o eco -o eco-gds -o "$change-source" -o "$change-plan" \
+    -o "$change" -o "$change-synth" "$@"
+}
+
 # The base, which the change may only take when it equals release 1.2
 step layout "" run_make eco-gds
 step release-compare "" run_make release-compare release-compare-bad
@@ -25,10 +32,10 @@ scripts/signoff_change_command.sh "$level" "$change" > "$STEP_LOGS/command.out" 
 command_job=$!
 
 # The project's own checks of the changed layout
-step change-equivalence "" run_make "$change-checks" "$change-checks-bad"
-step change-unit "" run_make "$change-unit" "$change-unit-bad"
-step change-masks "" run_make "$change-masks" "$change-masks-bad"
-step change-own-checks "" run_make "$change-own-checks" "$change-own-checks-bad"
+step change-equivalence "" after_change "$change-checks" "$change-checks-bad"
+step change-unit "" after_change "$change-unit" "$change-unit-bad"
+step change-masks "" after_change "$change-masks" "$change-masks-bad"
+step change-own-checks "" after_change "$change-own-checks" "$change-own-checks-bad"
 
 wait "$command_job"
 take_counts "$STEP_LOGS/command.out" signoff-command
