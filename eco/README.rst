@@ -44,8 +44,12 @@ metal-only change and is judged but not released. ``rev02`` is revision
 The edits find every object by query, because the base is rebuilt whenever
 other changes land and its generated names move. They use the procedures of
 ``eco/change.tcl``: ``free_spares``, ``reconnect`` (which lifts dont_touch
-for the edit and sets it again), ``watch`` for the timed paths, and ``note``
-for the record.
+for the edit and sets it again), ``step_revision``, the clock and reset
+tree walks with ``free_slot``, ``read_chains`` and ``write_chains``,
+``watch`` for the timed paths, and ``note`` for the record. The stage keeps
+every special wire of the supply nets as the base has it and stops at once
+if the edits or the router changed one, since Metal1 and Metal5 carry the
+grid beside signal wires.
 
 Building and checking a change
 ------------------------------
@@ -69,10 +73,20 @@ revision 0x02 is built with ``make CHANGE=rev02 rev02`` into
    * - ``NAME-synth``
      - synthesizes the patched copy, the netlist that sign-off's equivalence
        check takes after a change of function
+   * - ``NAME-plan``
+     - for a change with ``find_terms.py``, the search of the base netlist
+       for the nets that the change takes, run twice on different vectors,
+       into ``NAME.plan.tsv``
    * - ``NAME``
      - the layout stage and its GDS (``NAME.odb``, ``.def``, ``.v``,
        ``.gds``, ``NAME_scan_chains.txt``, ``NAME.summary.txt``,
        ``NAME.timing.txt`` and ``NAME.nets.tsv``)
+   * - ``NAME-supply-bad``
+     - the change stage must stop on edits that cut one Metal1 shape of
+       the ground net, naming the changed supply wires
+   * - ``NAME-release-compare``
+     - the change's netlist, layout and GDS against the hashes of its
+       release (``CHANGE_RELEASE_HASHES`` of the level file)
    * - ``NAME-checks``
      - the equivalence of the change's netlist with the patched RTL, the
        revision check of its netlist against the patched ``cfg_regs``, the
