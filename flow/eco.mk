@@ -110,6 +110,7 @@ $(CHANGE)-revision: $(CHANGE)-source $(CHANGE)
 
 # The testbench runs in sign-off, here on the patched copy that the change's design file names
 $(CHANGE)-bench: $(CHANGE)-source
+	@mkdir -p $(BUILD)/signoff
 	signoff run $(CHANGE_CONFIG) --only bench --out $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench -j 4 \
 	  > $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log 2>&1 || { tail -n 30 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log; exit 1; }
 	@tail -n 1 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log
@@ -199,6 +200,7 @@ CHANGE_SIGNOFF_JOBS := 4
 CHANGE_SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)-$(CHANGE)
 
 $(CHANGE)-signoff: $(CHANGE) $(CHANGE)-synth
+	@mkdir -p $(BUILD)/signoff
 	signoff run $(CHANGE_CONFIG) $(if $(CHANGE_CHECKS),--only $(CHANGE_CHECKS),--record) --out $(CHANGE_SIGNOFF_OUT) -j $(CHANGE_SIGNOFF_JOBS) \
 	  > $(CHANGE_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(CHANGE_SIGNOFF_OUT).log; exit 1; }
 	@tail -n 1 $(CHANGE_SIGNOFF_OUT).log

@@ -18,7 +18,7 @@ step signoff-function "" signoff run "$config" --only lock,design,bench,coverage
 step bench-bad "" run_make bench-bad
 
 # Revision 0x02 on its patched copy: the bench through sign-off and the counters' unit test
-step change-bench "" run_make CHANGE=rev02 rev02-bench
+step change-bench "" run_make CHANGE=rev02 rev02-bench rev02-bench-bad
 step change-unit "" run_make CHANGE=rev02 rev02-unit rev02-unit-bad
 
 # Flow at full size through detailed routing

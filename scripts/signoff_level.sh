@@ -33,7 +33,7 @@ command_job=$!
 
 # The project's own checks of the changed layout
 step change-equivalence "" after_change "$change-checks" "$change-checks-bad"
-step change-unit "" after_change "$change-unit" "$change-unit-bad"
+step change-unit "" after_change "$change-unit" "$change-unit-bad" "$change-bench-bad"
 step change-masks "" after_change "$change-masks" "$change-masks-bad"
 step change-own-checks "" after_change "$change-own-checks" "$change-own-checks-bad"
 
