@@ -57,6 +57,7 @@ puts "ignored_cells: [quoted $physical]"
 
 puts "hints: [quoted in/hints]"
 puts "threads: $threads"
-puts "budget_wall_s: 540"
+# jerez_chn's changed netlist took 6 minutes alone and ran out of 9 beside two sign-off runs
+puts "budget_wall_s: 1200"
 puts "report_json: 'report.json'"
 puts "log_file: 'eqcheck.log'"
