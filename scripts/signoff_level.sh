@@ -27,12 +27,14 @@ fi
 # The change stage and the patched copy's synthesis
 step change "" run_make "$change" "$change-synth" "$change-supply-bad"
 
+# Our equivalence of the changed netlist first, while the machine is quieter
+step change-equivalence "" after_change "$change-checks" "$change-checks-bad"
+
 # The sign-off command on the changed layout, and the hand-off views from its parasitics
 scripts/signoff_change_command.sh "$level" "$change" > "$STEP_LOGS/command.out" 2>&1 &
 command_job=$!
 
-# The project's own checks of the changed layout
-step change-equivalence "" after_change "$change-checks" "$change-checks-bad"
+# The project's other checks of the changed layout
 step change-unit "" after_change "$change-unit" "$change-unit-bad" "$change-bench-bad"
 step change-masks "" after_change "$change-masks" "$change-masks-bad"
 step change-own-checks "" after_change "$change-own-checks" "$change-own-checks-bad"
