@@ -896,6 +896,19 @@ release run should wait for ``make signoff`` to end. The run rebuilt
 both levels to the synthesized netlists and ECO layouts of the earlier run
 on b02d5a8, byte for byte.
 
+In the final run of release 1.3 (commit 9fdec06) ``make signoff`` built
+revision 0x02 on each rebuilt base. ``jerez_chn`` took 291 s of layout,
+30 s for the comparison with release 1.2 and 135 s for the change stage,
+its GDS and the patched synthesis, and ``jerez_chn_l6`` 266 s, 26 s and
+105 s. The sign-off command on the changed layout took 2,248 s on the
+derivative. The command's main process held up to 12.8 GB on each level
+(from ``ps`` during the run), so with both levels' commands and their own
+checks side by side the machine ran out of memory and the kernel stopped ``jerez_chn``'s command
+(release 1.3 record). It ran again once the derivative's had ended, and
+took 2,473 s. The whole ``make signoff`` took 47 min 45 s before that rerun.
+On a machine of this size the two levels' sign-off commands on a change
+should not run side by side with ``-j 6``.
+
 The earlier sign-off run on commit 06d9dde was repeated on this machine
 from a fresh clone, with the kit set-up and synthesis already built. It
 took 8 min 24 s from the floorplan to the checked views at four threads

@@ -1004,7 +1004,8 @@ apart.
 
 The four flags are spare flops stitched into four of the shortest scan
 chains, so the longest chain, and with it a load of 990 shift cycles (859
-on the derivative), should stay as in release 1.2. The change writes its
+on the derivative), stays as in release 1.2. The chains hold 989 to 990
+flops on ``jerez_chn`` and 858 to 859 on ``jerez_chn_l6``, as before. The change writes its
 own chain list, ``build/LEVEL/eco_rev02/rev02_scan_chains.txt``, which
 the chip's test takes in place of the base's.
 
@@ -1019,8 +1020,8 @@ The mask layers whose GDS differs from release 1.2 are found by a
 per-layer comparison of the two GDS files
 (``make CHANGE=rev02 rev02-masks``), which fails if a layer other than a
 metal or via layer at or below Metal5 differs. Only these masks are made
-anew for release 1.3. The layers that the comparison lists on the
-release run are:
+anew for release 1.3. The layers that the comparison lists in the final
+run of release 1.3 are:
 
 .. list-table::
    :header-rows: 1
@@ -1028,6 +1029,6 @@ release run are:
    * - level
      - mask layers that differ from release 1.2
    * - ``jerez_chn``
-     - not yet run
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
    * - ``jerez_chn_l6``
-     - not yet run
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5

@@ -311,6 +311,35 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0
      -
+   * - revision 0x02 trial, both levels, without the function group
+     - e46a3dd, then 330fd3b for ``jerez_chn``
+     - 23 checks pass on ``jerez_chn_l6``; ``jerez_chn`` failed fanout
+       (9 on one clear net), then 23 pass
+     - +1.211 and +1.105
+     - 0
+     - +0.092 and +0.104
+     -
+     - 0 (DRC, LVS pass)
+     - no cell added, moved or resized
+   * - release 1.3 final run, ``jerez_chn`` (revision 0x02)
+     - 9fdec06
+     - SIGNOFF PASS, 30 checks (run again after the kernel stopped the
+       first for memory)
+     - +1.211
+     - 0
+     - +0.092
+     -
+     - 0 (DRC, LVS pass)
+     - 2,374,872 (67.6%), 79 nets rerouted
+   * - release 1.3 final run, ``jerez_chn_l6`` (revision 0x02)
+     - 9fdec06
+     - SIGNOFF PASS, 30 checks
+     - +1.105
+     - 0
+     - +0.104
+     -
+     - 0 (DRC, LVS pass)
+     - 2,054,039 (67.6%), 73 nets rerouted
 
 Records
 -------
@@ -347,3 +376,9 @@ Records
 * ``2026-12-26-rehearsal.rst``: the rehearsal of a metal-only change on
   the release 1.2 base of both levels, its picks, wire, timing before and
   after, and its sign-off and own checks.
+* ``2026-12-26-revision-0x02.rst``: the trial runs of revision 0x02, the
+  fanout miss and its fix, the joint choice of scan chains and the own
+  checks fixed for a changed layout.
+* ``2026-12-26-release-1.3.rst``: the final ``make signoff`` of release
+  1.3 on 9fdec06, its reruns, the release runs and the own checks of the
+  changed layouts.

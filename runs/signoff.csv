@@ -33,3 +33,37 @@ jerez_chn_l6,setup_slack_ns,1.10501
 jerez_chn_l6,synth_cells,94902
 jerez_chn_l6,timed_endpoints,87338
 jerez_chn_l6,wire_length_um,5.66429e+06
+jerez_chn_l6_rev02,bench_cycles_per_sample,20
+jerez_chn_l6_rev02,bench_stream_from_ns,1.5872e+06
+jerez_chn_l6_rev02,bench_stream_to_ns,1.77904e+06
+jerez_chn_l6_rev02,cell_area_um2,2.05404e+06
+jerez_chn_l6_rev02,core_area_um2,4.25329e+06
+jerez_chn_l6_rev02,die_area_um2,4.50996e+06
+jerez_chn_l6_rev02,excepted_endpoints,28280
+jerez_chn_l6_rev02,exceptions,12
+jerez_chn_l6_rev02,hold_slack_ns,0.104395
+jerez_chn_l6_rev02,max_delays_ns,58
+jerez_chn_l6_rev02,multicycles,3
+jerez_chn_l6_rev02,period_ns,8
+jerez_chn_l6_rev02,power_mw,128.915
+jerez_chn_l6_rev02,setup_slack_ns,1.10502
+jerez_chn_l6_rev02,synth_cells,94777
+jerez_chn_l6_rev02,timed_endpoints,87362
+jerez_chn_l6_rev02,wire_length_um,5.67101e+06
+jerez_chn_rev02,bench_cycles_per_sample,20
+jerez_chn_rev02,bench_stream_from_ns,2.0396e+06
+jerez_chn_rev02,bench_stream_to_ns,2.23144e+06
+jerez_chn_rev02,cell_area_um2,2.37487e+06
+jerez_chn_rev02,core_area_um2,4.87236e+06
+jerez_chn_rev02,die_area_um2,5.14676e+06
+jerez_chn_rev02,excepted_endpoints,32488
+jerez_chn_rev02,exceptions,12
+jerez_chn_rev02,hold_slack_ns,0.091794
+jerez_chn_rev02,max_delays_ns,58
+jerez_chn_rev02,multicycles,3
+jerez_chn_rev02,period_ns,8
+jerez_chn_rev02,power_mw,157.185
+jerez_chn_rev02,setup_slack_ns,1.21054
+jerez_chn_rev02,synth_cells,109556
+jerez_chn_rev02,timed_endpoints,100744
+jerez_chn_rev02,wire_length_um,6.85973e+06
