@@ -340,6 +340,15 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 (DRC, LVS pass)
      - 2,054,039 (67.6%), 73 nets rerouted
+   * - release 1.3 release runs of the sign-off command, both levels
+     - 9fdec06
+     - SIGNOFF PASS (release), 31 checks each, record 19 of 19
+     - +1.211 and +1.105
+     - 0
+     - +0.092 and +0.104
+     -
+     - 0 (DRC, LVS pass)
+     - no cell added, moved or resized
 
 Records
 -------
