@@ -6,7 +6,10 @@ layout of each level, in metal alone (see the specification, section
 Revision 0x02). The patch ``change.patch`` holds the RTL and tests of the
 new revision; this list gives what the change stage does on each level's
 base after the ECO stage. Every figure below comes from the change stage on
-commit e46a3dd (``jerez_chn`` again on its successor with the fanout rule), whose base equals the release 1.2 hashes on both levels.
+commit e46a3dd (``jerez_chn`` again on 330fd3b, with the fanout rule),
+whose base equals the release 1.2 hashes on both levels. The final run of
+release 1.3 on 9fdec06 built the same change on both levels to the same
+netlist, layout and GDS (the release 1.3 hashes).
 
 The search
 ----------
