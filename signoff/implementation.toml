@@ -9,10 +9,6 @@ patience = 3
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# The extra rules run on one core for hours at this size; a release leaves them out too
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -9,3 +9,8 @@ build = "build/jerez_chn"
 synth = "$build/synth.v"
 def = "$build/6_eco.def"
 gds = "$build/6_eco.gds"
+
+# The extra rules run on one core for hours at this size; a release leaves them out too. They
+# run on their own, in the configurations named *_rules and in the filled layout's sign-off.
+[decks]
+extra_rules = false

@@ -19,3 +19,8 @@ gds = "$change/rehearsal.gds"
 start = "$build/6_eco.def"
 keep = ["base_layers", "ports", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# The extra rules run on one core for hours at this size; a release leaves them out too. They
+# run on their own, in the configurations named *_rules and in the filled layout's sign-off.
+[decks]
+extra_rules = false

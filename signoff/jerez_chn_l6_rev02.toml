@@ -20,3 +20,8 @@ gds = "$change/rev02.gds"
 start = "$build/6_eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# The extra rules run on one core for hours at this size; a release leaves them out too. They
+# run on their own, in the configurations named *_rules and in the filled layout's sign-off.
+[decks]
+extra_rules = false
