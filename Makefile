@@ -74,6 +74,7 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/route.mk
 include flow/eco.mk
+include flow/fill.mk
 else
 floorplan place:
 	@echo "$@: flow/layout.mk is not in this checkout" >&2; exit 1

@@ -1,0 +1,71 @@
+# Fill of the released revision 0x02 layout, release 1.4, included by the root Makefile after the
+# metal-only changes. The fill starts only from a layout that equals the 1.3 release hashes.
+
+FILL_CHANGE := rev02
+FILL_START := $(DESIGN_DIR)/eco_$(FILL_CHANGE)
+FILL_DIR := $(DESIGN_DIR)/filled
+FILL_GDS := $(FILL_DIR)/filled.gds
+FILL_DB := $(FILL_DIR)/filled.odb
+FILL_DEF := $(FILL_DIR)/filled.def
+FILL_SHAPES := $(FILL_DIR)/fill_shapes.tsv
+FILL_REPORT := $(FILL_DIR)/fill_report.tsv
+$(shell mkdir -p $(FILL_DIR))
+
+# Every layer that the density rules judge fails its minimum on the 1.3 layouts, so every one is
+# filled (Activ in the GDS alone)
+FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Activ
+
+# Keep-out nets: the clock tree's nets and those of the paths near their limit in the timing of
+# the unfilled layout, with a wider space beside them on their own layer and a space from their
+# footprint on the layers above and below
+FILL_KEEPOUT_NETS ?=
+FILL_NET_SPACE := 1.0
+FILL_NET_SPACE_ADJACENT := 0.5
+
+# Room beyond the metal space around each signal pin, for the chip's wire to reach it
+FILL_PIN_ACCESS := 2.0
+
+# Activ fill keeps the widest of its front-end spaces from the outline
+FILL_ACTIV_EDGE := 1.5
+
+# Two passes of the kit's pattern, then tiles of the kit's smallest fill width and space in what
+# they leave between the wires
+FILL_PASSES := 2
+FILL_NARROW := 1.0
+FILL_NARROW_SPACE := 0.42
+
+FILL_LEFS = $(shell tclsh <<< 'source $(KIT_DIR)/kit.tcl; puts "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS"')
+FILL_INPUTS = flow/fill.py $(FILL_START)/$(FILL_CHANGE).gds $(FILL_START)/$(FILL_CHANGE).def $(FILL_KEEPOUT_NETS) $(KIT_DIR)/kit.tcl
+FILL_OUTPUTS = $(FILL_GDS) $(FILL_SHAPES) $(FILL_REPORT)
+
+# $(call fill_run,GDS,SHAPES,REPORT,LOG)
+fill_run = python3 flow/fill.py --gds $(FILL_START)/$(FILL_CHANGE).gds --def $(FILL_START)/$(FILL_CHANGE).def \
+	  --lef $(FILL_LEFS) --layers "$(FILL_LAYERS)" $(if $(FILL_KEEPOUT_NETS),--keepout-nets $(FILL_KEEPOUT_NETS)) \
+	  --net-space $(FILL_NET_SPACE) --net-space-adjacent $(FILL_NET_SPACE_ADJACENT) --pin-access $(FILL_PIN_ACCESS) \
+	  --activ-edge $(FILL_ACTIV_EDGE) --passes $(FILL_PASSES) --narrow $(FILL_NARROW) --narrow-space $(FILL_NARROW_SPACE) \
+	  --out $(1) --shapes $(2) --report $(3) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; \
+	grep '^fill:' $(4)
+
+FILL_DB_RUN = : $(PNR_VERSION); KIT_SETUP=$(KIT_DIR)/kit.tcl BASE=$(FILL_START)/$(FILL_CHANGE).odb FILL_SHAPES=$(FILL_SHAPES) \
+	  FILLED_DB=$(FILL_DB) FILLED_DEF=$(FILL_DEF) $(PNR) flow/fill_db.tcl > $(FILL_DIR)/fill_db.log 2>&1 \
+	  || { tail -n 20 $(FILL_DIR)/fill_db.log; exit 1; }; \
+	grep '^fill-db:' $(FILL_DIR)/fill_db.log
+
+.PHONY: fill fill-start fill-repeat
+
+fill-start:
+	@$(MAKE) -s --no-print-directory CHANGE=$(FILL_CHANGE) $(FILL_CHANGE)-release-compare
+
+fill: fill-start
+	$(call stage,$(FILL_DIR)/fill.record,$(FILL_INPUTS),$(FILL_OUTPUTS),$(call fill_run,$(FILL_GDS),$(FILL_SHAPES),$(FILL_REPORT),$(FILL_DIR)/fill.log))
+	$(call stage,$(FILL_DIR)/fill_db.record,flow/fill_db.tcl $(FILL_START)/$(FILL_CHANGE).odb $(FILL_SHAPES) $(FILL_DIR)/fill.record,\
+		$(FILL_DB) $(FILL_DEF),$(FILL_DB_RUN))
+
+# The same input must give the same GDS and shapes, byte for byte
+fill-repeat: fill
+	@mkdir -p $(FILL_DIR)/repeat
+	@$(call fill_run,$(FILL_DIR)/repeat/filled.gds,$(FILL_DIR)/repeat/fill_shapes.tsv,$(FILL_DIR)/repeat/fill_report.tsv,$(FILL_DIR)/repeat/fill.log) > /dev/null
+	@cmp $(FILL_GDS) $(FILL_DIR)/repeat/filled.gds && cmp $(FILL_SHAPES) $(FILL_DIR)/repeat/fill_shapes.tsv \
+	  || { echo "FAIL fill-repeat: a second run of the fill gave other bytes" >&2; exit 1; }
+	@echo "PASS fill-repeat: a second run gave the same GDS and shapes ($$(sha256sum < $(FILL_GDS) | cut -c1-16))"
+	@rm -rf $(FILL_DIR)/repeat

@@ -1,0 +1,376 @@
+# Fill of a routed layout, drawn into the top cell of its GDS and listed for its database: the kit's
+# fill pattern on every layer asked for, outside the macros, the cells, the pin access and the
+# keep-outs around the clock tree's and the listed nets, with Activ fill outside the rows
+
+import argparse
+import json
+import os
+import re
+import sys
+import time
+
+import klayout.db as db
+
+FILL_DATATYPE = 22
+NO_FILL_DATATYPES = (23, 24)
+
+# Metal stack from the bottom, with the kit's rule prefix of each layer's fill
+METALS = [
+    ("Metal1", 8, "MFil"),
+    ("Metal2", 10, "MFil"),
+    ("Metal3", 30, "MFil"),
+    ("Metal4", 50, "MFil"),
+    ("Metal5", 67, "MFil"),
+    ("TopMetal1", 126, "TM1Fil"),
+    ("TopMetal2", 134, "TM2Fil"),
+]
+ACTIV = 1
+FILLER_PREFIX = "sg13g2_fill_"
+
+# Half the widest signal or clock wire, since keep-out nets are read as centre lines
+WIRE_HALF_WIDTH = 0.25
+
+# Front-end layers that Activ fill keeps its space from, with the kit's rule of each
+FRONT_END_SPACES = [
+    (1, "AFil_c1"),   # Activ
+    (5, "AFil_c"),    # GatPoly
+    (6, "AFil_c"),    # Cont
+    (31, "AFil_d"),   # NWell
+    (32, "AFil_d"),   # nBuLay
+    (26, "AFil_e"),   # TRANS
+    (46, "AFil_i"),   # PWell
+]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--lef", nargs="*", default=[])
+parser.add_argument("--layers", required=True)
+parser.add_argument("--keepout-nets", default="")
+parser.add_argument("--net-space", type=float, required=True)
+parser.add_argument("--net-space-adjacent", type=float, required=True)
+parser.add_argument("--pin-access", type=float, required=True)
+parser.add_argument("--activ-edge", type=float, required=True)
+parser.add_argument("--passes", type=int, default=2)
+parser.add_argument("--narrow", type=float, default=0)
+parser.add_argument("--narrow-space", type=float, default=0)
+parser.add_argument("--out", required=True)
+parser.add_argument("--shapes", required=True)
+parser.add_argument("--report", required=True)
+args = parser.parse_args()
+
+started = time.time()
+
+
+def fail(message):
+    print(f"fill: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# The kit's rule values, as its density deck reads them
+rules_path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json")
+rules = json.load(open(rules_path))["drc_rules"]
+
+
+def rule(name):
+    if name not in rules:
+        fail(f"the kit's rule table has no {name}")
+    return float(rules[name])
+
+
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def to_dbu(value):
+    return int(round(value / dbu))
+
+
+for layer_index in layout.layer_indexes():
+    info = layout.get_info(layer_index)
+    if info.datatype in NO_FILL_DATATYPES + (FILL_DATATYPE,) and not top.begin_shapes_rec(layer_index).at_end():
+        fail(f"the input already holds shapes on {info.layer}/{info.datatype}")
+
+# Outline, rows and macros from the DEF and the GDS
+def_text = open(args.def_file).read()
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M).group(1))
+die_match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", def_text, re.M)
+die = db.Box(*[to_dbu(int(value) / units) for value in die_match.groups()])
+if die != top.bbox():
+    fail(f"the DEF's die {die} is not the GDS's extent {top.bbox()}")
+
+lef_text = "".join(open(lef).read() for lef in args.lef)
+site_sizes = {name: (float(width), float(height))
+              for name, width, height in re.findall(r"^SITE\s+(\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", lef_text, re.M | re.S)}
+rows = db.Region()
+for site, x, y, count_x, count_y, step_x, step_y in re.findall(
+        r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", def_text, re.M):
+    if site not in site_sizes:
+        fail(f"no LEF gives the size of site {site}")
+    site_width, site_height = site_sizes[site]
+    x0 = int(x) / units
+    y0 = int(y) / units
+    width = (int(count_x) - 1) * int(step_x) / units + site_width
+    rows.insert(db.Box(to_dbu(x0), to_dbu(y0), to_dbu(x0 + width), to_dbu(y0 + site_height)))
+rows.merge()
+if rows.is_empty():
+    fail("the DEF has no rows")
+
+macro_cells = {}
+for instance in top.each_inst():
+    cell = instance.cell
+    if cell.name.startswith("RM_IHPSG13_"):
+        macro_cells.setdefault(cell.cell_index(), []).append(instance.bbox())
+if not macro_cells:
+    fail("the layout holds no macro")
+
+filler_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith(FILLER_PREFIX)]
+logic_cells = db.Region()
+for instance in top.each_inst():
+    if instance.cell_index not in macro_cells and instance.cell_index not in filler_cells:
+        logic_cells.insert(instance.bbox())
+if not filler_cells or logic_cells.is_empty():
+    fail("the layout holds no filler cells or no other cells")
+
+# Layers that each macro draws or that its LEF obstructs or pins
+lef_layers = {}
+for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", lef_text, re.M | re.S):
+    lef_layers[name] = set(re.findall(r"LAYER (\S+)", body))
+directions = dict(re.findall(r"^LAYER\s+(\S+)\s+TYPE\s+ROUTING.*?DIRECTION\s+(\S+)", lef_text, re.M | re.S))
+metal_names = {number: name for name, number, _ in METALS}
+
+
+def macro_layers(cell_index):
+    cell = layout.cell(cell_index)
+    drawn = set()
+    for layer_index in layout.layer_indexes():
+        info = layout.get_info(layer_index)
+        if info.layer in metal_names and not cell.bbox_per_layer(layer_index).empty():
+            drawn.add(metal_names[info.layer])
+    return drawn | (lef_layers.get(cell.name, set()) & set(metal_names.values()))
+
+
+macro_keepout = {name: db.Region() for name, _, _ in METALS}
+macro_all = db.Region()
+for cell_index, boxes in macro_cells.items():
+    layers = macro_layers(cell_index)
+    for box in boxes:
+        macro_all.insert(box)
+        for name in layers:
+            macro_keepout[name].insert(box)
+
+# Keep-out nets: the clock tree's nets and the listed ones, their wires in the DEF as centre lines
+# and via points
+keepout_names = set()
+if args.keepout_nets:
+    for line in open(args.keepout_nets):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keepout_names.add(line.split()[0])
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+nets_section = re.search(r"^NETS \d+ ;(.*?)^END NETS", def_text, re.M | re.S)
+if nets_section is None:
+    fail("the DEF has no NETS section")
+clock_names = set()
+for block in re.split(r"\n    - ", nets_section.group(1)):
+    if "+ USE CLOCK" in block.split("+ ROUTED")[0]:
+        clock_names.add(unescape(block.split(None, 1)[0]))
+if not clock_names:
+    fail("the DEF marks no net USE CLOCK")
+keepout_names |= clock_names
+metal_order = [name for name, _, _ in METALS]
+net_wires = {name: db.Region() for name, _, _ in METALS}
+found_nets = set()
+
+
+half_width = to_dbu(WIRE_HALF_WIDTH)
+point = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+for block in re.split(r"\n    - ", nets_section.group(1)):
+    header = block.split(None, 1)
+    if not header or unescape(header[0]) not in keepout_names:
+        continue
+    found_nets.add(unescape(header[0]))
+    for statement in re.findall(r"(?:ROUTED|NEW) (\S+)([^\n]*)", block):
+        layer, rest = statement
+        if layer not in net_wires:
+            continue
+        points = []
+        x = y = None
+        for px, py in point.findall(rest.split("RECT")[0]):
+            x = int(px) if px != "*" else x
+            y = int(py) if py != "*" else y
+            points.append((to_dbu(x / units), to_dbu(y / units)))
+        if len(points) >= 2:
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                net_wires[layer].insert(db.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(half_width, half_width))
+        elif points:
+            spot = db.Box(points[0][0], points[0][1], points[0][0], points[0][1]).enlarged(half_width, half_width)
+            net_wires[layer].insert(spot)
+            if "RECT" not in rest and metal_order.index(layer) + 1 < len(metal_order):
+                net_wires[metal_order[metal_order.index(layer) + 1]].insert(spot)
+missing = sorted(keepout_names - found_nets)
+if missing:
+    fail(f"{len(missing)} keep-out nets are not in the DEF, such as {' '.join(missing[:5])}")
+
+# Signal pins of the block, with room for the chip's wire to reach them
+pin_keepout = {name: db.Region() for name, _, _ in METALS}
+pins_section = re.search(r"^PINS \d+ ;(.*?)^END PINS", def_text, re.M | re.S).group(1)
+for pin in re.split(r"\n    - ", pins_section):
+    if "USE SIGNAL" not in pin:
+        continue
+    for layer, x1, y1, x2, y2, px, py in re.findall(
+            r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", pin):
+        if layer in pin_keepout:
+            box = db.Box(to_dbu((int(px) + int(x1)) / units), to_dbu((int(py) + int(y1)) / units),
+                         to_dbu((int(px) + int(x2)) / units), to_dbu((int(py) + int(y2)) / units))
+            pin_keepout[layer].insert(box)
+
+
+def shapes_of(layer_number, recursive):
+    """The drawn shapes of a layer number, of the top cell alone or through the standard cells too,
+    fill and marker datatypes apart. Macros are kept out by their outlines instead."""
+    region = db.Region()
+    for layer_index in layout.layer_indexes():
+        info = layout.get_info(layer_index)
+        if info.layer != layer_number or info.datatype in NO_FILL_DATATYPES + (FILL_DATATYPE,):
+            continue
+        if recursive:
+            iterator = top.begin_shapes_rec(layer_index)
+            iterator.unselect_cells(list(macro_cells))
+            region.insert(iterator)
+        else:
+            region.insert(top.shapes(layer_index))
+    return region
+
+
+def grid_fill(region, patterns, name):
+    """Rectangles of each pattern (width, height, space) in turn, the first on a fixed grid and each
+    later one in what the earlier ones left, keeping its space from them."""
+    boxes = []
+    target = region
+    for step, (width, height, space) in enumerate(patterns):
+        fill_cell = layout.create_cell(f"fill_{name}_{step}")
+        tile = db.Box(0, 0, to_dbu(width), to_dbu(height))
+        step_x = db.Vector(to_dbu(width + space), 0)
+        step_y = db.Vector(0, to_dbu(height + space))
+        margin = db.Vector(to_dbu(space), to_dbu(space))
+        origin = db.Point(die.left + to_dbu(space), die.bottom + to_dbu(space))
+        # Polygons that took no tile come back apart from the rest of what is left
+        remaining = db.Region()
+        untouched = db.Region()
+        top.fill_region(target, fill_cell.cell_index(), tile, step_x, step_y, origin if step == 0 else None,
+                        remaining, margin, untouched, die)
+        target = remaining + untouched
+        for instance in top.each_inst():
+            if instance.cell_index == fill_cell.cell_index():
+                for array in instance.cell_inst.each_trans():
+                    box = tile.transformed(array)
+                    boxes.append((box.left, box.bottom, box.right, box.top))
+        layout.delete_cell(fill_cell.cell_index())
+    return sorted(boxes)
+
+
+report = []
+shape_lines = []
+requested = args.layers.split()
+known = [name for name, _, _ in METALS] + ["Activ"]
+for name in requested:
+    if name not in known:
+        fail(f"no fill is defined for layer {name}")
+
+# Metal fill
+for position, (name, number, prefix) in enumerate(METALS):
+    if name not in requested:
+        continue
+    layer_started = time.time()
+    to_metal = rule(f"{prefix}_c")
+    # The pattern's long side runs along the layer's routing direction, so that tiles fit between
+    # the wires
+    short, long = sorted((rule(f"{prefix}_size_x"), rule(f"{prefix}_size_y")))
+    width, height = (short, long) if directions.get(name) == "VERTICAL" else (long, short)
+    space = rule(f"{prefix}_space")
+    # On Metal1 the fill takes the room inside filler cells, between their rails, and keeps out of
+    # every other cell's outline, so that no cell's own nets see it
+    if name == "Metal1":
+        blocked = shapes_of(number, False) + logic_cells
+        for layer_index in layout.layer_indexes():
+            if layout.get_info(layer_index).layer == number:
+                iterator = top.begin_shapes_rec(layer_index)
+                iterator.unselect_all_cells()
+                iterator.select_cells(filler_cells)
+                blocked.insert(iterator)
+    else:
+        blocked = shapes_of(number, True)
+    blocked += macro_keepout[name]
+    blocked.merge()
+    blocked = blocked.sized(to_dbu(to_metal))
+    # Keep-out nets: a wider space beside them on their own layer, and none of the layers above and
+    # below directly over them
+    blocked += net_wires[name].sized(to_dbu(args.net_space))
+    for neighbour in (METALS[position - 1:position] if position else []) + METALS[position + 1:position + 2]:
+        blocked += net_wires[neighbour[0]].sized(to_dbu(args.net_space_adjacent))
+    blocked += pin_keepout[name].sized(to_dbu(to_metal + args.pin_access))
+    inside = db.Region(die.enlarged(-to_dbu(to_metal), -to_dbu(to_metal)))
+    allowed = inside - blocked
+    free = 100.0 * allowed.area() / die.area()
+    patterns = [(width, height, space)] * args.passes
+    if prefix == "MFil" and args.narrow:
+        narrow_width = args.narrow
+        for length in (long, 2.0, narrow_width):
+            patterns.append((narrow_width, length, args.narrow_space) if width < height else (length, narrow_width, args.narrow_space))
+    boxes = grid_fill(allowed, patterns, name)
+    fill_layer = layout.layer(number, FILL_DATATYPE)
+    for box in boxes:
+        top.shapes(fill_layer).insert(db.Box(*box))
+        shape_lines.append(f"{name}\t" + "\t".join(str(value) for value in box))
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+    report.append((name, len(boxes), area * dbu * dbu, 100.0 * area / die.area(), time.time() - layer_started))
+    print(f"fill: {name} {len(boxes)} shapes, {100.0 * area / die.area():.2f}% of the outline, in {free:.2f}% open to fill, "
+          f"{time.time() - layer_started:.0f} s", flush=True)
+
+# Activ fill in the GDS alone, outside the rows and the macros
+if "Activ" in requested:
+    layer_started = time.time()
+    width = rule("AFil_size_x")
+    height = rule("AFil_size_y")
+    space = rule("AFil_space")
+    # Rows and macros held back by the widest front-end space stand for the cells' and macros' shapes
+    widest = max(rule(space_rule) for _, space_rule in FRONT_END_SPACES)
+    blocked = (rows + macro_all).sized(to_dbu(widest))
+    for number, space_rule in FRONT_END_SPACES:
+        blocked += shapes_of(number, False).sized(to_dbu(rule(space_rule)))
+    inside = db.Region(die.enlarged(-to_dbu(args.activ_edge), -to_dbu(args.activ_edge)))
+    allowed = inside - blocked
+    boxes = grid_fill(allowed, [(width, height, space)] * args.passes, "Activ")
+    fill_layer = layout.layer(ACTIV, FILL_DATATYPE)
+    for box in boxes:
+        top.shapes(fill_layer).insert(db.Box(*box))
+    area = len(boxes) * to_dbu(width) * to_dbu(height)
+    report.append(("Activ", len(boxes), area * dbu * dbu, 100.0 * area / die.area(), time.time() - layer_started))
+    print(f"fill: Activ {len(boxes)} shapes, {100.0 * area / die.area():.2f}% of the outline, "
+          f"{time.time() - layer_started:.0f} s", flush=True)
+
+# Same input, same bytes: no time stamp in the library header
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
+
+with open(args.shapes, "w") as handle:
+    handle.write(f"# metal fill of {os.path.basename(args.out)}, written by flow/fill.py: layer, box in database units of {dbu} um\n")
+    handle.write("\n".join(shape_lines) + "\n")
+
+with open(args.report, "w") as handle:
+    handle.write("layer\tshapes\tarea_um2\tshare_pct\tseconds\n")
+    for name, count, area, share, seconds in report:
+        handle.write(f"{name}\t{count}\t{area:.1f}\t{share:.3f}\t{seconds:.0f}\n")
+    handle.write(f"# keep-out nets {len(found_nets)} ({len(clock_names)} of the clock tree), net space {args.net_space} um "
+                 f"on their layer and {args.net_space_adjacent} um above and below, pin access {args.pin_access} um\n")
+
+print(f"fill: {sum(item[1] for item in report)} shapes on {len(report)} layers in {time.time() - started:.0f} s, written to {args.out}")
