@@ -171,3 +171,32 @@ The rehearsal is judged on the checks in ``CHANGE_CHECKS``. ``rev02`` is
 released, so its configuration (``signoff/LEVEL_rev02.toml``) is run by the
 whole sign-off command with no check left out, the bench, coverage and
 mutants on the patched copy included.
+
+The next change, on the filled database
+---------------------------------------
+
+Release 1.4 fills the layout of revision 0x02 (``make fill``, see the flow
+document, section *Fill*), so the next metal-only change starts from the
+filled database of the release before it, ``build/LEVEL/filled/filled.odb``
+and its DEF, and not from ``eco_rev02``. Its ``[frozen]`` table starts from
+that filled DEF as well. A start without fill would count every TopMetal1
+and TopMetal2 fill shape of the release as a change of its frozen
+``layers``, and a fill drawn again need not repeat the released shapes once
+the metal has changed.
+
+The order on the filled database is this:
+
+#. Remove the Metal1 to Metal5 fill within the fill's net space of every net
+   that the change rewires, and of the spares that it takes, so that the
+   router sees no fill in its way.
+#. Make the change and route it as ``eco/change.tcl`` does.
+#. Draw Metal1 to Metal5 fill again with ``flow/fill.py`` into the places
+   cleared in the first step only, with the same settings, and write the
+   fill into the database with ``flow/fill_db.tcl``.
+#. Carry TopMetal1, TopMetal2 and the Activ fill over unchanged, shape for
+   shape, since the change leaves those layers alone.
+
+The mask comparison of such a change then shows Metal1 to Metal5 and Via1
+to Via4 changed, the top metals and the front end unchanged, fill included.
+The change stage does not do the first and third steps yet, since no change
+has needed them.
