@@ -1,6 +1,7 @@
-# Layer densities of a GDS over its outline and in the kit's density windows
+# Layer densities of a GDS over its outline and in the kit's density windows, and the comparison
+# of a filled GDS with its unfilled original
 
-.PHONY: density density-bad
+.PHONY: density density-bad fill-masks fill-masks-bad
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -63,3 +64,45 @@ density-bad:
 	  --deck $$case/kit/tech/drc/rule_decks/density.drc; \
 	expect_failure no_filler "^FAIL layer table: .*names no 1/22 for Activ" $$case/case.gds --outline $$outline \
 	  --layer-properties $$case/no_filler.lyp
+
+# Comparison of FILLED with ORIGINAL: drawn shapes unchanged, fill only on the filler datatype of
+# the top cell, kept inside the outline and out of the macros
+FILLED ?= $(DESIGN_DIR)/filled/filled.gds
+ORIGINAL ?= $(DESIGN_DIR)/eco_rev02/rev02.gds
+FILL_MASKS_DIR := $(DESIGN_DIR)/fill_masks
+COMPARE_FILL_MASKS = $(KLAYOUT_PYTHON) scripts/compare_fill_masks.py --layer-properties $(KIT_LAYER_PROPERTIES) \
+	--outline $(DIE_AREA)
+FILL_MASKS_INPUTS = scripts/compare_fill_masks.py scripts/compare_masks.py $(KIT_LAYER_PROPERTIES) $(ORIGINAL) $(FILLED)
+fill_masks_run = $(COMPARE_FILL_MASKS) $(ORIGINAL) $(FILLED) --report $(FILL_MASKS_DIR)/fill_masks.txt \
+	> $(FILL_MASKS_DIR)/fill_masks.log 2>&1 || { cat $(FILL_MASKS_DIR)/fill_masks.log; exit 1; }; \
+	sed -n '/^fill layer/,$$p' $(FILL_MASKS_DIR)/fill_masks.txt
+
+$(FILL_MASKS_DIR):
+	mkdir -p $@
+
+fill-masks: | $(FILL_MASKS_DIR)
+	$(call stage,$(FILL_MASKS_DIR)/fill_masks.record,$(FILL_MASKS_INPUTS),$(FILL_MASKS_DIR)/fill_masks.txt,$(fill_masks_run))
+
+# The comparison must fail on copies of FILLED with one Metal2 shape moved by 5 nm, with a
+# Metal1 no-fill marker, with Metal1 fill 0.2 um from the outline, with Metal3 fill inside a
+# macro and with one logic cell moved, each naming its layer or instances, and on a stream cut
+# in half. It must pass FILLED read and written again.
+FILL_MASK_BAD_CASES := moved_shape:layer+Metal2.drawing+10/0+in no_fill_marker:layer+Metal1.nofill+8/23 \
+	edge_fill:edge+Metal1.filler+8/22 macro_fill:macro+Metal3.filler+30/22 moved_instance:instances+in \
+	truncated:read+filled
+
+fill-masks-bad:
+	@bad=$(FILL_MASKS_DIR)/bad; rm -rf $$bad; \
+	$(KLAYOUT_PYTHON) tests/cases/alter_fill.py $(FILLED) $$bad $(DIE_AREA); \
+	for case in $(FILL_MASK_BAD_CASES); do \
+	  name=$${case%%:*}; expected=$${case#*:}; expected=$${expected//+/ }; \
+	  if $(COMPARE_FILL_MASKS) $(ORIGINAL) $$bad/$$name.gds > $$bad/$$name.log 2>&1; then \
+	    cat $$bad/$$name.log; echo "the fill comparison passed the bad case $$name" >&2; exit 1; \
+	  fi; \
+	  grep "^FAIL $$expected[: ]" $$bad/$$name.log \
+	    || { cat $$bad/$$name.log; echo "the fill comparison failed $$name, but not with FAIL $$expected" >&2; exit 1; }; \
+	done; \
+	$(COMPARE_FILL_MASKS) $(ORIGINAL) $$bad/copy.gds > $$bad/copy.log 2>&1 \
+	  || { cat $$bad/copy.log; echo "the fill comparison failed a rewritten copy of the filled layout" >&2; exit 1; }; \
+	grep '^PASS fill masks: ' $$bad/copy.log; \
+	rm -rf $$bad
