@@ -71,7 +71,7 @@ FILLED ?= $(DESIGN_DIR)/filled/filled.gds
 ORIGINAL ?= $(DESIGN_DIR)/eco_rev02/rev02.gds
 FILL_MASKS_DIR := $(DESIGN_DIR)/fill_masks
 COMPARE_FILL_MASKS = $(KLAYOUT_PYTHON) scripts/compare_fill_masks.py --layer-properties $(KIT_LAYER_PROPERTIES) \
-	--outline $(DIE_AREA)
+	--outline $(DIE_AREA) $(foreach lef,$(FILL_LEFS),--lef $(lef))
 FILL_MASKS_INPUTS = scripts/compare_fill_masks.py scripts/compare_masks.py $(KIT_LAYER_PROPERTIES) $(ORIGINAL) $(FILLED)
 fill_masks_run = $(COMPARE_FILL_MASKS) $(ORIGINAL) $(FILLED) --report $(FILL_MASKS_DIR)/fill_masks.txt \
 	> $(FILL_MASKS_DIR)/fill_masks.log 2>&1 || { cat $(FILL_MASKS_DIR)/fill_masks.log; exit 1; }; \

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import re
 import sys
 import time
 from pathlib import Path
@@ -34,8 +35,22 @@ def edge_distance(first, second):
                to_segment(second.p1, first), to_segment(second.p2, first))
 
 
-def macro_outlines(layout, top):
-    """Each placed macro's outline, from the prBoundary boundary shape of its cell, by instance name."""
+LEF_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+
+
+def macro_layers(layout, cell, lef_text):
+    """The layer numbers that a macro draws in its own layout or obstructs or pins in its LEF."""
+    drawn = {layout.get_info(index).layer for index in layout.layer_indexes() if not cell.bbox(index).empty()}
+    match = re.search(rf"^MACRO\s+{re.escape(cell.name)}\b(.*?)^END\s+{re.escape(cell.name)}\b", lef_text, re.M | re.S)
+    if match is None:
+        raise SystemExit(f"FAIL macro {cell.name}: no LEF given names it")
+    named = {LEF_LAYERS[name] for name in re.findall(r"LAYER\s+(\S+)", match.group(1)) if name in LEF_LAYERS}
+    return drawn | named
+
+
+def macro_outlines(layout, top, lef_text):
+    """Each placed macro's outline, from the prBoundary boundary shape of its cell, with the layers
+    that it draws or obstructs."""
     boundary = layout.find_layer(*MACRO_BOUNDARY)
     outlines = []
     for instance in top.each_inst():
@@ -45,8 +60,9 @@ def macro_outlines(layout, top):
         box = cell.bbox(boundary) if boundary is not None else db.Box()
         if box.empty():
             raise SystemExit(f"FAIL macro {cell.name}: its cell has no outline on {MACRO_BOUNDARY[0]}/{MACRO_BOUNDARY[1]}")
+        layers = macro_layers(layout, cell, lef_text)
         for place in instance.cell_inst.each_cplx_trans():
-            outlines.append((cell.name, box.transformed(place)))
+            outlines.append((cell.name, box.transformed(place), layers))
     return outlines
 
 
@@ -57,6 +73,7 @@ def main():
     parser.add_argument("--layer-properties", required=True, help="the kit's KLayout layer properties (.lyp)")
     parser.add_argument("--outline", required=True, nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="the die box in um")
+    parser.add_argument("--lef", action="append", required=True, help="a LEF file of the macros, once for each")
     parser.add_argument("--search", type=float, default=20.0, help="how far from a macro the least distance is sought, in um")
     parser.add_argument("--report", type=Path, help="write the report here as well")
     arguments = parser.parse_args()
@@ -154,10 +171,8 @@ def main():
                         f"({' '.join(sorted(entry['cells'])[:5])})")
 
     # Fill against the outline and the macros
-    outlines = macro_outlines(filled, filled_top)
-    macros = db.Region()
-    for _, box in outlines:
-        macros.insert(box)
+    lef_text = "".join(Path(lef).read_text() for lef in arguments.lef)
+    outlines = macro_outlines(filled, filled_top, lef_text)
     search = int(round(arguments.search / dbu))
     rows = []
     for layer in sorted(FILL_LAYERS):
@@ -168,6 +183,11 @@ def main():
         if drawn is not None and not original_top.shapes(drawn).is_empty():
             fill -= db.Region(original_top.shapes(drawn))
         margin = FILL_LAYERS[layer]
+        # A macro keeps fill out of its outline on the layers that it draws or obstructs alone
+        macros = db.Region()
+        for _, outline_box, layers in outlines:
+            if layer in layers:
+                macros.insert(outline_box)
         if fill.is_empty():
             rows.append(f"{name(key):<26} {0:>9} {0:>14.3f} {'-':>10} {'-':>7} {margin:>7.3f} {'-':>10} {0:>7}  none")
             continue
@@ -194,7 +214,7 @@ def main():
                             f"where it must keep {margin:.3f} um")
         if not inside.is_empty():
             result.append("macro")
-            hit = sorted({cell for cell, outline_box in outlines if not (inside & db.Region(outline_box)).is_empty()})
+            hit = sorted({cell for cell, outline_box, _ in outlines if not (inside & db.Region(outline_box)).is_empty()})
             failures.append(f"macro {name(key)}: {inside.count()} fill shapes inside the outlines of "
                             f"{' '.join(hit[:5])}")
         rows.append(f"{name(key):<26} {fill.count():>9} {fill.area() * dbu * dbu:>14.3f} {edge:>10.3f} {side:>7} "
