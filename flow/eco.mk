@@ -115,7 +115,8 @@ $(CHANGE)-bench: $(CHANGE)-source
 	  > $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log 2>&1 || { tail -n 30 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log; exit 1; }
 	@tail -n 1 $(BUILD)/signoff/$(LEVEL)-$(CHANGE)-bench.log
 
-# Unit tests that the patch adds to tests/unit/, each run in the copy against the copy's RTL
+# Unit tests that the patch adds to tests/unit/, each run in the copy against the copy's RTL with the
+# level's lane count and defines
 CHANGE_UNIT_DIR = $(abspath $(CHANGE_DIR))/unit
 
 $(CHANGE)-unit: $(CHANGE)-source
@@ -123,7 +124,7 @@ $(CHANGE)-unit: $(CHANGE)-source
 	  [ -e $(CURDIR)/tests/unit/$$unit ] || echo $${unit%/Makefile}; done); \
 	[ -n "$$units" ] || { echo "$(CHANGE)-unit: the patch of $(CHANGE) adds no unit test" >&2; exit 1; }; \
 	for unit in $$units; do \
-	  $(MAKE) -s -C $(CHANGE_COPY)/tests/unit/$$unit run BUILD=$(CHANGE_UNIT_DIR)/$$unit LANES=$(LANES) \
+	  $(MAKE) -s -C $(CHANGE_COPY)/tests/unit/$$unit run BUILD=$(CHANGE_UNIT_DIR)/$$unit LANES=$(LANES) DEFINES='$(RTL_DEFINES)' \
 	    > $(CHANGE_LOGS)/unit_$$unit.log 2>&1 || { tail -n 30 $(CHANGE_LOGS)/unit_$$unit.log; exit 1; }; \
 	  grep -H 'unit test: PASS' $(CHANGE_LOGS)/unit_$$unit.log; \
 	done
