@@ -17,7 +17,7 @@ endif
 
 .PHONY: $(CHANGE)-source $(CHANGE)-synth $(CHANGE)-plan $(CHANGE) $(CHANGE)-checks $(CHANGE)-checks-bad $(CHANGE)-equiv \
 	$(CHANGE)-revision $(CHANGE)-bench $(CHANGE)-scan $(CHANGE)-signoff $(CHANGE)-unit $(CHANGE)-unit-bad $(CHANGE)-bench-bad \
-	$(CHANGE)-release-compare $(CHANGE)-supply-bad
+	$(CHANGE)-release-compare $(CHANGE)-supply-bad $(CHANGE)-mutants $(CHANGE)-mutants-bad
 
 # Patched copy of the RTL, the testbench, the model, the vectors and the unit tests, with its file
 # list and design file. The patch must apply exactly, so that it never lands on files that it was
@@ -157,6 +157,39 @@ $(CHANGE)-bench-bad: $(CHANGE)-source
 	fi; \
 	grep -m 1 '$(CHANGE_BENCH_BAD_MESSAGE)' $(CHANGE_BENCH_BAD_DIR)/counters.log \
 	  || { cat $(CHANGE_LOGS)/bench_bad.log; echo "$(CHANGE)-bench-bad: the counters run failed, but not on '$(CHANGE_BENCH_BAD_MESSAGE)'" >&2; exit 1; }
+
+# Hand-written mutants of the change's new logic in $(CHANGE_SOURCE)/mutants/, each applied to a fresh
+# copy of the patched copy and run against the test that kills.tsv names for it. Every mutant must
+# apply and be killed with its expected message.
+CHANGE_MUTANTS := $(CHANGE_SOURCE)/mutants
+CHANGE_MUTANTS_RUN = python3 eco/run_mutants.py $(CHANGE_COPY) $(1) $(2) --level $(LEVEL) --lanes $(LANES) \
+	--defines '$(RTL_DEFINES)'
+
+$(CHANGE)-mutants: $(CHANGE)-source
+	@[ -f $(CHANGE_MUTANTS)/kills.tsv ] || { echo "$(CHANGE)-mutants: $(CHANGE) has no $(CHANGE_MUTANTS)/kills.tsv" >&2; exit 1; }
+	@$(call CHANGE_MUTANTS_RUN,$(CHANGE_MUTANTS),$(CHANGE_DIR)/mutants) > $(CHANGE_LOGS)/mutants.log 2>&1; code=$$?; \
+	cat $(CHANGE_LOGS)/mutants.log; exit $$code
+
+# The mutant run must fail on a table with a mutant that its test lets live, a mutant that its test
+# kills with another message, and a patch whose context no longer matches the copy. The three are
+# made from revision 0x02's mutants: the status counter unit test drives gap_inc at the ports of
+# cfg_regs, so the gap rule's mutant in jerez_chn.sv lives through it.
+CHANGE_MUTANTS_BAD := $(CHANGE_DIR)/mutants_bad
+
+$(CHANGE)-mutants-bad: $(CHANGE)-source
+	@table=$(CHANGE_MUTANTS_BAD)/table; rm -rf $(CHANGE_MUTANTS_BAD) && mkdir -p $$table; \
+	cp $(CHANGE_MUTANTS)/gap_without_root_gate.patch $$table/survivor.patch && \
+	cp $(CHANGE_MUTANTS)/old_revision.patch $$table/wrong_message.patch && \
+	sed '0,/^ /s/^ /  /' $(CHANGE_MUTANTS)/gap_set_early.patch > $$table/not_applied.patch || exit 1; \
+	printf 'survivor\tunit status_counters\tunit test: FAIL\nwrong_message\tunit status_counters\tno such message\nnot_applied\tbench counters\tBENCH FAIL\n' \
+	  > $$table/kills.tsv; \
+	if $(call CHANGE_MUTANTS_RUN,$$table,$(CHANGE_MUTANTS_BAD)/work) > $(CHANGE_MUTANTS_BAD)/mutants.log 2>&1; then \
+	  cat $(CHANGE_MUTANTS_BAD)/mutants.log; echo "$(CHANGE)-mutants-bad: the mutant run passed its bad table" >&2; exit 1; \
+	fi; \
+	for expected in '^SURVIVED +survivor:' '^WRONG FAIL +wrong_message:' '^NOT APPLIED +not_applied:' '^mutants: FAIL, 0 of 3 killed'; do \
+	  grep -E "$$expected" $(CHANGE_MUTANTS_BAD)/mutants.log \
+	    || { cat $(CHANGE_MUTANTS_BAD)/mutants.log; echo "$(CHANGE)-mutants-bad: no line '$$expected'" >&2; exit 1; }; \
+	done
 
 $(CHANGE)-scan: $(CHANGE)
 	$(SCAN_CHECK) --netlist $(CHANGE_NETLIST) --chains $(CHANGE_CHAINS) --work $(CHANGE_DIR)/scan --name "scan-check $(CHANGE)"

@@ -1,0 +1,30 @@
+--- a/rtl/jerez_chn.sv
++++ b/rtl/jerez_chn.sv
+@@ -72,13 +72,26 @@
+ 
+   assign ring_reset_source_n = scan_mode ? rst_n : ring_rst_n;
+ 
++  logic core_reset_synced_n;
++  logic core_reset_stage;
++
+   reset_sync u_core_reset (
+     .clk       (clk),
+     .rst_in_n  (rst_n),
+     .scan_mode (scan_mode),
+-    .rst_out_n (core_rst_n)
++    .rst_out_n (core_reset_synced_n)
+   );
+ 
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      core_reset_stage <= 1'b0;
++    end else begin
++      core_reset_stage <= core_reset_synced_n;
++    end
++  end
++
++  assign core_rst_n = scan_mode ? rst_n : core_reset_stage;
++
+   reset_sync u_ring_reset (
+     .clk       (ring_clock),
+     .rst_in_n  (ring_reset_source_n),

@@ -1,0 +1,11 @@
+--- a/rtl/cfg_regs.sv
++++ b/rtl/cfg_regs.sv
+@@ -190,7 +190,7 @@
+       ADDR_FIRST_SUB: read_value[1:0] = first_sub;
+       ADDR_COMMIT: read_value[0] = commit_pending;
+       ADDR_GAP_COUNT: read_value[16:0] = {gap_lost, gap_count};
+-      ADDR_LATE_COUNT: read_value[16:0] = {late_lost, late_count};
++      ADDR_LATE_COUNT: read_value[16:0] = {gap_lost, late_count};
+       ADDR_DROP_COUNT: read_value[16:0] = {drop_lost, drop_count};
+       ADDR_REFUSE_COUNT: read_value[16:0] = {refuse_lost, refuse_count};
+       ADDR_NCO_FREQ0: read_value = nco_freq[0];

@@ -1,0 +1,12 @@
+--- a/rtl/cfg_regs.sv
++++ b/rtl/cfg_regs.sv
+@@ -363,6 +363,9 @@
+           gap_lost <= 1'b1;
+         end
+       end
++      if (gap_inc & count_lost(gap_count, 2'd1)) begin
++        gap_lost <= 1'b1;
++      end
+       if (is_write & (cmd_addr == ADDR_LATE_COUNT)) begin
+         late_count <= 16'd0;
+         late_lost <= 1'b0;
