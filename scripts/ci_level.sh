@@ -17,9 +17,11 @@ step signoff-function "" signoff run "$config" --only lock,design,bench,coverage
   --out "build/signoff/ci-function-$level"
 step bench-bad "" run_make bench-bad
 
-# Revision 0x02 on its patched copy: the bench through sign-off and the counters' unit test
+# Revision 0x02 on its patched copy: the bench through sign-off, the unit tests, and the
+# hand-written mutants of its new logic
 step change-bench "" run_make CHANGE=rev02 rev02-bench rev02-bench-bad
 step change-unit "" run_make CHANGE=rev02 rev02-unit rev02-unit-bad
+step change-mutants "" run_make CHANGE=rev02 rev02-mutants rev02-mutants-bad
 
 # Flow at full size through detailed routing
 step synthesis "" run_make synth
