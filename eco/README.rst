@@ -24,6 +24,10 @@ Each change has a folder ``eco/NAME/`` with three files:
    * - ``edits.tcl``
      - the edits of connections, sourced by ``eco/change.tcl``
 
+Revision 0x02 also holds ``mutants/``, hand-written mutants of its new
+logic with the tests that kill them (its change list, section *Tests of
+the patched copy*).
+
 ``eco/change.tcl`` is the layout stage that every change shares. It reads the
 base database, times it on our own extraction, and sources the change's
 ``edits.tcl`` inside an incremental global route. After the edits it stops
@@ -94,7 +98,8 @@ revision 0x02 is built with ``make CHANGE=rev02 rev02`` into
        scan shift through every chain of its netlist
    * - ``NAME-unit``
      - runs each unit test that the patch adds under ``tests/unit/``, in the
-       copy and against the copy's RTL, and fails when the patch adds none
+       copy and against the copy's RTL with the level's lane count and
+       defines, and fails when the patch adds none
    * - ``NAME-unit-bad``
      - the status counter unit test of the copy must fail on the base
        ``rtl/cfg_regs.sv`` with its message for ``LATE_COUNT`` at 65535 + 1
@@ -102,6 +107,14 @@ revision 0x02 is built with ``make CHANGE=rev02 rev02`` into
      - the copy's ``counters`` run, played by the testbench against the base
        RTL, must fail at its first ``GAP_COUNT`` read, which follows ADC gaps
        with every root gate closed
+   * - ``NAME-mutants``
+     - applies each mutant of ``eco/NAME/mutants/`` to a fresh copy of the
+       patched copy and runs the test that its ``kills.tsv`` names, which
+       must fail with the listed message. It fails when a mutant does not
+       apply or is not killed so
+   * - ``NAME-mutants-bad``
+     - the mutant run must fail on a surviving mutant, on a failure with
+       another message and on a patch that does not apply
    * - ``NAME-checks-bad``
      - the equivalence must fail on the base netlist, whose revision is not
        stepped, and the scan shift must fail on the change's netlist with the

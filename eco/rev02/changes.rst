@@ -356,3 +356,150 @@ least wire in all.
 The shortest chains do not all pass near ``u_regs``, so two links on
 ``jerez_chn`` add over a millimetre of wire. In shift mode at 20 MHz that
 costs nothing in setup and adds hold.
+
+Tests of the patched copy
+-------------------------
+
+Besides the bench runs of the specification, the patch adds two unit
+tests, which ``make CHANGE=rev02 rev02-unit`` runs in the copy.
+``tests/unit/status_counters`` drives ``cfg_regs`` at its ports through the
+saturation edges of every counter, and ``tests/unit/core_reset`` shows the
+core's first active edge after each reset.
+
+The first active edge
+~~~~~~~~~~~~~~~~~~~~~
+
+At revision 0x01 the ``resets`` run saw the core's first active edge in
+``GAP_COUNT``. An ADC gap in that edge and in the one before it counted 1,
+so a core released one edge early read 2 and one released late read 0. At
+revision 0x02 a gap counts only under an open root gate, and every band is
+disabled after a reset, so the read gives 0 whichever edge comes first. No
+other port shows the edge. A trigger in it only opens the burst, which the
+first load opens anyway, and the first ring access that the node accepts
+after a core reset executes 13 to 19 edges after it. We made two mutants of
+the core's reset synchronizer, one that releases the core after one flop
+and one after three. Both passed all eleven bench runs of the patched copy
+on both levels, and the base bench's ``resets`` run failed on both against
+the base RTL, reading 2 and 0.
+
+``tests/unit/core_reset`` therefore reads the sweep control's burst flag
+(``u_sweep.burst_open``) by its hierarchical name. It drives the level's
+top at its ports and, after a core reset and after both resets together,
+gives one trigger of subpulse 0 either at the first active edge (the third
+rising edge of ``clk`` after ``rst_n`` rises) or one edge before it. The
+flag must be set after the first and clear after the second, and a ring
+reset alone must leave it set. Both mutants of the synchronizer fail it.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mutant is a small patch in ``eco/rev02/mutants/``, and ``kills.tsv``
+names the test that must kill it and a pattern of the failure line it must
+print. ``make CHANGE=rev02 rev02-mutants`` applies each patch without fuzz
+to a fresh copy of the patched copy in ``build/LEVEL/eco_rev02/mutants/``
+and runs that one test there, either a unit test of the copy or one bench
+run built from the copy's RTL and testbench. The whole bench takes about
+15 s, but each mutant needs a build of its own, so it gets only the run
+that reaches it. The target fails if a patch does not apply, or a mutant
+survives, fails on another message, fails to build or runs past 900 s.
+``rev02-mutants-bad`` must see it fail on a table with each of these
+cases: the gap rule's mutant under the status counter unit test (which
+drives ``gap_inc`` itself, so the mutant lives), the old revision with a
+message that its test does not print, and a patch with one context line
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants
+     - change
+     - killed by
+   * - ``gap_without_root_gate``
+     - a gap counts every cycle with ``adc_valid`` low, as in revision 0x01
+     - bench ``counters``, first ``GAP_COUNT`` read after gaps in standby
+   * - ``gap_without_band2``
+     - the gap rule leaves out band 2's root gate
+     - bench ``counters``, the flag read after 65,536 gaps with band 2 alone
+   * - ``gap_working_enable``
+     - the gap rule takes the working enables instead of the root gates
+     - bench ``counters``, the count that must stop after a ``BAND_EN``
+       write in frame cycle 3
+   * - ``gap_set_early``, ``late_set_early``, ``drop_set_early``,
+       ``refuse_set_early``
+     - the flag sets on a sum of 65535, one count early
+     - bench ``counters`` for ``GAP_COUNT``, the unit test's read at 65535
+       for the others
+   * - ``gap_set_late``, ``late_set_late``, ``drop_set_late``,
+       ``refuse_set_late``
+     - the flag sets only on a sum above 65536, which a step of 1 never
+       reaches
+     - bench ``counters`` for ``GAP_COUNT``, the unit test's read after
+       65535 + 1 for the others
+   * - ``late_set_all_ones``
+     - ``LATE_COUNT``'s flag sets on any increment at exactly 65535
+     - unit test, 65534 + 2
+   * - ``gap_no_hold``, ``late_no_hold``, ``drop_no_hold``,
+       ``refuse_no_hold``
+     - the flag clears itself at the next edge
+     - bench ``counters`` for ``GAP_COUNT``, the unit test for the others
+   * - ``gap_set_over_clear``, ``late_set_over_clear``,
+       ``drop_set_over_clear``
+     - a set wins over the counter's clear in the same edge
+     - bench ``counters`` for ``GAP_COUNT``, the unit test for the others
+   * - ``late_clear_keeps_flag``
+     - a write to 0x05 clears ``LATE_COUNT`` but not its flag
+     - unit test
+   * - ``drop_cleared_by_gap_write``
+     - a write to 0x04 clears ``DROP_COUNT``'s flag as well
+     - unit test
+   * - ``refuse_flag_without_reset``
+     - the core reset leaves ``REFUSE_COUNT``'s flag alone
+     - unit test
+   * - ``gap_flag_at_0x05``
+     - 0x05 reads ``GAP_COUNT``'s flag in bit 16
+     - bench ``counters``, the ``LATE_COUNT`` read with only the gap flag
+       set
+   * - ``refuse_flag_at_0x06``
+     - 0x06 reads ``REFUSE_COUNT``'s flag in bit 16
+     - unit test
+   * - ``flag_into_held_word``
+     - bit 16 of a held response word sets when the addressed flag sets
+     - bench ``counters``, the read whose answer is on its way when the
+       flag sets (F4)
+   * - ``old_revision``
+     - ``METAL_REVISION`` stays 8'h01
+     - unit test, the ``ID`` read
+   * - ``core_reset_early``, ``core_reset_late``
+     - the core's reset is released after one or three flops
+     - ``tests/unit/core_reset``
+
+All 28 mutants were killed on both levels. With its bad case the target
+took 263 s on ``jerez_chn`` and 322 s on ``jerez_chn_l6``, each level run
+alone on a machine shared with other jobs. The landing checks run it after
+each level's unit tests.
+
+Weaknesses
+~~~~~~~~~~
+
+- The first run of the mutants left one alive: ``drop_set_early`` passed
+  the unit test, which read neither ``DROP_COUNT`` nor ``GAP_COUNT`` at
+  65535. The unit test now reads each counter there before its first lost
+  count.
+- A set of ``REFUSE_COUNT``'s flag that wins over its clear has no mutant.
+  A refused access ends its own command, and the node keeps one command in
+  flight, so the clear of 0x07 never meets the refusal's carry at the
+  ports. The rule is read from the RTL only.
+- Only the ``counters`` run reaches ``GAP_COUNT``'s flag, the gap rule and
+  the held response word. The unit test drives ``gap_inc`` itself and
+  takes each response at its acknowledge.
+- The core reset test reads an internal name, so it runs on the RTL alone.
+  On the changed netlists, where sign-off runs the bench, nothing shows the
+  first active edge at revision 0x02. The change leaves the cells of the
+  reset synchronizers as they are.
+- The patterns of the bench mutants name responses of the ``counters``
+  run by number, so a new generation of that case needs a new table.
+- The mutants take each rule once or once per counter. Only
+  ``REFUSE_COUNT``'s flag loses its reset, only ``DROP_COUNT``'s flag is
+  cleared by another counter's write, and no mutant puts a flag at an
+  address outside 0x04 to 0x07. They run on the patched RTL, never on a
+  netlist.
