@@ -25,6 +25,7 @@ METALS = [
     ("TopMetal2", 134, "TM2Fil"),
 ]
 ACTIV = 1
+MANUFACTURING_GRID = 0.005
 FILLER_PREFIX = "sg13g2_fill_"
 
 # Half the widest signal or clock wire, since keep-out nets are read as centre lines
@@ -233,6 +234,13 @@ for pin in re.split(r"\n    - ", pins_section):
             pin_keepout[layer].insert(box)
 
 
+grid = to_dbu(MANUFACTURING_GRID)
+
+
+def snap(value):
+    return int(round(value / grid)) * grid
+
+
 def shapes_of(layer_number, recursive):
     """The drawn shapes of a layer number, of the top cell alone or through the standard cells too,
     fill and marker datatypes apart. Macros are kept out by their outlines instead."""
@@ -253,14 +261,17 @@ def shapes_of(layer_number, recursive):
 def grid_fill(region, patterns, name):
     """Rectangles of each pattern (width, height, space) in turn, the first on a fixed grid and each
     later one in what the earlier ones left, keeping its space from them."""
+    # A later pass places its tiles from an origin of its own, which need not lie on the
+    # manufacturing grid, so every tile is moved to the nearest grid point. The region and the
+    # spaces are widened by one grid step first, so that no move breaks a space.
     boxes = []
-    target = region
+    target = region.sized(-grid)
     for step, (width, height, space) in enumerate(patterns):
         fill_cell = layout.create_cell(f"fill_{name}_{step}")
         tile = db.Box(0, 0, to_dbu(width), to_dbu(height))
         step_x = db.Vector(to_dbu(width + space), 0)
         step_y = db.Vector(0, to_dbu(height + space))
-        margin = db.Vector(to_dbu(space), to_dbu(space))
+        margin = db.Vector(to_dbu(space) + grid, to_dbu(space) + grid)
         origin = db.Point(die.left + to_dbu(space), die.bottom + to_dbu(space))
         # Polygons that took no tile come back apart from the rest of what is left
         remaining = db.Region()
@@ -272,6 +283,8 @@ def grid_fill(region, patterns, name):
             if instance.cell_index == fill_cell.cell_index():
                 for array in instance.cell_inst.each_trans():
                     box = tile.transformed(array)
+                    shift = db.Vector(snap(box.left) - box.left, snap(box.bottom) - box.bottom)
+                    box = box.moved(shift)
                     boxes.append((box.left, box.bottom, box.right, box.top))
         layout.delete_cell(fill_cell.cell_index())
     return sorted(boxes)
