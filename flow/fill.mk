@@ -69,3 +69,52 @@ fill-repeat: fill
 	  || { echo "FAIL fill-repeat: a second run of the fill gave other bytes" >&2; exit 1; }
 	@echo "PASS fill-repeat: a second run gave the same GDS and shapes ($$(sha256sum < $(FILL_GDS) | cut -c1-16))"
 	@rm -rf $(FILL_DIR)/repeat
+
+# The whole sign-off command on the filled layout, with the density rules, into build/signoff/LEVEL-filled.
+# Its verdict must be SIGNOFF PASS; an open verdict exits 3, so that the caller can tell it from a failure.
+FILL_SIGNOFF_CONFIG := signoff/$(LEVEL)_filled.toml
+FILL_SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)-filled
+FILL_SIGNOFF_JOBS := 8
+
+.PHONY: fill-signoff fill-rules fill-tm2-spacing fill-tm2-spacing-bad
+
+fill-signoff: fill
+	@mkdir -p $(BUILD)/signoff
+	/usr/bin/time -v -o $(FILL_SIGNOFF_OUT).time signoff run $(FILL_SIGNOFF_CONFIG) --record --out $(FILL_SIGNOFF_OUT) \
+	  -j $(FILL_SIGNOFF_JOBS) > $(FILL_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(FILL_SIGNOFF_OUT).log; exit 1; }
+	@grep -E 'Elapsed|Maximum resident' $(FILL_SIGNOFF_OUT).time
+	@tail -n 1 $(FILL_SIGNOFF_OUT).log
+	@tail -n 1 $(FILL_SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { grep -E '^(FAIL|OPEN)|^ +(fail|open) ' $(FILL_SIGNOFF_OUT).log; exit 3; }
+
+# The kit's extra rules with its density rules on the filled layout, alone: about an hour a level on
+# one core for most of it, so make signoff leaves them out
+FILL_RULES_OUT := $(BUILD)/signoff/$(LEVEL)-filled-rules
+
+fill-rules: fill
+	@mkdir -p $(BUILD)/signoff
+	/usr/bin/time -v -o $(FILL_RULES_OUT).time signoff run signoff/$(LEVEL)_filled_rules.toml --only drc --out $(FILL_RULES_OUT) \
+	  -j $(FILL_SIGNOFF_JOBS) > $(FILL_RULES_OUT).log 2>&1 || true
+	@grep -E 'Elapsed|Maximum resident' $(FILL_RULES_OUT).time
+	@grep -E '^(PASS|FAIL|OPEN) +drc|^ +(fail|open) ' $(FILL_RULES_OUT).log
+	@tail -n 1 $(FILL_RULES_OUT).log
+
+# TopMetal2 spacing on the filled DEF and GDS, with the base's bad cases on them
+FILL_MEASURE_DIR := $(FILL_DIR)/measure
+fill_measure = $(MAKE) -s --no-print-directory MEASURE_DIR=$(FILL_MEASURE_DIR) MEASURE_DB=$(FILL_DB) MEASURE_DEF=$(FILL_DEF) \
+	MEASURE_NETLIST=$(FILL_START)/$(FILL_CHANGE).v MEASURE_TREE_DB=$(FILL_DB)
+
+fill-tm2-spacing: fill
+	@mkdir -p $(FILL_MEASURE_DIR)
+	@$(fill_measure) tm2-spacing
+	@status=0; $(TM2_SPACING) --gds $(FILL_GDS) > $(FILL_MEASURE_DIR)/tm2_spacing_gds.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) tm2-spacing:' $(FILL_MEASURE_DIR)/tm2_spacing_gds.log || { cat $(FILL_MEASURE_DIR)/tm2_spacing_gds.log; status=1; }; \
+	exit $$status
+
+fill-tm2-spacing-bad: private MEASURE_DIR := $(FILL_MEASURE_DIR)
+fill-tm2-spacing-bad: fill
+	@mkdir -p $(FILL_MEASURE_DIR)
+	@$(fill_measure) tm2-spacing-bad
+	@python3 tests/cases/crowd_top_metal_gds.py $(FILL_GDS) $(FILL_MEASURE_DIR)/bad_crowd_top_metal.gds
+	@$(TM2_SPACING) --gds $(FILL_MEASURE_DIR)/bad_crowd_top_metal.gds > $(FILL_MEASURE_DIR)/bad_crowd_top_metal_gds.log 2>&1 || true
+	@$(call measure_bad,tm2-spacing,bad_crowd_top_metal_gds,wide pairs closer)
+	@rm -f $(FILL_MEASURE_DIR)/bad_crowd_top_metal.gds

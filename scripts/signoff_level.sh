@@ -1,45 +1,43 @@
 #!/usr/bin/env bash
-# Release 1.3 of one level: the 1.2 base rebuilt and shown equal to its release, revision 0x02 on
-# it, and the whole sign-off of the changed layout beside the project's own checks of it
+# Release 1.4 of one level: the 1.2 base and revision 0x02 rebuilt and shown equal to their
+# releases, the fill, the project's checks of the filled layout, and the whole sign-off of it.
+# The sign-off commands of both levels take turns, since two side by side outgrow the memory.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 level="$1"
-change=${CHANGE:-rev02}
 STEP_LOGS="build/ci/signoff-$level"
 source scripts/steps.sh
-run_make() { make -s LEVEL="$level" CHANGE="$change" "$@"; }
+run_make() { make -s LEVEL="$level" CHANGE=rev02 "$@"; }
 
-# Once the change is built, the steps that run side by side leave its stages alone, so that no two
-# makes check the same stage record at once
-after_change() {
-  make -s LEVEL="$level" CHANGE="$change" -o eco -o eco-gds -o "$change-source" -o "$change-plan" \
-    -o "$change" -o "$change-synth" "$@"
+# Once the fill is built, the steps that run side by side leave its stages and those before it alone
+after_fill() {
+  make -s LEVEL="$level" CHANGE=rev02 -o eco -o eco-gds -o rev02-source -o rev02-plan -o rev02 -o rev02-synth \
+    -o fill-start -o fill "$@"
 }
 
-# The base, which the change may only take when it equals release 1.2
+# The base and revision 0x02, which the fill may only take when they equal releases 1.2 and 1.3
 step layout "" run_make eco-gds
 step release-compare "" run_make release-compare release-compare-bad
+step change "" run_make rev02 rev02-synth rev02-supply-bad
+step change-release-compare "" run_make rev02-release-compare
 if [ "$failed" -gt 0 ]; then
   close_steps
   exit 1
 fi
 
-# The change stage and the patched copy's synthesis
-step change "" run_make "$change" "$change-synth" "$change-supply-bad"
+# The fill and what it may and may not change
+step fill "" run_make fill-critical-nets fill fill-repeat
+step fill-masks "" after_fill fill-masks fill-masks-bad
+step fill-density "" after_fill density GDS="build/$level/filled/filled.gds"
+step fill-timing "" after_fill fill-timing fill-timing-bad
+step fill-clocks "" after_fill fill-clock-skew fill-clock-slew
+step fill-tm2-spacing "" after_fill fill-tm2-spacing fill-tm2-spacing-bad
 
-# Our equivalence of the changed netlist first, while the machine is quieter
-step change-equivalence "" after_change "$change-checks" "$change-checks-bad"
+# Revision 0x02's own checks, which fill leaves as they are, beside the other level's sign-off
+step change-checks "" after_fill rev02-checks rev02-checks-bad rev02-unit rev02-unit-bad rev02-mutants
 
-# The sign-off command on the changed layout, and the hand-off views from its parasitics
-scripts/signoff_change_command.sh "$level" "$change" > "$STEP_LOGS/command.out" 2>&1 &
-command_job=$!
-
-# The project's other checks of the changed layout
-step change-unit "" after_change "$change-unit" "$change-unit-bad" "$change-bench-bad"
-step change-masks "" after_change "$change-masks" "$change-masks-bad"
-step change-own-checks "" after_change "$change-own-checks" "$change-own-checks-bad"
-
-wait "$command_job"
-take_counts "$STEP_LOGS/command.out" signoff-command
+# The sign-off command, one level at a time, and the hand-off views from its parasitics
+step signoff "${level}_filled:drc:rule/M2.j" flock build/ci/signoff-command.lock make -s LEVEL="$level" -o fill-start -o fill fill-signoff
+step views "" after_fill fill-views fill-views-check fill-views-check-bad
 
 close_steps
