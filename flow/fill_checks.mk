@@ -1,0 +1,69 @@
+# Timing of the layout with metal fill
+
+FILL_DIR := $(DESIGN_DIR)/filled
+FILL_DB ?= $(FILL_DIR)/filled.odb
+FILL_BASE_DB ?= $(DESIGN_DIR)/eco_rev02/rev02.odb
+FILL_CHECK_DIR ?= $(FILL_DIR)/timing
+FILL_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+FILL_CORNERS := slow fast
+fill_mode = $(word 1,$(subst :, ,$(1)))
+FILL_MODE_NAMES := $(foreach mode,$(FILL_MODES),$(call fill_mode,$(mode)))
+FILL_TIMING_INPUTS = scripts/fill_extract.tcl scripts/fill_timing.tcl scripts/fill_timing.py scripts/fill_capacitance.py \
+	$(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/kit.tcl
+
+.PHONY: fill-grounded fill-timing
+
+FILL_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl
+
+# $(call fill_extract,DB,TREATMENT,FOLDER): one extraction, none, drawn or grounded, into FOLDER/TREATMENT.spef
+fill_extract = log=$(3)/extract_$(2).log; \
+	$(FILL_ENV) FILL_DB=$(1) FILL=$(2) SPEF=$(3)/$(2).spef GROUNDED_DB=$(3)/grounded.odb $(PNR) scripts/fill_extract.tcl \
+	  > $$log 2>&1 || { tail -n 20 $$log; echo "FAIL $(4): the extraction $(2) of $(1) stopped, see $$log"; exit 1; }; \
+	grep '^fill extraction: $(2),' $$log || { echo "FAIL $(4): the extraction $(2) of $(1) ended early, see $$log"; exit 1; }
+
+# $(call fill_session,SCRIPT,MODE:SDC,CORNER,SPEF,DB,FOLDER,NAME,CHECK,SETTINGS): one mode at one corner
+fill_session = log=$(strip $(6))/$(strip $(7)).log; \
+	$(FILL_ENV) MODE=$(call fill_mode,$(2)) SDC=$(word 2,$(subst :, ,$(2))) CORNER=$(3) SPEF=$(4) TIMING_DB=$(5) $(9) \
+	  $(PNR) $(1) > $$log 2>&1 || { tail -n 20 $$log; echo "FAIL $(8): the session $(strip $(7)) stopped, see $$log"; exit 1; }
+
+# The filled layout with every fill shape a ground wire, with its extraction
+fill-grounded:
+	@$(call measure_need,fill-timing,$(FILL_DB) $(KIT_DIR)/kit.tcl)
+	@mkdir -p $(FILL_CHECK_DIR)
+	@$(call fill_extract,$(FILL_DB),grounded,$(FILL_CHECK_DIR),fill-timing)
+
+# Hand-off parasitics of each corner, without fill and with grounded fill. The kit's rules hold
+# one nominal model, so every corner's file is a link to the same extraction.
+fill_spef_views = corners=$$(echo 'source $(KIT_DIR)/kit.tcl; puts [lmap key $$CORNERS { set [string toupper $$key]_CORNER }]' | tclsh); \
+	[ -n "$$corners" ] || { echo "FAIL fill-timing: the kit set-up names no corner"; exit 1; }; \
+	for corner in $$corners; do \
+	  ln -f $(1)/none.spef $(1)/$(TOP)_$$corner.spef && ln -f $(1)/grounded.spef $(1)/$(TOP)_$${corner}_fill.spef || exit 1; \
+	done
+
+# $(call fill_timing_sessions,FOLDER): every mode and corner on both extractions
+fill_timing_sessions = $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(foreach extraction,none grounded,\
+	  $(call fill_session,scripts/fill_timing.tcl,$(mode),$(corner),$(1)/$(extraction).spef,$(FILL_DB),$(1),\
+	    $(call fill_mode,$(mode))_$(corner)_$(extraction),fill-timing,EXTRACTION=$(extraction) \
+	    ENDPOINTS=$(1)/$(call fill_mode,$(mode))_$(corner)_$(extraction).tsv \
+	    PATH_NETS=$(1)/$(call fill_mode,$(mode))_$(corner)_$(extraction).nets); \
+	  grep '^fill timing:' $$log > /dev/null || { echo "FAIL fill-timing: no slack in $$log"; exit 1; };)))
+
+# $(call fill_timing_judge,FOLDER): the verdict, into FOLDER/fill_timing.log
+fill_timing_judge = status=0; python3 scripts/fill_timing.py --folder $(1) --modes $(FILL_MODE_NAMES) \
+	  --corners $(FILL_CORNERS) --report $(1)/fill_timing.txt > $(1)/fill_timing.log 2>&1 || status=$$?; \
+	cat $(1)/fill_timing.log; \
+	grep -q -E '^(PASS|FAIL) fill-timing:' $(1)/fill_timing.log || { echo "FAIL fill-timing: no verdict from $(1)"; status=1; }; \
+	exit $$status
+
+fill-timing: fill-grounded
+	@$(call measure_need,fill-timing,$(FILL_TIMING_INPUTS))
+	@rm -f $(FILL_CHECK_DIR)/*.tsv $(FILL_CHECK_DIR)/*.nets $(FILL_CHECK_DIR)/fill_timing.*
+	@$(call fill_extract,$(FILL_DB),none,$(FILL_CHECK_DIR),fill-timing)
+	@$(call fill_extract,$(FILL_DB),drawn,$(FILL_CHECK_DIR),fill-timing)
+	@$(call fill_spef_views,$(FILL_CHECK_DIR))
+	@$(call fill_timing_sessions,$(FILL_CHECK_DIR))
+	@python3 scripts/fill_capacitance.py --without $(FILL_CHECK_DIR)/none.spef --with $(FILL_CHECK_DIR)/grounded.spef \
+	  --drawn $(FILL_CHECK_DIR)/drawn.spef --path-nets $(FILL_CHECK_DIR)/func_slow_grounded.nets \
+	  --report $(FILL_CHECK_DIR)/fill_capacitance.txt || { echo "FAIL fill-timing: no capacitance record"; exit 1; }
+	@rm -f $(FILL_CHECK_DIR)/drawn.spef
+	@$(call fill_timing_judge,$(FILL_CHECK_DIR))
