@@ -27,6 +27,9 @@ EQUIV_RUN = : $(EQUIV_VERSION); \
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 PNR = laypnr -no_init -threads $(THREADS) -exit
 
+# The router's extraction refuses a layout in which a net's metal touches another net's, and says so
+PNR_SHORT_MESSAGE := touches metal of another net
+
 # Simulation: four-state runs, and Verilator's options and harnesses
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM = poppy sim
