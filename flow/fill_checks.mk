@@ -11,7 +11,7 @@ FILL_MODE_NAMES := $(foreach mode,$(FILL_MODES),$(call fill_mode,$(mode)))
 FILL_TIMING_INPUTS = scripts/fill_extract.tcl scripts/fill_timing.tcl scripts/fill_timing.py scripts/fill_capacitance.py \
 	$(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/kit.tcl
 
-.PHONY: fill-grounded fill-timing
+.PHONY: fill-grounded fill-timing fill-timing-bad
 
 FILL_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl
 
@@ -67,3 +67,38 @@ fill-timing: fill-grounded
 	  --report $(FILL_CHECK_DIR)/fill_capacitance.txt || { echo "FAIL fill-timing: no capacitance record"; exit 1; }
 	@rm -f $(FILL_CHECK_DIR)/drawn.spef
 	@$(call fill_timing_judge,$(FILL_CHECK_DIR))
+
+# The check must fail on a copy of the grounded-fill extraction in which the largest net of the
+# worst setup path of func at the slow corner carries 20 times its ground capacitance, which puts
+# that path below 0, and must stop on a copy of the filled layout with one more fill square laid
+# on a wire of that path. Both start from the folder of fill-timing.
+FILL_BAD_DIR = $(FILL_CHECK_DIR)/bad
+FILL_LOADED_DIR = $(FILL_BAD_DIR)/loaded
+FILL_SHORT_DIR = $(FILL_BAD_DIR)/short
+FILL_WORST_NETS = $(FILL_CHECK_DIR)/func_slow_grounded.nets
+
+fill-timing-bad:
+	@$(call measure_need,fill-timing,$(FILL_DB) $(FILL_CHECK_DIR)/grounded.spef $(FILL_WORST_NETS) $(KIT_DIR)/kit.tcl)
+	@rm -rf $(FILL_BAD_DIR) && mkdir -p $(FILL_LOADED_DIR) $(FILL_SHORT_DIR)
+	@python3 tests/cases/load_fill_net.py $(FILL_CHECK_DIR)/grounded.spef $(FILL_WORST_NETS) 20 $(FILL_LOADED_DIR)/grounded.spef
+	@for table in $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(foreach extraction,none grounded,\
+	    $(call fill_mode,$(mode))_$(corner)_$(extraction)))); do \
+	  [ $$table = func_slow_grounded ] || ln -s $(abspath $(FILL_CHECK_DIR))/$$table.tsv $(FILL_LOADED_DIR)/$$table.tsv; \
+	done
+	@$(call fill_session,scripts/fill_timing.tcl,$(word 1,$(FILL_MODES)),slow,$(FILL_LOADED_DIR)/grounded.spef,$(FILL_DB),\
+	  $(FILL_LOADED_DIR),func_slow_grounded,fill-timing,EXTRACTION=grounded ENDPOINTS=$(FILL_LOADED_DIR)/func_slow_grounded.tsv \
+	  PATH_NETS=$(FILL_LOADED_DIR)/func_slow_grounded.nets); grep '^fill timing:' $$log
+	@( $(call fill_timing_judge,$(FILL_LOADED_DIR)) ) > /dev/null || true
+	@if grep -q '^PASS fill-timing:' $(FILL_LOADED_DIR)/fill_timing.log; then echo "fill-timing passed the loaded net" >&2; exit 1; fi
+	@grep -E '^FAIL fill-timing:.* [1-9][0-9]* of [0-9]+ endpoint checks below 0 ns' $(FILL_LOADED_DIR)/fill_timing.log \
+	  || { echo "fill-timing did not fail on the slack of the loaded net" >&2; exit 1; }
+	@$(FILL_ENV) SOURCE_DB=$(FILL_DB) TARGET_DB=$(FILL_SHORT_DIR)/filled.odb PATH_NETS=$(FILL_WORST_NETS) \
+	  $(PNR) tests/cases/short_fill.tcl > $(FILL_SHORT_DIR)/make.log 2>&1 || { tail -n 20 $(FILL_SHORT_DIR)/make.log; exit 1; }
+	@grep '^short fill:' $(FILL_SHORT_DIR)/make.log
+	@if ( $(call fill_extract,$(FILL_SHORT_DIR)/filled.odb,grounded,$(FILL_SHORT_DIR),fill-timing) ) > $(FILL_SHORT_DIR)/check.log 2>&1; then \
+	  echo "fill-timing took a fill square on a signal wire" >&2; exit 1; \
+	fi
+	@grep '^FAIL fill-timing: the extraction grounded' $(FILL_SHORT_DIR)/check.log
+	@grep -E -m 1 '$(PNR_SHORT_MESSAGE)' $(FILL_SHORT_DIR)/extract_grounded.log \
+	  || { echo "fill-timing stopped on the short copy, but not on the short" >&2; exit 1; }
+	@rm -f $(FILL_LOADED_DIR)/grounded.spef $(FILL_SHORT_DIR)/filled.odb $(FILL_SHORT_DIR)/grounded.odb
