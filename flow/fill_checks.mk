@@ -1,4 +1,4 @@
-# Timing of the layout with metal fill
+# Timing of the layout with metal fill, and the nets that the fill keeps a wider space from
 
 FILL_DIR := $(DESIGN_DIR)/filled
 FILL_DB ?= $(FILL_DIR)/filled.odb
@@ -11,7 +11,7 @@ FILL_MODE_NAMES := $(foreach mode,$(FILL_MODES),$(call fill_mode,$(mode)))
 FILL_TIMING_INPUTS = scripts/fill_extract.tcl scripts/fill_timing.tcl scripts/fill_timing.py scripts/fill_capacitance.py \
 	$(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/kit.tcl
 
-.PHONY: fill-grounded fill-timing fill-timing-bad
+.PHONY: fill-critical-nets fill-grounded fill-timing fill-timing-bad
 
 FILL_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl
 
@@ -102,3 +102,25 @@ fill-timing-bad:
 	@grep -E -m 1 '$(PNR_SHORT_MESSAGE)' $(FILL_SHORT_DIR)/extract_grounded.log \
 	  || { echo "fill-timing stopped on the short copy, but not on the short" >&2; exit 1; }
 	@rm -f $(FILL_LOADED_DIR)/grounded.spef $(FILL_SHORT_DIR)/filled.odb $(FILL_SHORT_DIR)/grounded.odb
+
+# Nets that the fill keeps a wider space from, on the layout before fill: every net of a path with
+# less setup slack at the slow corner, or less hold slack at the fast corner, in either mode, and
+# every clock net
+FILL_CRITICAL_DIR := $(FILL_DIR)/critical
+FILL_KEEPOUT_NETS ?= $(FILL_DIR)/fill_keepout_nets.txt
+FILL_SETUP_SLACK_NS := 1.2
+FILL_HOLD_SLACK_NS := 0.13
+
+fill-critical-nets:
+	@$(call measure_need,fill-critical-nets,$(FILL_BASE_DB) $(KIT_DIR)/kit.tcl)
+	@rm -rf $(FILL_CRITICAL_DIR) && mkdir -p $(FILL_CRITICAL_DIR)
+	@$(call fill_extract,$(FILL_BASE_DB),none,$(FILL_CRITICAL_DIR),fill-critical-nets)
+	@$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+	  $(call fill_session,scripts/fill_critical_nets.tcl,$(mode),$(corner),$(FILL_CRITICAL_DIR)/none.spef,$(FILL_BASE_DB),\
+	    $(FILL_CRITICAL_DIR),nets_$(call fill_mode,$(mode))_$(corner),fill-critical-nets,\
+	    NETS_TABLE=$(FILL_CRITICAL_DIR)/nets_$(call fill_mode,$(mode))_$(corner).tsv); \
+	  grep '^critical nets:' $$log;))
+	@python3 scripts/fill_critical_nets.py --folder $(FILL_CRITICAL_DIR) --modes $(FILL_MODE_NAMES) \
+	  --setup-corner slow --hold-corner fast --setup-ns $(FILL_SETUP_SLACK_NS) --hold-ns $(FILL_HOLD_SLACK_NS) \
+	  --output $(FILL_KEEPOUT_NETS) --report $(FILL_CRITICAL_DIR)/fill_critical_nets.txt
+	@rm -f $(FILL_CRITICAL_DIR)/none.spef
