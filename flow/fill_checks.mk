@@ -1,4 +1,6 @@
-# Timing of the layout with metal fill, and the nets that the fill keeps a wider space from
+# Timing, clock skew and clock slew of the layout with metal fill, and the nets that the fill keeps
+# a wider space from. The clock targets take the measurement macros of scripts/measure.mk and
+# flow/change_checks.mk.
 
 FILL_DIR := $(DESIGN_DIR)/filled
 FILL_DB ?= $(FILL_DIR)/filled.odb
@@ -11,7 +13,7 @@ FILL_MODE_NAMES := $(foreach mode,$(FILL_MODES),$(call fill_mode,$(mode)))
 FILL_TIMING_INPUTS = scripts/fill_extract.tcl scripts/fill_timing.tcl scripts/fill_timing.py scripts/fill_capacitance.py \
 	$(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/kit.tcl
 
-.PHONY: fill-critical-nets fill-grounded fill-timing fill-timing-bad
+.PHONY: fill-critical-nets fill-grounded fill-timing fill-timing-bad fill-clock-skew fill-clock-slew
 
 FILL_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl
 
@@ -124,3 +126,22 @@ fill-critical-nets:
 	  --setup-corner slow --hold-corner fast --setup-ns $(FILL_SETUP_SLACK_NS) --hold-ns $(FILL_HOLD_SLACK_NS) \
 	  --output $(FILL_KEEPOUT_NETS) --report $(FILL_CRITICAL_DIR)/fill_critical_nets.txt
 	@rm -f $(FILL_CRITICAL_DIR)/none.spef
+
+# Clock skew and insertion, and clock slew against the layout before fill, each on the grounded
+# copy with its own extraction. The skew of the layout before fill is measured beside it.
+FILL_GROUNDED_DB = $(FILL_CHECK_DIR)/grounded.odb
+FILL_CLOCK_DIR = $(FILL_CHECK_DIR)/clock
+
+fill-clock-skew: fill-grounded
+	@$(MAKE) -s --no-print-directory clock-skew MEASURE_DB=$(FILL_BASE_DB) MEASURE_DIR=$(FILL_CLOCK_DIR)/base > /dev/null || true
+	@base=$$(grep -E '^(PASS|FAIL) clock-skew:' $(FILL_CLOCK_DIR)/base/clock_skew.log) \
+	  || { echo "FAIL clock-skew: no figure of $(FILL_BASE_DB)"; exit 1; }; echo "before fill: $$base"
+	@$(MAKE) -s --no-print-directory clock-skew MEASURE_DB=$(FILL_GROUNDED_DB) MEASURE_DIR=$(FILL_CLOCK_DIR)
+
+fill-clock-slew: private MEASURE_DIR := $(FILL_CLOCK_DIR)
+fill-clock-slew: fill-grounded
+	@mkdir -p $(FILL_CLOCK_DIR)
+	@$(call measure_need,clock-slew,$(FILL_BASE_DB) $(KIT_DIR)/kit.tcl)
+	@$(call clock_slew_reference,$(FILL_BASE_DB),base_clock_slew)
+	@$(call measure_run,clock-slew,scripts/clock_slew.tcl,clock_slew,\
+	  MEASURE_DB=$(FILL_GROUNDED_DB) CLOCK_SLEW_REFERENCE=$(FILL_CLOCK_DIR)/base_clock_slew.tsv)
