@@ -648,6 +648,123 @@ Liberty and SPEF carry that corner's parasitics. Without it every corner
 gets one extraction with the kit's nominal rules. A named folder that
 lacks a corner's SPEF stops the views before any session starts.
 
+Metal fill
+~~~~~~~~~~
+
+Release 1.4 adds floating metal fill inside the outline on Metal1 to Metal5
+and both top metals (datatype 22 in the GDS). The filled database,
+``build/LEVEL/filled/filled.odb``, holds the netlist and wires of revision
+0x02 with every fill shape as a fill object. The extraction counts fill
+objects only in part (*Tools*, section *Metal fill*), so the fill checks in
+``flow/fill_checks.mk`` take a copy in which every fill shape is a wire of
+VSS. Grounded fill gives each wire at least the capacitance that floating
+fill would, so setup is judged with it.
+
+``make fill-timing`` extracts the filled database without the fill, with the
+fill objects as they are (for the record only) and with grounded fill. It
+then times each mode at the slow and the fast corner on the extraction
+without fill and on the grounded one, each in a session of its own. A
+session loads one corner only, so that the clock latencies that the hold
+checks at the fast corner see are that corner's own. Each endpoint is judged on the worse of its two slacks, for setup
+and hold in every mode and corner, so setup at the slow corner counts the
+grounded fill and hold at the fast corner takes the worse of both. The
+check fails below 0 ns, on a missing input, a stopped session or a table
+line it can't read, and ends with one ``PASS fill-timing:`` or ``FAIL
+fill-timing:`` line that gives every worst slack without and with fill. Its
+folder, ``build/LEVEL/filled/timing/``, holds the slack table with the worst
+endpoints (``fill_timing.txt``), the capacitance of the worst setup path's
+nets and of the nets that gain most (``fill_capacitance.txt``), and for each
+corner of the kit ``TOP_CORNER.spef`` and ``TOP_CORNER_fill.spef``. The
+kit's rules hold one nominal model, so those are links to the same two
+extractions. ``FILL_DB`` names another filled database.
+
+``make fill-timing-bad`` must see the check fail on a copy of the grounded
+extraction in which the largest net of the worst setup path carries 20
+times its ground capacitance, and stop on a copy of the filled database with
+one more fill square laid on a wire of that path, which the extraction
+refuses as a short. ``make fill-clock-skew`` and ``make fill-clock-slew``
+run the skew and slew checks on the grounded copy, the skew beside that of
+the database before fill and the slew against 105% of its worst.
+
+``make fill-critical-nets`` runs on ``eco_rev02/rev02.odb`` before any fill
+exists and writes ``build/LEVEL/filled/fill_keepout_nets.txt`` for the fill
+script, one DEF net name a line. It lists every net of a path with under
+1.2 ns of setup slack at the slow corner or under 0.13 ns of hold slack at
+the fast corner, in either mode, and every clock net. With the test fill
+below, no setup path under 1.2 ns lost more than 0.053 ns and no hold path
+under 0.13 ns more than 0.011 ns, while the largest losses anywhere were
+0.20 ns and 0.066 ns on paths with far more slack. The thresholds lie 0.09
+to 0.23 ns and about 0.03 ns above the levels' worst slacks, which keeps the
+list near a tenth of the signal wire. The report beside the list
+(``filled/critical/fill_critical_nets.txt``) gives the counts at other
+thresholds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets listed
+     - ``jerez_chn``
+     - ``jerez_chn_l6``
+   * - worst setup slack, slow corner
+     - 1.107 ns
+     - 0.966 ns
+   * - worst hold slack, fast corner
+     - 0.096 ns
+     - 0.100 ns
+   * - setup slack under 1.2 ns
+     - 1,554
+     - 6,840
+   * - hold slack under 0.13 ns
+     - 1,723
+     - 1,023
+   * - clock nets
+     - 6,372
+     - 5,331
+   * - all listed, share of the signal wire
+     - 8,402, 8.3%
+     - 12,181, 10.8%
+
+The checks were run on a test fill of each level's revision 0x02 layout,
+before the release fill existed: 2 um squares at a 3.5 um pitch on Metal1
+and Metal2 and at 4 um on Metal3 to Metal5, and 5 um squares at 8.05 um on
+the top metals, each 0.42 um from every drawn shape. A second test fill
+left out every square within 2 um of a listed net on its own layer and on
+the layers above and below. Keeping 2 um on the net's own layer alone
+brought the slew of ``jerez_chn_l6`` down from 0.2499 ns to 0.2492 ns only,
+so the clock nets take the fill above and below them most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``jerez_chn``: none, test fill, with keep-out
+     - ``jerez_chn_l6``: none, test fill, with keep-out
+   * - fill squares
+     - 0, 531,118, 448,367
+     - 0, 486,371, 404,062
+   * - capacitance of all nets
+     - 1024.4, 1066.2, 1055.0 pF
+     - 841.7, 877.5, 866.9 pF
+   * - worst setup slack, func, slow
+     - 1.107, 1.077, 1.103 ns
+     - 0.966, 0.937, 0.960 ns
+   * - worst hold slack, fast
+     - 0.096, 0.099, 0.100 ns
+     - 0.100, 0.103, 0.100 ns
+   * - clock skew and latest insertion
+     - 0.413 and 2.552, 0.369 and 2.625, 0.411 and 2.562 ns
+     - 0.383 and 2.552, 0.353 and 2.611, 0.381 and 2.559 ns
+   * - worst clock slew
+     - 0.2998, 0.3224 (fails), 0.3021 ns
+     - 0.2369, 0.2499 (fails), 0.2387 ns
+
+Both test fills pass ``make fill-timing``, whose judged hold slack is the
+one without fill at every level. The first fails ``make fill-clock-slew``
+in 4 of 6 cases on ``jerez_chn`` and in all 6 on ``jerez_chn_l6``, where
+the fill raises ``ring_clk``'s slew at the slow corner from 0.170 ns to
+0.198 ns. ``fill-timing`` takes about a minute for a level and
+``fill-clock-slew`` two to three, and no session needs more than 3 GB.
+
 Run records
 ~~~~~~~~~~~
 
