@@ -1,0 +1,147 @@
+# Timing, clock skew and clock slew of the layout with metal fill, and the nets that the fill keeps
+# a wider space from. The clock targets take the measurement macros of scripts/measure.mk and
+# flow/change_checks.mk.
+
+FILL_DIR := $(DESIGN_DIR)/filled
+FILL_DB ?= $(FILL_DIR)/filled.odb
+FILL_BASE_DB ?= $(DESIGN_DIR)/eco_rev02/rev02.odb
+FILL_CHECK_DIR ?= $(FILL_DIR)/timing
+FILL_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+FILL_CORNERS := slow fast
+fill_mode = $(word 1,$(subst :, ,$(1)))
+FILL_MODE_NAMES := $(foreach mode,$(FILL_MODES),$(call fill_mode,$(mode)))
+FILL_TIMING_INPUTS = scripts/fill_extract.tcl scripts/fill_timing.tcl scripts/fill_timing.py scripts/fill_capacitance.py \
+	$(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/kit.tcl
+
+.PHONY: fill-critical-nets fill-grounded fill-timing fill-timing-bad fill-clock-skew fill-clock-slew
+
+FILL_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl
+
+# $(call fill_extract,DB,TREATMENT,FOLDER): one extraction, none, drawn or grounded, into FOLDER/TREATMENT.spef
+fill_extract = log=$(3)/extract_$(2).log; \
+	$(FILL_ENV) FILL_DB=$(1) FILL=$(2) SPEF=$(3)/$(2).spef GROUNDED_DB=$(3)/grounded.odb $(PNR) scripts/fill_extract.tcl \
+	  > $$log 2>&1 || { tail -n 20 $$log; echo "FAIL $(4): the extraction $(2) of $(1) stopped, see $$log"; exit 1; }; \
+	grep '^fill extraction: $(2),' $$log || { echo "FAIL $(4): the extraction $(2) of $(1) ended early, see $$log"; exit 1; }
+
+# $(call fill_session,SCRIPT,MODE:SDC,CORNER,SPEF,DB,FOLDER,NAME,CHECK,SETTINGS): one mode at one corner
+fill_session = log=$(strip $(6))/$(strip $(7)).log; \
+	$(FILL_ENV) MODE=$(call fill_mode,$(2)) SDC=$(word 2,$(subst :, ,$(2))) CORNER=$(3) SPEF=$(4) TIMING_DB=$(5) $(9) \
+	  $(PNR) $(1) > $$log 2>&1 || { tail -n 20 $$log; echo "FAIL $(8): the session $(strip $(7)) stopped, see $$log"; exit 1; }
+
+# The filled layout with every fill shape a ground wire, with its extraction
+fill-grounded:
+	@$(call measure_need,fill-timing,$(FILL_DB) $(KIT_DIR)/kit.tcl)
+	@mkdir -p $(FILL_CHECK_DIR)
+	@$(call fill_extract,$(FILL_DB),grounded,$(FILL_CHECK_DIR),fill-timing)
+
+# Hand-off parasitics of each corner, without fill and with grounded fill. The kit's rules hold
+# one nominal model, so every corner's file is a link to the same extraction.
+fill_spef_views = corners=$$(echo 'source $(KIT_DIR)/kit.tcl; puts [lmap key $$CORNERS { set [string toupper $$key]_CORNER }]' | tclsh); \
+	[ -n "$$corners" ] || { echo "FAIL fill-timing: the kit set-up names no corner"; exit 1; }; \
+	for corner in $$corners; do \
+	  ln -f $(1)/none.spef $(1)/$(TOP)_$$corner.spef && ln -f $(1)/grounded.spef $(1)/$(TOP)_$${corner}_fill.spef || exit 1; \
+	done
+
+# $(call fill_timing_sessions,FOLDER): every mode and corner on both extractions
+fill_timing_sessions = $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(foreach extraction,none grounded,\
+	  $(call fill_session,scripts/fill_timing.tcl,$(mode),$(corner),$(1)/$(extraction).spef,$(FILL_DB),$(1),\
+	    $(call fill_mode,$(mode))_$(corner)_$(extraction),fill-timing,EXTRACTION=$(extraction) \
+	    ENDPOINTS=$(1)/$(call fill_mode,$(mode))_$(corner)_$(extraction).tsv \
+	    PATH_NETS=$(1)/$(call fill_mode,$(mode))_$(corner)_$(extraction).nets); \
+	  grep '^fill timing:' $$log > /dev/null || { echo "FAIL fill-timing: no slack in $$log"; exit 1; };)))
+
+# $(call fill_timing_judge,FOLDER): the verdict, into FOLDER/fill_timing.log
+fill_timing_judge = status=0; python3 scripts/fill_timing.py --folder $(1) --modes $(FILL_MODE_NAMES) \
+	  --corners $(FILL_CORNERS) --report $(1)/fill_timing.txt > $(1)/fill_timing.log 2>&1 || status=$$?; \
+	cat $(1)/fill_timing.log; \
+	grep -q -E '^(PASS|FAIL) fill-timing:' $(1)/fill_timing.log || { echo "FAIL fill-timing: no verdict from $(1)"; status=1; }; \
+	exit $$status
+
+fill-timing: fill-grounded
+	@$(call measure_need,fill-timing,$(FILL_TIMING_INPUTS))
+	@rm -f $(FILL_CHECK_DIR)/*.tsv $(FILL_CHECK_DIR)/*.nets $(FILL_CHECK_DIR)/fill_timing.*
+	@$(call fill_extract,$(FILL_DB),none,$(FILL_CHECK_DIR),fill-timing)
+	@$(call fill_extract,$(FILL_DB),drawn,$(FILL_CHECK_DIR),fill-timing)
+	@$(call fill_spef_views,$(FILL_CHECK_DIR))
+	@$(call fill_timing_sessions,$(FILL_CHECK_DIR))
+	@python3 scripts/fill_capacitance.py --without $(FILL_CHECK_DIR)/none.spef --with $(FILL_CHECK_DIR)/grounded.spef \
+	  --drawn $(FILL_CHECK_DIR)/drawn.spef --path-nets $(FILL_CHECK_DIR)/func_slow_grounded.nets \
+	  --report $(FILL_CHECK_DIR)/fill_capacitance.txt || { echo "FAIL fill-timing: no capacitance record"; exit 1; }
+	@rm -f $(FILL_CHECK_DIR)/drawn.spef
+	@$(call fill_timing_judge,$(FILL_CHECK_DIR))
+
+# The check must fail on a copy of the grounded-fill extraction in which the largest net of the
+# worst setup path of func at the slow corner carries 20 times its ground capacitance, which puts
+# that path below 0, and must stop on a copy of the filled layout with one more fill square laid
+# on a wire of that path. Both start from the folder of fill-timing.
+FILL_BAD_DIR = $(FILL_CHECK_DIR)/bad
+FILL_LOADED_DIR = $(FILL_BAD_DIR)/loaded
+FILL_SHORT_DIR = $(FILL_BAD_DIR)/short
+FILL_WORST_NETS = $(FILL_CHECK_DIR)/func_slow_grounded.nets
+
+fill-timing-bad:
+	@$(call measure_need,fill-timing,$(FILL_DB) $(FILL_CHECK_DIR)/grounded.spef $(FILL_WORST_NETS) $(KIT_DIR)/kit.tcl)
+	@rm -rf $(FILL_BAD_DIR) && mkdir -p $(FILL_LOADED_DIR) $(FILL_SHORT_DIR)
+	@python3 tests/cases/load_fill_net.py $(FILL_CHECK_DIR)/grounded.spef $(FILL_WORST_NETS) 20 $(FILL_LOADED_DIR)/grounded.spef
+	@for table in $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(foreach extraction,none grounded,\
+	    $(call fill_mode,$(mode))_$(corner)_$(extraction)))); do \
+	  [ $$table = func_slow_grounded ] || ln -s $(abspath $(FILL_CHECK_DIR))/$$table.tsv $(FILL_LOADED_DIR)/$$table.tsv; \
+	done
+	@$(call fill_session,scripts/fill_timing.tcl,$(word 1,$(FILL_MODES)),slow,$(FILL_LOADED_DIR)/grounded.spef,$(FILL_DB),\
+	  $(FILL_LOADED_DIR),func_slow_grounded,fill-timing,EXTRACTION=grounded ENDPOINTS=$(FILL_LOADED_DIR)/func_slow_grounded.tsv \
+	  PATH_NETS=$(FILL_LOADED_DIR)/func_slow_grounded.nets); grep '^fill timing:' $$log
+	@( $(call fill_timing_judge,$(FILL_LOADED_DIR)) ) > /dev/null || true
+	@if grep -q '^PASS fill-timing:' $(FILL_LOADED_DIR)/fill_timing.log; then echo "fill-timing passed the loaded net" >&2; exit 1; fi
+	@grep -E '^FAIL fill-timing:.* [1-9][0-9]* of [0-9]+ endpoint checks below 0 ns' $(FILL_LOADED_DIR)/fill_timing.log \
+	  || { echo "fill-timing did not fail on the slack of the loaded net" >&2; exit 1; }
+	@$(FILL_ENV) SOURCE_DB=$(FILL_DB) TARGET_DB=$(FILL_SHORT_DIR)/filled.odb PATH_NETS=$(FILL_WORST_NETS) \
+	  $(PNR) tests/cases/short_fill.tcl > $(FILL_SHORT_DIR)/make.log 2>&1 || { tail -n 20 $(FILL_SHORT_DIR)/make.log; exit 1; }
+	@grep '^short fill:' $(FILL_SHORT_DIR)/make.log
+	@if ( $(call fill_extract,$(FILL_SHORT_DIR)/filled.odb,grounded,$(FILL_SHORT_DIR),fill-timing) ) > $(FILL_SHORT_DIR)/check.log 2>&1; then \
+	  echo "fill-timing took a fill square on a signal wire" >&2; exit 1; \
+	fi
+	@grep '^FAIL fill-timing: the extraction grounded' $(FILL_SHORT_DIR)/check.log
+	@grep -E -m 1 '$(PNR_SHORT_MESSAGE)' $(FILL_SHORT_DIR)/extract_grounded.log \
+	  || { echo "fill-timing stopped on the short copy, but not on the short" >&2; exit 1; }
+	@rm -f $(FILL_LOADED_DIR)/grounded.spef $(FILL_SHORT_DIR)/filled.odb $(FILL_SHORT_DIR)/grounded.odb
+
+# Nets that the fill keeps a wider space from, on the layout before fill: every net of a path with
+# less setup slack at the slow corner, or less hold slack at the fast corner, in either mode, and
+# every clock net
+FILL_CRITICAL_DIR := $(FILL_DIR)/critical
+FILL_KEEPOUT_NETS ?= $(FILL_DIR)/fill_keepout_nets.txt
+FILL_SETUP_SLACK_NS := 1.2
+FILL_HOLD_SLACK_NS := 0.13
+
+fill-critical-nets:
+	@$(call measure_need,fill-critical-nets,$(FILL_BASE_DB) $(KIT_DIR)/kit.tcl)
+	@rm -rf $(FILL_CRITICAL_DIR) && mkdir -p $(FILL_CRITICAL_DIR)
+	@$(call fill_extract,$(FILL_BASE_DB),none,$(FILL_CRITICAL_DIR),fill-critical-nets)
+	@$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+	  $(call fill_session,scripts/fill_critical_nets.tcl,$(mode),$(corner),$(FILL_CRITICAL_DIR)/none.spef,$(FILL_BASE_DB),\
+	    $(FILL_CRITICAL_DIR),nets_$(call fill_mode,$(mode))_$(corner),fill-critical-nets,\
+	    NETS_TABLE=$(FILL_CRITICAL_DIR)/nets_$(call fill_mode,$(mode))_$(corner).tsv); \
+	  grep '^critical nets:' $$log;))
+	@python3 scripts/fill_critical_nets.py --folder $(FILL_CRITICAL_DIR) --modes $(FILL_MODE_NAMES) \
+	  --setup-corner slow --hold-corner fast --setup-ns $(FILL_SETUP_SLACK_NS) --hold-ns $(FILL_HOLD_SLACK_NS) \
+	  --output $(FILL_KEEPOUT_NETS) --report $(FILL_CRITICAL_DIR)/fill_critical_nets.txt
+	@rm -f $(FILL_CRITICAL_DIR)/none.spef
+
+# Clock skew and insertion, and clock slew against the layout before fill, each on the grounded
+# copy with its own extraction. The skew of the layout before fill is measured beside it.
+FILL_GROUNDED_DB = $(FILL_CHECK_DIR)/grounded.odb
+FILL_CLOCK_DIR = $(FILL_CHECK_DIR)/clock
+
+fill-clock-skew: fill-grounded
+	@$(MAKE) -s --no-print-directory clock-skew MEASURE_DB=$(FILL_BASE_DB) MEASURE_DIR=$(FILL_CLOCK_DIR)/base > /dev/null || true
+	@base=$$(grep -E '^(PASS|FAIL) clock-skew:' $(FILL_CLOCK_DIR)/base/clock_skew.log) \
+	  || { echo "FAIL clock-skew: no figure of $(FILL_BASE_DB)"; exit 1; }; echo "before fill: $$base"
+	@$(MAKE) -s --no-print-directory clock-skew MEASURE_DB=$(FILL_GROUNDED_DB) MEASURE_DIR=$(FILL_CLOCK_DIR)
+
+fill-clock-slew: private MEASURE_DIR := $(FILL_CLOCK_DIR)
+fill-clock-slew: fill-grounded
+	@mkdir -p $(FILL_CLOCK_DIR)
+	@$(call measure_need,clock-slew,$(FILL_BASE_DB) $(KIT_DIR)/kit.tcl)
+	@$(call clock_slew_reference,$(FILL_BASE_DB),base_clock_slew)
+	@$(call measure_run,clock-slew,scripts/clock_slew.tcl,clock_slew,\
+	  MEASURE_DB=$(FILL_GROUNDED_DB) CLOCK_SLEW_REFERENCE=$(FILL_CLOCK_DIR)/base_clock_slew.tsv)
