@@ -75,6 +75,7 @@ include flow/layout.mk
 include flow/route.mk
 include flow/eco.mk
 include flow/fill.mk
+include flow/fill_checks.mk
 include flow/fill_masks.mk
 else
 floorplan place:

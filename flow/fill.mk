@@ -16,9 +16,9 @@ $(shell mkdir -p $(FILL_DIR))
 FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Activ
 
 # Keep-out nets: the clock tree's nets and those of the paths near their limit in the timing of
-# the unfilled layout, with a wider space beside them on their own layer and a space from their
-# footprint on the layers above and below
-FILL_KEEPOUT_NETS ?=
+# the unfilled layout (make fill-critical-nets, flow/fill_checks.mk), with a wider space beside
+# them on their own layer and a space from their footprint on the layers above and below
+FILL_KEEPOUT_NETS := $(FILL_DIR)/fill_keepout_nets.txt
 FILL_NET_SPACE := 1.0
 FILL_NET_SPACE_ADJACENT := 0.5
 
@@ -56,7 +56,7 @@ FILL_DB_RUN = : $(PNR_VERSION); KIT_SETUP=$(KIT_DIR)/kit.tcl BASE=$(FILL_START)/
 fill-start:
 	@$(MAKE) -s --no-print-directory CHANGE=$(FILL_CHANGE) $(FILL_CHANGE)-release-compare
 
-fill: fill-start
+fill: fill-start fill-critical-nets
 	$(call stage,$(FILL_DIR)/fill.record,$(FILL_INPUTS),$(FILL_OUTPUTS),$(call fill_run,$(FILL_GDS),$(FILL_SHAPES),$(FILL_REPORT),$(FILL_DIR)/fill.log))
 	$(call stage,$(FILL_DIR)/fill_db.record,flow/fill_db.tcl $(FILL_START)/$(FILL_CHANGE).odb $(FILL_SHAPES) $(FILL_DIR)/fill.record,\
 		$(FILL_DB) $(FILL_DEF),$(FILL_DB_RUN))

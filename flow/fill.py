@@ -169,7 +169,7 @@ if args.keepout_nets:
     for line in open(args.keepout_nets):
         line = line.strip()
         if line and not line.startswith("#"):
-            keepout_names.add(line.split()[0])
+            keepout_names.add(line.split()[0].replace("\\", ""))
 
 
 def unescape(name):

@@ -110,7 +110,10 @@ fill-timing-bad:
 # every clock net
 FILL_CRITICAL_DIR := $(FILL_DIR)/critical
 FILL_KEEPOUT_NETS ?= $(FILL_DIR)/fill_keepout_nets.txt
-FILL_SETUP_SLACK_NS := 1.2
+# With the clock tree's nets and the hold-critical nets alone kept clear, no path lost more than
+# 0.51 ns of setup slack at the slow corner (jerez_chn) or 0.066 ns of hold slack at the fast one,
+# so a path is kept clear where fill could take twice that loss from it
+FILL_SETUP_SLACK_NS := 1.0
 FILL_HOLD_SLACK_NS := 0.13
 
 fill-critical-nets:
