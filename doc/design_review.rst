@@ -380,3 +380,78 @@ The plan for revision 0x02, the first metal-only change on the release
      - the change stage's choice of each link from that slack, the whole
        sign-off run's shift-mode hold check at the fast corner, and the
        scan shift through every chain (``make CHANGE=rev02 rev02-scan``)
+
+Tape-out database, release 1.4
+------------------------------
+
+The findings on the plan for the filled layouts of release 1.4, with the fix
+taken and the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The kit's filler macros fill only inside a seal ring, which a
+       block lacks, so they leave its GDS unchanged. A seal-ring frame
+       drawn to make them run stays in the block, fills inside the
+       memories, and a GatPoly no-fill marker over a memory breaks
+       GFil.i. The layout tool's own fill can't draw Activ.
+     - high
+     - ``flow/fill.py`` draws the kit's fill pattern in KLayout into the
+       top cell, in a region taken from the database, and draws no marker
+       or no-fill layer.
+     - the density rules in the whole sign-off run of each filled layout
+       and in the extra-rules run, and ``make fill-masks`` (fill alone
+       added, on datatype 22)
+   * - G2
+     - The LEF obstructs the whole outline, so the chip's router keeps
+       only its minimum space from it, and block fill at the outline
+       breaks the chip's fill-to-metal rules (TM1Fil.c, MFil.c) beside
+       the block.
+     - high
+     - Fill stays inside the outline by 0.42 um on Metal1 to Metal5 and
+       3 um on the top metals, given in the integration notes.
+     - the distance of each fill layer from the outline, measured by
+       ``make fill-masks`` on each filled GDS
+   * - G3
+     - Fill that the timing does not see gates nothing, and grounded fill
+       overstates a data wire's capacitance, which is optimistic for
+       hold.
+     - high
+     - ``make fill-timing`` is a check of the project's own under its own
+       key in ``make signoff``: setup at the slow corner with grounded
+       fill, and hold at the fast corner per endpoint as the worse of the
+       extraction without and with grounded fill, in both modes. Both
+       parasitic files are handed off.
+     - ``make fill-timing`` on each filled layout, and
+       ``make fill-timing-bad``
+   * - G4
+     - Fill beside and over a long wire adds 5 to 10% of capacitance,
+       and with the netlist and wires frozen a path that then fails
+       cannot be mended.
+     - high
+     - The fill keeps 1.0 um from the clock tree's nets and from the nets
+       of paths within 1.0 ns of setup or 0.13 ns of hold slack, and
+       0.5 um from their footprint on the layers above and below. A fill
+       that fails its timing is changed, never the netlist or wires.
+     - ``make fill-critical-nets`` and ``make fill-timing``, with the
+       threshold and the nets listed in the flow document, section *Fill*
+   * - G5
+     - A later change that starts from the unfilled layout and keeps the
+       top metals in its frozen ``layers`` fails when its fill adds
+       TopMetal fill that its start lacks, and fill drawn again need not
+       repeat the released shapes.
+     - medium
+     - A later change starts from the filled database of the release
+       before it, its frozen table too. Metal1 to Metal5 fill is removed
+       around its wires and drawn again, and the top metals' and Activ
+       fill are carried over.
+     - the order in ``eco/README.rst``, section *The next change, on the
+       filled database*. It is shown on the next metal-only change, not
+       yet

@@ -648,35 +648,105 @@ Liberty and SPEF carry that corner's parasitics. Without it every corner
 gets one extraction with the kit's nominal rules. A named folder that
 lacks a corner's SPEF stops the views before any session starts.
 
-Metal fill
-~~~~~~~~~~
+Fill
+~~~~
 
-Release 1.4 adds floating metal fill inside the outline on Metal1 to Metal5
-and both top metals (datatype 22 in the GDS). The filled database,
-``build/LEVEL/filled/filled.odb``, holds the netlist and wires of revision
-0x02 with every fill shape as a fill object. The extraction counts fill
-objects only in part (*Tools*, section *Metal fill*), so the fill checks in
-``flow/fill_checks.mk`` take a copy in which every fill shape is a wire of
-VSS. Grounded fill gives each wire at least the capacitance that floating
-fill would, so setup is judged with it.
+Release 1.4 fills the layout of revision 0x02. ``make fill`` first runs the
+release comparison of revision 0x02 and stops unless its netlist, DEF and
+GDS equal the 1.3 hashes, so fill only ever lands on the released layout.
+``flow/fill.py`` then draws the fill in KLayout into the top cell of a copy
+of ``rev02.gds`` (``build/LEVEL/filled/filled.gds``), on datatype 22 of each
+layer, and lists the metal fill in ``fill_shapes.tsv``. ``flow/fill_db.tcl``
+puts that list into a copy of ``rev02.odb`` as fill objects and writes
+``filled.odb`` and ``filled.def``, so that the routing check of sign-off
+traces the same fill that the GDS holds. No marker or no-fill layer is
+drawn, no cell is added, and the same input gives the same bytes (``make
+fill-repeat`` runs the script twice and compares).
+
+The region of each layer comes from the database. The script takes the
+outline less each layer's fill-to-metal space (0.42 um on Metal1 to Metal5,
+3 um on the top metals), and removes every drawn shape of the layer grown
+by that space, the macros' outlines on the layers that a macro draws or its
+LEF obstructs (Metal1 to Metal4 for the kit's memories, so Metal5 and the
+top metals are filled over them), the signal pins grown by 2 um more for
+the chip's wire, and the keep-outs below. On Metal1 the fill stays outside
+every cell but the filler cells, whose only shapes are their rails, so no
+cell's own nets see it. Activ fill goes outside the rows and the macros, 1.5
+um inside the outline, and keeps the kit's Activ fill spaces from every
+front-end shape.
+
+Each layer takes the kit's fill pattern first (``MFil_size`` and
+``MFil_space``, 5 x 2 um at 1.2 um on Metal1 to Metal5, 10 x 5 um at 3 um
+on the top metals, 3.4 um squares at 1.6 um on Activ), with the long side
+along the layer's routing direction, then the same pattern again in what
+is left, and on Metal1 to Metal5 tiles of the kit's smallest fill width and
+space (1 um wide, 5, 2 and 1 um long, 0.42 um apart) in the gaps between
+wires. A trial on ``jerez_chn_l6`` without the narrow tiles and without
+keep-outs gave Metal2 9.8% of the outline, against 15.1% in the final fill.
+Every tile lands on the 5 nm grid.
+
+The keep-outs are the clock tree's nets (every net that the DEF marks
+``USE CLOCK``) and the nets that ``make fill-critical-nets`` lists from the
+timing of ``rev02.odb``: every net of a path with less than 1.0 ns of setup
+slack at the slow corner or 0.13 ns of hold slack at the fast corner, in
+either mode. The fill keeps 1.0 um from their wires on their own layer, and
+0.5 um from their footprint on the layers above and below. A first test
+fill of 2 um squares with a keep-out on the net's own layer alone raised the
+worst clock slew above 105% of the layout before fill on both levels. A
+trial of this script with only the clock and the hold nets kept clear lost
+up to 0.51 ns of setup slack at the slow corner and 0.066 ns of hold slack
+at the fast one, on paths with far more slack, so the thresholds are twice
+those losses.
+
+.. list-table:: Fill of release 1.4 (the final fill run, commit in the release record)
+   :header-rows: 1
+
+   * - figure
+     - ``jerez_chn``
+     - ``jerez_chn_l6``
+   * - keep-out nets, of them clock
+     - 6,990, 6,372
+     - 5,873, 5,331
+   * - fill shapes, metal and Activ
+     - 1,040,216 and 15,461
+     - 924,947 and 14,405
+   * - fill area, share of the outline, Metal1 to Metal5
+     - 9.9, 14.9, 14.7, 19.9, 33.0%
+     - 10.0, 15.1, 15.2, 21.1, 34.3%
+   * - TopMetal1, TopMetal2, Activ
+     - 29.1, 25.6, 3.5%
+     - 29.6, 25.8, 3.7%
+   * - fill script time
+     - 3 min 55 s
+     - 3 min 14 s
+
+Fill checks
+~~~~~~~~~~~
+
+The extraction counts fill objects only in part (*Tools*, section *Metal
+fill*), and the sign-off command's extraction not at all, so the fill
+checks in ``flow/fill_checks.mk`` take a copy of the filled database in
+which every fill shape is a special wire of VSS. Grounded fill gives each
+wire at least the capacitance that floating fill would.
 
 ``make fill-timing`` extracts the filled database without the fill, with the
 fill objects as they are (for the record only) and with grounded fill. It
 then times each mode at the slow and the fast corner on the extraction
 without fill and on the grounded one, each in a session of its own. A
 session loads one corner only, so that the clock latencies that the hold
-checks at the fast corner see are that corner's own. Each endpoint is judged on the worse of its two slacks, for setup
-and hold in every mode and corner, so setup at the slow corner counts the
-grounded fill and hold at the fast corner takes the worse of both. The
-check fails below 0 ns, on a missing input, a stopped session or a table
-line it can't read, and ends with one ``PASS fill-timing:`` or ``FAIL
-fill-timing:`` line that gives every worst slack without and with fill. Its
-folder, ``build/LEVEL/filled/timing/``, holds the slack table with the worst
+checks at the fast corner see are that corner's own. Each endpoint is
+judged on the worse of its two slacks, for setup and hold in every mode and
+corner, so setup at the slow corner counts the grounded fill and hold at the
+fast corner takes the worse of both. The check fails below 0 ns, on a
+missing input, a stopped session or a table line it can't read, and ends
+with one ``PASS fill-timing:`` or ``FAIL fill-timing:`` line that gives
+every worst slack without and with fill. Its folder,
+``build/LEVEL/filled/timing/``, holds the slack table with the worst
 endpoints (``fill_timing.txt``), the capacitance of the worst setup path's
 nets and of the nets that gain most (``fill_capacitance.txt``), and for each
 corner of the kit ``TOP_CORNER.spef`` and ``TOP_CORNER_fill.spef``. The
 kit's rules hold one nominal model, so those are links to the same two
-extractions. ``FILL_DB`` names another filled database.
+extractions.
 
 ``make fill-timing-bad`` must see the check fail on a copy of the grounded
 extraction in which the largest net of the worst setup path carries 20
@@ -684,86 +754,38 @@ times its ground capacitance, and stop on a copy of the filled database with
 one more fill square laid on a wire of that path, which the extraction
 refuses as a short. ``make fill-clock-skew`` and ``make fill-clock-slew``
 run the skew and slew checks on the grounded copy, the skew beside that of
-the database before fill and the slew against 105% of its worst.
+the database before fill and the slew against 105% of its worst. ``make
+fill-masks`` compares the filled GDS with ``rev02.gds`` layer by layer and
+datatype by datatype: every cell and every drawn shape must be unchanged,
+and the only additions fill on datatype 22 of the fill layers in the top
+cell, inside the outline by each layer's space and outside the macros on
+their layers. ``make density`` measures each layer over the outline and in
+the density windows of the kit's deck (800 um, stepped by 400 um).
 
-``make fill-critical-nets`` runs on ``eco_rev02/rev02.odb`` before any fill
-exists and writes ``build/LEVEL/filled/fill_keepout_nets.txt`` for the fill
-script, one DEF net name a line. It lists every net of a path with under
-1.2 ns of setup slack at the slow corner or under 0.13 ns of hold slack at
-the fast corner, in either mode, and every clock net. With the test fill
-below, no setup path under 1.2 ns lost more than 0.053 ns and no hold path
-under 0.13 ns more than 0.011 ns, while the largest losses anywhere were
-0.20 ns and 0.066 ns on paths with far more slack. The thresholds lie 0.09
-to 0.23 ns and about 0.03 ns above the levels' worst slacks, which keeps the
-list near a tenth of the signal wire. The report beside the list
-(``filled/critical/fill_critical_nets.txt``) gives the counts at other
-thresholds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - nets listed
-     - ``jerez_chn``
-     - ``jerez_chn_l6``
-   * - worst setup slack, slow corner
-     - 1.107 ns
-     - 0.966 ns
-   * - worst hold slack, fast corner
-     - 0.096 ns
-     - 0.100 ns
-   * - setup slack under 1.2 ns
-     - 1,554
-     - 6,840
-   * - hold slack under 0.13 ns
-     - 1,723
-     - 1,023
-   * - clock nets
-     - 6,372
-     - 5,331
-   * - all listed, share of the signal wire
-     - 8,402, 8.3%
-     - 12,181, 10.8%
-
-The checks were run on a test fill of each level's revision 0x02 layout,
-before the release fill existed: 2 um squares at a 3.5 um pitch on Metal1
-and Metal2 and at 4 um on Metal3 to Metal5, and 5 um squares at 8.05 um on
-the top metals, each 0.42 um from every drawn shape. A second test fill
-left out every square within 2 um of a listed net on its own layer and on
-the layers above and below. Keeping 2 um on the net's own layer alone
-brought the slew of ``jerez_chn_l6`` down from 0.2499 ns to 0.2492 ns only,
-so the clock nets take the fill above and below them most.
-
-.. list-table::
+.. list-table:: Fill checks of release 1.4 (the final fill run)
    :header-rows: 1
 
    * - figure
-     - ``jerez_chn``: none, test fill, with keep-out
-     - ``jerez_chn_l6``: none, test fill, with keep-out
-   * - fill squares
-     - 0, 531,118, 448,367
-     - 0, 486,371, 404,062
-   * - capacitance of all nets
-     - 1024.4, 1066.2, 1055.0 pF
-     - 841.7, 877.5, 866.9 pF
-   * - worst setup slack, func, slow
-     - 1.107, 1.077, 1.103 ns
-     - 0.966, 0.937, 0.960 ns
-   * - worst hold slack, fast
-     - 0.096, 0.099, 0.100 ns
-     - 0.100, 0.103, 0.100 ns
-   * - clock skew and latest insertion
-     - 0.413 and 2.552, 0.369 and 2.625, 0.411 and 2.562 ns
-     - 0.383 and 2.552, 0.353 and 2.611, 0.381 and 2.559 ns
-   * - worst clock slew
-     - 0.2998, 0.3224 (fails), 0.3021 ns
-     - 0.2369, 0.2499 (fails), 0.2387 ns
-
-Both test fills pass ``make fill-timing``, whose judged hold slack is the
-one without fill at every level. The first fails ``make fill-clock-slew``
-in 4 of 6 cases on ``jerez_chn`` and in all 6 on ``jerez_chn_l6``, where
-the fill raises ``ring_clk``'s slew at the slow corner from 0.170 ns to
-0.198 ns. ``fill-timing`` takes about a minute for a level and
-``fill-clock-slew`` two to three, and no session needs more than 3 GB.
+     - ``jerez_chn``
+     - ``jerez_chn_l6``
+   * - capacitance of all nets, without and with grounded fill
+     - 1024.4 and 1143.5 pF
+     - 841.7 and 944.4 pF
+   * - gain of the median net and of the 95th percentile
+     - 6.4% and 24.8%
+     - 7.0% and 26.1%
+   * - worst setup slack, func, slow, without and with fill
+     - 1.107 and 0.998 ns
+     - 0.966 and 0.891 ns
+   * - worst hold slack, fast, without and with fill
+     - 0.096 and 0.100 ns
+     - 0.100 and 0.102 ns
+   * - clock skew and latest insertion, before and with fill
+     - 0.413 and 2.552, 0.403 and 2.583 ns
+     - 0.383 and 2.552, 0.377 and 2.592 ns
+   * - worst clock slew, before and with fill
+     - 0.2998 and 0.3057 ns
+     - 0.2369 and 0.2408 ns
 
 Run records
 ~~~~~~~~~~~

@@ -584,13 +584,116 @@ no fault coverage figure was computed for it.
 Fill and density
 ----------------
 
-The block is drawn without metal fill, and its GDS holds the cells, the
-macros, the routing and the grid only. Fill and the density rules are
-left to the chip, which fills across the whole die. Sign-off ran the
-kit's DRC on the block without its extra rules, which it leaves out for a
-design of over 10,000 cells, and did not check density. Neither set of
-rules has therefore been run on the block, and the chip's DRC over the
-filled die is the first check of both.
+From release 1.4 the block is filled inside its outline, and the chip must
+not fill over it. The LEF obstructs every layer from Metal1 to TopMetal2
+over the whole outline, as before, so the chip's own fill and wires stay
+outside. Density windows that reach across the block's edge are the chip's
+to fill on their part outside it. The fill is floating, on datatype 22 of
+each layer in the block's top cell, with no marker or no-fill shape.
+
+The fill keeps this distance from the outline, so that a chip wire at its
+least space from the obstruction breaks no fill rule. The figures are the
+least distance of each layer's fill, measured by ``make fill-masks`` on the
+filled GDS of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rule
+     - ``jerez_chn``
+     - ``jerez_chn_l6``
+   * - Metal1 to Metal5
+     - 0.42 um
+     - 0.425 um
+     - 0.425 um
+   * - TopMetal1
+     - 3 um
+     - 3.800 um
+     - 5.280 um
+   * - TopMetal2
+     - 3 um
+     - 4.760 um
+     - 3.060 um
+   * - Activ
+     - none
+     - 1.600 um
+     - 1.600 um
+
+Density of the filled GDS over the outline and in the kit's 800 um
+windows, from ``make density`` on each level's ``filled.gds``, against the
+kit's limits (global and window):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limits
+     - ``jerez_chn``: outline, lowest and highest window
+     - ``jerez_chn_l6``: outline, lowest and highest window
+   * - Activ
+     - 35-55%, 25-65%
+     - 37.95%, 36.42%, 39.72%
+     - 37.99%, 36.30%, 39.80%
+   * - GatPoly
+     - 15% or more
+     - 19.86%, 17.66%, 22.27%
+     - 19.74%, 17.74%, 22.08%
+   * - Metal1
+     - 35-60%, 25-75%
+     - 39.44%, 37.68%, 40.92%
+     - 39.28%, 36.89%, 41.12%
+   * - Metal2
+     - 35-60%, 25-75%
+     - 29.61%, 22.86%, 39.48%
+     - 29.90%, 23.11%, 39.75%
+   * - Metal3
+     - 35-60%, 25-75%
+     - 32.01%, 25.50%, 42.60%
+     - 32.32%, 25.70%, 43.16%
+   * - Metal4
+     - 35-60%, 25-75%
+     - 35.03%, 26.69%, 44.36%
+     - 35.83%, 26.98%, 45.02%
+   * - Metal5
+     - 35-60%, 25-75%
+     - 40.78%, 33.71%, 47.80%
+     - 41.63%, 35.03%, 48.28%
+   * - TopMetal1
+     - 25-70%
+     - 37.63%, 34.44%, 40.39%
+     - 37.90%, 34.83%, 40.44%
+   * - TopMetal2
+     - 25-70%
+     - 47.35%, 47.04%, 48.05%
+     - 47.46%, 47.04%, 48.05%
+
+Metal2 and Metal3 stay below the global minimum of 35% on both levels, and
+Metal2 below the window minimum of 25% in five windows of ``jerez_chn`` and
+four of the derivative, all over the logic between the memories. The wires
+of release 1.3 may not move, and they leave few gaps there that hold the
+kit's smallest fill width of 1 um at 0.42 um from metal. The chip meets the
+global minimum over its whole die with its own fill. A chip window of 800 um
+that lies over those parts of the block takes no fill from the chip, so the
+chip's own density run will report it, and the block's record of it stands
+in ``signoff/pending``.
+
+The sign-off command's extraction does not read fill, so its parasitics are
+those without fill. The views carry both files for each corner:
+``jerez_chn_CORNER.spef`` without fill and ``jerez_chn_CORNER_fill.spef``
+with every fill shape taken as grounded, from our own extraction with the
+kit's nominal rules. Setup is judged with the grounded file, which gives
+each wire at least the capacitance of floating fill. Hold is judged on
+both, each path on the worse, since the grounded file overstates a data
+wire's capacitance and hides a hold miss where the capture clock is kept
+clear of fill. The block's own check of both (``make fill-timing``) is in
+the flow document, section *Fill checks*.
+
+Masks of 1.4 against 1.3: every drawn shape of every layer and cell is
+unchanged, and fill alone is added, on Activ and Metal1 to TopMetal2
+(``make fill-masks``). Activ fill lies outside the rows and the macros,
+so release 1.4's base layers differ from 1.2's by that fill alone, and
+1.4 is the base of later metal-only changes.
 
 What the views leave out
 ------------------------
@@ -614,8 +717,8 @@ What the views leave out
   ``-to``. The block's exceptions of that kind are the bounds between its
   two clocks, which join internal registers only.
 * The models hold no power figures.
-* The block is drawn without metal fill, and the kit's density and
-  extra DRC rules were not run on it (see *Fill and density*).
+* Release 1.3 and earlier are drawn without fill. Release 1.4 is filled
+  and breaks three of the kit's density rules (see *Fill and density*).
 * The block is not signed off while the layer RC item of the
   specification stays open, and the views come from the final routed
   database.

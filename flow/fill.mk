@@ -118,3 +118,47 @@ fill-tm2-spacing-bad: fill
 	@$(TM2_SPACING) --gds $(FILL_MEASURE_DIR)/bad_crowd_top_metal.gds > $(FILL_MEASURE_DIR)/bad_crowd_top_metal_gds.log 2>&1 || true
 	@$(call measure_bad,tm2-spacing,bad_crowd_top_metal_gds,wide pairs closer)
 	@rm -f $(FILL_MEASURE_DIR)/bad_crowd_top_metal.gds
+
+# Hand-off views of the filled layout, written and checked like the base's (flow/views.mk) from the
+# filled database and GDS, with revision 0x02's scan chain list. FILL_SPEF_DIR may name the filled
+# layout's sign-off parasitics folder. Beside each corner's SPEF stands the same corner with the fill
+# taken as grounded (TOP_CORNER_fill.spef) from make fill-timing, and the LEF must equal the one that
+# the same session writes from the layout before fill.
+FILL_SPEF_DIR ?=
+FILL_VIEW_TARGETS := fill-views fill-views-check fill-views-check-bad
+$(FILL_VIEW_TARGETS): private VIEWS_LAYOUT := $(FILL_DB)
+$(FILL_VIEW_TARGETS): private VIEWS_LAYOUT_RECORD := $(FILL_DIR)/fill_db.record
+$(FILL_VIEW_TARGETS): private VIEWS_GDS := $(FILL_GDS)
+$(FILL_VIEW_TARGETS): private VIEWS_GDS_RECORD := $(FILL_DIR)/fill.record
+$(FILL_VIEW_TARGETS): private VIEWS_CHAINS := $(FILL_START)/$(FILL_CHANGE)_scan_chains.txt
+$(FILL_VIEW_TARGETS): private VIEWS_RECORDS := $(FILL_DIR)
+$(FILL_VIEW_TARGETS): private VIEWS_SPEF_DIR := $(FILL_SPEF_DIR)
+FILL_BASE_LEF_DIR := $(FILL_DIR)/base_layout_views
+
+.PHONY: $(FILL_VIEW_TARGETS)
+
+fill-views: fill
+	$(views_build)
+	@for spef in $(FILL_DIR)/timing/$(TOP)_*_fill.spef; do \
+	  [ -f $$spef ] || { echo "views: no SPEF with grounded fill in $(FILL_DIR)/timing, run make fill-timing" >&2; exit 1; }; \
+	  cp $$spef $(VIEWS_DIR)/; \
+	done
+	@mkdir -p $(FILL_BASE_LEF_DIR)
+	@$(MAKE) -s --no-print-directory fill-base-lef
+	@cmp $(VIEWS_DIR)/$(TOP).lef $(FILL_BASE_LEF_DIR)/$(TOP).lef \
+	  || { echo "views: the filled layout's LEF differs from the one before fill" >&2; exit 1; }
+	@echo "views: $(TOP).lef equals the LEF of the layout before fill"
+
+# The layout views of revision 0x02 before fill, for the LEF comparison
+fill-base-lef: private VIEWS_LAYOUT := $(FILL_START)/$(FILL_CHANGE).odb
+fill-base-lef: private VIEWS_DIR := $(FILL_BASE_LEF_DIR)
+fill-base-lef: private VIEWS_LOG := $(FILL_DIR)/logs/base_layout_views
+fill-base-lef:
+	@$(call views_run,layout) > /dev/null
+
+fill-views-check:
+	@mkdir -p $(VIEWS_LOG)
+	@$(VIEWS_CHECK_RUN)
+
+fill-views-check-bad: fill-views
+	$(views_check_bad)

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # One level's landing checks: bench, coverage and mutants through sign-off, then the flow at full
-# size through detailed routing and the timing ECO stage, revision 0x02 on that layout, and the
-# checks of the routed design
+# size through detailed routing and the timing ECO stage, revision 0x02 and its fill on that
+# layout, and the checks of the routed design
 set -uo pipefail
 cd "$(dirname "$0")/.."
 level="$1"
@@ -41,6 +41,10 @@ step spares "" run_make -o route -o eco check-spares check-spares-bad
 step release-compare "" run_make -o route -o eco release-compare
 step change "" run_make -o route -o eco CHANGE=rev02 rev02 rev02-supply-bad
 step change-scan "" run_make -o route -o eco CHANGE=rev02 rev02-scan
+
+# Release 1.4: the fill of revision 0x02 and the comparison of its masks with 1.3's
+step fill "" run_make -o route -o eco fill
+step fill-masks "" run_make -o route -o eco -o fill-start -o fill fill-masks fill-masks-bad
 
 # The routed netlist against the RTL
 step equivalence "" run_make -o route equiv-final equiv-final-bad
