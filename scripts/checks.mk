@@ -105,12 +105,16 @@ release-compare-bad: eco-gds
 	@[ $$(grep -c -E '^DIFFERS (synth.v|6_eco.gds) ' $(DESIGN_DIR)/release_bad.log) -eq 2 ]
 	@rm -rf $(DESIGN_DIR)/release_bad
 
-# Whole sign-off from a clean checkout, of every level or of those in SIGNOFF_LEVELS: release 1.3,
-# which is revision 0x02 on the rebuilt 1.2 base, or the base's own sign-off of release 1.2
-.PHONY: signoff signoff-base
+# Whole sign-off from a clean checkout, of every level or of those in SIGNOFF_LEVELS: release 1.4,
+# which is the fill of revision 0x02 on the rebuilt 1.2 base, release 1.3 (signoff-change), or the
+# base's own sign-off of release 1.2
+.PHONY: signoff signoff-change signoff-base
 SIGNOFF_LEVELS ?= jerez_chn jerez_chn_l6
 signoff:
 	scripts/signoff_all.sh $(SIGNOFF_LEVELS)
+
+signoff-change:
+	SIGNOFF_PROCEDURE=signoff_change scripts/signoff_all.sh $(SIGNOFF_LEVELS)
 
 signoff-base:
 	SIGNOFF_PROCEDURE=signoff_base scripts/signoff_all.sh $(SIGNOFF_LEVELS)

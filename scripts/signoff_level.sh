@@ -38,6 +38,6 @@ step change-checks "" after_fill rev02-checks rev02-checks-bad rev02-unit rev02-
 
 # The sign-off command, one level at a time, and the hand-off views from its parasitics
 step signoff "${level}_filled:drc:rule/M2.j" flock build/ci/signoff-command.lock make -s LEVEL="$level" -o fill-start -o fill fill-signoff
-step views "" after_fill fill-views fill-views-check fill-views-check-bad
+step views "" after_fill fill-views fill-views-check fill-views-check-bad FILL_SPEF_DIR="build/signoff/$level-filled/parasitics"
 
 close_steps
