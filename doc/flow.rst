@@ -709,7 +709,7 @@ those losses.
      - 5,873, 5,331
    * - fill shapes, metal and Activ
      - 1,040,216 and 15,461
-     - 924,947 and 14,405
+     - 925,022 and 14,405
    * - fill area, share of the outline, Metal1 to Metal5
      - 9.9, 14.9, 14.7, 19.9, 33.0%
      - 10.0, 15.1, 15.2, 21.1, 34.3%

@@ -855,6 +855,34 @@ runs on the patched copy (``make CHANGE=rev02 rev02-unit``). In the bench
 each refused access is a whole ring command, so 65,536 of them would take
 tens of millions of core cycles.
 
+Tape-out database
+-----------------
+
+Release 1.4 is the tape-out database of both levels at revision 0x02: the
+1.3 layout of each level with fill inside its outline, timed with the fill
+and signed off with the kit's density rules. The netlist, the placement and
+every signal and supply wire of 1.3 stay as they are, and the fill starts
+only from a layout that equals the 1.3 hashes. The fill script and its
+settings are in the flow document, section *Fill*, and the chip's side in
+the integration notes, section *Fill and density*.
+
+Before fill, every layer that the density rules judge broke its global
+minimum on both levels (Activ at 34.3% and 34.5%, Metal1 at 29.3% and
+29.5%, Metal2 to Metal5 at 7% to 17%, the top metals at 8% and 22%), and
+Metal2 to Metal5 broke the window minimum of 25% in most windows, so every
+one of them is filled. The kit's extra rules found nothing on either 1.3
+layout, so no repair came before the fill. With the fill, Metal2 and
+Metal3 still miss their global minimum of 35% and Metal2 its window
+minimum in four or five windows, because the frozen wires leave too few
+gaps for fill of the kit's smallest width there. Those three rules are
+open in ``signoff/pending``.
+
+The fill keeps a wider space from the nets whose timing it could take: the
+clock tree's nets, whose slew it raised above 105% of the layout before
+fill in a first trial, and the nets of paths within twice the largest loss
+that fill caused in a trial, 1.0 ns of setup slack at the slow corner and
+0.13 ns of hold slack at the fast one.
+
 Timing budgets
 --------------
 

@@ -84,7 +84,7 @@ fill-signoff: fill
 	  -j $(FILL_SIGNOFF_JOBS) > $(FILL_SIGNOFF_OUT).log 2>&1 || { tail -n 40 $(FILL_SIGNOFF_OUT).log; exit 1; }
 	@grep -E 'Elapsed|Maximum resident' $(FILL_SIGNOFF_OUT).time
 	@tail -n 1 $(FILL_SIGNOFF_OUT).log
-	@tail -n 1 $(FILL_SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { grep -E '^(FAIL|OPEN)|^ +(fail|open) ' $(FILL_SIGNOFF_OUT).log; exit 3; }
+	@tail -n 1 $(FILL_SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { grep -E '^(FAIL|OPEN) |^ +(fail|open) ' $(FILL_SIGNOFF_OUT).log | cut -c1-200; exit 3; }
 
 # The kit's extra rules with its density rules on the filled layout, alone: about an hour a level on
 # one core for most of it, so make signoff leaves them out
@@ -162,3 +162,20 @@ fill-views-check:
 
 fill-views-check-bad: fill-views
 	$(views_check_bad)
+
+# Every cell, pin and wire of the filled DEF against revision 0x02's, net by net. The frozen check of
+# the sign-off command counts the fill itself as one rerouted net, so this stands in for its
+# nets_rerouted goal. The bad case moves one Metal3 segment of a net in a copy.
+.PHONY: fill-wires fill-wires-bad
+
+fill-wires: fill
+	@python3 scripts/compare_def_wires.py $(FILL_START)/$(FILL_CHANGE).def $(FILL_DEF)
+
+fill-wires-bad: fill
+	@python3 tests/cases/move_net_segment.py $(FILL_DEF) $(FILL_DIR)/bad_moved_segment.def
+	@if python3 scripts/compare_def_wires.py $(FILL_START)/$(FILL_CHANGE).def $(FILL_DIR)/bad_moved_segment.def \
+	    > $(FILL_DIR)/bad_moved_segment.log 2>&1; then \
+	  cat $(FILL_DIR)/bad_moved_segment.log; echo "fill-wires passed a moved segment" >&2; exit 1; \
+	fi
+	@grep '^FAIL fill-wires: NETS 1 changed' $(FILL_DIR)/bad_moved_segment.log
+	@rm -f $(FILL_DIR)/bad_moved_segment.def

@@ -8,6 +8,7 @@ level="$1"
 STEP_LOGS="build/ci/signoff-$level"
 source scripts/steps.sh
 run_make() { make -s LEVEL="$level" CHANGE=rev02 "$@"; }
+suffix=$(make -s --no-print-directory LEVEL="$level" print-LEVEL_SUFFIX)
 
 # Once the fill is built, the steps that run side by side leave its stages and those before it alone
 after_fill() {
@@ -27,17 +28,23 @@ fi
 
 # The fill and what it may and may not change
 step fill "" run_make fill-critical-nets fill fill-repeat
-step fill-masks "" after_fill fill-masks fill-masks-bad
+step fill-masks "" after_fill fill-masks fill-masks-bad fill-wires fill-wires-bad
 step fill-density "" after_fill density GDS="build/$level/filled/filled.gds"
-step fill-timing "" after_fill fill-timing fill-timing-bad
+step fill-timing "fill_timing$suffix" after_fill fill-timing fill-timing-bad
 step fill-clocks "" after_fill fill-clock-skew fill-clock-slew
 step fill-tm2-spacing "" after_fill fill-tm2-spacing fill-tm2-spacing-bad
 
 # Revision 0x02's own checks, which fill leaves as they are, beside the other level's sign-off
 step change-checks "" after_fill rev02-checks rev02-checks-bad rev02-unit rev02-unit-bad rev02-mutants
 
-# The sign-off command, one level at a time, and the hand-off views from its parasitics
-step signoff "${level}_filled:drc:rule/M2.j" flock build/ci/signoff-command.lock make -s LEVEL="$level" -o fill-start -o fill fill-signoff
+# The sign-off command, one level at a time, and the hand-off views from its parasitics. Its
+# verdict SIGNOFF OPEN is told apart from a failure by exit status 3.
+signoff_command() {
+  flock build/ci/signoff-command.lock make -s LEVEL="$level" -o fill-start -o fill fill-signoff && return 0
+  tail -n 1 "build/signoff/$level-filled.log" | grep -q '^SIGNOFF OPEN' && return 3
+  return 1
+}
+step signoff "" signoff_command
 step views "" after_fill fill-views fill-views-check fill-views-check-bad FILL_SPEF_DIR="build/signoff/$level-filled/parasitics"
 
 close_steps

@@ -1,6 +1,7 @@
 # Shared by the landing checks and the whole sign-off: one line per step. A step that cannot
 # run counts as failed. A step of the project's own that fails while its key stands in
-# signoff/pending is reported as open.
+# signoff/pending is reported as open, and so is a sign-off run that exits 3 for the verdict
+# SIGNOFF OPEN, in which the command itself found every failure on the pending list.
 STEP_LOGS=${STEP_LOGS:-build/ci}
 mkdir -p "$STEP_LOGS"
 passed=0
@@ -19,9 +20,15 @@ step() {
   shift 2
   local log="${STEP_LOGS}/${name}.log"
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
+  local status=0
+  "$@" >"$log" 2>&1 || status=$?
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS  ${name}  ($((SECONDS - start)) s)"
+  elif [ "$status" -eq 3 ] && grep -q '^SIGNOFF OPEN' "$log"; then
+    passed=$((passed + 1))
+    open+=("$name")
+    echo "OPEN  ${name}  ($((SECONDS - start)) s), $(grep '^SIGNOFF OPEN' "$log" | tail -n 1)"
   elif pending_listed "$key"; then
     passed=$((passed + 1))
     open+=("$name")
