@@ -179,3 +179,9 @@ fill-wires-bad: fill
 	fi
 	@grep '^FAIL fill-wires: NETS 1 changed' $(FILL_DIR)/bad_moved_segment.log
 	@rm -f $(FILL_DIR)/bad_moved_segment.def
+
+# The filled layout against the hashes of release 1.4 (FILL_RELEASE_HASHES of the level file)
+.PHONY: fill-release-compare
+
+fill-release-compare: fill
+	scripts/release_compare.sh $(FILL_DIR) $(FILL_RELEASE_HASHES)

@@ -30,3 +30,6 @@ CHANGE_RELEASE_HASHES := runs/jerez_chn-1.3.sha256
 
 # Ending of this level's keys in signoff/pending and of its pictures in doc/
 LEVEL_SUFFIX :=
+
+# Hashes of release 1.4, the filled layout of revision 0x02: its DEF, the metal fill list and the GDS
+FILL_RELEASE_HASHES := runs/jerez_chn-1.4.sha256

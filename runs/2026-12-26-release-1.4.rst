@@ -1,0 +1,160 @@
+Release 1.4: the filled tape-out database of both levels
+========================================================
+
+Release 1.4 is the 1.3 layout of each level, revision 0x02, filled inside
+its outline, timed with the fill and signed off with the kit's density
+rules (the specification, section *Tape-out database*, and the flow
+document, sections *Fill* and *Fill checks*). The netlist, the cells and
+every signal and supply wire of 1.3 are unchanged.
+
+The kit's rules on release 1.3
+------------------------------
+
+The kit's extra rules and its density rules ran first on each level's 1.3
+GDS, through the sign-off command's DRC check with both turned on
+(``signoff/LEVEL_rev02_rules.toml``, ``--only drc``), each into its own
+folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - time, peak memory
+     - extra rules
+     - density rules broken
+   * - ``jerez_chn_l6``
+     - 51 min 31 s, 6.8 GB
+     - no marker
+     - AFil.g, M1.j, M2.j to M5.j, TM1.c, TM2.c; M2Fil.h to M5Fil.h in
+       21, 18, 20 and 24 of 24 windows
+   * - ``jerez_chn``
+     - 65 min 6 s, 7.8 GB
+     - no marker
+     - the same global rules; M2Fil.h to M5Fil.h in 22, 22, 20 and 24
+       windows
+
+The derivative's run was alone for its first 46 minutes, and
+``jerez_chn``'s ran beside the derivative's first runs on its filled layout,
+so its time is longer than it would be alone. The extra rules run in six
+parts of one core each, and the front-end part took most of the time. No
+marker of the extra rules fell on a drawn shape, so no repair came before
+the fill and the 1.3 databases are the start of the fill as released.
+On the derivative ``make density`` (``scripts/measure_density.py``) gave
+the deck's global figures to 0.01 points, and the lowest and highest window
+of each layer, which the deck does not report:
+
+.. code-block:: text
+
+   jerez_chn_l6, release 1.3     outline   lowest window   highest window
+   Activ                         34.30%    29.06%          39.80%
+   GatPoly                       19.74%    17.74%          22.08%
+   Metal1                        29.33%    25.20%          34.11%
+   Metal2                        14.77%    10.59%          28.65%
+   Metal3                        17.13%    12.11%          31.64%
+   Metal4                        14.78%     6.95%          32.61%
+   Metal5                         7.29%     3.60%          13.67%
+   TopMetal1                      8.34%     8.09%           9.00%
+   TopMetal2                     21.63%    21.25%          22.50%
+
+.. code-block:: text
+
+   jerez_chn, release 1.3        outline   lowest window   highest window
+   Activ                         34.48%    29.05%          39.72%
+   GatPoly                       19.86%    17.66%          22.27%
+   Metal1                        29.50%    25.40%          34.37%
+   Metal2                        14.67%    10.47%          27.71%
+   Metal3                        17.28%    11.94%          30.85%
+   Metal4                        15.17%     6.63%          31.25%
+   Metal5                         7.78%     3.25%          13.96%
+   TopMetal1                      8.50%     8.11%           9.00%
+   TopMetal2                     21.79%     21.25%          22.50%
+
+Every layer but GatPoly breaks a minimum on both levels, so each of them
+is filled, Activ included.
+
+The fill
+--------
+
+The first trials filled Metal2 with the kit's pattern alone, 5 x 2 um at
+1.2 um. On ``jerez_chn_l6`` that gave Metal2 6.9% of the outline although
+44% of it was open to fill, since the open room lies in strips between
+wires that a tile of 5 um across the routing direction rarely fits. The
+pattern now runs along each layer's routing direction, two passes of it
+are followed by tiles of the kit's smallest fill width (1 um, 0.42 um
+apart) in what they leave, and Metal1 takes fill inside the filler cells.
+A picture of a 60 x 40 um window of Metal2 showed the cause. With the
+clock keep-out left out, Metal2 reached 32.0% and Metal3 34.5% of the
+outline on the derivative, so their global minimum of 35% can't be met
+with these wires, and they are open in ``signoff/pending``.
+
+The keep-outs came from the timing. A first test fill of 2 um squares
+raised the worst clock slew above 105% of the layout before fill, also
+with a keep-out on the clock nets' own layer, and stayed within it once
+the layers above and below were kept clear too. With the clock and the
+hold-critical nets kept clear, the largest loss of setup slack at the slow
+corner was 0.51 ns and of hold slack at the fast corner 0.066 ns, on paths
+with much more slack, so the final list holds every net of a path with less
+than 1.0 ns of setup or 0.13 ns of hold slack, and the clock tree's nets.
+
+.. code-block:: text
+
+   fill-critical-nets: 5873 nets, 7.5% of the signal wire length (setup below 1.0 ns 200, hold below 0.13 ns 1023, clock 5331)
+   fill-critical-nets: 6990 nets, 7.6% of the signal wire length (setup below 1.0 ns 0, hold below 0.13 ns 1723, clock 6372)
+   fill: 939427 shapes on 8 layers in 194 s, written to build/jerez_chn_l6/filled/filled.gds
+   fill: 1055677 shapes on 8 layers in 235 s, written to build/jerez_chn/filled/filled.gds
+
+Timing with fill
+----------------
+
+The sign-off command's extraction does not read fill. Its total
+capacitance of five nets beside fill on the derivative was the same to
+the last digit on the 1.3 layout and on the filled one (for example
+``u_corr.g_lane[1].u_lane._00808_`` 71.0 fF and ``net2818`` 123.1 fF on
+both), while our grounded extraction gives them 84.5 fF and 162.7 fF. So
+the command's timing, power and IR figures of the filled layouts equal
+those of release 1.3, and ``make fill-timing`` judges the fill.
+
+.. code-block:: text
+
+   fill capacitance: 111101 of 112083 nets gain capacitance, median 7.00%, 95th percentile 26.11%, largest 94.2%, all nets 841.7 pF > 944.4 pF
+   fill capacitance: 128421 of 129647 nets gain capacitance, median 6.37%, 95th percentile 24.81%, largest 93.8%, all nets 1024.4 pF > 1143.5 pF
+
+.. list-table:: Worst slack without fill and with grounded fill
+   :header-rows: 1
+
+   * - level
+     - setup, func, slow
+     - hold, fast, worse of both
+     - skew and insertion, before and with fill
+     - clock slew, before and with fill
+   * - ``jerez_chn``
+     - +1.107, +0.998 ns
+     - +0.096 ns
+     - 0.413 and 2.552, 0.403 and 2.583 ns
+     - 0.2998, 0.3057 ns
+   * - ``jerez_chn_l6``
+     - +0.966, +0.891 ns
+     - +0.100 ns
+     - 0.383 and 2.552, 0.377 and 2.592 ns
+     - 0.2369, 0.2408 ns
+
+The worst setup path after fill on the derivative ends at
+``u_mix1.product_i_cosine[28]`` (0.987 ns without fill, 0.840 ns in a trial
+before its nets were kept clear, 0.891 ns as released). Fill makes hold
+slack larger at every worst endpoint, so the judged hold is that without
+fill.
+
+Sign-off of the filled layouts
+------------------------------
+
+A first whole run of the derivative's filled layout (``--out
+build/signoff/whole14-jerez_chn_l6``, 27 min 44 s, 15.0 GB) passed 28
+checks. Its DRC check found the three density rules of the pending list
+(M2.j at 30.0%, M2Fil.h in 4 windows, M3.j at 32.5%) and nothing else, with
+the fill's 925,022 shapes in the GDS and the database. The goal on
+``nets_rerouted`` failed at 1: the frozen check gathers all fill shapes
+under one net that it names fill, so fill itself counts as one rerouted
+net. ``make fill-wires`` compares every net, supply net, cell and pin of the
+filled DEF with revision 0x02's and found no change, and it stands in for
+that goal under a ``tool:`` row. Its record check failed only because no
+row of the new configuration stood in ``runs/signoff.csv`` yet.
