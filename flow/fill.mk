@@ -185,3 +185,9 @@ fill-wires-bad: fill
 
 fill-release-compare: fill
 	scripts/release_compare.sh $(FILL_DIR) $(FILL_RELEASE_HASHES)
+
+# The picture of a 60 x 40 um window of Metal2 with its fill in the logic between the memories, for the README
+.PHONY: fill-picture
+
+fill-picture: fill
+	python3 scripts/fill_picture.py $(FILL_GDS) doc/fill$(LEVEL_SUFFIX).png 1200 900 1260 940
