@@ -698,7 +698,7 @@ up to 0.51 ns of setup slack at the slow corner and 0.066 ns of hold slack
 at the fast one, on paths with far more slack, so the thresholds are twice
 those losses.
 
-.. list-table:: Fill of release 1.4 (the final fill run, commit in the release record)
+.. list-table:: Fill of release 1.4 (final make signoff on commit 4024b22)
    :header-rows: 1
 
    * - figure
@@ -762,7 +762,7 @@ cell, inside the outline by each layer's space and outside the macros on
 their layers. ``make density`` measures each layer over the outline and in
 the density windows of the kit's deck (800 um, stepped by 400 um).
 
-.. list-table:: Fill checks of release 1.4 (the final fill run)
+.. list-table:: Fill checks of release 1.4 (final make signoff on commit 4024b22)
    :header-rows: 1
 
    * - figure

@@ -138,6 +138,30 @@ those of release 1.3, and ``make fill-timing`` judges the fill.
      - 0.383 and 2.552, 0.377 and 2.592 ns
      - 0.2369, 0.2408 ns
 
+Per mode and corner, worst slack in ns without fill, with grounded fill,
+and the worse of both at each endpoint (``fill_timing.txt``):
+
+.. code-block:: text
+
+   jerez_chn     mode   corner setup_none setup_fill    setup  hold_none  hold_fill     hold
+                 func   slow        1.107      0.998    0.998      0.175      0.181    0.175
+                 func   fast        3.105      3.015    3.015      0.096      0.100    0.096
+                 shift  slow       26.941     26.856   26.856      0.175      0.181    0.175
+                 shift  fast       28.400     28.349   28.349      0.096      0.100    0.096
+   jerez_chn_l6  func   slow        0.966      0.891    0.891      0.244      0.270    0.244
+                 func   fast        2.988      2.880    2.880      0.100      0.102    0.100
+                 shift  slow       26.305     26.221   26.221      0.244      0.270    0.244
+                 shift  fast       28.162     28.102   28.102      0.100      0.102    0.100
+
+The keep-out list (``build/LEVEL/filled/fill_keepout_nets.txt``, one DEF
+name a line) holds on the derivative 200 nets of setup paths under 1.0 ns,
+1,023 of hold paths under 0.13 ns and 5,331 clock nets, 5,873 in all with
+7.5% of the signal wire length, and on ``jerez_chn`` no setup net (its
+worst setup slack is 1.107 ns), 1,723 hold nets and 6,372 clock nets,
+6,990 in all. ``fill_critical_nets.txt`` beside it gives the counts at
+other thresholds; 1.2 ns of setup slack would have taken 6,840 nets on
+the derivative.
+
 The worst setup path after fill on the derivative ends at
 ``u_mix1.product_i_cosine[28]`` (0.987 ns without fill, 0.840 ns in a trial
 before its nets were kept clear, 0.891 ns as released). Fill makes hold

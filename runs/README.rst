@@ -391,3 +391,7 @@ Records
 * ``2026-12-26-release-1.3.rst``: the final ``make signoff`` of release
   1.3 on 9fdec06, its reruns, the release runs and the own checks of the
   changed layouts.
+* ``2026-12-26-release-1.4.rst``: the kit's extra and density rules on
+  the 1.3 layouts, the fill's trials and keep-outs, timing with fill, the
+  sign-off of the filled layouts with the density rules, the extra rules
+  on them, and the final ``make signoff`` of release 1.4.
