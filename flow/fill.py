@@ -287,7 +287,40 @@ def grid_fill(region, patterns, name):
                     box = box.moved(shift)
                     boxes.append((box.left, box.bottom, box.right, box.top))
         layout.delete_cell(fill_cell.cell_index())
-    return sorted(boxes)
+    return sorted(keep_spaced(boxes, to_dbu(min(space for _, _, space in patterns))))
+
+
+def keep_spaced(boxes, space):
+    """The tiles in the order placed, less each one that comes closer than the space to one kept
+    before it. A pass places the tiles of each polygon of its region from an origin of its own, and
+    two polygons can lie closer than the space, at a corner or across a narrow cut."""
+    size = 8 * space + 10000
+    grid_cells = {}
+    kept = []
+    for box in boxes:
+        left, bottom, right, top_edge = box
+        column_first, column_last = (left - space) // size, (right + space) // size
+        row_first, row_last = (bottom - space) // size, (top_edge + space) // size
+        near = False
+        for column in range(column_first, column_last + 1):
+            for row in range(row_first, row_last + 1):
+                for other in grid_cells.get((column, row), ()):
+                    dx = max(0, other[0] - right, left - other[2])
+                    dy = max(0, other[1] - top_edge, bottom - other[3])
+                    if dx * dx + dy * dy < space * space:
+                        near = True
+                        break
+                if near:
+                    break
+            if near:
+                break
+        if near:
+            continue
+        kept.append(box)
+        for column in range(left // size, right // size + 1):
+            for row in range(bottom // size, top_edge // size + 1):
+                grid_cells.setdefault((column, row), []).append(box)
+    return kept
 
 
 report = []
