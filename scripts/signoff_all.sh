@@ -17,6 +17,8 @@ started=$SECONDS
 ( while sleep 30; do echo "$(date +%H:%M:%S) $(free -m | awk '/^Mem:/ { print $3 }')"; done ) > build/ci/memory.log &
 sampler=$!
 
+# The first level named takes the sign-off command first
+export FIRST_LEVEL=${levels%% *}
 jobs=()
 for level in $levels; do
   scripts/"${SIGNOFF_PROCEDURE:-signoff_level}".sh "$level" > "build/ci/signoff-$level.out" 2>&1 &

@@ -34,8 +34,12 @@ step fill-timing "fill_timing$suffix" after_fill fill-timing fill-timing-bad
 step fill-clocks "" after_fill fill-clock-skew fill-clock-slew
 step fill-tm2-spacing "" after_fill fill-tm2-spacing fill-tm2-spacing-bad
 
-# Revision 0x02's own checks, which fill leaves as they are, beside the other level's sign-off
-step change-checks "" after_fill rev02-checks rev02-checks-bad rev02-unit rev02-unit-bad rev02-mutants
+# Revision 0x02's own checks, which fill leaves as they are. The first level of the run takes the
+# sign-off command first and runs them after it, and the others run them while they wait for it.
+change_checks() {
+  step change-checks "" after_fill rev02-checks rev02-checks-bad rev02-unit rev02-unit-bad rev02-mutants
+}
+[ "$level" = "${FIRST_LEVEL:-}" ] || change_checks
 
 # The sign-off command, one level at a time, and the hand-off views from its parasitics. Its
 # verdict SIGNOFF OPEN is told apart from a failure by exit status 3.
@@ -45,6 +49,7 @@ signoff_command() {
   return 1
 }
 step signoff "" signoff_command
+[ "$level" != "${FIRST_LEVEL:-}" ] || change_checks
 step views "" after_fill fill-views fill-views-check fill-views-check-bad FILL_SPEF_DIR="build/signoff/$level-filled/parasitics"
 
 close_steps
