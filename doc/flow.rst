@@ -698,7 +698,7 @@ up to 0.51 ns of setup slack at the slow corner and 0.066 ns of hold slack
 at the fast one, on paths with far more slack, so the thresholds are twice
 those losses.
 
-.. list-table:: Fill of release 1.4 (final make signoff on commit 4024b22)
+.. list-table:: Fill of release 1.4 (final make signoff on commit d546cc9)
    :header-rows: 1
 
    * - figure
@@ -708,17 +708,17 @@ those losses.
      - 6,990, 6,372
      - 5,873, 5,331
    * - fill shapes, metal and Activ
-     - 1,040,216 and 15,461
-     - 925,022 and 14,405
+     - 1,039,833 and 15,461
+     - 924,682 and 14,405
    * - fill area, share of the outline, Metal1 to Metal5
      - 9.9, 14.9, 14.7, 19.9, 33.0%
-     - 10.0, 15.1, 15.2, 21.1, 34.3%
+     - 10.0, 15.1, 15.2, 21.0, 34.3%
    * - TopMetal1, TopMetal2, Activ
      - 29.1, 25.6, 3.5%
      - 29.6, 25.8, 3.7%
    * - fill script time
-     - 3 min 55 s
-     - 3 min 14 s
+     - 3 min 45 s
+     - 3 min 12 s
 
 Fill checks
 ~~~~~~~~~~~
@@ -762,15 +762,15 @@ cell, inside the outline by each layer's space and outside the macros on
 their layers. ``make density`` measures each layer over the outline and in
 the density windows of the kit's deck (800 um, stepped by 400 um).
 
-.. list-table:: Fill checks of release 1.4 (final make signoff on commit 4024b22)
+.. list-table:: Fill checks of release 1.4 (final make signoff on commit d546cc9)
    :header-rows: 1
 
    * - figure
      - ``jerez_chn``
      - ``jerez_chn_l6``
    * - capacitance of all nets, without and with grounded fill
-     - 1024.4 and 1143.5 pF
-     - 841.7 and 944.4 pF
+     - 1024.4 and 1143.4 pF
+     - 841.7 and 944.3 pF
    * - gain of the median net and of the 95th percentile
      - 6.4% and 24.8%
      - 7.0% and 26.1%

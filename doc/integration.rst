@@ -641,16 +641,16 @@ kit's limits (global and window):
      - 19.74%, 17.74%, 22.08%
    * - Metal1
      - 35-60%, 25-75%
-     - 39.44%, 37.68%, 40.92%
+     - 39.44%, 37.67%, 40.92%
      - 39.28%, 36.89%, 41.12%
    * - Metal2
      - 35-60%, 25-75%
-     - 29.61%, 22.86%, 39.48%
-     - 29.90%, 23.11%, 39.75%
+     - 29.60%, 22.85%, 39.47%
+     - 29.89%, 23.10%, 39.74%
    * - Metal3
      - 35-60%, 25-75%
-     - 32.01%, 25.50%, 42.60%
-     - 32.32%, 25.70%, 43.16%
+     - 31.99%, 25.48%, 42.60%
+     - 32.31%, 25.69%, 43.16%
    * - Metal4
      - 35-60%, 25-75%
      - 35.03%, 26.69%, 44.36%
@@ -661,7 +661,7 @@ kit's limits (global and window):
      - 41.63%, 35.03%, 48.28%
    * - TopMetal1
      - 25-70%
-     - 37.63%, 34.44%, 40.39%
+     - 37.63%, 34.43%, 40.39%
      - 37.90%, 34.83%, 40.44%
    * - TopMetal2
      - 25-70%

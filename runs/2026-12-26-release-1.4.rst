@@ -100,8 +100,8 @@ than 1.0 ns of setup or 0.13 ns of hold slack, and the clock tree's nets.
 
    fill-critical-nets: 5873 nets, 7.5% of the signal wire length (setup below 1.0 ns 200, hold below 0.13 ns 1023, clock 5331)
    fill-critical-nets: 6990 nets, 7.6% of the signal wire length (setup below 1.0 ns 0, hold below 0.13 ns 1723, clock 6372)
-   fill: 939427 shapes on 8 layers in 194 s, written to build/jerez_chn_l6/filled/filled.gds
-   fill: 1055677 shapes on 8 layers in 235 s, written to build/jerez_chn/filled/filled.gds
+   fill: 939087 shapes on 8 layers in 192 s, written to build/jerez_chn_l6/filled/filled.gds
+   fill: 1055294 shapes on 8 layers in 225 s, written to build/jerez_chn/filled/filled.gds
 
 Timing with fill
 ----------------
@@ -116,8 +116,8 @@ those of release 1.3, and ``make fill-timing`` judges the fill.
 
 .. code-block:: text
 
-   fill capacitance: 111101 of 112083 nets gain capacitance, median 7.00%, 95th percentile 26.11%, largest 94.2%, all nets 841.7 pF > 944.4 pF
-   fill capacitance: 128421 of 129647 nets gain capacitance, median 6.37%, 95th percentile 24.81%, largest 93.8%, all nets 1024.4 pF > 1143.5 pF
+   fill capacitance: 111100 of 112083 nets gain capacitance, median 6.99%, 95th percentile 26.10%, largest 94.2%, all nets 841.7 pF > 944.3 pF
+   fill capacitance: 128420 of 129647 nets gain capacitance, median 6.36%, 95th percentile 24.80%, largest 93.8%, all nets 1024.4 pF > 1143.4 pF
 
 .. list-table:: Worst slack without fill and with grounded fill
    :header-rows: 1
@@ -145,12 +145,12 @@ and the worse of both at each endpoint (``fill_timing.txt``):
 
    jerez_chn     mode   corner setup_none setup_fill    setup  hold_none  hold_fill     hold
                  func   slow        1.107      0.998    0.998      0.175      0.181    0.175
-                 func   fast        3.105      3.015    3.015      0.096      0.100    0.096
-                 shift  slow       26.941     26.856   26.856      0.175      0.181    0.175
-                 shift  fast       28.400     28.349   28.349      0.096      0.100    0.096
+                 func   fast        3.105      3.011    3.011      0.096      0.100    0.096
+                 shift  slow       26.941     26.855   26.855      0.175      0.181    0.175
+                 shift  fast       28.400     28.354   28.354      0.096      0.100    0.096
    jerez_chn_l6  func   slow        0.966      0.891    0.891      0.244      0.270    0.244
                  func   fast        2.988      2.880    2.880      0.100      0.102    0.100
-                 shift  slow       26.305     26.221   26.221      0.244      0.270    0.244
+                 shift  slow       26.305     26.216   26.216      0.244      0.270    0.244
                  shift  fast       28.162     28.102   28.102      0.100      0.102    0.100
 
 The keep-out list (``build/LEVEL/filled/fill_keepout_nets.txt``, one DEF
@@ -182,3 +182,24 @@ net. ``make fill-wires`` compares every net, supply net, cell and pin of the
 filled DEF with revision 0x02's and found no change, and it stands in for
 that goal under a ``tool:`` row. Its record check failed only because no
 row of the new configuration stood in ``runs/signoff.csv`` yet.
+
+The kit's extra rules on the filled layouts
+-------------------------------------------
+
+The first run of the extra rules on the derivative's filled layout
+(``make fill-rules``, 53 min 50 s, 6.8 GB, beside the first attempt at the
+final run) found fill tiles closer than the fill space: 18, 144, 201, 15
+and 7 pairs on Metal1 to Metal5 (M1Fil.b to M5Fil.b, 0.42 um) and 8 on
+TopMetal1 (TM1Fil.b, 3 um), besides the three density rules. Every other
+extra rule, the front end with the Activ fill included, found nothing.
+Each pair lay between two polygons of one pass's region that came closer
+than the space at a corner or across a narrow cut, where the pass placed
+the tiles of each polygon from an origin of its own. The fill script now
+drops each tile that comes closer than the fill space to one placed
+before it (commit d57b156). That took 13 tiles of Metal1, 125 of
+Metal2, 177 of Metal3, 13 of Metal4, 5 of Metal5 and 7 of TopMetal1 off
+the derivative, and changed no density by more than 0.02 points. The
+first attempt at the final ``make signoff`` (on 4024b22) was stopped by
+hand before its sign-off commands, and ``jerez_chn``'s first extra-rules
+run was stopped as well, since the two runs of the extra rules side by
+side with the final run left the machine 7 GB.
