@@ -349,6 +349,56 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 (DRC, LVS pass)
      - no cell added, moved or resized
+   * - release 1.4, the kit's extra and density rules on the 1.3 layouts
+     - 402a0d2
+     - DRC with extra and density rules (51 min 31 s on ``jerez_chn_l6``,
+       65 min 6 s): no marker of the extra rules on either level
+     -
+     -
+     -
+     -
+     - every judged layer but GatPoly below its density minimum
+     - 1.3's
+   * - release 1.4, first whole sign-off of the filled ``jerez_chn_l6``
+     - 4024b22 fill
+     - 28 passed, density rules open, ``nets_rerouted`` 1 (the fill), record
+       row missing
+     - +1.105 (extraction without fill)
+     - 0
+     - +0.104
+     -
+     - 0 but M2.j, M2Fil.h, M3.j
+     - no cell added, moved or resized; 925,022 fill shapes
+   * - release 1.4, extra rules on the filled ``jerez_chn_l6``, first fill
+     - 4024b22 fill
+     - DRC with extra and density rules (53 min 50 s); fill script fixed
+       in d57b156
+     -
+     -
+     -
+     -
+     - 393 fill-space pairs on Metal1 to Metal5 (M1Fil.b to M5Fil.b), 8 on
+       TopMetal1, and the density rules
+     - no cell added, moved or resized
+   * - release 1.4 final run, ``jerez_chn`` (revision 0x02 filled)
+     - d546cc9
+     - SIGNOFF OPEN, 28 passed, density rules and ``nets_rerouted`` listed
+     - +1.211 (without fill), +0.998 with grounded fill (own check)
+     - 0
+     - +0.092 (sign-off), +0.096 worse of both (own check)
+     -
+     - 0 but M2.j, M2Fil.h, M3.j
+     - 2,374,872 (67.6%), no cell added, moved or resized
+   * - release 1.4, extra rules on the filled ``jerez_chn_l6``
+     - d546cc9 fill
+     - DRC with extra and density rules (48 min 35 s): no marker of the
+       extra rules
+     -
+     -
+     -
+     -
+     - 0 but M2.j, M2Fil.h, M3.j
+     - no cell added, moved or resized
 
 Records
 -------
