@@ -203,3 +203,65 @@ first attempt at the final ``make signoff`` (on 4024b22) was stopped by
 hand before its sign-off commands, and ``jerez_chn``'s first extra-rules
 run was stopped as well, since the two runs of the extra rules side by
 side with the final run left the machine 7 GB.
+
+The final run
+-------------
+
+``make signoff`` ran in a fresh clone of commit d546cc9 with an empty
+build folder, beside the locked limits, so the lock check compared them.
+The two levels ran side by side, each with four layout threads, and the
+sign-off commands at eight jobs took turns: ``jerez_chn`` took the command
+as soon as its fill checks passed and ran revision 0x02's own checks after
+it, while the derivative ran them as it waited. Each level's steps:
+
+.. code-block:: text
+
+   jerez_chn                              jerez_chn_l6
+   PASS  layout  (266 s)                  PASS  layout  (240 s)
+   PASS  release-compare  (29 s)          PASS  release-compare  (25 s)
+   PASS  change  (120 s)                  PASS  change  (107 s)
+   PASS  change-release-compare  (16 s)   PASS  change-release-compare  (14 s)
+   PASS  fill  (478 s)                    PASS  fill  (404 s)
+   PASS  fill-masks  (158 s)              PASS  fill-masks  (148 s)
+   PASS  fill-density  (71 s)             PASS  fill-density  (67 s)
+   PASS  fill-timing  (68 s)              PASS  fill-timing  (59 s)
+   PASS  fill-clocks  (174 s)             PASS  fill-clocks  (125 s)
+   PASS  fill-tm2-spacing  (34 s)         PASS  fill-tm2-spacing  (29 s)
+   OPEN  signoff  (1941 s)                PASS  change-checks  (1719 s)
+   PASS  change-checks  (2640 s)          OPEN  signoff  (2360 s, waiting included)
+   PASS  views  (105 s)                   PASS  views  (88 s)
+
+The fill step holds the keep-out list, the fill, its database and the
+second fill that must give the same bytes; the mask step the mask and wire
+comparisons with their bad cases. Both levels rebuilt the 1.2 base and the
+1.3 change to their hashes, and the fill to the same DEF, fill list and GDS
+as the working build from which the figures of the flow document and the
+integration notes come (the release 1.4 hashes in ``runs/``).
+
+.. code-block:: text
+
+   SIGNOFF OPEN jerez_chn_filled (not signed off): 28 passed; open: drc, goals; not applicable: rebuilt, levels, faults, record
+   figures: synth_cells=1.0956e+05 die_area_um2=5.1468e+06 power_mw=157.18 setup_slack_ns=1.2105 hold_slack_ns=0.091794
+   SIGNOFF OPEN jerez_chn_l6_filled (not signed off): 28 passed; open: drc, goals; not applicable: rebuilt, levels, faults, record
+   figures: synth_cells=94777 die_area_um2=4.51e+06 power_mw=128.91 setup_slack_ns=1.105 hold_slack_ns=0.1044
+
+   OPEN  drc          3 of 6 items passed, 1816 s
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' [open: ...]
+           fail rule/M2Fil.h: 4 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ...' [open: ...]
+           fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' [open: ...]
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail nets_rerouted: 1 (at most 0) [open: tool: the frozen check gathers every fill shape ...]
+
+Every other check passed on both levels, LVS, routing (whose trace takes
+the fill), frozen (netlist, base layers, ports, pins, pin order, outline)
+and IR drop (0.237% and 0.095%) among them. Each command took 32 min 21 s;
+its main process peaked at 17.2 GB on ``jerez_chn`` and 15.3 GB on the
+derivative. The rows of both filled configurations went to
+``runs/signoff.csv``. Each level closed with 13 passed and 0 failed, the
+sign-off step open, and the whole ``make signoff`` took 101 min 40 s. The
+memory in use peaked at 43.9 of 48.3 GB, while ``jerez_chn``'s command ran
+beside the derivative's own checks and the extra-rules run of the filled
+derivative in the working build (below). An extra-rules run of
+``jerez_chn``, started later beside the derivative's command, was stopped by
+hand by its process group when 5 GB were left, to keep the final run safe,
+and ran again after it.
