@@ -1048,6 +1048,20 @@ took 2,473 s. The whole ``make signoff`` took 47 min 45 s before that rerun.
 On a machine of this size the two levels' sign-off commands on a change
 should not run side by side with ``-j 6``.
 
+In the final run of release 1.4 (commit d546cc9) ``make signoff`` filled
+revision 0x02 on each rebuilt base. The fill step (keep-out list, fill,
+database and the second fill) took 478 s on ``jerez_chn`` and 404 s on the
+derivative, the mask and wire comparisons with their bad cases 158 s and
+148 s, timing with fill about a minute and the clock checks with fill two
+to three minutes. The sign-off command with the density rules took 32 min
+21 s on each filled layout, the two levels' commands one after the other,
+with the main process at up to 17.2 GB. Revision 0x02's own checks took 29
+to 44 minutes beside the other level's command. The whole ``make signoff``
+took 101 min 40 s, with the memory in use at up to 43.9 of 48.3 GB while an
+extra-rules run shared the machine. The kit's extra rules on a filled
+layout (``make fill-rules``) take 48 to 65 minutes, most of it in one
+front-end part on one core, and stay out of ``make signoff``.
+
 The earlier sign-off run on commit 06d9dde was repeated on this machine
 from a fresh clone, with the kit set-up and synthesis already built. It
 took 8 min 24 s from the floorplan to the checked views at four threads
