@@ -274,5 +274,5 @@ the second extra-rules run of ``jerez_chn``: 9 steps passed and 0 failed,
 24 of 24 checks in each level's chain, in 2,174 s (36 min 17 s with the
 package set-up). The fill took 279 s and 252 s of the two chains and its
 mask and wire comparisons 176 s and 142 s; the mutants of revision 0x02
-took 273 s on the derivative. Every later commit changes documents and
+took 275 s and 273 s. Every later commit changes documents and
 records alone.
