@@ -266,6 +266,31 @@ derivative in the working build (below). An extra-rules run of
 hand by its process group when 5 GB were left, to keep the final run safe,
 and ran again after it.
 
+Extra rules and release run after the final run
+-----------------------------------------------
+
+The extra rules ran again on each filled layout of the final fill, in the
+working build, whose filled DEF, fill list and GDS equal the final run's
+hashes: on the derivative beside the final run (48 min 35 s, 6.8 GB), and
+on ``jerez_chn`` after it, beside the landing checks and the release run
+(65 min 40 s, 7.6 GB). Neither found a marker of the extra rules. Both
+show the three density rules of the pending list and nothing else.
+
+The release run of the sign-off command on the derivative's filled layout
+(``--release``, from the final run's build, into its own folder) failed on
+the open items alone, since a release allows none:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 6 items passed, 1507 s
+   FAIL  goals        2 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL jerez_chn_l6_filled (not signed off): 29 passed; failed: drc, goals; not applicable: rebuilt, levels, faults
+
+It took 26 min 59 s, with the main process at 14.6 GB. The release run of
+``jerez_chn``'s filled layout was not made, for lack of time in the
+session; it would fail on the same items.
+
 Landing checks
 --------------
 

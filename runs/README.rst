@@ -399,6 +399,26 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 but M2.j, M2Fil.h, M3.j
      - no cell added, moved or resized
+   * - release 1.4, extra rules on the filled ``jerez_chn``
+     - d546cc9 fill
+     - DRC with extra and density rules (65 min 40 s): no marker of the
+       extra rules
+     -
+     -
+     -
+     -
+     - 0 but M2.j, M2Fil.h, M3.j
+     - no cell added, moved or resized
+   * - release 1.4 release run, ``jerez_chn_l6``
+     - d546cc9
+     - SIGNOFF FAIL (release), 29 passed, failed drc and goals (the open
+       items), record 19 of 19
+     - +1.105 (without fill)
+     - 0
+     - +0.104
+     -
+     - 0 but M2.j, M2Fil.h, M3.j
+     - no cell added, moved or resized
 
 Records
 -------
