@@ -389,6 +389,15 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 but M2.j, M2Fil.h, M3.j
      - 2,374,872 (67.6%), no cell added, moved or resized
+   * - release 1.4 final run, ``jerez_chn_l6`` (revision 0x02 filled)
+     - d546cc9
+     - SIGNOFF OPEN, 28 passed, density rules and ``nets_rerouted`` listed
+     - +1.105 (without fill), +0.891 with grounded fill (own check)
+     - 0
+     - +0.104 (sign-off), +0.100 worse of both (own check)
+     -
+     - 0 but M2.j, M2Fil.h, M3.j
+     - 2,054,039 (67.6%), no cell added, moved or resized
    * - release 1.4, extra rules on the filled ``jerez_chn_l6``
      - d546cc9 fill
      - DRC with extra and density rules (48 min 35 s): no marker of the
