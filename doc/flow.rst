@@ -698,6 +698,14 @@ up to 0.51 ns of setup slack at the slow corner and 0.066 ns of hold slack
 at the fast one, on paths with far more slack, so the thresholds are twice
 those losses.
 
+``make fill-critical-nets-bad`` gives the lister five altered copies of
+the net tables (``tests/cases/alter_critical_tables.py``): a net far from
+both thresholds set to 0 ns of setup slack in the last mode at the slow
+corner, and of hold slack at the fast one, must be listed; a net left out
+of one table, every clock flag cleared and a row cut to three fields must
+be refused. A copy of the lister that read the first mode alone failed the
+first case.
+
 .. list-table:: Fill of release 1.4 (final make signoff on commit d546cc9)
    :header-rows: 1
 

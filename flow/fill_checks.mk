@@ -130,6 +130,35 @@ fill-critical-nets:
 	  --output $(FILL_KEEPOUT_NETS) --report $(FILL_CRITICAL_DIR)/fill_critical_nets.txt
 	@rm -f $(FILL_CRITICAL_DIR)/none.spef
 
+# The lister's cases on copies of the tables of make fill-critical-nets: a net pushed to 0 ns of
+# setup or hold slack in the last mode alone must be listed, and tables of different layouts, tables
+# without a clock net and a cut row must be refused
+FILL_CRITICAL_BAD_DIR := $(FILL_CRITICAL_DIR)/cases
+FILL_CRITICAL_TABLES = $(foreach mode,$(FILL_MODE_NAMES),$(foreach corner,slow fast,$(FILL_CRITICAL_DIR)/nets_$(mode)_$(corner).tsv))
+fill_critical_case = python3 tests/cases/alter_critical_tables.py --folder $(FILL_CRITICAL_DIR) --out $(FILL_CRITICAL_BAD_DIR)/$(1) \
+	  --modes $(FILL_MODE_NAMES) --setup-corner slow --hold-corner fast --case $(1) > $(FILL_CRITICAL_BAD_DIR)/$(1).case; \
+	status=0; python3 scripts/fill_critical_nets.py --folder $(FILL_CRITICAL_BAD_DIR)/$(1) --modes $(FILL_MODE_NAMES) \
+	  --setup-corner slow --hold-corner fast --setup-ns $(FILL_SETUP_SLACK_NS) --hold-ns $(FILL_HOLD_SLACK_NS) \
+	  --output $(FILL_CRITICAL_BAD_DIR)/$(1).nets --report $(FILL_CRITICAL_BAD_DIR)/$(1).txt > $(FILL_CRITICAL_BAD_DIR)/$(1).log 2>&1 \
+	  || status=$$?; net=$$(sed -n 's/^net //p' $(FILL_CRITICAL_BAD_DIR)/$(1).case)
+
+.PHONY: fill-critical-nets-bad
+fill-critical-nets-bad:
+	@$(call measure_need,fill-critical-nets-bad,$(FILL_CRITICAL_TABLES))
+	@rm -rf $(FILL_CRITICAL_BAD_DIR) && mkdir -p $(FILL_CRITICAL_BAD_DIR)
+	@for case in setup_one_mode hold_one_mode; do \
+	  $(call fill_critical_case,$$case); \
+	  [ $$status -eq 0 ] && grep -qx "$$net" $(FILL_CRITICAL_BAD_DIR)/$$case.nets \
+	    || { cat $(FILL_CRITICAL_BAD_DIR)/$$case.log; echo "FAIL fill-critical-nets-bad: $$case did not list $$net"; exit 1; }; \
+	  echo "PASS fill-critical-nets-bad: $$case lists $$net"; \
+	done
+	@for case in missing_net no_clock garbled; do \
+	  $(call fill_critical_case,$$case); \
+	  [ $$status -ne 0 ] && grep -q '^FAIL fill-critical-nets:' $(FILL_CRITICAL_BAD_DIR)/$$case.log \
+	    || { cat $(FILL_CRITICAL_BAD_DIR)/$$case.log; echo "FAIL fill-critical-nets-bad: $$case was not refused"; exit 1; }; \
+	  echo "PASS fill-critical-nets-bad: $$case refused: $$(grep '^FAIL' $(FILL_CRITICAL_BAD_DIR)/$$case.log | cut -c1-120)"; \
+	done
+
 # Clock skew and insertion, and clock slew against the layout before fill, each on the grounded
 # copy with its own extraction. The skew of the layout before fill is measured beside it.
 FILL_GROUNDED_DB = $(FILL_CHECK_DIR)/grounded.odb

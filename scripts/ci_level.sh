@@ -43,7 +43,7 @@ step change "" run_make -o route -o eco CHANGE=rev02 rev02 rev02-supply-bad
 step change-scan "" run_make -o route -o eco CHANGE=rev02 rev02-scan
 
 # Release 1.4: the fill of revision 0x02 and the comparison of its masks with 1.3's
-step fill "" run_make -o route -o eco fill
+step fill "" run_make -o route -o eco fill fill-critical-nets-bad
 step fill-masks "" run_make -o route -o eco -o fill-start -o fill fill-masks fill-masks-bad fill-wires fill-wires-bad
 
 # The routed netlist against the RTL
