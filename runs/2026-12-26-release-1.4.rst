@@ -288,8 +288,40 @@ the open items alone, since a release allows none:
    SIGNOFF FAIL jerez_chn_l6_filled (not signed off): 29 passed; failed: drc, goals; not applicable: rebuilt, levels, faults
 
 It took 26 min 59 s, with the main process at 14.6 GB. The release run of
-``jerez_chn``'s filled layout was not made, for lack of time in the
-session; it would fail on the same items.
+``jerez_chn``'s filled layout was not made in that session.
+
+It was made in the next one, on f3e6700 (no file of the flow, the fill or
+the sign-off configurations changed since d546cc9), from the working
+build, whose filled DEF, fill list and GDS equal ``runs/jerez_chn-1.4.sha256``
+(``scripts/release_compare.sh``: SAME three times), alone for its first
+15 minutes and then beside a landing run. It failed on the open items
+alone as well:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 848 s
+   PASS  routing      6 of 6 items passed, 1305 s
+   PASS  lvs          12 of 12 items passed, 1353 s
+   FAIL  drc          3 of 6 items passed, 1700 s
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' ...
+           fail rule/M2Fil.h: 5 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ...
+           fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' ...
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail nets_rerouted: 1 (at most 0) [open: tool: ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL jerez_chn_filled (not signed off): 29 passed; failed: drc, goals; not applicable: rebuilt, levels, faults
+
+It took 28 min 35 s, with the main process at 17.3 GB. Its figures: setup
+slack 1.2105 ns and hold slack 0.0918 ns (sign-off's own extraction, which
+reads no fill), power 157.18 mW.
+
+The ``tool:`` row of ``nets_rerouted`` was tried again in that session: a
+``[frozen]`` table with ``except = ["fill"]`` (and its reason) in a scratch
+copy of the derivative's configuration, run with ``--only frozen,goals``,
+failed with "frozen.except names that match no change: fill", since no
+kept item changes, and the figure still read 1. The DEF holds the fill in
+its ``FILLS`` section alone, not as a net. The row stays, and
+``make fill-wires`` stands in.
 
 Landing checks
 --------------

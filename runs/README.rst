@@ -428,6 +428,16 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 but M2.j, M2Fil.h, M3.j
      - no cell added, moved or resized
+   * - release 1.4 release run, ``jerez_chn``
+     - f3e6700 (files of d546cc9's fill)
+     - SIGNOFF FAIL (release), 29 passed, failed drc and goals (the open
+       items), record 19 of 19
+     - +1.211 (without fill)
+     - 0
+     - +0.092
+     -
+     - 0 but M2.j, M2Fil.h, M3.j
+     - no cell added, moved or resized
 
 Records
 -------
