@@ -290,8 +290,9 @@ the open items alone, since a release allows none:
 It took 26 min 59 s, with the main process at 14.6 GB. The release run of
 ``jerez_chn``'s filled layout was not made in that session.
 
-It was made in the next one, on f3e6700 (no file of the flow, the fill or
-the sign-off configurations changed since d546cc9), from the working
+It was made in the next one, on f3e6700 (since d546cc9 only documents,
+records, hashes and one figure in a row of ``signoff/pending`` changed),
+from the working
 build, whose filled DEF, fill list and GDS equal ``runs/jerez_chn-1.4.sha256``
 (``scripts/release_compare.sh``: SAME three times), alone for its first
 15 minutes and then beside a landing run. It failed on the open items
