@@ -663,6 +663,18 @@ traces the same fill that the GDS holds. No marker or no-fill layer is
 drawn, no cell is added, and the same input gives the same bytes (``make
 fill-repeat`` runs the script twice and compares).
 
+``make fill-db-compare`` (``scripts/compare_fill_db.py``) reads the
+``FILLS`` section of ``filled.def`` and the datatype-22 boxes of the top
+cell of ``filled.gds`` and fails unless each metal layer holds the same
+boxes in both, every fill line is a box, the DEF declares as many as it
+holds, no child cell holds fill and the DEF holds no Activ fill (that
+stands in the GDS alone). It reads the DEF that ``flow/fill_db.tcl``
+wrote from ``filled.odb`` in the same session, not the database itself.
+Its bad cases (``make fill-db-compare-bad``, ``tests/cases/alter_fill_db.py``)
+are a DEF fill box moved by 0.005 um, a fill line written as a polygon
+and a GDS without one Metal3 fill box. Both levels passed on the working
+build of release 1.4's files (924,682 and 1,039,833 boxes).
+
 The region of each layer comes from the database. The script takes the
 outline less each layer's fill-to-metal space (0.42 um on Metal1 to Metal5,
 3 um on the top metals), and removes every drawn shape of the layer grown

@@ -106,3 +106,33 @@ fill-masks-bad:
 	  || { cat $$bad/copy.log; echo "the fill comparison failed a rewritten copy of the filled layout" >&2; exit 1; }; \
 	grep '^PASS fill masks: ' $$bad/copy.log; \
 	rm -rf $$bad
+
+# The metal fill of the filled DEF (the database's, which the routing check traces) against the
+# fill of the filled GDS: the same boxes on every metal layer. Bad cases: a DEF fill box moved,
+# a DEF fill line that is not a box, and a GDS without one fill box.
+FILL_DB_DEF ?= $(DESIGN_DIR)/filled/filled.def
+FILL_DB_COMPARE_DIR := $(DESIGN_DIR)/fill_db_compare
+COMPARE_FILL_DB = $(KLAYOUT_PYTHON) scripts/compare_fill_db.py
+
+.PHONY: fill-db-compare fill-db-compare-bad
+
+fill-db-compare:
+	@mkdir -p $(FILL_DB_COMPARE_DIR)
+	@$(COMPARE_FILL_DB) --def $(FILL_DB_DEF) --gds $(FILLED) > $(FILL_DB_COMPARE_DIR)/compare.log 2>&1 \
+	  || { cat $(FILL_DB_COMPARE_DIR)/compare.log; exit 1; }
+	@cat $(FILL_DB_COMPARE_DIR)/compare.log
+
+fill-db-compare-bad:
+	@case=$(FILL_DB_COMPARE_DIR)/cases; rm -rf $$case; mkdir -p $$case; \
+	$(KLAYOUT_PYTHON) tests/cases/alter_fill_db.py $(FILL_DB_DEF) $(FILLED) $$case > $$case/cases.log 2>&1 \
+	  || { cat $$case/cases.log; exit 1; }; \
+	expect_failure() { name=$$1; pattern=$$2; shift 2; \
+	  if $(COMPARE_FILL_DB) "$$@" > $$case/$$name.log 2>&1; then \
+	    cat $$case/$$name.log; echo "FAIL fill-db-compare-bad: the comparison passed $$name" >&2; exit 1; \
+	  fi; \
+	  grep -q "$$pattern" $$case/$$name.log || { cat $$case/$$name.log; echo "FAIL fill-db-compare-bad: $$name failed otherwise" >&2; exit 1; }; \
+	  echo "PASS fill-db-compare-bad: $$name: $$(grep -E "$$pattern" $$case/$$name.log | head -n 1 | cut -c1-110)"; }; \
+	expect_failure moved_fill 'Metal2 .* 1 only in the GDS and 1 only in the DEF' --def $$case/moved_fill.def --gds $(FILLED); \
+	expect_failure odd_fill '^FAIL fill-db-compare: .*unparsed fill line' --def $$case/odd_fill.def --gds $(FILLED); \
+	expect_failure dropped_fill 'Metal3 .* 0 only in the GDS and 1 only in the DEF' --def $(FILL_DB_DEF) --gds $$case/dropped_fill.gds; \
+	rm -rf $$case

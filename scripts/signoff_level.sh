@@ -28,7 +28,7 @@ fi
 
 # The fill and what it may and may not change
 step fill "" run_make fill-critical-nets fill fill-repeat fill-critical-nets-bad
-step fill-masks "" after_fill fill-masks fill-masks-bad fill-wires fill-wires-bad
+step fill-masks "" after_fill fill-masks fill-masks-bad fill-wires fill-wires-bad fill-db-compare fill-db-compare-bad
 step fill-density "" after_fill density GDS="build/$level/filled/filled.gds"
 step fill-timing "fill_timing$suffix" after_fill fill-timing fill-timing-bad
 step fill-clocks "" after_fill fill-clock-skew fill-clock-slew
