@@ -438,6 +438,16 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 but M2.j, M2Fil.h, M3.j
      - no cell added, moved or resized
+   * - release 1.4, second whole ``make signoff``, both levels
+     - 1e6efdc
+     - 13 of 13 steps each, SIGNOFF OPEN (drc density rules, goals), same
+       1.4 hashes, 86 min 27 s
+     - +1.211 and +1.105 (without fill)
+     - 0
+     - +0.092 and +0.104
+     -
+     - 0 but M2.j, M2Fil.h, M3.j
+     - no cell added, moved or resized
 
 Records
 -------
