@@ -19,14 +19,26 @@ FORMAL_BAD := align:push_stuck:align_push_stuck \
 	lane:frame_unread:replica_frame_unread \
 	regs:refused_kept:refused_data_kept
 
+# The engine shares its time between a proof's outputs by the clock, so two runs of one proof
+# take different paths: side by side on an idle machine the eight-lane alignment proof took 128 and
+# 131 s, and beside both CI chains one run passed 2,250 s without an answer. A run that times out
+# (the time-out of the sby file) is therefore run again, up to FORMAL_ATTEMPTS runs; only PASS
+# passes, and a proof whose every run times out fails.
+FORMAL_ATTEMPTS ?= 3
+
 # $(call formal_run,SBY,TASK,MUTANT): the proof's verdict line, and its exit status
 define formal_run
 dir=$(FORMAL_BUILD)/$(3); rm -rf $$dir; \
 python3 tests/formal/mutate.py $(3) $(FORMAL_LEVEL) -o $$dir/in || exit 1; \
-start=$$(date +%s); \
-( cd tests/formal && FORMAL_DIR=$$dir/in sby -f -d $$dir/run $(1).sby $(2) > $$dir/sby.log 2>&1 ); status=$$?; \
-verdict=$$(grep -o 'DONE ([A-Z]*' $$dir/sby.log | tail -n 1 | cut -c7-); \
-echo "formal $(3) at $(LANES) lanes: $${verdict:-no verdict} after $$(( $$(date +%s) - start )) s"; \
+start=$$(date +%s); attempt=0; \
+while :; do \
+  attempt=$$((attempt + 1)); \
+  ( cd tests/formal && FORMAL_DIR=$$dir/in sby -f -d $$dir/run $(1).sby $(2) > $$dir/sby.log 2>&1 ); status=$$?; \
+  verdict=$$(grep -o 'DONE ([A-Z]*' $$dir/sby.log | tail -n 1 | cut -c7-); \
+  { [ "$$verdict" = TIMEOUT ] && [ $$attempt -lt $(FORMAL_ATTEMPTS) ]; } || break; \
+  mv $$dir/sby.log $$dir/sby_timeout_$$attempt.log; \
+done; \
+echo "formal $(3) at $(LANES) lanes: $${verdict:-no verdict} after $$(( $$(date +%s) - start )) s, run $$attempt of at most $(FORMAL_ATTEMPTS)"; \
 grep -m 1 'failed assertion' $$dir/sby.log || true; \
 [ $$status -eq 0 ] && [ "$$verdict" = PASS ]
 endef
