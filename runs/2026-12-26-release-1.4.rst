@@ -332,17 +332,26 @@ with an empty build, after the keep-out lister's cases and the comparison
 of the database's fill with the GDS's had joined it, and alone on the
 machine. It took 86 min 27 s (5,187 s), with the memory in use at most
 33.7 of 48.3 GB. Each level closed with 13 steps passed and 0 failed and
-the sign-off step open:
+the sign-off step open. The steps that changed, ``jerez_chn`` first (the
+fill step holds the keep-out lister's cases, the mask step the fill
+comparison of the database with the GDS):
 
 .. code-block:: text
 
-   PASS  fill  (521 s)         jerez_chn, fill-critical-nets-bad among it
-   PASS  fill-masks  (205 s)   fill-db-compare: 1039833 metal fill boxes equal in the DEF and the GDS
-   OPEN  signoff  (1852 s), SIGNOFF OPEN jerez_chn_filled (not signed off): 28 passed; open: drc, goals
-   PASS  fill  (435 s)         jerez_chn_l6
-   PASS  fill-masks  (180 s)   fill-db-compare: 924682 metal fill boxes equal in the DEF and the GDS
-   OPEN  signoff  (1914 s), SIGNOFF OPEN jerez_chn_l6_filled (not signed off): 28 passed; open: drc, goals
+   PASS  fill  (521 s)
+   PASS  fill-masks  (205 s)
+   OPEN  signoff  (1852 s), SIGNOFF OPEN jerez_chn_filled (not signed off): 28 passed; open: drc, goals; not applicable: rebuilt, levels, faults, record
+   PASS  fill  (435 s)
+   PASS  fill-masks  (180 s)
+   OPEN  signoff  (1914 s), SIGNOFF OPEN jerez_chn_l6_filled (not signed off): 28 passed; open: drc, goals; not applicable: rebuilt, levels, faults, record
    == whole sign-off: 86 min, peak memory in use 33687 MB of 48327 MB
+
+and from the step logs:
+
+.. code-block:: text
+
+   PASS fill-db-compare: 1039833 metal fill boxes equal in the DEF and the GDS; 15461 Activ fill boxes in the GDS alone
+   PASS fill-db-compare: 924682 metal fill boxes equal in the DEF and the GDS; 14405 Activ fill boxes in the GDS alone
 
 The filled DEF, fill list and GDS of both levels equal
 ``runs/LEVEL-1.4.sha256`` (``scripts/release_compare.sh`` on the build),
@@ -360,5 +369,21 @@ the second extra-rules run of ``jerez_chn``: 9 steps passed and 0 failed,
 24 of 24 checks in each level's chain, in 2,174 s (36 min 17 s with the
 package set-up). The fill took 279 s and 252 s of the two chains and its
 mask and wire comparisons 176 s and 142 s; the mutants of revision 0x02
-took 275 s and 273 s. Every later commit changes documents and
-records alone.
+took 275 s and 273 s.
+
+The next session's landing run on f3e6700 failed in ``jerez_chn``'s route
+stage: the router could not write its parasitics, the disk being full of
+the machine's own builds. ``.ci/run`` now fails at its start below 24 GB
+free. Dry runs of that session, each on a clean clone with an empty
+``HOME``:
+
+* 999b6a8, beside ``jerez_chn``'s release run: 8 of 9 steps passed; the
+  six-lane proof ``align_read_unreset`` timed out at 1,800 s.
+* 9ef7fcd, alone: 9 of 9 steps, 2,092 s; that proof took 1,134 s.
+* 2491cfa (3,600 s time-out), alone: the eight-lane proof had no answer
+  after 2,250 s, and the run was stopped by its process group.
+* 307d6f1 (a timed-out proof runs again, up to three runs of 1,200 s),
+  alone: 9 of 9 steps passed and 0 failed, 24 of 24 checks in each
+  chain, 2,398 s (40 min 0 s with the package set-up). The eight-lane
+  ``align_read_unreset`` timed out in its first run and passed in its
+  second (1,343 s in all); every other proof passed in its first run.
