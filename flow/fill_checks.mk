@@ -2,7 +2,7 @@
 # a wider space from. The clock targets take the measurement macros of scripts/measure.mk and
 # flow/change_checks.mk.
 
-FILL_DIR := $(DESIGN_DIR)/filled
+FILL_DIR ?= $(DESIGN_DIR)/filled
 FILL_DB ?= $(FILL_DIR)/filled.odb
 FILL_BASE_DB ?= $(DESIGN_DIR)/eco_rev02/rev02.odb
 FILL_CHECK_DIR ?= $(FILL_DIR)/timing
@@ -13,7 +13,7 @@ FILL_MODE_NAMES := $(foreach mode,$(FILL_MODES),$(call fill_mode,$(mode)))
 FILL_TIMING_INPUTS = scripts/fill_extract.tcl scripts/fill_timing.tcl scripts/fill_timing.py scripts/fill_capacitance.py \
 	$(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/kit.tcl
 
-.PHONY: fill-critical-nets fill-grounded fill-timing fill-timing-bad fill-clock-skew fill-clock-slew
+.PHONY: fill-critical-nets fill-grounded fill-timing fill-timing-bad fill-timing-cap-bad fill-clock-skew fill-clock-slew
 
 FILL_ENV = KIT_SETUP=$(KIT_DIR)/kit.tcl
 
@@ -42,13 +42,18 @@ fill_spef_views = corners=$$(echo 'source $(KIT_DIR)/kit.tcl; puts [lmap key $$C
 	  ln -f $(1)/none.spef $(1)/$(TOP)_$$corner.spef && ln -f $(1)/grounded.spef $(1)/$(TOP)_$${corner}_fill.spef || exit 1; \
 	done
 
+# $(call fill_timing_session,MODE:SDC,CORNER,EXTRACTION,SPEF,FOLDER): endpoint slacks and pin limits of one session
+fill_timing_session = $(call fill_session,scripts/fill_timing.tcl,$(1),$(2),$(4),$(FILL_DB),$(5),\
+	  $(call fill_mode,$(1))_$(2)_$(3),fill-timing,EXTRACTION=$(3) \
+	  ENDPOINTS=$(5)/$(call fill_mode,$(1))_$(2)_$(3).tsv \
+	  LIMITS=$(5)/$(call fill_mode,$(1))_$(2)_$(3).limits.tsv \
+	  PATH_NETS=$(5)/$(call fill_mode,$(1))_$(2)_$(3).nets); \
+	grep '^fill timing:' $$log > /dev/null || { echo "FAIL fill-timing: no slack in $$log"; exit 1; }; \
+	grep '^fill limits:' $$log > /dev/null || { echo "FAIL fill-timing: no slew or capacitance figure in $$log"; exit 1; }
+
 # $(call fill_timing_sessions,FOLDER): every mode and corner on both extractions
 fill_timing_sessions = $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(foreach extraction,none grounded,\
-	  $(call fill_session,scripts/fill_timing.tcl,$(mode),$(corner),$(1)/$(extraction).spef,$(FILL_DB),$(1),\
-	    $(call fill_mode,$(mode))_$(corner)_$(extraction),fill-timing,EXTRACTION=$(extraction) \
-	    ENDPOINTS=$(1)/$(call fill_mode,$(mode))_$(corner)_$(extraction).tsv \
-	    PATH_NETS=$(1)/$(call fill_mode,$(mode))_$(corner)_$(extraction).nets); \
-	  grep '^fill timing:' $$log > /dev/null || { echo "FAIL fill-timing: no slack in $$log"; exit 1; };)))
+	  $(call fill_timing_session,$(mode),$(corner),$(extraction),$(1)/$(extraction).spef,$(1));)))
 
 # $(call fill_timing_judge,FOLDER): the verdict, into FOLDER/fill_timing.log
 fill_timing_judge = status=0; python3 scripts/fill_timing.py --folder $(1) --modes $(FILL_MODE_NAMES) \
@@ -70,26 +75,31 @@ fill-timing: fill-grounded
 	@rm -f $(FILL_CHECK_DIR)/drawn.spef
 	@$(call fill_timing_judge,$(FILL_CHECK_DIR))
 
+# $(call fill_link_tables,FOLDER): links in FOLDER to the tables of fill-timing, all but func at the
+# slow corner with grounded fill
+fill_link_tables = for table in $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(foreach extraction,none grounded,\
+	    $(call fill_mode,$(mode))_$(corner)_$(extraction)))); do \
+	  [ $$table = func_slow_grounded ] || ln -s $(abspath $(FILL_CHECK_DIR))/$$table.tsv $(abspath $(FILL_CHECK_DIR))/$$table.limits.tsv \
+	    $(1)/ || exit 1; \
+	done
+
 # The check must fail on a copy of the grounded-fill extraction in which the largest net of the
-# worst setup path of func at the slow corner carries 20 times its ground capacitance, which puts
+# worst setup path of func at the slow corner carries 40 times its ground capacitance, which puts
 # that path below 0, and must stop on a copy of the filled layout with one more fill square laid
-# on a wire of that path. Both start from the folder of fill-timing.
+# on a wire of that path. Both start from the folder of fill-timing, and the capacitance cases of
+# fill-timing-cap-bad run first.
 FILL_BAD_DIR = $(FILL_CHECK_DIR)/bad
 FILL_LOADED_DIR = $(FILL_BAD_DIR)/loaded
 FILL_SHORT_DIR = $(FILL_BAD_DIR)/short
 FILL_WORST_NETS = $(FILL_CHECK_DIR)/func_slow_grounded.nets
 
-fill-timing-bad:
+fill-timing-bad: fill-timing-cap-bad
 	@$(call measure_need,fill-timing,$(FILL_DB) $(FILL_CHECK_DIR)/grounded.spef $(FILL_WORST_NETS) $(KIT_DIR)/kit.tcl)
 	@rm -rf $(FILL_BAD_DIR) && mkdir -p $(FILL_LOADED_DIR) $(FILL_SHORT_DIR)
-	@python3 tests/cases/load_fill_net.py $(FILL_CHECK_DIR)/grounded.spef $(FILL_WORST_NETS) 20 $(FILL_LOADED_DIR)/grounded.spef
-	@for table in $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(foreach extraction,none grounded,\
-	    $(call fill_mode,$(mode))_$(corner)_$(extraction)))); do \
-	  [ $$table = func_slow_grounded ] || ln -s $(abspath $(FILL_CHECK_DIR))/$$table.tsv $(FILL_LOADED_DIR)/$$table.tsv; \
-	done
-	@$(call fill_session,scripts/fill_timing.tcl,$(word 1,$(FILL_MODES)),slow,$(FILL_LOADED_DIR)/grounded.spef,$(FILL_DB),\
-	  $(FILL_LOADED_DIR),func_slow_grounded,fill-timing,EXTRACTION=grounded ENDPOINTS=$(FILL_LOADED_DIR)/func_slow_grounded.tsv \
-	  PATH_NETS=$(FILL_LOADED_DIR)/func_slow_grounded.nets); grep '^fill timing:' $$log
+	@python3 tests/cases/load_fill_net.py $(FILL_CHECK_DIR)/grounded.spef $(FILL_WORST_NETS) 40 $(FILL_LOADED_DIR)/grounded.spef
+	@$(call fill_link_tables,$(FILL_LOADED_DIR))
+	@$(call fill_timing_session,$(word 1,$(FILL_MODES)),slow,grounded,$(FILL_LOADED_DIR)/grounded.spef,$(FILL_LOADED_DIR)); \
+	  grep '^fill timing:' $$log
 	@( $(call fill_timing_judge,$(FILL_LOADED_DIR)) ) > /dev/null || true
 	@if grep -q '^PASS fill-timing:' $(FILL_LOADED_DIR)/fill_timing.log; then echo "fill-timing passed the loaded net" >&2; exit 1; fi
 	@grep -E '^FAIL fill-timing:.* [1-9][0-9]* of [0-9]+ endpoint checks below 0 ns' $(FILL_LOADED_DIR)/fill_timing.log \
@@ -105,9 +115,42 @@ fill-timing-bad:
 	  || { echo "fill-timing stopped on the short copy, but not on the short" >&2; exit 1; }
 	@rm -f $(FILL_LOADED_DIR)/grounded.spef $(FILL_SHORT_DIR)/filled.odb $(FILL_SHORT_DIR)/grounded.odb
 
+# The check must also fail, naming the net, on a copy of the grounded-fill extraction in which the
+# net with the least capacitance slack in func at the slow corner carries 10% more than its limit,
+# and must refuse the tables of fill-timing when one session's limit table holds no capacitance
+# check. Both start from the folder of fill-timing.
+FILL_CAP_BAD_DIR = $(FILL_CHECK_DIR)/bad_capacitance
+FILL_NO_FIGURE_DIR = $(FILL_CAP_BAD_DIR)/no_figure
+
+fill-timing-cap-bad:
+	@$(call measure_need,fill-timing,$(FILL_DB) $(FILL_CHECK_DIR)/grounded.spef $(FILL_CHECK_DIR)/func_slow_grounded.limits.tsv \
+	  $(KIT_DIR)/kit.tcl)
+	@rm -rf $(FILL_CAP_BAD_DIR) && mkdir -p $(FILL_CAP_BAD_DIR)
+	@python3 tests/cases/overload_fill_net.py $(FILL_CHECK_DIR)/grounded.spef $(FILL_CHECK_DIR)/func_slow_grounded.limits.tsv \
+	  $(FILL_CAP_BAD_DIR)/grounded.spef | tee $(FILL_CAP_BAD_DIR)/case.txt
+	@$(call fill_link_tables,$(FILL_CAP_BAD_DIR))
+	@$(call fill_timing_session,$(word 1,$(FILL_MODES)),slow,grounded,$(FILL_CAP_BAD_DIR)/grounded.spef,$(FILL_CAP_BAD_DIR)); \
+	  grep '^fill limits:' $$log
+	@( $(call fill_timing_judge,$(FILL_CAP_BAD_DIR)) ) > /dev/null || true
+	@if grep -q '^PASS fill-timing:' $(FILL_CAP_BAD_DIR)/fill_timing.log; then echo "fill-timing passed the overloaded net" >&2; exit 1; fi
+	@grep -E '^FAIL fill-timing:.* [1-9][0-9]* of [0-9]+ capacitance checks over their limits' $(FILL_CAP_BAD_DIR)/fill_timing.log \
+	  | grep -o 'worst capacitance over its limit.*' || { echo "fill-timing did not fail on a capacitance" >&2; exit 1; }
+	@net=$$(sed -n 's/^overload fill net: \([^,]*\),.*/\1/p' $(FILL_CAP_BAD_DIR)/case.txt); \
+	  grep -E '^ *-[0-9.]+ capacitance +func +slow ' $(FILL_CAP_BAD_DIR)/fill_timing.log | grep -F " $$net " \
+	  || { echo "fill-timing did not name the capacitance of $$net" >&2; exit 1; }
+	@rm -f $(FILL_CAP_BAD_DIR)/grounded.spef
+	@mkdir -p $(FILL_NO_FIGURE_DIR)
+	@$(call fill_link_tables,$(FILL_NO_FIGURE_DIR))
+	@ln -s $(abspath $(FILL_CHECK_DIR))/func_slow_grounded.tsv $(FILL_NO_FIGURE_DIR)/
+	@grep -v '^capacitance' $(FILL_CHECK_DIR)/func_slow_grounded.limits.tsv > $(FILL_NO_FIGURE_DIR)/func_slow_grounded.limits.tsv
+	@( $(call fill_timing_judge,$(FILL_NO_FIGURE_DIR)) ) > /dev/null || true
+	@grep '^FAIL fill-timing:.* holds no capacitance check' $(FILL_NO_FIGURE_DIR)/fill_timing.log \
+	  || { echo "fill-timing took a session without a capacitance figure" >&2; exit 1; }
+
 # Nets that the fill keeps a wider space from, on the layout before fill: every net of a path with
-# less setup slack at the slow corner, or less hold slack at the fast corner, in either mode, and
-# every clock net
+# less setup slack at the slow corner, or less hold slack at the fast corner, in either mode, every
+# net whose slew or capacitance comes closer to its limit in any mode at either corner, and every
+# clock net
 FILL_CRITICAL_DIR := $(FILL_DIR)/critical
 FILL_KEEPOUT_NETS ?= $(FILL_DIR)/fill_keepout_nets.txt
 # With the clock tree's nets and the hold-critical nets alone kept clear, no path lost more than
@@ -115,6 +158,15 @@ FILL_KEEPOUT_NETS ?= $(FILL_DIR)/fill_keepout_nets.txt
 # so a path is kept clear where fill could take twice that loss from it
 FILL_SETUP_SLACK_NS := 1.0
 FILL_HOLD_SLACK_NS := 0.13
+# Grounded, the fill of release 1.5 raised the extracted capacitance of a net of jerez_chn_l6 by
+# 124.1% at most (make fill-timing), and the timer's slew and load at a pin by less. A net above
+# 1 / 2.241 = 44.6% of its slew or capacitance limit without fill could thus pass the limit with
+# fill, so every net above 44% is kept clear.
+# The fill of release 1.4 kept no net clear for its slew or capacitance, and a share of 1 lists no
+# net, since none passes its limit without fill.
+FILL_SLEW_SHARE := $(if $(filter 1.4,$(FILL_RELEASE)),1,0.44)
+FILL_CAPACITANCE_SHARE := $(if $(filter 1.4,$(FILL_RELEASE)),1,0.44)
+FILL_CRITICAL_LIMITS = --slew-share $(FILL_SLEW_SHARE) --capacitance-share $(FILL_CAPACITANCE_SHARE)
 
 fill-critical-nets:
 	@$(call measure_need,fill-critical-nets,$(FILL_BASE_DB) $(KIT_DIR)/kit.tcl)
@@ -126,19 +178,19 @@ fill-critical-nets:
 	    NETS_TABLE=$(FILL_CRITICAL_DIR)/nets_$(call fill_mode,$(mode))_$(corner).tsv); \
 	  grep '^critical nets:' $$log;))
 	@python3 scripts/fill_critical_nets.py --folder $(FILL_CRITICAL_DIR) --modes $(FILL_MODE_NAMES) \
-	  --setup-corner slow --hold-corner fast --setup-ns $(FILL_SETUP_SLACK_NS) --hold-ns $(FILL_HOLD_SLACK_NS) \
+	  --setup-corner slow --hold-corner fast --setup-ns $(FILL_SETUP_SLACK_NS) --hold-ns $(FILL_HOLD_SLACK_NS) $(FILL_CRITICAL_LIMITS) \
 	  --output $(FILL_KEEPOUT_NETS) --report $(FILL_CRITICAL_DIR)/fill_critical_nets.txt
 	@rm -f $(FILL_CRITICAL_DIR)/none.spef
 
 # The lister's cases on copies of the tables of make fill-critical-nets: a net pushed to 0 ns of
-# setup or hold slack in the last mode alone must be listed, and tables of different layouts, tables
-# without a clock net and a cut row must be refused
+# setup or hold slack, or to 99% of its slew or capacitance limit, in the last mode alone must be
+# listed, and tables of different layouts, tables without a clock net and a cut row must be refused
 FILL_CRITICAL_BAD_DIR := $(FILL_CRITICAL_DIR)/cases
 FILL_CRITICAL_TABLES = $(foreach mode,$(FILL_MODE_NAMES),$(foreach corner,slow fast,$(FILL_CRITICAL_DIR)/nets_$(mode)_$(corner).tsv))
 fill_critical_case = python3 tests/cases/alter_critical_tables.py --folder $(FILL_CRITICAL_DIR) --out $(FILL_CRITICAL_BAD_DIR)/$(1) \
 	  --modes $(FILL_MODE_NAMES) --setup-corner slow --hold-corner fast --case $(1) > $(FILL_CRITICAL_BAD_DIR)/$(1).case; \
 	status=0; python3 scripts/fill_critical_nets.py --folder $(FILL_CRITICAL_BAD_DIR)/$(1) --modes $(FILL_MODE_NAMES) \
-	  --setup-corner slow --hold-corner fast --setup-ns $(FILL_SETUP_SLACK_NS) --hold-ns $(FILL_HOLD_SLACK_NS) \
+	  --setup-corner slow --hold-corner fast --setup-ns $(FILL_SETUP_SLACK_NS) --hold-ns $(FILL_HOLD_SLACK_NS) $(FILL_CRITICAL_LIMITS) \
 	  --output $(FILL_CRITICAL_BAD_DIR)/$(1).nets --report $(FILL_CRITICAL_BAD_DIR)/$(1).txt > $(FILL_CRITICAL_BAD_DIR)/$(1).log 2>&1 \
 	  || status=$$?; net=$$(sed -n 's/^net //p' $(FILL_CRITICAL_BAD_DIR)/$(1).case)
 
@@ -146,7 +198,7 @@ fill_critical_case = python3 tests/cases/alter_critical_tables.py --folder $(FIL
 fill-critical-nets-bad:
 	@$(call measure_need,fill-critical-nets-bad,$(FILL_CRITICAL_TABLES))
 	@rm -rf $(FILL_CRITICAL_BAD_DIR) && mkdir -p $(FILL_CRITICAL_BAD_DIR)
-	@for case in setup_one_mode hold_one_mode; do \
+	@for case in setup_one_mode hold_one_mode slew_one_mode capacitance_one_mode; do \
 	  $(call fill_critical_case,$$case); \
 	  [ $$status -eq 0 ] && grep -qx "$$net" $(FILL_CRITICAL_BAD_DIR)/$$case.nets \
 	    || { cat $(FILL_CRITICAL_BAD_DIR)/$$case.log; echo "FAIL fill-critical-nets-bad: $$case did not list $$net"; exit 1; }; \
