@@ -3,7 +3,19 @@
 
 FILL_CHANGE := rev02
 FILL_START := $(DESIGN_DIR)/eco_$(FILL_CHANGE)
+
+# Release 1.5 fills Metal2 to Metal4 by shape, and FILL_RELEASE=1.4 draws the fill of release 1.4
+# again, into a folder of its own
+FILL_RELEASE := 1.5
+ifeq ($(FILL_RELEASE),1.5)
 FILL_DIR := $(DESIGN_DIR)/filled
+FILL_SHAPE_LAYERS := Metal2 Metal3 Metal4
+else ifeq ($(FILL_RELEASE),1.4)
+FILL_DIR := $(DESIGN_DIR)/filled-1.4
+FILL_SHAPE_LAYERS :=
+else
+$(error FILL_RELEASE=$(FILL_RELEASE) names no release of the fill)
+endif
 FILL_GDS := $(FILL_DIR)/filled.gds
 FILL_DB := $(FILL_DIR)/filled.odb
 FILL_DEF := $(FILL_DIR)/filled.def
@@ -34,15 +46,22 @@ FILL_PASSES := 2
 FILL_NARROW := 1.0
 FILL_NARROW_SPACE := 0.42
 
+# Lane pitch per layer filled by shape: pieces of at most 5 um between lanes of the 0.42 um fill
+# space, and lanes of 0.8 um on Metal4. Its wide room over the memories takes Metal4 to about 50% at
+# 5.42 um, well past its target, while at 5.8 um the lowest window of jerez_chn still holds 29.3%.
+FILL_LANE_PITCH := Metal2:5.42 Metal3:5.42 Metal4:5.8
+
 FILL_LEFS = $(shell tclsh <<< 'source $(KIT_DIR)/kit.tcl; puts "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS"')
 FILL_INPUTS = flow/fill.py $(FILL_START)/$(FILL_CHANGE).gds $(FILL_START)/$(FILL_CHANGE).def $(FILL_KEEPOUT_NETS) $(KIT_DIR)/kit.tcl
-FILL_OUTPUTS = $(FILL_GDS) $(FILL_SHAPES) $(FILL_REPORT)
+FILL_ROOM_GDS := $(FILL_DIR)/room.gds
+FILL_OUTPUTS = $(FILL_GDS) $(FILL_SHAPES) $(FILL_REPORT) $(if $(FILL_SHAPE_LAYERS),$(FILL_ROOM_GDS))
 
-# $(call fill_run,GDS,SHAPES,REPORT,LOG)
+# $(call fill_run,GDS,SHAPES,REPORT,LOG,OPTIONS,LAYERS)
 fill_run = python3 flow/fill.py --gds $(FILL_START)/$(FILL_CHANGE).gds --def $(FILL_START)/$(FILL_CHANGE).def \
-	  --lef $(FILL_LEFS) --layers "$(FILL_LAYERS)" $(if $(FILL_KEEPOUT_NETS),--keepout-nets $(FILL_KEEPOUT_NETS)) \
+	  --lef $(FILL_LEFS) --layers "$(or $(6),$(FILL_LAYERS))" $(if $(FILL_KEEPOUT_NETS),--keepout-nets $(FILL_KEEPOUT_NETS)) \
 	  --net-space $(FILL_NET_SPACE) --net-space-adjacent $(FILL_NET_SPACE_ADJACENT) --pin-access $(FILL_PIN_ACCESS) \
 	  --activ-edge $(FILL_ACTIV_EDGE) --passes $(FILL_PASSES) --narrow $(FILL_NARROW) --narrow-space $(FILL_NARROW_SPACE) \
+	  $(if $(FILL_SHAPE_LAYERS),--shape-layers "$(FILL_SHAPE_LAYERS)" --lane-pitch "$(FILL_LANE_PITCH)" $(5)) \
 	  --out $(1) --shapes $(2) --report $(3) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; \
 	grep '^fill:' $(4)
 
@@ -57,15 +76,17 @@ fill-start:
 	@$(MAKE) -s --no-print-directory CHANGE=$(FILL_CHANGE) $(FILL_CHANGE)-release-compare
 
 fill: fill-start fill-critical-nets
-	$(call stage,$(FILL_DIR)/fill.record,$(FILL_INPUTS),$(FILL_OUTPUTS),$(call fill_run,$(FILL_GDS),$(FILL_SHAPES),$(FILL_REPORT),$(FILL_DIR)/fill.log))
+	$(call stage,$(FILL_DIR)/fill.record,$(FILL_INPUTS),$(FILL_OUTPUTS),$(call fill_run,$(FILL_GDS),$(FILL_SHAPES),$(FILL_REPORT),$(FILL_DIR)/fill.log,--room-gds $(FILL_ROOM_GDS)))
 	$(call stage,$(FILL_DIR)/fill_db.record,flow/fill_db.tcl $(FILL_START)/$(FILL_CHANGE).odb $(FILL_SHAPES) $(FILL_DIR)/fill.record,\
 		$(FILL_DB) $(FILL_DEF),$(FILL_DB_RUN))
 
 # The same input must give the same GDS and shapes, byte for byte
 fill-repeat: fill
 	@mkdir -p $(FILL_DIR)/repeat
-	@$(call fill_run,$(FILL_DIR)/repeat/filled.gds,$(FILL_DIR)/repeat/fill_shapes.tsv,$(FILL_DIR)/repeat/fill_report.tsv,$(FILL_DIR)/repeat/fill.log) > /dev/null
+	@$(call fill_run,$(FILL_DIR)/repeat/filled.gds,$(FILL_DIR)/repeat/fill_shapes.tsv,$(FILL_DIR)/repeat/fill_report.tsv,$(FILL_DIR)/repeat/fill.log,\
+	  --room-gds $(FILL_DIR)/repeat/room.gds) > /dev/null
 	@cmp $(FILL_GDS) $(FILL_DIR)/repeat/filled.gds && cmp $(FILL_SHAPES) $(FILL_DIR)/repeat/fill_shapes.tsv \
+	  && { [ -z "$(FILL_SHAPE_LAYERS)" ] || cmp $(FILL_ROOM_GDS) $(FILL_DIR)/repeat/room.gds; } \
 	  || { echo "FAIL fill-repeat: a second run of the fill gave other bytes" >&2; exit 1; }
 	@echo "PASS fill-repeat: a second run gave the same GDS and shapes ($$(sha256sum < $(FILL_GDS) | cut -c1-16))"
 	@rm -rf $(FILL_DIR)/repeat
@@ -180,14 +201,82 @@ fill-wires-bad: fill
 	@grep '^FAIL fill-wires: NETS 1 changed' $(FILL_DIR)/bad_moved_segment.log
 	@rm -f $(FILL_DIR)/bad_moved_segment.def
 
-# The filled layout against the hashes of release 1.4 (FILL_RELEASE_HASHES of the level file)
+# The filled layout against the hashes of its release of the fill (FILL_RELEASE_HASHES of the level file)
 .PHONY: fill-release-compare
 
 fill-release-compare: fill
 	scripts/release_compare.sh $(FILL_DIR) $(FILL_RELEASE_HASHES)
 
-# The picture of a 60 x 40 um window of Metal2 with its fill in the logic between the memories, for the README
+# The picture of a 60 x 40 um window of Metal2 with its fill in the logic between the memories, for
+# the README, of each release of the fill
+FILL_PICTURE := doc/fill$(LEVEL_SUFFIX)$(if $(filter 1.5,$(FILL_RELEASE)),_shapes).png
+
 .PHONY: fill-picture
 
 fill-picture: fill
-	python3 scripts/fill_picture.py $(FILL_GDS) doc/fill$(LEVEL_SUFFIX).png 1200 900 1260 940
+	python3 scripts/fill_picture.py $(FILL_GDS) $(FILL_PICTURE) 1200 900 1260 940
+
+# The room that can take fill on the layers filled by shape, per layer over the outline and per
+# window, beside the density before fill, with the fill of release 1.4 where its folder holds one
+# (make FILL_RELEASE=1.4 fill) and with this fill
+FILL_TARGET_OUTLINE := 38
+FILL_TARGET_WINDOW := 28
+FILL_14_GDS := $(DESIGN_DIR)/filled-1.4/filled.gds
+
+.PHONY: fill-room
+
+fill-room: fill
+	@[ -n "$(FILL_SHAPE_LAYERS)" ] || { echo "FAIL fill-room: release $(FILL_RELEASE) fills no layer by shape"; exit 1; }
+	@$(MAKE) -s --no-print-directory density GDS=$(FILL_START)/$(FILL_CHANGE).gds > /dev/null
+	@$(MAKE) -s --no-print-directory density GDS=$(FILL_ROOM_GDS) > /dev/null
+	@$(MAKE) -s --no-print-directory density GDS=$(FILL_GDS) > /dev/null
+	@if [ -f $(FILL_14_GDS) ]; then \
+	  $(MAKE) -s --no-print-directory density GDS=$(FILL_14_GDS) DENSITY_DIR=$(DENSITY_DIR)/1.4 > /dev/null; fi
+	@python3 scripts/fill_room.py --before $(DENSITY_DIR)/$(FILL_CHANGE) --room $(DENSITY_DIR)/room \
+	  --fill $(if $(wildcard $(FILL_14_GDS)),1.4=$(DENSITY_DIR)/1.4/filled) $(FILL_RELEASE)=$(DENSITY_DIR)/filled \
+	  --layers $(FILL_SHAPE_LAYERS) --target-outline $(FILL_TARGET_OUTLINE) --target-window $(FILL_TARGET_WINDOW) \
+	  --report $(FILL_DIR)/fill_room.tsv
+
+# The filled GDS against the fill's targets: Metal2 to Metal4 at 38% of the outline and 28% in every
+# window or more, 3 points above the kit's minimum, and every judged metal at most 57% and 72%, 3
+# points under its maximum. The bad case judges the layout before fill, which must fail.
+FILL_TARGET_MAX_OUTLINE := 57
+FILL_TARGET_MAX_WINDOW := 72
+FILL_JUDGED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+check_fill_density = python3 scripts/check_fill_density.py $(1) --filled $(FILL_SHAPE_LAYERS) --judged $(FILL_JUDGED_LAYERS) \
+	  --min-outline $(FILL_TARGET_OUTLINE) --min-window $(FILL_TARGET_WINDOW) \
+	  --max-outline $(FILL_TARGET_MAX_OUTLINE) --max-window $(FILL_TARGET_MAX_WINDOW)
+
+.PHONY: fill-density fill-density-bad
+
+fill-density: fill
+	@[ -n "$(FILL_SHAPE_LAYERS)" ] || { echo "FAIL fill-density: release $(FILL_RELEASE) sets no targets"; exit 1; }
+	@$(MAKE) -s --no-print-directory density GDS=$(FILL_GDS) > /dev/null
+	@$(call check_fill_density,$(DENSITY_DIR)/filled.tsv)
+
+fill-density-bad: fill-density
+	@$(MAKE) -s --no-print-directory density GDS=$(FILL_START)/$(FILL_CHANGE).gds > /dev/null
+	@if $(call check_fill_density,$(DENSITY_DIR)/$(FILL_CHANGE).tsv) > $(DENSITY_DIR)/fill_density_bad.log; then \
+	  cat $(DENSITY_DIR)/fill_density_bad.log; echo "fill-density passed the layout before fill" >&2; exit 1; fi
+	@grep -o '^FAIL fill-density: Metal2 [^;]*' $(DENSITY_DIR)/fill_density_bad.log
+
+# A later change on the filled database: the fill of Metal1 to Metal5 cleared in the boxes of the
+# nets that it touched and of the spares that it took, grown by the fill's net space, and drawn
+# again there alone. Shown on revision 0x02's own nets, where the layout under the boxes is that of
+# the release, and compared with the release's fill, with the density of every window that a box
+# touches.
+FILL_LATER_DIR := $(FILL_DIR)/later_change
+FILL_LATER_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+
+.PHONY: fill-refill
+
+fill-refill: fill
+	@mkdir -p $(FILL_LATER_DIR)
+	@python3 eco/fill_boxes.py --def $(FILL_START)/$(FILL_CHANGE).def --nets $(FILL_START)/$(FILL_CHANGE).nets.tsv \
+	  --lef $(FILL_LEFS) --grow $(FILL_NET_SPACE) --out $(FILL_LATER_DIR)/boxes.tsv
+	@$(call fill_run,$(FILL_LATER_DIR)/filled.gds,$(FILL_LATER_DIR)/fill_shapes.tsv,$(FILL_LATER_DIR)/fill_report.tsv,\
+	  $(FILL_LATER_DIR)/fill.log,--refill-boxes $(FILL_LATER_DIR)/boxes.tsv --fill-from $(FILL_SHAPES),$(FILL_LATER_LAYERS))
+	@$(MAKE) -s --no-print-directory density GDS=$(FILL_LATER_DIR)/filled.gds DENSITY_DIR=$(FILL_LATER_DIR)/density > /dev/null
+	@python3 scripts/compare_refill.py --before $(FILL_SHAPES) --after $(FILL_LATER_DIR)/fill_shapes.tsv \
+	  --boxes $(FILL_LATER_DIR)/boxes.tsv --windows $(FILL_LATER_DIR)/density/filled.windows.tsv \
+	  --layers $(FILL_LATER_LAYERS) --target-window $(FILL_TARGET_WINDOW) --report $(FILL_LATER_DIR)/refill.tsv

@@ -1,9 +1,11 @@
 # Fill of a routed layout, drawn into the top cell of its GDS and listed for its database: the kit's
-# fill pattern on every layer asked for, outside the macros, the cells, the pin access and the
-# keep-outs around the clock tree's and the listed nets, with Activ fill outside the rows
+# fill pattern, or on the layers filled by shape rectangles cut from the open room by lanes on one
+# grid, outside the macros, the cells, the pin access and the keep-outs around the clock tree's and
+# the listed nets, with Activ fill outside the rows
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -27,6 +29,13 @@ METALS = [
 ACTIV = 1
 MANUFACTURING_GRID = 0.005
 FILLER_PREFIX = "sg13g2_fill_"
+
+# Metal fill rules of the kit's extra rules, which judge the fill drawn by shape. The rule table
+# holds 2.0 and 0.6 um for the first two, which those rules do not read.
+FILL_WIDTH = 1.0          # M2Fil.a1
+FILL_SPACE = 0.42         # M2Fil.b
+FILL_TO_TRANS = 1.0       # M2Fil.d
+TRANS = 26
 
 # Half the widest signal or clock wire, since keep-out nets are read as centre lines
 WIRE_HALF_WIDTH = 0.25
@@ -55,6 +64,11 @@ parser.add_argument("--activ-edge", type=float, required=True)
 parser.add_argument("--passes", type=int, default=2)
 parser.add_argument("--narrow", type=float, default=0)
 parser.add_argument("--narrow-space", type=float, default=0)
+parser.add_argument("--shape-layers", default="")
+parser.add_argument("--lane-pitch", default="")
+parser.add_argument("--room-gds", default="")
+parser.add_argument("--refill-boxes", default="")
+parser.add_argument("--fill-from", default="")
 parser.add_argument("--out", required=True)
 parser.add_argument("--shapes", required=True)
 parser.add_argument("--report", required=True)
@@ -323,6 +337,183 @@ def keep_spaced(boxes, space):
     return kept
 
 
+def opened(region, width):
+    """The region less every part narrower than width."""
+    half = width // 2 - 1
+    return region.sized(-half).sized(half)
+
+
+def largest_box(polygon, width):
+    """The largest rectangle of at least width by width inside a Manhattan polygon, on the grid of
+    its own edges."""
+    parts = [part.bbox() for part in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids)]
+    xs = sorted({x for box in parts for x in (box.left, box.right)})
+    ys = sorted({y for box in parts for y in (box.bottom, box.top)})
+    column = {x: index for index, x in enumerate(xs)}
+    row = {y: index for index, y in enumerate(ys)}
+    covered = [[False] * (len(xs) - 1) for _ in range(len(ys) - 1)]
+    for box in parts:
+        for j in range(row[box.bottom], row[box.top]):
+            for i in range(column[box.left], column[box.right]):
+                covered[j][i] = True
+    best = None
+    for first in range(len(ys) - 1):
+        open_columns = [True] * (len(xs) - 1)
+        for last in range(first, len(ys) - 1):
+            open_columns = [a and b for a, b in zip(open_columns, covered[last])]
+            if not any(open_columns):
+                break
+            height = ys[last + 1] - ys[first]
+            if height < width:
+                continue
+            i = 0
+            while i < len(open_columns):
+                if not open_columns[i]:
+                    i += 1
+                    continue
+                start = i
+                while i < len(open_columns) and open_columns[i]:
+                    i += 1
+                run = xs[i] - xs[start]
+                if run >= width and (best is None or run * height > best[0]):
+                    best = (run * height, db.Box(xs[start], ys[first], xs[i], ys[last + 1]))
+    return best[1] if best else None
+
+
+def shape_fill(room, pitch, name):
+    """Rectangles cut from the room by lanes on one grid fixed to the outline: a lane of the fill
+    space, or wider where the pitch passes the largest piece, between pieces of at most the largest
+    side. A piece that is not a rectangle is split into the largest rectangles that keep the space
+    from each other, and every part under the fill width is dropped."""
+    width = to_dbu(FILL_WIDTH)
+    space = to_dbu(FILL_SPACE)
+    largest = to_dbu(rule("MFil_a2"))
+    pitch = to_dbu(pitch)
+    if pitch % grid or pitch < width + space:
+        fail(f"the lane pitch of {name}, {pitch * dbu} um, is off the grid or below the fill width and space")
+    side = min(pitch - space, largest)
+    lanes = db.Region()
+    for x in range(die.left + side, die.right, pitch):
+        lanes.insert(db.Box(x, die.bottom, x + pitch - side, die.top))
+    for y in range(die.bottom + side, die.top, pitch):
+        lanes.insert(db.Box(die.left, y, die.right, y + pitch - side))
+    pieces = opened(room - lanes, width)
+    boxes = []
+    split = 0
+    for polygon in pieces.each():
+        if polygon.is_box():
+            boxes.append(polygon.bbox())
+            continue
+        split += 1
+        waiting = [polygon]
+        while waiting:
+            part = waiting.pop()
+            if part.is_box():
+                boxes.append(part.bbox())
+                continue
+            box = largest_box(part, width)
+            if box is None:
+                continue
+            boxes.append(box)
+            rest = opened(db.Region(part) - db.Region(box.enlarged(space, space)), width)
+            waiting.extend(rest.each())
+    kept = []
+    for box in boxes:
+        # Edges come from wires and spaces on the manufacturing grid, so snapping moves none
+        snapped = db.Box(-((-box.left) // grid) * grid, -((-box.bottom) // grid) * grid,
+                         (box.right // grid) * grid, (box.top // grid) * grid)
+        if snapped.width() < width or snapped.height() < width:
+            continue
+        # The router keeps a box as a wire about its centre line, which needs an even width in one
+        # direction at least
+        if snapped.width() % 2 and snapped.height() % 2:
+            snapped.right -= grid
+        if snapped.width() < width or snapped.height() < width:
+            continue
+        if snapped.width() > largest or snapped.height() > largest:
+            fail(f"a {name} piece {snapped} is wider than the largest fill side")
+        kept.append((snapped.left, snapped.bottom, snapped.right, snapped.top))
+    return sorted(kept), split
+
+
+shape_layers = args.shape_layers.split()
+lane_pitch = {}
+for item in args.lane_pitch.split():
+    layer_name, _, value = item.partition(":")
+    lane_pitch[layer_name] = float(value)
+for name in shape_layers:
+    if name not in ("Metal2", "Metal3", "Metal4") or name not in lane_pitch:
+        fail(f"{name} cannot be filled by shape or has no lane pitch")
+if not math.isclose(rule("MFil_c"), FILL_SPACE) and shape_layers:
+    fail("the rule table's space to metal (MFil.c) is not the fill space that the fill by shape assumes")
+trans = db.Region()
+for layer_index in layout.layer_indexes():
+    if layout.get_info(layer_index).layer == TRANS:
+        trans.insert(top.begin_shapes_rec(layer_index))
+room_layout = None
+
+# A later change clears the fill in boxes around its nets and draws it again there alone: on a
+# layer filled by shape, in every lane cell that a box touches, so that the pieces come out as
+# before wherever the wires did not change, and elsewhere in the boxes and the pieces they touch
+refill_boxes = None
+previous = {}
+if args.refill_boxes:
+    if not args.fill_from:
+        fail("a refill needs the fill list that it starts from")
+    refill_boxes = db.Region()
+    for line in open(args.refill_boxes):
+        if line.strip() and not line.startswith("#"):
+            fields = line.split()
+            if len(fields) < 4:
+                fail(f"unreadable box line '{line.strip()}' in {args.refill_boxes}")
+            refill_boxes.insert(db.Box(*[to_dbu(float(value)) for value in fields[-4:]]))
+    if refill_boxes.is_empty():
+        fail(f"{args.refill_boxes} holds no box")
+    with open(args.fill_from) as handle:
+        header = handle.readline()
+        if f"units of {dbu} um" not in header:
+            fail(f"{args.fill_from} is not in database units of {dbu} um")
+        for line in handle:
+            fields = line.split("\t")
+            if len(fields) != 5:
+                fail(f"unreadable fill line '{line.strip()}' in {args.fill_from}")
+            previous.setdefault(fields[0], []).append(db.Box(*[int(value) for value in fields[1:]]))
+    for name in args.layers.split():
+        if name not in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+            fail(f"a refill draws Metal1 to Metal5 alone, not {name}")
+
+
+def lane_cells(boxes, pitch):
+    """Every lane cell of the grid that a box touches."""
+    pitch = to_dbu(pitch)
+    side = min(pitch - to_dbu(FILL_SPACE), to_dbu(rule("MFil_a2")))
+    cells = db.Region()
+    for box in boxes.each():
+        box = box.bbox()
+        for i in range((box.left - die.left) // pitch, (box.right - die.left) // pitch + 1):
+            for j in range((box.bottom - die.bottom) // pitch, (box.top - die.bottom) // pitch + 1):
+                cell = db.Box(die.left + i * pitch, die.bottom + j * pitch, die.left + i * pitch + side, die.bottom + j * pitch + side)
+                if cell.overlaps(box) or cell.touches(box):
+                    cells.insert(cell)
+    cells.merge()
+    return cells
+
+
+def refill_split(name, allowed):
+    """The old pieces kept, and the room that the refill may take on one layer."""
+    old = db.Region()
+    old.merged_semantics = False
+    for box in previous.get(name, []):
+        old.insert(box)
+    if name in shape_layers:
+        region = lane_cells(refill_boxes, lane_pitch[name])
+    else:
+        region = refill_boxes + old.interacting(refill_boxes)
+        region.merge()
+    kept = old.not_interacting(region)
+    return [polygon.bbox() for polygon in kept.each()], (allowed & region) - kept.sized(to_dbu(FILL_SPACE))
+
+
 report = []
 shape_lines = []
 requested = args.layers.split()
@@ -366,12 +557,37 @@ for position, (name, number, prefix) in enumerate(METALS):
     inside = db.Region(die.enlarged(-to_dbu(to_metal), -to_dbu(to_metal)))
     allowed = inside - blocked
     free = 100.0 * allowed.area() / die.area()
-    patterns = [(width, height, space)] * args.passes
-    if prefix == "MFil" and args.narrow:
-        narrow_width = args.narrow
-        for length in (long, 2.0, narrow_width):
-            patterns.append((narrow_width, length, args.narrow_space) if width < height else (length, narrow_width, args.narrow_space))
-    boxes = grid_fill(allowed, patterns, name)
+    kept = []
+    if name in shape_layers:
+        allowed -= trans.sized(to_dbu(FILL_TO_TRANS))
+        room = opened(allowed, to_dbu(FILL_WIDTH))
+        room_share = 100.0 * room.area() / die.area()
+        if args.room_gds:
+            if room_layout is None:
+                room_layout = db.Layout()
+                room_layout.dbu = dbu
+                room_top = room_layout.create_cell("room")
+                # The density deck takes the chip's area from the placement boundary
+                room_top.shapes(room_layout.layer(189, 0)).insert(die)
+            room_top.shapes(room_layout.layer(number, FILL_DATATYPE)).insert(room)
+        if refill_boxes is not None:
+            kept, allowed = refill_split(name, allowed)
+        boxes, split = shape_fill(allowed, lane_pitch[name], name)
+        print(f"fill: {name} room {room_share:.2f}% of the outline after parts under {FILL_WIDTH} um, "
+              f"{split} pieces split into rectangles", flush=True)
+    else:
+        patterns = [(width, height, space)] * args.passes
+        if prefix == "MFil" and args.narrow:
+            narrow_width = args.narrow
+            for length in (long, 2.0, narrow_width):
+                patterns.append((narrow_width, length, args.narrow_space) if width < height else (length, narrow_width, args.narrow_space))
+        if refill_boxes is not None:
+            kept, allowed = refill_split(name, allowed)
+        boxes = grid_fill(allowed, patterns, name)
+    if kept:
+        redrawn = len(boxes)
+        boxes = sorted(boxes + [(box.left, box.bottom, box.right, box.top) for box in kept])
+        print(f"fill: {name} {redrawn} pieces drawn again beside {len(kept)} kept", flush=True)
     fill_layer = layout.layer(number, FILL_DATATYPE)
     for box in boxes:
         top.shapes(fill_layer).insert(db.Box(*box))
@@ -380,6 +596,16 @@ for position, (name, number, prefix) in enumerate(METALS):
     report.append((name, len(boxes), area * dbu * dbu, 100.0 * area / die.area(), time.time() - layer_started))
     print(f"fill: {name} {len(boxes)} shapes, {100.0 * area / die.area():.2f}% of the outline, in {free:.2f}% open to fill, "
           f"{time.time() - layer_started:.0f} s", flush=True)
+
+# A refill carries the fill of every other layer over unchanged
+if refill_boxes is not None:
+    for name, number, _ in METALS:
+        if name not in requested and name in previous:
+            fill_layer = layout.layer(number, FILL_DATATYPE)
+            for box in sorted((box.left, box.bottom, box.right, box.top) for box in previous[name]):
+                top.shapes(fill_layer).insert(db.Box(*box))
+                shape_lines.append(f"{name}\t" + "\t".join(str(value) for value in box))
+            print(f"fill: {name} {len(previous[name])} pieces carried over", flush=True)
 
 # Activ fill in the GDS alone, outside the rows and the macros
 if "Activ" in requested:
@@ -407,6 +633,10 @@ if "Activ" in requested:
 options = db.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 layout.write(args.out, options)
+if args.room_gds:
+    if room_layout is None:
+        fail("no layer is filled by shape, so there is no room to write")
+    room_layout.write(args.room_gds, options)
 
 with open(args.shapes, "w") as handle:
     handle.write(f"# metal fill of {os.path.basename(args.out)}, written by flow/fill.py: layer, box in database units of {dbu} um\n")
