@@ -1,5 +1,5 @@
-# Release 1.4 of jerez_chn: the revision 0x02 layout of release 1.3 with its fill, signed off with the
-# kit's density rules
+# Release 1.5 of jerez_chn: the revision 0x02 layout of release 1.3 with its fill, Metal2 to Metal4 filled
+# by shape, signed off with the kit's density rules
 include = ["signoff/jerez_chn.limits.toml", "signoff/implementation.toml"]
 design = "$change/src/design.json"
 
@@ -19,9 +19,12 @@ gds = "$filled/filled.gds"
 start = "$change/rev02.def"
 keep = ["netlist", "base_layers", "ports", "pins", "pin_order", "outline"]
 
+# The frozen check compares the fill on each layer too and gathers all of it under one net, named
+# fill, so the fill itself is the one rerouted net; make fill-wires shows every signal and supply
+# net, cell and pin unchanged
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 1
 
 # The extra rules run on their own, in jerez_chn_filled_rules
 [decks]

@@ -1,4 +1,4 @@
-# The kit's extra rules and its density rules on release 1.4 of jerez_chn_l6, the filled revision 0x02
+# The kit's extra rules and its density rules on release 1.5 of jerez_chn_l6, the filled revision 0x02
 # layout, the decks alone
 include = ["signoff/jerez_chn_l6.limits.toml", "signoff/implementation.toml"]
 design = "$change/src/design.json"
