@@ -455,3 +455,67 @@ taken and the run or test that covers each.
      - the order in ``eco/README.rst``, section *The next change, on the
        filled database*. It is shown on the next metal-only change, not
        yet
+
+Density closure, release 1.5
+----------------------------
+
+The findings on the plan for filling Metal2 to Metal4 by shape, with the fix
+taken and the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The room figure of 1.4 counted strips too narrow to take fill, so
+       it overstated what a denser fill could reach in the windows over
+       the logic.
+     - high
+     - The room open to fill, less every part under the 1.0 um fill width,
+       is measured per layer over the outline and per window before the
+       fill by shape, and each layer's target is set from it.
+     - ``make fill-room`` on each level (``scripts/fill_room.py``), with
+       the tables in the release 1.5 record
+   * - H2
+     - The kit's rule table holds a fill width of 2.0 um and a fill space
+       of 0.6 um that the extra rules do not judge, and a fill built on
+       them would come out lower than 1.4's.
+     - high
+     - The fill by shape takes the values that the extra rules judge,
+       each named by its rule in ``flow/fill.py``: 1.0 um wide, 0.42 um
+       apart and from metal, 1.0 um from TRANS, 5 um at most.
+     - ``make fill-rules`` (the kit's extra rules) on each filled layout
+   * - H3
+     - Filling every layer as densely as the rules allow breaks Metal5's
+       global maximum and adds capacitance that the frozen netlist must
+       absorb.
+     - medium
+     - Only Metal2 to Metal4 are filled by shape, each to a target of 38%
+       over the outline and 28% per window, and every metal stays at 57%
+       and 72% or less. Metal4 takes wider lanes (5.8 um pitch) so that it
+       does not go far past its target.
+     - ``make fill-density`` and ``make fill-density-bad`` on each level
+   * - H4
+     - The sign-off command's extraction reads no fill, so nothing judged
+       slew and capacitance under the fill.
+     - high
+     - Timing with fill also judges maximum slew and capacitance on the
+       grounded extraction in both modes at both corners, and a net above
+       44% of a slew or capacitance limit without fill is kept clear.
+     - ``make fill-timing``, ``make fill-timing-cap-bad`` and
+       ``make fill-critical-nets-bad``
+   * - H5
+     - A 0.42 um lane holds no wire, so a later change cannot route a new
+       wire from a spare through the fill.
+     - high
+     - A later change clears Metal1 to Metal5 fill in the boxes of its
+       nets and taken spares, grown by the net space, and draws it again
+       there alone on the same lane grid, with the density of each touched
+       window in its record.
+     - the order in ``eco/README.rst``, and ``make fill-refill`` on the
+       1.5 database of ``jerez_chn_l6``

@@ -188,28 +188,47 @@ mutants on the patched copy included.
 The next change, on the filled database
 ---------------------------------------
 
-Release 1.4 fills the layout of revision 0x02 (``make fill``, see the flow
-document, section *Fill*), so the next metal-only change starts from the
-filled database of the release before it, ``build/LEVEL/filled/filled.odb``
-and its DEF, and not from ``eco_rev02``. Its ``[frozen]`` table starts from
-that filled DEF as well. A start without fill would count every TopMetal1
-and TopMetal2 fill shape of the release as a change of its frozen
-``layers``, and a fill drawn again need not repeat the released shapes once
-the metal has changed.
+Release 1.4 fills the layout of revision 0x02 and release 1.5 fills Metal2
+to Metal4 again by shape (``make fill``, see the flow document, section
+*Fill*), so the next metal-only change starts from the filled database of
+the release before it, ``build/LEVEL/filled/filled.odb`` and its DEF, and
+not from ``eco_rev02``. Its ``[frozen]`` table starts from that filled DEF
+as well. A start without fill would count every TopMetal1 and TopMetal2
+fill shape of the release as a change of its frozen ``layers``.
 
-The order on the filled database is this:
+The fill of 1.5 leaves lanes of 0.42 um between its pieces, and a Metal2
+wire of 0.20 um needs 0.62 um with its space on both sides, so a new wire
+from a spare cell finds no track through filled room. The order on the
+filled database is therefore this:
 
-#. Remove the Metal1 to Metal5 fill within the fill's net space of every net
-   that the change rewires, and of the spares that it takes, so that the
-   router sees no fill in its way.
+#. List the boxes of the change: the bounding box of each net that it
+   rewires and of each spare cell that it takes, grown by the fill's net
+   space of 1.0 um (``eco/fill_boxes.py``, from the change's DEF and its
+   table of touched nets).
+#. Remove the Metal1 to Metal5 fill in those boxes, so that the router sees
+   no fill in its way. On Metal2 to Metal4 every piece in a lane cell that a
+   box touches goes, and on Metal1 and Metal5 every tile that a box touches.
 #. Make the change and route it as ``eco/change.tcl`` does.
-#. Draw Metal1 to Metal5 fill again with ``flow/fill.py`` into the places
-   cleared in the first step only, with the same settings, and write the
+#. Draw Metal1 to Metal5 fill again with ``flow/fill.py --refill-boxes``
+   into the cleared room alone, with the same settings and on the same lane
+   grid, keeping the fill space from the fill that stayed, and write the
    fill into the database with ``flow/fill_db.tcl``.
 #. Carry TopMetal1, TopMetal2 and the Activ fill over unchanged, shape for
    shape, since the change leaves those layers alone.
+#. Give in the change's record the density of every window that a box
+   touches (``scripts/compare_refill.py``).
 
-The mask comparison of such a change then shows Metal1 to Metal5 and Via1
-to Via4 changed, the top metals and the front end unchanged, fill included.
-The change stage does not do the first and third steps yet, since no change
-has needed them.
+Because a piece of Metal2 to Metal4 depends only on the room inside its own
+lane cell, clearing whole cells and drawing them again gives the released
+pieces back wherever the wires did not change. The tiles of Metal1 and
+Metal5 come from the kit's pattern, whose later passes start from an origin
+of their own in each part of the room, so those may differ from the release.
+
+``make fill-refill`` shows the order on the 1.5 database of
+``jerez_chn_l6``, with the boxes of revision 0x02's own touched nets and
+taken spares and the layout of the release under them: it clears, draws
+again and compares the result with the 1.5 fill, shape for shape per layer.
+The figures are in the release 1.5 record. The mask comparison of such a
+change then shows Metal1 to Metal5 and Via1 to Via4 changed, the top metals
+and the front end unchanged, fill included. The change stage itself does
+not clear or redraw yet, since no change after 1.5 has needed it.

@@ -42,8 +42,10 @@ step release-compare "" run_make -o route -o eco release-compare
 step change "" run_make -o route -o eco CHANGE=rev02 rev02 rev02-supply-bad
 step change-scan "" run_make -o route -o eco CHANGE=rev02 rev02-scan
 
-# Release 1.4: the fill of revision 0x02 and the comparison of its masks with 1.3's
+# Release 1.5: the fill of revision 0x02, its density against the fill's targets, and the
+# comparison of its masks with 1.3's
 step fill "" run_make -o route -o eco fill fill-critical-nets-bad
+step fill-density "" run_make -o route -o eco -o fill-start -o fill fill-density fill-density-bad
 step fill-masks "" run_make -o route -o eco -o fill-start -o fill fill-masks fill-masks-bad fill-wires fill-wires-bad fill-db-compare fill-db-compare-bad
 
 # The routed netlist against the RTL

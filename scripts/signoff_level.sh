@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release 1.4 of one level: the 1.2 base and revision 0x02 rebuilt and shown equal to their
+# Release 1.5 of one level: the 1.2 base and revision 0x02 rebuilt and shown equal to their
 # releases, the fill, the project's checks of the filled layout, and the whole sign-off of it.
 # The sign-off commands of both levels take turns, since two side by side outgrow the memory.
 set -uo pipefail
@@ -28,8 +28,11 @@ fi
 
 # The fill and what it may and may not change
 step fill "" run_make fill-critical-nets fill fill-repeat fill-critical-nets-bad
+step fill-release-compare "" after_fill fill-release-compare
+step fill-1.4 "" run_make FILL_RELEASE=1.4 -o fill-start fill fill-release-compare
 step fill-masks "" after_fill fill-masks fill-masks-bad fill-wires fill-wires-bad fill-db-compare fill-db-compare-bad
-step fill-density "" after_fill density GDS="build/$level/filled/filled.gds"
+step fill-density "" after_fill fill-room fill-density fill-density-bad
+[ "$level" != jerez_chn_l6 ] || step fill-refill "" after_fill fill-refill
 step fill-timing "fill_timing$suffix" after_fill fill-timing fill-timing-bad
 step fill-clocks "" after_fill fill-clock-skew fill-clock-slew
 step fill-tm2-spacing "" after_fill fill-tm2-spacing fill-tm2-spacing-bad
