@@ -651,7 +651,12 @@ lacks a corner's SPEF stops the views before any session starts.
 Fill
 ~~~~
 
-Release 1.4 fills the layout of revision 0x02. ``make fill`` first runs the
+Release 1.4 fills the layout of revision 0x02, and release 1.5 fills
+Metal2 to Metal4 of the same layout again by shape. ``FILL_RELEASE`` picks
+the fill: 1.5 by default, into ``build/LEVEL/filled/``, or 1.4, into
+``build/LEVEL/filled-1.4/``, where ``make FILL_RELEASE=1.4 fill
+fill-release-compare`` rebuilds the 1.4 fill equal to its hashes from the
+same script. ``make fill`` first runs the
 release comparison of revision 0x02 and stops unless its netlist, DEF and
 GDS equal the 1.3 hashes, so fill only ever lands on the released layout.
 ``flow/fill.py`` then draws the fill in KLayout into the top cell of a copy
@@ -697,11 +702,52 @@ wires. A trial on ``jerez_chn_l6`` without the narrow tiles and without
 keep-outs gave Metal2 9.8% of the outline, against 15.1% in the final fill.
 Every tile lands on the 5 nm grid.
 
+The tiles of 1.4 left Metal2 and Metal3 below the kit's global minimum of
+35%, because most of the room between them stayed open. From 1.5, Metal2
+to Metal4 are filled by shape instead. The script takes the same room, less
+1.0 um around TRANS, removes every part of it narrower than the fill width
+of 1.0 um, and cuts it by lanes on one grid fixed to the outline's lower
+left corner into pieces of at most 5 um a side. A piece that is not a
+rectangle is split into the largest rectangles that keep the fill space
+from each other, and every rectangle under 1.0 um a side is dropped, so
+that the GDS and the database hold the same boxes. The values are those
+that the kit's extra rules judge, each named by its rule in the script:
+width 1.0 um (M2Fil.a1), space 0.42 um (M2Fil.b), 0.42 um to metal
+(MFil.c), 1.0 um to TRANS (M2Fil.d) and 5 um at most (MFil.a2). The kit's
+rule table holds 2.0 and 0.6 um for the first two, which those rules do
+not read. The router stores a fill box as a wire about its centre line, so
+a box that is an odd number of database units wide in both directions loses
+5 nm on its right side.
+
+The lanes are 0.42 um wide at a pitch of 5.42 um on Metal2 and Metal3. On
+Metal4 they are 0.8 um wide at 5.8 um, because Metal4 has wide open room
+over the memories, where the narrow lanes took it to 50.4% of the outline
+on the derivative, well past its target, and at 5.8 um the lowest window of
+``jerez_chn`` still holds 29.3%. The targets are 38% of the outline and 28%
+in every 800 um window on Metal2 to Metal4, 3 points above the kit's
+minimum so that a later change that clears fill around its wires keeps the
+minimum, and at most 57% and 72% on every metal layer, 3 points under the
+maximum. ``make fill-density`` judges the filled GDS against them and must
+fail on the layout before fill (``make fill-density-bad``). Metal1, Metal5,
+the top metals and Activ keep the tile pattern of 1.4, since they meet
+their limits with it.
+
+``make fill-room`` gives the room that can take fill per layer over the
+outline and in every window that came within 3 points of the window
+minimum with any fill, beside the density before fill, the most that any
+fill could reach (the density before fill plus the room) and the density
+with the 1.4 and 1.5 fill (``build/LEVEL/filled/fill_room.tsv``). The room
+reaches the targets over the outline and in each such window on both
+levels (release 1.5 record).
+
 The keep-outs are the clock tree's nets (every net that the DEF marks
 ``USE CLOCK``) and the nets that ``make fill-critical-nets`` lists from the
 timing of ``rev02.odb``: every net of a path with less than 1.0 ns of setup
 slack at the slow corner or 0.13 ns of hold slack at the fast corner, in
-either mode. The fill keeps 1.0 um from their wires on their own layer, and
+either mode. From 1.5 they also hold every net above 44% of its slew or
+capacitance limit without fill, in any mode at either corner, since the
+grounded fill raised a net's wire capacitance by 124% at most and
+1 / 2.24 is 44.6%. The fill keeps 1.0 um from their wires on their own layer, and
 0.5 um from their footprint on the layers above and below. A first test
 fill of 2 um squares with a keep-out on the net's own layer alone raised the
 worst clock slew above 105% of the layout before fill on both levels. A
@@ -709,6 +755,14 @@ trial of this script with only the clock and the hold nets kept clear lost
 up to 0.51 ns of setup slack at the slow corner and 0.066 ns of hold slack
 at the fast one, on paths with far more slack, so the thresholds are twice
 those losses.
+
+From 1.5 the two clock nets that run from a block pin to their root buffer
+(``clk`` and ``ring_clk``) keep 3.0 um from the fill on their own layer and
+2.0 um from their footprint above and below. With the net space alone, the
+slew at the root buffer of ``ring_clk`` on the derivative, whose port wire
+runs 0.9 mm on Metal4 and Metal5, rose 5.5% with grounded fill, past the
+105% of ``make fill-clock-slew``; with the wider space it is 0.1694 ns,
+against 0.1703 ns before fill.
 
 ``make fill-critical-nets-bad`` gives the lister five altered copies of
 the net tables (``tests/cases/alter_critical_tables.py``): a net far from
@@ -757,7 +811,13 @@ session loads one corner only, so that the clock latencies that the hold
 checks at the fast corner see are that corner's own. Each endpoint is
 judged on the worse of its two slacks, for setup and hold in every mode and
 corner, so setup at the slow corner counts the grounded fill and hold at the
-fast corner takes the worse of both. The check fails below 0 ns, on a
+fast corner takes the worse of both. From 1.5 each session also reads the
+timer's maximum slew and maximum capacitance checks at every pin, against
+the library's limits (the constraints set none of their own), into a limit
+table beside the endpoint table, and the check fails on any pin over its
+limit with grounded fill, in either mode at either corner. The sign-off
+command's own slew and capacitance check sees the layout without fill, so
+this is the only one that sees the fill. The check fails below 0 ns, on a
 missing input, a stopped session or a table line it can't read, and ends
 with one ``PASS fill-timing:`` or ``FAIL fill-timing:`` line that gives
 every worst slack without and with fill. Its folder,
@@ -769,8 +829,13 @@ kit's rules hold one nominal model, so those are links to the same two
 extractions.
 
 ``make fill-timing-bad`` must see the check fail on a copy of the grounded
-extraction in which the largest net of the worst setup path carries 20
-times its ground capacitance, and stop on a copy of the filled database with
+extraction in which the net with the least capacitance slack carries 10%
+more than its limit, naming that net, and refuse a limit table without a
+capacitance check (``make fill-timing-cap-bad``,
+``tests/cases/overload_fill_net.py``). It must also see the check fail on a
+copy in which the largest net of the worst setup path carries 40 times its
+ground capacitance (20 times was enough for the fill of 1.4, not for the
+slack of 1.5), and stop on a copy of the filled database with
 one more fill square laid on a wire of that path, which the extraction
 refuses as a short. ``make fill-clock-skew`` and ``make fill-clock-slew``
 run the skew and slew checks on the grounded copy, the skew beside that of

@@ -37,6 +37,14 @@ FILL_NET_SPACE_ADJACENT := 0.5
 # Room beyond the metal space around each signal pin, for the chip's wire to reach it
 FILL_PIN_ACCESS := 2.0
 
+# The clock nets from a block pin to the root buffer keep a wider space from the fill of 1.5. With
+# the net space alone, the slew at the root buffer of ring_clk on jerez_chn_l6, whose 0.9 mm port
+# wire runs on Metal4 and Metal5, rose 5.5% with grounded fill, past the clock slew check's 105%.
+ifeq ($(FILL_RELEASE),1.5)
+FILL_PORT_CLOCK_SPACE := 3.0
+FILL_PORT_CLOCK_SPACE_ADJACENT := 2.0
+endif
+
 # Activ fill keeps the widest of its front-end spaces from the outline
 FILL_ACTIV_EDGE := 1.5
 
@@ -60,6 +68,7 @@ FILL_OUTPUTS = $(FILL_GDS) $(FILL_SHAPES) $(FILL_REPORT) $(if $(FILL_SHAPE_LAYER
 fill_run = python3 flow/fill.py --gds $(FILL_START)/$(FILL_CHANGE).gds --def $(FILL_START)/$(FILL_CHANGE).def \
 	  --lef $(FILL_LEFS) --layers "$(or $(6),$(FILL_LAYERS))" $(if $(FILL_KEEPOUT_NETS),--keepout-nets $(FILL_KEEPOUT_NETS)) \
 	  --net-space $(FILL_NET_SPACE) --net-space-adjacent $(FILL_NET_SPACE_ADJACENT) --pin-access $(FILL_PIN_ACCESS) \
+	  $(if $(FILL_PORT_CLOCK_SPACE),--port-clock-space $(FILL_PORT_CLOCK_SPACE) --port-clock-space-adjacent $(FILL_PORT_CLOCK_SPACE_ADJACENT)) \
 	  --activ-edge $(FILL_ACTIV_EDGE) --passes $(FILL_PASSES) --narrow $(FILL_NARROW) --narrow-space $(FILL_NARROW_SPACE) \
 	  $(if $(FILL_SHAPE_LAYERS),--shape-layers "$(FILL_SHAPE_LAYERS)" --lane-pitch "$(FILL_LANE_PITCH)" $(5)) \
 	  --out $(1) --shapes $(2) --report $(3) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; \

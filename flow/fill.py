@@ -60,6 +60,8 @@ parser.add_argument("--keepout-nets", default="")
 parser.add_argument("--net-space", type=float, required=True)
 parser.add_argument("--net-space-adjacent", type=float, required=True)
 parser.add_argument("--pin-access", type=float, required=True)
+parser.add_argument("--port-clock-space", type=float, default=0)
+parser.add_argument("--port-clock-space-adjacent", type=float, default=0)
 parser.add_argument("--activ-edge", type=float, required=True)
 parser.add_argument("--passes", type=int, default=2)
 parser.add_argument("--narrow", type=float, default=0)
@@ -194,14 +196,18 @@ nets_section = re.search(r"^NETS \d+ ;(.*?)^END NETS", def_text, re.M | re.S)
 if nets_section is None:
     fail("the DEF has no NETS section")
 clock_names = set()
+port_clock_names = set()
 for block in re.split(r"\n    - ", nets_section.group(1)):
     if "+ USE CLOCK" in block.split("+ ROUTED")[0]:
         clock_names.add(unescape(block.split(None, 1)[0]))
+        if "( PIN " in block.split("+")[0]:
+            port_clock_names.add(unescape(block.split(None, 1)[0]))
 if not clock_names:
     fail("the DEF marks no net USE CLOCK")
 keepout_names |= clock_names
 metal_order = [name for name, _, _ in METALS]
 net_wires = {name: db.Region() for name, _, _ in METALS}
+port_wires = {name: db.Region() for name, _, _ in METALS}
 found_nets = set()
 
 
@@ -212,9 +218,10 @@ for block in re.split(r"\n    - ", nets_section.group(1)):
     if not header or unescape(header[0]) not in keepout_names:
         continue
     found_nets.add(unescape(header[0]))
+    wires = port_wires if args.port_clock_space and unescape(header[0]) in port_clock_names else net_wires
     for statement in re.findall(r"(?:ROUTED|NEW) (\S+)([^\n]*)", block):
         layer, rest = statement
-        if layer not in net_wires:
+        if layer not in wires:
             continue
         points = []
         x = y = None
@@ -224,12 +231,12 @@ for block in re.split(r"\n    - ", nets_section.group(1)):
             points.append((to_dbu(x / units), to_dbu(y / units)))
         if len(points) >= 2:
             for (x1, y1), (x2, y2) in zip(points, points[1:]):
-                net_wires[layer].insert(db.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(half_width, half_width))
+                wires[layer].insert(db.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(half_width, half_width))
         elif points:
             spot = db.Box(points[0][0], points[0][1], points[0][0], points[0][1]).enlarged(half_width, half_width)
-            net_wires[layer].insert(spot)
+            wires[layer].insert(spot)
             if "RECT" not in rest and metal_order.index(layer) + 1 < len(metal_order):
-                net_wires[metal_order[metal_order.index(layer) + 1]].insert(spot)
+                wires[metal_order[metal_order.index(layer) + 1]].insert(spot)
 missing = sorted(keepout_names - found_nets)
 if missing:
     fail(f"{len(missing)} keep-out nets are not in the DEF, such as {' '.join(missing[:5])}")
@@ -553,6 +560,12 @@ for position, (name, number, prefix) in enumerate(METALS):
     blocked += net_wires[name].sized(to_dbu(args.net_space))
     for neighbour in (METALS[position - 1:position] if position else []) + METALS[position + 1:position + 2]:
         blocked += net_wires[neighbour[0]].sized(to_dbu(args.net_space_adjacent))
+    # The clock nets from a block pin to the root buffer are the longest clock wires, and the
+    # chip's driver sees all of their fill
+    if args.port_clock_space:
+        blocked += port_wires[name].sized(to_dbu(args.port_clock_space))
+        for neighbour in (METALS[position - 1:position] if position else []) + METALS[position + 1:position + 2]:
+            blocked += port_wires[neighbour[0]].sized(to_dbu(args.port_clock_space_adjacent))
     blocked += pin_keepout[name].sized(to_dbu(to_metal + args.pin_access))
     inside = db.Region(die.enlarged(-to_dbu(to_metal), -to_dbu(to_metal)))
     allowed = inside - blocked
@@ -648,5 +661,8 @@ with open(args.report, "w") as handle:
         handle.write(f"{name}\t{count}\t{area:.1f}\t{share:.3f}\t{seconds:.0f}\n")
     handle.write(f"# keep-out nets {len(found_nets)} ({len(clock_names)} of the clock tree), net space {args.net_space} um "
                  f"on their layer and {args.net_space_adjacent} um above and below, pin access {args.pin_access} um\n")
+    if args.port_clock_space:
+        handle.write(f"# clock nets from a block pin {len(port_clock_names)} ({' '.join(sorted(port_clock_names))}), "
+                     f"space {args.port_clock_space} um on their layer and {args.port_clock_space_adjacent} um above and below\n")
 
 print(f"fill: {sum(item[1] for item in report)} shapes on {len(report)} layers in {time.time() - started:.0f} s, written to {args.out}")
