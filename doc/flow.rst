@@ -746,8 +746,8 @@ timing of ``rev02.odb``: every net of a path with less than 1.0 ns of setup
 slack at the slow corner or 0.13 ns of hold slack at the fast corner, in
 either mode. From 1.5 they also hold every net above 44% of its slew or
 capacitance limit without fill, in any mode at either corner, since the
-grounded fill raised a net's wire capacitance by 124% at most and
-1 / 2.24 is 44.6%. The fill keeps 1.0 um from their wires on their own layer, and
+grounded fill raised a net's wire capacitance by 124.1% at most on the
+derivative before they were kept clear, and 1 / 2.241 is 44.6%. The fill keeps 1.0 um from their wires on their own layer, and
 0.5 um from their footprint on the layers above and below. A first test
 fill of 2 um squares with a keep-out on the net's own layer alone raised the
 worst clock slew above 105% of the layout before fill on both levels. A

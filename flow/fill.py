@@ -387,6 +387,61 @@ def largest_box(polygon, width):
     return best[1] if best else None
 
 
+def trim_spaced(boxes, space, width):
+    """The pieces in the order given, each trimmed on the side that faces a piece kept before it
+    until it keeps the space, or dropped where that leaves it under the fill width."""
+    size = 8 * space + 10000
+    grid_cells = {}
+    kept = []
+    for box in boxes:
+        left, bottom, right, top_edge = box
+        for _ in range(8):
+            near = None
+            for column in range((left - space) // size, (right + space) // size + 1):
+                for row in range((bottom - space) // size, (top_edge + space) // size + 1):
+                    for other in grid_cells.get((column, row), ()):
+                        dx = max(0, other[0] - right, left - other[2])
+                        dy = max(0, other[1] - top_edge, bottom - other[3])
+                        if dx * dx + dy * dy < space * space:
+                            near = other
+                            break
+                    if near:
+                        break
+                if near:
+                    break
+            if near is None:
+                break
+            # Cut along the axis that loses the least of the piece
+            cuts = []
+            if near[0] >= right - (right - left) // 2:
+                cuts.append((left, bottom, near[0] - space, top_edge))
+            if near[2] <= left + (right - left) // 2:
+                cuts.append((near[2] + space, bottom, right, top_edge))
+            if near[1] >= top_edge - (top_edge - bottom) // 2:
+                cuts.append((left, bottom, right, near[1] - space))
+            if near[3] <= bottom + (top_edge - bottom) // 2:
+                cuts.append((left, near[3] + space, right, top_edge))
+            cuts = [cut for cut in cuts if cut[2] - cut[0] >= width and cut[3] - cut[1] >= width]
+            if not cuts:
+                left = None
+                break
+            left, bottom, right, top_edge = max(cuts, key=lambda cut: ((cut[2] - cut[0]) * (cut[3] - cut[1]), cut))
+        else:
+            left = None
+        if left is None:
+            continue
+        if (right - left) % 2 and (top_edge - bottom) % 2:
+            right -= grid
+            if right - left < width:
+                continue
+        box = (left, bottom, right, top_edge)
+        kept.append(box)
+        for column in range(left // size, right // size + 1):
+            for row in range(bottom // size, top_edge // size + 1):
+                grid_cells.setdefault((column, row), []).append(box)
+    return kept
+
+
 def shape_fill(room, pitch, name):
     """Rectangles cut from the room by lanes on one grid fixed to the outline: a lane of the fill
     space, or wider where the pitch passes the largest piece, between pieces of at most the largest
@@ -440,7 +495,18 @@ def shape_fill(room, pitch, name):
         if snapped.width() > largest or snapped.height() > largest:
             fail(f"a {name} piece {snapped} is wider than the largest fill side")
         kept.append((snapped.left, snapped.bottom, snapped.right, snapped.top))
-    return sorted(kept), split
+
+    # Opening a polygon parts it where a neck narrower than the fill width was, and the parts can
+    # come out closer than the fill space, so the larger pieces are kept first and every piece
+    # closer than the space to a kept one is dropped
+    kept.sort(key=lambda box: (-(box[2] - box[0]) * (box[3] - box[1]), box))
+    kept = sorted(trim_spaced(kept, space, width))
+    pieces = db.Region([db.Box(*box) for box in kept])
+    narrow = pieces.width_check(width).count()
+    close = pieces.space_check(space).count()
+    if narrow or close:
+        fail(f"{name}: {narrow} pieces narrower than {width * dbu} um and {close} closer than {space * dbu} um")
+    return kept, split
 
 
 shape_layers = args.shape_layers.split()

@@ -158,10 +158,11 @@ FILL_KEEPOUT_NETS ?= $(FILL_DIR)/fill_keepout_nets.txt
 # so a path is kept clear where fill could take twice that loss from it
 FILL_SETUP_SLACK_NS := 1.0
 FILL_HOLD_SLACK_NS := 0.13
-# Grounded, the fill of release 1.5 raised the extracted capacitance of a net of jerez_chn_l6 by
-# 124.1% at most (make fill-timing), and the timer's slew and load at a pin by less. A net above
-# 1 / 2.241 = 44.6% of its slew or capacitance limit without fill could thus pass the limit with
-# fill, so every net above 44% is kept clear.
+# Grounded, the fill of release 1.5 raised the extracted capacitance of a net by 124.1% at most
+# (make fill-timing on jerez_chn_l6 before these nets were kept clear; 121.9% and 123.4% on the two
+# levels after), and the timer's slew and load at a pin by less. A net above 1 / 2.241 = 44.6% of
+# its slew or capacitance limit without fill could thus pass the limit with fill, so every net
+# above 44% is kept clear.
 # The fill of release 1.4 kept no net clear for its slew or capacitance, and a share of 1 lists no
 # net, since none passes its limit without fill.
 FILL_SLEW_SHARE := $(if $(filter 1.4,$(FILL_RELEASE)),1,0.44)

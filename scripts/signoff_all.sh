@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The whole sign-off of each level named, the levels side by side: every stage from the checkout
-# to the GDS after the ECO stage, then by default the release 1.4 procedure on it (the base and
+# to the GDS after the ECO stage, then by default the release 1.5 procedure on it (the base and
 # revision 0x02 against their releases, the fill, its checks and the sign-off of the filled
 # layout), with SIGNOFF_PROCEDURE=signoff_change the release 1.3 procedure, or with
 # SIGNOFF_PROCEDURE=signoff_base the base's own sign-off of release 1.2. The machine's memory in
