@@ -1147,6 +1147,15 @@ extra-rules run shared the machine. The kit's extra rules on a filled
 layout (``make fill-rules``) take 48 to 65 minutes, most of it in one
 front-end part on one core, and stay out of ``make signoff``.
 
+In the final run of release 1.5 (commit b8b7c44, 146 minutes, with the
+extra-rules runs on the same machine from its 20th minute) the fill step
+took 676 s on ``jerez_chn`` and 544 s on the derivative, the 1.4 fill drawn
+again 464 s and 377 s, the mask, wire and database comparisons 293 s and
+268 s, the room and density 339 s each, the later change's clear and
+redraw 322 s, timing with fill 254 s and 218 s and the clock checks 388 s
+and 265 s. The sign-off command took 46 min 57 s (17.3 GB) and 44 min 35 s
+(15.1 GB). The memory in use reached 44.8 of 48.3 GB.
+
 The earlier sign-off run on commit 06d9dde was repeated on this machine
 from a fresh clone, with the kit set-up and synthesis already built. It
 took 8 min 24 s from the floorplan to the checked views at four threads

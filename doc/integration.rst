@@ -603,10 +603,14 @@ filled GDS of each level.
      - rule
      - ``jerez_chn``
      - ``jerez_chn_l6``
-   * - Metal1 to Metal5
+   * - Metal1 and Metal5
      - 0.42 um
      - 0.425 um
      - 0.425 um
+   * - Metal2 to Metal4
+     - 0.42 um
+     - 0.420 um
+     - 0.420 um
    * - TopMetal1
      - 3 um
      - 3.800 um
@@ -620,9 +624,18 @@ filled GDS of each level.
      - 1.600 um
      - 1.600 um
 
-Density of the filled GDS over the outline and in the kit's 800 um
-windows, from ``make density`` on each level's ``filled.gds``, against the
-kit's limits (global and window):
+Release 1.5 fills Metal2 to Metal4 by shape. Their fill is cut from the
+room open to fill into rectangles of 1 to 5 um by lanes on one grid fixed
+to the outline's lower left corner: 0.42 um lanes at a pitch of 5.42 um on
+Metal2 and Metal3, and 0.8 um lanes at 5.8 um on Metal4. Metal1, Metal5,
+the top metals and Activ keep the kit's tile pattern of 1.4. The fill of
+every layer keeps clear of the clock nets, the nets of paths near their
+timing limits and, from 1.5, the nets above 44% of a slew or capacitance
+limit before fill.
+
+Density of the filled GDS of release 1.5 over the outline and in the kit's
+800 um windows, from ``make density`` on each level's ``filled.gds``,
+against the kit's limits (global and window):
 
 .. list-table::
    :header-rows: 1
@@ -641,42 +654,50 @@ kit's limits (global and window):
      - 19.74%, 17.74%, 22.08%
    * - Metal1
      - 35-60%, 25-75%
-     - 39.44%, 37.67%, 40.92%
-     - 39.28%, 36.89%, 41.12%
+     - 39.42%, 37.67%, 40.84%
+     - 39.25%, 36.89%, 41.00%
    * - Metal2
      - 35-60%, 25-75%
-     - 29.60%, 22.85%, 39.47%
-     - 29.89%, 23.10%, 39.74%
+     - 38.61%, 28.27%, 49.24%
+     - 39.01%, 28.70%, 49.94%
    * - Metal3
      - 35-60%, 25-75%
-     - 31.99%, 25.48%, 42.60%
-     - 32.31%, 25.69%, 43.16%
+     - 40.13%, 29.43%, 51.54%
+     - 40.85%, 29.68%, 52.03%
    * - Metal4
      - 35-60%, 25-75%
-     - 35.03%, 26.69%, 44.36%
-     - 35.83%, 26.98%, 45.02%
+     - 44.07%, 29.29%, 51.75%
+     - 45.76%, 31.60%, 52.84%
    * - Metal5
      - 35-60%, 25-75%
-     - 40.78%, 33.71%, 47.80%
-     - 41.63%, 35.03%, 48.28%
+     - 40.36%, 32.30%, 47.37%
+     - 41.39%, 34.58%, 48.08%
    * - TopMetal1
      - 25-70%
-     - 37.63%, 34.43%, 40.39%
-     - 37.90%, 34.83%, 40.44%
+     - 36.86%, 31.82%, 40.36%
+     - 37.49%, 34.09%, 39.62%
    * - TopMetal2
      - 25-70%
      - 47.35%, 47.04%, 48.05%
      - 47.46%, 47.04%, 48.05%
 
-Metal2 and Metal3 stay below the global minimum of 35% on both levels, and
-Metal2 below the window minimum of 25% in five windows of ``jerez_chn`` and
-four of the derivative, all over the logic between the memories. The wires
-of release 1.3 may not move, and they leave few gaps there that hold the
-kit's smallest fill width of 1 um at 0.42 um from metal. The chip meets the
-global minimum over its whole die with its own fill. A chip window of 800 um
-that lies over those parts of the block takes no fill from the chip, so the
-chip's own density run will report it, and the block's record of it stands
-in ``signoff/pending``.
+Every layer meets its limits, Metal2 to Metal4 with 3 points or more above
+each minimum, so a later change that clears and redraws fill around its
+wires keeps them. In release 1.4 Metal2 and Metal3 stayed below the global
+minimum and Metal2 below the window minimum over the logic between the
+memories. The cause was the tile pattern, which left most of the open room
+between its tiles unfilled, not the wires: the room that can take fill
+after every part under the 1 um fill width is removed gives Metal2 47% of
+the outline with the 1.3 wires, and 35.6% (``jerez_chn``) and 37.0% (the
+derivative) or more in each window that came near the minimum
+(``make fill-room``).
+
+A later metal-only change starts from the filled database. Before routing
+it clears Metal1 to Metal5 fill in the bounding box of each net that it
+rewires and each spare that it takes, grown by 1 um, and after routing it
+draws fill again in those boxes alone, on the same lane grid. The top
+metals' and Activ fill are carried over. The chip sees such a change as
+Metal1 to Metal5 and Via1 to Via4 changed, fill included.
 
 The sign-off command's extraction does not read fill, so its parasitics are
 those without fill. The views carry both files for each corner:
@@ -689,11 +710,11 @@ wire's capacitance and hides a hold miss where the capture clock is kept
 clear of fill. The block's own check of both (``make fill-timing``) is in
 the flow document, section *Fill checks*.
 
-Masks of 1.4 against 1.3: every drawn shape of every layer and cell is
-unchanged, and fill alone is added, on Activ and Metal1 to TopMetal2
+Masks of 1.4 and 1.5 against 1.3: every drawn shape of every layer and cell
+is unchanged, and fill alone is added, on Activ and Metal1 to TopMetal2
 (``make fill-masks``). Activ fill lies outside the rows and the macros,
-so release 1.4's base layers differ from 1.2's by that fill alone, and
-1.4 is the base of later metal-only changes.
+so the base layers of 1.4 and 1.5 differ from 1.2's by that fill alone, and
+1.5 is the base of later metal-only changes.
 
 What the views leave out
 ------------------------
@@ -718,7 +739,8 @@ What the views leave out
   two clocks, which join internal registers only.
 * The models hold no power figures.
 * Release 1.3 and earlier are drawn without fill. Release 1.4 is filled
-  and breaks three of the kit's density rules (see *Fill and density*).
+  and breaks three of the kit's density rules; release 1.5 meets them
+  (see *Fill and density*).
 * The block is not signed off while the layer RC item of the
   specification stays open, and the views come from the final routed
   database.
