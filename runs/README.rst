@@ -448,6 +448,74 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0 but M2.j, M2Fil.h, M3.j
      - no cell added, moved or resized
+   * - release 1.5, extra rules on the filled ``jerez_chn_l6``, first fill by shape
+     - 2b9e94e fill
+     - DRC with extra and density rules (55 min 13 s, 6.8 GB): 1,946, 1,006
+       and 188 width and 1,148, 429 and 83 space markers of Metal2 to
+       Metal4 fill; every density rule met
+     -
+     -
+     -
+     -
+     - M2Fil.a1/b, M3Fil.a1/b, M4Fil.a1/b
+     - no cell added, moved or resized
+   * - release 1.5, extra rules on the filled ``jerez_chn_l6``
+     - b8b7c44
+     - DRC with extra and density rules (74 min 16 s, 6.8 GB, beside other
+       runs): no marker
+     -
+     -
+     -
+     -
+     - 0
+     - no cell added, moved or resized
+   * - release 1.5, extra rules on the filled ``jerez_chn``
+     - b8b7c44
+     - not finished: four attempts beside other runs, three stopped by
+       their memory guard and one by hand; one rule deck ended, no marker
+     -
+     -
+     -
+     -
+     - open
+     - no cell added, moved or resized
+   * - release 1.5 final run, ``jerez_chn`` (revision 0x02 filled by shape)
+     - b8b7c44
+     - SIGNOFF PASS with the density rules, 30 passed; 14 of 15 own steps,
+       revision 0x02's equivalence without an answer in 1,200 s
+     - +1.211 (without fill), +0.964 with grounded fill (own check)
+     - 0
+     - +0.092 (sign-off), +0.096 worse of both (own check)
+     -
+     - 0
+     - 2,374,872 (67.6%), no cell added, moved or resized
+   * - release 1.5 final run, ``jerez_chn_l6`` (revision 0x02 filled by shape)
+     - b8b7c44
+     - SIGNOFF PASS with the density rules, 30 passed; 16 of 16 own steps
+     - +1.105 (without fill), +0.849 with grounded fill (own check)
+     - 0
+     - +0.104 (sign-off), +0.100 worse of both (own check)
+     -
+     - 0
+     - 2,054,039 (67.6%), no cell added, moved or resized
+   * - release 1.5 release run, ``jerez_chn_l6``
+     - b8b7c44
+     - SIGNOFF PASS (release), 31 passed, record 19 of 19
+     - +1.105 (without fill)
+     - 0
+     - +0.104
+     -
+     - 0
+     - no cell added, moved or resized
+   * - release 1.5 release run, ``jerez_chn``
+     - b8b7c44
+     - SIGNOFF PASS (release), 31 passed, record 19 of 19
+     - +1.211 (without fill)
+     - 0
+     - +0.092
+     -
+     - 0
+     - no cell added, moved or resized
 
 Records
 -------
@@ -494,3 +562,8 @@ Records
   the 1.3 layouts, the fill's trials and keep-outs, timing with fill, the
   sign-off of the filled layouts with the density rules, the extra rules
   on them, and the final ``make signoff`` of release 1.4.
+* ``2026-12-27-release-1.5.rst``: the room that can take fill, the fill of
+  Metal2 to Metal4 by shape, its faults and fixes, timing with fill with
+  slew and capacitance, the clear and redraw of a later change, the kit's
+  extra rules on the filled layouts, and the final ``make signoff`` of
+  release 1.5.
