@@ -122,7 +122,7 @@ Timing with fill
 ----------------
 
 ``make fill-timing`` now also reads the timer's maximum slew and
-capacitance checks at every pin of each session. Slacks in ns (capacitance
+capacitance checks at every pin of each mode and corner. Slacks in ns (capacitance
 in pF) without fill, with the 1.4 fill (``make FILL_RELEASE=1.4
 fill-timing`` on the rebuilt 1.4 fill) and with the 1.5 fill, each with
 grounded fill; func and shift give the same slew and capacitance figures:
@@ -224,7 +224,7 @@ four attempts each shared the machine: the first with the final run
 both release runs (after 14 minutes, at 0.9 GB), the third with the
 release run of ``jerez_chn`` and the CI trial (after 23 minutes, at 2.7
 GB), and the fourth was stopped by hand after 14 minutes beside the same
-two, with 4 GB left, since it could not end within the session. Of its rule decks
+two, with 4 GB left, since it could not end in the time left for this release. Of its rule decks
 only one had finished, with no marker. It stays open.
 
 Final run
