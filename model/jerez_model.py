@@ -106,7 +106,7 @@ def id_value(lanes):
 
 # Register map
 ID = 0x00
-METAL_REVISION = 0x01
+METAL_REVISION = 0x03
 BAND_EN = 0x01
 FIRST_SUB = 0x02
 COMMIT = 0x03
@@ -130,6 +130,8 @@ MEM_DATA_HI = 0x22
 MEM_CMD = 0x23
 
 COUNTERS = (GAP_COUNT, LATE_COUNT, DROP_COUNT, REFUSE_COUNT)
+COUNT_MAX = 65535
+LOST_FLAG = 1 << 16
 TABLE_MEMORY = 8
 
 OP_NONE = 0
@@ -170,13 +172,24 @@ class Registers:
         self.first_sub = 0
         self.commit = 0
         self.counters = {address: 0 for address in COUNTERS}
+        self.lost = {address: 0 for address in COUNTERS}
         self.mem_addr = 0
         self.mem_data_lo = 0
         self.mem_data_hi = 0
         self.mem_cmd = 0
 
     def count(self, address, amount=1):
-        self.counters[address] = min(self.counters[address] + amount, 65535)
+        total = self.counters[address] + amount
+        if total > COUNT_MAX:
+            self.lost[address] = 1
+        self.counters[address] = min(total, COUNT_MAX)
+
+    def counter_value(self, address):
+        return self.counters[address] | (LOST_FLAG if self.lost[address] else 0)
+
+    def root_gates(self, programmed):
+        """Bands whose root clock gate is open, for the programmed enables given and the working ones now."""
+        return programmed & self.working[BAND_EN]
 
     def load(self):
         self.working = dict(self.programmed)
@@ -211,7 +224,7 @@ class Registers:
         if address == COMMIT:
             return DONE, self.commit
         if address in self.counters:
-            return DONE, self.counters[address]
+            return DONE, self.counter_value(address)
         if address == MEM_ADDR:
             return DONE, self.mem_addr
         if address == MEM_DATA_LO:
@@ -239,6 +252,7 @@ class Registers:
             return DONE
         if address in self.counters:
             self.counters[address] = 0
+            self.lost[address] = 0
             return DONE
         if address == MEM_ADDR:
             self.mem_addr = data & 0xFFF
@@ -652,8 +666,9 @@ class Core:
 
     def edge(self, edge, adc_valid, adc_i, adc_q, trig_valid, trig_sub, det_ready, command):
         regs = self.regs
-        counters = regs.counters
-        counters_before = (counters[GAP_COUNT], counters[LATE_COUNT], counters[DROP_COUNT])
+        watched = (GAP_COUNT, LATE_COUNT, DROP_COUNT)
+        counters_before = [regs.counter_value(address) for address in watched]
+        programmed_before = regs.programmed[BAND_EN]
 
         # trigger decode
         trigger = trig_valid and trig_sub != 3
@@ -717,11 +732,13 @@ class Core:
         for band in self.bands:
             if band.sweep is not None:
                 self.band_sample(band, edge, xi, xq)
-        if not adc_valid:
+        # A BAND_EN write reaches the root gates one edge after its own, so the gate of this cycle
+        # takes the programmed enables as they stood before this edge.
+        if not adc_valid and regs.root_gates(programmed_before):
             regs.count(GAP_COUNT)
 
-        for address, before in zip((GAP_COUNT, LATE_COUNT, DROP_COUNT), counters_before):
-            if counters[address] != before:
+        for address, before in zip(watched, counters_before):
+            if regs.counter_value(address) != before:
                 self.log.counter_changes.append((edge, address))
 
         # ring command

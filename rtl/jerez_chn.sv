@@ -109,6 +109,7 @@ module jerez_chn #(
   logic [13:0] adc_i_q;
   logic [13:0] adc_q_q;
   logic        adc_valid_q;
+  logic        gap_inc;
   logic        trig_valid_q;
   logic [1:0]  trig_sub_q;
 
@@ -211,7 +212,7 @@ module jerez_chn #(
     .zone1          (zone1),
     .zone2          (zone2),
     .fade_log       (fade_log),
-    .gap_inc        (~adc_valid_q),
+    .gap_inc        (gap_inc),
     .drop_inc       (drop_inc),
     .late_add       (late_add),
     .rep_req        (rep_req),
@@ -299,6 +300,10 @@ module jerez_chn #(
 
   // Band root clock gates
   logic [2:0] band_clock;
+
+  // A cycle with adc_valid low is a gap only while at least one band's root
+  // clock gate is open, so that GAP_COUNT and its clock gate stop in standby
+  assign gap_inc = ~adc_valid_q & (|band_run);
 
   clock_gate u_band_gate0 (
     .clk         (clk),

@@ -15,10 +15,10 @@ module jerez_chn_tb;
   localparam realtime RING_RISE = 21.0;
 `ifdef JEREZ_CHN_L6
   localparam int LANES = 6;
-  localparam string DEFAULT_CASES = "tests/cases/jerez_chn_l6";
+  localparam string LEVEL_CASES = "tests/cases/jerez_chn_l6";
 `else
   localparam int LANES = 8;
-  localparam string DEFAULT_CASES = "tests/cases/jerez_chn";
+  localparam string LEVEL_CASES = "tests/cases/jerez_chn";
 `endif
   localparam int SCAN_RESET_CYCLES = 20;
   localparam int SCAN_RESPONSE_CYCLES = 100;
@@ -204,6 +204,22 @@ module jerez_chn_tb;
       end
     end
     return 1'b1;
+  endfunction
+
+  // The case folders of the tree that holds this file, so that a patched copy of the
+  // project runs its own vectors
+  function automatic string default_cases();
+    string source;
+    int slashes;
+    source = `__FILE__;
+    slashes = 0;
+    for (int k = source.len() - 1; k >= 0; k--) begin
+      if (source[k] == "/")
+        slashes++;
+      if (slashes == 2)
+        return {source.substr(0, k), LEVEL_CASES};
+    end
+    return LEVEL_CASES;
   endfunction
 
   function automatic bit load_case();
@@ -776,6 +792,8 @@ module jerez_chn_tb;
     finished = 1'b1;
     $display("test %s with %0d lanes: %0d cycles, %0d transfers for %0d expected, %0d ring frames sent, %0d received",
              test_name, LANES, cycles, transfer_count, expected_count, transmit_index, received_count);
+    if (test_name != "scanmode")
+      $display("vectors from %s", cases_folder);
     $display("trigger-to-cell delay: %0d transfers on schedule in %0d of %0d read sweeps",
              on_schedule_count, timed_count, sweep_count);
     noun = errors == 1 ? "error" : "errors";
@@ -825,9 +843,8 @@ module jerez_chn_tb;
     print_limit = 20;
     if ($value$plusargs("print_limit=%d", print_limit) && print_limit < 0)
       print_limit = 0;
-    cases_folder = DEFAULT_CASES;
     if (!$value$plusargs("cases=%s", cases_folder))
-      cases_folder = DEFAULT_CASES;
+      cases_folder = default_cases();
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     else if (test_name == "scanmode")

@@ -568,7 +568,7 @@ def idle(lanes):
     run.wait_clk(idle_stop + 20)
 
     run.read(model.BAND_EN, value=0)
-    run.read(model.GAP_COUNT, value=idle_stop - idle_start)
+    run.read(model.GAP_COUNT, value=0)
     run.read(model.LATE_COUNT)
     run.memory_write(0, 0, tap_word(BINARY_TAP * codes[0][-1]))
     run.read(model.REFUSE_COUNT, value=0)
@@ -870,7 +870,7 @@ def resets(lanes):
     restart = run.clk_now() + 100
     stream(restart, 2)
     run.wait_clk(restart + 200)
-    run.read(model.GAP_COUNT, value=1)
+    run.read(model.GAP_COUNT, value=0)
 
     # both resets with a frame arriving
     run.wait_clk(restart + interval + 900)
@@ -1001,11 +1001,10 @@ def registers(lanes):
     run = Run("registers", lanes, seed=91)
     widths = model.setting_widths(lanes)
 
-    # counters from a burst whose only band stops before its first cell
+    # counters from a burst whose only band stops before its first cell, with an ADC gap while it runs
     gap = 23
     lag = model.FRAME * lanes + 5
     cells = 11
-    run.gap(100, 100 + gap)
     run.write(model.LANE_MAP, lane_map(lanes, [0] * lanes))
     run.write(model.READ_LAG, lag)
     run.write(model.READ_COUNT, cells)
@@ -1021,6 +1020,7 @@ def registers(lanes):
     if (disable - trigger) % model.FRAME == model.FRAME - 1:
         trigger -= 1
     run.trigger(trigger, 0)
+    run.gap(trigger + 200, trigger + 200 + gap)
     read_start = trigger + model.FRAME * lag
     run.stall(read_start - 300, read_start + model.FRAME * cells + 40)
 
@@ -1128,6 +1128,100 @@ def registers(lanes):
     return run
 
 
+def counters(lanes):
+    """GAP_COUNT in standby and behind the root gates, its lost-count flag, and bit 16 of every counter."""
+    run = Run("counters", lanes, seed=101)
+    lag = model.FRAME + 5
+    lost = model.LOST_FLAG | model.COUNT_MAX
+
+    # standby: no enable, then programmed enables without a load
+    run.read(model.ID, value=model.id_value(lanes))
+    run.gap(100, 400)
+    run.write(model.LANE_MAP, lane_map(lanes, (0,)))
+    run.write(model.READ_LAG, lag)
+    programmed = run.write(model.BAND_EN, 3)
+    run.gap(programmed + 20, programmed + 320)
+    run.write(model.COMMIT, 1)
+    run.read(model.GAP_COUNT, value=0)
+
+    # bands 0 and 1 open, band 1 closed mid-gap, then band 0 at frame cycle 3
+    start = run.clk_now() + 100
+    run.trigger(start, 0)
+    gap_start = start + 40
+    run.wait_clk(gap_start + 100)
+    first_close = run.exec_now()
+    while (first_close - start) % model.FRAME == model.FRAME - 1:
+        run.ring += 1
+        first_close = run.exec_now()
+    run.write(model.BAND_EN, 1)
+    last_close = run.exec_now()
+    while (last_close - start) % model.FRAME != 3:
+        run.ring += 1
+        last_close = run.exec_now()
+    run.write(model.BAND_EN, 0)
+    run.gap(gap_start, last_close + 60)
+    run.wait_clk(last_close + 80)
+    run.read(model.GAP_COUNT, value=last_close - gap_start + 1)
+    run.write(model.GAP_COUNT, 0)
+
+    def open_band(band):
+        run.write(model.BAND_EN, 1 << band)
+        run.write(model.COMMIT, 1)
+        load = run.clk_now() + 100
+        run.trigger(load, 0)
+        return load
+
+    # band 1 alone: 65535 counts, then the first lost one while the read's answer is on its way
+    load = open_band(1)
+    full = load + 40 + model.COUNT_MAX
+    run.gap(load + 40, full)
+    run.wait_clk(full + 20)
+    held_read = run.read(model.GAP_COUNT, value=model.COUNT_MAX)
+    run.gap(held_read + 13, held_read + 14)
+    run.read(model.GAP_COUNT, value=lost)
+    run.gap(run.clk_now() + 10, run.clk_now() + 110)
+    run.wait_clk(run.clk_now() + 130)
+    run.read(model.GAP_COUNT, value=lost)
+
+    # the other counters' writes leave the flag, and their own bit 16 reads 0
+    for address in (model.LATE_COUNT, model.DROP_COUNT, model.REFUSE_COUNT):
+        run.write(address, 0)
+    for address in (model.LATE_COUNT, model.DROP_COUNT, model.REFUSE_COUNT):
+        run.read(address, value=0)
+    run.read(model.GAP_COUNT, value=lost)
+
+    # a clear in the edge that takes the gap's last count
+    clear = run.write(model.GAP_COUNT, 0)
+    run.gap(clear - 200, clear)
+    run.read(model.GAP_COUNT, value=0)
+
+    # band 2 alone up to the flag, then a core reset
+    load = open_band(2)
+    full = load + 40 + model.COUNT_MAX + 1
+    run.gap(load + 40, full)
+    run.wait_clk(full + 20)
+    run.read(model.GAP_COUNT, value=lost)
+    reset = run.clk_now() + 10
+    run.reset_core(reset)
+    run.ring = model.first_ring_after((reset + RESET_LINES) * model.CLK_PERIOD) + 3
+    run.read(model.GAP_COUNT, value=0)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        problems = []
+        disabled = [edge for edge, text in result.log.events if text == "band 0 disabled"]
+        if disabled != [last_close + 16]:
+            problems.append("band 0 disabled at %s, not at the frame close after the write at %d" % (disabled, last_close))
+        flags = [(index, outcome.exec_edge) for index, outcome in enumerate(result.outcomes)
+                 if outcome.data == lost and model.frame_fields(outcome.frame)["op"] == model.OP_READ]
+        if len(flags) != 4:
+            problems.append("%d reads show the GAP_COUNT flag, expected 4" % len(flags))
+        return problems
+
+    run.extra_check = check
+    return run
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -1138,6 +1232,7 @@ RUNS = {
     "resets": resets,
     "handshake": handshake,
     "registers": registers,
+    "counters": counters,
 }
 
 
