@@ -307,12 +307,30 @@ module align_buffer (
   assign busy = source_ticked | read_slot | defer_q | slot_delay1 | slot_delay2 | out_late;
 
   // Macro and queue checks
-  assert property (@(posedge clk) disable iff (!rst_n) read_enable_q |=> !read_enable_q);
-  assert property (@(posedge clk) disable iff (!rst_n) $past(read_enable_q, 2) |-> capture_enable);
-  assert property (@(posedge clk) disable iff (!rst_n) capture_enable |-> $past(read_enable_q, 2));
+  // This clock stops across a reset, and the sampled history of a check is not reset, so the
+  // checks that look back start at the third tick after a reset. Synthesis drops the counter.
+  logic [1:0] ticks_since_reset;
+  logic       history_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ticks_since_reset <= '0;
+    end else if (ticks_since_reset != 2'd3) begin
+      ticks_since_reset <= ticks_since_reset + 2'd1;
+    end
+  end
+
+  assign history_valid = (ticks_since_reset >= 2'd2);
+
+  assert property (@(posedge clk) disable iff (!rst_n) history_valid && $past(read_enable_q) |-> !read_enable_q);
+  assert property (@(posedge clk) disable iff (!rst_n) history_valid && $past(read_enable_q, 2) |-> capture_enable);
+  assert property (@(posedge clk) disable iff (!rst_n) history_valid && capture_enable |-> $past(read_enable_q, 2));
   assert property (@(posedge clk) disable iff (!rst_n) !(read_enable_q && write_q && read_addr_q == write_addr_q));
   assert property (@(posedge clk) disable iff (!rst_n) !(read_strobe && defer_q));
-  assert property (@(posedge clk) disable iff (!rst_n) write_due |-> hold_count != '0 && hold_cell[hold_head] == write_count);
+
+  // The written count stops at 65535 while the cell numbers wrap, and cells past it are never read
+  assert property (@(posedge clk) disable iff (!rst_n)
+    write_due |-> hold_count != '0 && (write_count == 16'hFFFF || hold_cell[hold_head] == write_count));
   assert property (@(posedge clk) disable iff (!rst_n) push && !write_due |-> hold_count != (HOLD_BITS+1)'(HOLD_DEPTH));
 
 endmodule

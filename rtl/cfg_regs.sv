@@ -11,6 +11,7 @@ module cfg_regs #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   word_rst_n,
   input  logic                   ring_in_reset,
   input  logic                   cmd_req_toggle,
   input  logic [1:0]             cmd_op,
@@ -275,8 +276,9 @@ module cfg_regs #(
   end
 
   // Response word
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The ring node samples it, so only a reset of both domains clears it.
+  always_ff @(posedge clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
       rsp_status <= 2'd0;
       rsp_rdata <= 32'd0;
     end else begin

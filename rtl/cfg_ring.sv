@@ -6,11 +6,15 @@
 // at once (with hop less one for a request). A request for this node is
 // answered as refused while the core is seen in reset, and is otherwise
 // handed to the core by a request toggle, with the answer loaded into the
-// register when the acknowledge toggle returns.
+// register when the acknowledge toggle returns. The command fields of the
+// register are the word that the core samples, so only a reset of both
+// domains clears them.
 module cfg_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        word_rst_n,
   input  logic        core_in_reset,
+  input  logic        core_reset_seen,
   input  logic        ring_in,
   input  logic        ring_frame_in,
   output logic        ring_out,
@@ -47,14 +51,17 @@ module cfg_ring (
   logic send_complete;
   logic for_this_node;
   logic execute_start;
+  logic frame_shift;
+  logic response_load;
+  logic [FRAME_BITS-1:0] frame_shifted;
   logic handshake_rst_n;
   logic ack_sync;
   logic ack_last;
   logic ack_event;
 
   // Handshake reset
-  // Either domain's reset clears both toggles and the acknowledge history.
-  // A reset of one domain alone then cannot make or hide a toggle.
+  // Either domain's reset clears both toggles and the acknowledge history at
+  // once. A reset of one domain alone then cannot make or hide a toggle.
   assign handshake_rst_n = ring_rst_n & ~core_in_reset;
 
   sync_2ff u_ack_sync (
@@ -84,7 +91,33 @@ module cfg_ring (
   assign frame_complete = (bit_count == 6'(FRAME_BITS));
   assign send_complete = (bit_count == 6'(FRAME_BITS - 1));
   assign for_this_node = (frame_status == STATUS_REQUEST) & (frame_hop == 4'd0);
-  assign execute_start = (state == RECEIVE) & frame_complete & for_this_node & ~core_in_reset;
+  assign execute_start = (state == RECEIVE) & frame_complete & for_this_node & ~core_reset_seen;
+  assign frame_shifted = {frame[FRAME_BITS-2:0], ring_in};
+  assign response_load = (state == EXECUTE) & ~core_reset_seen & ack_event;
+
+  always_comb begin
+    case (state)
+      IDLE: frame_shift = frame_start;
+      RECEIVE: frame_shift = ~frame_complete & ring_frame_in;
+      SEND: frame_shift = ~send_complete;
+      default: frame_shift = 1'b0;
+    endcase
+  end
+
+  // Command word
+  always_ff @(posedge ring_clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
+      cmd_op <= 2'd0;
+      cmd_addr <= 8'd0;
+      cmd_wdata <= 32'd0;
+    end else if (frame_shift) begin
+      cmd_op <= frame_shifted[43:42];
+      cmd_addr <= frame_shifted[39:32];
+      cmd_wdata <= frame_shifted[31:0];
+    end else if (response_load && cmd_op == OP_READ) begin
+      cmd_wdata <= rsp_rdata;
+    end
+  end
 
   // Node sequence
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -92,18 +125,18 @@ module cfg_ring (
       state <= IDLE;
       bit_count <= 6'd0;
       frame_hop <= 4'd0;
-      cmd_op <= 2'd0;
       frame_status <= 2'd0;
-      cmd_addr <= 8'd0;
-      cmd_wdata <= 32'd0;
       frame_in_last <= 1'b0;
       ring_frame_out <= 1'b0;
     end else begin
       frame_in_last <= ring_frame_in;
+      if (frame_shift) begin
+        frame_hop <= frame_shifted[47:44];
+        frame_status <= frame_shifted[41:40];
+      end
       case (state)
         IDLE: begin
           if (frame_start) begin
-            {frame_hop, cmd_op, frame_status, cmd_addr, cmd_wdata} <= {frame[FRAME_BITS-2:0], ring_in};
             bit_count <= 6'd1;
             state <= RECEIVE;
           end
@@ -126,7 +159,6 @@ module cfg_ring (
               state <= SEND;
             end
           end else if (ring_frame_in) begin
-            {frame_hop, cmd_op, frame_status, cmd_addr, cmd_wdata} <= {frame[FRAME_BITS-2:0], ring_in};
             bit_count <= bit_count + 6'd1;
           end else begin
             state <= IDLE;
@@ -135,13 +167,10 @@ module cfg_ring (
 
         // A core reset cuts the handshake and drops the answer.
         EXECUTE: begin
-          if (core_in_reset) begin
+          if (core_reset_seen) begin
             state <= IDLE;
           end else if (ack_event) begin
             frame_status <= rsp_status;
-            if (cmd_op == OP_READ) begin
-              cmd_wdata <= rsp_rdata;
-            end
             ring_frame_out <= 1'b1;
             state <= SEND;
           end
@@ -152,7 +181,6 @@ module cfg_ring (
             ring_frame_out <= 1'b0;
             state <= IDLE;
           end else begin
-            {frame_hop, cmd_op, frame_status, cmd_addr, cmd_wdata} <= {frame[FRAME_BITS-2:0], ring_in};
             bit_count <= bit_count + 6'd1;
           end
         end

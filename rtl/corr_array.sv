@@ -65,13 +65,29 @@ module corr_array #(
     end
   end
 
+  // Decimator frames
+  // The decimators run on their band clocks, which can stop with the valid
+  // flag high, so a frame counts only in the cycle after a band clock edge.
+  logic [2:0] band_ticked;
+  logic [2:0] frame_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_ticked <= '0;
+    end else begin
+      band_ticked <= band_run;
+    end
+  end
+
+  assign frame_valid = dec_valid & band_ticked;
+
   // Band 3 marks an unused lane
   logic [3:0] frame_by_band;
   logic [3:0] run_by_band;
   logic [3:0] work_by_band;
   logic [3:0] capture_by_band;
 
-  assign frame_by_band = {1'b0, dec_valid};
+  assign frame_by_band = {1'b0, frame_valid};
   assign run_by_band = {1'b0, band_run};
   assign work_by_band = {1'b0, work_en};
 
@@ -220,11 +236,11 @@ module corr_array #(
       end else if (band_abort[b]) begin
         armed <= 1'b0;
         frame_issue <= 1'b0;
-      end else if (dec_valid[b] && dec_first[b]) begin
+      end else if (frame_valid[b] && dec_first[b]) begin
         armed <= 1'b1;
         frame_issue <= (lane_count[b] == 4'd0);
         frame_cell <= 16'd1 - 16'(FRAME) * 16'(lane_count[b]);
-      end else if (dec_valid[b] && armed) begin
+      end else if (frame_valid[b] && armed) begin
         frame_issue <= frame_issue | (frame_cell == 16'hFFFF);
         frame_cell <= frame_cell + 16'd1;
       end
@@ -238,7 +254,7 @@ module corr_array #(
       end else if (band_abort[b]) begin
         phase_run <= 1'b0;
         phase <= '0;
-      end else if (dec_valid[b]) begin
+      end else if (frame_valid[b]) begin
         phase_run <= 1'b1;
         phase <= '0;
       end else if (phase_run) begin
@@ -277,7 +293,7 @@ module corr_array #(
     assign band_cell[b] = result_cell[b];
 
     // Frames of a band come at least 20 cycles apart
-    assert property (@(posedge clk) disable iff (!rst_n) dec_valid[b] |-> !phase_run || phase_last);
+    assert property (@(posedge clk) disable iff (!rst_n) frame_valid[b] |-> !phase_run || phase_last);
   end
 
   // Band sum, one band a cycle. The band to sum is chosen a cycle ahead,

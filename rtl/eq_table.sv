@@ -2,6 +2,7 @@
 module eq_table (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [2:0]       band_run,
   input  logic [2:0]       eq_req,
   input  logic [2:0][7:0]  eq_addr,
   output logic [2:0]       eq_grant,
@@ -17,16 +18,20 @@ module eq_table (
 
   // Equalizers first, in band order, and the ring in the first cycle none
   // of them wants. Each asks once a frame, so the ring waits three cycles at most.
+  // An equalizer is served only in a cycle that ends with an edge of its band
+  // clock, since a stopped band clock holds its request.
+  logic [2:0] eq_asks;
   logic ring_pending;
   logic ring_request;
   logic ring_grant;
   logic ring_served;
 
-  assign eq_grant[0] = eq_req[0];
-  assign eq_grant[1] = eq_req[1] & ~eq_req[0];
-  assign eq_grant[2] = eq_req[2] & ~eq_req[1] & ~eq_req[0];
+  assign eq_asks = eq_req & band_run;
+  assign eq_grant[0] = eq_asks[0];
+  assign eq_grant[1] = eq_asks[1] & ~eq_asks[0];
+  assign eq_grant[2] = eq_asks[2] & ~eq_asks[1] & ~eq_asks[0];
   assign ring_request = tab_req | ring_pending;
-  assign ring_grant = ring_request & ~(|eq_req);
+  assign ring_grant = ring_request & ~(|eq_asks);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,15 +52,15 @@ module eq_table (
   logic [47:0] memory_rdata;
   logic [47:0] read_data;
 
-  assign memory_enable = (|eq_req) | ring_grant;
+  assign memory_enable = (|eq_asks) | ring_grant;
   assign memory_write = ring_grant & tab_write;
 
   always_comb begin
-    if (eq_req[0]) begin
+    if (eq_asks[0]) begin
       memory_address = eq_addr[0];
-    end else if (eq_req[1]) begin
+    end else if (eq_asks[1]) begin
       memory_address = eq_addr[1];
-    end else if (eq_req[2]) begin
+    end else if (eq_asks[2]) begin
       memory_address = eq_addr[2];
     end else begin
       memory_address = tab_addr;

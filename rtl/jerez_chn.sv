@@ -103,6 +103,26 @@ module jerez_chn #(
   assign core_in_reset = ~core_seen_in_ring_n;
   assign ring_in_reset = ~ring_seen_in_core_n;
 
+  // The ring node decides on the core's reset state only through this copy, since the
+  // synchronizer above asserts at any time against ring_clk and may clear only the toggles.
+  logic core_running_ring;
+  logic core_reset_seen;
+
+  sync_2ff u_core_state_ring (
+    .clk   (ring_clock),
+    .rst_n (ring_domain_rst_n),
+    .d     (rst_n),
+    .q     (core_running_ring)
+  );
+
+  assign core_reset_seen = ~core_running_ring;
+
+  // The command and response words clear only while both domains are in reset, so a reset of
+  // one domain never changes a word that the other can sample.
+  logic word_rst_n;
+
+  assign word_rst_n = core_rst_n | ring_domain_rst_n;
+
   // Input capture
   // The valid flag resets high so that no gap is counted before the first
   // sample is taken.
@@ -169,20 +189,22 @@ module jerez_chn #(
   logic [47:0]            tab_rdata;
 
   cfg_ring u_ring (
-    .ring_clk       (ring_clock),
-    .ring_rst_n     (ring_domain_rst_n),
-    .core_in_reset  (core_in_reset),
-    .ring_in        (ring_in),
-    .ring_frame_in  (ring_frame_in),
-    .ring_out       (ring_out),
-    .ring_frame_out (ring_frame_out),
-    .cmd_req_toggle (cmd_req_toggle),
-    .cmd_op         (cmd_op),
-    .cmd_addr       (cmd_addr),
-    .cmd_wdata      (cmd_wdata),
-    .cmd_ack_toggle (cmd_ack_toggle),
-    .rsp_status     (rsp_status),
-    .rsp_rdata      (rsp_rdata)
+    .ring_clk        (ring_clock),
+    .ring_rst_n      (ring_domain_rst_n),
+    .word_rst_n      (word_rst_n),
+    .core_in_reset   (core_in_reset),
+    .core_reset_seen (core_reset_seen),
+    .ring_in         (ring_in),
+    .ring_frame_in   (ring_frame_in),
+    .ring_out        (ring_out),
+    .ring_frame_out  (ring_frame_out),
+    .cmd_req_toggle  (cmd_req_toggle),
+    .cmd_op          (cmd_op),
+    .cmd_addr        (cmd_addr),
+    .cmd_wdata       (cmd_wdata),
+    .cmd_ack_toggle  (cmd_ack_toggle),
+    .rsp_status      (rsp_status),
+    .rsp_rdata       (rsp_rdata)
   );
 
   cfg_regs #(
@@ -190,6 +212,7 @@ module jerez_chn #(
   ) u_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .word_rst_n     (word_rst_n),
     .ring_in_reset  (ring_in_reset),
     .cmd_req_toggle (cmd_req_toggle),
     .cmd_op         (cmd_op),
@@ -234,6 +257,7 @@ module jerez_chn #(
   // Burst, sweep and read control
   logic [2:0]         restart;
   logic [2:0]         band_run;
+  logic [2:0]         band_enabled;
   logic [2:0]         work_en;
   logic [2:0]         band_abort;
   logic [2*LANES-1:0] work_lane_map;
@@ -277,6 +301,7 @@ module jerez_chn #(
     .load             (load),
     .restart          (restart),
     .band_run         (band_run),
+    .band_enabled     (band_enabled),
     .work_en          (work_en),
     .band_abort       (band_abort),
     .work_lane_map    (work_lane_map),
@@ -301,9 +326,9 @@ module jerez_chn #(
   // Band root clock gates
   logic [2:0] band_clock;
 
-  // A cycle with adc_valid low is a gap only while at least one band's root
-  // clock gate is open, so that GAP_COUNT and its clock gate stop in standby
-  assign gap_inc = ~adc_valid_q & (|band_run);
+  // A cycle with adc_valid low is a gap only while some band has both its programmed and its
+  // working enable set, so that GAP_COUNT holds in standby
+  assign gap_inc = ~adc_valid_q & (|band_enabled);
 
   clock_gate u_band_gate0 (
     .clk         (clk),
@@ -518,6 +543,7 @@ module jerez_chn #(
   eq_table u_table (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .band_run  (band_run),
     .eq_req    (eq_req),
     .eq_addr   (eq_addr),
     .eq_grant  (eq_grant),

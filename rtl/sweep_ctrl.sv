@@ -27,6 +27,7 @@ module sweep_ctrl #(
   output logic               load,
   output logic [2:0]         restart,
   output logic [2:0]         band_run,
+  output logic [2:0]         band_enabled,
   output logic [2:0]         work_en,
   output logic [2:0]         band_abort,
   output logic [2*LANES-1:0] work_lane_map,
@@ -162,8 +163,12 @@ module sweep_ctrl #(
   end
 
   // Band frames and sweeps
-  // Frames count only within a sweep, so a band whose sweep a load has ended
-  // keeps its working enable until its next trigger or load.
+  // Frames count at every edge from the band's latest accepted trigger, in a sweep or not, so a
+  // disable takes effect at the next frame close even after a load has ended the sweep. A band
+  // with no trigger since reset counts from the core's first active edge, which the reset phase
+  // puts at phase 0.
+  localparam logic [4:0] RESET_PHASE = 5'd18;
+
   logic [2:0]      accept;
   logic [2:0][4:0] frame_phase;
   logic [2:0][7:0] frame_count;
@@ -178,24 +183,25 @@ module sweep_ctrl #(
 
   assign accept = trigger_band & loaded_en & {3{burst_open | burst_start}};
   assign restart = accept;
-  assign band_run = band_en & loaded_en;
+  assign band_enabled = band_en & loaded_en;
+
+  // A band's clocks run while its working enable is set and at the edge that clears it, so the
+  // abort that ends its sweep reaches its pipeline.
+  assign band_run = work_en | loaded_en;
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       if (accept[b]) begin
         phase_now[b] = '0;
         count_now[b] = '0;
-      end else if (!in_sweep[b]) begin
-        phase_now[b] = frame_phase[b];
-        count_now[b] = frame_count[b];
       end else if (frame_phase[b] == FRAME_LAST) begin
         phase_now[b] = '0;
-        count_now[b] = frame_count[b] + {7'd0, frame_count[b] != 8'hFF};
+        count_now[b] = frame_count[b] + {7'd0, in_sweep[b] & (frame_count[b] != 8'hFF)};
       end else begin
         phase_now[b] = frame_phase[b] + 5'd1;
         count_now[b] = frame_count[b];
       end
-      frame_close[b] = in_sweep[b] & (phase_now[b] == FRAME_LAST);
+      frame_close[b] = (phase_now[b] == FRAME_LAST);
       disable_now[b] = frame_close[b] & loaded_en[b] & ~band_en[b];
       sweep_stop[b] = in_sweep[b] & (load | disable_now[b]);
       write_now[b] = in_sweep[b] & ~accept[b] & ~load & (phase_now[b] == 5'd0) & (count_now[b] >= write_frame[b]);
@@ -210,7 +216,7 @@ module sweep_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       work_en <= '0;
-      frame_phase <= '0;
+      frame_phase <= {3{RESET_PHASE}};
       frame_count <= '0;
       in_sweep <= '0;
     end else begin
