@@ -816,7 +816,8 @@ class ResetWaves:
         return edge >= 2 and not self.low_between("ring", ring_time(edge - 2), ring_time(edge))
 
     def node_sees_core(self, edge):
-        return edge >= 2 and not self.low_between("core", ring_time(edge - 2), ring_time(edge))
+        """True if the node's synchronizer took rst_n high at the ring edge two before edge."""
+        return edge >= 2 and not self.low_between("core", ring_time(edge - 2), ring_time(edge - 2))
 
     def next_fall(self, name, start):
         levels = self.levels[name]
@@ -890,9 +891,11 @@ class RingNode:
             return Response(index, response, optional, dont_care=fields["op"] == OP_READ)
         edge = exec_edge(start)
         outcome.exec_edge = edge
-        if resets.any_low_between(ring_time(request), clk_time(edge)):
+        # a core reset that the synchronizer has not yet shown cuts the request at once
+        early = ring_time(request - 2) + 1
+        if resets.low_between("core", early, ring_time(request)) or resets.any_low_between(ring_time(request), clk_time(edge)):
             outcome.kind = "cut"
-            fall = min(time for time in (resets.next_fall("core", ring_time(request)),
+            fall = min(time for time in (resets.next_fall("core", early),
                                          resets.next_fall("ring", ring_time(request))) if time is not None)
             self.free_edge = first_ring_after(fall) + NODE_GAP
             return None

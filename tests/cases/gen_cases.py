@@ -852,7 +852,7 @@ def resets(lanes):
     # core reset alone, request refused
     run.wait_clk(release + interval + 300)
     request = model.ring_time(run.ring + 48)
-    reset = request // model.CLK_PERIOD - 8
+    reset = request // model.CLK_PERIOD - 20
     run.reset_core(reset)
     run.read(model.ZONE1, expect=model.REFUSED, kind="refused")
 
@@ -889,6 +889,15 @@ def resets(lanes):
     stream(restart, 2)
     run.wait_clk(restart + 2 * interval + model.FRAME * lag + 40)
     run.read(model.LATE_COUNT, value=0)
+
+    # core reset alone just before a request toggles, which the node has not seen yet
+    run.wait_clk(run.clk_now() + 300)
+    request = model.ring_time(run.ring + 48)
+    reset = request // model.CLK_PERIOD - 4
+    run.reset_core(reset)
+    run.read(model.ZONE2, kind="cut")
+    run.ring = max(run.ring, model.first_ring_after((reset + RESET_LINES) * model.CLK_PERIOD) + 3)
+    run.read(model.ZONE2, value=0)
     run.finish(run.clk_now() + 10)
 
     def check(result):

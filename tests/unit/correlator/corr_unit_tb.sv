@@ -121,6 +121,7 @@ module corr_unit_tb;
   eq_table u_table (
     .clk       (clk),
     .rst_n     (rst_n),
+    .band_run  (band_run),
     .eq_req    (eq_req),
     .eq_addr   (eq_addr),
     .eq_grant  (eq_grant),

@@ -114,6 +114,20 @@ module ring_tb;
   assign core_in_reset = ~core_seen_rst_n;
   assign ring_in_reset = ~ring_seen_rst_n;
 
+  logic core_running_ring;
+  logic core_reset_seen;
+  logic word_rst_n;
+
+  sync_2ff u_core_state_ring (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (rst_n_port),
+    .q     (core_running_ring)
+  );
+
+  assign core_reset_seen = ~core_running_ring;
+  assign word_rst_n = core_rst_n | ring_rst_n;
+
   // Node and registers
   logic ring_in = 1'b0;
   logic ring_frame_in = 1'b0;
@@ -162,8 +176,10 @@ module ring_tb;
 
   cfg_ring u_ring (
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .core_in_reset  (core_in_reset),
+    .ring_rst_n      (ring_rst_n),
+    .word_rst_n      (word_rst_n),
+    .core_in_reset   (core_in_reset),
+    .core_reset_seen (core_reset_seen),
     .ring_in        (ring_in),
     .ring_frame_in  (ring_frame_in),
     .ring_out       (ring_out),
@@ -182,6 +198,7 @@ module ring_tb;
   ) u_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .word_rst_n     (word_rst_n),
     .ring_in_reset  (ring_in_reset),
     .cmd_req_toggle (cmd_req_toggle),
     .cmd_op         (cmd_op),
@@ -372,22 +389,22 @@ module ring_tb;
   logic [216:0] settings_last;
   bit request_last = 1'b0;
   bit request_before_last = 1'b0;
-  bit core_reset_seen = 1'b1;
+  bit core_reset_given = 1'b1;
 
   assign settings = {band_en, first_sub, nco_freq, lane_map, wave_set, shift, seg_shift, read_lag, read_count, zone1, zone2, fade_log, u_regs.mem_addr, u_regs.mem_cmd};
 
   always @(negedge core_rst_n) begin
-    core_reset_seen = 1'b1;
+    core_reset_given = 1'b1;
   end
 
   always @(posedge clk) begin
-    if (settings !== settings_last && !request_last && !request_before_last && !core_reset_seen) begin
+    if (settings !== settings_last && !request_last && !request_before_last && !core_reset_given) begin
       fail("a register changed without a command");
     end
     settings_last = settings;
     request_before_last = request_last;
     request_last = u_regs.request;
-    core_reset_seen = !core_rst_n;
+    core_reset_given = !core_rst_n;
   end
 
   // Ring outputs in reset
@@ -817,9 +834,9 @@ module ring_tb;
     gap_inc = 1'b0;
     drop_inc = 1'b0;
     late_add = 2'd0;
-    check_reg(ADDR_GAP_COUNT, 32'h0000_FFFF);
-    check_reg(ADDR_DROP_COUNT, 32'h0000_FFFF);
-    check_reg(ADDR_LATE_COUNT, 32'h0000_FFFF);
+    check_reg(ADDR_GAP_COUNT, 32'h0001_FFFF);
+    check_reg(ADDR_DROP_COUNT, 32'h0001_FFFF);
+    check_reg(ADDR_LATE_COUNT, 32'h0001_FFFF);
     write_reg(ADDR_GAP_COUNT, 32'h1234);
     write_reg(ADDR_LATE_COUNT, 32'h0);
     write_reg(ADDR_DROP_COUNT, 32'hFFFF_FFFF);
