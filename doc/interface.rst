@@ -425,8 +425,8 @@ Bits 15:8 of ``ID`` give the revision.
      - 0x4A430200 + ``LANES``
    * - cycles that ``GAP_COUNT`` counts
      - every cycle with ``adc_valid`` low
-     - a cycle with ``adc_valid`` low while at least one band's clocks
-       run
+     - a cycle with ``adc_valid`` low while some band has both its
+       enables set, as given in section *Status counters*
    * - ``GAP_COUNT`` in standby
      - counts every cycle, up to 65535
      - holds its value
@@ -486,8 +486,8 @@ read 0. Where the revisions differ, a row gives both.
      - 15:0 in 0x01, 16:0 in 0x02
      - 0
      - cycles with ``adc_valid`` low in 0x01. In 0x02, cycles with
-       ``adc_valid`` low while a band's clocks run, and the lost-count
-       flag in bit 16
+       ``adc_valid`` low while some band has both its enables set
+       (section *Status counters*), and the lost-count flag in bit 16
    * - 0x05
      - ``LATE_COUNT``
      - 15:0 in 0x01, 16:0 in 0x02
@@ -588,22 +588,27 @@ Status counters
 ~~~~~~~~~~~~~~~
 
 A counter moves by its increment at an edge and stops at 65535.
-``LATE_COUNT`` adds one for each selected band that gives a late cell at
-the same read edge, so up to 3 at once. The other three add 1. A read of a
-counter gives its value and, in revision 0x02, its flag as they stood
-before the execution edge.
+``GAP_COUNT`` moves at the edge after the cycle that it counts,
+``LATE_COUNT`` three edges after the read edge of the cell, and
+``DROP_COUNT`` at the cell's push edge. The edge at which
+``REFUSE_COUNT`` moves is free. ``LATE_COUNT`` adds one for each selected
+band that gives a late cell at the same read edge, so up to 3 at once. The
+other three add 1. A read of a counter gives its value and, from revision
+0x02 on, its flag as they stood before the execution edge.
 
-In revision 0x02 a cycle with ``adc_valid`` low is counted in
-``GAP_COUNT`` only while at least one band has both its programmed and
-its working enable set, which is while that band's clocks run (section
-*Bursts and settings*). In standby, with every band disabled, the count
-holds. After a disable the count stops with the last band's clocks, not
-at its frame close. For example, with band 0 alone enabled and
-``adc_valid`` low, a write that clears band 0 in frame cycle 3 stops the
-count from cycle 4 on, although band 0's working enable clears only at
-the frame close 16 cycles later.
+From revision 0x02 on, a cycle with ``adc_valid`` low is counted in
+``GAP_COUNT`` when some band has its programmed enable as it stood before
+the cycle's edge and its working enable as it stands after that edge's
+load. So the cycle of the load that enables a band is counted, and the
+cycle of the write that clears the last programmed enable is the last one
+counted. In standby, with every band disabled, the count holds. After a
+disable the count stops at the write, because the programmed enable
+clears there, and not at the frame close. For example, with band 0 alone
+enabled and ``adc_valid`` low, a write that clears band 0 in frame cycle 3
+stops the count from cycle 4 on, although band 0's working enable clears
+only at the frame close 16 cycles later.
 
-In revision 0x02 bit 16 of each counter's address is its lost-count
+From revision 0x02 on, bit 16 of each counter's address is its lost-count
 flag, which tells a counter that lost counts from one that reached 65535
 exactly. At each edge the counter and its flag move as follows.
 
