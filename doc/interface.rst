@@ -289,9 +289,17 @@ taken from the working copy at the trigger and hold for the sweep.
 
 A band is disabled by clearing its bit in ``BAND_EN`` with no commit.
 Its working enable then clears at the band's next frame close (edge
-``t_b + 20k + 19``), and its sweep ends there. An enable from 0 to 1
-takes effect only through a load. The band's clocks run while both its
-programmed and its working enable are set.
+``t_b + 20k + 19``), and its sweep ends there. A band's frames go on
+closing whether or not its sweep runs, so a disable takes effect at the
+next frame close also after a load has ended the sweep. A band with no
+accepted trigger since the core reset counts its frames from the core's
+first active edge *E* (section *Resets*) as if triggered there, so its
+frames close at ``E + 20k + 19``. A disable that executes at the band's
+frame-close edge takes effect at the following frame close. A trigger at
+the frame close at which a disable clears its band's working enable is
+accepted, and the enable then clears at the band's next frame close. An
+enable from 0 to 1 takes effect only through a load. A band's clocks run
+while its working enable is set and at the edge at which it clears.
 
 Read schedule
 -------------
@@ -650,8 +658,9 @@ Resets
 the FIFO and the burst state. ``ring_rst_n`` resets the ring node only.
 Both assert at once and are released through two flops in their own
 domain, so the core acts first at the third rising edge of ``clk`` after
-``rst_n`` rises. While the core is in reset ``det_valid`` is low, ADC
-samples and triggers are ignored, and ring requests are refused. While
+``rst_n`` rises, its first active edge. While the core is in reset
+``det_valid`` is low, ADC samples and triggers are ignored, and ring
+requests are refused. While
 the ring is in reset ``ring_out`` and ``ring_frame_out`` are low, frames
 are ignored, and the core keeps its settings and goes on working.
 
