@@ -257,6 +257,10 @@ pointer ``wptr_b`` then advances by one. A band writes only within a
 sweep. A write that falls due at or after the edge that ends the sweep
 is not made.
 
+In a band with no lane, cell 0 is never written. The write pointer skips
+its word at the trigger, so cell *c* still lies at ``base_b + c``. Cell 0
+is therefore late and counted, and every other cell is a valid zero.
+
 Bursts and settings
 -------------------
 
@@ -309,16 +313,20 @@ loaded at or before *T0*. At edge ``T0 + 20 LAG`` the read sweep of the
 burst starts. Until then the previous read sweep goes on with its own
 bases and read-side settings (``READ_COUNT``, ``ZONE1``, ``ZONE2``,
 ``FADE_LOG``). At the start each band *b* is selected if it started a
-sweep in this burst, and its base is taken from that sweep.
+sweep in this burst, and its base is taken from that sweep. A band whose
+trigger falls on the read start's own edge counts as started in this
+burst. A burst that starts before the previous burst's read sweep has
+started, or at its start edge, replaces that read sweep, which is then
+never read.
 
 Cell *r* (r = 0 .. ``READ_COUNT`` - 1) is read at edge ``T0 + 20 (LAG + r)``.
 For a selected band the cell is valid when cell *r* of that sweep was
 written at an earlier edge and no later write of the band has reached
 the same memory address (at most 511 writes since, counting a write at
 the read edge). A valid cell gives the word at ``(base_b + r) mod 512``.
-Any other cell gives zero. A cell that a selected band gives as zero is
-counted in ``LATE_COUNT``. A band that is not selected gives zero and is
-not counted.
+Any other cell gives zero. A cell that is not valid is counted in
+``LATE_COUNT``, and a valid word of zero is not. A band that is not
+selected gives zero and is not counted.
 
 With the read lag in its accepted range, every cell of a selected band
 is valid. The accepted range is ``D + 20 n + 5 <= LAG <= 500``, where *D* is
@@ -361,7 +369,8 @@ and counted in ``DROP_COUNT``. An entry is popped at an edge where
 and no backlog, cell *r* is therefore transferred at edge
 ``T0 + 20 (LAG + r) + 10``. After a core reset the ``det_`` outputs other
 than ``det_valid`` are 0 whenever ``det_valid`` is low, until a cell has had
-to wait in the FIFO behind another one.
+to wait in the FIFO behind another one. A cell pushed at the edge that pops
+the entry ahead of it has not waited.
 
 Configuration ring
 ------------------
@@ -705,6 +714,9 @@ Conflicts
      - restarts that band; no new burst unless it is ``FIRST_SUB``
    * - a new burst while the previous read sweep runs
      - the previous sweep is read until the new read sweep starts
+   * - a new burst at or before the edge at which the previous burst's
+       read sweep starts
+     - that read sweep is replaced and never read
    * - full output FIFO
      - the cell is dropped and counted; later cells keep their delay
    * - ring frame while the node is busy
