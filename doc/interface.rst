@@ -411,20 +411,29 @@ A request with hop 0 is executed and answered with hop 0, the same op and
 address, the status, and the read data (or the write data for other ops).
 
 A frame that starts while the node is still executing or sending is
-ignored, so a ring master keeps one frame in flight.
+ignored, so a ring master keeps one frame in flight. A frame whose first
+bit is sampled at the edge that samples the node's last sent bit is
+ignored.
 
 Execution uses a toggle handshake into the core. The request toggles at
-the ring edge after the 48th bit. The core executes the request (applies
-a write, samples a read, or starts a memory access) at the third rising
-edge of ``clk`` after that ring edge, if neither reset has been asserted
-since the request toggled, and then acknowledges. The response starts at
-the second rising edge of ``ring_clk`` after the acknowledge toggles, or
-later. A request is refused at once, without entering the core, while
-the ring node sees the core in reset, which is from the moment ``rst_n``
-falls until the second rising edge of ``ring_clk`` after it rises.
+its toggle edge, the ring edge after its 48th bit. The core executes the
+request (applies a write, samples a read, or starts a memory access) at
+the third rising edge of ``clk`` after that ring edge, if neither reset
+has been asserted since the request toggled, and then acknowledges. The
+response starts at the second rising edge of ``ring_clk`` after the
+acknowledge toggles, or later.
 
-Op 3 and an unknown address give status 3. A write to a read-only
-register gives status 3 and changes nothing.
+The ring node sees the core in reset from the second rising edge of
+``ring_clk`` after ``rst_n`` falls until the second rising edge of
+``ring_clk`` after ``rst_n`` rises. A request is refused at once (status
+2), without entering the core, when its toggle edge comes after the first
+of these two edges and at or before the second. A request whose toggle
+edge comes later is executed. Section *Resets* gives the requests that a
+core reset cuts before the first of these edges.
+
+Op 0 with hop 0 is answered with status 1. Op 3 and an unknown address
+give status 3. A write to a read-only register gives status 3 and changes
+nothing. The data field of a refused or failed read is free.
 
 Revisions
 ---------
@@ -497,7 +506,8 @@ read 0. Where the revisions differ, a row gives both.
      - ``COMMIT``
      - 0
      - 0
-     - write 1 to request a load; reads 1 while pending
+     - write 1 to request a load (a write of 0 has no effect), reads 1
+       while pending
    * - 0x04
      - ``GAP_COUNT``
      - 15:0 in 0x01, 16:0 in 0x02
@@ -596,10 +606,15 @@ read 0. Where the revisions differ, a row gives both.
 A ``MEM_CMD`` write is acknowledged on the ring only after the memory
 access is done. A replica access is refused (status 2, counted in
 ``REFUSE_COUNT``) while the lane's band, by the working lane map, has its
-working enable set. A table access waits for a free cycle of the table
-memory, at most four core cycles. ``MEM_CMD`` with a memory number that
-is neither a replica nor 8 gives status 3. A replica write stores bits
-31:0, a table write bits 47:0.
+working enable set. A replica access whose ``MEM_CMD`` write executes at
+the edge of a load, or of the frame close at which a disable takes effect,
+is decided with the working lane map and enables as they stood before
+that edge. A table access waits for a free cycle of the table memory, at
+most four core cycles. ``MEM_CMD`` with a memory number that is neither a
+replica nor 8 gives status 3. Otherwise ``MEM_CMD`` values 0 and 3 start
+no access and are answered with status 1, and a read of ``MEM_CMD``
+returns the value last written. A replica write stores bits 31:0, a table
+write bits 47:0. A replica read leaves ``MEM_DATA_HI`` unchanged.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -668,18 +683,25 @@ the FIFO and the burst state. ``ring_rst_n`` resets the ring node only.
 Both assert at once and are released through two flops in their own
 domain, so the core acts first at the third rising edge of ``clk`` after
 ``rst_n`` rises, its first active edge. While the core is in reset
-``det_valid`` is low, ADC samples and triggers are ignored, and ring
-requests are refused. While
-the ring is in reset ``ring_out`` and ``ring_frame_out`` are low, frames
-are ignored, and the core keeps its settings and goes on working.
+``det_valid`` is low, and ADC samples and triggers are ignored. While the
+ring node sees the core in reset (section *Configuration ring*), every
+request with hop 0 is refused with status 2, whatever its op, and every
+other frame is sent on as usual. While the ring is in reset ``ring_out``
+and ``ring_frame_out`` are low, frames are ignored, and the core keeps its
+settings and goes on working.
 
 Each reset must stay low for at least three ``ring_clk`` periods
 (150 ns). The ring node sees a core reset through its own two-flop
-synchronizer, and both halves of the handshake are held in reset while
-either reset is asserted. A command is therefore executed once or
-refused, and no register changes without a command. A command whose
-handshake is cut by a reset may have been executed, and its response is
-not sent.
+synchronizer of ``rst_n`` on ``ring_clk``. The asynchronous form of either
+reset clears both halves of the handshake at once, and the command and
+response words are cleared only while both resets are asserted. A command
+is therefore executed once or refused, and no register changes without a
+command. A reset that falls after a request's toggle edge and before its
+response starts cuts its handshake, and so does a fall of ``rst_n``
+before the toggle edge when that edge comes at or before the second
+rising edge of ``ring_clk`` after the fall. A cut command is executed,
+with its whole word, if the reset falls after its execution edge, and is
+otherwise not executed. It is not answered.
 
 Scan
 ----
@@ -706,8 +728,10 @@ Conflicts
        cycle, at most four cycles later
    * - alignment read and write on one cell in one cycle
      - the read is not issued and the cell is late
-   * - ring request while the core is in reset
+   * - request with hop 0 while the ring node sees the core in reset
      - refused at once by the ring node
+   * - request whose handshake a reset cuts
+     - executed at most once, with its whole word, and not answered
    * - register write at the trigger's own edge
      - not part of that edge's load; it waits for the next one
    * - trigger for a subpulse the burst has already seen
