@@ -23,9 +23,13 @@ It is 8 in ``jerez_chn`` and 6 in ``jerez_chn_l6``, and everything below
 holds for both with their own value. The two differ in nothing else at
 the ports.
 
-The block has two revisions, 0x01 (release 1.2) and 0x02 (release
-1.3). They differ only in ``ID`` and the status counters, as
-given in section *Revisions*, and everything else holds for both.
+The block has three revisions, 0x01 (release 1.2), 0x02 (release 1.3)
+and 0x03 (release 2.0, a new layout of both levels). They differ in
+``ID`` and the status counters, as given in section *Revisions*, and
+everything else holds for all three. The exception is that parts of
+revisions 0x01 and 0x02 miss some rules of sections *Bursts and settings*
+and *Resets*, in the cases that the *Jerez-CHN specification* lists in
+section *Revision 0x03*.
 
 Ports
 -----
@@ -446,28 +450,36 @@ Bits 15:8 of ``ID`` give the revision.
    * - item
      - revision 0x01
      - revision 0x02
+     - revision 0x03
    * - ``ID`` value and reset value
      - 0x4A430100 + ``LANES``
      - 0x4A430200 + ``LANES``
+     - 0x4A430300 + ``LANES``
    * - cycles that ``GAP_COUNT`` counts
      - every cycle with ``adc_valid`` low
      - a cycle with ``adc_valid`` low while some band has both its
        enables set, as given in section *Status counters*
+     - as 0x02
    * - ``GAP_COUNT`` in standby
      - counts every cycle, up to 65535
      - holds its value
+     - as 0x02
    * - bit 16 of 0x04 to 0x07
      - reads 0
      - the counter's lost-count flag
+     - as 0x02
    * - bits 31:17 of 0x04 to 0x07
+     - read 0
      - read 0
      - read 0
    * - a write to a counter's own address, and core reset
      - clear the counter
      - clear the counter and its flag
+     - as 0x02
    * - a clear and an increment at the same edge
      - the clear wins
      - the clear wins, and the flag is not set
+     - as 0x02
 
 Registers
 ---------
@@ -475,7 +487,7 @@ Registers
 Datapath settings have a programmed and a working value, and a read
 returns the programmed value. Counters saturate at 65535 and clear on a
 write of any value to their own address and on core reset. Unlisted bits
-read 0. Where the revisions differ, a row gives both.
+read 0. Where the revisions differ, a row gives each.
 
 .. list-table::
    :header-rows: 1
@@ -488,9 +500,11 @@ read 0. Where the revisions differ, a row gives both.
    * - 0x00
      - ``ID``
      - 31:0
-     - 0x4A430100 + LANES in 0x01, 0x4A430200 + LANES in 0x02
+     - 0x4A430100 + LANES in 0x01, 0x4A430200 + LANES in 0x02,
+       0x4A430300 + LANES in 0x03
      - read only, with 0x4A43 in bits 31:16, the metal revision in bits
-       15:8 (0x01 in release 1.2, 0x02 in release 1.3) and ``LANES`` in
+       15:8 (0x01 in release 1.2, 0x02 in release 1.3, 0x03 in release
+       2.0, a new layout of both levels) and ``LANES`` in
        bits 7:0
    * - 0x01
      - ``BAND_EN``
@@ -510,28 +524,29 @@ read 0. Where the revisions differ, a row gives both.
        while pending
    * - 0x04
      - ``GAP_COUNT``
-     - 15:0 in 0x01, 16:0 in 0x02
+     - 15:0 in 0x01, 16:0 from 0x02 on
      - 0
-     - cycles with ``adc_valid`` low in 0x01. In 0x02, cycles with
+     - cycles with ``adc_valid`` low in 0x01. From 0x02 on, cycles with
        ``adc_valid`` low while some band has both its enables set
        (section *Status counters*), and the lost-count flag in bit 16
    * - 0x05
      - ``LATE_COUNT``
-     - 15:0 in 0x01, 16:0 in 0x02
+     - 15:0 in 0x01, 16:0 from 0x02 on
      - 0
-     - late cells of selected bands, and in 0x02 the lost-count flag in
-       bit 16
+     - late cells of selected bands, and from 0x02 on the lost-count flag
+       in bit 16
    * - 0x06
      - ``DROP_COUNT``
-     - 15:0 in 0x01, 16:0 in 0x02
+     - 15:0 in 0x01, 16:0 from 0x02 on
      - 0
-     - cells dropped at a full FIFO, and in 0x02 the lost-count flag in
-       bit 16
+     - cells dropped at a full FIFO, and from 0x02 on the lost-count flag
+       in bit 16
    * - 0x07
      - ``REFUSE_COUNT``
-     - 15:0 in 0x01, 16:0 in 0x02
+     - 15:0 in 0x01, 16:0 from 0x02 on
      - 0
-     - refused replica accesses, and in 0x02 the lost-count flag in bit 16
+     - refused replica accesses, and from 0x02 on the lost-count flag in
+       bit 16
    * - 0x08 + b
      - ``NCO_FREQ_b``
      - 31:0
@@ -746,9 +761,9 @@ Conflicts
    * - ring frame while the node is busy
      - ignored
    * - a write to a counter and its increment at the same edge
-     - the write wins, so the counter (and in revision 0x02 its flag) is
-       0 after the edge and the increment is lost
+     - the write wins, so the counter (and from revision 0x02 on its
+       flag) is 0 after the edge and the increment is lost
    * - a flag that sets while a read of its counter waits for its
-       response (revision 0x02)
+       response (from revision 0x02 on)
      - the response gives the value and flag as they stood before the
        execution edge, and the later set shows at the next read
