@@ -26,10 +26,10 @@ the ports.
 The block has three revisions, 0x01 (release 1.2), 0x02 (release 1.3)
 and 0x03 (release 2.0, a new layout of both levels). They differ in
 ``ID`` and the status counters, as given in section *Revisions*, and
-everything else holds for all three. The exception is that parts of
-revisions 0x01 and 0x02 miss some rules of sections *Bursts and settings*
-and *Resets*, in the cases that the *Jerez-CHN specification* lists in
-section *Revision 0x03*.
+everything else holds for all three, except that parts of revisions
+0x01 and 0x02 do not meet this document in some cases of a band disable
+and of a reset of one domain alone. The *Jerez-CHN specification*,
+section *Revision 0x03*, lists them.
 
 Ports
 -----
