@@ -188,9 +188,23 @@ starts, so the tail of one sweep is never processed with the next
 sweep's settings.
 
 A band disable is the exception. Standby sends no trigger, so a cleared
-enable takes effect at the band's next frame close on its own, and the
-band's root clock gate (programmed enable AND working enable) closes
-with it.
+enable takes effect at the band's next frame close on its own. For that,
+each band's frame phase counts at every edge, in or out of a sweep, from
+the band's latest accepted trigger, and a band with no trigger since the
+core reset counts from the core's first active edge. A disable therefore
+takes effect within 20 cycles of its write in every case, and the band's
+lanes are free for replica access from then on.
+
+The band's root clock gate is enabled by the working enable before the
+edge OR the working enable after that edge's load, so it stays open up to
+and including the frame close at which a disable clears the working
+enable. The sweep runs normally until that close, and the abort that ends
+it reaches the band's pipeline. Logic on the free-running clock never
+reads a band-clock output that a stopped clock holds: the table arbiter
+takes an equalizer's request only while that band's clock runs, and the
+correlator takes a decimated sample only in the cycle after a band clock
+edge. ``GAP_COUNT`` keeps the term of revision 0x02 (section *Revision
+0x02*), so it stops at the write of a disable and not with the clock.
 
 Alignment and read schedule
 ---------------------------
@@ -266,12 +280,20 @@ handshake: a request toggle and an acknowledge toggle, each through
 ``sync_2ff``, with the command and response words held stable while the
 handshake is open. Both resets assert at once and release through two
 flops in their own domain. Each reset is also synchronized into the
-other domain, and both halves of the handshake are held in reset while
-either reset is asserted. A ring reset alone therefore cannot make the
-core run a stale command word, and a core reset alone cannot close a
-handshake falsely. The minimum reset length is three ``ring_clk``
-periods, 150 ns, so that the slower domain sees every reset through its
-synchronizer.
+other domain. The ring node takes the core's reset state as data only
+from its own two-flop synchronizer of ``rst_n`` on ``ring_clk``, so its
+state, the frame status, ``ring_frame_out`` and the request toggle all
+see a core reset at the same ring edge, the second after ``rst_n``
+falls. The asynchronous form of either reset clears the request and
+acknowledge toggles at once. The command word (op, address and data in
+``u_ring``) and the response word (status and read data in ``u_regs``)
+are cleared only while both resets are asserted, so a word that the other
+domain can sample never changes under a one-domain reset. A ring reset
+alone therefore cannot make the core run a stale or partly cleared
+command word, and a core reset alone cannot close a handshake falsely or
+pass a request on to the next node. The minimum reset length is three
+``ring_clk`` periods, 150 ns, so that the slower domain sees every reset
+through its synchronizer.
 
 The SDC bounds the crossings with
 ``set_max_delay -ignore_clock_latency`` of one core period and
@@ -720,14 +742,14 @@ which the base RTL has on both levels:
 Function
 ~~~~~~~~
 
-The document *Jerez-CHN interface* gives revisions 0x01 and 0x02 side by
-side. The change does three things:
+The document *Jerez-CHN interface* gives the revisions side by side. The
+change does three things:
 
-a. ``GAP_COUNT`` counts a cycle with ``adc_valid`` low only while at
-   least one band's root clock gate is open, that is while at least one
-   of the three root-gate enables ``band_run[2:0]`` is set. These are the
-   enables of ``u_band_gate0..2``, each the band's programmed enable AND
-   its working enable.
+a. ``GAP_COUNT`` counts a cycle with ``adc_valid`` low only when at least
+   one band has its programmed enable (before the cycle's edge) and its
+   working enable (after that edge's load) set. At revision 0x02 these
+   are the three enables ``band_run[2:0]`` of the root clock gates
+   ``u_band_gate0..2``, so the change takes its term from them.
 b. Bit 16 of ``GAP_COUNT``, ``LATE_COUNT``, ``DROP_COUNT`` and
    ``REFUSE_COUNT`` is a sticky lost-count flag. It sets at an edge where
    the counter's increment would take it past 65535, holds, and clears
@@ -738,12 +760,13 @@ c. ``ID`` reads 0x4A430200 + ``LANES``. Bits 15:8 go from 0x01 to 0x02
    by rewiring the tie pairs of bits 0 and 1 of ``u_regs.u_metal_revision``.
 
 The rule in (a) is the one definition of a gap, and the model, the RTL
-and the bench use it as it stands here. The count therefore stops in the
-cycle in which the last root gate closes, whatever the working enables
-do. Take band 0 alone enabled, ``adc_valid`` low, and a write that clears
-band 0 in frame cycle 3. Band 0's root-gate enable falls in cycle 4 and
-the count stops there, 16 cycles before the frame close that clears the
-working enable.
+and the bench use it as it stands here. The count therefore stops after
+the cycle of the write that clears the last programmed enable, whatever
+the working enables do. Take band 0 alone enabled, ``adc_valid`` low, and
+a write that clears band 0 in frame cycle 3. The count stops from cycle 4
+on, 16 cycles before the frame close that clears the working enable. From
+revision 0x03 on, the root gates stay open until that frame close
+(section *Bursts and the working copy*), and the gap term stays as in (a).
 
 Logic from the spares
 ~~~~~~~~~~~~~~~~~~~~~
@@ -855,6 +878,43 @@ runs on the patched copy (``make CHANGE=rev02 rev02-unit``). In the bench
 each refused access is a whole ring command, so 65,536 of them would take
 tens of millions of core cycles.
 
+Revision 0x03
+-------------
+
+Revision 0x03 is a new layout of both levels from the RTL in ``rtl/``,
+released as 2.0. That RTL holds revision 0x02's change, and
+``METAL_REVISION`` is 0x03, so ``ID`` reads 0x4A430300 + ``LANES``. It
+also changes the design in three places:
+
+* the band root clock gates, the frame phases in ``sweep_ctrl.sv``, the
+  table arbiter and the correlator's sample input (section *Bursts and
+  the working copy*)
+* the ring node's view of a core reset and the clearing of the command
+  and response words (section *Clocks, resets and modes*)
+* three assertions. The history-based checks of ``align_buffer.sv``
+  ignore the ticks before the second tick of their clock after a reset,
+  because its gated read clock stops across a reset and ``disable iff``
+  does not clear ``$past``. Its queue check no longer compares cell
+  numbers once the sweep's written count has saturated at 65535, since
+  cells past 65535 cannot be read. The frame spacing check of
+  ``corr_array.sv`` sees only the qualified decimator valid.
+
+Parts of revisions 0x01 and 0x02 do not meet the interface in these
+cases:
+
+* A disable without commit stops the band's clocks at the write while its
+  sweep runs on to the frame close. The stopped clock holds the
+  equalizer's table request and the decimator's valid, so the table
+  arbiter serves neither the ring nor the later bands, a table access over
+  the ring is never answered and the ring stops, and the later bands lose
+  cells.
+* A band whose sweep a load has ended, or that has had no trigger since
+  the core reset, counts no frames, so a disable never clears its working
+  enable. Its lanes stay refused and a later trigger of it is accepted.
+* A core reset alone near a request's toggle edge, or a ring reset alone
+  near its execution edge, can pass the request on to the next node, leave
+  it unanswered, or apply a write with a partly cleared address or data.
+
 Tape-out database
 -----------------
 
@@ -957,9 +1017,10 @@ mutant runs called for no further RTL change. Any later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a
 failing test, stated in its commit message.
 
-Three changes have followed the freeze. The first removed two duplicate
-registers, the second added the derivative, and the third gave ``ID`` its
-metal revision field. In the final sign-off run the rtl
+Four changes have followed the freeze. The first removed two duplicate
+registers, the second added the derivative, the third gave ``ID`` its
+metal revision field, and the fourth is revision 0x03 (section *Revision
+0x03*). In the final sign-off run the rtl
 check, which compares the final netlist with the RTL register by register,
 left 4,964 of its 20,463 compare points to random cycles. Synthesis had
 joined four registers with others that hold the same value from reset on,
@@ -1022,9 +1083,8 @@ synthesized netlist of each level was proved equal to the RTL
 (``make equiv``), and the bench and the unit tests pass unchanged but for
 the revision check.
 
-Revision 0x02 is not a change of ``rtl/``. That folder stays at revision
-0x01, because ``make`` rebuilds the 1.2 base from it and
-``make release-compare`` holds the rebuild to the release 1.2 hashes.
-Revision 0x02 lives in ``eco/rev02/``, and ``make`` applies its patch to
-a copy under ``build/LEVEL/eco_rev02/src/``, from which the change's
-synthesis, bench and unit test run (section *Revision 0x02*).
+Revision 0x02 was made in metal alone on the release 1.2 layouts, from
+the patch and scripts in ``eco/rev02/`` (section *Revision 0x02*), while
+``rtl/`` stayed at revision 0x01. Revision 0x03 takes that change into
+``rtl/``, so the RTL of revision 0x01, from which the 1.2 base was built,
+is ``rtl/`` at commit 7cd7751.
