@@ -506,8 +506,8 @@ class Core:
             self.log.event(edge, "load")
             self.log.enable_changes.append(edge)
         for pending in self.read_starts:
-            if pending.read_start > edge:
-                self.log.hazard(edge, "burst starts before the previous read sweep started")
+            self.log.event(edge, "read sweep of burst at %d replaced" % pending.start)
+        self.read_starts = []
         working = regs.working
         burst = Burst(edge, working[READ_LAG], working[READ_COUNT], working[ZONE1], working[ZONE2],
                       min(working[FADE_LOG], 6))
@@ -596,7 +596,7 @@ class Core:
 
     # Ring commands
 
-    def execute(self, edge, op, address, data):
+    def execute(self, edge, op, address, data, working):
         regs = self.regs
         if op == OP_READ:
             return regs.read(address)
@@ -606,7 +606,7 @@ class Core:
         if op != OP_WRITE:
             return ERROR, data
         if address == MEM_CMD:
-            return self.memory_command(edge, data)
+            return self.memory_command(edge, data, working)
         if address == ID:
             return ERROR, data
         if address == BAND_EN and self.closing:
@@ -622,8 +622,9 @@ class Core:
     def bands_active(self):
         return any(band.sweep is not None for band in self.bands)
 
-    def memory_command(self, edge, data):
+    def memory_command(self, edge, data, working=None):
         regs = self.regs
+        working = regs.working if working is None else working
         command = data & 3
         regs.mem_cmd = command
         memory = regs.mem_addr >> 8
@@ -632,8 +633,8 @@ class Core:
             self.log.hazard(edge, "memory command %d" % command)
         self.log.memory_commands.append(edge)
         if memory < self.lanes:
-            owner = regs.lane_band(memory)
-            if owner < 3 and regs.working_enable(owner):
+            owner = regs.lane_band(memory, working)
+            if owner < 3 and (working[BAND_EN] >> owner) & 1:
                 regs.count(REFUSE_COUNT)
                 self.log.counter_changes.append((edge, REFUSE_COUNT))
                 self.log.event(edge, "refused replica access to lane %d" % memory)
@@ -669,11 +670,13 @@ class Core:
         watched = (GAP_COUNT, LATE_COUNT, DROP_COUNT)
         counters_before = [regs.counter_value(address) for address in watched]
         programmed_before = regs.programmed[BAND_EN]
+        working_before = {BAND_EN: regs.working[BAND_EN], LANE_MAP: regs.working[LANE_MAP]}
 
         # trigger decode
         trigger = trig_valid and trig_sub != 3
         burst_start = trigger and trig_sub == regs.first_sub
         band_trigger = trigger and (burst_start or self.burst_open)
+        loading = burst_start and regs.commit
         if trig_valid:
             self.log.trigger_edges.append(edge)
 
@@ -684,12 +687,14 @@ class Core:
                 continue
             self.closing = True
             if not regs.programmed_enable(band.index) and regs.working_enable(band.index):
+                # The band's own trigger, accepted unless a load clears the enable first, restarts
+                # its frames, so no frame closes here and the disable waits for the next close.
+                if band_trigger and trig_sub == band.index and not loading:
+                    continue
                 regs.working[BAND_EN] &= ~(1 << band.index)
                 band.end_sweep(edge)
                 self.log.event(edge, "band %d disabled" % band.index)
                 self.log.enable_changes.append(edge)
-                if band_trigger and trig_sub == band.index:
-                    self.log.hazard(edge, "trigger at the disabling frame close")
 
         # burst start, load and band restart
         if burst_start:
@@ -744,7 +749,7 @@ class Core:
         # ring command
         result = None
         if command is not None:
-            result = self.execute(edge, *command)
+            result = self.execute(edge, *command, working_before)
         return transfer, result
 
     def idle(self):
