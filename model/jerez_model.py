@@ -492,7 +492,6 @@ class Core:
         self.read_sweep = None
         self.fifo = deque()
         self.pushes = deque()
-        self.closing = False
 
     # Bursts and band restarts
 
@@ -520,9 +519,12 @@ class Core:
         band.end_sweep(edge)
         settings = self.regs.band_settings(band.index)
         length = FRAME * len(self.correlator.band_lanes(band.index))
-        if length == 0:
-            self.log.hazard(edge, "band %d runs with no lane" % band.index)
         sweep = Sweep(band.index, edge, band.wptr, length, settings)
+        if length == 0:
+            # Cell 0 of a band with no lane is never written, and its word is skipped so that
+            # cell c stays at base + c.
+            sweep.writes.append((math.inf, None))
+            band.wptr += 1
         band.sweep = sweep
         band.sweeps.append(sweep)
         band.mixer.restart(settings["freq"])
@@ -601,7 +603,6 @@ class Core:
         if op == OP_READ:
             return regs.read(address)
         if op == OP_NONE:
-            self.log.hazard(edge, "no-op executed")
             return DONE, data
         if op != OP_WRITE:
             return ERROR, data
@@ -609,12 +610,8 @@ class Core:
             return self.memory_command(edge, data, working)
         if address == ID:
             return ERROR, data
-        if address == BAND_EN and self.closing:
-            self.log.hazard(edge, "band enable written at a frame close")
         if address == FIRST_SUB and edge in self.log.trigger_edges[-1:]:
             self.log.hazard(edge, "first subpulse written at a trigger")
-        if address == COMMIT and not data & 1:
-            self.log.hazard(edge, "commit written with 0")
         if address == FADE_LOG and data & 7 == 7:
             self.log.hazard(edge, "fade width 7 written")
         return regs.write(address, data), data
@@ -629,8 +626,10 @@ class Core:
         regs.mem_cmd = command
         memory = regs.mem_addr >> 8
         word = regs.mem_addr & 0xFF
+        if memory >= self.lanes and memory != TABLE_MEMORY:
+            return ERROR, data
         if command not in (1, 2):
-            self.log.hazard(edge, "memory command %d" % command)
+            return DONE, data
         self.log.memory_commands.append(edge)
         if memory < self.lanes:
             owner = regs.lane_band(memory, working)
@@ -641,27 +640,25 @@ class Core:
                 return REFUSED, data
             if command == 1:
                 self.replica[memory][word] = regs.mem_data_lo
-            elif command == 2:
+            else:
                 value = self.replica[memory][word]
                 if value is None:
                     self.log.hazard(edge, "read of an unwritten replica word")
                     value = 0
                 regs.mem_data_lo = value
             return DONE, data
-        if memory == TABLE_MEMORY:
-            if self.bands_active():
-                self.log.hazard(edge, "table access while a band runs")
-            if command == 1:
-                self.table[word] = (regs.mem_data_hi << 32) | regs.mem_data_lo
-            elif command == 2:
-                value = self.table[word]
-                if value is None:
-                    self.log.hazard(edge, "read of an unwritten table word")
-                    value = 0
-                regs.mem_data_lo = value & MASK32
-                regs.mem_data_hi = value >> 32
-            return DONE, data
-        return ERROR, data
+        if self.bands_active():
+            self.log.hazard(edge, "table access while a band runs")
+        if command == 1:
+            self.table[word] = (regs.mem_data_hi << 32) | regs.mem_data_lo
+        else:
+            value = self.table[word]
+            if value is None:
+                self.log.hazard(edge, "read of an unwritten table word")
+                value = 0
+            regs.mem_data_lo = value & MASK32
+            regs.mem_data_hi = value >> 32
+        return DONE, data
 
     # One core edge
 
@@ -681,11 +678,9 @@ class Core:
             self.log.trigger_edges.append(edge)
 
         # band disables at frame close
-        self.closing = False
         for band in self.bands:
             if not band.frame_close(edge):
                 continue
-            self.closing = True
             if not regs.programmed_enable(band.index) and regs.working_enable(band.index):
                 # The band's own trigger, accepted unless a load clears the enable first, restarts
                 # its frames, so no frame closes here and the disable waits for the next close.
