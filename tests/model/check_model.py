@@ -81,10 +81,10 @@ for lanes in (6, 8):
     stimulus.frames = [(6, model.make_frame(0, model.OP_READ, 0, model.ID, 0))]
     result = model.JerezModel(lanes=lanes).run(stimulus)
     expect("execution edge, %d lanes" % lanes, result.outcomes[0].exec_edge, 342)
-    response = model.make_frame(0, model.OP_READ, model.DONE, model.ID, 0x4A430100 + lanes)
+    response = model.make_frame(0, model.OP_READ, model.DONE, model.ID, 0x4A430300 + lanes)
     expect("ID response, %d lanes" % lanes, hex(result.responses[0].frame), hex(response))
     identification = result.responses[0].frame & model.MASK32
-    expect("ID metal revision, %d lanes" % lanes, identification >> 8 & 0xFF, 0x01)
+    expect("ID metal revision, %d lanes" % lanes, identification >> 8 & 0xFF, 0x03)
     expect("ID lane count, %d lanes" % lanes, identification & 0xFF, lanes)
 
 # LANE_MAP width
