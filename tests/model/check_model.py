@@ -109,6 +109,81 @@ for lanes in (6, 8):
         if memory < lanes:
             expect("memory %d word, %d lanes" % (memory, lanes), core.replica[memory][0x31], 0x600DF00D)
 
+
+
+def band_core(lanes, band_en, lane_owners, **settings):
+    """A core with the settings loaded by a FIRST_SUB trigger at edge 10."""
+    core = model.Core(lanes, [[0] * 256 for _ in range(lanes)], [0] * 256, model.Log())
+    regs = core.regs
+    regs.programmed[model.BAND_EN] = band_en
+    regs.programmed[model.LANE_MAP] = sum(owner << 2 * lane for lane, owner in enumerate(lane_owners))
+    for address, value in settings.items():
+        regs.programmed[getattr(model, address)] = value
+    regs.commit = 1
+    return core
+
+
+def step(core, edge, trigger=None, command=None):
+    valid, sub = (1, trigger) if trigger is not None else (0, 0)
+    return core.edge(edge, 1, 100, -50, valid, sub, 1, command)
+
+
+# trigger at the disabling frame close
+# Band 0 triggers at 10, so frame 0 closes at 29. BAND_EN = 0 at 15 would clear it there, but the
+# trigger at 29 is accepted and the enable clears at the next close, 48.
+core = band_core(8, 1, [0] + [3] * 7)
+step(core, 10, trigger=0)
+for edge in range(11, 29):
+    step(core, edge, command=(model.OP_WRITE, model.BAND_EN, 0) if edge == 15 else None)
+step(core, 29, trigger=0)
+sweep = core.bands[0].sweep
+expect("trigger at the disabling close accepted", sweep.start if sweep else None, 29)
+for edge in range(30, 48):
+    step(core, edge)
+expect("enable after the close at 47", core.regs.working_enable(0), 1)
+step(core, 48)
+expect("enable after the close at 48", core.regs.working_enable(0), 0)
+
+# burst at the previous burst's read start
+# LAG 3 puts the read start of the burst at 10 on edge 70, where a second burst starts, so the
+# first read sweep is never read and the next one starts at 70 + 60.
+core = band_core(8, 0, [3] * 8, READ_LAG=3, READ_COUNT=2)
+step(core, 10, trigger=0)
+for edge in range(11, 200):
+    step(core, edge, trigger=0 if edge == 70 else None)
+expect("read sweep replaced at its start edge", [event for event in core.log.events if "read sweep" in event[1]],
+       [(70, "read sweep of burst at 10 replaced"), (130, "read sweep of burst at 70")])
+
+# replica access at the load edge
+# Lane 0 is band 0's, which the load at 10 enables, so a write at 10 is done and one at 11 refused.
+core = band_core(8, 1, [0] + [3] * 7)
+core.regs.mem_addr = 5
+core.regs.mem_data_lo = 0x1234
+_, answer = step(core, 10, trigger=0, command=(model.OP_WRITE, model.MEM_CMD, 1))
+expect("replica write at the load edge", (answer[0], core.replica[0][5]), (model.DONE, 0x1234))
+_, answer = step(core, 11, command=(model.OP_WRITE, model.MEM_CMD, 1))
+expect("replica write after the load edge", answer[0], model.REFUSED)
+
+# MEM_CMD 0 and 3 start no access
+for value in (0, 3):
+    _, answer = step(core, 12 + value, command=(model.OP_WRITE, model.MEM_CMD, value))
+    expect("MEM_CMD %d to a running lane" % value, (answer[0], core.regs.counters[model.REFUSE_COUNT]),
+           (model.DONE, 1))
+    expect("MEM_CMD %d read back" % value, core.regs.read(model.MEM_CMD), (model.DONE, value))
+
+# band with no lane
+# With every lane on band 1 and LAG 5, band 0's cell r is read at 10 + 20 (5 + r) and cell c >= 1
+# written at 10 + 20 (c + 4). Cell 0's word is skipped, so it is late, and cells 1 to 3 are zero.
+core = band_core(8, 1, [1] * 8, READ_LAG=5, READ_COUNT=4, SEG_SHIFT=15)
+cells = []
+for edge in range(10, 200):
+    transfer, _ = step(core, edge, trigger=0 if edge == 10 else None)
+    if transfer is not None:
+        cells.append((transfer[5], transfer[2]))
+expect("band with no lane, cells", cells, [(0, (0, 0)), (1, (0, 0)), (2, (0, 0)), (3, (0, 0))])
+expect("band with no lane, late cells", core.log.lates, [(110, 0, 0)])
+expect("band with no lane, write pointer", core.bands[0].wptr, 1 + 5)
+
 if failures:
     print("%d of the model checks failed" % len(failures))
     sys.exit(1)
