@@ -4,8 +4,9 @@ Jerez-CHN interface
 This document gives everything that can be seen at the ports and
 registers of ``jerez_chn``. It is written so that the block can be
 verified from it alone, and the reference model in ``model/`` follows it
-bit for bit. Where two requests can meet on one address or resource, the
-outcome is given in the section on conflicts.
+bit for bit except where the model's notes say otherwise. Where two
+requests can meet on one address or resource, the outcome is given in the
+section on conflicts.
 
 Conventions
 -----------
