@@ -283,7 +283,7 @@ flops in their own domain. Each reset is also synchronized into the
 other domain. The ring node takes the core's reset state as data only
 from its own two-flop synchronizer of ``rst_n`` on ``ring_clk``, so its
 state, the frame status, ``ring_frame_out`` and the request toggle all
-see a core reset at the same ring edge, the second after ``rst_n``
+follow one copy of it, which turns at the second ring edge after ``rst_n``
 falls. The asynchronous form of either reset clears the request and
 acknowledge toggles at once. The command word (op, address and data in
 ``u_ring``) and the response word (status and read data in ``u_regs``)
