@@ -4,8 +4,9 @@ Jerez-CHN interface
 This document gives everything that can be seen at the ports and
 registers of ``jerez_chn``. It is written so that the block can be
 verified from it alone, and the reference model in ``model/`` follows it
-bit for bit. Where two requests can meet on one address or resource, the
-outcome is given in the section on conflicts.
+bit for bit except where the model's notes say otherwise. Where two
+requests can meet on one address or resource, the outcome is given in the
+section on conflicts.
 
 Conventions
 -----------
@@ -23,9 +24,13 @@ It is 8 in ``jerez_chn`` and 6 in ``jerez_chn_l6``, and everything below
 holds for both with their own value. The two differ in nothing else at
 the ports.
 
-The block has two revisions, 0x01 (release 1.2) and 0x02 (release
-1.3). They differ only in ``ID`` and the status counters, as
-given in section *Revisions*, and everything else holds for both.
+The block has three revisions, 0x01 (release 1.2), 0x02 (release 1.3)
+and 0x03 (release 2.0, a new layout of both levels). They differ in
+``ID`` and the status counters, as given in section *Revisions*, and
+everything else holds for all three, except that parts of revisions
+0x01 and 0x02 do not meet this document in some cases of a band disable
+and of a reset of one domain alone. The *Jerez-CHN specification*,
+section *Revision 0x03*, lists them.
 
 Ports
 -----
@@ -257,6 +262,10 @@ pointer ``wptr_b`` then advances by one. A band writes only within a
 sweep. A write that falls due at or after the edge that ends the sweep
 is not made.
 
+In a band with no lane, cell 0 is never written. The write pointer skips
+its word at the trigger, so cell *c* still lies at ``base_b + c``. Cell 0
+is therefore late and counted, and every other cell is a valid zero.
+
 Bursts and settings
 -------------------
 
@@ -289,9 +298,17 @@ taken from the working copy at the trigger and hold for the sweep.
 
 A band is disabled by clearing its bit in ``BAND_EN`` with no commit.
 Its working enable then clears at the band's next frame close (edge
-``t_b + 20k + 19``), and its sweep ends there. An enable from 0 to 1
-takes effect only through a load. The band's clocks run while both its
-programmed and its working enable are set.
+``t_b + 20k + 19``), and its sweep ends there. A band's frames go on
+closing whether or not its sweep runs, so a disable takes effect at the
+next frame close also after a load has ended the sweep. A band with no
+accepted trigger since the core reset counts its frames from the core's
+first active edge *E* (section *Resets*) as if triggered there, so its
+frames close at ``E + 20k + 19``. A disable that executes at the band's
+frame-close edge takes effect at the following frame close. A trigger at
+the frame close at which a disable clears its band's working enable is
+accepted, and the enable then clears at the band's next frame close. An
+enable from 0 to 1 takes effect only through a load. A band's clocks run
+while its working enable is set and at the edge at which it clears.
 
 Read schedule
 -------------
@@ -301,16 +318,20 @@ loaded at or before *T0*. At edge ``T0 + 20 LAG`` the read sweep of the
 burst starts. Until then the previous read sweep goes on with its own
 bases and read-side settings (``READ_COUNT``, ``ZONE1``, ``ZONE2``,
 ``FADE_LOG``). At the start each band *b* is selected if it started a
-sweep in this burst, and its base is taken from that sweep.
+sweep in this burst, and its base is taken from that sweep. A band whose
+trigger falls on the read start's own edge counts as started in this
+burst. A burst that starts before the previous burst's read sweep has
+started, or at its start edge, replaces that read sweep, which is then
+never read.
 
 Cell *r* (r = 0 .. ``READ_COUNT`` - 1) is read at edge ``T0 + 20 (LAG + r)``.
 For a selected band the cell is valid when cell *r* of that sweep was
 written at an earlier edge and no later write of the band has reached
 the same memory address (at most 511 writes since, counting a write at
 the read edge). A valid cell gives the word at ``(base_b + r) mod 512``.
-Any other cell gives zero. A cell that a selected band gives as zero is
-counted in ``LATE_COUNT``. A band that is not selected gives zero and is
-not counted.
+Any other cell gives zero. A cell that is not valid is counted in
+``LATE_COUNT``, and a valid word of zero is not. A band that is not
+selected gives zero and is not counted.
 
 With the read lag in its accepted range, every cell of a selected band
 is valid. The accepted range is ``D + 20 n + 5 <= LAG <= 500``, where *D* is
@@ -353,7 +374,8 @@ and counted in ``DROP_COUNT``. An entry is popped at an edge where
 and no backlog, cell *r* is therefore transferred at edge
 ``T0 + 20 (LAG + r) + 10``. After a core reset the ``det_`` outputs other
 than ``det_valid`` are 0 whenever ``det_valid`` is low, until a cell has had
-to wait in the FIFO behind another one.
+to wait in the FIFO behind another one. A cell pushed at the edge that pops
+the entry ahead of it has not waited.
 
 Configuration ring
 ------------------
@@ -394,20 +416,29 @@ A request with hop 0 is executed and answered with hop 0, the same op and
 address, the status, and the read data (or the write data for other ops).
 
 A frame that starts while the node is still executing or sending is
-ignored, so a ring master keeps one frame in flight.
+ignored, so a ring master keeps one frame in flight. A frame whose first
+bit is sampled at the edge that samples the node's last sent bit is
+ignored.
 
 Execution uses a toggle handshake into the core. The request toggles at
-the ring edge after the 48th bit. The core executes the request (applies
-a write, samples a read, or starts a memory access) at the third rising
-edge of ``clk`` after that ring edge, if neither reset has been asserted
-since the request toggled, and then acknowledges. The response starts at
-the second rising edge of ``ring_clk`` after the acknowledge toggles, or
-later. A request is refused at once, without entering the core, while
-the ring node sees the core in reset, which is from the moment ``rst_n``
-falls until the second rising edge of ``ring_clk`` after it rises.
+its toggle edge, the ring edge after its 48th bit. The core executes the
+request (applies a write, samples a read, or starts a memory access) at
+the third rising edge of ``clk`` after that ring edge, if neither reset
+has been asserted since the request toggled, and then acknowledges. The
+response starts at the second rising edge of ``ring_clk`` after the
+acknowledge toggles, or later.
 
-Op 3 and an unknown address give status 3. A write to a read-only
-register gives status 3 and changes nothing.
+The ring node sees the core in reset from the second rising edge of
+``ring_clk`` after ``rst_n`` falls until the second rising edge of
+``ring_clk`` after ``rst_n`` rises. A request is refused at once (status
+2), without entering the core, when its toggle edge comes after the first
+of these two edges and at or before the second. A request whose toggle
+edge comes later is executed. Section *Resets* gives the requests that a
+core reset cuts before the first of these edges.
+
+Op 0 with hop 0 is answered with status 1. Op 3 and an unknown address
+give status 3. A write to a read-only register gives status 3 and changes
+nothing. The data field of a refused or failed read is free.
 
 Revisions
 ---------
@@ -420,28 +451,36 @@ Bits 15:8 of ``ID`` give the revision.
    * - item
      - revision 0x01
      - revision 0x02
+     - revision 0x03
    * - ``ID`` value and reset value
      - 0x4A430100 + ``LANES``
      - 0x4A430200 + ``LANES``
+     - 0x4A430300 + ``LANES``
    * - cycles that ``GAP_COUNT`` counts
      - every cycle with ``adc_valid`` low
-     - a cycle with ``adc_valid`` low while at least one band's clocks
-       run
+     - a cycle with ``adc_valid`` low while some band has both its
+       enables set, as given in section *Status counters*
+     - as 0x02
    * - ``GAP_COUNT`` in standby
      - counts every cycle, up to 65535
      - holds its value
+     - as 0x02
    * - bit 16 of 0x04 to 0x07
      - reads 0
      - the counter's lost-count flag
+     - as 0x02
    * - bits 31:17 of 0x04 to 0x07
+     - read 0
      - read 0
      - read 0
    * - a write to a counter's own address, and core reset
      - clear the counter
      - clear the counter and its flag
+     - as 0x02
    * - a clear and an increment at the same edge
      - the clear wins
      - the clear wins, and the flag is not set
+     - as 0x02
 
 Registers
 ---------
@@ -449,7 +488,7 @@ Registers
 Datapath settings have a programmed and a working value, and a read
 returns the programmed value. Counters saturate at 65535 and clear on a
 write of any value to their own address and on core reset. Unlisted bits
-read 0. Where the revisions differ, a row gives both.
+read 0. Where the revisions differ, a row gives each.
 
 .. list-table::
    :header-rows: 1
@@ -462,9 +501,11 @@ read 0. Where the revisions differ, a row gives both.
    * - 0x00
      - ``ID``
      - 31:0
-     - 0x4A430100 + LANES in 0x01, 0x4A430200 + LANES in 0x02
+     - 0x4A430100 + LANES in 0x01, 0x4A430200 + LANES in 0x02,
+       0x4A430300 + LANES in 0x03
      - read only, with 0x4A43 in bits 31:16, the metal revision in bits
-       15:8 (0x01 in release 1.2, 0x02 in release 1.3) and ``LANES`` in
+       15:8 (0x01 in release 1.2, 0x02 in release 1.3, 0x03 in release
+       2.0, a new layout of both levels) and ``LANES`` in
        bits 7:0
    * - 0x01
      - ``BAND_EN``
@@ -480,31 +521,33 @@ read 0. Where the revisions differ, a row gives both.
      - ``COMMIT``
      - 0
      - 0
-     - write 1 to request a load; reads 1 while pending
+     - write 1 to request a load (a write of 0 has no effect), reads 1
+       while pending
    * - 0x04
      - ``GAP_COUNT``
-     - 15:0 in 0x01, 16:0 in 0x02
+     - 15:0 in 0x01, 16:0 from 0x02 on
      - 0
-     - cycles with ``adc_valid`` low in 0x01. In 0x02, cycles with
-       ``adc_valid`` low while a band's clocks run, and the lost-count
-       flag in bit 16
+     - cycles with ``adc_valid`` low in 0x01. From 0x02 on, cycles with
+       ``adc_valid`` low while some band has both its enables set
+       (section *Status counters*), and the lost-count flag in bit 16
    * - 0x05
      - ``LATE_COUNT``
-     - 15:0 in 0x01, 16:0 in 0x02
+     - 15:0 in 0x01, 16:0 from 0x02 on
      - 0
-     - late cells of selected bands, and in 0x02 the lost-count flag in
-       bit 16
+     - late cells of selected bands, and from 0x02 on the lost-count flag
+       in bit 16
    * - 0x06
      - ``DROP_COUNT``
-     - 15:0 in 0x01, 16:0 in 0x02
+     - 15:0 in 0x01, 16:0 from 0x02 on
      - 0
-     - cells dropped at a full FIFO, and in 0x02 the lost-count flag in
-       bit 16
+     - cells dropped at a full FIFO, and from 0x02 on the lost-count flag
+       in bit 16
    * - 0x07
      - ``REFUSE_COUNT``
-     - 15:0 in 0x01, 16:0 in 0x02
+     - 15:0 in 0x01, 16:0 from 0x02 on
      - 0
-     - refused replica accesses, and in 0x02 the lost-count flag in bit 16
+     - refused replica accesses, and from 0x02 on the lost-count flag in
+       bit 16
    * - 0x08 + b
      - ``NCO_FREQ_b``
      - 31:0
@@ -579,31 +622,41 @@ read 0. Where the revisions differ, a row gives both.
 A ``MEM_CMD`` write is acknowledged on the ring only after the memory
 access is done. A replica access is refused (status 2, counted in
 ``REFUSE_COUNT``) while the lane's band, by the working lane map, has its
-working enable set. A table access waits for a free cycle of the table
-memory, at most four core cycles. ``MEM_CMD`` with a memory number that
-is neither a replica nor 8 gives status 3. A replica write stores bits
-31:0, a table write bits 47:0.
+working enable set. A replica access whose ``MEM_CMD`` write executes at
+the edge of a load, or of the frame close at which a disable takes effect,
+is decided with the working lane map and enables as they stood before
+that edge. A table access waits for a free cycle of the table memory, at
+most four core cycles. ``MEM_CMD`` with a memory number that is neither a
+replica nor 8 gives status 3. Otherwise ``MEM_CMD`` values 0 and 3 start
+no access and are answered with status 1, and a read of ``MEM_CMD``
+returns the value last written. A replica write stores bits 31:0, a table
+write bits 47:0. A replica read leaves ``MEM_DATA_HI`` unchanged.
 
 Status counters
 ~~~~~~~~~~~~~~~
 
 A counter moves by its increment at an edge and stops at 65535.
-``LATE_COUNT`` adds one for each selected band that gives a late cell at
-the same read edge, so up to 3 at once. The other three add 1. A read of a
-counter gives its value and, in revision 0x02, its flag as they stood
-before the execution edge.
+``GAP_COUNT`` moves at the edge after the cycle that it counts,
+``LATE_COUNT`` three edges after the read edge of the cell, and
+``DROP_COUNT`` at the cell's push edge. The edge at which
+``REFUSE_COUNT`` moves is free. ``LATE_COUNT`` adds one for each selected
+band that gives a late cell at the same read edge, so up to 3 at once. The
+other three add 1. A read of a counter gives its value and, from revision
+0x02 on, its flag as they stood before the execution edge.
 
-In revision 0x02 a cycle with ``adc_valid`` low is counted in
-``GAP_COUNT`` only while at least one band has both its programmed and
-its working enable set, which is while that band's clocks run (section
-*Bursts and settings*). In standby, with every band disabled, the count
-holds. After a disable the count stops with the last band's clocks, not
-at its frame close. For example, with band 0 alone enabled and
-``adc_valid`` low, a write that clears band 0 in frame cycle 3 stops the
-count from cycle 4 on, although band 0's working enable clears only at
-the frame close 16 cycles later.
+From revision 0x02 on, a cycle with ``adc_valid`` low is counted in
+``GAP_COUNT`` when some band has its programmed enable as it stood before
+the cycle's edge and its working enable as it stands after that edge's
+load. So the cycle of the load that enables a band is counted, and the
+cycle of the write that clears the last programmed enable is the last one
+counted. In standby, with every band disabled, the count holds. After a
+disable the count stops at the write, because the programmed enable
+clears there, and not at the frame close. For example, with band 0 alone
+enabled and ``adc_valid`` low, a write that clears band 0 in frame cycle 3
+stops the count from cycle 4 on, although band 0's working enable clears
+only at the frame close 16 cycles later.
 
-In revision 0x02 bit 16 of each counter's address is its lost-count
+From revision 0x02 on, bit 16 of each counter's address is its lost-count
 flag, which tells a counter that lost counts from one that reached 65535
 exactly. At each edge the counter and its flag move as follows.
 
@@ -645,18 +698,26 @@ Resets
 the FIFO and the burst state. ``ring_rst_n`` resets the ring node only.
 Both assert at once and are released through two flops in their own
 domain, so the core acts first at the third rising edge of ``clk`` after
-``rst_n`` rises. While the core is in reset ``det_valid`` is low, ADC
-samples and triggers are ignored, and ring requests are refused. While
-the ring is in reset ``ring_out`` and ``ring_frame_out`` are low, frames
-are ignored, and the core keeps its settings and goes on working.
+``rst_n`` rises, its first active edge. While the core is in reset
+``det_valid`` is low, and ADC samples and triggers are ignored. While the
+ring node sees the core in reset (section *Configuration ring*), every
+request with hop 0 is refused with status 2, whatever its op, and every
+other frame is sent on as usual. While the ring is in reset ``ring_out``
+and ``ring_frame_out`` are low, frames are ignored, and the core keeps its
+settings and goes on working.
 
 Each reset must stay low for at least three ``ring_clk`` periods
 (150 ns). The ring node sees a core reset through its own two-flop
-synchronizer, and both halves of the handshake are held in reset while
-either reset is asserted. A command is therefore executed once or
-refused, and no register changes without a command. A command whose
-handshake is cut by a reset may have been executed, and its response is
-not sent.
+synchronizer of ``rst_n`` on ``ring_clk``. The asynchronous form of either
+reset clears both halves of the handshake at once, and the command and
+response words are cleared only while both resets are asserted. A command
+is therefore executed once or refused, and no register changes without a
+command. A reset that falls after a request's toggle edge and before its
+response starts cuts its handshake, and so does a fall of ``rst_n``
+before the toggle edge when that edge comes at or before the second
+rising edge of ``ring_clk`` after the fall. A cut command is executed,
+with its whole word, if the reset falls after its execution edge, and is
+otherwise not executed. It is not answered.
 
 Scan
 ----
@@ -683,22 +744,27 @@ Conflicts
        cycle, at most four cycles later
    * - alignment read and write on one cell in one cycle
      - the read is not issued and the cell is late
-   * - ring request while the core is in reset
+   * - request with hop 0 while the ring node sees the core in reset
      - refused at once by the ring node
+   * - request whose handshake a reset cuts
+     - executed at most once, with its whole word, and not answered
    * - register write at the trigger's own edge
      - not part of that edge's load; it waits for the next one
    * - trigger for a subpulse the burst has already seen
      - restarts that band; no new burst unless it is ``FIRST_SUB``
    * - a new burst while the previous read sweep runs
      - the previous sweep is read until the new read sweep starts
+   * - a new burst at or before the edge at which the previous burst's
+       read sweep starts
+     - that read sweep is replaced and never read
    * - full output FIFO
      - the cell is dropped and counted; later cells keep their delay
    * - ring frame while the node is busy
      - ignored
    * - a write to a counter and its increment at the same edge
-     - the write wins, so the counter (and in revision 0x02 its flag) is
-       0 after the edge and the increment is lost
+     - the write wins, so the counter (and from revision 0x02 on its
+       flag) is 0 after the edge and the increment is lost
    * - a flag that sets while a read of its counter waits for its
-       response (revision 0x02)
+       response (from revision 0x02 on)
      - the response gives the value and flag as they stood before the
        execution edge, and the later set shows at the next read

@@ -492,7 +492,6 @@ class Core:
         self.read_sweep = None
         self.fifo = deque()
         self.pushes = deque()
-        self.closing = False
 
     # Bursts and band restarts
 
@@ -506,8 +505,8 @@ class Core:
             self.log.event(edge, "load")
             self.log.enable_changes.append(edge)
         for pending in self.read_starts:
-            if pending.read_start > edge:
-                self.log.hazard(edge, "burst starts before the previous read sweep started")
+            self.log.event(edge, "read sweep of burst at %d replaced" % pending.start)
+        self.read_starts = []
         working = regs.working
         burst = Burst(edge, working[READ_LAG], working[READ_COUNT], working[ZONE1], working[ZONE2],
                       min(working[FADE_LOG], 6))
@@ -520,9 +519,12 @@ class Core:
         band.end_sweep(edge)
         settings = self.regs.band_settings(band.index)
         length = FRAME * len(self.correlator.band_lanes(band.index))
-        if length == 0:
-            self.log.hazard(edge, "band %d runs with no lane" % band.index)
         sweep = Sweep(band.index, edge, band.wptr, length, settings)
+        if length == 0:
+            # Cell 0 of a band with no lane is never written, and its word is skipped so that
+            # cell c stays at base + c.
+            sweep.writes.append((math.inf, None))
+            band.wptr += 1
         band.sweep = sweep
         band.sweeps.append(sweep)
         band.mixer.restart(settings["freq"])
@@ -596,25 +598,20 @@ class Core:
 
     # Ring commands
 
-    def execute(self, edge, op, address, data):
+    def execute(self, edge, op, address, data, working):
         regs = self.regs
         if op == OP_READ:
             return regs.read(address)
         if op == OP_NONE:
-            self.log.hazard(edge, "no-op executed")
             return DONE, data
         if op != OP_WRITE:
             return ERROR, data
         if address == MEM_CMD:
-            return self.memory_command(edge, data)
+            return self.memory_command(edge, data, working)
         if address == ID:
             return ERROR, data
-        if address == BAND_EN and self.closing:
-            self.log.hazard(edge, "band enable written at a frame close")
         if address == FIRST_SUB and edge in self.log.trigger_edges[-1:]:
             self.log.hazard(edge, "first subpulse written at a trigger")
-        if address == COMMIT and not data & 1:
-            self.log.hazard(edge, "commit written with 0")
         if address == FADE_LOG and data & 7 == 7:
             self.log.hazard(edge, "fade width 7 written")
         return regs.write(address, data), data
@@ -622,45 +619,46 @@ class Core:
     def bands_active(self):
         return any(band.sweep is not None for band in self.bands)
 
-    def memory_command(self, edge, data):
+    def memory_command(self, edge, data, working=None):
         regs = self.regs
+        working = regs.working if working is None else working
         command = data & 3
         regs.mem_cmd = command
         memory = regs.mem_addr >> 8
         word = regs.mem_addr & 0xFF
+        if memory >= self.lanes and memory != TABLE_MEMORY:
+            return ERROR, data
         if command not in (1, 2):
-            self.log.hazard(edge, "memory command %d" % command)
+            return DONE, data
         self.log.memory_commands.append(edge)
         if memory < self.lanes:
-            owner = regs.lane_band(memory)
-            if owner < 3 and regs.working_enable(owner):
+            owner = regs.lane_band(memory, working)
+            if owner < 3 and (working[BAND_EN] >> owner) & 1:
                 regs.count(REFUSE_COUNT)
                 self.log.counter_changes.append((edge, REFUSE_COUNT))
                 self.log.event(edge, "refused replica access to lane %d" % memory)
                 return REFUSED, data
             if command == 1:
                 self.replica[memory][word] = regs.mem_data_lo
-            elif command == 2:
+            else:
                 value = self.replica[memory][word]
                 if value is None:
                     self.log.hazard(edge, "read of an unwritten replica word")
                     value = 0
                 regs.mem_data_lo = value
             return DONE, data
-        if memory == TABLE_MEMORY:
-            if self.bands_active():
-                self.log.hazard(edge, "table access while a band runs")
-            if command == 1:
-                self.table[word] = (regs.mem_data_hi << 32) | regs.mem_data_lo
-            elif command == 2:
-                value = self.table[word]
-                if value is None:
-                    self.log.hazard(edge, "read of an unwritten table word")
-                    value = 0
-                regs.mem_data_lo = value & MASK32
-                regs.mem_data_hi = value >> 32
-            return DONE, data
-        return ERROR, data
+        if self.bands_active():
+            self.log.hazard(edge, "table access while a band runs")
+        if command == 1:
+            self.table[word] = (regs.mem_data_hi << 32) | regs.mem_data_lo
+        else:
+            value = self.table[word]
+            if value is None:
+                self.log.hazard(edge, "read of an unwritten table word")
+                value = 0
+            regs.mem_data_lo = value & MASK32
+            regs.mem_data_hi = value >> 32
+        return DONE, data
 
     # One core edge
 
@@ -669,27 +667,29 @@ class Core:
         watched = (GAP_COUNT, LATE_COUNT, DROP_COUNT)
         counters_before = [regs.counter_value(address) for address in watched]
         programmed_before = regs.programmed[BAND_EN]
+        working_before = {BAND_EN: regs.working[BAND_EN], LANE_MAP: regs.working[LANE_MAP]}
 
         # trigger decode
         trigger = trig_valid and trig_sub != 3
         burst_start = trigger and trig_sub == regs.first_sub
         band_trigger = trigger and (burst_start or self.burst_open)
+        loading = burst_start and regs.commit
         if trig_valid:
             self.log.trigger_edges.append(edge)
 
         # band disables at frame close
-        self.closing = False
         for band in self.bands:
             if not band.frame_close(edge):
                 continue
-            self.closing = True
             if not regs.programmed_enable(band.index) and regs.working_enable(band.index):
+                # The band's own trigger, accepted unless a load clears the enable first, restarts
+                # its frames, so no frame closes here and the disable waits for the next close.
+                if band_trigger and trig_sub == band.index and not loading:
+                    continue
                 regs.working[BAND_EN] &= ~(1 << band.index)
                 band.end_sweep(edge)
                 self.log.event(edge, "band %d disabled" % band.index)
                 self.log.enable_changes.append(edge)
-                if band_trigger and trig_sub == band.index:
-                    self.log.hazard(edge, "trigger at the disabling frame close")
 
         # burst start, load and band restart
         if burst_start:
@@ -744,7 +744,7 @@ class Core:
         # ring command
         result = None
         if command is not None:
-            result = self.execute(edge, *command)
+            result = self.execute(edge, *command, working_before)
         return transfer, result
 
     def idle(self):
