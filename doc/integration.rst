@@ -504,7 +504,9 @@ clock or from none. Each must stay low for at least 150 ns (three
 every reset through its synchronizer.
 
 While the core is in reset, ``det_valid`` is low, ADC samples and
-triggers are ignored and ring requests are refused. The core acts first at
+triggers are ignored and ring requests for the block are refused, from the
+second rising edge of ``ring_clk`` after ``rst_n`` falls (a request that
+toggles before then is cut and not answered). The core acts first at
 the third rising edge of ``clk`` after ``rst_n`` rises. A ring reset alone
 leaves the core's settings as they are, and the core goes on working.
 The models give the reset pins setup arcs against each clock, which come
