@@ -64,8 +64,9 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clk and ring_clk are asynchronous. Only the ring handshake crosses, as toggles through two-flop
-# synchronizers, with its command and response words held while a handshake is open. The bound
-# of one core period lets the words settle before the toggle that announces them is synchronized.
+# synchronizers, with its command and response words held while a handshake is open, and the
+# words' reset, which the domain that leaves reset first releases. The bound of one core period
+# lets the words settle before the toggle that announces them is synchronized.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

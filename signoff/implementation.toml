@@ -56,7 +56,14 @@ reason = "request and acknowledge toggles of the ring handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cmd_*", "u_regs.rsp_*"]
-reason = "command and response words, held stable while the handshake is open"
+reason = "command and response words, held stable while the handshake is open; a reset of one domain alone does not clear them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stage2", "u_ring_reset.stage2"]
+to = ["u_ring.cmd_*", "u_regs.rsp_*"]
+modes = ["func"]
+reason = "the command and response words clear only while both domains are in reset, through the OR of the two synchronized resets; the first domain to leave reset releases them while the other is still in reset and its copy of the word holds, so the release cannot change a word against the other clock"
 
 # Power and IR drop at full load: the workload's streaming part, from its first det_ transfer
 # to its last, leaving out the ring set-up before it
