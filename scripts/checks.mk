@@ -182,3 +182,5 @@ revision-check-bad: synth
 	    || { cat $(REVISION_BAD_DIR)/$$mode.log; echo "revision-check failed $$mode, but not on bit 3" >&2; exit 1; }; \
 	  rm -f $(REVISION_BAD_DIR)/$$mode.v; \
 	done
+
+include scripts/crossings.mk
