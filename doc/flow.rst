@@ -331,6 +331,74 @@ netlist ``synth.v``, the reference ``ref.v`` for the equivalence check
 
 ``make equiv`` then proves ``synth.v`` equal to ``ref.v``.
 
+Reset crossings
+~~~~~~~~~~~~~~~
+
+``make reset-crossings`` judges how the resets of one clock domain reach
+the other domain's half of the ring handshake in ``synth.v``, or in the
+flat netlist that ``CROSSINGS_NETLIST`` names. It reads the cells'
+pins and functions from the slow-corner Liberty files of the kit set-up,
+holds ``scan_mode`` and ``scan_en`` at 0, so that the test paths are cut,
+and takes the tie cells as constants. It judges two rules.
+
+The outputs of the two cross-domain reset synchronizers,
+``u_core_reset_ring`` (the core reset seen in the ring domain) and
+``u_ring_reset_core`` (the ring reset seen in the core), must reach flops
+only at their clear or preset pins. A path is followed through a cell
+wherever the cell's function lets that input change the output for some
+value of the other inputs that are not constant. Every other pin reached
+fails the check and is listed with its instance and the cells in between,
+whether it is a flop's data, scan or clock pin, a clock gate's enable or
+a pin of a latch or a memory.
+
+No flop of the command or the response word may be held in reset by one
+domain's reset alone. The check sets ``rst_n`` to 0 with ``ring_rst_n`` at
+1, and then the other way round, and evaluates each word flop's reset pin
+through its cone. Each flop of ``u_core_reset``, ``u_ring_reset``,
+``u_core_reset_ring`` and ``u_ring_reset_core`` is taken as cleared when
+its own reset pin is active and as released otherwise, where it holds the
+complement of its reset value. Every other flop is unknown, so a word reset
+that depends on one is undecided and fails. Each word must have exactly
+its RTL width in flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - domain
+     - flops
+   * - ``u_ring.cmd_op``, ``u_ring.cmd_addr``, ``u_ring.cmd_wdata``
+     - ``ring_clk``
+     - 2, 8 and 32
+   * - ``u_regs.rsp_status``, ``u_regs.rsp_rdata``
+     - ``clk``
+     - 2 and 32
+
+The check also fails on a cell that no Liberty file holds or that it
+cannot model (a three-state output or an inout pin), a netlist line it
+cannot read, an input pin left open, a net without a driver and a
+synchronizer without flops. It ends with one ``reset-crossings: PASS`` or
+``reset-crossings: FAIL`` line and takes about 5 s on either level.
+
+``make reset-crossings-bad`` makes six copies of the netlist with
+``tests/cases/break_reset_crossing.py`` and must see the check fail each
+one on its own line. The copies take the data input of
+``u_ring.cmd_addr[0]`` through an AND gate with the output of
+``u_core_reset_ring``, connect the reset pin of ``u_ring.cmd_addr[0]`` and
+then that of ``u_regs.rsp_status[0]`` to the output of ``u_ring_reset``,
+rename ``u_ring.cmd_op``, give ``u_ring.cmd_addr[0]`` a cell type of no
+Liberty file and leave its data input open. The mutator finds the flops by
+their names and each synchronizer's output as the flop that feeds no other
+flop of its own, so the cases do not depend on the logic between them.
+
+The check is structural. It follows a path wherever each cell on its own
+lets it through, so a path that the logic further on always blocks is
+still listed. It judges the steady state of each one-reset case, not the
+order of events when a reset falls near a clock edge. It has been run on
+``synth.v`` of both levels only. The cut of the scan flops' scan inputs
+and of the clock gates' test enables by ``scan_en`` is not exercised by
+any of the bad cases.
+
 Floorplan
 ~~~~~~~~~
 
