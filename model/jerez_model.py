@@ -436,7 +436,7 @@ class Sweep:
 
 
 class Band:
-    def __init__(self, index):
+    def __init__(self, index, first_edge=0):
         self.index = index
         self.mixer = Mixer()
         self.decimator = Decimator()
@@ -444,9 +444,10 @@ class Band:
         self.pending = deque()
         self.wptr = 0
         self.sweeps = []
+        self.frame_start = first_edge
 
     def frame_close(self, edge):
-        return self.sweep is not None and (edge - self.sweep.start) % FRAME == FRAME - 1
+        return (edge - self.frame_start) % FRAME == FRAME - 1
 
     def end_sweep(self, edge):
         if self.sweep is not None:
@@ -478,14 +479,16 @@ class ReadSweep:
 class Core:
     """Core clock domain: registers, datapath, read side and output FIFO."""
 
-    def __init__(self, lanes, replica, table, log):
+    def __init__(self, lanes, replica, table, log, first_edge=0):
         self.lanes = lanes
         self.regs = Registers(lanes)
         self.replica = replica
         self.table = table
         self.log = log
         self.correlator = Correlator(replica)
-        self.bands = [Band(index) for index in range(3)]
+
+        # Frames count from the first active edge until a band's first accepted trigger
+        self.bands = [Band(index, first_edge) for index in range(3)]
         self.burst_open = False
         self.burst = None
         self.read_starts = []
@@ -524,6 +527,7 @@ class Core:
             self.log.hazard(edge, "band %d runs with no lane" % band.index)
         sweep = Sweep(band.index, edge, band.wptr, length, settings)
         band.sweep = sweep
+        band.frame_start = edge
         band.sweeps.append(sweep)
         band.mixer.restart(settings["freq"])
         band.decimator.restart()
@@ -677,13 +681,13 @@ class Core:
         if trig_valid:
             self.log.trigger_edges.append(edge)
 
-        # band disables at frame close
+        # band disables at frame close, in or out of a sweep
         self.closing = False
         for band in self.bands:
-            if not band.frame_close(edge):
+            if not band.frame_close(edge) or not regs.working_enable(band.index):
                 continue
             self.closing = True
-            if not regs.programmed_enable(band.index) and regs.working_enable(band.index):
+            if not regs.programmed_enable(band.index):
                 regs.working[BAND_EN] &= ~(1 << band.index)
                 band.end_sweep(edge)
                 self.log.event(edge, "band %d disabled" % band.index)
@@ -971,7 +975,7 @@ class JerezModel:
                     raise ModelError("request due at %d while the core is in reset" % edge)
                 continue
             if core is None:
-                core = Core(self.lanes, replica, table, result.log)
+                core = Core(self.lanes, replica, table, result.log, edge)
                 result.log.event(edge, "core out of reset")
 
             command = None

@@ -126,6 +126,7 @@ class Run:
     def reset_core(self, edge, lines=RESET_LINES):
         self.set("rst_n", edge, edge + lines, 0)
         self.memory_regs = {}
+        self.core_first = edge + lines + 2
 
     def reset_ring(self, edge, lines=RESET_LINES):
         self.set("ring_rst_n", edge, edge + lines, 0)
@@ -133,6 +134,11 @@ class Run:
     def reset_both(self, edge, lines=RESET_LINES):
         self.reset_core(edge, lines)
         self.reset_ring(edge, lines)
+
+    def frame_close(self, edge, start=None):
+        """True if edge closes a frame of a band triggered at start, or of a band untriggered since the core reset."""
+        start = self.core_first if start is None else start
+        return (edge - start) % model.FRAME == model.FRAME - 1
 
     def signal(self, edge, samples):
         self.signals.append((edge, np.asarray(samples, dtype=complex)))
@@ -1165,6 +1171,9 @@ def counters(lanes):
     run.write(model.GAP_COUNT, 0)
 
     def open_band(band):
+        # Band 1 has had no trigger, so its frames count from the core's first active edge.
+        while run.frame_close(run.exec_now()):
+            run.ring += 1
         run.write(model.BAND_EN, 1 << band)
         run.write(model.COMMIT, 1)
         load = run.clk_now() + 100

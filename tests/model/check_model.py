@@ -109,6 +109,32 @@ for lanes in (6, 8):
         if memory < lanes:
             expect("memory %d word, %d lanes" % (memory, lanes), core.replica[memory][0x31], 0x600DF00D)
 
+# band frames out of a sweep
+# The core acts first at edge 26, so a band never triggered closes its frames at 45, 65, 85 and on.
+# Band 1 is loaded at edge 40 with no trigger of its own, and a write of 0 at edge 50 clears it at 65,
+# so its trigger at 70 is not accepted. Band 2, triggered at 47, closes at 66, 86, 106 and 126. The
+# load at 90 ends its sweep, and a write of 3 at 110 still clears it at the frame close of 126.
+def frame_events(writes, triggers, last):
+    core = model.Core(8, [[0] * 256 for _ in range(8)], [0] * 256, model.Log(), 26)
+    core.regs.programmed[model.LANE_MAP] = 0xFFE4
+    for edge in range(26, last):
+        command = writes.get(edge)
+        if command is not None:
+            command = (model.OP_WRITE,) + command
+        sub = triggers.get(edge)
+        core.edge(edge, 1, 0, 0, int(sub is not None), sub or 0, 1, command)
+    return [event for event in core.log.events if "disabled" in event[1] or "trigger" in event[1]]
+
+
+events = frame_events({30: (model.BAND_EN, 2), 31: (model.COMMIT, 1), 50: (model.BAND_EN, 0)}, {40: 0, 70: 1}, 100)
+expect("untriggered band disabled at its frame close", events,
+       [(40, "trigger 0 not accepted"), (65, "band 1 disabled"), (70, "trigger 1 not accepted")])
+events = frame_events({30: (model.BAND_EN, 7), 31: (model.COMMIT, 1), 80: (model.COMMIT, 1), 110: (model.BAND_EN, 3)},
+                      {40: 0, 47: 2, 90: 0, 140: 2}, 150)
+expect("band disabled at its frame close after a load", events,
+       [(40, "band 0 trigger"), (47, "band 2 trigger"), (90, "band 0 trigger"), (126, "band 2 disabled"),
+        (140, "trigger 2 not accepted")])
+
 if failures:
     print("%d of the model checks failed" % len(failures))
     sys.exit(1)
