@@ -71,6 +71,13 @@
       "+test=resets",
       "+test=handshake",
       "+test=registers",
+      "+test=halt",
+      "+test=partial",
+      "+test=spacing",
+      "+test=standby",
+      "+test=dormant",
+      "+test=reload",
+      "+test=wrap",
       "+test=scanmode"
     ],
     "timescale": "1ns/1ps"

@@ -209,6 +209,24 @@ class Run:
         self.set_memory_regs(memory, word, value)
         return self.write(model.MEM_CMD, 1, expect=expect)
 
+    def memory_read(self, memory, word, value, expect=model.DONE):
+        """A read command into MEM_DATA, then the read-back of the word when it is done."""
+        address = (memory << 8) | word
+        if self.memory_regs.get(model.MEM_ADDR) != address:
+            self.write(model.MEM_ADDR, address)
+            self.memory_regs[model.MEM_ADDR] = address
+        executed = self.write(model.MEM_CMD, 2, expect=expect)
+        if expect != model.DONE:
+            return executed
+        self.memory_regs[model.MEM_DATA_LO] = value & model.MASK32
+        self.read(model.MEM_DATA_LO, value=value & model.MASK32)
+        if memory == model.TABLE_MEMORY:
+            self.memory_regs[model.MEM_DATA_HI] = value >> 32
+            self.read(model.MEM_DATA_HI, value=value >> 32)
+        else:
+            self.memory_regs.pop(model.MEM_DATA_HI, None)
+        return executed
+
     def load_replica(self, taps_by_lane, wave_sets):
         """Write each lane's taps, grouped by value so that each data word is sent once."""
         words = {}
@@ -1231,6 +1249,317 @@ def counters(lanes):
     return run
 
 
+# Band disables without commit, resets in a read sweep and a sweep past 65,535 cells
+
+DISABLE_FRAME = 60
+NOISE_LEVEL = 2000
+PROBE_WORD = 0x30
+PROBE_TABLE = (5000, 123, 17000)
+
+
+def planned_bands(run, count, enable=7):
+    """All three bands with the planned lane map, a binary code in every lane and a flat table."""
+    owners = planned_map(run.lanes)
+    codes = [binary(CODES[band]) for band in owners]
+    lanes = tuple(owners.count(band) for band in range(3))
+    lag = model.FRAME * max(lanes) + 10
+    setup_bands(run, owners, codes, enable, lag, count, (14, 14, 14))
+    return owners, lag
+
+
+def noise_burst(run, start, length):
+    """Wide noise on the ADC from a trigger on, so that nearly every cell of the burst is not 0."""
+    source = np.random.default_rng(start)
+    samples = source.integers(-NOISE_LEVEL, NOISE_LEVEL + 1, (2, length))
+    run.signal(start, samples[0] + 1j * samples[1])
+
+
+def shared_phase_burst(run, start, length):
+    """Bands 0, 1 and 2 triggered 20 edges apart, so that all three are in the same frame cycle."""
+    for band in range(3):
+        run.trigger(start + model.FRAME * band, band)
+    noise_burst(run, start, length)
+
+
+def disable_in_frame(run, phase, enable, after, length):
+    """A BAND_EN write with no commit in frame cycle `phase` of band 0's frame 60, and its burst."""
+    run.wait_clk(after + 100 + model.FRAME * DISABLE_FRAME)
+    disable = run.exec_now()
+    start = disable - model.FRAME * DISABLE_FRAME - phase
+    shared_phase_burst(run, start, length)
+    run.write(model.BAND_EN, enable)
+    return start, disable
+
+
+def disable_closes(result, bursts):
+    """Problems with the bands' disables: each must come at the frame close of the write's frame."""
+    problems = []
+    disabled = [(edge, int(text.split()[1])) for edge, text in result.log.events if text.endswith("disabled")]
+    wanted = []
+    for start, enable in bursts:
+        if enable is not None:
+            wanted += [(start + model.FRAME * DISABLE_FRAME + model.FRAME - 1, band)
+                       for band in range(3) if not enable >> band & 1]
+    if disabled != wanted:
+        problems.append("bands disabled at %s, expected %s" % (disabled, wanted))
+    return problems
+
+
+def halt(lanes):
+    """Every band stopped by a BAND_EN write in frame cycles 3 to 6, then table and replica accesses."""
+    run = Run("halt", lanes, seed=111)
+
+    # A table access that is never answered stops the ring and every later load, so the frame
+    # cycle that is most likely to hold the table port goes last.
+    phases = (3, 6, 5, 4)
+    count = 40
+    owners, lag = planned_bands(run, count)
+    length = model.FRAME * (lag + count)
+    flat = table_word(*FLAT_TABLE)
+    probe = table_word(*PROBE_TABLE)
+    tap = tap_word(replica(binary(CODES[owners[-1]]))[0] * BINARY_TAP)
+
+    # one burst for each frame cycle, the table write ready before the disable
+    bursts = []
+    after = run.clk_now()
+    for index, phase in enumerate(phases):
+        if index:
+            run.write(model.BAND_EN, 7)
+            run.write(model.COMMIT, 1)
+            after = run.clk_now()
+        run.set_memory_regs(model.TABLE_MEMORY, PROBE_WORD + index, probe)
+        start, disable = disable_in_frame(run, phase, 0, after, length)
+        bursts.append((start, 0))
+        run.write(model.MEM_CMD, 1)
+        run.memory_read(model.TABLE_MEMORY, 0, flat)
+        run.memory_read(lanes - 1, 0, tap)
+        run.memory_read(model.TABLE_MEMORY, PROBE_WORD + index, probe)
+        run.wait_clk(start + length + 40)
+    run.read(model.REFUSE_COUNT, value=0)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        return disable_closes(result, bursts)
+
+    run.extra_check = check
+    return run
+
+
+def band_disables(name, lanes, seed, plan):
+    """Bursts in which one band is disabled in the given frame cycle and the other two run on."""
+    run = Run(name, lanes, seed=seed)
+    count = 40
+    owners, lag = planned_bands(run, count)
+    length = model.FRAME * (lag + count)
+    bursts = []
+    after = run.clk_now()
+    for index, (enable, phase) in enumerate(plan):
+        if index:
+            run.write(model.BAND_EN, 7)
+            run.write(model.COMMIT, 1)
+            after = run.clk_now()
+        if enable is None:
+            start = after + 100
+            shared_phase_burst(run, start, length)
+        else:
+            start, _ = disable_in_frame(run, phase, enable, after, length)
+        bursts.append((start, enable))
+        run.wait_clk(start + length + 40)
+    run.read(model.LATE_COUNT)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        problems = disable_closes(result, bursts)
+        for start, enable in bursts:
+            stop = start + length + 20
+            late = set(band for edge, band, cell in result.log.lates if start < edge < stop)
+            running = set(band for band in range(3) if enable is None or enable >> band & 1)
+            if late & running or late != set(range(3)) - running:
+                problems.append("burst at %d: late cells in bands %s" % (start, sorted(late)))
+        return problems
+
+    run.extra_check = check
+    return run
+
+
+def partial(lanes):
+    """Band 0, then band 1 disabled in frame cycles 4 and 5 while the other bands run on, then all three."""
+    return band_disables("partial", lanes, 121, ((6, 4), (5, 5), (None, None)))
+
+
+def spacing(lanes):
+    """Band 0, then band 1 disabled three edges before a frame close, then all three."""
+    return band_disables("spacing", lanes, 131, ((6, 16), (5, 16), (None, None)))
+
+
+def standby(lanes):
+    """A band disabled with no commit after a load ended its sweep, then a read of its lane and a trigger that is ignored."""
+    run = Run("standby", lanes, seed=141)
+    count = 40
+    owners, lag = planned_bands(run, count)
+    length = model.FRAME * (lag + count)
+    word = 9
+    tap = tap_word(replica(binary(CODES[owners[-1]]))[word] * BINARY_TAP)
+
+    # bands 0 and 2, with the next load's commit and the memory address sent ahead
+    first = run.clk_now() + 100
+    long_start = first + 2 * model.FRAME
+    run.trigger(first, 0)
+    run.trigger(long_start, 2)
+    noise_burst(run, first, length)
+    run.wait_clk(first + 10)
+    run.write(model.COMMIT, 1)
+    run.write(model.MEM_ADDR, (lanes - 1) << 8 | word)
+    run.memory_regs[model.MEM_ADDR] = (lanes - 1) << 8 | word
+
+    # a load 60 edges before the disable ends band 2's sweep, after the first read sweep has started
+    run.wait_clk(first + model.FRAME * lag)
+    while run.frame_close(run.exec_now()) or run.frame_close(run.exec_now(), long_start):
+        run.ring += 1
+    disable = run.exec_now()
+    load = disable - 60
+    run.trigger(load, 0)
+    noise_burst(run, load, length)
+    run.write(model.BAND_EN, 3)
+    access = run.memory_read(lanes - 1, word, tap)
+
+    # A trigger accepted here would clear the enable at its own frame close, so it follows the read.
+    ignored = access + 100
+    run.trigger(ignored, 2)
+    run.read(model.REFUSE_COUNT, value=0)
+    run.wait_clk(load + length + 40)
+    run.read(model.LATE_COUNT)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        problems = []
+        events = [(edge, text) for edge, text in result.log.events if edge > first]
+        closes = [edge for edge, text in events if text == "band 2 disabled"]
+        if len(closes) != 1 or not disable < closes[0] < disable + model.FRAME:
+            problems.append("band 2 disabled at %s after the write at %d" % (closes, disable))
+        if (ignored, "trigger 2 not accepted") not in events:
+            problems.append("band 2 trigger at %d accepted" % ignored)
+        if (load, "load") not in events:
+            problems.append("no load at %d" % load)
+        if access - disable > 1000:
+            problems.append("replica read at %d, %d edges after the disable" % (access, access - disable))
+        return problems
+
+    run.extra_check = check
+    return run
+
+
+def dormant(lanes):
+    """A band that a load enabled and that never had a trigger, disabled with no commit, then its lane read."""
+    run = Run("dormant", lanes, seed=151)
+    owners = planned_map(lanes)
+    lane = owners.index(1)
+    word = 9
+    value = 0x5A3C96E1
+
+    # band 1 loaded alone, with no trigger of its own
+    run.memory_write(lane, word, value)
+    run.write(model.LANE_MAP, lane_map(lanes, owners))
+    run.write(model.BAND_EN, 2)
+    run.write(model.COMMIT, 1)
+    load = run.clk_now() + 100
+    run.trigger(load, 0)
+    run.wait_clk(load + 10)
+    run.memory_read(lane, word, value, expect=model.REFUSED)
+
+    # disable away from the band's frame closes, which count from the first active edge
+    while run.frame_close(run.exec_now()):
+        run.ring += 1
+    disable = run.write(model.BAND_EN, 0)
+    run.memory_read(lane, word, value)
+    run.read(model.REFUSE_COUNT, value=1)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        closes = [edge for edge, text in result.log.events if text == "band 1 disabled"]
+        if len(closes) != 1 or not disable < closes[0] < disable + model.FRAME or not run.frame_close(closes[0]):
+            return ["band 1 disabled at %s after the write at %d" % (closes, disable)]
+        return []
+
+    run.extra_check = check
+    return run
+
+
+def reload(lanes):
+    """Core resets three and four edges after a read edge, each followed by a new set-up, commit and burst."""
+    run = Run("reload", lanes, seed=161)
+    codes = [binary(code) for code in CODES]
+    owners = (0, 1, 2, 3, 3, 3)
+    lag = 45
+    count = 60
+    shift = (14, 14, 14)
+    spacing = (0, 133, 267)
+    length = model.FRAME * (lag + count)
+    setup_bands(run, owners, codes, 7, lag, count, shift)
+
+    # reset 3 and then 4 edges after the read edge of cell 4
+    resets = []
+    for delay in (3, 4, None):
+        start = run.clk_now() + 100
+        burst(run, start, spacing, (), codes)
+        noise_burst(run, start, length)
+        if delay is None:
+            run.wait_clk(start + length + 40)
+            break
+        reset = start + model.FRAME * (lag + 4) + delay
+        run.reset_core(reset)
+        resets.append(reset)
+        run.ring = model.first_ring_after((reset + RESET_LINES) * model.CLK_PERIOD) + 3
+        setup_bands(run, owners, codes, 7, lag, count, shift, memories=False)
+    run.read(model.LATE_COUNT, value=0)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        loads = [edge for edge, text in result.log.events if text == "load"]
+        if len(loads) != 3 or len(result.log.bursts) != 3:
+            return ["loads at %s" % loads]
+        problems = []
+        for reset, burst_start in zip(resets, loads):
+            cut = [transfer[5] for transfer in result.transfers if burst_start < transfer[0] < reset]
+            if cut != list(range(4)):
+                problems.append("reset at %d after cells %s" % (reset, cut))
+        return problems
+
+    run.extra_check = check
+    return run
+
+
+def wrap(lanes):
+    """Band 0 alone, one trigger and 65,560 frames without another, past the write of cell 65,536, then a new burst."""
+    run = Run("wrap", lanes, seed=171, noise=0)
+    codes = [binary(code) for code in CODES]
+    lag = 30
+    count = 40
+    setup_bands(run, (0,), codes, 1, lag, count, (14, 0, 0), zones=(0, 0, 0))
+    run.memory_write(model.TABLE_MEMORY, 1, table_word(*FLAT_TABLE))
+
+    # the 65,536th cell is written 65,560 frames after the trigger
+    targets = ((12, 900, 0.4), (31, 600, 2.1))
+    first = run.clk_now() + 100
+    burst(run, first, (0, 0, 0), targets, codes, order=(0,))
+    wrapped = first + model.FRAME * (65536 + model.FRAME + FILTER_DELAY)
+    second = wrapped + 200
+    burst(run, second, (0, 0, 0), targets, codes, order=(0,))
+    run.wait_clk(second + model.FRAME * (lag + count) + 40)
+    run.read(model.LATE_COUNT, value=0)
+    run.finish(run.clk_now() + 10)
+
+    def check(result):
+        problems = peaks_at(result, (0,), range(count), 12 + FILTER_DELAY)
+        sweeps = [sweep for sweep in result.log.sweeps if sweep.start == first]
+        if not sweeps or len(sweeps[0].writes) <= 65536 or sweeps[0].writes[65536][0] != wrapped:
+            problems.append("cell 65536 of the first sweep not written at %d" % wrapped)
+        return problems
+
+    run.extra_check = check
+    return run
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -1242,6 +1571,13 @@ RUNS = {
     "handshake": handshake,
     "registers": registers,
     "counters": counters,
+    "halt": halt,
+    "partial": partial,
+    "spacing": spacing,
+    "standby": standby,
+    "dormant": dormant,
+    "reload": reload,
+    "wrap": wrap,
 }
 
 
