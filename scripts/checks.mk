@@ -158,6 +158,42 @@ bench-bad:
 	    || { cat $(BENCH_BAD_DIR)/runs.log; echo "bench-bad: $$name did not fail on the ID read" >&2; exit 1; }; \
 	done
 
+# The runs of tests/cases/repairs_bad.tsv must each fail on a copy of rtl/ with the RTL repairs that
+# they test reverted by tests/cases/repairs_reverted.patch, and with the message that the table gives
+# for the run and level. A run that passes that copy, or fails on another message, fails the target.
+.PHONY: bench-repairs-bad
+REPAIRS_BAD_DIR = $(BUILD)/bench_repairs_bad/$(LEVEL)
+REPAIRS_PATCH ?= tests/cases/repairs_reverted.patch
+REPAIRS_TABLE ?= tests/cases/repairs_bad.tsv
+
+bench-repairs-bad:
+	@[ -f $(REPAIRS_PATCH) ] || { echo "bench-repairs-bad: $(REPAIRS_PATCH) is missing" >&2; exit 1; }
+	@rm -rf $(REPAIRS_BAD_DIR) && mkdir -p $(REPAIRS_BAD_DIR)/copy && cp -r rtl $(REPAIRS_BAD_DIR)/copy/
+	@patch -p1 -d $(REPAIRS_BAD_DIR)/copy < $(REPAIRS_PATCH) > $(REPAIRS_BAD_DIR)/patch.log 2>&1 \
+	  || { cat $(REPAIRS_BAD_DIR)/patch.log; echo "bench-repairs-bad: $(REPAIRS_PATCH) does not apply to rtl/" >&2; exit 1; }
+	@copy=$(abspath $(REPAIRS_BAD_DIR))/copy; \
+	sed -e "s#^+incdir+rtl\$$#+incdir+$$copy/rtl#" -e "s#^rtl/#$$copy/rtl/#" $$copy/rtl/files.f > $(REPAIRS_BAD_DIR)/files.f
+	@runs=$$(awk -F '\t' '!/^#/ && $$2 == "$(LEVEL)" { print $$1 }' $(REPAIRS_TABLE)); \
+	[ -n "$$runs" ] || { echo "bench-repairs-bad: $(REPAIRS_TABLE) has no run of $(LEVEL)" >&2; exit 1; }; \
+	BENCH_RTL=$(abspath $(REPAIRS_BAD_DIR))/files.f BENCH_BUILD=$(abspath $(REPAIRS_BAD_DIR))/bench LEVEL=$(LEVEL) \
+	  tb/run_bench.sh $$runs > $(REPAIRS_BAD_DIR)/runs.log 2>&1 || true; \
+	cat $(REPAIRS_BAD_DIR)/runs.log; status=0; \
+	if grep -q '^build failed' $(REPAIRS_BAD_DIR)/runs.log; then \
+	  echo "bench-repairs-bad: the testbench does not build on the patched copy" >&2; exit 1; \
+	fi; \
+	while IFS='	' read -r name level expected; do \
+	  case "$$name" in '#'*|'') continue;; esac; \
+	  [ "$$level" = "$(LEVEL)" ] || continue; \
+	  if ! grep -q "^$$name .* FAIL " $(REPAIRS_BAD_DIR)/runs.log; then \
+	    echo "bench-repairs-bad: $$name did not fail with the repairs reverted" >&2; status=1; \
+	  elif ! grep -F -q -- "$$expected" $(REPAIRS_BAD_DIR)/bench/$$name.log; then \
+	    echo "bench-repairs-bad: $$name failed, but not on '$$expected'" >&2; status=1; \
+	  else \
+	    echo "$$name fails as expected: $$expected"; \
+	  fi; \
+	done < $(REPAIRS_TABLE); \
+	exit $$status
+
 # The metal revision ties in the synthesized netlist, or in another flat netlist of the level
 .PHONY: revision-check revision-check-bad
 REVISION_NETLIST ?= $(DESIGN_DIR)/synth.v

@@ -15,6 +15,7 @@ defines=$(make -s --no-print-directory LEVEL="$level" print-RTL_DEFINES)
 vectors=$(make -s --no-print-directory LEVEL="$level" print-VECTORS)
 build=${BENCH_BUILD:-$root/build/bench/$level}
 cases=${BENCH_CASES:-$vectors}
+rtl_list=${BENCH_RTL:-rtl/files.f}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
@@ -30,7 +31,7 @@ mkdir -p "$build"
                RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
     echo "$kit/sg13g2_sram/verilog/$model.v"
   done
-  echo "-f rtl/files.f"
+  echo "-f $rtl_list"
   if [ -n "${BENCH_INCLUDE:-}" ]; then
     echo "+incdir+$BENCH_INCLUDE"
   fi
