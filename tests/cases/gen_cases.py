@@ -1309,8 +1309,8 @@ def halt(lanes):
     """Every band stopped by a BAND_EN write in frame cycles 3 to 6, then table and replica accesses."""
     run = Run("halt", lanes, seed=111)
 
-    # A table access that is never answered stops the ring and every later load, so the frame
-    # cycle that is most likely to hold the table port goes last.
+    # A table access that is never answered stops the ring and every later load, so frame cycle 4,
+    # the one that holds the table port at both lane counts when band clocks stop at the write, goes last.
     phases = (3, 6, 5, 4)
     count = 40
     owners, lag = planned_bands(run, count)
@@ -1538,11 +1538,11 @@ def wrap(lanes):
     setup_bands(run, (0,), codes, 1, lag, count, (14, 0, 0), zones=(0, 0, 0))
     run.memory_write(model.TABLE_MEMORY, 1, table_word(*FLAT_TABLE))
 
-    # the 65,536th cell is written 65,560 frames after the trigger
+    # Cell c is written 20 (c + L + 4) edges after the trigger, with L = 20 for one lane.
     targets = ((12, 900, 0.4), (31, 600, 2.1))
     first = run.clk_now() + 100
     burst(run, first, (0, 0, 0), targets, codes, order=(0,))
-    wrapped = first + model.FRAME * (65536 + model.FRAME + FILTER_DELAY)
+    wrapped = first + model.FRAME * (65536 + model.FRAME + 4)
     second = wrapped + 200
     burst(run, second, (0, 0, 0), targets, codes, order=(0,))
     run.wait_clk(second + model.FRAME * (lag + count) + 40)
