@@ -917,7 +917,7 @@ the kit's rules, and each level has its own table
 (``flow/layer_rc.tcl`` for ``jerez_chn``, ``flow/layer_rc_l6.tcl`` for
 ``jerez_chn_l6``, written by ``make layer-rc-fit``), so that refitting one
 level moves nothing in the other. The limits below hold for both levels,
-each under its own pending key when missed, and the derivative's run
+and the derivative's run
 also records ``jerez_chn``'s table on its route (``make layer-rc-cross``). The figure that is judged is the estimate at
 global route, after its repair, against the extraction of the same nets
 once they are routed. It is the one estimate in which the per-layer
@@ -929,24 +929,30 @@ The error of a net is (estimated - extracted) / extracted, on wire
 capacitance alone: coupling counts as ground, as in timing, and pin
 capacitance stays out of both terms. Nets count when their routed wire
 is over 50 um. Nets that the timer holds constant (ties, ``scan_en``,
-``scan_mode``) get no estimate and stay out.
+``scan_mode``) get no estimate and stay out. Both percentiles are taken
+of one distribution, the size (absolute value) of each net's error.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-   * - median of the error, with its sign (the offset that the layer values set)
-     - within 5%
-   * - 95th percentile of the error's size (the spread about it)
+   * - median of the error's size
+     - 5%
+   * - 95th percentile of the error's size
      - 15%
    * - worst setup slack at global route against the routed, extracted one
      - within 0.2 ns
 
 The route stage writes each net's two capacitances to
 ``5_route.rc_nets.tsv`` and the figures to its summary. The route check
-in CI and ``make layer-rc`` in ``make signoff`` judge them. The median
-of the error's size is printed too, for information.
+in CI and ``make layer-rc`` in ``make signoff`` judge them, each figure
+under a pending key of its own (``layer_rc_median``, ``layer_rc_p95``
+and ``layer_rc_slack``, with the level's ending), so that a listed miss
+covers that figure alone. The median of the signed error is the offset
+that the layer values set, which the fit holds near zero. It is printed
+beside the three and not judged, since a small offset says nothing of
+the spread about it.
 
 RTL freeze
 ----------

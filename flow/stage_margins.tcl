@@ -78,9 +78,20 @@ proc net_wire_capacitances {scene} {
     return $capacitances
 }
 
+# The value at FRACTION of a sorted list, between its two nearest entries as NumPy takes it, so
+# that the route summary and scripts/layer_rc.py give the same figures
+proc percentile {sorted fraction} {
+    set position [expr {$fraction * ([llength $sorted] - 1)}]
+    set low [expr {int($position)}]
+    set high [expr {min($low + 1, [llength $sorted] - 1)}]
+    set weight [expr {$position - $low}]
+    expr {(1 - $weight) * [lindex $sorted $low] + $weight * [lindex $sorted $high]}
+}
+
 # Estimated against extracted wire capacitance on every net whose routed wire is over 50 um,
-# written a net a line to PATH: the median and 95th percentile of the error's size, and the
-# median with its sign. Nets that the timer holds constant get no estimate and stay out.
+# written a net a line to PATH: the median and 95th percentile of the error's size, which the
+# specification judges, and the median with its sign, which is the layer table's offset. Nets
+# that the timer holds constant get no estimate and stay out.
 proc rc_record {estimated scene path} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set channel [open $path w]
@@ -98,12 +109,13 @@ proc rc_record {estimated scene path} {
         lappend errors [expr {100 * ($estimate / $extracted - 1)}]
     }
     close $channel
+    if {![llength $errors]} { error "no net over 50 um has both an estimate and an extracted wire" }
     set errors [lsort -real $errors]
     set sizes [lsort -real [lmap error $errors { expr {abs($error)} }]]
     list rc_nets [llength $errors] \
-        rc_cap_error_median_pct [format %.1f [lindex $sizes [expr {[llength $sizes] / 2}]]] \
-        rc_cap_error_p95_pct [format %.1f [lindex $sizes [expr {int(0.95 * [llength $sizes])}]]] \
-        rc_cap_bias_median_pct [format %.1f [lindex $errors [expr {[llength $errors] / 2}]]]
+        rc_cap_error_median_pct [format %.1f [percentile $sizes 0.5]] \
+        rc_cap_error_p95_pct [format %.1f [percentile $sizes 0.95]] \
+        rc_cap_bias_median_pct [format %.1f [percentile $errors 0.5]]
 }
 
 proc write_record {path generator record} {

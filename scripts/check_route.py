@@ -14,10 +14,13 @@ RULES = [
     ("routed_wns_ns", "nonnegative", "route_setup", "worst setup slack after routing"),
     ("routed_hold_violations", "zero", "route_hold", "hold endpoints below zero after routing"),
     ("routed_hold_wns_ns", "nonnegative", "route_hold", "worst hold slack after routing"),
-    ("rc_cap_bias_median_pct", "within 5", "layer_rc", "median wire capacitance error at global route"),
-    ("rc_cap_error_p95_pct", "within 15", "layer_rc", "95th percentile of the wire capacitance error's size"),
-    ("rc_wns_error_ns", "within 0.2", "layer_rc", "worst setup slack at global route against extracted"),
+    ("rc_cap_error_median_pct", "within 5", "layer_rc_median", "median of the wire capacitance error's size at global route"),
+    ("rc_cap_error_p95_pct", "within 15", "layer_rc_p95", "95th percentile of the wire capacitance error's size"),
+    ("rc_wns_error_ns", "within 0.2", "layer_rc_slack", "worst setup slack at global route against extracted"),
 ]
+
+# Printed beside the judged figures: the median of the signed error, the layer table's offset
+OFFSET = "rc_cap_bias_median_pct"
 
 
 def read_figures(path):
@@ -75,6 +78,11 @@ def main():
         else:
             print(f"FAIL {figure} {value:g}: {meaning}, not listed in {arguments.pending}")
             failed += 1
+    if OFFSET in figures:
+        print(f"offset {OFFSET} {figures[OFFSET]:g}: median of the signed error, not judged")
+    else:
+        print(f"FAIL {OFFSET}: not in {arguments.summary}")
+        failed += 1
     print(f"route check: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

@@ -49,12 +49,44 @@ include tests/formal/formal.mk
 route-check: route
 	python3 scripts/check_route.py $(DESIGN_DIR)/5_route.summary.txt --key-suffix '$(LEVEL_SUFFIX)'
 
+# The check must fail on three router violations, and on each layer RC figure beyond its limit
+# while the other two figures' keys are listed, so that a listed key covers its own figure alone.
+# The signed median is the table's offset and must not be judged.
+ROUTE_BAD_DIR = $(DESIGN_DIR)/route_bad
+ROUTE_RC_BAD_CASES := rc_cap_error_median_pct:6.5:layer_rc_median rc_cap_error_p95_pct:16.5:layer_rc_p95 \
+	rc_wns_error_ns:-0.25:layer_rc_slack
+route_rc_held = sed -e 's/^rc_cap_error_median_pct .*/rc_cap_error_median_pct 1.0/' -e 's/^rc_cap_error_p95_pct .*/rc_cap_error_p95_pct 10.0/' \
+	-e 's/^rc_wns_error_ns .*/rc_wns_error_ns 0.050/'
+
 route-check-bad: route
-	@sed 's/^router_violations .*/router_violations 3/' $(DESIGN_DIR)/5_route.summary.txt > $(DESIGN_DIR)/bad_route.summary.txt
-	@if python3 scripts/check_route.py $(DESIGN_DIR)/bad_route.summary.txt --key-suffix '$(LEVEL_SUFFIX)' > $(LAYOUT_LOGS)/bad_route.log 2>&1; then \
+	@rm -rf $(ROUTE_BAD_DIR) && mkdir -p $(ROUTE_BAD_DIR)
+	@sed 's/^router_violations .*/router_violations 3/' $(DESIGN_DIR)/5_route.summary.txt > $(ROUTE_BAD_DIR)/violations.summary.txt
+	@if python3 scripts/check_route.py $(ROUTE_BAD_DIR)/violations.summary.txt --key-suffix '$(LEVEL_SUFFIX)' \
+	    > $(ROUTE_BAD_DIR)/violations.log 2>&1; then \
 	  echo "the route check passed three router violations" >&2; exit 1; \
 	fi
-	@grep '^FAIL router_violations 3' $(LAYOUT_LOGS)/bad_route.log
+	@grep '^FAIL router_violations 3' $(ROUTE_BAD_DIR)/violations.log
+	@keys="layer_rc_median layer_rc_p95 layer_rc_slack"; \
+	for case in $(ROUTE_RC_BAD_CASES); do \
+	  figure=$${case%%:*}; rest=$${case#*:}; value=$${rest%%:*}; key=$${rest#*:}$(LEVEL_SUFFIX); \
+	  $(route_rc_held) $(DESIGN_DIR)/5_route.summary.txt | sed "s/^$$figure .*/$$figure $$value/" \
+	    > $(ROUTE_BAD_DIR)/$$figure.summary.txt; \
+	  for other in $$keys; do [ $${other}$(LEVEL_SUFFIX) = $$key ] || echo "$${other}$(LEVEL_SUFFIX) another figure's miss"; done \
+	    > $(ROUTE_BAD_DIR)/$$figure.pending; \
+	  if python3 scripts/check_route.py $(ROUTE_BAD_DIR)/$$figure.summary.txt --key-suffix '$(LEVEL_SUFFIX)' \
+	      --pending $(ROUTE_BAD_DIR)/$$figure.pending > $(ROUTE_BAD_DIR)/$$figure.log 2>&1; then \
+	    cat $(ROUTE_BAD_DIR)/$$figure.log; echo "the route check passed $$figure at $$value" >&2; exit 1; \
+	  fi; \
+	  grep "^FAIL $$figure $$value: .*not listed" $(ROUTE_BAD_DIR)/$$figure.log \
+	    || { cat $(ROUTE_BAD_DIR)/$$figure.log; echo "the route check failed, but not on $$figure" >&2; exit 1; }; \
+	  [ $$(grep -c '^FAIL ' $(ROUTE_BAD_DIR)/$$figure.log) -eq 1 ] \
+	    || { cat $(ROUTE_BAD_DIR)/$$figure.log; echo "the route check failed on more than $$figure" >&2; exit 1; }; \
+	done
+	@$(route_rc_held) -e 's/^rc_cap_bias_median_pct .*/rc_cap_bias_median_pct -7.0/' $(DESIGN_DIR)/5_route.summary.txt \
+	  > $(ROUTE_BAD_DIR)/offset.summary.txt
+	@python3 scripts/check_route.py $(ROUTE_BAD_DIR)/offset.summary.txt --key-suffix '$(LEVEL_SUFFIX)' --pending /dev/null \
+	  > $(ROUTE_BAD_DIR)/offset.log 2>&1 || { cat $(ROUTE_BAD_DIR)/offset.log; echo "the route check judged the signed median" >&2; exit 1; }
+	@grep '^offset rc_cap_bias_median_pct -7: ' $(ROUTE_BAD_DIR)/offset.log
 
 # Spare cells and the metal revision's tie pairs on the signed-off layout, against the level's plan
 CHECK_SPARES = python3 scripts/check_spares.py --netlist $(DESIGN_DIR)/6_eco.v --settings flow/spares.tcl \

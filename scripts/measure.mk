@@ -105,9 +105,9 @@ LAYER_RC_ROUTED_DB = $(MEASURE_RUN)/final.odb
 LAYER_RC_ENV = $(MEASURE_ENV) MEASURE_DB=$(LAYER_RC_ROUTED_DB) LAYER_RC_TABLE=$(LAYER_RC_TABLE) LAYER_RC_SPEF=$(LAYER_RC_SPEF) \
 	ROUTED_DB=$(LAYER_RC_ROUTED_DB) GLOBAL_DB=$(LAYER_RC_GLOBAL_DB)
 
-# $(call layer_rc_judge,NETS,REPORT)
+# $(call layer_rc_judge,NETS,REPORT,PENDING): each figure on its own key of the pending list
 layer_rc_judge = python3 scripts/layer_rc.py record --nets $(1) --summary $(LAYER_RC_SUMMARY) \
-	--report $(MEASURE_DIR)/$(2).txt $(LAYER_RC_SETTINGS)
+	--report $(MEASURE_DIR)/$(2).txt $(LAYER_RC_SETTINGS) --pending $(or $(3),signoff/pending) --key-suffix '$(LEVEL_SUFFIX)'
 layer_rc_placement = $(LAYER_RC_ENV) RECORD_PREFIX=$(MEASURE_DIR)/layer_rc_placement \
 	  $(PNR) scripts/layer_rc_record.tcl > $(MEASURE_DIR)/layer_rc_placement.log 2>&1 \
 	  || { tail -n 20 $(MEASURE_DIR)/layer_rc_placement.log; echo "FAIL layer-rc: no placement record"; exit 1; }; \
@@ -145,13 +145,17 @@ layer-rc-tail:
 	  --boxes $(MEASURE_DIR)/layer_rc_net_boxes.tsv > $(MEASURE_DIR)/layer_rc_tail.txt
 	@cat $(MEASURE_DIR)/layer_rc_tail.txt
 
-# The judgement must fail on the route stage's table with every estimate 20% high
+# The judgement must fail on the route stage's table with every estimate 20% high, against an
+# empty pending list, on the median of the error's size
 layer-rc-bad:
 	@$(call measure_need,layer-rc,$(LAYER_RC_NETS) $(LAYER_RC_SUMMARY))
 	@python3 tests/cases/scale_estimates.py $(LAYER_RC_NETS) $(MEASURE_DIR)/bad_layer_rc_nets.tsv
-	@( $(call layer_rc_judge,$(MEASURE_DIR)/bad_layer_rc_nets.tsv,bad_layer_rc) ) > $(MEASURE_DIR)/bad_layer_rc.log 2>&1 || true
-	@$(call measure_bad,layer-rc,bad_layer_rc,median [+-][0-9.]+% beyond)
-	@rm -f $(MEASURE_DIR)/bad_layer_rc_nets.tsv
+	@: > $(MEASURE_DIR)/bad_layer_rc_pending
+	@( $(call layer_rc_judge,$(MEASURE_DIR)/bad_layer_rc_nets.tsv,bad_layer_rc,$(MEASURE_DIR)/bad_layer_rc_pending) ) \
+	  > $(MEASURE_DIR)/bad_layer_rc.log 2>&1 || true
+	@$(call measure_bad,layer-rc,bad_layer_rc,missed: median size [0-9.]+% over)
+	@grep '^FAIL layer-rc median: ' $(MEASURE_DIR)/bad_layer_rc.log
+	@rm -f $(MEASURE_DIR)/bad_layer_rc_nets.tsv $(MEASURE_DIR)/bad_layer_rc_pending
 
 # Another table, such as another level's, in place of the level's own: the judged figures from the
 # same global-route database and extraction, the capacitance by the estimator's own lengths and the

@@ -1,7 +1,9 @@
 # Shared by the landing checks and the whole sign-off: one line per step. A step that cannot
 # run counts as failed. A step of the project's own that fails while its key stands in
 # signoff/pending is reported as open, and so is a sign-off run that exits 3 for the verdict
-# SIGNOFF OPEN, in which the command itself found every failure on the pending list.
+# SIGNOFF OPEN, in which the command itself found every failure on the pending list. A step
+# that judges several figures on keys of their own (the route check, layer RC) passes while
+# each miss is listed, and is reported as open with the keys that its log names.
 STEP_LOGS=${STEP_LOGS:-build/ci}
 mkdir -p "$STEP_LOGS"
 passed=0
@@ -22,7 +24,13 @@ step() {
   local start=$SECONDS
   local status=0
   "$@" >"$log" 2>&1 || status=$?
-  if [ "$status" -eq 0 ]; then
+  local listed
+  listed=$(grep -o -E 'listed as [A-Za-z0-9_]+ in signoff/pending' "$log" | cut -d' ' -f3 | sort -u | tr '\n' ' ')
+  if [ "$status" -eq 0 ] && [ -n "$listed" ]; then
+    passed=$((passed + 1))
+    open+=("$name")
+    echo "OPEN  ${name}  ($((SECONDS - start)) s), its misses listed in signoff/pending as ${listed% }"
+  elif [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS  ${name}  ($((SECONDS - start)) s)"
   elif [ "$status" -eq 3 ] && grep -q '^SIGNOFF OPEN' "$log"; then
