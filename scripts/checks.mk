@@ -1,6 +1,6 @@
 # Landing checks and unit tests
-.PHONY: ci tools-check vectors-check unit unit-front unit-correlator unit-ring unit-top floorplan-check \
-	release-compare release-compare-bad check-spares check-spares-bad
+.PHONY: ci tools-check vectors-check unit unit-front unit-correlator unit-ring unit-top unit-levels unit-core-reset \
+	unit-status-counters unit-status-counters-bad floorplan-check release-compare release-compare-bad check-spares check-spares-bad
 
 ci:
 	scripts/ci_checks.sh
@@ -26,7 +26,7 @@ vectors-check:
 	if [ $$status -ne 0 ]; then echo "FAIL vectors: $(VECTORS) is not what the generator writes with --lanes $(LANES)"; exit 1; fi; \
 	echo "vectors: every run of $(VECTORS) equals what the generator writes with --lanes $(LANES)"
 
-unit: unit-front unit-correlator unit-ring unit-top
+unit: unit-front unit-correlator unit-ring unit-top unit-levels
 
 unit-front:
 	python3 tests/unit/front_end/run.py --seed 1
@@ -39,6 +39,44 @@ unit-ring:
 
 unit-top:
 	$(MAKE) -C tests/unit/top_smoke run BUILD=$(abspath $(BUILD))/unit/top_smoke
+
+# The core reset and status counter tests take the level's lanes and defines, so they run at every level
+UNIT_LEVELS := $(basename $(notdir $(wildcard levels/*.mk)))
+UNIT_DIR = $(abspath $(BUILD))/unit
+
+unit-levels:
+	@for level in $(UNIT_LEVELS); do \
+	  $(MAKE) -s --no-print-directory LEVEL=$$level unit-core-reset unit-status-counters unit-status-counters-bad || exit 1; \
+	done
+
+unit-core-reset:
+	@mkdir -p $(UNIT_DIR)/core_reset
+	@$(MAKE) -s -C tests/unit/core_reset run BUILD=$(UNIT_DIR)/core_reset/$(LEVEL) DEFINES='$(RTL_DEFINES)' \
+	  > $(UNIT_DIR)/core_reset_$(LEVEL).log 2>&1 || { tail -n 30 $(UNIT_DIR)/core_reset_$(LEVEL).log; exit 1; }
+	@echo "$(LEVEL): $$(grep 'unit test: PASS' $(UNIT_DIR)/core_reset_$(LEVEL).log)"
+
+unit-status-counters:
+	@mkdir -p $(UNIT_DIR)/status_counters
+	@$(MAKE) -s -C tests/unit/status_counters run BUILD=$(UNIT_DIR)/status_counters/$(LEVEL) LANES=$(LANES) \
+	  > $(UNIT_DIR)/status_counters_$(LEVEL).log 2>&1 || { tail -n 30 $(UNIT_DIR)/status_counters_$(LEVEL).log; exit 1; }
+	@echo "$(LEVEL): $$(grep 'unit test: PASS' $(UNIT_DIR)/status_counters_$(LEVEL).log)"
+
+# The status counter test must fail on a copy of cfg_regs.sv whose LATE_COUNT never sets its lost-count
+# flag, at the first count past 65535
+UNIT_COUNTERS_BAD = $(UNIT_DIR)/status_counters_bad/$(LEVEL)
+UNIT_COUNTERS_BAD_MESSAGE := LATE_COUNT after 65535 + 1: 0x05 reads 0000ffff
+
+unit-status-counters-bad:
+	@rm -rf $(UNIT_COUNTERS_BAD) && mkdir -p $(UNIT_COUNTERS_BAD)
+	@python3 tests/cases/drop_lost_flag.py rtl/cfg_regs.sv $(UNIT_COUNTERS_BAD)/cfg_regs.sv
+	@log=$(UNIT_COUNTERS_BAD)/unit.log; \
+	if $(MAKE) -s -C tests/unit/status_counters run BUILD=$(UNIT_COUNTERS_BAD)/build LANES=$(LANES) \
+	    REGS=$(UNIT_COUNTERS_BAD)/cfg_regs.sv > $$log 2>&1; then \
+	  cat $$log; echo "unit-status-counters-bad: the test passed a LATE_COUNT without its lost-count flag" >&2; exit 1; \
+	fi; \
+	grep -m 1 '$(UNIT_COUNTERS_BAD_MESSAGE)' $$log \
+	  || { tail -n 30 $$log; echo "unit-status-counters-bad: the test failed, but not on '$(UNIT_COUNTERS_BAD_MESSAGE)'" >&2; exit 1; }; \
+	grep -m 1 'unit test: FAIL' $$log
 
 floorplan-check: check-floorplan check-floorplan-bad
 
