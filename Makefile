@@ -18,6 +18,9 @@ DESIGN_DIR := $(BUILD)/$(LEVEL)
 THREADS := 4
 $(shell mkdir -p $(KIT_DIR) $(DESIGN_DIR))
 
+# The release that the checkout builds, which names its hashes in runs/
+RELEASE := 2.0
+
 KIT_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 RTL_LIST := rtl/files.f
 RTL_FILES := $(RTL_LIST) $(sort $(wildcard rtl/*.sv rtl/*.svh rtl/*.v) $(shell grep -v '^[+-]' $(RTL_LIST) 2>/dev/null))
@@ -73,7 +76,6 @@ equiv: synth
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/route.mk
-include flow/eco.mk
 include flow/fill.mk
 include flow/fill_checks.mk
 include flow/fill_masks.mk

@@ -1,21 +1,18 @@
-# Fill of the released revision 0x02 layout, release 1.4, included by the root Makefile after the
-# metal-only changes. The fill starts only from a layout that equals the 1.3 release hashes.
+# Metal fill of the level's layout after the ECO stage, included by the root Makefile after the
+# layout stages
 
-FILL_CHANGE := rev02
-FILL_START := $(DESIGN_DIR)/eco_$(FILL_CHANGE)
+# The base: the database, DEF, netlist, GDS and scan chain list after the ECO stage
+FILL_BASE_DB := $(DESIGN_DIR)/6_eco.odb
+FILL_BASE_DEF := $(DESIGN_DIR)/6_eco.def
+FILL_BASE_NETLIST := $(DESIGN_DIR)/6_eco.v
+FILL_BASE_GDS := $(DESIGN_DIR)/6_eco.gds
+FILL_BASE_CHAINS := $(DESIGN_DIR)/3_scan_chains.txt
+FILL_BASE_FILES := $(FILL_BASE_DB) $(FILL_BASE_DEF) $(FILL_BASE_NETLIST) $(FILL_BASE_GDS) $(FILL_BASE_CHAINS)
 
-# Release 1.5 fills Metal2 to Metal4 by shape, and FILL_RELEASE=1.4 draws the fill of release 1.4
-# again, into a folder of its own
-FILL_RELEASE := 1.5
-ifeq ($(FILL_RELEASE),1.5)
+# Metal2 to Metal4 are filled by shape, the method of release 1.5, and the other layers with the
+# kit's pattern
 FILL_DIR := $(DESIGN_DIR)/filled
 FILL_SHAPE_LAYERS := Metal2 Metal3 Metal4
-else ifeq ($(FILL_RELEASE),1.4)
-FILL_DIR := $(DESIGN_DIR)/filled-1.4
-FILL_SHAPE_LAYERS :=
-else
-$(error FILL_RELEASE=$(FILL_RELEASE) names no release of the fill)
-endif
 FILL_GDS := $(FILL_DIR)/filled.gds
 FILL_DB := $(FILL_DIR)/filled.odb
 FILL_DEF := $(FILL_DIR)/filled.def
@@ -23,8 +20,8 @@ FILL_SHAPES := $(FILL_DIR)/fill_shapes.tsv
 FILL_REPORT := $(FILL_DIR)/fill_report.tsv
 $(shell mkdir -p $(FILL_DIR))
 
-# Every layer that the density rules judge fails its minimum on the 1.3 layouts, so every one is
-# filled (Activ in the GDS alone)
+# Every layer that the density rules judge fell short of its minimum on the unfilled layouts of
+# release 1.3, so every one is filled (Activ in the GDS alone)
 FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Activ
 
 # Keep-out nets: the clock tree's nets and those of the paths near their limit in the timing of
@@ -37,13 +34,11 @@ FILL_NET_SPACE_ADJACENT := 0.5
 # Room beyond the metal space around each signal pin, for the chip's wire to reach it
 FILL_PIN_ACCESS := 2.0
 
-# The clock nets from a block pin to the root buffer keep a wider space from the fill of 1.5. With
-# the net space alone, the slew at the root buffer of ring_clk on jerez_chn_l6, whose 0.9 mm port
-# wire runs on Metal4 and Metal5, rose 5.5% with grounded fill, past the clock slew check's 105%.
-ifeq ($(FILL_RELEASE),1.5)
+# The clock nets from a block pin to the root buffer keep a wider space from the fill. With the net
+# space alone, the slew at the root buffer of ring_clk on jerez_chn_l6, whose 0.9 mm port wire runs
+# on Metal4 and Metal5, rose 5.5% with grounded fill of release 1.5, past the clock slew check's 105%.
 FILL_PORT_CLOCK_SPACE := 3.0
 FILL_PORT_CLOCK_SPACE_ADJACENT := 2.0
-endif
 
 # Activ fill keeps the widest of its front-end spaces from the outline
 FILL_ACTIV_EDGE := 1.5
@@ -60,33 +55,37 @@ FILL_NARROW_SPACE := 0.42
 FILL_LANE_PITCH := Metal2:5.42 Metal3:5.42 Metal4:5.8
 
 FILL_LEFS = $(shell tclsh <<< 'source $(KIT_DIR)/kit.tcl; puts "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS"')
-FILL_INPUTS = flow/fill.py $(FILL_START)/$(FILL_CHANGE).gds $(FILL_START)/$(FILL_CHANGE).def $(FILL_KEEPOUT_NETS) $(KIT_DIR)/kit.tcl
+FILL_INPUTS = flow/fill.py $(FILL_BASE_GDS) $(FILL_BASE_DEF) $(FILL_KEEPOUT_NETS) $(KIT_DIR)/kit.tcl
 FILL_ROOM_GDS := $(FILL_DIR)/room.gds
-FILL_OUTPUTS = $(FILL_GDS) $(FILL_SHAPES) $(FILL_REPORT) $(if $(FILL_SHAPE_LAYERS),$(FILL_ROOM_GDS))
+FILL_OUTPUTS = $(FILL_GDS) $(FILL_SHAPES) $(FILL_REPORT) $(FILL_ROOM_GDS)
 
-# $(call fill_run,GDS,SHAPES,REPORT,LOG,OPTIONS,LAYERS)
-fill_run = python3 flow/fill.py --gds $(FILL_START)/$(FILL_CHANGE).gds --def $(FILL_START)/$(FILL_CHANGE).def \
-	  --lef $(FILL_LEFS) --layers "$(or $(6),$(FILL_LAYERS))" $(if $(FILL_KEEPOUT_NETS),--keepout-nets $(FILL_KEEPOUT_NETS)) \
+# $(call fill_run,GDS,SHAPES,REPORT,LOG,OPTIONS)
+fill_run = python3 flow/fill.py --gds $(FILL_BASE_GDS) --def $(FILL_BASE_DEF) \
+	  --lef $(FILL_LEFS) --layers "$(FILL_LAYERS)" --keepout-nets $(FILL_KEEPOUT_NETS) \
 	  --net-space $(FILL_NET_SPACE) --net-space-adjacent $(FILL_NET_SPACE_ADJACENT) --pin-access $(FILL_PIN_ACCESS) \
-	  $(if $(FILL_PORT_CLOCK_SPACE),--port-clock-space $(FILL_PORT_CLOCK_SPACE) --port-clock-space-adjacent $(FILL_PORT_CLOCK_SPACE_ADJACENT)) \
+	  --port-clock-space $(FILL_PORT_CLOCK_SPACE) --port-clock-space-adjacent $(FILL_PORT_CLOCK_SPACE_ADJACENT) \
 	  --activ-edge $(FILL_ACTIV_EDGE) --passes $(FILL_PASSES) --narrow $(FILL_NARROW) --narrow-space $(FILL_NARROW_SPACE) \
-	  $(if $(FILL_SHAPE_LAYERS),--shape-layers "$(FILL_SHAPE_LAYERS)" --lane-pitch "$(FILL_LANE_PITCH)" $(5)) \
+	  --shape-layers "$(FILL_SHAPE_LAYERS)" --lane-pitch "$(FILL_LANE_PITCH)" $(5) \
 	  --out $(1) --shapes $(2) --report $(3) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; \
 	grep '^fill:' $(4)
 
-FILL_DB_RUN = : $(PNR_VERSION); KIT_SETUP=$(KIT_DIR)/kit.tcl BASE=$(FILL_START)/$(FILL_CHANGE).odb FILL_SHAPES=$(FILL_SHAPES) \
+FILL_DB_RUN = : $(PNR_VERSION); KIT_SETUP=$(KIT_DIR)/kit.tcl BASE=$(FILL_BASE_DB) FILL_SHAPES=$(FILL_SHAPES) \
 	  FILLED_DB=$(FILL_DB) FILLED_DEF=$(FILL_DEF) $(PNR) flow/fill_db.tcl > $(FILL_DIR)/fill_db.log 2>&1 \
 	  || { tail -n 20 $(FILL_DIR)/fill_db.log; exit 1; }; \
 	grep '^fill-db:' $(FILL_DIR)/fill_db.log
 
 .PHONY: fill fill-start fill-repeat
 
-fill-start:
-	@$(MAKE) -s --no-print-directory CHANGE=$(FILL_CHANGE) $(FILL_CHANGE)-release-compare
+# The fill starts from the base as the checkout builds it, through the ECO and GDS stages, and names
+# the base's DEF and GDS by their hashes in its log
+fill-start: eco-gds
+	@$(call measure_need,fill-start,$(FILL_BASE_FILES))
+	@echo "fill-start: $(FILL_BASE_DEF) $$(sha256sum < $(FILL_BASE_DEF) | cut -c1-16)," \
+	  "$(FILL_BASE_GDS) $$(python3 scripts/gds_digest.py $(FILL_BASE_GDS) | cut -c1-16) without its dates"
 
 fill: fill-start fill-critical-nets
 	$(call stage,$(FILL_DIR)/fill.record,$(FILL_INPUTS),$(FILL_OUTPUTS),$(call fill_run,$(FILL_GDS),$(FILL_SHAPES),$(FILL_REPORT),$(FILL_DIR)/fill.log,--room-gds $(FILL_ROOM_GDS)))
-	$(call stage,$(FILL_DIR)/fill_db.record,flow/fill_db.tcl $(FILL_START)/$(FILL_CHANGE).odb $(FILL_SHAPES) $(FILL_DIR)/fill.record,\
+	$(call stage,$(FILL_DIR)/fill_db.record,flow/fill_db.tcl $(FILL_BASE_DB) $(FILL_SHAPES) $(FILL_DIR)/fill.record,\
 		$(FILL_DB) $(FILL_DEF),$(FILL_DB_RUN))
 
 # The same input must give the same GDS and shapes, byte for byte
@@ -95,7 +94,7 @@ fill-repeat: fill
 	@$(call fill_run,$(FILL_DIR)/repeat/filled.gds,$(FILL_DIR)/repeat/fill_shapes.tsv,$(FILL_DIR)/repeat/fill_report.tsv,$(FILL_DIR)/repeat/fill.log,\
 	  --room-gds $(FILL_DIR)/repeat/room.gds) > /dev/null
 	@cmp $(FILL_GDS) $(FILL_DIR)/repeat/filled.gds && cmp $(FILL_SHAPES) $(FILL_DIR)/repeat/fill_shapes.tsv \
-	  && { [ -z "$(FILL_SHAPE_LAYERS)" ] || cmp $(FILL_ROOM_GDS) $(FILL_DIR)/repeat/room.gds; } \
+	  && cmp $(FILL_ROOM_GDS) $(FILL_DIR)/repeat/room.gds \
 	  || { echo "FAIL fill-repeat: a second run of the fill gave other bytes" >&2; exit 1; }
 	@echo "PASS fill-repeat: a second run gave the same GDS and shapes ($$(sha256sum < $(FILL_GDS) | cut -c1-16))"
 	@rm -rf $(FILL_DIR)/repeat
@@ -131,7 +130,7 @@ fill-rules: fill
 # TopMetal2 spacing on the filled DEF and GDS, with the base's bad cases on them
 FILL_MEASURE_DIR := $(FILL_DIR)/measure
 fill_measure = $(MAKE) -s --no-print-directory MEASURE_DIR=$(FILL_MEASURE_DIR) MEASURE_DB=$(FILL_DB) MEASURE_DEF=$(FILL_DEF) \
-	MEASURE_NETLIST=$(FILL_START)/$(FILL_CHANGE).v MEASURE_TREE_DB=$(FILL_DB)
+	MEASURE_NETLIST=$(FILL_BASE_NETLIST) MEASURE_TREE_DB=$(FILL_DB)
 
 fill-tm2-spacing: fill
 	@mkdir -p $(FILL_MEASURE_DIR)
@@ -150,7 +149,7 @@ fill-tm2-spacing-bad: fill
 	@rm -f $(FILL_MEASURE_DIR)/bad_crowd_top_metal.gds
 
 # Hand-off views of the filled layout, written and checked like the base's (flow/views.mk) from the
-# filled database and GDS, with revision 0x02's scan chain list. FILL_SPEF_DIR may name the filled
+# filled database and GDS, with the base's scan chain list. FILL_SPEF_DIR may name the filled
 # layout's sign-off parasitics folder. Beside each corner's SPEF stands the same corner with the fill
 # taken as grounded (TOP_CORNER_fill.spef) from make fill-timing, and the LEF must equal the one that
 # the same session writes from the layout before fill.
@@ -160,7 +159,7 @@ $(FILL_VIEW_TARGETS): private VIEWS_LAYOUT := $(FILL_DB)
 $(FILL_VIEW_TARGETS): private VIEWS_LAYOUT_RECORD := $(FILL_DIR)/fill_db.record
 $(FILL_VIEW_TARGETS): private VIEWS_GDS := $(FILL_GDS)
 $(FILL_VIEW_TARGETS): private VIEWS_GDS_RECORD := $(FILL_DIR)/fill.record
-$(FILL_VIEW_TARGETS): private VIEWS_CHAINS := $(FILL_START)/$(FILL_CHANGE)_scan_chains.txt
+$(FILL_VIEW_TARGETS): private VIEWS_CHAINS := $(FILL_BASE_CHAINS)
 $(FILL_VIEW_TARGETS): private VIEWS_RECORDS := $(FILL_DIR)
 $(FILL_VIEW_TARGETS): private VIEWS_SPEF_DIR := $(FILL_SPEF_DIR)
 FILL_BASE_LEF_DIR := $(FILL_DIR)/base_layout_views
@@ -179,8 +178,8 @@ fill-views: fill
 	  || { echo "views: the filled layout's LEF differs from the one before fill" >&2; exit 1; }
 	@echo "views: $(TOP).lef equals the LEF of the layout before fill"
 
-# The layout views of revision 0x02 before fill, for the LEF comparison
-fill-base-lef: private VIEWS_LAYOUT := $(FILL_START)/$(FILL_CHANGE).odb
+# The layout views of the base before fill, for the LEF comparison
+fill-base-lef: private VIEWS_LAYOUT := $(FILL_BASE_DB)
 fill-base-lef: private VIEWS_DIR := $(FILL_BASE_LEF_DIR)
 fill-base-lef: private VIEWS_LOG := $(FILL_DIR)/logs/base_layout_views
 fill-base-lef:
@@ -193,32 +192,33 @@ fill-views-check:
 fill-views-check-bad: fill-views
 	$(views_check_bad)
 
-# Every cell, pin and wire of the filled DEF against revision 0x02's, net by net. The frozen check of
+# Every cell, pin and wire of the filled DEF against the base's, net by net. The frozen check of
 # the sign-off command counts the fill itself as one rerouted net, so this stands in for its
 # nets_rerouted goal. The bad case moves one Metal3 segment of a net in a copy.
 .PHONY: fill-wires fill-wires-bad
 
 fill-wires: fill
-	@python3 scripts/compare_def_wires.py $(FILL_START)/$(FILL_CHANGE).def $(FILL_DEF)
+	@python3 scripts/compare_def_wires.py $(FILL_BASE_DEF) $(FILL_DEF)
 
 fill-wires-bad: fill
 	@python3 tests/cases/move_net_segment.py $(FILL_DEF) $(FILL_DIR)/bad_moved_segment.def
-	@if python3 scripts/compare_def_wires.py $(FILL_START)/$(FILL_CHANGE).def $(FILL_DIR)/bad_moved_segment.def \
+	@if python3 scripts/compare_def_wires.py $(FILL_BASE_DEF) $(FILL_DIR)/bad_moved_segment.def \
 	    > $(FILL_DIR)/bad_moved_segment.log 2>&1; then \
 	  cat $(FILL_DIR)/bad_moved_segment.log; echo "fill-wires passed a moved segment" >&2; exit 1; \
 	fi
 	@grep '^FAIL fill-wires: NETS 1 changed' $(FILL_DIR)/bad_moved_segment.log
 	@rm -f $(FILL_DIR)/bad_moved_segment.def
 
-# The filled layout against the hashes of its release of the fill (FILL_RELEASE_HASHES of the level file)
+# The filled layout against the fill's rows of the level's release hashes (RELEASE_HASHES of the
+# level file)
 .PHONY: fill-release-compare
 
 fill-release-compare: fill
-	scripts/release_compare.sh $(FILL_DIR) $(FILL_RELEASE_HASHES)
+	scripts/release_compare.sh $(DESIGN_DIR) $(RELEASE_HASHES) $(RELEASE_FILL_FILES)
 
 # The picture of a 60 x 40 um window of Metal2 with its fill in the logic between the memories, for
-# the README, of each release of the fill
-FILL_PICTURE := doc/fill$(LEVEL_SUFFIX)$(if $(filter 1.5,$(FILL_RELEASE)),_shapes).png
+# the README
+FILL_PICTURE := doc/fill$(LEVEL_SUFFIX)_shapes.png
 
 .PHONY: fill-picture
 
@@ -226,23 +226,17 @@ fill-picture: fill
 	python3 scripts/fill_picture.py $(FILL_GDS) $(FILL_PICTURE) 1200 900 1260 940
 
 # The room that can take fill on the layers filled by shape, per layer over the outline and per
-# window, beside the density before fill, with the fill of release 1.4 where its folder holds one
-# (make FILL_RELEASE=1.4 fill) and with this fill
+# window, beside the density before fill and with this fill
 FILL_TARGET_OUTLINE := 38
 FILL_TARGET_WINDOW := 28
-FILL_14_GDS := $(DESIGN_DIR)/filled-1.4/filled.gds
 
 .PHONY: fill-room
 
 fill-room: fill
-	@[ -n "$(FILL_SHAPE_LAYERS)" ] || { echo "FAIL fill-room: release $(FILL_RELEASE) fills no layer by shape"; exit 1; }
-	@$(MAKE) -s --no-print-directory density GDS=$(FILL_START)/$(FILL_CHANGE).gds > /dev/null
+	@$(MAKE) -s --no-print-directory density GDS=$(FILL_BASE_GDS) > /dev/null
 	@$(MAKE) -s --no-print-directory density GDS=$(FILL_ROOM_GDS) > /dev/null
 	@$(MAKE) -s --no-print-directory density GDS=$(FILL_GDS) > /dev/null
-	@if [ -f $(FILL_14_GDS) ]; then \
-	  $(MAKE) -s --no-print-directory density GDS=$(FILL_14_GDS) DENSITY_DIR=$(DENSITY_DIR)/1.4 > /dev/null; fi
-	@python3 scripts/fill_room.py --before $(DENSITY_DIR)/$(FILL_CHANGE) --room $(DENSITY_DIR)/room \
-	  --fill $(if $(wildcard $(FILL_14_GDS)),1.4=$(DENSITY_DIR)/1.4/filled) $(FILL_RELEASE)=$(DENSITY_DIR)/filled \
+	@python3 scripts/fill_room.py --before $(DENSITY_DIR)/6_eco --room $(DENSITY_DIR)/room --fill $(RELEASE)=$(DENSITY_DIR)/filled \
 	  --layers $(FILL_SHAPE_LAYERS) --target-outline $(FILL_TARGET_OUTLINE) --target-window $(FILL_TARGET_WINDOW) \
 	  --report $(FILL_DIR)/fill_room.tsv
 
@@ -259,33 +253,11 @@ check_fill_density = python3 scripts/check_fill_density.py $(1) --filled $(FILL_
 .PHONY: fill-density fill-density-bad
 
 fill-density: fill
-	@[ -n "$(FILL_SHAPE_LAYERS)" ] || { echo "FAIL fill-density: release $(FILL_RELEASE) sets no targets"; exit 1; }
 	@$(MAKE) -s --no-print-directory density GDS=$(FILL_GDS) > /dev/null
 	@$(call check_fill_density,$(DENSITY_DIR)/filled.tsv)
 
 fill-density-bad: fill-density
-	@$(MAKE) -s --no-print-directory density GDS=$(FILL_START)/$(FILL_CHANGE).gds > /dev/null
-	@if $(call check_fill_density,$(DENSITY_DIR)/$(FILL_CHANGE).tsv) > $(DENSITY_DIR)/fill_density_bad.log; then \
+	@$(MAKE) -s --no-print-directory density GDS=$(FILL_BASE_GDS) > /dev/null
+	@if $(call check_fill_density,$(DENSITY_DIR)/6_eco.tsv) > $(DENSITY_DIR)/fill_density_bad.log; then \
 	  cat $(DENSITY_DIR)/fill_density_bad.log; echo "fill-density passed the layout before fill" >&2; exit 1; fi
 	@grep -o '^FAIL fill-density: Metal2 [^;]*' $(DENSITY_DIR)/fill_density_bad.log
-
-# A later change on the filled database: the fill of Metal1 to Metal5 cleared in the boxes of the
-# nets that it touched and of the spares that it took, grown by the fill's net space, and drawn
-# again there alone. Shown on revision 0x02's own nets, where the layout under the boxes is that of
-# the release, and compared with the release's fill, with the density of every window that a box
-# touches.
-FILL_LATER_DIR := $(FILL_DIR)/later_change
-FILL_LATER_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
-
-.PHONY: fill-refill
-
-fill-refill: fill
-	@mkdir -p $(FILL_LATER_DIR)
-	@python3 eco/fill_boxes.py --def $(FILL_START)/$(FILL_CHANGE).def --nets $(FILL_START)/$(FILL_CHANGE).nets.tsv \
-	  --lef $(FILL_LEFS) --grow $(FILL_NET_SPACE) --out $(FILL_LATER_DIR)/boxes.tsv
-	@$(call fill_run,$(FILL_LATER_DIR)/filled.gds,$(FILL_LATER_DIR)/fill_shapes.tsv,$(FILL_LATER_DIR)/fill_report.tsv,\
-	  $(FILL_LATER_DIR)/fill.log,--refill-boxes $(FILL_LATER_DIR)/boxes.tsv --fill-from $(FILL_SHAPES),$(FILL_LATER_LAYERS))
-	@$(MAKE) -s --no-print-directory density GDS=$(FILL_LATER_DIR)/filled.gds DENSITY_DIR=$(FILL_LATER_DIR)/density > /dev/null
-	@python3 scripts/compare_refill.py --before $(FILL_SHAPES) --after $(FILL_LATER_DIR)/fill_shapes.tsv \
-	  --boxes $(FILL_LATER_DIR)/boxes.tsv --windows $(FILL_LATER_DIR)/density/filled.windows.tsv \
-	  --layers $(FILL_LATER_LAYERS) --target-window $(FILL_TARGET_WINDOW) --report $(FILL_LATER_DIR)/refill.tsv

@@ -1,10 +1,9 @@
 # Timing, clock skew and clock slew of the layout with metal fill, and the nets that the fill keeps
-# a wider space from. The clock targets take the measurement macros of scripts/measure.mk and
-# flow/change_checks.mk.
+# a wider space from. The clock targets take the measurement macros of scripts/measure.mk.
 
 FILL_DIR ?= $(DESIGN_DIR)/filled
 FILL_DB ?= $(FILL_DIR)/filled.odb
-FILL_BASE_DB ?= $(DESIGN_DIR)/eco_rev02/rev02.odb
+FILL_BASE_DB ?= $(DESIGN_DIR)/6_eco.odb
 FILL_CHECK_DIR ?= $(FILL_DIR)/timing
 FILL_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 FILL_CORNERS := slow fast
@@ -163,10 +162,8 @@ FILL_HOLD_SLACK_NS := 0.13
 # levels after), and the timer's slew and load at a pin by less. A net above 1 / 2.241 = 44.6% of
 # its slew or capacitance limit without fill could thus pass the limit with fill, so every net
 # above 44% is kept clear.
-# The fill of release 1.4 kept no net clear for its slew or capacitance, and a share of 1 lists no
-# net, since none passes its limit without fill.
-FILL_SLEW_SHARE := $(if $(filter 1.4,$(FILL_RELEASE)),1,0.44)
-FILL_CAPACITANCE_SHARE := $(if $(filter 1.4,$(FILL_RELEASE)),1,0.44)
+FILL_SLEW_SHARE := 0.44
+FILL_CAPACITANCE_SHARE := 0.44
 FILL_CRITICAL_LIMITS = --slew-share $(FILL_SLEW_SHARE) --capacitance-share $(FILL_CAPACITANCE_SHARE)
 
 fill-critical-nets:
@@ -217,11 +214,18 @@ fill-critical-nets-bad:
 FILL_GROUNDED_DB = $(FILL_CHECK_DIR)/grounded.odb
 FILL_CLOCK_DIR = $(FILL_CHECK_DIR)/clock
 
+.PHONY: fill-clock-slew-bad
+
 fill-clock-skew: fill-grounded
 	@$(MAKE) -s --no-print-directory clock-skew MEASURE_DB=$(FILL_BASE_DB) MEASURE_DIR=$(FILL_CLOCK_DIR)/base > /dev/null || true
 	@base=$$(grep -E '^(PASS|FAIL) clock-skew:' $(FILL_CLOCK_DIR)/base/clock_skew.log) \
 	  || { echo "FAIL clock-skew: no figure of $(FILL_BASE_DB)"; exit 1; }; echo "before fill: $$base"
 	@$(MAKE) -s --no-print-directory clock-skew MEASURE_DB=$(FILL_GROUNDED_DB) MEASURE_DIR=$(FILL_CLOCK_DIR)
+
+# $(call clock_slew_reference,DB,NAME): the slews of a database, recorded to be judged against
+clock_slew_reference = $(MEASURE_ENV) MEASURE_DB=$(1) MEASURE_REPORT=$(MEASURE_DIR)/$(2).txt $(PNR) scripts/clock_slew.tcl \
+	> $(MEASURE_DIR)/$(2).log 2>&1 || { tail -n 20 $(MEASURE_DIR)/$(2).log; echo "FAIL clock-slew: no slews of $(1)"; exit 1; }; \
+	grep '^clock-slew: recorded' $(MEASURE_DIR)/$(2).log
 
 fill-clock-slew: private MEASURE_DIR := $(FILL_CLOCK_DIR)
 fill-clock-slew: fill-grounded
@@ -230,3 +234,27 @@ fill-clock-slew: fill-grounded
 	@$(call clock_slew_reference,$(FILL_BASE_DB),base_clock_slew)
 	@$(call measure_run,clock-slew,scripts/clock_slew.tcl,clock_slew,\
 	  MEASURE_DB=$(FILL_GROUNDED_DB) CLOCK_SLEW_REFERENCE=$(FILL_CLOCK_DIR)/base_clock_slew.tsv)
+
+# The slew check must fail on the base with one clock leaf driven by the weakest buffer. That copy
+# is timed from its placement, so the reference is the base timed from its placement too, and the
+# worst slew must lie on the weakened leaf.
+FILL_CLOCK_BAD_DIR = $(FILL_CLOCK_DIR)/bad
+
+fill-clock-slew-bad: private MEASURE_DIR := $(FILL_CLOCK_BAD_DIR)
+fill-clock-slew-bad:
+	@rm -rf $(FILL_CLOCK_BAD_DIR) && mkdir -p $(FILL_CLOCK_BAD_DIR)
+	@$(call measure_need,clock-slew,$(FILL_BASE_DB) $(KIT_DIR)/kit.tcl)
+	@for copy in unrouted:0 bad_weak_clock_leaf:1; do \
+	  $(MEASURE_ENV) SOURCE_DB=$(FILL_BASE_DB) TARGET_DB=$(FILL_CLOCK_BAD_DIR)/$${copy%:*}.odb WEAKEN=$${copy#*:} \
+	    $(PNR) tests/cases/weak_clock_leaf.tcl > $(FILL_CLOCK_BAD_DIR)/$${copy%:*}_make.log 2>&1 \
+	    || { tail -n 20 $(FILL_CLOCK_BAD_DIR)/$${copy%:*}_make.log; exit 1; }; \
+	done; grep '^weak clock leaf:' $(FILL_CLOCK_BAD_DIR)/bad_weak_clock_leaf_make.log
+	@$(call clock_slew_reference,$(FILL_CLOCK_BAD_DIR)/unrouted.odb,unrouted_clock_slew)
+	@( $(call measure_run,clock-slew,scripts/clock_slew.tcl,bad_weak_clock_leaf,\
+	  MEASURE_DB=$(FILL_CLOCK_BAD_DIR)/bad_weak_clock_leaf.odb CLOCK_SLEW_REFERENCE=$(FILL_CLOCK_BAD_DIR)/unrouted_clock_slew.tsv) ) \
+	  > /dev/null || true
+	@$(call measure_bad,clock-slew,bad_weak_clock_leaf,[1-9][0-9]* of [0-9]+ cases)
+	@awk '$$8 == "no" { sub(/,$$/, "", $$9); print $$9 }' $(FILL_CLOCK_BAD_DIR)/bad_weak_clock_leaf.txt \
+	  | grep -F -x -f $(FILL_CLOCK_BAD_DIR)/bad_weak_clock_leaf.odb.pins \
+	  || { echo "clock-slew failed the weak leaf's copy, but its worst slew is not on that leaf" >&2; exit 1; }
+	@rm -f $(FILL_CLOCK_BAD_DIR)/*.odb $(FILL_CLOCK_BAD_DIR)/*.odb.pins

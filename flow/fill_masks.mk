@@ -10,9 +10,9 @@ KIT_DENSITY_DECK := $(KIT_KLAYOUT)/tech/drc/rule_decks/density.drc
 KIT_DENSITY_RULES := $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
 	$(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 
-# Densities of GDS (the level's 1.3 layout unless given) over the outline and in the kit's
-# windows, in build/LEVEL/density/ under the GDS's own name
-GDS ?= $(DESIGN_DIR)/eco_rev02/rev02.gds
+# Densities of GDS (the level's layout after the ECO stage unless given) over the outline and in the
+# kit's windows, in build/LEVEL/density/ under the GDS's own name
+GDS ?= $(DESIGN_DIR)/6_eco.gds
 DENSITY_DIR := $(DESIGN_DIR)/density
 DENSITY_NAME := $(DENSITY_DIR)/$(basename $(notdir $(GDS)))
 MEASURE_DENSITY = $(KLAYOUT_PYTHON) scripts/measure_density.py --deck $(KIT_DENSITY_DECK) \
@@ -68,7 +68,7 @@ density-bad:
 # Comparison of FILLED with ORIGINAL: drawn shapes unchanged, fill only on the filler datatype of
 # the top cell, kept inside the outline and out of the macros
 FILLED ?= $(DESIGN_DIR)/filled/filled.gds
-ORIGINAL ?= $(DESIGN_DIR)/eco_rev02/rev02.gds
+ORIGINAL ?= $(DESIGN_DIR)/6_eco.gds
 FILL_MASKS_DIR := $(DESIGN_DIR)/fill_masks
 COMPARE_FILL_MASKS = $(KLAYOUT_PYTHON) scripts/compare_fill_masks.py --layer-properties $(KIT_LAYER_PROPERTIES) \
 	--outline $(DIE_AREA) $(foreach lef,$(FILL_LEFS),--lef $(lef))

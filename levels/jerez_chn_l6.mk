@@ -22,15 +22,9 @@ LAYER_RC_TABLE := flow/layer_rc_l6.tcl
 # jerez_chn's layer table, measured on this level's route for its run record
 CROSS_LAYER_RC_TABLE := flow/layer_rc.tcl
 
-# Hashes of the netlist and layout of this level's latest release; runs/ keeps the earlier ones
-RELEASE_HASHES := runs/jerez_chn_l6-1.2.sha256
-
-# Hashes of the latest release of revision 0x02 on that base, the change's netlist, layout and GDS
-CHANGE_RELEASE_HASHES := runs/jerez_chn_l6-1.3.sha256
+# Hashes of this level's release: the netlists, the layout after the ECO stage, the fill and both
+# GDS (make release-hashes writes them). runs/ keeps those of the earlier releases.
+RELEASE_HASHES = runs/jerez_chn_l6-$(RELEASE).sha256
 
 # Ending of this level's keys in signoff/pending and of its pictures in doc/
 LEVEL_SUFFIX := _l6
-
-# Hashes of the filled layout of revision 0x02 in the release of the fill that FILL_RELEASE names (1.4 or
-# 1.5): its DEF, the metal fill list and the GDS
-FILL_RELEASE_HASHES = runs/jerez_chn_l6-$(FILL_RELEASE).sha256

@@ -1,6 +1,7 @@
 # Landing checks and unit tests
 .PHONY: ci tools-check vectors-check unit unit-front unit-correlator unit-ring unit-top unit-levels unit-core-reset \
-	unit-status-counters unit-status-counters-bad floorplan-check release-compare release-compare-bad check-spares check-spares-bad
+	unit-status-counters unit-status-counters-bad floorplan-check release-compare release-compare-bad release-hashes \
+	check-spares check-spares-bad
 
 ci:
 	scripts/ci_checks.sh
@@ -154,26 +155,63 @@ check-spares-bad: eco
 include scripts/equiv.mk
 include flow/views.mk
 
-# The level's netlist and layout against the hashes of its release
+# The level's netlists, layout, fill and GDS against the hashes of its release, the base's rows
+# (release-compare) and the fill's (fill-release-compare, flow/fill.mk)
+RELEASE_BASE_FILES := synth.v 6_eco.def 6_eco.v 6_eco.gds
+RELEASE_FILL_FILES := filled/filled.def filled/fill_shapes.tsv filled/filled.gds
 
 release-compare: eco-gds
-	scripts/release_compare.sh $(DESIGN_DIR) $(RELEASE_HASHES)
+	scripts/release_compare.sh $(DESIGN_DIR) $(RELEASE_HASHES) $(RELEASE_BASE_FILES)
 
-# The comparison must fail on a netlist copy with one cell renamed and on a GDS copy with one byte changed
-release-compare-bad: eco-gds
-	@rm -rf $(DESIGN_DIR)/release_bad && mkdir -p $(DESIGN_DIR)/release_bad
-	@for name in synth.v 6_eco.def 6_eco.v; do ln -s $$(realpath $(DESIGN_DIR)/$$name) $(DESIGN_DIR)/release_bad/$$name; done
-	@rm $(DESIGN_DIR)/release_bad/synth.v
-	@sed '0,/^  sg13g2_/s/^  sg13g2_\(\w*\) /  sg13g2_\1 renamed_/' $(DESIGN_DIR)/synth.v > $(DESIGN_DIR)/release_bad/synth.v
-	@cp $(DESIGN_DIR)/6_eco.gds $(DESIGN_DIR)/release_bad/6_eco.gds
+# The hashes of the release from this build, once: the release's final run writes them, and every
+# later build is compared with them
+RELEASE_REVISION = $$(sed -n "s/.*METAL_REVISION = 8'h\([0-9A-Fa-f]*\);.*/\1/p" rtl/cfg_regs.sv)
+release_hashes_run = revision=$(RELEASE_REVISION); [ -n "$$revision" ] || { echo "FAIL release hashes: no METAL_REVISION in rtl/cfg_regs.sv"; exit 1; }; \
+	scripts/release_hashes.sh $(DESIGN_DIR) $(1) "Release $(RELEASE) of $(LEVEL) at revision 0x$$revision, the layout after the ECO stage and its fill" \
+	  $(RELEASE_BASE_FILES) $(RELEASE_FILL_FILES)
+
+release-hashes: eco-gds fill
+	@$(call release_hashes_run,$(RELEASE_HASHES))
+
+# On hashes written from this build into a folder of its own, the comparison must pass the build
+# and fail on a netlist copy with one cell renamed and on a GDS copy with one byte changed, on a
+# hashes file without a row that it names and on a missing one, and the writer must refuse to
+# write over a hashes file
+RELEASE_BAD_DIR = $(DESIGN_DIR)/release_bad
+RELEASE_BAD_HASHES = $(RELEASE_BAD_DIR)/hashes.sha256
+
+release-compare-bad: eco-gds fill
+	@rm -rf $(RELEASE_BAD_DIR) && mkdir -p $(RELEASE_BAD_DIR)/copy/filled
+	@( $(call release_hashes_run,$(RELEASE_BAD_HASHES)) ) > $(RELEASE_BAD_DIR)/write.log 2>&1 \
+	  || { cat $(RELEASE_BAD_DIR)/write.log; exit 1; }
+	@scripts/release_compare.sh $(DESIGN_DIR) $(RELEASE_BAD_HASHES) > $(RELEASE_BAD_DIR)/same.log 2>&1 \
+	  || { cat $(RELEASE_BAD_DIR)/same.log; echo "the release comparison failed the build that its hashes were written from" >&2; exit 1; }
+	@for name in $(filter-out synth.v 6_eco.gds,$(RELEASE_BASE_FILES)) $(RELEASE_FILL_FILES); do \
+	  ln -s $$(realpath $(DESIGN_DIR)/$$name) $(RELEASE_BAD_DIR)/copy/$$name; done
+	@sed '0,/^  sg13g2_/s/^  sg13g2_\(\w*\) /  sg13g2_\1 renamed_/' $(DESIGN_DIR)/synth.v > $(RELEASE_BAD_DIR)/copy/synth.v
+	@cp $(DESIGN_DIR)/6_eco.gds $(RELEASE_BAD_DIR)/copy/6_eco.gds
 	@python3 -c "import sys; f = open(sys.argv[1], 'r+b'); f.seek(-40, 2); b = f.read(1); f.seek(-40, 2); f.write(bytes([b[0] ^ 1]))" \
-	  $(DESIGN_DIR)/release_bad/6_eco.gds
-	@if scripts/release_compare.sh $(DESIGN_DIR)/release_bad $(RELEASE_HASHES) > $(DESIGN_DIR)/release_bad.log 2>&1; then \
+	  $(RELEASE_BAD_DIR)/copy/6_eco.gds
+	@if scripts/release_compare.sh $(RELEASE_BAD_DIR)/copy $(RELEASE_BAD_HASHES) > $(RELEASE_BAD_DIR)/changed.log 2>&1; then \
 	  echo "the release comparison passed a changed netlist and GDS" >&2; exit 1; \
 	fi
-	@grep -E '^DIFFERS (synth.v|6_eco.gds) ' $(DESIGN_DIR)/release_bad.log
-	@[ $$(grep -c -E '^DIFFERS (synth.v|6_eco.gds) ' $(DESIGN_DIR)/release_bad.log) -eq 2 ]
-	@rm -rf $(DESIGN_DIR)/release_bad
+	@grep -E '^DIFFERS (synth.v|6_eco.gds) ' $(RELEASE_BAD_DIR)/changed.log
+	@[ $$(grep -c -E '^DIFFERS ' $(RELEASE_BAD_DIR)/changed.log) -eq 2 ] \
+	  || { cat $(RELEASE_BAD_DIR)/changed.log; echo "the release comparison did not name exactly the two changed files" >&2; exit 1; }
+	@grep -v ' 6_eco\.v$$' $(RELEASE_BAD_HASHES) > $(RELEASE_BAD_DIR)/no_row.sha256
+	@if scripts/release_compare.sh $(DESIGN_DIR) $(RELEASE_BAD_DIR)/no_row.sha256 $(RELEASE_BASE_FILES) > $(RELEASE_BAD_DIR)/no_row.log 2>&1; then \
+	  echo "the release comparison passed a hashes file without the row of 6_eco.v" >&2; exit 1; \
+	fi
+	@grep '^FAIL 6_eco.v: no row in ' $(RELEASE_BAD_DIR)/no_row.log
+	@if scripts/release_compare.sh $(DESIGN_DIR) $(RELEASE_BAD_DIR)/missing.sha256 > $(RELEASE_BAD_DIR)/missing.log 2>&1; then \
+	  echo "the release comparison passed without a hashes file" >&2; exit 1; \
+	fi
+	@grep '^FAIL release compare: .* is missing' $(RELEASE_BAD_DIR)/missing.log
+	@if ( $(call release_hashes_run,$(RELEASE_BAD_HASHES)) ) > $(RELEASE_BAD_DIR)/again.log 2>&1; then \
+	  echo "the release hashes were written over an existing file" >&2; exit 1; \
+	fi
+	@grep '^FAIL release hashes: .* exists' $(RELEASE_BAD_DIR)/again.log
+	@rm -rf $(RELEASE_BAD_DIR)
 
 # Whole sign-off from a clean checkout, of every level or of those in SIGNOFF_LEVELS: release 1.4,
 # which is the fill of revision 0x02 on the rebuilt 1.2 base, release 1.3 (signoff-change), or the

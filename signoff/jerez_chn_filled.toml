@@ -1,27 +1,26 @@
-# Release 1.5 of jerez_chn: the revision 0x02 layout of release 1.3 with its fill, Metal2 to Metal4 filled
-# by shape, signed off with the kit's density rules
+# Release 2.0 of jerez_chn: the layout after the ECO stage with its fill, Metal2 to Metal4 filled by
+# shape, signed off with the kit's density rules
 include = ["signoff/jerez_chn.limits.toml", "signoff/implementation.toml"]
-design = "$change/src/design.json"
+design = "design.json"
 
 [vars]
 build = "build/jerez_chn"
-change = "$build/eco_rev02"
 filled = "$build/filled"
 
 [files]
-synth = "$change/synth/synth.v"
+synth = "$build/synth.v"
 def = "$filled/filled.def"
 gds = "$filled/filled.gds"
 
-# Fill alone is added to the signed-off layout of revision 0x02: the netlist, the cells and every
-# wire stay as they are
+# Fill alone is added to the layout after the ECO stage: the netlist, the cells and every wire stay
+# as they are
 [frozen]
-start = "$change/rev02.def"
+start = "$build/6_eco.def"
 keep = ["netlist", "base_layers", "ports", "pins", "pin_order", "outline"]
 
 # The frozen check compares the fill on each layer too and gathers all of it under one net, named
 # fill, so the fill itself is the one rerouted net; make fill-wires shows every signal and supply
-# net, cell and pin unchanged
+# net, cell and pin of the layout after the ECO stage unchanged
 [[goal]]
 figure = "nets_rerouted"
 max = 1

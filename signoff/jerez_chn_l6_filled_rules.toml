@@ -1,15 +1,14 @@
-# The kit's extra rules and its density rules on release 1.5 of jerez_chn_l6, the filled revision 0x02
-# layout, the decks alone
+# The kit's extra rules and its density rules on release 2.0 of jerez_chn_l6, the filled layout after the
+# ECO stage, the decks alone
 include = ["signoff/jerez_chn_l6.limits.toml", "signoff/implementation.toml"]
-design = "$change/src/design.json"
+design = "designs/jerez_chn_l6.json"
 
 [vars]
 build = "build/jerez_chn_l6"
-change = "$build/eco_rev02"
 filled = "$build/filled"
 
 [files]
-synth = "$change/synth/synth.v"
+synth = "$build/synth.v"
 def = "$filled/filled.def"
 gds = "$filled/filled.gds"
 
