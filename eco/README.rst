@@ -1,6 +1,8 @@
 Metal-only changes
 ==================
 
+These files run at commit f829a84 (release 1.5); the build and CI no longer use them.
+
 A metal-only change rewires the signed-off layout of a level and leaves its
 cells where they are, so that only the metal and via masks change. The base
 is the layout after the flow's ECO stage (``build/LEVEL/6_eco.odb``), which

@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # Metal-only change on the signed-off layout: the change's own edits, then the touched nets routed again
 
 source $::env(KIT_SETUP)

@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 """File list and design file of a patched copy of the RTL, testbench, model and vectors."""
 
 import argparse

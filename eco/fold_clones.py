@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 """Copy a flat netlist with each cloned register folded back: the clone's loads return to the
 register's output and the clone goes."""
 

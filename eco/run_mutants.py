@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 """Hand-written mutants of a change, each applied to a fresh copy of the patched copy and run against the test that must kill it."""
 
 import argparse

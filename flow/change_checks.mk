@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # The base's own checks on the layout of a metal-only change, included at the end of flow/eco.mk
 
 CHANGE_DB := $(CHANGE_DIR)/$(CHANGE).odb

@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # Mask comparison and hand-off views of a metal-only change, included at the end of flow/eco.mk
 
 .PHONY: $(CHANGE)-masks $(CHANGE)-masks-bad $(CHANGE)-views $(CHANGE)-views-check $(CHANGE)-views-check-bad

@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # Metal-only changes on the signed-off layout, included by the root Makefile after the layout
 # stages. A change lives in eco/CHANGE/ and is built in build/LEVEL/eco_CHANGE/, and its targets
 # carry its name (rehearsal, rehearsal-checks, rehearsal-signoff and so on).

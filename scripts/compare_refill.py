@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 """Compare a fill drawn again in a later change's boxes with the fill it replaced, shape for shape per
 layer, and give the density of every window that a box touches."""
 

@@ -1,4 +1,5 @@
 #!/usr/bin/env bash
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # The whole sign-off of one level's base layout, the procedure of release 1.2. Once the layout is
 # built, the sign-off command runs beside the project's own checks, which read only the layout.
 set -uo pipefail

@@ -1,4 +1,5 @@
 #!/usr/bin/env bash
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # The sign-off command on one level's layout and what follows from its results: the hand-off
 # views from its parasitics, and the metal-only change rehearsal on that layout
 set -uo pipefail

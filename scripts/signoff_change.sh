@@ -1,4 +1,5 @@
 #!/usr/bin/env bash
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # Release 1.3 of one level: the 1.2 base rebuilt and shown equal to its release, revision 0x02 on
 # it, and the whole sign-off of the changed layout beside the project's own checks of it
 set -uo pipefail

@@ -1,4 +1,5 @@
 #!/usr/bin/env bash
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # The whole sign-off command on a level's changed layout, with its record, and the change's
 # hand-off views from the parasitics of that run
 set -uo pipefail

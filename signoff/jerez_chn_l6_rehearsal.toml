@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # The rehearsal of a metal-only change on the layout of jerez_chn_l6, judged but not released
 include = ["signoff/jerez_chn_l6.limits.toml", "signoff/implementation.toml"]
 design = "$change/src/design.json"

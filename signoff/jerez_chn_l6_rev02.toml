@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # Revision 0x02 of jerez_chn_l6, a metal-only change on its release 1.2 layout, released as 1.3
 include = ["signoff/jerez_chn_l6.limits.toml", "signoff/implementation.toml"]
 design = "$change/src/design.json"

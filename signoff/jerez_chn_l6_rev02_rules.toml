@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # The kit's extra rules and its density rules on release 1.3 of jerez_chn_l6 (revision 0x02, unfilled),
 # before any fill: the files of the revision's own configuration, the decks alone
 include = ["signoff/jerez_chn_l6.limits.toml", "signoff/implementation.toml"]

@@ -1,6 +1,8 @@
 Rehearsal change list
 =====================
 
+These files run at commit f829a84 (release 1.5); the build and CI no longer use them.
+
 The rehearsal proves on both levels that the release 1.2 base can take a
 metal-only change. It is judged in sign-off and by our own checks, and it is
 not released. It makes three changes, and only the first one changes the

@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # Rehearsal: the revision step, a spare inverter pair in a control net and a spare flop as a
 # register's clone, all found by query on the base layout
 

@@ -1,6 +1,8 @@
 Revision 0x02 change list
 =========================
 
+These files run at commit f829a84 (release 1.5); the build and CI no longer use them.
+
 Revision 0x02 fixes two faults of the status counters on the release 1.2
 layout of each level, in metal alone (see the specification, section
 Revision 0x02). The patch ``change.patch`` holds the RTL and tests of the

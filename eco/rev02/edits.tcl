@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # Revision 0x02: the gap rule and the lost-count flags from spares, by the gate list that
 # eco/rev02/find_terms.py found in this level's base netlist, and the revision step
 

@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 """Search of a level's signed-off netlist for the nets that revision 0x02 takes, and the gates
 that it adds from the spares.
 

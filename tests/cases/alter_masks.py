@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 """Write the mask comparison's bad cases from a changed GDS, and a copy of the base that differs only in its dates."""
 
 import re

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 """Copy a DEF with one free spare flop's clock moved from its cluster's tie onto a clock leaf that a
 taken spare flop already filled, so that leaf passes the fanout limit of 8."""
 

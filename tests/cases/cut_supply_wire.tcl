@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # Edits for the change stage's bad case: one Metal1 rail shape of the ground net goes, which the
 # stage must refuse before it routes anything
 

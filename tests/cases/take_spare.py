@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 """Copy a DEF with one free spare inverter driving its cluster neighbour, a spare taken that no change names."""
 
 import re

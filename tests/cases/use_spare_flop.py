@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 """Copy a flat netlist with the output of one idle spare flop on a net of its own, as if it were in use."""
 
 import re

@@ -1,3 +1,4 @@
+# Runs at commit f829a84 (release 1.5); the build and CI no longer use it
 # Mutant, the test that must kill it, and a regular expression for the line of its failure
 gap_without_root_gate	bench counters	does not match response 5 050400000000
 gap_without_band2	bench counters	does not match response 26 05040001ffff
