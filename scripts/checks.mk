@@ -213,19 +213,13 @@ release-compare-bad: eco-gds fill
 	@grep '^FAIL release hashes: .* exists' $(RELEASE_BAD_DIR)/again.log
 	@rm -rf $(RELEASE_BAD_DIR)
 
-# Whole sign-off from a clean checkout, of every level or of those in SIGNOFF_LEVELS: release 1.4,
-# which is the fill of revision 0x02 on the rebuilt 1.2 base, release 1.3 (signoff-change), or the
-# base's own sign-off of release 1.2
-.PHONY: signoff signoff-change signoff-base
+# The whole sign-off of release 2.0 from a clean checkout, of every level or of those in
+# SIGNOFF_LEVELS: the layout, the base's own checks, the fill and its checks, the sign-off command
+# on the filled layout and its hand-off views
+.PHONY: signoff
 SIGNOFF_LEVELS ?= jerez_chn jerez_chn_l6
 signoff:
 	scripts/signoff_all.sh $(SIGNOFF_LEVELS)
-
-signoff-change:
-	SIGNOFF_PROCEDURE=signoff_change scripts/signoff_all.sh $(SIGNOFF_LEVELS)
-
-signoff-base:
-	SIGNOFF_PROCEDURE=signoff_base scripts/signoff_all.sh $(SIGNOFF_LEVELS)
 
 # A value of the selected level, for the scripts that run each level
 print-%:
