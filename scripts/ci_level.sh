@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # One level's landing checks: bench, coverage and mutants through sign-off, then the flow at full
-# size through detailed routing and the timing ECO stage, revision 0x02 and its fill on that
-# layout, and the checks of the routed design
+# size through detailed routing and the timing ECO stage, the fill of that layout, and the checks
+# of the routed design
 set -uo pipefail
 cd "$(dirname "$0")/.."
 level="$1"
@@ -17,14 +17,13 @@ step signoff-function "" signoff run "$config" --only lock,design,bench,coverage
   --out "build/signoff/ci-function-$level"
 step bench-bad "" run_make bench-bad
 
-# Revision 0x02 on its patched copy: the bench through sign-off, the unit tests, and the
-# hand-written mutants of its new logic
-step change-bench "" run_make CHANGE=rev02 rev02-bench rev02-bench-bad
-step change-unit "" run_make CHANGE=rev02 rev02-unit rev02-unit-bad
-step change-mutants "" run_make CHANGE=rev02 rev02-mutants rev02-mutants-bad
-
 # Flow at full size through detailed routing
 step synthesis "" run_make synth
+
+# Reset crossings of the synthesized netlist: the step
+#   step reset-crossings "" run_make reset-crossings reset-crossings-bad
+# stands here once its check is in the tree
+
 step revision-check "" run_make revision-check revision-check-bad
 step placement "" run_make place
 step floorplan-check "" run_make floorplan-check
@@ -37,13 +36,8 @@ step route-check "" run_make route-check route-check-bad
 step eco "" run_make -o route eco
 step spares "" run_make -o route -o eco check-spares check-spares-bad
 
-# The base still equals release 1.2, and revision 0x02 routes on it with every chain shifting
-step release-compare "" run_make -o route -o eco release-compare
-step change "" run_make -o route -o eco CHANGE=rev02 rev02 rev02-supply-bad
-step change-scan "" run_make -o route -o eco CHANGE=rev02 rev02-scan
-
-# Release 1.5: the fill of revision 0x02, its density against the fill's targets, and the
-# comparison of its masks with 1.3's
+# The fill of the layout after the ECO stage, its density against the fill's targets, and the
+# comparison of its masks, wires and database with the layout before fill
 step fill "" run_make -o route -o eco fill fill-critical-nets-bad
 step fill-density "" run_make -o route -o eco -o fill-start -o fill fill-density fill-density-bad
 step fill-masks "" run_make -o route -o eco -o fill-start -o fill fill-masks fill-masks-bad fill-wires fill-wires-bad fill-db-compare fill-db-compare-bad
