@@ -94,10 +94,16 @@ Running the flow
    * - ``views``
      - hand-off views and their check
      - ``jerez_chn/views/``
+   * - ``fill``
+     - metal fill of the ECO stage's layout
+     - ``jerez_chn/filled/filled.gds``, ``filled.odb``, ``filled.def``
+   * - ``fill-views``
+     - hand-off views of the filled layout
+     - ``jerez_chn/filled/views/``
    * - ``signoff``
-     - all of the above for each level in turn (``SIGNOFF_LEVELS``), then
-       the sign-off command and the project's own checks
-     - ``signoff/LEVEL/``, ``ci/signoff-LEVEL/*.log``
+     - the release procedure of every level in ``SIGNOFF_LEVELS``
+       (section *Release procedure*)
+     - ``signoff/LEVEL-filled/``, ``ci/signoff-LEVEL/*.log``
 
 Each target first builds the stages it depends on. ``make kit synth`` is the shortest
 useful run. It takes under a minute and, in the final run, ended with
@@ -578,9 +584,11 @@ that an earlier stage left in the database.
 
 After extraction with the kit's rules the stage writes the routed timing,
 and the layer RC correlation: each net's wire capacitance at global route
-and extracted goes to ``5_route.rc_nets.tsv``, and the median, the 95th
-percentile and the slack error go to the stage's summary, where the route
-check judges them.
+and extracted goes to ``5_route.rc_nets.tsv``, and the median and 95th
+percentile of the error's size, the slack error and the median of the
+signed error go to the stage's summary. The route check judges the first
+three, each on its own pending key, and prints the signed median as the
+layer table's offset.
 
 ECO
 ~~~
@@ -625,48 +633,42 @@ and writes one merged GDS (``6_eco.gds`` from ``make eco-gds``,
 layout, since a missing cell would otherwise come out empty without an
 error. The GDS has no metal fill.
 
-Metal-only changes
-~~~~~~~~~~~~~~~~~~
-
-A metal-only change runs on the layout of the ECO stage and adds, moves and
-resizes no cell, so that only the metal and via masks change. Its folder in
-``eco/`` holds the RTL and test patch, the change list and the edits of
-connections, and ``flow/eco.mk`` builds it into ``build/LEVEL/eco_NAME/``
-with its own checks and its own sign-off configuration. ``eco/README.rst``
-describes the structure and its targets. The rehearsal of release 1.2
-(``eco/rehearsal/``) is judged but not released.
-
 Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make views`` writes the views from ``6_eco.odb`` in one session for the
 layout views and one for each corner and mode, and then checks them. The
 views and their check are described in the *Jerez-CHN integration notes*.
-``make signoff`` passes the sign-off run's parasitics folder
-(``VIEWS_SPEF_DIR=build/signoff/jerez_chn/parasitics``), so each corner's
-Liberty and SPEF carry that corner's parasitics. Without it every corner
-gets one extraction with the kit's nominal rules. A named folder that
-lacks a corner's SPEF stops the views before any session starts.
+``VIEWS_SPEF_DIR`` may name a sign-off run's parasitics folder, so that
+each corner's Liberty and SPEF carry that corner's parasitics. Without it
+every corner gets one extraction with the kit's nominal rules. A named
+folder that lacks a corner's SPEF stops the views before any session
+starts (``make views-spef-bad``).
+
+The released views are those of the filled layout. ``make fill-views``
+writes them the same way from ``filled.odb`` and ``filled.gds`` with the
+base's scan chain list into ``build/LEVEL/filled/views/``, adds each
+corner's SPEF with grounded fill from ``make fill-timing``, and fails
+unless the LEF equals the one that the layout before fill gives.
+``make signoff`` passes it the parasitics of the filled layout's sign-off
+run (``FILL_SPEF_DIR=build/signoff/LEVEL-filled/parasitics``).
 
 Fill
 ~~~~
 
-Release 1.4 fills the layout of revision 0x02, and release 1.5 fills
-Metal2 to Metal4 of the same layout again by shape. ``FILL_RELEASE`` picks
-the fill: 1.5 by default, into ``build/LEVEL/filled/``, or 1.4, into
-``build/LEVEL/filled-1.4/``, where ``make FILL_RELEASE=1.4 fill
-fill-release-compare`` rebuilds the 1.4 fill equal to its hashes from the
-same script. ``make fill`` first runs the
-release comparison of revision 0x02 and stops unless its netlist, DEF and
-GDS equal the 1.3 hashes, so fill only ever lands on the released layout.
-``flow/fill.py`` then draws the fill in KLayout into the top cell of a copy
-of ``rev02.gds`` (``build/LEVEL/filled/filled.gds``), on datatype 22 of each
-layer, and lists the metal fill in ``fill_shapes.tsv``. ``flow/fill_db.tcl``
-puts that list into a copy of ``rev02.odb`` as fill objects and writes
-``filled.odb`` and ``filled.def``, so that the routing check of sign-off
-traces the same fill that the GDS holds. No marker or no-fill layer is
-drawn, no cell is added, and the same input gives the same bytes (``make
-fill-repeat`` runs the script twice and compares).
+The fill is drawn on the layout after the ECO stage, the base, with
+Metal2 to Metal4 filled by shape (the method of release 1.5) and the other
+layers with the kit's tile pattern. ``make fill`` first builds the base
+through ``make eco-gds`` and names the hashes of its DEF and GDS in its log
+(``make fill-start``). ``flow/fill.py`` then draws the fill in KLayout into
+the top cell of a copy of ``6_eco.gds`` (``build/LEVEL/filled/filled.gds``),
+on datatype 22 of each layer, and lists the metal fill in
+``fill_shapes.tsv``. ``flow/fill_db.tcl`` puts that list into a copy of
+``6_eco.odb`` as fill objects and writes ``filled.odb`` and ``filled.def``,
+so that the routing check of sign-off traces the same fill that the GDS
+holds. No marker or no-fill layer is drawn, no cell is added, and the same
+input gives the same bytes (``make fill-repeat`` runs the script twice and
+compares).
 
 ``make fill-db-compare`` (``scripts/compare_fill_db.py``) reads the
 ``FILLS`` section of ``filled.def`` and the datatype-22 boxes of the top
@@ -677,8 +679,7 @@ stands in the GDS alone). It reads the DEF that ``flow/fill_db.tcl``
 wrote from ``filled.odb`` in the same session, not the database itself.
 Its bad cases (``make fill-db-compare-bad``, ``tests/cases/alter_fill_db.py``)
 are a DEF fill box moved by 0.005 um, a fill line written as a polygon
-and a GDS without one Metal3 fill box. Both levels passed on the working
-build of release 1.4's files (924,682 and 1,039,833 boxes).
+and a GDS without one Metal3 fill box.
 
 The region of each layer comes from the database. The script takes the
 outline less each layer's fill-to-metal space (0.42 um on Metal1 to Metal5,
@@ -702,9 +703,9 @@ wires. A trial on ``jerez_chn_l6`` without the narrow tiles and without
 keep-outs gave Metal2 9.8% of the outline, against 15.1% in the final fill.
 Every tile lands on the 5 nm grid.
 
-The tiles of 1.4 left Metal2 and Metal3 below the kit's global minimum of
-35%, because most of the room between them stayed open. From 1.5, Metal2
-to Metal4 are filled by shape instead. The script takes the same room, less
+The tiles alone left Metal2 and Metal3 below the kit's global minimum of
+35% (release 1.4), because most of the room between them stayed open, so
+Metal2 to Metal4 are filled by shape. The script takes the same room, less
 1.0 um around TRANS, removes every part of it narrower than the fill width
 of 1.0 um, and cuts it by lanes on one grid fixed to the outline's lower
 left corner into pieces of at most 5 um a side. A piece that is not a
@@ -729,23 +730,21 @@ minimum so that a later change that clears fill around its wires keeps the
 minimum, and at most 57% and 72% on every metal layer, 3 points under the
 maximum. ``make fill-density`` judges the filled GDS against them and must
 fail on the layout before fill (``make fill-density-bad``). Metal1, Metal5,
-the top metals and Activ keep the tile pattern of 1.4, since they meet
-their limits with it.
+the top metals and Activ keep the tile pattern, since they meet their
+limits with it.
 
 ``make fill-room`` gives the room that can take fill per layer over the
 outline and in every window that came within 3 points of the window
 minimum with any fill, beside the density before fill, the most that any
 fill could reach (the density before fill plus the room) and the density
-with the 1.4 and 1.5 fill (``build/LEVEL/filled/fill_room.tsv``). The room
-reaches the targets over the outline and in each such window on both
-levels (release 1.5 record).
+with the fill (``build/LEVEL/filled/fill_room.tsv``).
 
 The keep-outs are the clock tree's nets (every net that the DEF marks
 ``USE CLOCK``) and the nets that ``make fill-critical-nets`` lists from the
-timing of ``rev02.odb``: every net of a path with less than 1.0 ns of setup
+timing of ``6_eco.odb``: every net of a path with less than 1.0 ns of setup
 slack at the slow corner or 0.13 ns of hold slack at the fast corner, in
-either mode. From 1.5 they also hold every net above 44% of its slew or
-capacitance limit without fill, in any mode at either corner, since the
+either mode, and every net above 44% of its slew or capacitance limit
+without fill, in any mode at either corner, since the
 grounded fill raised a net's wire capacitance by 124.1% at most on the
 derivative before they were kept clear, and 1 / 2.241 is 44.6%. The fill keeps 1.0 um from their wires on their own layer, and
 0.5 um from their footprint on the layers above and below. A first test
@@ -756,7 +755,7 @@ up to 0.51 ns of setup slack at the slow corner and 0.066 ns of hold slack
 at the fast one, on paths with far more slack, so the thresholds are twice
 those losses.
 
-From 1.5 the two clock nets that run from a block pin to their root buffer
+The two clock nets that run from a block pin to their root buffer
 (``clk`` and ``ring_clk``) keep 3.0 um from the fill on their own layer and
 2.0 um from their footprint above and below. With the net space alone, the
 slew at the root buffer of ``ring_clk`` on the derivative, whose port wire
@@ -771,28 +770,6 @@ corner, and of hold slack at the fast one, must be listed; a net left out
 of one table, every clock flag cleared and a row cut to three fields must
 be refused. A copy of the lister that read the first mode alone failed the
 first case.
-
-.. list-table:: Fill of release 1.4 (final make signoff on commit d546cc9)
-   :header-rows: 1
-
-   * - figure
-     - ``jerez_chn``
-     - ``jerez_chn_l6``
-   * - keep-out nets, of them clock
-     - 6,990, 6,372
-     - 5,873, 5,331
-   * - fill shapes, metal and Activ
-     - 1,039,833 and 15,461
-     - 924,682 and 14,405
-   * - fill area, share of the outline, Metal1 to Metal5
-     - 9.9, 14.9, 14.7, 19.9, 33.0%
-     - 10.0, 15.1, 15.2, 21.0, 34.3%
-   * - TopMetal1, TopMetal2, Activ
-     - 29.1, 25.6, 3.5%
-     - 29.6, 25.8, 3.7%
-   * - fill script time
-     - 3 min 45 s
-     - 3 min 12 s
 
 Fill checks
 ~~~~~~~~~~~
@@ -811,7 +788,7 @@ session loads one corner only, so that the clock latencies that the hold
 checks at the fast corner see are that corner's own. Each endpoint is
 judged on the worse of its two slacks, for setup and hold in every mode and
 corner, so setup at the slow corner counts the grounded fill and hold at the
-fast corner takes the worse of both. From 1.5 each session also reads the
+fast corner takes the worse of both. Each session also reads the
 timer's maximum slew and maximum capacitance checks at every pin, against
 the library's limits (the constraints set none of their own), into a limit
 table beside the endpoint table, and the check fails on any pin over its
@@ -834,43 +811,24 @@ more than its limit, naming that net, and refuse a limit table without a
 capacitance check (``make fill-timing-cap-bad``,
 ``tests/cases/overload_fill_net.py``). It must also see the check fail on a
 copy in which the largest net of the worst setup path carries 40 times its
-ground capacitance (20 times was enough for the fill of 1.4, not for the
-slack of 1.5), and stop on a copy of the filled database with
+ground capacitance (20 times was enough for the tiles of release 1.4, not
+for the fill by shape), and stop on a copy of the filled database with
 one more fill square laid on a wire of that path, which the extraction
 refuses as a short. ``make fill-clock-skew`` and ``make fill-clock-slew``
 run the skew and slew checks on the grounded copy, the skew beside that of
-the database before fill and the slew against 105% of its worst. ``make
-fill-masks`` compares the filled GDS with ``rev02.gds`` layer by layer and
+the database before fill and the slew against 105% of its worst. The slew
+check must fail on a copy of the base whose clock buffer with the most
+clock loads is swapped for ``sg13g2_buf_1``, with its worst slew on that
+buffer's net (``make fill-clock-slew-bad``). ``make
+fill-masks`` compares the filled GDS with ``6_eco.gds`` layer by layer and
 datatype by datatype: every cell and every drawn shape must be unchanged,
 and the only additions fill on datatype 22 of the fill layers in the top
 cell, inside the outline by each layer's space and outside the macros on
-their layers. ``make density`` measures each layer over the outline and in
-the density windows of the kit's deck (800 um, stepped by 400 um).
-
-.. list-table:: Fill checks of release 1.4 (final make signoff on commit d546cc9)
-   :header-rows: 1
-
-   * - figure
-     - ``jerez_chn``
-     - ``jerez_chn_l6``
-   * - capacitance of all nets, without and with grounded fill
-     - 1024.4 and 1143.4 pF
-     - 841.7 and 944.3 pF
-   * - gain of the median net and of the 95th percentile
-     - 6.4% and 24.8%
-     - 7.0% and 26.1%
-   * - worst setup slack, func, slow, without and with fill
-     - 1.107 and 0.998 ns
-     - 0.966 and 0.891 ns
-   * - worst hold slack, fast, without and with fill
-     - 0.096 and 0.100 ns
-     - 0.100 and 0.102 ns
-   * - clock skew and latest insertion, before and with fill
-     - 0.413 and 2.552, 0.403 and 2.583 ns
-     - 0.383 and 2.552, 0.377 and 2.592 ns
-   * - worst clock slew, before and with fill
-     - 0.2998 and 0.3057 ns
-     - 0.2369 and 0.2408 ns
+their layers. ``make fill-wires`` compares every cell, pin and wire of
+``filled.def`` with ``6_eco.def`` net by net, and must fail on a copy with
+one Metal3 segment moved. ``make density`` measures each layer over the
+outline and in the density windows of the kit's deck (800 um, stepped by
+400 um).
 
 Run records
 ~~~~~~~~~~~
@@ -910,7 +868,7 @@ figures:
    * - figure
      - route stage
      - ``make layer-rc-cross``
-   * - median of the error
+   * - median of the signed error
      - -0.7%
      - -0.6%
    * - 95th percentile of the error's size
@@ -929,6 +887,100 @@ gives 0.03 to 0.04 ns more slack than the route stage's session with all
 four, at global route and routed alike, because the port paths count
 from another clock arrival. The worst slack, at the slow corner, is not
 affected.
+
+Release procedure
+-----------------
+
+``make signoff`` is the procedure of release 2.0. After the shared kit
+set-up it runs ``scripts/signoff_level.sh`` for each level of
+``SIGNOFF_LEVELS`` (both by default), the levels side by side with four
+layout threads each, and writes each step's log to
+``build/ci/signoff-LEVEL/``. A level's steps come in this order:
+
+#. the layout from the checkout to the GDS after the ECO stage (``make
+   eco-gds``). A failure here ends the level.
+#. the base's own checks: the revision ties of the netlist, the
+   floorplan, the route check with the layer RC figures, the stage
+   margins, the spares, the equivalence of ``6_eco.v`` with the RTL, the
+   scan shift and the four-state reset of ``6_eco.v``, the mutant proofs,
+   clock skew, idle power, layer RC (with ``jerez_chn``'s table on the
+   derivative's route beside it) and TopMetal2 spacing, each with its bad
+   cases,
+#. the base against the release hashes (``make release-compare``),
+#. the fill, drawn twice to show the same bytes, with the keep-out
+   lister's cases. A failure here ends the level.
+#. the checks of the filled layout: the fill against the release hashes
+   with the comparison's own bad cases, the mask, wire and database
+   comparisons, the room and the density against the fill's targets,
+   timing with fill, clock skew and slew with fill and TopMetal2 spacing
+   on the filled DEF and GDS, each with its bad cases,
+#. the whole sign-off command on the filled layout with the density rules
+   and its record (``make fill-signoff``, ``signoff/LEVEL_filled.toml``,
+   into ``build/signoff/LEVEL-filled/``), one level at a time under a lock,
+#. the hand-off views of the filled layout from that run's parasitics, and
+   the worst paths from its timing reports.
+
+A step whose key stands in ``signoff/pending`` is shown as open, and so is a
+step that passes while its own figures' misses are listed, as the route
+check and layer RC do with ``layer_rc_median``, ``layer_rc_p95`` and
+``layer_rc_slack``. The run ends with each level's count of passed and
+failed steps, its time and the peak of the memory in use. ``make signoff
+SIGNOFF_LEVELS=jerez_chn_l6`` runs one level.
+
+Release hashes
+~~~~~~~~~~~~~~
+
+``runs/LEVEL-2.0.sha256`` holds the hashes of release 2.0 of a level:
+``synth.v``, ``6_eco.def``, ``6_eco.v`` and ``6_eco.gds`` of the base, and
+``filled/filled.def``, ``filled/fill_shapes.tsv`` and ``filled/filled.gds``
+of the fill, each GDS with the dates of its records set to zero. ``make
+release-compare`` compares a build with the base's rows and ``make
+fill-release-compare`` with the fill's, and both fail while the file is
+missing. ``make release-hashes LEVEL=...`` writes the file once from a
+build, with a first line that names the script, the build folder and the
+commit, and refuses to write over it, so the release's final run writes
+them and every later build is compared with them. ``make
+release-compare-bad`` writes hashes of the build into a folder of its own,
+and must see the comparison pass the build and fail on a netlist copy with
+one cell renamed, on a GDS copy with one byte changed, on a hashes file
+without one row and on a missing one, and the writer refuse a file that
+exists.
+
+Landing checks
+~~~~~~~~~~~~~~
+
+``make ci`` (``scripts/ci_checks.sh``, which ``.ci/run`` calls) runs the
+kit set-up, the model's self-check, each level's vectors against their
+generator and the unit tests, the core reset and status counter tests at
+both levels among them. It then runs side by side the mutant proofs
+(``scripts/ci_formal.sh``) and each level's chain (``scripts/ci_level.sh``):
+the bench, coverage and mutants through sign-off, the bench against a
+wrong metal revision, synthesis with the revision check, placement with the
+floorplan check and the early sign-off run, routing with the route check,
+the ECO stage with the spare check, the fill of the ECO stage's layout with
+the keep-out lister's cases, its density and its mask, wire and database
+comparisons, the equivalence of the routed netlist and the scan and reset
+simulations, each with its bad cases. Each chain takes four layout threads
+and four sign-off jobs, and the run closes with a count of passed and
+failed checks.
+
+Releases before 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 was the base built from ``rtl/`` at revision 0x01, release 1.3
+revision 0x02 applied to it as a metal-only change, and releases 1.4 and
+1.5 the fill of that changed layout. Their procedures run at commit
+f829a84 (release 1.5): the metal-only change and its rehearsal (``eco/``,
+``flow/eco.mk``, ``flow/change_checks.mk``, ``flow/change_views.mk`` and the
+``rev02`` and ``rehearsal`` configurations in ``signoff/``), the tile fill of
+1.4 (``FILL_RELEASE=1.4``), the later change's clearing and redrawing of the
+fill (``make fill-refill``, ``eco/fill_boxes.py``,
+``scripts/compare_refill.py``, and the ``--refill-boxes`` option that
+``flow/fill.py`` still takes), and the procedures of releases 1.2 and 1.3
+(``scripts/signoff_base*.sh``, ``scripts/signoff_change*.sh``). Those files
+stay in the tree, each marked so at its top, and neither the Makefile nor CI
+uses them. The hashes of releases 1.0 to 1.5 stay in ``runs/`` for those
+procedures.
 
 Sizes and margins
 -----------------
@@ -1098,63 +1150,17 @@ figures and thread counts replace these.
    * - ``make signoff`` in all
      - 63 min 31 s
 
-In the final run of release 1.1 (commit d917666, both levels in one
-``make signoff``), ``jerez_chn`` took 300 s of layout, 1,656 s of the
-sign-off command and 3,457 s in all, and ``jerez_chn_l6`` 262 s, 1,287 s
-and 2,994 s, with the same thread counts. The whole ``make signoff`` took
-107 min 32 s. The landing checks of both levels, side by side, took
-1,315 s (release record). The final run of eb33bcc was repeated there in
-effect: the level flow rebuilt ``jerez_chn`` to the same synthesized
-netlist, ECO layout and GDS (``make release-compare``).
-
-In the final run of release 1.2 (commit a59d392) both levels ran side by
-side, each with four layout threads and the sign-off command at six jobs,
-and within each level the command ran beside the project's own checks.
-``jerez_chn`` took 240 s of layout and 2,266 s of the sign-off command,
-``jerez_chn_l6`` 222 s and 1,883 s, and each level's rehearsal of a
-metal-only change took about 11 minutes for the change and its checks and
-32 minutes for its sign-off. The whole ``make signoff`` took 78 min 57 s.
-With a release run started beside it, the machine's 47 GB ran out and the
-kernel stopped the largest sign-off process twice (release record), so a
-release run should wait for ``make signoff`` to end. The run rebuilt
-both levels to the synthesized netlists and ECO layouts of the earlier run
-on b02d5a8, byte for byte.
-
-In the final run of release 1.3 (commit 9fdec06) ``make signoff`` built
-revision 0x02 on each rebuilt base. ``jerez_chn`` took 291 s of layout,
-30 s for the comparison with release 1.2 and 135 s for the change stage,
-its GDS and the patched synthesis, and ``jerez_chn_l6`` 266 s, 26 s and
-105 s. The sign-off command on the changed layout took 2,248 s on the
-derivative. The command's main process held up to 12.8 GB on each level
-(from ``ps`` during the run), so with both levels' commands and their own
-checks side by side the machine ran out of memory and the kernel stopped ``jerez_chn``'s command
-(release 1.3 record). It ran again once the derivative's had ended, and
-took 2,473 s. The whole ``make signoff`` took 47 min 45 s before that rerun.
-On a machine of this size the two levels' sign-off commands on a change
-should not run side by side with ``-j 6``.
-
-In the final run of release 1.4 (commit d546cc9) ``make signoff`` filled
-revision 0x02 on each rebuilt base. The fill step (keep-out list, fill,
-database and the second fill) took 478 s on ``jerez_chn`` and 404 s on the
-derivative, the mask and wire comparisons with their bad cases 158 s and
-148 s, timing with fill about a minute and the clock checks with fill two
-to three minutes. The sign-off command with the density rules took 32 min
-21 s on each filled layout, the two levels' commands one after the other,
-with the main process at up to 17.2 GB. Revision 0x02's own checks took 29
-to 44 minutes beside the other level's command. The whole ``make signoff``
-took 101 min 40 s, with the memory in use at up to 43.9 of 48.3 GB while an
-extra-rules run shared the machine. The kit's extra rules on a filled
-layout (``make fill-rules``) take 48 to 65 minutes, most of it in one
-front-end part on one core, and stay out of ``make signoff``.
-
-In the final run of release 1.5 (commit b8b7c44, 146 minutes, with the
-extra-rules runs on the same machine from its 20th minute) the fill step
-took 676 s on ``jerez_chn`` and 544 s on the derivative, the 1.4 fill drawn
-again 464 s and 377 s, the mask, wire and database comparisons 293 s and
-268 s, the room and density 339 s each, the later change's clear and
-redraw 322 s, timing with fill 254 s and 218 s and the clock checks 388 s
-and 265 s. The sign-off command took 46 min 57 s (17.3 GB) and 44 min 35 s
-(15.1 GB). The memory in use reached 44.8 of 48.3 GB.
+The final runs of releases 1.1 to 1.5 ran the procedures of their
+releases, and their run records in ``runs/`` give their times. Two of their
+findings shape the procedure of release 2.0. The sign-off command on a
+filled layout took 45 to 47 minutes a level in release 1.5, with its main
+process at up to 17.3 GB, and the fill step (keep-out list, fill, database
+and the second fill) 9 to 11 minutes. Two levels' commands side by side ran
+the 47 GB machine out of memory in releases 1.2 and 1.3, and so did a
+release run started beside ``make signoff``, so the commands take turns and
+a release run waits for ``make signoff`` to end. The kit's extra rules on a
+filled layout (``make fill-rules``) took 48 to 75 minutes a level, most of
+it in one front-end part on one core, and stay out of ``make signoff``.
 
 The earlier sign-off run on commit 06d9dde was repeated on this machine
 from a fresh clone, with the kit set-up and synthesis already built. It
