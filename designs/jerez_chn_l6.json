@@ -74,7 +74,8 @@
       "+test=resets",
       "+test=handshake",
       "+test=registers",
-      "+test=scanmode"
+      "+test=scanmode",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps",
     "defines": [
