@@ -78,7 +78,8 @@
       "+test=dormant",
       "+test=reload",
       "+test=wrap",
-      "+test=scanmode"
+      "+test=scanmode",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },
