@@ -17,12 +17,14 @@ step signoff-function "" signoff run "$config" --only lock,design,bench,coverage
   --out "build/signoff/ci-function-$level"
 step bench-bad "" run_make bench-bad
 
+# The runs of the band disable, reset and long-sweep repairs must fail on the RTL without them
+step bench-repairs-bad "" run_make bench-repairs-bad
+
 # Flow at full size through detailed routing
 step synthesis "" run_make synth
 
-# Reset crossings of the synthesized netlist: the step
-#   step reset-crossings "" run_make reset-crossings reset-crossings-bad
-# stands here once its check is in the tree
+# Resets of one domain at the other domain's handshake, in the synthesized netlist
+step reset-crossings "" run_make reset-crossings reset-crossings-bad
 
 step revision-check "" run_make revision-check revision-check-bad
 step placement "" run_make place
