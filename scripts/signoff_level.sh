@@ -35,6 +35,8 @@ step route-check "" run_make route-check route-check-bad
 step stage-margins "stage_margins$suffix" run_make stage-margins stage-margins-bad
 step spares "" run_make check-spares check-spares-bad
 step equivalence "" run_make equiv-final equiv-final-bad EQUIV_STAGE=eco
+step reset-crossings "" run_make reset-crossings reset-crossings-bad CROSSINGS_NETLIST="build/$level/6_eco.v"
+step bench-repairs-bad "" run_make bench-repairs-bad
 
 # Scan chains and the four-state reset
 step scan-shift "" run_make scan-check STAGE=eco
