@@ -45,7 +45,7 @@ def reconnect(text, match, pin, net):
 
 
 def add_cell(text, wire, cell):
-    declaration = re.search(r"^  wire ", text, re.M)
+    declaration = re.search(r"^\s*wire ", text, re.M)
     end = text.rfind("endmodule")
     if not declaration or end < 0:
         sys.exit("the netlist has no wire declaration or no endmodule")
