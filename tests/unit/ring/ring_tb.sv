@@ -817,9 +817,10 @@ module ring_tb;
     gap_inc = 1'b0;
     drop_inc = 1'b0;
     late_add = 2'd0;
-    check_reg(ADDR_GAP_COUNT, 32'h0000_FFFF);
-    check_reg(ADDR_DROP_COUNT, 32'h0000_FFFF);
-    check_reg(ADDR_LATE_COUNT, 32'h0000_FFFF);
+    // Each counter has passed 65535, so it holds there with its lost-count flag in bit 16
+    check_reg(ADDR_GAP_COUNT, 32'h0001_FFFF);
+    check_reg(ADDR_DROP_COUNT, 32'h0001_FFFF);
+    check_reg(ADDR_LATE_COUNT, 32'h0001_FFFF);
     write_reg(ADDR_GAP_COUNT, 32'h1234);
     write_reg(ADDR_LATE_COUNT, 32'h0);
     write_reg(ADDR_DROP_COUNT, 32'hFFFF_FFFF);
