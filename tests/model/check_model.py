@@ -2,6 +2,7 @@
 """Hand-computed cases for the reference model."""
 
 import os
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -70,9 +71,14 @@ expect("crossfade Q", model.blend(-7, 2, 0, 11, 10, 20, 2), -5)
 expect("before the fade", model.blend(1000, -1000, 0, 9, 10, 20, 2), 1000)
 expect("between the fades", model.blend(1000, -1000, 0, 14, 10, 20, 2), -1000)
 
-# ID read through the ring, at both levels
+# ID read through the ring, at both levels, against the metal revision of the testbench's header
 # A frame starting at ring edge 6 toggles its request at ring edge 54 (2721 ns).
 # The first clk edge after it is 340 (2724 ns), so the core executes at edge 342.
+header = open(os.path.join(ROOT, "tb", "metal_revision.svh")).read()
+match = re.search(r"`define METAL_REVISION 8'h([0-9A-Fa-f]{2})", header)
+if not match:
+    sys.exit("FAIL tb/metal_revision.svh sets no METAL_REVISION")
+revision = int(match.group(1), 16)
 for lanes in (6, 8):
     stimulus = model.Stimulus(1200)
     for edge in range(1200):
@@ -81,10 +87,10 @@ for lanes in (6, 8):
     stimulus.frames = [(6, model.make_frame(0, model.OP_READ, 0, model.ID, 0))]
     result = model.JerezModel(lanes=lanes).run(stimulus)
     expect("execution edge, %d lanes" % lanes, result.outcomes[0].exec_edge, 342)
-    response = model.make_frame(0, model.OP_READ, model.DONE, model.ID, 0x4A430100 + lanes)
+    response = model.make_frame(0, model.OP_READ, model.DONE, model.ID, 0x4A430000 + (revision << 8) + lanes)
     expect("ID response, %d lanes" % lanes, hex(result.responses[0].frame), hex(response))
     identification = result.responses[0].frame & model.MASK32
-    expect("ID metal revision, %d lanes" % lanes, identification >> 8 & 0xFF, 0x01)
+    expect("ID metal revision, %d lanes" % lanes, identification >> 8 & 0xFF, revision)
     expect("ID lane count, %d lanes" % lanes, identification & 0xFF, lanes)
 
 # LANE_MAP width
