@@ -37,6 +37,7 @@ module status_counters_tb #(
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
   logic cmd_req_toggle = 1'b0;
   logic [1:0] cmd_op = '0;
   logic [7:0] cmd_addr = '0;
@@ -79,6 +80,7 @@ module status_counters_tb #(
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .word_rst_n     (rst_n | ring_rst_n),
     .ring_in_reset  (1'b0),
     .cmd_req_toggle (cmd_req_toggle),
     .cmd_op         (cmd_op),
@@ -260,7 +262,10 @@ module status_counters_tb #(
 
   initial begin
     logic [31:0] expected [4];
+    // The ring domain leaves reset with the first core reset and stays out, so a later core
+    // reset alone keeps the response word, as in the top
     reset_core();
+    ring_rst_n = 1'b1;
     check_read(ADDR_ID, ID_VALUE, "ID");
 
     // LATE_COUNT adds up to 3 at once: 65535 + 1, 65535 + 2, 65534 + 2, 65533 + 3 and
