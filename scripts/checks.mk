@@ -184,3 +184,4 @@ revision-check-bad: synth
 	done
 
 include scripts/crossings.mk
+include scripts/mutants.mk
