@@ -322,3 +322,4 @@ revision-check-bad: synth
 	done
 
 include scripts/crossings.mk
+include scripts/mutants.mk
