@@ -20,6 +20,9 @@ step bench-bad "" run_make bench-bad
 # The runs of the band disable, reset and long-sweep repairs must fail on the RTL without them
 step bench-repairs-bad "" run_make bench-repairs-bad
 
+# Hand-written mutants of the status counters, the gap rule, the revision and the core reset
+step counter-mutants "" run_make counter-mutants counter-mutants-bad
+
 # Flow at full size through detailed routing
 step synthesis "" run_make synth
 
