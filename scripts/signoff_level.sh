@@ -37,6 +37,7 @@ step spares "" run_make check-spares check-spares-bad
 step equivalence "" run_make equiv-final equiv-final-bad EQUIV_STAGE=eco
 step reset-crossings "" run_make reset-crossings reset-crossings-bad CROSSINGS_NETLIST="build/$level/6_eco.v"
 step bench-repairs-bad "" run_make bench-repairs-bad
+step counter-mutants "" run_make counter-mutants counter-mutants-bad
 
 # Scan chains and the four-state reset
 step scan-shift "" run_make scan-check STAGE=eco
