@@ -962,7 +962,10 @@ the keep-out lister's cases, its density and its mask, wire and database
 comparisons, the equivalence of the routed netlist and the scan and reset
 simulations, each with its bad cases. Each chain takes four layout threads
 and four sign-off jobs, and the run closes with a count of passed and
-failed checks.
+failed checks. Alone, with an empty ``HOME`` and the kit set-up built, the
+derivative's chain took 24 minutes from a clean build of the level on
+commit 1ae4db3, 8 of them in the bench, coverage and mutants through
+sign-off and 8 in the fill and its checks.
 
 Releases before 2.0
 ~~~~~~~~~~~~~~~~~~~
