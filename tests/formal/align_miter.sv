@@ -40,6 +40,16 @@ module align_miter (
     .read_issued (read_issued[1]), .busy (busy[1])
   );
 
+`ifdef CELL_ZERO_AT_READ_START
+  // Read schedule, assumed and not proved here: a read sweep reads its cell 0 at its own
+  // start edge, so a strobe of cell 0 always comes with read_start
+  always @* begin
+    if (read_strobe && read_cell == 16'd0) begin
+      assume (read_start);
+    end
+  end
+`endif
+
   always_comb begin
     assert (out_i[0] == out_i[1]);
     assert (out_q[0] == out_q[1]);

@@ -8,6 +8,7 @@ FORMAL_LEVEL = --lanes $(LANES) $(foreach name,$(RTL_DEFINES),--define $(name))
 # sby file, its task and the mutant, one proof each. Every job runs abc pdr with aigsmt z3,
 # because the installed Yices can pass a false property on a wide sum.
 FORMAL_PROOFS := align:read_unreset:align_read_unreset \
+	align:freeze_inverted:align_freeze_inverted \
 	table:write_through:table_write_through \
 	lane:write_through:replica_write_through \
 	lane:idle_read:replica_idle_read \
@@ -15,6 +16,7 @@ FORMAL_PROOFS := align:read_unreset:align_read_unreset \
 
 # The same proofs against mutants that the bench catches at eight lanes, each of which must fail
 FORMAL_BAD := align:push_stuck:align_push_stuck \
+	align:selected_inverted:align_selected_inverted \
 	table:grant_inverted:table_grant_inverted \
 	lane:frame_unread:replica_frame_unread \
 	regs:refused_kept:refused_data_kept

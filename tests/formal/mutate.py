@@ -33,12 +33,13 @@ def assigned_register(line):
     return match.group(1) if match else None
 
 
-def drop_reset(text, register, where):
-    """Take one register out of its asynchronous reset.
+def split_register(text, register, where):
+    """Give one register its own copy of the reset block that assigns it.
 
-    The register keeps the same next-state logic in a copy of its block whose
-    reset branch can never be taken, so it loads that logic at every clock
-    edge, also while the reset is asserted.
+    The copy keeps the block's conditions and only that register's assignments, and the
+    original block keeps the others, so an edit to the copy changes that register alone.
+    Returns the text before the block, the block without the register, its copy, the
+    clock and reset names, and the text after the block.
     """
     reset_line = re.compile(rf"^\s*{register}\s*<=\s*[^;]*;\s*$", re.M)
     blocks = []
@@ -49,7 +50,6 @@ def drop_reset(text, register, where):
     if len(blocks) != 1:
         raise MutationError(f"{where}: {register} is assigned in {len(blocks)} reset blocks")
     header, end = blocks[0]
-    clock, reset = header.group(1), header.group(2)
     block = text[header.start():end]
     lines = block.split("\n")
     for line in lines:
@@ -57,17 +57,35 @@ def drop_reset(text, register, where):
             raise MutationError(f"{where}: cannot read the assignment {line.strip()!r}")
     kept = [line for line in lines if assigned_register(line) != register]
     split = [line for line in lines if assigned_register(line) in (None, register)]
-    unreset = "\n".join(split)
-    unreset = unreset.replace(f"posedge {clock} or negedge {reset}", f"posedge {clock}", 1)
-    unreset = replace_once(unreset, rf"if \(!{reset}\)", "if (1'b0)", where)
-    return text[:header.start()] + "\n".join(kept) + "\n\n  " + unreset + text[end:]
+    return (text[:header.start()], "\n".join(kept), "\n".join(split),
+            header.group(1), header.group(2), text[end:])
+
+
+def drop_reset(text, register, where):
+    """Take one register out of its asynchronous reset.
+
+    The register keeps the same next-state logic in its own copy of the block, whose
+    reset branch can never be taken, so it loads that logic at every clock edge, also
+    while the reset is asserted.
+    """
+    before, kept, split, clock, reset, after = split_register(text, register, where)
+    split = split.replace(f"posedge {clock} or negedge {reset}", f"posedge {clock}", 1)
+    split = replace_once(split, rf"if \(!{reset}\)", "if (1'b0)", where)
+    return before + kept + "\n\n  " + split + after
+
+
+def edit_register(text, register, pattern, replacement, where):
+    """Edit the logic of one register alone, in its own copy of its reset block."""
+    before, kept, split, _, _, after = split_register(text, register, where)
+    split = replace_once(split, pattern, replacement, where)
+    return before + kept + "\n\n  " + split + after
 
 
 # Edits are found by their text, so they follow edits elsewhere in the file. Modules are
 # listed from the proof's unit down to the mutated one, and each is written as NAME_mutant.
 MUTANTS = {
     "replica_write_through": {
-        "survivors": "15 and 101 of jerez_chn, 15 and 102 of jerez_chn_l6",
+        "survivors": "15 and 98 of jerez_chn, 15 and 100 of jerez_chn_l6",
         "unit": "corr_lane",
         "modules": [
             ("corr_lane", "rtl/corr_lane.sv", []),
@@ -85,7 +103,7 @@ MUTANTS = {
         ],
     },
     "replica_idle_read": {
-        "survivors": "103 of jerez_chn, 95 of jerez_chn_l6",
+        "survivors": "100 of jerez_chn, 93 of jerez_chn_l6",
         "unit": "corr_lane",
         "modules": [
             ("corr_lane", "rtl/corr_lane.sv",
@@ -94,14 +112,23 @@ MUTANTS = {
         ],
     },
     "align_read_unreset": {
-        "survivors": "98 of jerez_chn, 99 of jerez_chn_l6",
+        "survivors": "96 of jerez_chn, 98 of jerez_chn_l6",
         "unit": "align_buffer",
         "modules": [
             ("align_buffer", "rtl/align_buffer.sv", [("drop_reset", "read_enable_q")]),
         ],
     },
+    "align_freeze_inverted": {
+        "survivors": "109 of jerez_chn, 110 of jerez_chn_l6",
+        "unit": "align_buffer",
+        "modules": [
+            ("align_buffer", "rtl/align_buffer.sv",
+             [(("frozen_missing_first", r"end else if \(sweep_start & read_live\) begin"),
+               "end else if (!(sweep_start & read_live)) begin")]),
+        ],
+    },
     "access_busy_inverted": {
-        "survivors": "109 at both levels",
+        "survivors": "106 of jerez_chn, 107 of jerez_chn_l6",
         "unit": "cfg_regs",
         "modules": [
             ("cfg_regs", "rtl/cfg_regs.sv",
@@ -111,14 +138,23 @@ MUTANTS = {
     },
     # Caught by the bench, for the bad cases: each proof must fail on one of these
     "align_push_stuck": {
-        "survivors": "none, 1 of the eight-lane draw is caught by run resets",
+        "survivors": "none, 1 at both levels, caught by run resets",
         "unit": "align_buffer",
         "modules": [
             ("align_buffer", "rtl/align_buffer.sv", [(r"if \(push\) begin", "if (1'b1) begin")]),
         ],
     },
+    "align_selected_inverted": {
+        "survivors": "none, 24 at both levels, caught by run registers at eight lanes and run resets at six",
+        "unit": "align_buffer",
+        "modules": [
+            ("align_buffer", "rtl/align_buffer.sv",
+             [(r"assign selected_now = read_start \? read_select : selected;",
+               "assign selected_now = read_start ? read_select : ~selected;")]),
+        ],
+    },
     "replica_frame_unread": {
-        "survivors": "none, 6 of the eight-lane draw is caught by run stalls",
+        "survivors": "none, 6 of jerez_chn and 5 of jerez_chn_l6, caught by run stalls",
         "unit": "corr_lane",
         "modules": [
             ("corr_lane", "rtl/corr_lane.sv",
@@ -127,7 +163,7 @@ MUTANTS = {
         ],
     },
     "table_grant_inverted": {
-        "survivors": "none, 96 of the eight-lane draw is caught by run registers",
+        "survivors": "none, 94 of jerez_chn (caught by run registers) and 95 of jerez_chn_l6 (run resets)",
         "unit": "eq_table",
         "modules": [
             ("eq_table", "rtl/eq_table.sv",
@@ -136,7 +172,7 @@ MUTANTS = {
         ],
     },
     "refused_data_kept": {
-        "survivors": "none, 95 of the eight-lane draw is caught by run registers",
+        "survivors": "none, 93 of jerez_chn and 94 of jerez_chn_l6, caught by run registers",
         "unit": "cfg_regs",
         "modules": [
             ("cfg_regs", "rtl/cfg_regs.sv",
@@ -210,6 +246,9 @@ def mutate(name, root):
         for pattern, replacement in edits:
             if pattern == "drop_reset":
                 text = drop_reset(text, replacement, where)
+            elif isinstance(pattern, tuple):
+                register, condition = pattern
+                text = edit_register(text, register, condition, replacement, where)
             else:
                 text = replace_once(text, pattern, replacement, where)
         text = replace_once(text, rf"^module {module}\b", f"module {module}_mutant", where)
