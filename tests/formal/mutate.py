@@ -191,6 +191,9 @@ UNITS = {
     "cfg_regs": ("regs_miter", []),
 }
 
+# Per unit: the module as the first entry of a mutant lists it, with its file
+MUTANTS_BY_UNIT = {spec["unit"]: spec["modules"][0] for spec in MUTANTS.values()}
+
 PAIR_PINS = [("CLK", "clk"), ("MEN", "men"), ("WEN", "wen"), ("REN", "ren"), ("ADDR", "addr"),
              ("DIN", "din"), ("BM", "bm"), ("DOUT", "dout")]
 
@@ -226,6 +229,27 @@ def proof_top(unit, root, lanes):
         lines.append("  );")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
+
+
+def unit_ports(root, name):
+    """Port names of the unit's module, in the order of its header."""
+    _, file, _ = MUTANTS_BY_UNIT[name]
+    text = module_text(root / file, name)
+    header = text[:text.index(");")]
+    return re.findall(r"^\s*(?:input|output|inout)\s+(?:logic\s*)?(?:signed\s*)?(?:\[[^\]]*\]\s*)*(\w+)", header, re.M)
+
+
+def check_miter(unit, root):
+    """Every port of the unit must be connected on both copies in its miter.
+
+    The RTL reader leaves a port that a miter omits undriven, and the proof then gives
+    each copy its own free value there, so a port added to the unit must reach its miter.
+    """
+    miter, _ = UNITS[unit]
+    source = (root / "tests/formal" / f"{miter}.sv").read_text()
+    missing = [port for port in unit_ports(root, unit) if len(re.findall(rf"\.{port}\b", source)) < 2]
+    if missing:
+        raise MutationError(f"{miter}.sv: ports of {unit} not connected on both copies: {', '.join(missing)}")
 
 
 def module_text(path, name):
@@ -271,6 +295,7 @@ def main():
                         help="folder for mutant.sv, proof.sv and level.f")
     arguments = parser.parse_args()
     try:
+        check_miter(MUTANTS[arguments.mutant]["unit"], arguments.root)
         text = mutate(arguments.mutant, arguments.root)
         top = proof_top(MUTANTS[arguments.mutant]["unit"], arguments.root, arguments.lanes)
     except MutationError as error:

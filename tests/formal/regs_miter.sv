@@ -6,6 +6,7 @@ module regs_miter #(
 ) (
   input logic        clk,
   input logic        rst_n,
+  input logic        word_rst_n,
   input logic        ring_in_reset,
   input logic        cmd_req_toggle,
   input logic [1:0]  cmd_op,
@@ -49,7 +50,7 @@ module regs_miter #(
   logic [47:0] tab_wdata [2];
 
   cfg_regs u_original (
-    .clk, .rst_n, .ring_in_reset, .cmd_req_toggle, .cmd_op, .cmd_addr, .cmd_wdata, .load,
+    .clk, .rst_n, .word_rst_n, .ring_in_reset, .cmd_req_toggle, .cmd_op, .cmd_addr, .cmd_wdata, .load,
     .gap_inc, .drop_inc, .late_add, .rep_done, .rep_refused, .rep_rdata, .tab_done, .tab_rdata,
     .cmd_ack_toggle (cmd_ack_toggle[0]),
     .rsp_status (rsp_status[0]),
@@ -79,7 +80,7 @@ module regs_miter #(
   );
 
   cfg_regs_mutant u_mutant (
-    .clk, .rst_n, .ring_in_reset, .cmd_req_toggle, .cmd_op, .cmd_addr, .cmd_wdata, .load,
+    .clk, .rst_n, .word_rst_n, .ring_in_reset, .cmd_req_toggle, .cmd_op, .cmd_addr, .cmd_wdata, .load,
     .gap_inc, .drop_inc, .late_add, .rep_done, .rep_refused, .rep_rdata, .tab_done, .tab_rdata,
     .cmd_ack_toggle (cmd_ack_toggle[1]),
     .rsp_status (rsp_status[1]),

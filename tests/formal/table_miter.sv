@@ -2,6 +2,7 @@
 module table_miter (
   input logic             clk,
   input logic             rst_n,
+  input logic [2:0]       band_run,
   input logic [2:0]       eq_req,
   input logic [23:0]      eq_addr,
   input logic             tab_req,
@@ -16,13 +17,13 @@ module table_miter (
   logic [47:0] tab_rdata [2];
 
   eq_table u_original (
-    .clk, .rst_n, .eq_req, .eq_addr, .tab_req, .tab_write, .tab_addr, .tab_wdata,
+    .clk, .rst_n, .band_run, .eq_req, .eq_addr, .tab_req, .tab_write, .tab_addr, .tab_wdata,
     .eq_grant (eq_grant[0]), .eq_rdata (eq_rdata[0]),
     .tab_done (tab_done[0]), .tab_rdata (tab_rdata[0])
   );
 
   eq_table_mutant u_mutant (
-    .clk, .rst_n, .eq_req, .eq_addr, .tab_req, .tab_write, .tab_addr, .tab_wdata,
+    .clk, .rst_n, .band_run, .eq_req, .eq_addr, .tab_req, .tab_write, .tab_addr, .tab_wdata,
     .eq_grant (eq_grant[1]), .eq_rdata (eq_rdata[1]),
     .tab_done (tab_done[1]), .tab_rdata (tab_rdata[1])
   );
