@@ -970,7 +970,9 @@ layout threads each, and writes each step's log to
 #. the base's own checks: the revision ties of the netlist, the
    floorplan, the route check with the layer RC figures, the stage
    margins, the spares, the equivalence of ``6_eco.v`` with the RTL, the
-   scan shift and the four-state reset of ``6_eco.v``, the mutant proofs,
+   reset crossings of ``6_eco.v``, the bench runs of the RTL repairs on the
+   RTL without them, the counter mutants, the scan shift and the
+   four-state reset of ``6_eco.v``, the mutant proofs,
    clock skew, idle power, layer RC (with ``jerez_chn``'s table on the
    derivative's route beside it) and TopMetal2 spacing, each with its bad
    cases,
@@ -1023,7 +1025,9 @@ generator and the unit tests, the core reset and status counter tests at
 both levels among them. It then runs side by side the mutant proofs
 (``scripts/ci_formal.sh``) and each level's chain (``scripts/ci_level.sh``):
 the bench, coverage and mutants through sign-off, the bench against a
-wrong metal revision, synthesis with the revision check, placement with the
+wrong metal revision, the runs of the RTL repairs against the RTL without
+them, the counter mutants, synthesis with the reset crossing check and the
+revision check, placement with the
 floorplan check and the early sign-off run, routing with the route check,
 the ECO stage with the spare check, the fill of the ECO stage's layout with
 the keep-out lister's cases, its density and its mask, wire and database
