@@ -75,12 +75,6 @@
       "+test=handshake",
       "+test=registers",
       "+test=halt",
-      "+test=partial",
-      "+test=spacing",
-      "+test=standby",
-      "+test=dormant",
-      "+test=reload",
-      "+test=wrap",
       "+test=scanmode",
       "+test=counters"
     ],

@@ -15,6 +15,8 @@ run_make() { make -s LEVEL="$level" THREADS=4 "$@"; }
 # Bench, coverage and mutants through sign-off
 step signoff-function "" signoff run "$config" --only lock,design,bench,coverage,mutants -j 4 \
   --out "build/signoff/ci-function-$level"
+# Every bench run of the level, those that sign-off's limit of twelve leaves out among them
+step bench-all "" run_make bench
 step bench-bad "" run_make bench-bad
 
 # The runs of the band disable, reset and long-sweep repairs must fail on the RTL without them

@@ -36,6 +36,7 @@ step stage-margins "stage_margins$suffix" run_make stage-margins stage-margins-b
 step spares "" run_make check-spares check-spares-bad
 step equivalence "" run_make equiv-final equiv-final-bad EQUIV_STAGE=eco
 step reset-crossings "" run_make reset-crossings reset-crossings-bad CROSSINGS_NETLIST="build/$level/6_eco.v"
+step bench-all "" run_make bench
 step bench-repairs-bad "" run_make bench-repairs-bad
 step counter-mutants "" run_make counter-mutants counter-mutants-bad
 
