@@ -16,14 +16,24 @@ signal pins with the same directions, the same constraints and the same
 instance paths below the top. Everything in these notes holds for both
 blocks unless a section says otherwise. The figures in the sections below
 are those of ``jerez_chn``, and the derivative's own stand in *The
-derivative jerez_chn_l6*. The final sign-off run on commit d917666 rebuilt
-``jerez_chn``'s netlist and layout unchanged from release 1.0, so the
-figures of its 1.0 final run (commit eb33bcc) still hold.
+derivative jerez_chn_l6*.
 
 The behaviour at the ports is given in the document *Jerez-CHN
 interface*. These notes cover what the chip needs to place, supply, clock,
 time, test and fill the block. The document *Jerez-CHN production flow*
 describes how the flow builds the block and its views.
+
+These notes describe release 2.0 (section *Revision 0x03, release 2.0*),
+but the figures that depend on the layout were measured on earlier
+layouts. Those of ``jerez_chn`` come from the final sign-off run of
+release 1.0 (commit eb33bcc), and those of the derivative from the final
+run of release 1.1 (commit d917666), which rebuilt ``jerez_chn``
+unchanged. Where a figure comes from another run, its table or paragraph
+names it. Release 2.0 is placed and routed anew, so its pin places, clock
+arrivals, models, parasitics and IR drop differ in detail from the
+figures here. ``make signoff`` writes its views and holds them to the
+same checks (section *Views*), and the chip takes its figures from those
+views.
 
 Views
 -----
@@ -36,6 +46,13 @@ views into ``build/jerez_chn_l6/views/``, with ``jerez_chn_l6`` in place
 of ``jerez_chn`` in every file name (``jerez_chn_l6.lef``,
 ``jerez_chn_l6_<corner>.lib``, ``jerez_chn_l6_<corner>.spef`` and so
 on).
+
+The views of a release are those of the filled layout. ``make
+fill-views`` writes the same files from the filled database and GDS into
+``build/jerez_chn/filled/views/``, adds a second SPEF for each corner
+(section *Fill and density*), and checks them in the same way (``make
+fill-views-check``). It also fails unless their LEF equals the one of the
+layout before fill.
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +108,11 @@ every Liberty as parsed and as the timer reads it, every SPEF's port
 list, and every port that the SDC names. It also asks that the supplies
 lie on TopMetal2 alone, that the GDS has one top cell with the LEF's
 outline and one label for each pin, that every output's clock-to-output
-falls from slow to typ to fast in each mode, and that ``ring_out`` is
-timed on ``ring_clk`` in the functional models and on ``clk`` in the
-shift models. The reset pins must carry checks on these clocks and no
-others:
+falls from slow to typ to fast in each mode, that each scan chain of the
+chain list runs from its own ``scan_in`` bit to the same ``scan_out`` bit
+through scan flops of the netlist, and that ``ring_out`` is timed on
+``ring_clk`` in the functional models and on ``clk`` in the shift models.
+The reset pins must carry checks on these clocks and no others:
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +128,10 @@ others:
      - none
 
 ``make views-check-bad`` takes ``ring_out`` out of the typical Liberty,
-then passes a functional model off as the typical shift model, and then
-takes the check of ``rst_n`` out of the typical shift model. It expects
-the check to fail on each.
+passes a functional model off as the typical shift model, takes the check
+of ``rst_n`` out of the typical shift model, gives the fast functional
+model the slow corner's delays and puts a flop that the netlist lacks into
+the chain list. It expects the check to fail on each.
 
 The models and the written SDC come from copies of the constraints
 without their ``set_driving_cell`` lines. That line names a cell of the
@@ -122,11 +141,13 @@ every arc.
 Parasitics
 ~~~~~~~~~~
 
-``make signoff`` writes the views with the parasitics of its own sign-off
-run, one SPEF for each corner. The kit's extraction rules are nominal
-only, so sign-off takes its minimum and maximum from them by scaling the
-capacitance. The scale stands in each SPEF's ``*C_UNIT`` line, which a
-reader of the SPEF must honour.
+``make signoff`` writes the views of the filled layout with the
+parasitics of that layout's own sign-off run
+(``build/signoff/jerez_chn-filled/parasitics/``), one SPEF for each
+corner. The kit's extraction rules are nominal only, so sign-off takes
+its minimum and maximum from them by scaling the capacitance. The scale
+stands in each SPEF's ``*C_UNIT`` line, which a reader of the SPEF must
+honour.
 
 .. list-table::
    :header-rows: 1
@@ -728,8 +749,9 @@ What the views leave out
 * The shift models give ``ring_rst_n`` and ``ring_clk`` no arc, because
   neither reaches a flop while ``scan_mode`` is 1. In the netlist
   ``ring_rst_n`` ends at the deselected input of the multiplexer that
-  gives the ring domain's synchronizers ``rst_n`` in scan mode
-  (``_2336_`` on ``jerez_chn`` and ``_2123_`` on the derivative), and
+  gives the ring domain's synchronizers ``rst_n`` in scan mode (a cell
+  with a generated name, ``_2336_`` on ``jerez_chn`` and ``_2123_`` on the
+  derivative in the runs named above), and
   ``ring_clk`` at the deselected input of the clock multiplexer
   (``u_ring_clock_mux``). The chip may drive both freely during shift and
   capture, and needs no timing on them there.
