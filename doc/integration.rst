@@ -524,12 +524,20 @@ clock or from none. Each must stay low for at least 150 ns (three
 ``ring_clk`` periods), alone or together, so that the slower domain sees
 every reset through its synchronizer.
 
-While the core is in reset, ``det_valid`` is low, ADC samples and
-triggers are ignored and ring requests for the block are refused, from the
-second rising edge of ``ring_clk`` after ``rst_n`` falls (a request that
-toggles before then is cut and not answered). The core acts first at
-the third rising edge of ``clk`` after ``rst_n`` rises. A ring reset alone
-leaves the core's settings as they are, and the core goes on working.
+While the core is in reset, ``det_valid`` is low and ADC samples and
+triggers are ignored. The core acts first at the third rising edge of
+``clk`` after ``rst_n`` rises. The ring node sees a core reset through its
+own synchronizer on ``ring_clk``. It refuses a request for the block
+(status 2) whose toggle edge, the ring edge after its 48th bit, comes
+after the second rising edge of ``ring_clk`` after ``rst_n`` falls and at
+or before the second after ``rst_n`` rises. A request is cut instead when
+its toggle edge comes before ``rst_n`` falls and its response has not
+started, or when its toggle edge comes at or before that second edge
+after the fall. A cut request is not answered, and it is executed, with
+its whole command word, only if the core reached its execution edge
+before the fall. A ring reset alone leaves the core's settings as they
+are, and the core goes on working.
+
 The models give the reset pins setup arcs against each clock, which come
 from the recovery checks of the flops they clear, and no hold arcs. In
 shift only ``rst_n`` has them, against ``clk``, because ``scan_mode``
@@ -545,13 +553,13 @@ The block stores a whole 48-bit frame before it sends one on, so each node
 on the way delays a frame by about its own length. The six ring pins lie
 within 5 um of each other, so the ring wires of the chip can stay short.
 
-Scan has 16 chains, which hold all 15,835 flops of the block. Chain *i*
-runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
-edge, and the flow lists every chain flop by flop in
-``build/jerez_chn/3_scan_chains.txt`` (``build/jerez_chn_l6/`` for the
-derivative). Each chain starts with its
-ring-domain flops, if it has any. The lengths are those of the final run
-(commit eb33bcc).
+Scan has 16 chains, which hold every flop of the block but the spare
+flops. Chain *i* runs from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge, and the flow lists every chain flop by
+flop in ``build/jerez_chn/3_scan_chains.txt`` (``build/jerez_chn_l6/``
+for the derivative), which the views copy. Each chain starts with its
+ring-domain flops, if it has any. The counts and lengths below are those
+of the final run of release 1.0 (commit eb33bcc), 15,835 flops in all.
 
 .. list-table::
    :header-rows: 1
