@@ -615,120 +615,54 @@ no fault coverage figure was computed for it.
 Fill and density
 ----------------
 
-From release 1.4 the block is filled inside its outline, and the chip must
-not fill over it. The LEF obstructs every layer from Metal1 to TopMetal2
-over the whole outline, as before, so the chip's own fill and wires stay
-outside. Density windows that reach across the block's edge are the chip's
-to fill on their part outside it. The fill is floating, on datatype 22 of
-each layer in the block's top cell, with no marker or no-fill shape.
+The block is filled inside its outline, and the chip must not fill over
+it. The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, so the chip's own fill and wires stay outside. Density windows
+that reach across the block's edge are the chip's to fill on their part
+outside it. The fill is floating, on datatype 22 of each layer in the
+block's top cell, with no marker or no-fill shape.
+
+Release 2.0 is filled on its layout after the ECO stage by the method of
+release 1.5. Metal2 to Metal4 are filled by shape, since the kit's tiles
+left Metal2 and Metal3 below the kit's global minimum in release 1.4.
+Their fill is cut from the room open to fill into rectangles of 1 to 5 um
+by lanes on one grid fixed to the outline's lower left corner: 0.42 um
+lanes at a pitch of 5.42 um on Metal2 and Metal3, and 0.8 um lanes at
+5.8 um on Metal4. Metal1, Metal5, the top metals and Activ take the kit's
+tile pattern. The fill of every layer keeps clear of the clock nets, the
+nets of paths near their timing limits and the nets above 44% of a slew
+or capacitance limit before fill.
 
 The fill keeps this distance from the outline, so that a chip wire at its
-least space from the obstruction breaks no fill rule. The figures are the
-least distance of each layer's fill, measured by ``make fill-masks`` on the
-filled GDS of each level.
+least space from the obstruction breaks no fill rule. ``make fill-masks``
+fails on metal fill any closer, and gives the least distance of each
+layer's fill on the filled GDS of each level
+(``build/LEVEL/fill_masks/fill_masks.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - rule
-     - ``jerez_chn``
-     - ``jerez_chn_l6``
-   * - Metal1 and Metal5
+     - the kit's rule
+     - least distance of the fill
+   * - Metal1 to Metal5
      - 0.42 um
-     - 0.425 um
-     - 0.425 um
-   * - Metal2 to Metal4
      - 0.42 um
-     - 0.420 um
-     - 0.420 um
-   * - TopMetal1
+   * - TopMetal1 and TopMetal2
      - 3 um
-     - 3.800 um
-     - 5.280 um
-   * - TopMetal2
      - 3 um
-     - 4.760 um
-     - 3.060 um
    * - Activ
      - none
-     - 1.600 um
-     - 1.600 um
+     - 1.5 um, kept by the fill script. The comparison checks only that
+       it lies inside the outline
 
-Release 1.5 fills Metal2 to Metal4 by shape. Their fill is cut from the
-room open to fill into rectangles of 1 to 5 um by lanes on one grid fixed
-to the outline's lower left corner: 0.42 um lanes at a pitch of 5.42 um on
-Metal2 and Metal3, and 0.8 um lanes at 5.8 um on Metal4. Metal1, Metal5,
-the top metals and Activ keep the kit's tile pattern of 1.4. The fill of
-every layer keeps clear of the clock nets, the nets of paths near their
-timing limits and, from 1.5, the nets above 44% of a slew or capacitance
-limit before fill.
-
-Density of the filled GDS of release 1.5 over the outline and in the kit's
-800 um windows, from ``make density`` on each level's ``filled.gds``,
-against the kit's limits (global and window):
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - limits
-     - ``jerez_chn``: outline, lowest and highest window
-     - ``jerez_chn_l6``: outline, lowest and highest window
-   * - Activ
-     - 35-55%, 25-65%
-     - 37.95%, 36.42%, 39.72%
-     - 37.99%, 36.30%, 39.80%
-   * - GatPoly
-     - 15% or more
-     - 19.86%, 17.66%, 22.27%
-     - 19.74%, 17.74%, 22.08%
-   * - Metal1
-     - 35-60%, 25-75%
-     - 39.42%, 37.67%, 40.84%
-     - 39.25%, 36.89%, 41.00%
-   * - Metal2
-     - 35-60%, 25-75%
-     - 38.61%, 28.27%, 49.24%
-     - 39.01%, 28.70%, 49.94%
-   * - Metal3
-     - 35-60%, 25-75%
-     - 40.13%, 29.43%, 51.54%
-     - 40.85%, 29.68%, 52.03%
-   * - Metal4
-     - 35-60%, 25-75%
-     - 44.07%, 29.29%, 51.75%
-     - 45.76%, 31.60%, 52.84%
-   * - Metal5
-     - 35-60%, 25-75%
-     - 40.36%, 32.30%, 47.37%
-     - 41.39%, 34.58%, 48.08%
-   * - TopMetal1
-     - 25-70%
-     - 36.86%, 31.82%, 40.36%
-     - 37.49%, 34.09%, 39.62%
-   * - TopMetal2
-     - 25-70%
-     - 47.35%, 47.04%, 48.05%
-     - 47.46%, 47.04%, 48.05%
-
-Every layer meets its limits, Metal2 to Metal4 with 3 points or more above
-each minimum, so a later change that clears and redraws fill around its
-wires keeps them. In release 1.4 Metal2 and Metal3 stayed below the global
-minimum and Metal2 below the window minimum over the logic between the
-memories. The cause was the tile pattern, which left most of the open room
-between its tiles unfilled, not the wires: the room that can take fill
-after every part under the 1 um fill width is removed gives Metal2 47% of
-the outline with the 1.3 wires, and 35.6% (``jerez_chn``) and 37.0% (the
-derivative) or more in each window that came near the minimum
-(``make fill-room``).
-
-A later metal-only change starts from the filled database. Before routing
-it clears Metal1 to Metal5 fill in the bounding box of each net that it
-rewires and each spare that it takes, grown by 1 um, and after routing it
-draws fill again in those boxes alone, on the same lane grid. The top
-metals' and Activ fill are carried over. The chip sees such a change as
-Metal1 to Metal5 and Via1 to Via4 changed, fill included.
+The density of each layer of release 2.0 over the outline and in the
+kit's 800 um windows, from ``make density`` on each level's
+``filled.gds``, is given against the kit's limits in the release record
+(``runs/2026-12-27-release-2.0.rst``) and in the README. ``make
+fill-density`` holds the filled GDS of each level to the fill's own
+targets on the metal layers (the document *Jerez-CHN production flow*,
+section *Fill*).
 
 The sign-off command's extraction does not read fill, so its parasitics are
 those without fill. The views carry both files for each corner:
@@ -741,11 +675,10 @@ wire's capacitance and hides a hold miss where the capture clock is kept
 clear of fill. The block's own check of both (``make fill-timing``) is in
 the flow document, section *Fill checks*.
 
-Masks of 1.4 and 1.5 against 1.3: every drawn shape of every layer and cell
-is unchanged, and fill alone is added, on Activ and Metal1 to TopMetal2
-(``make fill-masks``). Activ fill lies outside the rows and the macros,
-so the base layers of 1.4 and 1.5 differ from 1.2's by that fill alone, and
-1.5 is the base of later metal-only changes.
+Against the layout before fill, every drawn shape of every layer and
+cell is unchanged, and fill alone is added, on Activ and Metal1 to
+TopMetal2 (``make fill-masks``). Activ fill lies outside the rows and the
+macros.
 
 What the views leave out
 ------------------------
@@ -770,12 +703,13 @@ What the views leave out
   ``-to``. The block's exceptions of that kind are the bounds between its
   two clocks, which join internal registers only.
 * The models hold no power figures.
-* Release 1.3 and earlier are drawn without fill. Release 1.4 is filled
-  and breaks three of the kit's density rules; release 1.5 meets them
-  (see *Fill and density*).
+* Releases 1.3 and earlier are drawn without fill, and the tile fill of
+  release 1.4 breaks three of the kit's density rules. Releases 1.5 and
+  2.0 are filled by shape (section *Fill and density*).
 * The block is not signed off while the layer RC item of the
-  specification stays open, and the views come from the final routed
-  database.
+  specification stays open. In release 2.0 the median and the 95th
+  percentile of that item miss their limits on both levels, and the views
+  come from the filled database.
 
 The derivative jerez_chn_l6
 ---------------------------
