@@ -1054,72 +1054,59 @@ The comparison of a slow model written without the 5% derates was made on
 ``jerez_chn`` only. The derivative's models come from the same writer and
 constraints, so they too carry no on-chip variation.
 
-Revision 0x02, release 1.3
+Revision 0x03, release 2.0
 --------------------------
 
-Release 1.3 is revision 0x02 of both levels, a change made in metal
-alone on the signed-off layout of release 1.2. It keeps every cell, the
-outline, the pin shapes and their order and the TopMetal1 and TopMetal2
-straps, which its sign-off configuration holds frozen, so the block is
-placed, supplied and filled in the chip as before. The change is
-described in the specification, section *Revision 0x02*, and the
-registers of both revisions in the document *Jerez-CHN interface*,
-section *Revisions*.
+Release 2.0 is revision 0x03 of both levels, a new layout placed and
+routed from ``rtl/`` and then filled. ``ID`` reads 0x4A430300 + ``LANES``
+(0x4A430308 on ``jerez_chn``, 0x4A430306 on ``jerez_chn_l6``). Revision
+0x02's change, which releases 1.3 to 1.5 carried in metal, is now part of
+the RTL, so ``GAP_COUNT`` holds in standby and bit 16 of the four status
+counters is a lost-count flag, as in those releases (the document
+*Jerez-CHN interface*, section *Revisions*). The four flags are ordinary
+flops of the chains, so the chip's test takes the chain list of the 2.0
+views.
 
-Software sees three differences:
+The outline, the pin list and the supply straps are kept, but every mask
+layer differs from release 1.5, fill included, so the chip takes the whole
+GDS and every view anew. The views are those of the filled layout, which
+``make signoff`` writes from the parasitics of that layout's own sign-off
+run and checks (section *Views*, and the document *Jerez-CHN production
+flow*, section *Release procedure*).
 
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - release 1.2 (0x01)
-     - release 1.3 (0x02)
-   * - ``ID``
-     - 0x4A430100 + ``LANES`` (0x4A430108 on ``jerez_chn``, 0x4A430106 on
-       ``jerez_chn_l6``)
-     - 0x4A430200 + ``LANES`` (0x4A430208 and 0x4A430206)
-   * - ``GAP_COUNT``
-     - every cycle with ``adc_valid`` low, so it reads 65535 after about
-       0.52 ms of standby
-     - a cycle with ``adc_valid`` low while at least one band's clocks
-       run, so it holds in standby
-   * - bit 16 of ``GAP_COUNT``, ``LATE_COUNT``, ``DROP_COUNT`` and
-       ``REFUSE_COUNT``
-     - reads 0
-     - sticky lost-count flag, cleared with its counter
-
-Software that compares a counter's read word with 65535 must take bits
-15:0 alone on release 1.3, and can read bit 16 to learn whether counts
-were lost. The revision in bits 15:8 of ``ID`` tells the two releases
-apart.
-
-The four flags are spare flops stitched into four of the shortest scan
-chains, so the longest chain, and with it a load of 990 shift cycles (859
-on the derivative), stays as in release 1.2. The chains hold 989 to 990
-flops on ``jerez_chn`` and 858 to 859 on ``jerez_chn_l6``, as before. The change writes its
-own chain list, ``build/LEVEL/eco_rev02/rev02_scan_chains.txt``, which
-the chip's test takes in place of the base's.
-
-``make CHANGE=rev02 rev02-views`` writes the hand-off views of release
-1.3 from the changed layout into ``build/LEVEL/eco_rev02/views/``, the
-same set of files as in section *Views*, and ``rev02-views-check`` checks
-them in the same way. The figures in the sections above come from the
-runs that they name on the base layout and have not been taken again on
-the changed one.
-
-The mask layers whose GDS differs from release 1.2 are found by a
-per-layer comparison of the two GDS files
-(``make CHANGE=rev02 rev02-masks``), which fails if a layer other than a
-metal or via layer at or below Metal5 differs. Only these masks are made
-anew for release 1.3. The layers that the comparison lists in the final
-run of release 1.3 are:
+The revision repairs faults that revisions 0x01 and 0x02 show at the
+ports:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - mask layers that differ from release 1.2
-   * - ``jerez_chn``
-     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
-   * - ``jerez_chn_l6``
-     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   * - case
+     - releases 1.2 to 1.5
+     - release 2.0
+   * - a band disabled in ``BAND_EN`` without a commit while its sweep
+       runs
+     - its clocks stop at the write while the sweep runs on, so table
+       accesses over the ring can go unanswered and the ring stops, and
+       the later bands lose cells
+     - its clocks run to the frame close at which its working enable
+       clears, and the sweep runs normally until then
+   * - a band disabled in standby, after a load ended its sweep, or with
+       no trigger since the core reset
+     - the disable never takes effect, so its lanes stay refused and a
+       later trigger of it is accepted
+     - the disable takes effect at the band's next frame close, within
+       20 cycles of the write. Its lanes are then free for replica access,
+       and its later triggers are not accepted
+   * - a reset of one domain alone near a request's handshake
+     - the node can pass the request on, or apply a write with part of
+       its address or data cleared
+     - the node refuses the request, or cuts it and gives no answer
+       (section *Resets*). It never passes the request on or applies part
+       of a command
+
+The other repairs are in the RTL's assertions and change nothing at the
+ports.
+
+The spare clusters and the tie pairs of the metal revision are still in
+the layout. The scripts of a metal-only change in ``eco/`` and the
+procedures of releases 1.2 to 1.5 run at commit f829a84.
