@@ -1,7 +1,10 @@
 Metal-only changes
 ==================
 
-These files run at commit f829a84 (release 1.5); the build and CI no longer use them.
+These files and the targets below run at commit f829a84 (release 1.5), and the
+build and CI no longer use them. Release 2.0 is not a metal-only change but a new
+layout of both levels from ``rtl/`` at revision 0x03, which holds revision 0x02's
+change.
 
 A metal-only change rewires the signed-off layout of a level and leaves its
 cells where they are, so that only the metal and via masks change. The base
