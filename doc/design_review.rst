@@ -7,6 +7,15 @@ Each row gives the failing case that was shown, its severity, the fix
 now in the specification, and the bench run or flow step that covers it.
 Bench runs are named by their ``+test=`` value.
 
+Release 2.0 is a new layout of both levels from the RTL at revision 0x03,
+which holds revision 0x02's change. The rehearsal and the ``rev02``
+change that rows E1 to E4 and F1 to F6 name, and ``make fill-refill`` and
+the order of a later change in G5 and H5, run at commit f829a84 only.
+Revision 0x03 also moved two fixes. The root gate of a band (R6) now
+stays open until the frame close at which a disable clears its working
+enable, and ``GAP_COUNT`` (F2) keeps revision 0x02's term of programmed
+and working enable, which is no longer the root-gate enable.
+
 First review
 ------------
 
