@@ -28,7 +28,7 @@ but the figures that depend on the layout were measured on earlier
 layouts. Those of ``jerez_chn`` come from the final sign-off run of
 release 1.0 (commit eb33bcc), and those of the derivative from the final
 run of release 1.1 (commit d917666), which rebuilt ``jerez_chn``
-unchanged. Where a figure comes from another run, its table or paragraph
+unchanged from 1.0. Where a figure comes from another run, its table or paragraph
 names it. Release 2.0 is placed and routed anew, so its pin places, clock
 arrivals, models, parasitics and IR drop differ in detail from the
 figures here. ``make signoff`` writes its views and holds them to the
