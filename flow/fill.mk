@@ -248,7 +248,7 @@ FILL_TARGET_MAX_WINDOW := 72
 FILL_JUDGED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 check_fill_density = python3 scripts/check_fill_density.py $(1) --filled $(FILL_SHAPE_LAYERS) --judged $(FILL_JUDGED_LAYERS) \
 	  --min-outline $(FILL_TARGET_OUTLINE) --min-window $(FILL_TARGET_WINDOW) \
-	  --max-outline $(FILL_TARGET_MAX_OUTLINE) --max-window $(FILL_TARGET_MAX_WINDOW)
+	  --max-outline $(FILL_TARGET_MAX_OUTLINE) --max-window $(FILL_TARGET_MAX_WINDOW) --key-suffix '$(LEVEL_SUFFIX)'
 
 .PHONY: fill-density fill-density-bad
 

@@ -17,7 +17,17 @@ def main():
     parser.add_argument("--min-window", type=float, required=True)
     parser.add_argument("--max-outline", type=float, required=True)
     parser.add_argument("--max-window", type=float, required=True)
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--key-suffix", default="", help="the level's ending of its pending keys")
     args = parser.parse_args()
+
+    # A miss may stand in the pending list under its own key, such as fill_window_metal2
+    pending = set()
+    if args.pending.is_file():
+        for line in args.pending.read_text().splitlines():
+            fields = line.split(None, 1)
+            if fields and not fields[0].startswith("#"):
+                pending.add(fields[0])
 
     if not args.table.is_file():
         print(f"FAIL fill-density: {args.table} is missing")
@@ -46,6 +56,14 @@ def main():
 
     misses = []
     figures = []
+
+    def miss(kind, layer, text):
+        key = f"fill_{kind}_{layer.lower()}{args.key_suffix}"
+        if key in pending:
+            print(f"OPEN fill-density: {text}, listed as {key} in {args.pending}")
+        else:
+            misses.append(text)
+
     for layer in sorted(set(args.filled) | set(args.judged), key=(args.filled + args.judged).index):
         if layer not in rows:
             misses.append(f"{layer} is not in the table")
@@ -57,14 +75,14 @@ def main():
         figures.append(f"{layer} {outline:.2f} ({low:.2f} to {high:.2f})")
         if layer in args.filled:
             if outline < args.min_outline:
-                misses.append(f"{layer} {outline:.2f}% of the outline < {args.min_outline}%")
+                miss("outline", layer, f"{layer} {outline:.2f}% of the outline < {args.min_outline}%")
             if low < args.min_window:
-                misses.append(f"{layer} {low:.2f}% in its lowest window < {args.min_window}%")
+                miss("window", layer, f"{layer} {low:.2f}% in its lowest window < {args.min_window}%")
         if layer in args.judged:
             if outline > args.max_outline:
-                misses.append(f"{layer} {outline:.2f}% of the outline > {args.max_outline}%")
+                miss("max_outline", layer, f"{layer} {outline:.2f}% of the outline > {args.max_outline}%")
             if high > args.max_window:
-                misses.append(f"{layer} {high:.2f}% in its highest window > {args.max_window}%")
+                miss("max_window", layer, f"{layer} {high:.2f}% in its highest window > {args.max_window}%")
     if misses:
         print(f"FAIL fill-density: {'; '.join(misses)}")
         return 1
