@@ -72,7 +72,9 @@ step release-compare-bad "" after_fill release-compare-bad
 step fill-masks "" after_fill fill-masks fill-masks-bad fill-wires fill-wires-bad fill-db-compare fill-db-compare-bad
 step fill-density "" after_fill fill-room fill-density fill-density-bad density-bad
 step fill-timing "fill_timing$suffix" after_fill fill-timing fill-timing-bad
-step fill-clocks "" after_fill fill-clock-skew fill-clock-slew fill-clock-slew-bad
+step fill-clock-skew "" after_fill fill-clock-skew
+step fill-clock-slew "fill_clock_slew$suffix" after_fill fill-clock-slew
+step fill-clock-slew-bad "" after_fill fill-clock-slew-bad
 step fill-tm2-spacing "" after_fill fill-tm2-spacing fill-tm2-spacing-bad
 
 # The sign-off command, one level at a time. Its verdict SIGNOFF OPEN is told apart from a failure
