@@ -516,6 +516,26 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      -
      - 0
      - no cell added, moved or resized
+   * - release 2.0 final run, ``jerez_chn`` (revision 0x03, filled)
+     - 9f03928
+     - SIGNOFF PASS, 30 checks with the density rules; own steps 31
+       passed, 2 failed before their misses were listed
+     - +1.008 (sign-off), +0.789 with grounded fill (own check)
+     - 0
+     - +0.106 (sign-off), +0.100 worse of both (own check)
+     - 93 gcell edges over adjusted capacity, with free tracks
+     - 0
+     - 2,367,908 (67.45%)
+   * - release 2.0 final run, ``jerez_chn_l6`` (revision 0x03, filled)
+     - 9f03928
+     - SIGNOFF PASS, 30 checks with the density rules; own steps 33
+       passed, 1 failed before its miss was listed
+     - +1.132 (sign-off), +0.930 with grounded fill (own check)
+     - 0
+     - +0.089 (sign-off), +0.100 worse of both (own check)
+     - 65 gcell edges over adjusted capacity, with free tracks
+     - 0
+     - 2,061,358 (67.74%)
 
 Records
 -------
@@ -567,3 +587,7 @@ Records
   slew and capacitance, the clear and redraw of a later change, the kit's
   extra rules on the filled layouts, and the final ``make signoff`` of
   release 1.5.
+* ``2026-12-27-release-2.0.rst``: revision 0x03 built anew on both levels,
+  the four faults of revision 0x02 and their repairs, the new tests and
+  their failures without the repairs, the layout and the fill, the final
+  ``make signoff`` and the landing checks.
