@@ -306,10 +306,22 @@ to the row and the listed miss above.
 Extra rules
 -----------
 
-The kit's extra rules on ``jerez_chn``'s fill of release 2.0 (``make
-fill-rules``, the same fill as the hashes) were started again alone after
-the final run's stopped attempt; see the table in ``runs/README.rst`` for
-its outcome. They were not run on the derivative's fill of 2.0.
+``make fill-rules LEVEL=jerez_chn`` ran the kit's extra rules with the
+density rules on ``jerez_chn``'s fill of release 2.0 (in the working build,
+whose fill equals the hashes) after the final run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4158 s
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:09:20
+   Maximum resident set size (kbytes): 7840088
+
+No marker. Its decks ran side by side at first and held about 18 GB
+together, so a release run of ``jerez_chn``'s filled layout started beside
+it was stopped by hand after 15 minutes, when the memory in use reached 42
+of 48 GB. The first attempt of these rules, during the final run, was
+stopped by hand for the same reason. The extra rules were not run on the
+derivative's fill of 2.0.
 
 What was not run or stays open
 ------------------------------
@@ -328,5 +340,6 @@ What was not run or stays open
 * The races of a one-domain reset are judged by structure only, and the
   word reset's release is listed in sign-off's crossing check as scheme
   ``other``, which that check does not verify.
-* The release run (``--release``) of the filled layouts was not run for
-  2.0.
+* The release run (``--release``) of the filled layouts was not run to
+  the end for 2.0 (``jerez_chn``'s was stopped by hand, see above), and
+  the kit's extra rules were not run on the derivative's fill.

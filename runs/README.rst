@@ -536,6 +536,16 @@ The derivative ``jerez_chn_l6`` and the landing checks of both levels:
      - 65 gcell edges over adjusted capacity, with free tracks
      - 0
      - 2,061,358 (67.74%)
+   * - release 2.0, extra rules on the filled ``jerez_chn``
+     - 9f03928 fill (equal to the 2.0 hashes)
+     - DRC with extra and density rules (69 min 20 s): no marker of the
+       extra rules
+     -
+     -
+     -
+     -
+     - 0
+     - no cell added, moved or resized
 
 Records
 -------
